@@ -1,0 +1,69 @@
+{
+  "top": "mci_lane",
+  "files": [
+    "rtl/mci_pkg.sv",
+    "rtl/mci_sram.sv",
+    "rtl/mci_clock_gate.sv",
+    "rtl/mci_lane_ctrl.sv",
+    "rtl/mci_window_mgr.sv",
+    "rtl/mci_frame_store.sv",
+    "rtl/mci_vec_scale.sv",
+    "rtl/mci_bilinear.sv",
+    "rtl/mci_occlusion.sv",
+    "rtl/mci_blend.sv",
+    "rtl/mci_out_fifo.sv",
+    "rtl/mci_ptfeed.sv",
+    "rtl/mci_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.84175,
+      "target_ns": 0.84175
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mci_tb",
+    "files": [
+      "rtl/mci_sync.sv",
+      "rtl/mci_reset_sync.sv",
+      "rtl/mci_tile_loader.sv",
+      "rtl/mci_vec_dist.sv",
+      "rtl/mci_out_steer.sv",
+      "rtl/mci_top.sv",
+      "tb/mci_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/mci_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mci_lane/setup.tcl",
+    "sdc": [
+      "constraints/mci_lane_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,24 @@
+include = "signoff/mci_top.limits.toml"
+design = "designs/mci_top.json"
+
+[files]
+synth = "build/flow/mci_top/synth/mci_top.v"
+def = "build/flow/mci_top/final/mci_top.def"
+gds = "build/flow/mci_top/final/mci_top.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "mci_lane"
+lef = "build/flow/mci_lane/views/mci_lane.lef"
+gds = "build/flow/mci_lane/final/mci_lane.gds"
+lib = { slow = "build/flow/mci_lane/views/mci_lane_ss.lib", typical = "build/flow/mci_lane/views/mci_lane_tt.lib", fast = "build/flow/mci_lane/views/mci_lane_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mci_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mci_top_shift.sdc"]
