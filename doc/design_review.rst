@@ -1,0 +1,146 @@
+Whimbrel-MCI design review
+==========================
+
+The architecture plan was reviewed before any design work by readers who had
+no part in it. Each worked concrete cases through the plan and reported only
+faults that it could show. A second reading of the plan and the requirements
+added cases S1 to S5. Every finding below changed the plan or the
+specification, except where the fix column says otherwise. The last column
+names the bench run (see *Whimbrel-MCI verification*) or the layout run that
+covers the finding, and says whether it has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The loader served one lane's group at a time with an ID per lane, so
+       read data came back in runs for one lane, which writes at most one beat
+       per 4 cycles, and the port moved 128 of the 400 beats needed per 512
+       cycles.
+     - high
+     - One AXI ID for all reads, a queue of the lane of each outstanding read,
+       lanes interleaved and spaced, two-beat landing buffer, writes running
+       while reads stall.
+     - ``workload`` run (all lanes, bunched returns, throughput figure)
+   * - R2
+     - ``axi_rready`` held low from the offered beat left a port-to-port path
+       of 57 ps.
+     - high
+     - ``axi_rready`` is a register and never depends on the offered beat.
+     - setup on the AXI ports in the top's early and full sign-off
+   * - R3
+     - A base vector that changes at every tile forced a full window reload,
+       156% of the port for eight lanes.
+     - high
+     - Circular lines and columns, a resident line range per group, loads of
+       missing lines only, a stall only when the union does not fit.
+     - ``workload`` (new base at every tile), ``jump`` (stall bound)
+   * - R4
+     - Frame addresses and steering switched at the distributor while the
+       lane still had tiles of the old frame to load.
+     - high
+     - Configuration words travel in order through the lane's own queue; the
+       lane computes each line's address; steering changes at the lane's next
+       ``SOF``.
+     - ``config`` (frame change with tiles in flight, steering change)
+   * - R5
+     - The occlusion unit saw only two-frame blends, so a covered pixel at
+       phase 0.5 gave 502 in place of 940.
+     - high
+     - Occlusion ahead of the blend, holding the four single-frame
+       interpolants and keys.
+     - ``occlusion``
+   * - R6
+     - Output at the last pair-column and line read pixel 3840 and line 2160:
+       either a deadlock or a read past the frame.
+     - high
+     - No load outside the frame; the alignment muxes substitute the edge
+       column or line; such fetches count as resident.
+     - ``edges``
+   * - R7
+     - With six lanes an identical lane gave 9 register stages, not 12; with
+       rotation, resetting fixed positions missed control bits.
+     - medium
+     - Registered groups set from the lane count; no reset on the
+       pass-through registers.
+     - every run checks ``pt_out`` against ``pt_in``, ``reset`` through a
+       reset; flat timing of the crossing (not run yet)
+   * - R8
+     - After ``rst_n`` fell, port valids stayed high for two or three edges,
+       and a fabric not reset with the block matched stale beats to new
+       requests.
+     - medium
+     - ``rst_n`` is the read port's ARESETn; ``axi_arvalid`` and
+       ``axi_rready`` are forced low by the raw reset under a bounded timing
+       exception.
+     - ``reset``
+   * - R9
+     - A phase change within a strip with a zero base vector triggered no
+       reload, and the fetch waited for ever.
+     - medium
+     - Residency is judged by line ranges, not by a change of the scaled
+       base.
+     - ``config`` (phase change within a strip)
+   * - R10
+     - The SRAM obstruction covers M1 to M4, so the pass-through cannot cross
+       the macros on M4.
+     - medium
+     - M6 alone over the macros; feed-through cells in the rows beside them.
+     - lane routing (not run yet); floorplan check of the feed-through layers
+   * - R11
+     - One held-off output link stops the vector stream for every lane.
+     - medium
+     - Specified as part of the link contract, with the queue depth.
+     - ``backpressure``
+   * - R12
+     - A 60 ps SRAM clock lead built at SS shrinks to 33 ps at FF, against a
+       50 ps input hold.
+     - medium
+     - Lead sized at FF, SRAM setup then checked at SS.
+     - lane hold at FF and setup at SS in sign-off (not run yet)
+   * - S1
+     - Only lane 0 requests; the fabric returns its four spaced reads back to
+       back. With a fixed two-beat landing buffer and no ready, beats are lost.
+     - high
+     - An eight-beat return buffer behind the port, ``axi_rready`` lowered
+       before it fills, and ``ld_ready`` from each lane; spacing of issues is
+       a preference.
+     - ``lanebunch``
+   * - S2
+     - Lanes 0 and 1 exchange links while channel 1 is mid-frame: either two
+       lanes drive one link or the shared stream deadlocks.
+     - high
+     - The ``STEER`` word may come only where the moved channels are between
+       frames; a lane holds its ``SOF`` word until the old owner has finished
+       its frame.
+     - ``config`` (exchange of two links)
+   * - S3
+     - Groups of 17 + 2n lines are odd, so two successive lines of one
+       parity arrive four cycles apart and overflow the landing buffer.
+     - high
+     - ``ld_ready`` holds a beat in the top's return buffer until the lane
+       has room.
+     - ``lanebunch``, ``workload``
+   * - S4
+     - The raw reset drops ``vec_ready`` and ``out_valid`` asynchronously
+       inside the setup window of a running estimator or keyer.
+     - medium
+     - ``vec_ready`` and ``out_valid`` are cleared by the synchronized reset
+       in their port registers; only the AXI outputs, whose partner is reset
+       too, keep the raw gating.
+     - ``reset``
+   * - S5
+     - The ``pt_out`` budget of 357 ps was charged with the whole clock
+       latency of the last lane's registers.
+     - medium
+     - No change: port budgets count from the mean clock arrival at the
+       registers, and the top's tree balances the lanes' registers with its
+       own. The lane's pass-through budgets are derived in *Whimbrel-MCI
+       partition budgets*.
+     - flat timing of the assembled top (not run yet)
