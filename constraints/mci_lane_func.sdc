@@ -1,0 +1,58 @@
+# mci_lane functional mode
+# Times in ps, loads in fF. Budgets are derived in doc/budgets.rst.
+
+# clk
+create_clock -name clk -period 841.75 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macro has only a typical view, so its own delays carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# port drive and load
+# Views of the hardened lane are written with MCI_VIEW_SDC set, because a driving cell on clk would be counted into every arc of the view.
+if {![info exists ::env(MCI_VIEW_SDC)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# north edge: loader, distributor, reset and scan
+set north_in [get_ports {rst_n lreq_ready ld_valid ld_data[*] ld_err vin_data[*] vin_valid scan_en scan_in[*]}]
+set north_out [get_ports {lreq_valid lreq_addr[*] ld_ready vin_ready scan_out[*]}]
+set_input_delay {*}$outside -max 320 $north_in
+set_input_delay {*}$outside -min 0 $north_in
+set_output_delay {*}$outside -max 320 $north_out
+set_output_delay {*}$outside -min 0 $north_out
+
+# south edge: output steering
+set_input_delay {*}$outside -max 320 [get_ports lo_ready]
+set_input_delay {*}$outside -min 0 [get_ports lo_ready]
+set_output_delay {*}$outside -max 320 [get_ports {lo_data[*] lo_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {lo_data[*] lo_valid}]
+
+# pass-through, group g is bits 74g+73:74g
+# Groups 0 to 2 are registered. Group 3 passes on buffers, and the top moves group g into group g+1 of the next
+# lane, so a registered group may arrive after a feed and leave into one.
+proc pt_groups {name groups} {
+    set bits {}
+    foreach group $groups {
+        for {set bit [expr {74 * $group}]} {$bit < 74 * $group + 74} {incr bit} { lappend bits "${name}\[$bit\]" }
+    }
+    get_ports $bits
+}
+set_input_delay {*}$outside -max 640 [pt_groups ptw_in {0 1 2}]
+set_input_delay {*}$outside -max 485 [pt_groups ptw_in 3]
+set_input_delay {*}$outside -min 0 [get_ports ptw_in[*]]
+set_output_delay {*}$outside -max 640 [pt_groups pte_out {0 1 2}]
+set_output_delay {*}$outside -max 181.75 [pt_groups pte_out 3]
+set_output_delay {*}$outside -min 0 [get_ports pte_out[*]]
