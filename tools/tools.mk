@@ -1,0 +1,17 @@
+# Tool commands for the Makefile
+
+# synthesis
+SYNTH_RUN = gatesyn --run-record $(1)/run-record.json tools/synth.tcl
+
+# place and route; a script runs once and exits
+PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+
+# equivalence of a netlist with the RTL
+EQUIV_REF = gatesyn ref
+EQUIV_RUN = eqcheck --config
+
+# simulator
+SIM_RUN = poppy sim
+
+# message codes that mean a constraint named nothing or was dropped
+PNR_LOG_CHECK = tools/hooks/check_pnr_log.sh
