@@ -1,0 +1,84 @@
+# Whimbrel-MCI build
+
+include tools/tools.mk
+
+THREADS ?= 8
+BUILD := build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+STAMP := scripts/stamp.sh
+
+# Liberty of one corner (SS, TT or FF) for every threshold voltage, macros last
+VTS := RVT LVT SLVT
+corner_libs = $(foreach vt,$(VTS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram_256x64.lib
+SLOW_LIBS := $(call corner_libs,SS)
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# No scan twin exists for DFFHQx4 or the negative-edge and set-reset flops, so synthesis may not use them.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRH* DHL* DLL* ICGx*DC*
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+LANE_RTL := $(call design_files,mci_lane)
+TOP_RTL := $(call design_files,mci_top)
+
+# settings of each stage, by block
+synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
+    SYNTH_LIBS="$(SLOW_LIBS) $(2)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOX="$(3)" \
+    TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+    SYNTH_FILES="$(4)" SYNTH_SDC=constraints/$(1)_func.sdc
+pnr_env = BLOCK=$(1) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+    FLOW_LIBS="$(SLOW_LIBS) $(2)" FLOW_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
+    FLOW_SDC=constraints/$(1)_func.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v
+
+FLOW_COMMON := flow/common.tcl flow/scan.tcl
+
+.PHONY: all lane-synth lane-floorplan lane-place top-synth top-floorplan top-place FORCE
+all: lane-place top-floorplan
+
+# lane stages
+LANE := $(BUILD)/mci_lane
+lane-synth: $(LANE)/synth/mci_lane.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-place: $(LANE)/3_place.odb
+
+$(LANE)/synth.stamp: FORCE
+	@$(STAMP) $@ $(LANE_RTL) constraints/mci_lane_func.sdc tools/synth.tcl
+
+$(LANE)/synth/mci_lane.v: $(LANE)/synth.stamp
+	@mkdir -p $(LANE)/synth $(LANE)/logs
+	@echo "synthesis of $(notdir $(basename $@))"
+	@$(call synth_env,mci_lane,,,$(LANE_RTL)) $(call SYNTH_RUN,$(LANE)/synth) > $(LANE)/logs/synth.log 2>&1 \
+	    || (tail -20 $(LANE)/logs/synth.log; exit 1)
+	@grep -h "FLOW-040" $(LANE)/logs/synth.log || true
+
+$(LANE)/floorplan.stamp: $(LANE)/synth/mci_lane.v FORCE
+	@$(STAMP) $@ $< $(FLOW_COMMON) flow/mci_lane/setup.tcl flow/mci_lane/floorplan.tcl flow/mci_lane/pdn.tcl \
+	    constraints/mci_lane_func.sdc
+
+$(LANE)/2_floorplan.odb: $(LANE)/floorplan.stamp
+	@mkdir -p $(LANE)/logs
+	@echo "floorplan of mci_lane"
+	@$(call pnr_env,mci_lane) $(call PNR_RUN,flow/mci_lane/floorplan.tcl,$(LANE)/logs/floorplan.log) > /dev/null \
+	    || (tail -20 $(LANE)/logs/floorplan.log; exit 1)
+	@$(PNR_LOG_CHECK) $(LANE)/logs/floorplan.log
+
+$(LANE)/place.stamp: $(LANE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(LANE)/2_floorplan.def $(FLOW_COMMON) flow/mci_lane/setup.tcl flow/mci_lane/place.tcl \
+	    constraints/mci_lane_func.sdc
+
+$(LANE)/3_place.odb: $(LANE)/place.stamp
+	@echo "place of mci_lane"
+	@$(call pnr_env,mci_lane) $(call PNR_RUN,flow/mci_lane/place.tcl,$(LANE)/logs/place.log) > /dev/null \
+	    || (tail -20 $(LANE)/logs/place.log; exit 1)
+	@$(PNR_LOG_CHECK) $(LANE)/logs/place.log
+	@grep -h "3_place: wns" $(LANE)/logs/place.log
+
+FORCE:

@@ -1,0 +1,148 @@
+# Flow library shared by both levels
+
+set block $::env(BLOCK)
+set results $::env(FLOW_RESULTS)
+set platform $::env(PLATFORM_DIR)
+file mkdir $results $results/reports
+
+# read technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(FLOW_MACRO_LEFS) {
+    read_lef $lef
+}
+
+# read slow-corner libraries
+foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+}
+
+# Read the netlist of the previous stage and the functional constraints.
+proc load_netlist {netlist} {
+    global block
+    read_verilog $netlist
+    link_design $block
+    read_sdc $::env(FLOW_SDC)
+    apply_parasitics
+}
+
+proc load_stage {stage} {
+    global results
+    read_db $results/$stage.odb
+    read_sdc $::env(FLOW_SDC)
+    apply_parasitics
+}
+
+# Write the database and its DEF; the DEF serves tools that cannot read the database.
+proc save_stage {stage} {
+    global results
+    write_db $results/$stage.odb
+    write_def $results/$stage.def
+    write_verilog $results/$stage.v
+    puts "saved $stage"
+}
+
+proc apply_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+# The y or x spans of the supply straps on a layer, in microns.
+proc strap_spans {layer} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set spans {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                if {[[$box getTechLayer] getDirection] eq "HORIZONTAL"} {
+                    lappend spans [list [expr {[$box yMin] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
+                } else {
+                    lappend spans [list [expr {[$box xMin] / double($micron)}] [expr {[$box xMax] / double($micron)}]]
+                }
+            }
+        }
+    }
+    lsort -unique $spans
+}
+
+proc log_step {text} {
+    puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
+}
+
+# Stop on a layout that CI must reject.
+proc fail {text} {
+    puts "FLOW FAIL: $text"
+    exit 1
+}
+
+proc check_constrained {} {
+    global results
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+    set file [open $results/reports/check_setup.rpt w]
+    puts $file $text
+    close $file
+    if {[regexp -nocase {unconstrained|no clock|loop} $text]} {
+        fail "timing setup is not clean, see reports/check_setup.rpt"
+    }
+    log_step "every endpoint is constrained"
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        if {![$inst isFixed]} { fail "macro [$inst getName] is not fixed" }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "macro [$inst getName] lies outside the core"
+        }
+        foreach other $boxes {
+            lassign $other name xl yl xh yh
+            if {[$box xMin] < $xh && $xl < [$box xMax] && [$box yMin] < $yh && $yl < [$box yMax]} {
+                fail "macro [$inst getName] overlaps $name"
+            }
+        }
+        lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    log_step "[llength $boxes] macros fixed, inside the core and apart"
+}
+
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} continue
+            if {[$iterm getNet] eq "NULL"} {
+                if {$open < 10} { puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+                incr open
+            }
+        }
+    }
+    if {$open} { fail "$open supply pins are unconnected" }
+    foreach net {VDD VSS} {
+        if {![check_power_grid -net $net]} { fail "the $net grid does not reach every instance" }
+    }
+    log_step "every supply pin is connected and both grids are whole"
+}
+
+proc report_stage {stage} {
+    global results
+    set file $results/reports/$stage.rpt
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $file
+    report_tns >> $file
+    report_wns >> $file
+    report_worst_slack -max >> $file
+    report_worst_slack -min >> $file
+    report_design_area >> $file
+    log_step "$stage: wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps"
+}

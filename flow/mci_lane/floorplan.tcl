@@ -1,0 +1,144 @@
+# Lane floorplan
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/mci_lane/setup.tcl
+load_netlist $::env(FLOW_NETLIST)
+
+# Snap a coordinate up to a grid, in microns.
+proc snap {value grid} {
+    expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+# outline
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers
+log_step "outline $die_width x $die_height um"
+
+# frame store banks by frame
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set frames {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[string match $frame_a_pattern $name]} {
+        dict lappend frames a $name
+    } elseif {[string match $frame_b_pattern $name]} {
+        dict lappend frames b $name
+    } else {
+        fail "macro $name belongs to neither frame"
+    }
+}
+foreach frame {a b} {
+    if {![dict exists $frames $frame] || [llength [dict get $frames $frame]] != 4} {
+        fail "frame $frame does not have four banks"
+    }
+}
+set master [[[$block findInst [lindex [dict get $frames a] 0]] getMaster] getName]
+set macro_width [expr {[[[ord::get_db] findMaster $master] getWidth] / double($micron)}]
+set macro_height [expr {[[[ord::get_db] findMaster $master] getHeight] / double($micron)}]
+
+# Place each frame as two mirrored pairs, pins facing a shared channel: frame A west, frame B east.
+# Banks 0 and 1 of a frame form the upper pair, banks 2 and 3 the lower one.
+set pair_width [expr {2 * $macro_width + $pin_channel}]
+set lower_y [expr {$core_margin + $south_band}]
+set upper_y [snap [expr {$lower_y + $macro_height + $middle_gap}] 0.27]
+set columns [dict create \
+    a [list [expr {$core_margin + $edge_column}] [expr {$core_margin + $edge_column + $macro_width + $pin_channel}]] \
+    b [list [expr {$core_margin + $core_width - $edge_column - $pair_width}] [expr {$core_margin + $core_width - $edge_column - $macro_width}]]]
+foreach frame {a b} {
+    set banks [lsort -dictionary [dict get $frames $frame]]
+    lassign [dict get $columns $frame] west_x east_x
+    foreach name $banks y [list $upper_y $upper_y $lower_y $lower_y] x [list $west_x $east_x $west_x $east_x] orient {MY R0 MY R0} {
+        place_macro -macro_name $name -location [list [snap $x 0.054] $y] -orientation $orient
+        [$block findInst $name] setPlacementStatus FIRM
+        log_step "frame [string toupper $frame] bank $name at [snap $x 0.054] $y $orient"
+    }
+}
+
+# rows and taps around the macros
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.0 -halo_width_y 1.0
+
+source $::env(FLOW_DIR)/mci_lane/pdn.tcl
+
+# Put the pass-through pins at matching heights on both sides, across the middle gap on M4 and M6,
+# then on M6 alone over the macros, clear of the M6 straps.
+set straps [strap_spans M6]
+proc clear_of_straps {y spans} {
+    foreach span $spans {
+        if {$y > [lindex $span 0] - 0.2 && $y < [lindex $span 1] + 0.2} { return 0 }
+    }
+    return 1
+}
+set gap_low [expr {$lower_y + $macro_height + 0.5}]
+set gap_high [expr {$upper_y - 0.5}]
+set middle [expr {($gap_low + $gap_high) / 2}]
+set slots {}
+for {set y $gap_low} {$y < $gap_high} {set y [expr {$y + 0.144}]} {
+    lappend slots [list M4 [expr {floor(($y - 0.012) / 0.048) * 0.048 + 0.012}]]
+}
+set offset 0
+while {[llength $slots] < 4 * $pass_through_group} {
+    foreach side {1 -1} {
+        set y [expr {floor(($middle + $side * $offset - 0.016) / 0.064) * 0.064 + 0.016}]
+        if {[clear_of_straps $y $straps]} { lappend slots [list M6 $y] }
+    }
+    set offset [expr {$offset + 0.128}]
+}
+set slots [lsort -real -index 1 [lrange $slots 0 [expr {4 * $pass_through_group - 1}]]]
+set pin_size 0.048
+for {set bit 0} {$bit < 4 * $pass_through_group} {incr bit} {
+    lassign [lindex $slots $bit] layer y
+    place_pin -pin_name "ptw_in\[$bit\]" -layer $layer -location [list 0 $y] -pin_size [list $pin_size $pin_size]
+    place_pin -pin_name "pte_out\[$bit\]" -layer $layer -location [list $die_width $y] -pin_size [list $pin_size $pin_size]
+}
+log_step "pass-through pins from [format %.2f [lindex $slots 0 1]] to [format %.2f [lindex $slots end 1]] um"
+
+# North edge: load data in the centre with the clock, vectors to the west, load requests to the east.
+set centre [expr {$die_width / 2}]
+set load_west [expr {$centre - $north_load_span / 2}]
+set load_east [expr {$centre + $north_load_span / 2}]
+place_pin -pin_name clk -layer M5 -location [list [snap $centre 0.048] $die_height] -pin_size {0.048 0.048}
+set_io_pin_constraint -pin_names {ld_data[*] ld_valid ld_ready ld_err} -region top:$load_west-$load_east
+set_io_pin_constraint -pin_names {vin_data[*] vin_valid vin_ready rst_n scan_en scan_in[*]} -region top:2-$load_west
+set_io_pin_constraint -pin_names {lreq_valid lreq_ready lreq_addr[*] scan_out[*]} -region top:$load_east-[expr {$die_width - 2}]
+set_io_pin_constraint -pin_names {lo_data[*] lo_valid lo_ready} -region bottom:[expr {$centre - 30}]-[expr {$centre + 30}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# scan flops
+scan_swap scan_en
+global_connect
+
+# Give the occlusion unit a fenced region at the south centre below half density, so the late change has room.
+set occlusion_area 0
+set occlusion_cells {}
+foreach inst [$block getInsts] {
+    if {[string match $occlusion_pattern [$inst getName]]} {
+        set master [$inst getMaster]
+        set occlusion_area [expr {$occlusion_area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+        lappend occlusion_cells $inst
+    }
+}
+if {![llength $occlusion_cells]} { fail "no instance matches $occlusion_pattern" }
+set region_height [expr {$south_band - 2.16}]
+set region_width [snap [expr {$occlusion_area / $occlusion_density / $region_height}] 0.054]
+set region_x [snap [expr {$centre - $region_width / 2}] 0.054]
+set region_y [expr {$core_margin + 1.08}]
+set region [odb::dbRegion_create $block occlusion]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($region_x * $micron)}] [expr {round($region_y * $micron)}] \
+    [expr {round(($region_x + $region_width) * $micron)}] [expr {round(($region_y + $region_height) * $micron)}]
+set group [odb::dbGroup_create $region occlusion]
+foreach inst $occlusion_cells { $group addInst $inst }
+log_step "occlusion region [format %.1f $region_width] x [format %.1f $region_height] um for [llength $occlusion_cells] cells of [format %.0f $occlusion_area] um2"
+
+check_macros
+check_supplies
+save_stage 2_floorplan

@@ -1,0 +1,36 @@
+# Lane settings
+
+# outline, derived in doc/floorplan.rst
+set core_width 140.40
+set core_height 129.87
+set core_margin 1.08
+
+# macro columns and rows
+set edge_column 8.0
+set pin_channel 18.0
+set south_band 24.03
+set middle_gap 13.77
+
+# frame store instances
+set frame_a_pattern *frame_a*
+set frame_b_pattern *frame_b*
+
+# occlusion region
+set occlusion_pattern u_occlusion*
+set occlusion_density 0.45
+
+# pins
+set north_load_span 90.0
+set pass_through_group 74
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+
+# placement
+set place_density 0.60
+set routing_layers M2-M6
+set scan_chains 4
+set sync_first_stage *stage1*
