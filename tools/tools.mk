@@ -6,9 +6,11 @@ SYNTH_RUN = gatesyn --run-record $(1)/run-record.json tools/synth.tcl
 # place and route; a script runs once and exits
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
-# equivalence of a netlist with the RTL
-EQUIV_REF = gatesyn ref
-EQUIV_RUN = eqcheck --config
+# equivalence of a netlist with the RTL: TOP NETLIST WORK STAGES THREADS -- LIBS -- RTL
+EQUIV_RUN = tools/equiv.sh
+
+# sign-off command
+SIGNOFF = signoff
 
 # simulator
 SIM_RUN = poppy sim
