@@ -40,7 +40,7 @@ pnr_env = BLOCK=$(1) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLA
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
-.PHONY: all lane-synth lane-floorplan lane-place top-synth top-floorplan top-place FORCE
+.PHONY: all lane-synth lane-floorplan lane-place lane-check lane-check-case lane-eqcheck lane-early FORCE
 all: lane-place top-floorplan
 
 # lane stages
@@ -80,5 +80,31 @@ $(LANE)/3_place.odb: $(LANE)/place.stamp
 	    || (tail -20 $(LANE)/logs/place.log; exit 1)
 	@$(PNR_LOG_CHECK) $(LANE)/logs/place.log
 	@grep -h "3_place: wns" $(LANE)/logs/place.log
+
+# checks of the placed lane
+floorplan_check = BLOCK=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CHECK_MACRO_LEFS="$(MACRO_LEFS) $(3)" CHECK_DEF=$(2) \
+    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+lane-check: $(LANE)/3_place.odb
+	@echo "floorplan and scan check of mci_lane"
+	@$(call floorplan_check,mci_lane,$(LANE)/3_place.def) > $(LANE)/logs/check.log 2>&1 \
+	    || (grep -E "^FAIL|CHECK FAIL" $(LANE)/logs/check.log; exit 1)
+	@tail -1 $(LANE)/logs/check.log
+
+# The check must reject a lane whose frame A bank is turned away from its channel.
+lane-check-case: $(LANE)/3_place.odb
+	@echo "floorplan check on a turned macro, which it must reject"
+	@sed -f tests/cases/check_floorplan/turned_macro.sed $(LANE)/3_place.def > $(LANE)/turned_macro.def
+	@if $(call floorplan_check,mci_lane,$(LANE)/turned_macro.def) > $(LANE)/logs/check_case.log 2>&1; then \
+	    echo "FAIL: the check passed a turned macro"; exit 1; fi
+	@grep -q "^FAIL: .* face their shared channel" $(LANE)/logs/check_case.log \
+	    || (echo "FAIL: the check failed for another reason"; tail -3 $(LANE)/logs/check_case.log; exit 1)
+	@echo "pass: the turned macro was rejected"
+
+lane-eqcheck: $(LANE)/3_place.odb
+	@$(EQUIV_RUN) mci_lane $(LANE)/3_place.v $(LANE)/eqcheck $(LANE)/synth/stages $(THREADS) -- $(SLOW_LIBS) -- $(LANE_RTL)
+
+lane-early: $(LANE)/3_place.odb
+	$(SIGNOFF) run signoff/mci_lane.toml --early $(LANE)/3_place.def
 
 FORCE:

@@ -34,3 +34,15 @@ set place_density 0.60
 set routing_layers M2-M6
 set scan_chains 4
 set sync_first_stage *stage1*
+
+# targets that scripts/check_floorplan.tcl holds the layout to
+set min_utilization 0.50
+set max_utilization 0.60
+set max_layer M6
+set supply_pin_layer M6
+set pin_sides {
+    ptw_in* west
+    pte_out* east
+    lo_* south
+    * north
+}
