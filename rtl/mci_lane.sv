@@ -37,4 +37,461 @@ module mci_lane #(
     output logic [3:0]   scan_out
 );
 
+    localparam int SCALE_LATENCY    = 4;
+    localparam int BILINEAR_LATENCY = 3;
+    localparam int POSITION_W       = 15;
+
+    // Side band of a candidate: column_last, cand, sof, sos, t_dis, t_key, phase
+    localparam int TAG_W  = 29;
+    localparam int SIDE_W = POSITION_W + 8 + TAG_W;
+
+    // ------------------------------------------------------------------
+    // Control
+
+    logic [1:0]        tile_valid;
+    logic [1:0][2:0]   tile_seq;
+    logic [1:0]        tile_new_epoch;
+    logic [1:0][7:0]   tile_x;
+    logic [1:0][7:0]   tile_y;
+    logic [1:0][12:0]  tile_base_x;
+    logic [1:0][11:0]  tile_base_y;
+    logic [1:0][5:0]   tile_phase;
+    logic [1:0][33:0]  tile_frame_a;
+    logic [1:0][33:0]  tile_frame_b;
+    logic [1:0][13:0]  tile_stride;
+    logic [1:0][7:0]   tile_width;
+    logic [1:0][7:0]   tile_height;
+    logic [6:0]        fetch_seq;
+    logic              fetch_ready;
+    logic [3:0]        free_count;
+    logic              pair_done;
+    logic [1:0]        slot;
+    logic              scale_valid;
+    logic [12:0]       base_x;
+    logic [11:0]       base_y;
+    logic [6:0]        prim_dx;
+    logic [5:0]        prim_dy;
+    logic [6:0]        back_dx;
+    logic [5:0]        back_dy;
+    logic              cand;
+    logic [5:0]        phase;
+    logic [11:0]       pos_x;
+    logic [11:0]       pos_y;
+    logic [11:0]       last_col;
+    logic [11:0]       last_line;
+    logic              column_last;
+    logic              sof;
+    logic              sos;
+    logic [7:0]        t_dis;
+    logic [10:0]       t_key;
+
+    mci_lane_ctrl u_ctrl (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .vin_data       (vin_data),
+        .vin_valid      (vin_valid),
+        .vin_ready      (vin_ready),
+        .tile_valid     (tile_valid),
+        .tile_seq       (tile_seq),
+        .tile_new_epoch (tile_new_epoch),
+        .tile_x         (tile_x),
+        .tile_y         (tile_y),
+        .tile_base_x    (tile_base_x),
+        .tile_base_y    (tile_base_y),
+        .tile_phase     (tile_phase),
+        .tile_frame_a   (tile_frame_a),
+        .tile_frame_b   (tile_frame_b),
+        .tile_stride    (tile_stride),
+        .tile_width     (tile_width),
+        .tile_height    (tile_height),
+        .fetch_seq      (fetch_seq),
+        .fetch_ready    (fetch_ready),
+        .free_count     (free_count),
+        .pair_done      (pair_done),
+        .slot           (slot),
+        .scale_valid    (scale_valid),
+        .base_x         (base_x),
+        .base_y         (base_y),
+        .prim_dx        (prim_dx),
+        .prim_dy        (prim_dy),
+        .back_dx        (back_dx),
+        .back_dy        (back_dy),
+        .cand           (cand),
+        .phase          (phase),
+        .pos_x          (pos_x),
+        .pos_y          (pos_y),
+        .last_col       (last_col),
+        .last_line      (last_line),
+        .column_last    (column_last),
+        .sof            (sof),
+        .sos            (sos),
+        .t_dis          (t_dis),
+        .t_key          (t_key)
+    );
+
+    // ------------------------------------------------------------------
+    // Window manager
+
+    logic       column_retired;
+    logic [1:0] busy_a;
+    logic [1:0] busy_b;
+    logic [1:0] done_a;
+    logic [1:0] done_b;
+    logic       load_a;
+    logic       load_b;
+    logic [4:0] load_row;
+    logic [1:0] load_group;
+
+    mci_window_mgr u_window (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .tile_valid     (tile_valid),
+        .tile_seq       (tile_seq),
+        .tile_new_epoch (tile_new_epoch),
+        .tile_x         (tile_x),
+        .tile_y         (tile_y),
+        .tile_base_x    (tile_base_x),
+        .tile_base_y    (tile_base_y),
+        .tile_phase     (tile_phase),
+        .tile_frame_a   (tile_frame_a),
+        .tile_frame_b   (tile_frame_b),
+        .tile_stride    (tile_stride),
+        .tile_width     (tile_width),
+        .tile_height    (tile_height),
+        .fetch_seq      (fetch_seq),
+        .fetch_ready    (fetch_ready),
+        .column_retired (column_retired),
+        .lreq_valid     (lreq_valid),
+        .lreq_ready     (lreq_ready),
+        .lreq_addr      (lreq_addr),
+        .ld_valid       (ld_valid),
+        .ld_ready       (ld_ready),
+        .busy_a         (busy_a),
+        .busy_b         (busy_b),
+        .done_a         (done_a),
+        .done_b         (done_b),
+        .load_a         (load_a),
+        .load_b         (load_b),
+        .load_row       (load_row),
+        .load_group     (load_group)
+    );
+
+    // ------------------------------------------------------------------
+    // Vector scaling
+
+    logic              scaled_valid;
+    logic [TAG_W-1:0]  scaled_tag;
+    logic [7:0]        disagreement;
+    logic [11:0]       a_col;
+    logic              a_col_edge;
+    logic [11:0]       a_line;
+    logic              a_line_edge;
+    logic [4:0]        a_x0;
+    logic [5:0]        a_x1;
+    logic [3:0]        a_fy;
+    logic [11:0]       b_col;
+    logic              b_col_edge;
+    logic [11:0]       b_line;
+    logic              b_line_edge;
+    logic [4:0]        b_x0;
+    logic [5:0]        b_x1;
+    logic [3:0]        b_fy;
+
+    mci_vec_scale #(
+        .TAG_W   (TAG_W),
+        .LATENCY (SCALE_LATENCY)
+    ) u_vec_scale (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .in_valid     (scale_valid),
+        .base_x       (base_x),
+        .base_y       (base_y),
+        .prim_dx      (prim_dx),
+        .prim_dy      (prim_dy),
+        .back_dx      (back_dx),
+        .back_dy      (back_dy),
+        .cand         (cand),
+        .phase        (phase),
+        .pos_x        (pos_x),
+        .pos_y        (pos_y),
+        .last_col     (last_col),
+        .last_line    (last_line),
+        .tag_in       ({column_last, cand, sof, sos, t_dis, t_key, phase}),
+        .out_valid    (scaled_valid),
+        .tag_out      (scaled_tag),
+        .disagreement (disagreement),
+        .a_col        (a_col),
+        .a_col_edge   (a_col_edge),
+        .a_line       (a_line),
+        .a_line_edge  (a_line_edge),
+        .a_x0         (a_x0),
+        .a_x1         (a_x1),
+        .a_fy         (a_fy),
+        .b_col        (b_col),
+        .b_col_edge   (b_col_edge),
+        .b_line       (b_line),
+        .b_line_edge  (b_line_edge),
+        .b_x0         (b_x0),
+        .b_x1         (b_x1),
+        .b_fy         (b_fy)
+    );
+
+    // The window holds 32 pair-columns and 32 lines, so the store takes
+    // only the low bits of each position
+    logic unused_position;
+
+    assign unused_position = ^{a_col[11:5], a_line[11:5], b_col[11:5], b_line[11:5]};
+
+    // ------------------------------------------------------------------
+    // Frame stores; the store's bank cycle trails the issue by the scaling
+    // latency, so its write slots are shifted by the same amount
+
+    logic write_slot;
+
+    assign write_slot = (2'(slot - 2'(SCALE_LATENCY)) >= 2'd2);
+
+    logic              stored_a_valid;
+    logic [63:0]       a_w00;
+    logic [63:0]       a_w01;
+    logic [63:0]       a_w10;
+    logic [63:0]       a_w11;
+    logic [SIDE_W-1:0] stored_a_side;
+
+    mci_frame_store #(.SIDE_W(SIDE_W)) u_store_a (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .load_valid (load_a),
+        .load_data  (ld_data),
+        .load_err   (ld_err),
+        .load_row   (load_row),
+        .load_group (load_group),
+        .entry_busy (busy_a),
+        .beat_done  (done_a),
+        .write_slot (write_slot),
+        .in_valid   (scaled_valid),
+        .col        (a_col[4:0]),
+        .col_edge   (a_col_edge),
+        .line       (a_line[4:0]),
+        .line_edge  (a_line_edge),
+        .side_in    ({a_x0, a_x1, a_fy, disagreement, scaled_tag}),
+        .out_valid  (stored_a_valid),
+        .w00        (a_w00),
+        .w01        (a_w01),
+        .w10        (a_w10),
+        .w11        (a_w11),
+        .side_out   (stored_a_side)
+    );
+
+    logic                  stored_b_valid;
+    logic [63:0]           b_w00;
+    logic [63:0]           b_w01;
+    logic [63:0]           b_w10;
+    logic [63:0]           b_w11;
+    logic [POSITION_W-1:0] stored_b_side;
+
+    mci_frame_store #(.SIDE_W(POSITION_W)) u_store_b (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .load_valid (load_b),
+        .load_data  (ld_data),
+        .load_err   (ld_err),
+        .load_row   (load_row),
+        .load_group (load_group),
+        .entry_busy (busy_b),
+        .beat_done  (done_b),
+        .write_slot (write_slot),
+        .in_valid   (scaled_valid),
+        .col        (b_col[4:0]),
+        .col_edge   (b_col_edge),
+        .line       (b_line[4:0]),
+        .line_edge  (b_line_edge),
+        .side_in    ({b_x0, b_x1, b_fy}),
+        .out_valid  (stored_b_valid),
+        .w00        (b_w00),
+        .w01        (b_w01),
+        .w10        (b_w10),
+        .w11        (b_w11),
+        .side_out   (stored_b_side)
+    );
+
+    // Both stores run in step
+    logic unused_stored_b_valid;
+
+    assign unused_stored_b_valid = stored_b_valid;
+
+    // A column retires when its last background read leaves the banks
+    logic [TAG_W-1:0] stored_tag;
+
+    assign stored_tag     = stored_a_side[TAG_W-1:0];
+    assign column_retired = stored_a_valid && stored_tag[TAG_W-1] && stored_tag[TAG_W-2];
+
+    // ------------------------------------------------------------------
+    // Bilinear interpolation, with the side band delayed alongside
+
+    logic        interp_a_valid;
+    logic [62:0] interp_a;
+    logic        interp_b_valid;
+    logic [62:0] interp_b;
+
+    mci_bilinear #(.LATENCY(BILINEAR_LATENCY)) u_bilinear_a (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .in_valid   (stored_a_valid),
+        .w00        (a_w00),
+        .w01        (a_w01),
+        .w10        (a_w10),
+        .w11        (a_w11),
+        .x0         (stored_a_side[SIDE_W-1 -: 5]),
+        .x1         (stored_a_side[SIDE_W-6 -: 6]),
+        .fy         (stored_a_side[SIDE_W-12 -: 4]),
+        .out_valid  (interp_a_valid),
+        .out_interp (interp_a)
+    );
+
+    mci_bilinear #(.LATENCY(BILINEAR_LATENCY)) u_bilinear_b (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .in_valid   (stored_a_valid),
+        .w00        (b_w00),
+        .w01        (b_w01),
+        .w10        (b_w10),
+        .w11        (b_w11),
+        .x0         (stored_b_side[14:10]),
+        .x1         (stored_b_side[9:4]),
+        .fy         (stored_b_side[3:0]),
+        .out_valid  (interp_b_valid),
+        .out_interp (interp_b)
+    );
+
+    logic unused_interp_b_valid;
+
+    assign unused_interp_b_valid = interp_b_valid;
+
+    localparam int CARRY_W = 8 + TAG_W;
+
+    logic [CARRY_W-1:0] carry      [BILINEAR_LATENCY + 1];
+    logic               carry_valid [BILINEAR_LATENCY + 1];
+
+    assign carry[0]       = stored_a_side[CARRY_W-1:0];
+    assign carry_valid[0] = stored_a_valid;
+
+    for (genvar stage = 1; stage <= BILINEAR_LATENCY; stage++) begin : g_carry
+        logic               stage_clk;
+        logic [CARRY_W-1:0] value;
+
+        mci_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (carry_valid[stage - 1]),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk)
+        );
+
+        always_ff @(posedge stage_clk) begin
+            value <= carry[stage - 1];
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                carry_valid[stage] <= 1'b0;
+            end else begin
+                carry_valid[stage] <= carry_valid[stage - 1];
+            end
+        end
+
+        assign carry[stage] = value;
+    end
+
+    logic [CARRY_W-1:0] interp_side;
+    logic [7:0]         interp_disagreement;
+    logic [TAG_W-1:0]   interp_tag;
+
+    assign interp_side         = carry[BILINEAR_LATENCY];
+    assign interp_disagreement = interp_side[CARRY_W-1 -: 8];
+    assign interp_tag          = interp_side[TAG_W-1:0];
+
+    // ------------------------------------------------------------------
+    // Occlusion and blend
+
+    logic        occluded_valid;
+    logic [62:0] sel_a;
+    logic [62:0] sel_b;
+    logic [6:0]  weight;
+    logic        occ;
+    logic        err;
+    logic        occluded_sof;
+    logic        occluded_sos;
+
+    mci_occlusion u_occlusion (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .in_valid     (interp_a_valid),
+        .in_cand      (interp_tag[TAG_W-2]),
+        .interp_a     (interp_a),
+        .interp_b     (interp_b),
+        .disagreement (interp_disagreement),
+        .phase        (interp_tag[5:0]),
+        .t_dis        (interp_tag[24:17]),
+        .t_key        (interp_tag[16:6]),
+        .sof          (interp_tag[26]),
+        .sos          (interp_tag[25]),
+        .out_valid    (occluded_valid),
+        .sel_a        (sel_a),
+        .sel_b        (sel_b),
+        .weight       (weight),
+        .occ          (occ),
+        .err          (err),
+        .sof_out      (occluded_sof),
+        .sos_out      (occluded_sos)
+    );
+
+    logic [65:0] out_word;
+
+    mci_blend u_blend (
+        .clk       (clk),
+        .scan_en   (scan_en),
+        .in_valid  (occluded_valid),
+        .sel_a     (sel_a),
+        .sel_b     (sel_b),
+        .weight    (weight),
+        .occ       (occ),
+        .err       (err),
+        .sof       (occluded_sof),
+        .sos       (occluded_sos),
+        .out_valid (pair_done),
+        .out_word  (out_word)
+    );
+
+    // ------------------------------------------------------------------
+    // Output buffer
+
+    mci_out_fifo u_out_fifo (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .push_valid (pair_done),
+        .push_data  (out_word),
+        .lo_data    (lo_data),
+        .lo_valid   (lo_valid),
+        .lo_ready   (lo_ready),
+        .free_count (free_count)
+    );
+
+    // ------------------------------------------------------------------
+    // Pass-through
+
+    mci_ptfeed #(.REG_GROUPS(REG_GROUPS)) u_ptfeed (
+        .clk     (clk),
+        .ptw_in  (ptw_in),
+        .pte_out (pte_out)
+    );
+
+    // Scan chains are stitched in the layout
+    logic unused_scan;
+
+    assign unused_scan = ^scan_in;
+    assign scan_out    = 4'd0;
+
 endmodule
