@@ -22,6 +22,7 @@ if {![info exists ::env(MCI_VIEW_SDC)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
+set_load 4 [get_ports pte_out[*]]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -41,8 +42,8 @@ set_output_delay {*}$outside -max 320 [get_ports {lo_data[*] lo_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {lo_data[*] lo_valid}]
 
 # pass-through, group g is bits 74g+73:74g
-# Groups 0 to 2 are registered. Group 3 passes on buffers, and the top moves group g into group g+1 of the next
-# lane, so a registered group may arrive after a feed and leave into one.
+# Groups 0 to 2 are registered and group 3 passes on buffers. The top moves group g into group g+1 of the next
+# lane, so group 0 arrives after the previous lane's feed and group 2 leaves into the next lane's feed.
 proc pt_groups {name groups} {
     set bits {}
     foreach group $groups {
@@ -50,9 +51,10 @@ proc pt_groups {name groups} {
     }
     get_ports $bits
 }
-set_input_delay {*}$outside -max 640 [pt_groups ptw_in {0 1 2}]
-set_input_delay {*}$outside -max 485 [pt_groups ptw_in 3]
+set_input_delay {*}$outside -max 690 [pt_groups ptw_in 0]
+set_input_delay {*}$outside -max 485 [pt_groups ptw_in {1 2 3}]
 set_input_delay {*}$outside -min 0 [get_ports ptw_in[*]]
-set_output_delay {*}$outside -max 640 [pt_groups pte_out {0 1 2}]
-set_output_delay {*}$outside -max 181.75 [pt_groups pte_out 3]
+set_output_delay {*}$outside -max 485 [pt_groups pte_out {0 1}]
+set_output_delay {*}$outside -max 690 [pt_groups pte_out 2]
+set_output_delay {*}$outside -max 131.75 [pt_groups pte_out 3]
 set_output_delay {*}$outside -min 0 [get_ports pte_out[*]]
