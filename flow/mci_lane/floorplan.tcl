@@ -92,10 +92,12 @@ while {[llength $slots] < 4 * $pass_through_group} {
     }
     set offset [expr {$offset + 0.128}]
 }
+# Interleave the four groups slot by slot, so the top's rotation of groups between lanes jogs each wire by a few slots.
 set slots [lsort -real -index 1 [lrange $slots 0 [expr {4 * $pass_through_group - 1}]]]
 set pin_size 0.048
-for {set bit 0} {$bit < 4 * $pass_through_group} {incr bit} {
-    lassign [lindex $slots $bit] layer y
+for {set slot 0} {$slot < 4 * $pass_through_group} {incr slot} {
+    set bit [expr {($slot % 4) * $pass_through_group + $slot / 4}]
+    lassign [lindex $slots $slot] layer y
     place_pin -pin_name "ptw_in\[$bit\]" -layer $layer -location [list 0 $y] -pin_size [list $pin_size $pin_size]
     place_pin -pin_name "pte_out\[$bit\]" -layer $layer -location [list $die_width $y] -pin_size [list $pin_size $pin_size]
 }
@@ -105,7 +107,7 @@ log_step "pass-through pins from [format %.2f [lindex $slots 0 1]] to [format %.
 set centre [expr {$die_width / 2}]
 set load_west [expr {$centre - $north_load_span / 2}]
 set load_east [expr {$centre + $north_load_span / 2}]
-place_pin -pin_name clk -layer M5 -location [list [snap $centre 0.048] $die_height] -pin_size {0.048 0.048}
+set_io_pin_constraint -pin_names clk -region top:[expr {$centre - 1}]-[expr {$centre + 1}]
 set_io_pin_constraint -pin_names {ld_data[*] ld_valid ld_ready ld_err} -region top:$load_west-$load_east
 set_io_pin_constraint -pin_names {vin_data[*] vin_valid vin_ready rst_n scan_en scan_in[*]} -region top:2-$load_west
 set_io_pin_constraint -pin_names {lreq_valid lreq_ready lreq_addr[*] scan_out[*]} -region top:$load_east-[expr {$die_width - 2}]

@@ -1,19 +1,19 @@
 # Lane settings
 
 # outline, derived in doc/floorplan.rst
-set core_width 140.40
+set core_width 172.80
 set core_height 129.87
 set core_margin 1.08
 
 # macro columns and rows
-set edge_column 8.0
-set pin_channel 18.0
+set edge_column 10.0
+set pin_channel 28.0
 set south_band 24.03
 set middle_gap 13.77
 
 # frame store instances
-set frame_a_pattern *frame_a*
-set frame_b_pattern *frame_b*
+set frame_a_pattern u_store_a.*
+set frame_b_pattern u_store_b.*
 
 # occlusion region
 set occlusion_pattern u_occlusion*
