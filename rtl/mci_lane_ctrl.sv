@@ -64,9 +64,12 @@ module mci_lane_ctrl (
     // ------------------------------------------------------------------
     // Vector queue, packed: kind and 43 payload bits
 
+    logic        staged_valid;
+    logic [44:0] staged_word;
     logic [2:0]  in_kind;
     logic [3:0]  in_index;
     logic        in_keep;
+    logic        in_origin;
     logic [44:0] in_word;
     logic        push;
     logic        pop;
@@ -76,15 +79,17 @@ module mci_lane_ctrl (
     logic [5:0]  queue_next;
     logic [44:0] queue_word [QUEUE_DEPTH];
 
-    assign in_kind  = vin_data[63:61];
-    assign in_index = vin_data[57:54];
+    assign in_kind   = vin_data[63:61];
+    assign in_index  = vin_data[57:54];
+    assign in_origin = (vin_data[57:42] == 16'd0);
 
     // The channel field only steers words in the distributor
     logic unused_channel;
 
     assign unused_channel = ^vin_data[60:58];
 
-    // Keep configuration words 0 to 4, tile headers and block words
+    // Keep configuration words 0 to 4, tile headers and block words; a
+    // header also notes whether it is tile (0, 0)
     always_comb begin
         in_keep = 1'b0;
         in_word = '0;
@@ -95,7 +100,7 @@ module mci_lane_ctrl (
             end
             3'd1: begin
                 in_keep = 1'b1;
-                in_word = {KIND_HEADER, 2'd0, vin_data[57:17]};
+                in_word = {KIND_HEADER, 1'b0, in_origin, vin_data[57:17]};
             end
             3'd2: begin
                 in_keep = 1'b1;
@@ -107,7 +112,30 @@ module mci_lane_ctrl (
         endcase
     end
 
-    assign push       = vin_valid && vin_ready && in_keep;
+    // Stage each word in a register, because the port leaves too little
+    // of the cycle to count it
+    logic staged_clk;
+
+    mci_clock_gate u_gate_staged (
+        .clk         (clk),
+        .enable      (vin_valid && vin_ready),
+        .test_enable (scan_en),
+        .gated_clk   (staged_clk)
+    );
+
+    always_ff @(posedge staged_clk) begin
+        staged_word <= in_word;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            staged_valid <= 1'b0;
+        end else begin
+            staged_valid <= vin_valid && vin_ready && in_keep;
+        end
+    end
+
+    assign push       = staged_valid;
     assign queue_next = queue_count + 6'(push) - 6'(pop);
 
     always_ff @(posedge clk) begin
@@ -124,7 +152,9 @@ module mci_lane_ctrl (
                 queue_read <= queue_read + 5'd1;
             end
             queue_count <= queue_next;
-            vin_ready   <= (queue_next != 6'(QUEUE_DEPTH));
+            // Leave room for a word that may be taken in this cycle; the
+            // pop is left out to keep the head decode off this path
+            vin_ready   <= (7'(queue_count) + 7'(push) + 7'(vin_ready)) < 7'(QUEUE_DEPTH);
         end
     end
 
@@ -141,7 +171,7 @@ module mci_lane_ctrl (
         logic [44:0] word;
 
         always_ff @(posedge entry_clk) begin
-            word <= in_word;
+            word <= staged_word;
         end
 
         assign queue_word[index] = word;
@@ -291,7 +321,7 @@ module mci_lane_ctrl (
 
         always_ff @(posedge header_clk) begin
             seq               <= next_seq;
-            new_epoch         <= config_moved || (header_x == 8'd0 && header_y == 8'd0);
+            new_epoch         <= config_moved || head[41];
             x                 <= header_x;
             y                 <= header_y;
             vector_x          <= head[24:12];

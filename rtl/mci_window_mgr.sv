@@ -58,6 +58,9 @@ module mci_window_mgr #(
     logic [5:0]             multiplier;
     logic signed [21:0]     product_x;
     logic signed [21:0]     product_y;
+    logic signed [21:0]     scaled_x   [2];
+    logic signed [21:0]     scaled_y   [2];
+    logic signed [21:0]     spread     [4];
     logic signed [21:0]     numerator  [2][4];
     logic signed [13:0]     raw_first  [2][2];
     logic signed [13:0]     raw_last   [2][2];
@@ -127,7 +130,7 @@ module mci_window_mgr #(
                 setup_step  <= 4'd0;
             end else if (setup_busy) begin
                 setup_step <= setup_step + 4'd1;
-                if (setup_step == 4'd9) begin
+                if (setup_step == 4'd10) begin
                     setup_busy              <= 1'b0;
                     setup_done[setup_entry] <= tile_valid[setup_entry];
                 end
@@ -154,19 +157,31 @@ module mci_window_mgr #(
                 multiplicand_y <= multiplicand_y <<< 1;
                 multiplier     <= multiplier >> 1;
             end
-            // Rounded offsets of the extreme candidates, times 16
+            // Base vector scaled for each frame, times 16, and the
+            // rounded candidate spread
             4'd7: begin
-                numerator[0][0] <= -product_y - phase_28 + 22'sd8;
-                numerator[0][1] <= -product_y + phase_28 + 22'sd8;
-                numerator[0][2] <= -product_x - phase_60 + 22'sd8;
-                numerator[0][3] <= -product_x + phase_60 + 22'sd8;
-                numerator[1][0] <= (22'(setup_base_y) <<< 6) - product_y + phase_28 - 22'sd1784;
-                numerator[1][1] <= (22'(setup_base_y) <<< 6) - product_y - phase_28 + 22'sd1800;
-                numerator[1][2] <= (22'(setup_base_x) <<< 6) - product_x + phase_60 - 22'sd3832;
-                numerator[1][3] <= (22'(setup_base_x) <<< 6) - product_x - phase_60 + 22'sd3848;
+                scaled_y[0] <= -product_y;
+                scaled_x[0] <= -product_x;
+                scaled_y[1] <= (22'(setup_base_y) <<< 6) - product_y;
+                scaled_x[1] <= (22'(setup_base_x) <<< 6) - product_x;
+                spread[0]   <= 22'sd8 - phase_28;
+                spread[1]   <= 22'sd8 + phase_28;
+                spread[2]   <= 22'sd8 - phase_60;
+                spread[3]   <= 22'sd8 + phase_60;
+            end
+            // Offsets of the extreme candidates; frame B scales by 64 - phase
+            4'd8: begin
+                numerator[0][0] <= scaled_y[0] + spread[0];
+                numerator[0][1] <= scaled_y[0] + spread[1];
+                numerator[0][2] <= scaled_x[0] + spread[2];
+                numerator[0][3] <= scaled_x[0] + spread[3];
+                numerator[1][0] <= scaled_y[1] + spread[1] - 22'sd1792;
+                numerator[1][1] <= scaled_y[1] + spread[0] + 22'sd1792;
+                numerator[1][2] <= scaled_x[1] + spread[3] - 22'sd3840;
+                numerator[1][3] <= scaled_x[1] + spread[2] + 22'sd3840;
             end
             // Unclipped first and last line and column
-            4'd8: begin
+            4'd9: begin
                 for (int frame = 0; frame < 2; frame++) begin
                     raw_first[frame][0] <= setup_line0 + 14'(numerator[frame][0] >>> 8);
                     raw_last[frame][0]  <= setup_line0 + 14'sd16 + 14'(numerator[frame][1] >>> 8);
@@ -179,7 +194,7 @@ module mci_window_mgr #(
             // Clip to the frame; the lower neighbour of a position clamped
             // to line or column 0 is still read, so the last line and
             // column are at least 1
-            4'd9: begin
+            4'd10: begin
                 for (int frame = 0; frame < 2; frame++) begin
                     line_low[setup_entry][frame]    <= clamp_to(raw_first[frame][0], setup_last_line, 1'b0);
                     line_high[setup_entry][frame]   <= clamp_to(raw_last[frame][0], setup_last_line, 1'b1);
@@ -310,6 +325,7 @@ module mci_window_mgr #(
         typedef enum logic [2:0] {
             WAIT_TILE,
             CHECK,
+            MEASURE,
             DECIDE,
             START,
             MULTIPLY,
@@ -343,6 +359,10 @@ module mci_window_mgr #(
         logic        above;
         logic [11:0] union_low;
         logic [11:0] union_high;
+        logic [11:0] below_end;
+        logic [11:0] above_start;
+        logic [11:0] union_gap_low;
+        logic [11:0] union_gap_high;
         logic [3:0]  last_reader;
         logic [3:0]  covered;
         logic        covers;
@@ -520,6 +540,9 @@ module mci_window_mgr #(
                         end
                     end
                     CHECK: begin
+                        state <= MEASURE;
+                    end
+                    MEASURE: begin
                         state <= DECIDE;
                     end
                     DECIDE: begin
@@ -554,9 +577,6 @@ module mci_window_mgr #(
                             end
                         end
                     end
-                    default: begin
-                        state <= WAIT_TILE;
-                    end
                 endcase
             end
         end
@@ -569,6 +589,14 @@ module mci_window_mgr #(
                 union_high <= (tile_high > slot_high[slot]) ? tile_high : slot_high[slot];
                 below      <= tile_low < slot_low[slot];
                 above      <= tile_high > slot_high[slot];
+
+                // Ends of the missing intervals when the tile range replaces the slot's
+                below_end   <= (tile_high < slot_low[slot]) ? tile_high : slot_low[slot] - 12'd1;
+                above_start <= (tile_low > slot_high[slot]) ? tile_low : slot_high[slot] + 12'd1;
+
+                // Ends of the missing intervals when the two ranges are joined
+                union_gap_low  <= slot_low[slot] - 12'd1;
+                union_gap_high <= slot_high[slot] + 12'd1;
 
                 if (group == frame_last_group || last_reader_raw > 14'sd15) begin
                     last_reader <= 4'd15;
@@ -591,24 +619,23 @@ module mci_window_mgr #(
         logic [11:0] union_span;
 
         assign union_span = union_high - union_low;
-        assign fits       = match && (union_span < 12'd32);
+
+        always_ff @(posedge clk) begin
+            if (state == MEASURE) begin
+                fits <= match && (union_span < 12'd32);
+            end
+        end
 
         // Line intervals still to load
         always_ff @(posedge clk) begin
             if (take_slot) begin
-                if (fits) begin
+                if (match) begin
+                    // A fitting range also fills any gap next to the slot's lines
                     first_valid  <= below;
                     first_low    <= tile_low;
-                    first_high   <= slot_low[slot] - 12'd1;
+                    first_high   <= fits ? union_gap_low : below_end;
                     second_valid <= above;
-                    second_low   <= slot_high[slot] + 12'd1;
-                    second_high  <= tile_high;
-                end else if (match) begin
-                    first_valid  <= below;
-                    first_low    <= tile_low;
-                    first_high   <= (tile_high < slot_low[slot]) ? tile_high : slot_low[slot] - 12'd1;
-                    second_valid <= above;
-                    second_low   <= (tile_low > slot_high[slot]) ? tile_low : slot_high[slot] + 12'd1;
+                    second_low   <= fits ? union_gap_high : above_start;
                     second_high  <= tile_high;
                 end else begin
                     first_valid  <= 1'b1;
