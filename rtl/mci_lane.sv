@@ -39,6 +39,7 @@ module mci_lane #(
 
     localparam int SCALE_LATENCY    = 4;
     localparam int BILINEAR_LATENCY = 3;
+    localparam int BLEND_LATENCY    = 2;
     localparam int POSITION_W       = 15;
 
     // Side band of a candidate: column_last, cand, sof, sos, t_dis, t_key, phase
@@ -366,9 +367,11 @@ module mci_lane #(
         .out_interp (interp_b)
     );
 
-    logic unused_interp_b_valid;
+    // The interpolators' valid bits are not reset, so the reset side band
+    // valid stands for both and drops pairs caught in a reset
+    logic unused_interp_valid;
 
-    assign unused_interp_b_valid = interp_b_valid;
+    assign unused_interp_valid = interp_a_valid ^ interp_b_valid;
 
     localparam int CARRY_W = 8 + TAG_W;
 
@@ -428,7 +431,7 @@ module mci_lane #(
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .in_valid     (interp_a_valid),
+        .in_valid     (carry_valid[BILINEAR_LATENCY]),
         .in_cand      (interp_tag[TAG_W-2]),
         .interp_a     (interp_a),
         .interp_b     (interp_b),
@@ -449,8 +452,9 @@ module mci_lane #(
     );
 
     logic [65:0] out_word;
+    logic        blended_valid;
 
-    mci_blend u_blend (
+    mci_blend #(.LATENCY(BLEND_LATENCY)) u_blend (
         .clk       (clk),
         .scan_en   (scan_en),
         .in_valid  (occluded_valid),
@@ -461,9 +465,25 @@ module mci_lane #(
         .err       (err),
         .sof       (occluded_sof),
         .sos       (occluded_sos),
-        .out_valid (pair_done),
+        .out_valid (blended_valid),
         .out_word  (out_word)
     );
+
+    // The blend's valid bits are not reset either, so a reset valid runs
+    // beside them and keeps a pair caught in a short reset out of the buffer
+    logic [BLEND_LATENCY:0] blend_shadow;
+
+    assign blend_shadow[0] = occluded_valid;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            blend_shadow[BLEND_LATENCY:1] <= '0;
+        end else begin
+            blend_shadow[BLEND_LATENCY:1] <= blend_shadow[BLEND_LATENCY-1:0];
+        end
+    end
+
+    assign pair_done = blended_valid && blend_shadow[BLEND_LATENCY];
 
     // ------------------------------------------------------------------
     // Output buffer
