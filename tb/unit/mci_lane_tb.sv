@@ -65,8 +65,15 @@ module mci_lane_tb;
 
     string test = "steady";
     int    latency = 100;
+    int    reset_cycles = 1;
     int    errors = 0;
     int    cycle = 0;
+    int    outputs = 0;
+
+    // Outstanding loads of the memory model
+    longint request_address [$];
+    longint request_due     [$];
+    int     requests = 0;
 
     // Source word of a byte address: bits 61:0 from a hash, 63:62 zero
     function automatic logic [63:0] source_word(input longint address);
@@ -153,6 +160,9 @@ module mci_lane_tb;
     // ------------------------------------------------------------------
     // Vector stream
 
+    int sent = 0;
+    int resets = 0;
+
     initial begin
         vin_valid = 1'b0;
         vin_data  = '0;
@@ -162,32 +172,58 @@ module mci_lane_tb;
         end
         if ($value$plusargs("latency=%d", latency)) begin
         end
+        if ($value$plusargs("reset_cycles=%d", reset_cycles)) begin
+        end
         build_stream();
         $display("lane bench: test %s, read latency %0d, %0d tiles", test, latency, TILES);
         repeat (5) @(posedge clk);
         rst_n <= 1'b1;
-        @(posedge clk);
-        while (words.size() != 0) begin
-            vin_valid <= 1'b1;
-            vin_data  <= words[0];
+
+        // Reset in mid-traffic, with loads outstanding, then run again from
+        // the start; the stream is offered in the first cycle after reset
+        if (test == "reset") begin
+            wait (outputs == 700);
             @(posedge clk);
-            if (vin_ready) begin
-                void'(words.pop_front());
+            $display("lane bench: reset at cycle %0d with %0d loads outstanding", cycle, request_address.size());
+            rst_n <= 1'b0;
+            resets++;
+            repeat (reset_cycles) @(posedge clk);
+            rst_n <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            vin_valid <= 1'b0;
+            sent = 0;
+        end else begin
+            if (vin_valid && vin_ready) begin
+                sent++;
+            end
+            vin_valid <= (sent < words.size());
+            if (sent < words.size()) begin
+                vin_data <= words[sent];
             end
         end
-        vin_valid <= 1'b0;
+    end
+
+    // The lane refuses words while in reset
+    always @(posedge clk) begin
+        if (!rst_n && vin_ready) begin
+            $display("FAIL: vector word taken in reset");
+            errors++;
+        end
     end
 
     // ------------------------------------------------------------------
     // Memory: in order, fixed latency plus jitter, random request stalls
 
-    longint request_address [$];
-    longint request_due     [$];
-    int     requests = 0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             lreq_ready <= 1'b0;
+            request_address.delete();
+            request_due.delete();
         end else begin
             lreq_ready <= ($urandom % 4) != 0;
             if (lreq_valid && lreq_ready) begin
@@ -244,6 +280,10 @@ module mci_lane_tb;
     int     reads = 0;
 
     always @(posedge clk) begin
+        if (!rst_n) begin
+            fetches.delete();
+            reads = 0;
+        end
         if (rst_n && dut.u_vec_scale.out_valid) begin
             fetch_t item;
             item.col[0]       = int'(dut.u_vec_scale.a_col);
@@ -301,7 +341,6 @@ module mci_lane_tb;
     // ------------------------------------------------------------------
     // Output: count, start-of-frame and start-of-strip flags, errors
 
-    int outputs = 0;
     int first_output = 0;
     int error_words = 0;
     int longest_gap = 0;
@@ -311,6 +350,9 @@ module mci_lane_tb;
     always @(posedge clk) begin
         if (test == "backpressure") begin
             lo_ready <= ($urandom % 6) == 0;
+        end
+        if (!rst_n) begin
+            outputs = 0;
         end
         if (rst_n && lo_valid && lo_ready) begin
             int  tile;
@@ -360,6 +402,10 @@ module mci_lane_tb;
 
     initial begin
         wait (rst_n);
+        if (test == "reset") begin
+            wait (resets == 1);
+            wait (rst_n);
+        end
         wait (outputs == TILES * 256);
         repeat (20) @(posedge clk);
         $display("lane bench: %0d words, %0d loads, first word at cycle %0d, last at %0d",
