@@ -432,17 +432,22 @@ in orientation R0.
 
 Each load request asks for one beat: one line of one group of eight
 pair-columns of frame A or frame B. The beats come back on ``ld_data`` in the
-order of the lane's requests. ``ld_ready`` is high while the lane's landing
-buffer (two beats) has room, and a lane never requests more than it can
-consume.
+order of the lane's requests. ``ld_ready`` is a register. It is high while
+the landing entry that the next beat needs is free (each frame store has one
+for each line parity) and low for one cycle after each beat, so a lane takes
+at most one beat every two cycles. A lane has at most 32 loads outstanding and
+never requests more than it can consume.
 
 The lane's pass-through registers group ``g`` (bits ``74g+73:74g``) for
 ``g`` below ``REG_GROUPS`` and passes the other groups through on buffers.
 ``REG_GROUPS`` is 3 with eight lanes and 4 with six.
 
 The lane accepts vector words into a queue of 32 words, which holds two tiles
-with their blocks and configuration words. ``vin_ready`` is low while the
-queue is full.
+with their blocks and configuration words. ``vin_ready`` is a register. It
+falls when the queue, counting a word that may be taken in the same cycle,
+would hold 32 words, so it can be low for a cycle before the queue is full.
+Configuration words with an index above 4 are taken and dropped without
+entering the queue.
 
 Reset
 -----

@@ -194,11 +194,16 @@ the candidate bounds:
 
 .. code-block:: text
 
-   lines 16 Ys + (omin_y >> 4)  to  16 Ys + 15 + (omax_y >> 4) + 1, clipped to the frame
+   first line  clip(16 Ys + (omin_y >> 4))
+   last line   min(clip(16 Ys + 15 + (omax_y >> 4)) + 1, H - 1)
 
-where ``omin`` and ``omax`` are the offsets ``oA`` (or ``oB``) of the
-extreme candidates ``base - 28`` and ``base + 28``, and likewise for the
-pair-columns that each output pair-column needs. A group is loaded with the
+where ``clip`` limits a line to the frame, and ``omin`` and ``omax`` are the
+smaller and the larger of the offsets ``oA`` (or ``oB``) of the extreme
+candidates ``base - 28`` and ``base + 28``. The last line is found after the
+clip because the lower neighbour ``r'`` is read even where ``Q`` is clamped
+to line 0. Output pair-column ``X`` likewise needs pair-columns
+``clip(X + (omin_x >> 5))`` to ``min(clip(X + (omax_x >> 5)) + 1, Wp - 1)``,
+with the extreme candidates ``base - 60`` and ``base + 60``. A group is loaded with the
 union of the line ranges of the tiles that read it. A change of base vector
 or of phase therefore loads only the lines and pair-columns that are not yet
 resident, into rows and slots that no pending fetch needs. A group's slots are
@@ -222,12 +227,15 @@ Loads
 ~~~~~
 
 Each beat carries one line of one group of one frame. Its address is
-``base + line x stride + 64 g``. Beats land in a buffer of two beats and are
+``base + line x stride + 64 g``. Each frame store has a landing entry for
+each line parity, so the lane buffers up to four beats, and the beats are
 written in slots 2 and 3. A beat fills four words in each of the two banks of
-its line's parity, so two beats of opposite parity are written together in
-four cycles and two of the same parity in eight. The lane requests lines of
-a frame in alternating parity where it can, and lowers ``ld_ready`` while
-the buffer is full.
+its line's parity, one word per bank in each write slot. Beats of opposite
+parity or of different frames are therefore written together, one every four
+cycles, and two of the same frame and parity take eight. The lane requests
+lines of each frame in alternating parity where it can. ``ld_ready`` is high
+while the entry that the next beat needs is free, and low for one cycle after
+each beat.
 
 Output
 ~~~~~~
