@@ -182,7 +182,7 @@ module mci_lane_tb;
         // Reset in mid-traffic, with loads outstanding, then run again from
         // the start; the stream is offered in the first cycle after reset
         if (test == "reset") begin
-            wait (outputs == 700);
+            wait (outputs >= 700 && request_address.size() != 0);
             @(posedge clk);
             $display("lane bench: reset at cycle %0d with %0d loads outstanding", cycle, request_address.size());
             rst_n <= 1'b0;
