@@ -1,0 +1,351 @@
+// Tile loader
+
+module mci_tile_loader #(
+    parameter int LANES = mci_pkg::LANES
+) (
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic                   scan_en,
+
+    // lane load requests
+    input  logic [LANES-1:0]       lreq_valid,
+    output logic [LANES-1:0]       lreq_ready,
+    input  logic [LANES-1:0][39:0] lreq_addr,
+
+    // load data to the lanes
+    output logic [LANES-1:0]       ld_valid,
+    input  logic [LANES-1:0]       ld_ready,
+    output logic [511:0]           ld_data,
+    output logic                   ld_err,
+
+    // AXI4 read port
+    output logic [39:0]            axi_araddr,
+    output logic                   axi_arvalid,
+    input  logic                   axi_arready,
+    input  logic [511:0]           axi_rdata,
+    input  logic [1:0]             axi_rresp,
+    input  logic                   axi_rvalid,
+    output logic                   axi_rready
+);
+
+    localparam int LANE_BITS    = $clog2(LANES);
+    localparam int QUEUE_DEPTH  = 128;
+    localparam int QUEUE_BITS   = $clog2(QUEUE_DEPTH);
+    localparam int BUFFER_DEPTH = 8;
+    localparam int BUFFER_BITS  = $clog2(BUFFER_DEPTH);
+    localparam int SPACING      = 3;
+
+    function automatic logic [LANES-1:0] lowest_set(input logic [LANES-1:0] bits);
+        logic below;
+        below = 1'b0;
+        for (int n = 0; n < LANES; n++) begin
+            lowest_set[n] = bits[n] & ~below;
+            below = below | bits[n];
+        end
+    endfunction
+
+    // Hold one request per lane
+    logic [LANES-1:0]       slot_free;
+    logic [LANES-1:0]       slot_take;
+    logic [LANES-1:0]       slot_gclk;
+    logic [LANES-1:0][39:6] slot_addr;
+    logic [LANES-1:0]       grant;
+
+    assign lreq_ready = slot_free;
+    assign slot_take = lreq_valid & slot_free;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slot_free <= '1;
+        end else begin
+            slot_free <= (slot_free & ~lreq_valid) | grant;
+        end
+    end
+
+    // Capture each lane's beat address
+    for (genvar n = 0; n < LANES; n++) begin : g_slot
+        mci_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (slot_take[n]),
+            .test_enable (scan_en),
+            .gated_clk   (slot_gclk[n])
+        );
+
+        logic [39:6] address;
+
+        always_ff @(posedge slot_gclk[n]) begin
+            address <= lreq_addr[n][39:6];
+        end
+
+        assign slot_addr[n] = address;
+    end
+
+    // Arbitrate
+    logic [LANES-1:0]       pending;
+    logic [LANES-1:0][1:0]  age;
+    logic [LANES-1:0]       recent;
+    logic [LANES-1:0]       eligible;
+    logic [LANES-1:0]       eligible_above;
+    logic [LANES-1:0]       above_last;
+    logic [LANES-1:0]       choice;
+    logic                   issue_room;
+    logic                   address_room;
+    logic                   queue_room;
+
+    assign pending = ~slot_free;
+
+    // Pass over a lane granted within SPACING cycles while another lane is pending or was granted as recently
+    for (genvar n = 0; n < LANES; n++) begin : g_eligible
+        assign recent[n] = age[n] != 2'd0;
+        assign eligible[n] = pending[n] & (~recent[n] | (((pending | recent) & ~(LANES'(1) << n)) == '0));
+    end
+
+    // Grant round robin from the lane after the last grant
+    assign eligible_above = eligible & above_last;
+    assign choice = (eligible_above != '0) ? lowest_set(eligible_above) : lowest_set(eligible);
+    assign issue_room = address_room & queue_room;
+    assign grant = issue_room ? choice : '0;
+
+    // Remember the lanes after the last grant
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            above_last <= '1;
+        end else if (grant != '0) begin
+            for (int n = 0; n < LANES; n++) begin
+                above_last[n] <= (grant & ((LANES'(1) << n) - LANES'(1))) != '0;
+            end
+        end
+    end
+
+    // Count down from each lane's grant
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            age <= '0;
+        end else begin
+            for (int n = 0; n < LANES; n++) begin
+                if (grant[n]) begin
+                    age[n] <= 2'(SPACING);
+                end else if (age[n] != 2'd0) begin
+                    age[n] <= age[n] - 2'd1;
+                end
+            end
+        end
+    end
+
+    // Register the grant, then select its address
+    logic [LANES-1:0]     granted;
+    logic                 granted_valid;
+    logic [LANE_BITS-1:0] granted_lane;
+    logic [39:6]          granted_addr;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            granted <= '0;
+            granted_valid <= 1'b0;
+        end else begin
+            granted <= grant;
+            granted_valid <= grant != '0;
+        end
+    end
+
+    always_comb begin
+        granted_lane = '0;
+        granted_addr = '0;
+        for (int n = 0; n < LANES; n++) begin
+            granted_lane = granted_lane | ({LANE_BITS{granted[n]}} & LANE_BITS'(n));
+            granted_addr = granted_addr | ({34{granted[n]}} & slot_addr[n]);
+        end
+    end
+
+    // Queue three addresses, entry 0 on the port
+    logic [2:0]       ar_full;
+    logic [2:0]       ar_shifted;
+    logic [2:0]       ar_load;
+    logic [2:0]       ar_gclk;
+    logic [2:0][39:6] ar_entry;
+    logic             ar_pop;
+
+    assign ar_pop = ar_full[0] & axi_arready;
+    assign ar_shifted = ar_pop ? {1'b0, ar_full[2:1]} : ar_full;
+
+    // Grant only when the queue has room for the granted request as well
+    assign address_room = ~ar_full[2] & ~(ar_full[1] & granted_valid);
+
+    // Shift on a port handshake, append the granted address
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ar_full <= '0;
+        end else if (granted_valid) begin
+            ar_full <= {ar_shifted[1:0], 1'b1};
+        end else begin
+            ar_full <= ar_shifted;
+        end
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_address
+        logic shift_in;
+        logic push_here;
+        logic [39:6] next_addr;
+
+        if (k < 2) begin : g_shift
+            assign shift_in = ar_pop & ar_full[k+1];
+            assign next_addr = shift_in ? ar_entry[k+1] : granted_addr;
+        end else begin : g_last
+            assign shift_in = 1'b0;
+            assign next_addr = granted_addr;
+        end
+
+        if (k == 0) begin : g_first
+            assign push_here = granted_valid & ~ar_shifted[0];
+        end else begin : g_rest
+            assign push_here = granted_valid & ~ar_shifted[k] & ar_shifted[k-1];
+        end
+
+        assign ar_load[k] = shift_in | push_here;
+
+        mci_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (ar_load[k]),
+            .test_enable (scan_en),
+            .gated_clk   (ar_gclk[k])
+        );
+
+        logic [39:6] address;
+
+        always_ff @(posedge ar_gclk[k]) begin
+            address <= next_addr;
+        end
+
+        assign ar_entry[k] = address;
+    end
+
+    assign axi_arvalid = ar_full[0];
+    assign axi_araddr = {ar_entry[0], 6'd0};
+
+    // Queue the lane of every outstanding read, in issue order
+    logic [LANE_BITS-1:0]  lane_queue [QUEUE_DEPTH];
+    logic [QUEUE_BITS-1:0] queue_write;
+    logic [QUEUE_BITS-1:0] queue_read;
+    logic [QUEUE_BITS:0]   queue_count;
+    logic                  beat_take;
+
+    assign beat_take = axi_rvalid & axi_rready;
+    assign queue_room = queue_count < (QUEUE_BITS + 1)'(QUEUE_DEPTH - 1)
+                        | (queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH - 1) & ~granted_valid);
+
+    always_ff @(posedge clk) begin
+        if (granted_valid) begin
+            lane_queue[queue_write] <= granted_lane;
+        end
+    end
+
+    // Count outstanding reads
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            queue_write <= '0;
+            queue_read <= '0;
+            queue_count <= '0;
+        end else begin
+            if (granted_valid) begin
+                queue_write <= queue_write + 1'b1;
+            end
+            if (beat_take) begin
+                queue_read <= queue_read + 1'b1;
+            end
+            if (granted_valid && !beat_take) begin
+                queue_count <= queue_count + 1'b1;
+            end else if (!granted_valid && beat_take) begin
+                queue_count <= queue_count - 1'b1;
+            end
+        end
+    end
+
+    // Write the return buffer straight from the port
+    logic [BUFFER_DEPTH-1:0]                buffer_gclk;
+    logic [BUFFER_DEPTH-1:0][511:0]         buffer_data;
+    logic [BUFFER_DEPTH-1:0]                buffer_err;
+    logic [BUFFER_DEPTH-1:0][LANE_BITS-1:0] buffer_lane;
+    logic [BUFFER_BITS-1:0]                 buffer_write;
+    logic [BUFFER_BITS-1:0]                 buffer_read;
+    logic [BUFFER_BITS:0]                   buffer_count;
+    logic                                   deliver;
+
+    for (genvar k = 0; k < BUFFER_DEPTH; k++) begin : g_buffer
+        mci_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (beat_take && buffer_write == BUFFER_BITS'(k)),
+            .test_enable (scan_en),
+            .gated_clk   (buffer_gclk[k])
+        );
+
+        logic [511:0]         data;
+        logic                 err;
+        logic [LANE_BITS-1:0] lane;
+
+        always_ff @(posedge buffer_gclk[k]) begin
+            data <= axi_rdata;
+            err <= axi_rresp != 2'b00;
+            lane <= lane_queue[queue_read];
+        end
+
+        assign buffer_data[k] = data;
+        assign buffer_err[k] = err;
+        assign buffer_lane[k] = lane;
+    end
+
+    // Track the return buffer and axi_rready
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            buffer_write <= '0;
+            buffer_read <= '0;
+            buffer_count <= '0;
+            axi_rready <= 1'b0;
+        end else begin
+            if (beat_take) begin
+                buffer_write <= buffer_write + 1'b1;
+            end
+            if (deliver) begin
+                buffer_read <= buffer_read + 1'b1;
+            end
+            if (beat_take && !deliver) begin
+                buffer_count <= buffer_count + 1'b1;
+            end else if (!beat_take && deliver) begin
+                buffer_count <= buffer_count - 1'b1;
+            end
+            // Keep one entry spare for the beat that may arrive at this same edge
+            axi_rready <= (buffer_count - (BUFFER_BITS + 1)'(deliver)) <= (BUFFER_BITS + 1)'(BUFFER_DEPTH - 2);
+        end
+    end
+
+    // Hand the head beat to its lane from one register set
+    logic ld_held;
+    logic ld_gclk;
+
+    assign ld_held = (ld_valid & ~ld_ready) != '0;
+    assign deliver = (buffer_count != '0) & ~ld_held;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ld_valid <= '0;
+        end else if (deliver) begin
+            for (int n = 0; n < LANES; n++) begin
+                ld_valid[n] <= buffer_lane[buffer_read] == LANE_BITS'(n);
+            end
+        end else begin
+            ld_valid <= ld_valid & ~ld_ready;
+        end
+    end
+
+    mci_clock_gate u_ld_gate (
+        .clk         (clk),
+        .enable      (deliver),
+        .test_enable (scan_en),
+        .gated_clk   (ld_gclk)
+    );
+
+    always_ff @(posedge ld_gclk) begin
+        ld_data <= buffer_data[buffer_read];
+        ld_err <= buffer_err[buffer_read];
+    end
+
+endmodule
