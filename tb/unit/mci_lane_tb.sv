@@ -66,6 +66,7 @@ module mci_lane_tb;
     string test = "steady";
     int    latency = 100;
     int    reset_cycles = 1;
+    int    share = 1;
     int    errors = 0;
     int    cycle = 0;
     int    outputs = 0;
@@ -174,8 +175,10 @@ module mci_lane_tb;
         end
         if ($value$plusargs("reset_cycles=%d", reset_cycles)) begin
         end
+        if ($value$plusargs("share=%d", share)) begin
+        end
         build_stream();
-        $display("lane bench: test %s, read latency %0d, %0d tiles", test, latency, TILES);
+        $display("lane bench: test %s, read latency %0d, one request in %0d cycles, %0d tiles", test, latency, share, TILES);
         repeat (5) @(posedge clk);
         rst_n <= 1'b1;
 
@@ -225,7 +228,7 @@ module mci_lane_tb;
             request_address.delete();
             request_due.delete();
         end else begin
-            lreq_ready <= ($urandom % 4) != 0;
+            lreq_ready <= (share > 1) ? ((cycle % share) == 0) : (($urandom % 4) != 0);
             if (lreq_valid && lreq_ready) begin
                 longint address;
                 longint line;
