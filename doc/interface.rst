@@ -454,27 +454,31 @@ Reset
 
 ``rst_n`` is asynchronous at the top and is also the read port's ARESETn, so
 the memory fabric is reset with the block and no read is outstanding after a
-reset. While ``rst_n`` is low:
+reset. It passes through a two-stage synchronizer and then a two-stage
+register tree, which brings it to every register of the top and of every lane
+at the same edge. Edges are counted from the first rising edge of ``clk`` at
+which the synchronizer takes the new level of ``rst_n``. A change close to an
+edge may be taken one edge later. ``rst_n`` must stay low for at least two
+rising edges. While ``rst_n`` is low:
 
 * ``axi_arvalid`` and ``axi_rready`` are low at once, gated by ``rst_n``
   itself, as AXI4 requires of a master while ARESETn is low;
-* from the second rising edge of ``clk`` on, the synchronized reset holds
-  every control register of the top at its reset value, and from the fourth
-  edge every lane is in reset;
-* ``vec_ready`` and ``out_valid`` fall at the second edge, cleared by the
+* every register of the top and of every lane takes its reset value at the
+  fifth edge and at every edge after it;
+* ``vec_ready`` and ``out_valid`` fall at the fifth edge, cleared by the
   synchronized reset in their own port registers. A vector word or output
-  word that is transferred in the first edge is taken or sent normally and
-  then lost with the rest of the state;
+  word that is transferred at one of the first five edges is taken or sent
+  normally and then lost with the rest of the state;
 * the pass-through bus keeps running.
 
 A reset clears every queue, every outstanding load, the window state of each
 lane, every configuration register (to the reset values above) and the
 steering map. Words that were in the block are lost; no partial word is ever
-sent. After ``rst_n`` rises, the synchronized reset ends on the second edge and
-the lanes' reset on the fourth. ``axi_rready`` rises on the third edge, and
-``vec_ready`` rises once the first lane's queue is out of reset, on the fifth
-edge at the latest. No port accepts a transfer while the logic behind it is in
-reset. The estimator and the keyer may keep running through a reset: their
+sent. After ``rst_n`` rises, the top and the lanes take their reset values for
+the last time at the fourth edge and run from the fifth. ``axi_rready`` and
+``vec_ready`` rise at the fifth edge, so the first transfer on either port can
+happen at the sixth. No port accepts a transfer while the logic behind it is
+in reset. The estimator and the keyer may keep running through a reset: their
 handshakes see a valid or ready that falls on a clock edge and stays low.
 
 Where requests meet

@@ -273,8 +273,10 @@ Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` passes through a two-stage synchronizer and then a registered tree
-of two stages to the lanes. The raw ``rst_n`` forces ``axi_arvalid`` and
-``axi_rready`` low.
+of two stages. The first stage has one register for each row of lanes, and the
+second has one register for each lane and one for each of the top's north and
+south bands, so the lanes and the top's own logic leave reset on the same
+edge. The raw ``rst_n`` forces ``axi_arvalid`` and ``axi_rready`` low.
 
 Pass-through crossing
 ~~~~~~~~~~~~~~~~~~~~~
