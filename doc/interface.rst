@@ -105,10 +105,11 @@ signals are not used.
 base addresses and line stride of the channel (see "Configuration words"). The
 block never reads outside the frame.
 
-``axi_rready`` is a register. It is high whenever the block is out of reset
-and the return buffer behind the port has at least two free entries, so it
-never depends on the beat offered in the same cycle. The return buffer holds
-eight beats. Each beat is passed to the lane that requested it once that
+``axi_rready`` is a register, so it never depends on the beat offered in the
+same cycle. The return buffer behind the port holds eight beats. Out of reset,
+each edge sets ``axi_rready`` for the next cycle when the buffer has at least
+two free entries after handing on its head beat at that edge, not counting a
+beat taken at that same edge. The second free entry holds that beat. Each beat is passed to the lane that requested it once that
 lane's landing buffer has room. A lane that cannot take a beat holds the
 beats behind it in the buffer (the fabric returns in order), and
 ``axi_rready`` falls when the buffer fills. Any number of reads up to 128
@@ -491,9 +492,11 @@ Where requests meet
    * - Resource
      - Outcome
    * - read port, lanes' load requests
-     - Round robin over the lanes that request. A lane that issued within
-       the last three cycles is passed over while another lane requests.
-       Each lane's reads go out in its own order.
+     - Round robin over the lanes that request, from the lane after the one
+       granted last. A lane granted within the last three cycles is passed
+       over while another lane has a request waiting or was also granted
+       within the last three cycles, so a lane alone is not held back. Each
+       lane's reads go out in its own order.
    * - read data, lanes
      - Beats return in request order across all lanes. The head beat waits
        for its lane's landing buffer; the beats behind it wait too.
