@@ -150,7 +150,9 @@ configuration word travels through its lane's queue in order with the tiles,
 and takes effect at the first tile header that follows it in that channel.
 Tiles already accepted keep the values that were current when their header
 was accepted. The steering register (index 5) is the exception: it is global,
-is kept by the distributor, and its channel field is ignored.
+is kept by the distributor, and its channel field is ignored. No lane receives
+a ``STEER`` word. Each lane takes up the new map as "Output steering"
+describes.
 
 .. list-table:: Configuration registers
    :header-rows: 1
@@ -350,7 +352,9 @@ map entry at its next word with ``SOF`` set, so a change never splits a frame.
 When a lane's new link is still held by another lane, the lane holds its
 ``SOF`` word until that lane has sent its last word before its own next
 ``SOF``. Two lanes that exchange links therefore each finish their frame on the
-old link and then start the next on the new one.
+old link and then start the next on the new one. A lane passes at most one word
+to its link every two cycles. With six lanes, a lane whose entry names link 6
+or 7 has no link and holds its next ``SOF`` word.
 
 The estimator must send a ``STEER`` word only at a point of the vector stream
 where every lane that the change moves is between frames: all tiles of its
