@@ -5,8 +5,8 @@
 module mci_lane_tb;
 
     // Frame of 4 tiles by 2 strips, two frames
-    localparam int WIDTH_TILES  = 4;
-    localparam int HEIGHT_TILES = 2;
+    parameter int WIDTH_TILES  = 4;
+    parameter int HEIGHT_TILES = 2;
     localparam int FRAMES       = 2;
     localparam int WP           = 16 * WIDTH_TILES;
     localparam int LINES        = 16 * HEIGHT_TILES;
