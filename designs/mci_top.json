@@ -51,7 +51,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/mci_model_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "mci_lane"
   ],
   "platform": "asap7",
   "flow": {
