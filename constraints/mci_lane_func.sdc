@@ -6,6 +6,9 @@ create_clock -name clk -period 841.75 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold scan_en at 0, because it only changes while the clock is stopped for a shift; the shift mode times the chains.
+set_case_analysis 0 [get_ports scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -6,6 +6,9 @@ create_clock -name clk -period 841.75 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold scan_en at 0, because it only changes while the clock is stopped for a shift; the shift mode times the chains.
+set_case_analysis 0 [get_ports scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -52,15 +55,24 @@ set_input_delay {*}$outside -min 0 [get_ports {pt_in[*]}]
 set_output_delay {*}$outside -max 460 [get_ports {pt_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {pt_out[*]}]
 
-# scan ports, quiet in this mode
+# scan ports
 set scan_in [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 460 $scan_in
 set_input_delay {*}$outside -min 0 $scan_in
 set_output_delay {*}$outside -max 460 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# With scan_en at 0 no register takes its scan input, and nothing reads scan_out, so the scan data ports carry
+# nothing in this mode. Their paths cross the die between the margins and the lanes' north edges, and the
+# shift mode times them at 10 ns.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
 # reset
+set_input_delay {*}$outside 0 [get_ports rst_n]
+
 # rst_n is asynchronous: it feeds the reset synchronizer and the gates that force axi_arvalid and axi_rready
-# low while the fabric's ARESETn is low. No clock relates it, so its paths get a one-period bound and no hold check.
+# low while the fabric's ARESETn is low. Bound its paths to one period, the AXI outputs' budget included, and
+# drop their hold check, because no clock edge relates them.
 set_max_delay -ignore_clock_latency 841.75 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

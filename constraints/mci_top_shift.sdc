@@ -30,13 +30,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port, scan budget
-set inputs [remove_from_collection [all_inputs -no_clocks] [get_ports rst_n]]
+set inputs [get_ports {axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid vec_data[*] vec_valid out_ready[*] pt_in[*] scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 2500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # reset
+set_input_delay {*}$outside 0 [get_ports rst_n]
+
 # rst_n is asynchronous and feeds the reset synchronizer and the AXI valid and ready gates. No clock relates it,
 # so its paths get a one-period bound and no hold check.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
