@@ -40,7 +40,8 @@ pnr_env = BLOCK=$(1) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLA
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
-.PHONY: all lane-synth lane-floorplan lane-place lane-check lane-check-case lane-eqcheck lane-early FORCE
+.PHONY: all lane-synth lane-floorplan lane-place lane-check lane-check-case lane-eqcheck lane-early lane-views \
+    top-synth top-floorplan top-place top-early FORCE
 all: lane-place top-floorplan
 
 # lane stages
@@ -80,6 +81,57 @@ $(LANE)/3_place.odb: $(LANE)/place.stamp
 	    || (tail -20 $(LANE)/logs/place.log; exit 1)
 	@$(PNR_LOG_CHECK) $(LANE)/logs/place.log
 	@grep -h "3_place: wns" $(LANE)/logs/place.log
+
+# top stages, with the lane as a hardened block
+TOP := $(BUILD)/mci_top
+LANE_VIEWS := $(LANE)/views/mci_lane.lef $(LANE)/views/mci_lane_ss.lib
+top-synth: $(TOP)/synth/mci_top.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+
+$(TOP)/synth.stamp: $(LANE)/views/mci_lane.lef FORCE
+	@$(STAMP) $@ $(TOP_RTL) constraints/mci_top_func.sdc tools/synth.tcl $(LANE)/views/mci_lane_ss.lib
+
+$(TOP)/synth/mci_top.v: $(TOP)/synth.stamp
+	@mkdir -p $(TOP)/synth $(TOP)/logs
+	@echo "synthesis of mci_top"
+	@$(call synth_env,mci_top,$(LANE)/views/mci_lane_ss.lib,mci_lane,$(TOP_RTL)) $(call SYNTH_RUN,$(TOP)/synth) \
+	    > $(TOP)/logs/synth.log 2>&1 || (tail -20 $(TOP)/logs/synth.log; exit 1)
+	@grep -h "FLOW-040" $(TOP)/logs/synth.log || true
+
+$(TOP)/floorplan.stamp: $(TOP)/synth/mci_top.v FORCE
+	@$(STAMP) $@ $< $(LANE_VIEWS) $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/floorplan.tcl flow/mci_top/pdn.tcl \
+	    constraints/mci_top_func.sdc
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
+	@echo "floorplan of mci_top"
+	@$(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
+	    $(call PNR_RUN,flow/mci_top/floorplan.tcl,$(TOP)/logs/floorplan.log) > /dev/null \
+	    || (tail -20 $(TOP)/logs/floorplan.log; exit 1)
+	@$(PNR_LOG_CHECK) $(TOP)/logs/floorplan.log
+
+$(TOP)/place.stamp: $(TOP)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(TOP)/2_floorplan.def $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/place.tcl \
+	    constraints/mci_top_func.sdc
+
+$(TOP)/3_place.odb: $(TOP)/place.stamp
+	@echo "place of mci_top"
+	@$(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
+	    $(call PNR_RUN,flow/mci_top/place.tcl,$(TOP)/logs/place.log) > /dev/null \
+	    || (tail -20 $(TOP)/logs/place.log; exit 1)
+	@$(PNR_LOG_CHECK) $(TOP)/logs/place.log
+	@grep -h "3_place: wns" $(TOP)/logs/place.log
+
+top-early: $(TOP)/synth/mci_top.v
+	$(SIGNOFF) run signoff/mci_top.toml --early $(TOP)/synth/mci_top.v
+
+# Views of the placed lane let the top start before the lane is routed; its timing then counts as an estimate.
+lane-views: $(LANE)/views/mci_lane.lef
+
+$(LANE)/views/mci_lane.lef: $(LANE)/3_place.odb flow/mci_lane/views.tcl
+	@echo "views of mci_lane"
+	@MCI_VIEW_SDC=1 VIEW_STAGE=3_place $(call pnr_env,mci_lane) $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views.log) \
+	    > /dev/null || (tail -20 $(LANE)/logs/views.log; exit 1)
 
 # checks of the placed lane
 floorplan_check = BLOCK=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CHECK_MACRO_LEFS="$(MACRO_LEFS) $(3)" CHECK_DEF=$(2) \

@@ -29,7 +29,7 @@ proc scan_swap {enable_port} {
 
 # Stitch chains by location: the flops are cut into vertical strips, one a chain, and each strip
 # is walked down its west half and back up its east half, so a chain starts and ends at the north edge.
-proc scan_stitch {chains in_port out_port avoid_last buffer} {
+proc scan_stitch {chains first_port in_port out_port avoid_last buffer} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
@@ -58,7 +58,8 @@ proc scan_stitch {chains in_port out_port avoid_last buffer} {
         }
 
         # connect scan inputs
-        set previous [[$block findBTerm "$in_port\[$chain\]"] getNet]
+        set port [expr {$first_port + $chain}]
+        set previous [[$block findBTerm "$in_port\[$port\]"] getNet]
         foreach entry $order {
             set inst [lindex $entry 0]
             [$inst findITerm SI] connect $previous
@@ -70,7 +71,7 @@ proc scan_stitch {chains in_port out_port avoid_last buffer} {
         }
 
         # drive the scan output from the last flop, through the port's own buffer where it has one
-        set out_net [[$block findBTerm "$out_port\[$chain\]"] getNet]
+        set out_net [[$block findBTerm "$out_port\[$port\]"] getNet]
         set driver ""
         foreach iterm [$out_net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -90,7 +91,7 @@ proc scan_stitch {chains in_port out_port avoid_last buffer} {
         $driver setLocation $x $y
         $driver setPlacementStatus PLACED
 
-        puts $report "chain $chain: [llength $order] flops, from $in_port\[$chain\] to $out_port\[$chain\], last [[lindex $order end 0] getName]"
+        puts $report "chain $chain: [llength $order] flops, from $in_port\[$port\] to $out_port\[$port\], last [[lindex $order end 0] getName]"
         foreach entry $order { puts $report "  [[lindex $entry 0] getName]" }
     }
     close $report

@@ -11,7 +11,7 @@ log_step "global placement"
 global_placement -density $place_density -timing_driven
 
 # Stitch the chains by location, then place again with the scan wires in view.
-scan_stitch $scan_chains scan_in scan_out $sync_first_stage BUFx2_ASAP7_75t_R
+scan_stitch $scan_chains 0 scan_in scan_out $sync_first_stage BUFx2_ASAP7_75t_R
 global_placement -density $place_density -timing_driven -incremental
 
 # repair and legalize

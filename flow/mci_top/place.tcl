@@ -1,0 +1,29 @@
+# Top placement
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/mci_top/setup.tcl
+load_stage 2_floorplan
+set_routing_layers -signal $routing_layers
+
+# first placement, for the scan order
+log_step "global placement"
+global_placement -density $place_density -timing_driven
+
+# The top's own chains come after the lanes' on the scan ports.
+scan_stitch $scan_chains $scan_first_port scan_in scan_out $sync_first_stage BUFx2_ASAP7_75t_R
+global_placement -density $place_density -timing_driven -incremental
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 3_place
+check_constrained
+check_macros
+check_supplies
+save_stage 3_place

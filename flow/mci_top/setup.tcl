@@ -1,0 +1,31 @@
+# Top settings
+
+# outline around two rows of four lanes, derived in doc/floorplan.rst
+set lane_channel 10.0
+set side_margin 20.0
+set north_band 30.24
+set south_band 17.28
+set lanes_per_row 4
+
+# hardened lanes, north row then south row, west to east
+set lane_master mci_lane
+set lane_halo 1.0
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m8_strap_width 1.6
+set m9_strap_width 1.6
+set strap_pitch 21.6
+
+# placement and scan
+set place_density 0.55
+set routing_layers M2-M7
+set scan_chains 4
+set scan_first_port 32
+set sync_first_stage *stage1*
+
+# targets that scripts/check_floorplan.tcl holds the layout to
+set max_layer M7
+set supply_pin_layer M9
