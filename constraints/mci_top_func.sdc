@@ -62,11 +62,11 @@ set_input_delay {*}$outside -min 0 $scan_in
 set_output_delay {*}$outside -max 460 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# With scan_en at 0 no register takes its scan input, and nothing reads scan_out, so the scan data ports carry
-# nothing in this mode. Their paths cross the die between the margins and the lanes' north edges, and the
-# shift mode times them at 10 ns.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# With scan_en at 0 no register takes its scan input, and nothing reads scan_out, so the scan data only moves
+# in the shift mode. Bound these paths, which cross the die between the margins and the lanes' north edges,
+# by the shift period instead of the functional one.
+set_max_delay 10000 -from [get_ports {scan_in[*]}]
+set_max_delay 10000 -to [get_ports {scan_out[*]}]
 
 # reset
 set_input_delay {*}$outside 0 [get_ports rst_n]
