@@ -19,6 +19,8 @@ corner_libs = $(foreach vt,$(VTS), \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
     $(LIB_DIR)/fakeram_256x64.lib
 SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
@@ -35,13 +37,13 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS
     TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
     SYNTH_FILES="$(4)" SYNTH_SDC=constraints/$(1)_func.sdc
 pnr_env = BLOCK=$(1) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-    FLOW_LIBS="$(SLOW_LIBS) $(2)" FLOW_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
+    FLOW_LIBS="$(or $(4),$(SLOW_LIBS)) $(2)" FLOW_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
     FLOW_SDC=constraints/$(1)_func.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-place lane-check lane-check-case lane-eqcheck lane-early lane-views \
-    top-synth top-floorplan top-place top-early FORCE
+    top-synth top-floorplan top-place top-check top-early FORCE
 all: lane-place top-floorplan
 
 # lane stages
@@ -125,13 +127,23 @@ $(TOP)/3_place.odb: $(TOP)/place.stamp
 top-early: $(TOP)/synth/mci_top.v
 	$(SIGNOFF) run signoff/mci_top.toml --early $(TOP)/synth/mci_top.v
 
+top-check: $(TOP)/3_place.odb
+	@echo "floorplan and scan check of mci_top"
+	@$(call floorplan_check,mci_top,$(TOP)/3_place.def,$(LANE)/views/mci_lane.lef) > $(TOP)/logs/check.log 2>&1 \
+	    || (grep -E "^FAIL|CHECK FAIL" $(TOP)/logs/check.log; exit 1)
+	@tail -1 $(TOP)/logs/check.log
+
 # Views of the placed lane let the top start before the lane is routed; its timing then counts as an estimate.
 lane-views: $(LANE)/views/mci_lane.lef
 
 $(LANE)/views/mci_lane.lef: $(LANE)/3_place.odb flow/mci_lane/views.tcl
 	@echo "views of mci_lane"
-	@MCI_VIEW_SDC=1 VIEW_STAGE=3_place $(call pnr_env,mci_lane) $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views.log) \
-	    > /dev/null || (tail -20 $(LANE)/logs/views.log; exit 1)
+	@MCI_VIEW_SDC=1 VIEW_STAGE=3_place VIEW_CORNER=ss $(call pnr_env,mci_lane) \
+	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views_ss.log) > /dev/null || (tail -20 $(LANE)/logs/views_ss.log; exit 1)
+	@MCI_VIEW_SDC=1 VIEW_STAGE=3_place VIEW_CORNER=tt $(call pnr_env,mci_lane,,,$(TYPICAL_LIBS)) \
+	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views_tt.log) > /dev/null || (tail -20 $(LANE)/logs/views_tt.log; exit 1)
+	@MCI_VIEW_SDC=1 VIEW_STAGE=3_place VIEW_CORNER=ff $(call pnr_env,mci_lane,,,$(FAST_LIBS)) \
+	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views_ff.log) > /dev/null || (tail -20 $(LANE)/logs/views_ff.log; exit 1)
 
 # checks of the placed lane
 floorplan_check = BLOCK=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CHECK_MACRO_LEFS="$(MACRO_LEFS) $(3)" CHECK_DEF=$(2) \

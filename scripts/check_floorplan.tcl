@@ -41,37 +41,59 @@ set utilization [expr {$used / $core_area}]
 verdict [expr {$utilization >= $min_utilization && $utilization <= $max_utilization}] \
     "utilization [format %.1f [expr {100 * $utilization}]]% within [expr {100 * $min_utilization}]% to [expr {100 * $max_utilization}]%"
 
-# macros: frame A in the west half and frame B in the east, each pair's pins facing its channel
+# macros
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 foreach inst $macros {
-    set name [$inst getName]
-    set box [$inst getBBox]
-    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[string match $frame_a_pattern $name]} {
-        verdict [expr {$middle < $centre}] "$name of frame A lies in the west half"
-    } elseif {[string match $frame_b_pattern $name]} {
-        verdict [expr {$middle > $centre}] "$name of frame B lies in the east half"
-    } else {
-        verdict 0 "$name belongs to a frame"
-    }
-    set orient [$inst getOrient]
-    set neighbour ""
-    foreach other $macros {
-        if {$other eq $inst || [[$other getBBox] yMin] != [$box yMin]} continue
-        set gap [expr {[[$other getBBox] xMin] - [$box xMax]}]
-        if {$gap >= 0 && [um $gap] <= $pin_channel + 0.1} { set neighbour $other }
-    }
-    if {$neighbour ne ""} {
-        verdict [expr {$orient eq "MY" && [$neighbour getOrient] eq "R0"}] \
-            "$name ($orient) and [$neighbour getName] ([$neighbour getOrient]) face their shared channel"
-    }
-    verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name is fixed"
+    verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] is fixed"
 }
-verdict [expr {[llength $macros] == 8}] "[llength $macros] macros of 8"
+if {[info exists frame_a_pattern]} {
+    # frame A in the west half and frame B in the east, each pair's pins facing its channel
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[string match $frame_a_pattern $name]} {
+            verdict [expr {$middle < $centre}] "$name of frame A lies in the west half"
+        } elseif {[string match $frame_b_pattern $name]} {
+            verdict [expr {$middle > $centre}] "$name of frame B lies in the east half"
+        } else {
+            verdict 0 "$name belongs to a frame"
+        }
+        set orient [$inst getOrient]
+        set neighbour ""
+        foreach other $macros {
+            if {$other eq $inst || [[$other getBBox] yMin] != [$box yMin]} continue
+            set gap [expr {[[$other getBBox] xMin] - [$box xMax]}]
+            if {$gap >= 0 && [um $gap] <= $pin_channel + 0.1} { set neighbour $other }
+        }
+        if {$neighbour ne ""} {
+            verdict [expr {$orient eq "MY" && [$neighbour getOrient] eq "R0"}] \
+                "$name ($orient) and [$neighbour getName] ([$neighbour getOrient]) face their shared channel"
+        }
+    }
+    verdict [expr {[llength $macros] == 8}] "[llength $macros] macros of 8"
+} else {
+    # lanes in two rows of four, all R0, with equal channels
+    set rows {}
+    foreach inst $macros {
+        verdict [expr {[$inst getOrient] eq "R0"}] "[$inst getName] is R0"
+        dict lappend rows [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+    }
+    verdict [expr {[dict size $rows] == 2}] "lanes stand in [dict size $rows] rows"
+    dict for {y xs} $rows {
+        set xs [lsort -integer $xs]
+        verdict [expr {[llength $xs] == $lanes_per_row}] "row at [format %.2f [um $y]] um holds [llength $xs] lanes"
+        set width [[[lindex $macros 0] getMaster] getWidth]
+        for {set k 1} {$k < [llength $xs]} {incr k} {
+            set channel [um [expr {[lindex $xs $k] - [lindex $xs $k-1] - $width}]]
+            verdict [expr {abs($channel - $lane_channel) < 0.1}] "channel of [format %.2f $channel] um between lanes"
+        }
+    }
+}
 
 # keep-outs: no cell in a macro's halo, and the occlusion region below its density
 set halo [expr {round(0.9 * $micron)}]
@@ -89,7 +111,9 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$intruders == 0}] "$intruders cells inside a macro halo"
 set region [$block findRegion occlusion]
-if {$region eq "NULL"} {
+if {![info exists occlusion_pattern]} {
+    puts "note: no occlusion region at this level"
+} elseif {$region eq "NULL"} {
     verdict 0 "an occlusion region exists"
 } else {
     set box [lindex [$region getBoundaries] 0]
@@ -137,16 +161,30 @@ foreach bterm [$block getBTerms] {
     if {$side ne $expected} { lappend misplaced "$name ($side, not $expected)" }
 }
 verdict [expr {[llength $misplaced] == 0}] "$pins pins on their edges [lrange $misplaced 0 5]"
-set uneven 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![regexp {^ptw_in\[(\d+)\]$} $name -> bit]} continue
-    set partner [$block findBTerm "pte_out\[$bit\]"]
-    set west [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set east [lindex [[lindex [$partner getBPins] 0] getBoxes] 0]
-    if {[$west yMin] != [$east yMin] || [[$west getTechLayer] getName] ne [[$east getTechLayer] getName]} { incr uneven }
+if {[info exists lane_master]} {
+    # Each row's pass-through ports lie within that row of lanes.
+    set rows [lsort -integer -decreasing [dict keys $rows]]
+    set height [[[lindex $macros 0] getMaster] getHeight]
+    set astray 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^pt_(in|out)\[(\d+)\]$} [$bterm getName] -> direction bit]} continue
+        set low [lindex $rows [expr {$bit / 296}]]
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        if {[$box yMin] < $low || [$box yMax] > $low + $height} { incr astray }
+    }
+    verdict [expr {$astray == 0}] "$astray pass-through ports lie outside their row of lanes"
+} else {
+    set uneven 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^ptw_in\[(\d+)\]$} $name -> bit]} continue
+        set partner [$block findBTerm "pte_out\[$bit\]"]
+        set west [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set east [lindex [[lindex [$partner getBPins] 0] getBoxes] 0]
+        if {[$west yMin] != [$east yMin] || [[$west getTechLayer] getName] ne [[$east getTechLayer] getName]} { incr uneven }
+    }
+    verdict [expr {$uneven == 0}] "$uneven pass-through bits change height or layer across the lane"
 }
-verdict [expr {$uneven == 0}] "$uneven pass-through bits change height or layer across the lane"
 
 # routing layers: pins and supply straps within the block's layers, supply pins on the top one
 set top_layer [lindex [split $routing_layers -] 1]
@@ -154,21 +192,25 @@ set top_level [[[ord::get_db] getTech] findLayer $top_layer]
 verdict [expr {$top_layer eq $max_layer}] "routing stops at $top_layer"
 set too_high {}
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getRoutingLevel] > [$top_level getRoutingLevel]} { lappend too_high [$bterm getName] }
         }
     }
 }
+set supply_level [[[[ord::get_db] getTech] findLayer $supply_pin_layer] getRoutingLevel]
 foreach net [$block getNets] {
+    set limit [$top_level getRoutingLevel]
+    if {[$net getSigType] in {POWER GROUND}} { set limit $supply_level }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
-            if {[[$box getTechLayer] getRoutingLevel] > [$top_level getRoutingLevel]} { lappend too_high [$net getName] }
+            if {[[$box getTechLayer] getRoutingLevel] > $limit} { lappend too_high [$net getName] }
         }
     }
 }
-verdict [expr {[llength $too_high] == 0}] "nothing above $top_layer [lrange [lsort -unique $too_high] 0 5]"
+verdict [expr {[llength $too_high] == 0}] "signals up to $top_layer and supplies up to $supply_pin_layer [lrange [lsort -unique $too_high] 0 5]"
 foreach supply {VDD VSS} {
     set layers {}
     set bterm [$block findBTerm $supply]
@@ -208,7 +250,9 @@ proc reached {net pin} {
     return $found
 }
 set chained {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+if {![info exists scan_first_port]} { set scan_first_port 0 }
+for {set port $scan_first_port} {$port < $scan_first_port + $scan_chains} {incr port} {
+    set chain $port
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set last ""

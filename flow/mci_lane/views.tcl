@@ -10,7 +10,10 @@ file mkdir $views
 load_stage $stage
 estimate_parasitics -placement
 
-# abstract and slow-corner timing model
-write_abstract_lef -bloat_occupied_layers $views/mci_lane.lef
-write_timing_model -library_name mci_lane_ss $views/mci_lane_ss.lib
-log_step "views of $block from $stage written"
+# One corner's timing model a session, since a session with several gives every view the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name mci_lane_$corner $views/mci_lane_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views/mci_lane.lef
+}
+log_step "$corner views of $block from $stage written"

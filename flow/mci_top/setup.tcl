@@ -29,3 +29,14 @@ set sync_first_stage *stage1*
 # targets that scripts/check_floorplan.tcl holds the layout to
 set max_layer M7
 set supply_pin_layer M9
+set min_utilization 0.70
+set max_utilization 0.85
+set pin_sides {
+    pt_in* west
+    scan_en west
+    scan_in* west
+    pt_out* east
+    scan_out* east
+    out_* south
+    * north
+}
