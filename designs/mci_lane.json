@@ -37,16 +37,25 @@
       "rtl/mci_vec_dist.sv",
       "rtl/mci_out_steer.sv",
       "rtl/mci_top.sv",
+      "tb/mci_model_pkg.sv",
+      "tb/mci_tb_pkg.sv",
       "tb/mci_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=config",
+      "+test=errors",
+      "+test=edges",
+      "+test=jump",
+      "+test=occlusion",
+      "+test=lanebunch",
+      "+test=stream"
     ]
   },
   "spec": "doc/specification.rst",

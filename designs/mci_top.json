@@ -37,15 +37,24 @@
   "bench": {
     "top": "mci_tb",
     "files": [
+      "tb/mci_model_pkg.sv",
+      "tb/mci_tb_pkg.sv",
       "tb/mci_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=config",
+      "+test=errors",
+      "+test=edges",
+      "+test=jump",
+      "+test=occlusion",
+      "+test=lanebunch",
+      "+test=stream"
     ]
   },
   "spec": "doc/specification.rst",

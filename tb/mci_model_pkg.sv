@@ -203,6 +203,8 @@ package mci_model_pkg;
         bit protocol_error;
         string protocol_message;
         bit previous_valid;
+        int previous_tile_x;
+        int previous_tile_y;
         int previous_range[2][4];
 
         function new(int lane_number, source_memory source, model_coverage counters);
@@ -444,22 +446,25 @@ package mci_model_pkg;
             register_region(1, config_value);
             coverage.tiles++;
 
-            // Window fit against the previous tile of the frame
+            // Window fit against the previous tile of the strip
             for (int f = 0; f < 2; f++) begin
                 int range[4];
                 tile_ranges(config_value, tile_x, tile_y, base_x, base_y, f[0], range);
-                if (previous_valid) begin
+                // Lines must fit together; columns slide by a tile, so a shift of
+                // more than half the window beyond that cannot be loaded ahead
+                if (previous_valid && previous_tile_y == tile_y && previous_tile_x == tile_x - 1) begin
                     int low_line = (range[0] < previous_range[f][0]) ? range[0] : previous_range[f][0];
                     int high_line = (range[1] > previous_range[f][1]) ? range[1] : previous_range[f][1];
-                    int low_column = (range[2] < previous_range[f][2]) ? range[2] : previous_range[f][2];
-                    int high_column = (range[3] > previous_range[f][3]) ? range[3] : previous_range[f][3];
-                    if (high_line - low_line + 1 > 32 || high_column - low_column + 1 > 32)
+                    int column_shift = range[2] - previous_range[f][2] - 16;
+                    if (high_line - low_line + 1 > 32 || column_shift > 16 || column_shift < -16)
                         coverage.window_overflows++;
                 end
                 for (int i = 0; i < 4; i++)
                     previous_range[f][i] = range[i];
             end
             previous_valid = 1;
+            previous_tile_x = tile_x;
+            previous_tile_y = tile_y;
 
             // Clamp candidate offsets and take the disagreement
             for (int b = 0; b < 8; b++) begin

@@ -1,0 +1,1076 @@
+// Whimbrel-MCI top-level testbench
+
+module mci_tb;
+
+    import mci_model_pkg::*;
+    import mci_tb_pkg::*;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    localparam int WARM_WORDS = 256;
+    localparam int MAX_OUTSTANDING = 128;
+    localparam int ERROR_LIMIT = 40;
+
+    // Design ports
+    logic                 clk;
+    logic                 rst_n;
+    logic [39:0]          axi_araddr;
+    logic                 axi_arvalid;
+    logic                 axi_arready;
+    logic [511:0]         axi_rdata;
+    logic [1:0]           axi_rresp;
+    logic                 axi_rvalid;
+    logic                 axi_rready;
+    logic [63:0]          vec_data;
+    logic                 vec_valid;
+    logic                 vec_ready;
+    logic [66*LANES-1:0]  out_data;
+    logic [LANES-1:0]     out_valid;
+    logic [LANES-1:0]     out_ready;
+    logic [591:0]         pt_in;
+    logic [591:0]         pt_out;
+    logic                 scan_en;
+    logic [4*LANES+3:0]   scan_in;
+    logic [4*LANES+3:0]   scan_out;
+
+    mci_top dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .axi_araddr  (axi_araddr),
+        .axi_arvalid (axi_arvalid),
+        .axi_arready (axi_arready),
+        .axi_rdata   (axi_rdata),
+        .axi_rresp   (axi_rresp),
+        .axi_rvalid  (axi_rvalid),
+        .axi_rready  (axi_rready),
+        .vec_data    (vec_data),
+        .vec_valid   (vec_valid),
+        .vec_ready   (vec_ready),
+        .out_data    (out_data),
+        .out_valid   (out_valid),
+        .out_ready   (out_ready),
+        .pt_in       (pt_in),
+        .pt_out      (pt_out),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // Run settings
+    string  test_name;
+    int     seed;
+    real    period_ns;
+    int     cycle_limit;
+    int     latency_min;
+    int     latency_jitter;
+    int     bunch;
+    int     arready_percent;
+    int     vec_gap_percent;
+    int     ready_percent[LANES];
+    bit     link_hold[LANES];
+    bit     fast_first_read;
+    bit     stall_watch;
+
+    // Bench state
+    bench_random random;
+    longint cycle;
+    int     errors;
+    bit     finished;
+    bit     finish_requested;
+    source_memory memory;
+    stream_model model;
+    stimulus stim;
+    scoreboard board;
+    frame_map frames;
+
+    // Scoreboard state
+    int     link_words[LANES];
+    longint link_warm_cycle[LANES];
+    longint link_last_cycle[LANES];
+    longint link_max_gap[LANES];
+    bit     link_pending[LANES];
+    logic [65:0] link_held_data[LANES];
+    longint last_word_cycle;
+
+    // Memory state
+    longint read_address[$];
+    longint read_ready[$];
+    longint last_ready;
+    longint reads_accepted;
+    longint beats_returned;
+    int     max_outstanding;
+    int     beat_run;
+    int     max_beat_run;
+    int     same_parity_reads;
+    int     last_parity[LANES][2];
+    int     rready_low_cycles;
+    bit     ar_pending;
+    logic [39:0] ar_held_address;
+    longint first_read_cycle;
+    longint first_beat_cycle;
+
+    // Reset state
+    bit     in_reset;
+    bit     flush_pending;
+    bit     checks_armed;
+    int     edges_since_fall;
+    int     edges_since_rise;
+    bit     vec_ready_seen;
+    longint vec_ready_rise_cycle;
+    int     resets_applied;
+    longint reset_cycles;
+    longint first_vector_cycle;
+
+    // Stream state
+    int     vec_stall_cycles;
+    longint vector_words_sent;
+
+    // Pass-through history
+    logic [591:0] pt_history[3];
+    int     pt_samples;
+
+    function automatic int pick(int low, int high);
+        return random.pick(low, high);
+    endfunction
+
+    function automatic bit chance(int percent);
+        return random.chance(percent);
+    endfunction
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= ERROR_LIMIT)
+            $display("ERROR at cycle %0d: %s", cycle, message);
+    endfunction
+
+    // Clock
+    initial begin
+        clk = 0;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 0.84175;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    function automatic int expected_total();
+        return board.expected_total();
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Memory checks
+
+    task automatic accept_read(longint address);
+        int line;
+        int index;
+        longint ready;
+        if (address % 64 != 0)
+            fail($sformatf("read address %h is not 64-byte aligned", address));
+        index = frames.find(address & ~longint'(63), line);
+        if (index < 0) begin
+            fail($sformatf("read address %h is outside every configured frame", address));
+        end else begin
+            int lane = frames.regions[index].lane;
+            int frame_b = frames.regions[index].frame_b;
+            if (last_parity[lane][frame_b] == (line & 1))
+                same_parity_reads++;
+            last_parity[lane][frame_b] = line & 1;
+        end
+        ready = cycle + latency_min + pick(0, latency_jitter);
+        if (bunch > 1)
+            ready = ((ready + bunch - 1) / bunch) * bunch;
+        if (ready < last_ready)
+            ready = last_ready;
+        if (fast_first_read) begin
+            ready = cycle + 1;
+            fast_first_read = 0;
+            first_read_cycle = cycle;
+        end
+        last_ready = ready;
+        read_address.push_back(address);
+        read_ready.push_back(ready);
+        reads_accepted++;
+        if (read_address.size() > MAX_OUTSTANDING)
+            fail($sformatf("%0d reads outstanding, more than %0d", read_address.size(), MAX_OUTSTANDING));
+        if (read_address.size() > max_outstanding)
+            max_outstanding = read_address.size();
+    endtask
+
+    function automatic void memory_reset();
+        read_address.delete();
+        read_ready.delete();
+        last_ready = 0;
+        beat_run = 0;
+        ar_pending = 0;
+        for (int n = 0; n < LANES; n++) begin
+            last_parity[n][0] = -1;
+            last_parity[n][1] = -1;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // One clock edge: sample the ports as they were before the edge, then drive
+
+    task automatic step_reset_checks();
+        if (rst_n !== 1'b1) begin
+            edges_since_fall++;
+            if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0)
+                fail($sformatf("axi_arvalid %b, axi_rready %b while rst_n is low", axi_arvalid, axi_rready));
+            if (edges_since_fall >= 3) begin
+                if (out_valid !== '0)
+                    fail($sformatf("out_valid %b at edge %0d of reset", out_valid, edges_since_fall));
+                if (vec_ready !== 1'b0)
+                    fail($sformatf("vec_ready %b at edge %0d of reset", vec_ready, edges_since_fall));
+            end
+            if (edges_since_fall == 2)
+                flush_pending = 1;
+        end else if (edges_since_rise < 1000) begin
+            edges_since_rise++;
+            if (edges_since_rise <= 3 && axi_rready !== 1'b0)
+                fail($sformatf("axi_rready %b at edge %0d after reset", axi_rready, edges_since_rise));
+            if (edges_since_rise == 4 && axi_rready !== 1'b1)
+                fail($sformatf("axi_rready %b at edge 4 after reset, expected to rise on the third", axi_rready));
+            if (edges_since_rise <= 4 && vec_ready !== 1'b0)
+                fail($sformatf("vec_ready %b at edge %0d after reset, while the lanes are in reset", vec_ready,
+                               edges_since_rise));
+            if (edges_since_rise <= 4 && out_valid !== '0)
+                fail($sformatf("out_valid %b at edge %0d after reset", out_valid, edges_since_rise));
+            if (edges_since_rise >= 5 && edges_since_rise <= 6 && vec_ready === 1'b1 && !vec_ready_seen) begin
+                vec_ready_seen = 1;
+                vec_ready_rise_cycle = cycle;
+            end
+            if (edges_since_rise == 6 && !vec_ready_seen)
+                fail("vec_ready did not rise by the fifth edge after reset");
+        end
+        if (checks_armed && rst_n === 1'b1) begin
+            if ($isunknown(out_valid) || $isunknown(vec_ready) || $isunknown(axi_arvalid) || $isunknown(axi_rready))
+                fail($sformatf("unknown control output: out_valid %b vec_ready %b axi_arvalid %b axi_rready %b",
+                               out_valid, vec_ready, axi_arvalid, axi_rready));
+        end
+    endtask
+
+    task automatic step_pass_through();
+        if (pt_samples >= 3 && pt_out !== pt_history[2]) begin
+            for (int i = 0; i < 592; i++)
+                if (pt_out[i] !== pt_history[2][i]) begin
+                    fail($sformatf("pt_out[%0d] is %b, pt_in three cycles earlier was %b", i, pt_out[i],
+                                   pt_history[2][i]));
+                    break;
+                end
+        end
+        pt_history[2] = pt_history[1];
+        pt_history[1] = pt_history[0];
+        pt_history[0] = pt_in;
+        if (pt_samples < 3)
+            pt_samples++;
+        for (int k = 0; k < 10; k++) begin
+            longint unsigned value = random.next();
+            if (k < 9)
+                pt_in[64 * k +: 64] <= value;
+            else
+                pt_in[591:576] <= value[15:0];
+        end
+    endtask
+
+    task automatic step_read_port();
+        // Address channel
+        if (checks_armed && rst_n === 1'b1 && ar_pending && (axi_arvalid !== 1'b1 || axi_araddr !== ar_held_address))
+            fail($sformatf("axi_arvalid dropped or axi_araddr changed before axi_arready (%h, now %h)",
+                           ar_held_address, axi_araddr));
+        ar_pending = 0;
+        if (rst_n === 1'b1 && axi_arvalid === 1'b1) begin
+            if (axi_arready === 1'b1)
+                accept_read(longint'(axi_araddr));
+            else begin
+                ar_pending = 1;
+                ar_held_address = axi_araddr;
+            end
+        end
+        axi_arready <= chance(arready_percent);
+
+        // Data channel, in order, one beat at a time
+        if (rst_n !== 1'b1) begin
+            axi_rvalid <= 1'b0;
+            memory_reset();
+            return;
+        end
+        if (axi_rready === 1'b0)
+            rready_low_cycles++;
+        if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+            void'(read_address.pop_front());
+            void'(read_ready.pop_front());
+            beats_returned++;
+            if (first_beat_cycle < 0)
+                first_beat_cycle = cycle;
+            beat_run++;
+            if (beat_run > max_beat_run)
+                max_beat_run = beat_run;
+        end else begin
+            beat_run = 0;
+        end
+        if (axi_rvalid !== 1'b1 || axi_rready === 1'b1) begin
+            if (read_address.size() > 0 && read_ready[0] <= cycle + 1) begin
+                longint address = read_address[0];
+                axi_rvalid <= 1'b1;
+                axi_rdata <= memory.beat(address);
+                axi_rresp <= memory.beat_error(address) ? 2'b10 : 2'b00;
+            end else begin
+                axi_rvalid <= 1'b0;
+                axi_rdata <= 'x;
+                axi_rresp <= 'x;
+            end
+        end
+    endtask
+
+    task automatic step_links();
+        for (int link = 0; link < LANES; link++) begin
+            logic [65:0] data = out_data[66 * link +: 66];
+            if (checks_armed && rst_n === 1'b1 && link_pending[link]
+                && (out_valid[link] !== 1'b1 || data !== link_held_data[link]))
+                fail($sformatf("link %0d: out_valid dropped or out_data changed before out_ready", link));
+            link_pending[link] = 0;
+            if (checks_armed && out_valid[link] === 1'b1) begin
+                if (out_ready[link] === 1'b1) begin
+                    if (!board.check(link, data))
+                        fail(board.message);
+                    last_word_cycle = cycle;
+                    if (cycle - link_last_cycle[link] > link_max_gap[link] && link_words[link] > 0)
+                        link_max_gap[link] = cycle - link_last_cycle[link];
+                    link_words[link]++;
+                    link_last_cycle[link] = cycle;
+                    if (link_words[link] == WARM_WORDS)
+                        link_warm_cycle[link] = cycle;
+                end else begin
+                    link_pending[link] = 1;
+                    link_held_data[link] = data;
+                end
+            end
+            out_ready[link] <= !link_hold[link] && chance(ready_percent[link]);
+        end
+    endtask
+
+    task automatic step_vector_stream();
+        if (vec_valid === 1'b1 && vec_ready === 1'b1) begin
+            if (model.accept(vec_data))
+                $display("cycle %0d: steering map %h taken", cycle, vec_data[23:0]);
+            void'(stim.stream.pop_front());
+            vector_words_sent++;
+            frames.collect(model);
+            if (first_vector_cycle < 0)
+                first_vector_cycle = cycle;
+            for (int n = 0; n < LANES; n++)
+                if (model.lanes[n].protocol_error) begin
+                    fail($sformatf("bench stream error on channel %0d: %s", n, model.lanes[n].protocol_message));
+                    model.lanes[n].protocol_error = 0;
+                end
+        end
+        if (vec_valid === 1'b1 && vec_ready !== 1'b1)
+            vec_stall_cycles++;
+        else
+            vec_stall_cycles = 0;
+        if (vec_valid !== 1'b1 || vec_ready === 1'b1) begin
+            if (stim.stream.size() > 0 && !chance(vec_gap_percent)) begin
+                vec_valid <= 1'b1;
+                vec_data <= stim.stream[0];
+            end else begin
+                vec_valid <= 1'b0;
+                vec_data <= 'x;
+            end
+        end
+    endtask
+
+    task automatic step_watchdog();
+        if (cycle % 8192 == 0)
+            $display("cycle %0d: %0d words checked, %0d expected, %0d vector words left, %0d reads, %0d outstanding",
+                     cycle, board.words_checked, expected_total(), stim.stream.size(), reads_accepted, read_address.size());
+        if (cycle >= cycle_limit) begin
+            fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+            status_dump();
+            finish_requested = 1;
+        end
+        if (stall_watch && expected_total() > 0 && cycle - last_word_cycle > 20000) begin
+            fail("watchdog: no output word for 20000 cycles while words are expected");
+            status_dump();
+            finish_requested = 1;
+        end
+        if (errors >= ERROR_LIMIT) begin
+            $display("too many errors, stopping");
+            finish_requested = 1;
+        end
+    endtask
+
+    // Words taken or sent up to the second edge of a reset are lost with the block's state
+    task automatic flush_block_state();
+        model.reset();
+        board.reset();
+        stim.clear();
+        frames.regions.delete();
+        vec_valid <= 1'b0;
+        checks_armed = 1;
+        flush_pending = 0;
+    endtask
+
+    always @(posedge clk) begin
+        if (!finished) begin
+            cycle++;
+            step_reset_checks();
+            step_pass_through();
+            step_read_port();
+            step_links();
+            step_vector_stream();
+            if (flush_pending)
+                flush_block_state();
+            step_watchdog();
+            if (finish_requested)
+                finish_run();
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Run control
+
+    task automatic status_dump();
+        $display("status at cycle %0d: %0d vector words left, %0d reads outstanding, vec_valid %b vec_ready %b",
+                 cycle, stim.stream.size(), read_address.size(), vec_valid, vec_ready);
+        for (int n = 0; n < LANES; n++)
+            $display("  lane %0d: %0d words expected, link %0d; link %0d: %0d words, out_valid %b out_ready %b",
+                     n, model.lanes[n].expected.size(), board.lane_link[n], n, link_words[n], out_valid[n],
+                     out_ready[n]);
+    endtask
+
+    task automatic finish_run();
+        if (finished)
+            return;
+        finished = 1;
+        $display("run %s: %0d cycles, %0d words checked, %0d vector words, %0d reads, %0d resets",
+                 test_name, cycle, board.words_checked, vector_words_sent, reads_accepted, resets_applied);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else begin
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // Reset the block for a number of cycles, from a falling edge of the clock
+    task automatic apply_reset(int hold_cycles);
+        @(negedge clk);
+        rst_n = 1'b0;
+        in_reset = 1;
+        edges_since_fall = 0;
+        resets_applied++;
+        #(period_ns / 8.0);
+        if (checks_armed && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
+            fail("axi_arvalid or axi_rready not low at once when rst_n fell");
+        repeat (hold_cycles) @(negedge clk);
+        rst_n = 1'b1;
+        in_reset = 0;
+        edges_since_rise = 0;
+        vec_ready_seen = 0;
+        reset_cycles += hold_cycles;
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    // Wait until every expected word has come out, then look for extra ones
+    task automatic drain(string phase_name);
+        longint start = cycle;
+        $display("cycle %0d: %s: draining %0d vector words and %0d expected words", cycle, phase_name, stim.stream.size(),
+                 expected_total());
+        while (stim.stream.size() > 0 || expected_total() > 0)
+            @(posedge clk);
+        wait_cycles(400);
+        if (read_address.size() != 0)
+            fail($sformatf("%s: %0d reads still outstanding after the last word", phase_name, read_address.size()));
+        $display("cycle %0d: %s: drained in %0d cycles", cycle, phase_name, cycle - start);
+    endtask
+
+    task automatic wait_sof(int lane, int count);
+        while (board.sof_sent[lane] < count)
+            @(posedge clk);
+    endtask
+
+    function automatic void set_all_ready(int percent);
+        for (int n = 0; n < LANES; n++)
+            ready_percent[n] = percent;
+    endfunction
+
+    function automatic void report_coverage();
+        model_coverage c = model.coverage;
+        $display("model: %0d tiles, %0d words; classes normal %0d covered %0d uncovered %0d", c.tiles, c.words,
+                 c.classes[CLASS_NORMAL], c.classes[CLASS_COVERED], c.classes[CLASS_UNCOVERED]);
+        $display("model: normal below T_dis %0d, without edge %0d, key tie %0d; clamped offsets %0d",
+                 c.normal_below_dis, c.normal_no_edge, c.normal_key_tie, c.offsets_clamped);
+        $display("model: clamps left %0d right %0d top %0d bottom %0d; last column %0d, last line %0d",
+                 c.clamp_left, c.clamp_right, c.clamp_top, c.clamp_bottom, c.last_column_substituted,
+                 c.last_line_substituted);
+        $display("model: error words %0d, clean words %0d, window overflows %0d", c.error_words, c.clean_words,
+                 c.window_overflows);
+        $display("memory: %0d reads, %0d outstanding at most, %0d beats back to back at most, %0d same-parity reads, axi_rready low %0d cycles",
+                 reads_accepted, max_outstanding, max_beat_run, same_parity_reads, rready_low_cycles);
+    endfunction
+
+    task automatic require(bit condition, string what);
+        if (!condition)
+            fail($sformatf("run did not reach its case: %s", what));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Runs
+
+    task automatic run_workload();
+        real slowest = 0.0;
+        int slowest_link = 0;
+        $display("workload: eight lanes, two frames of 4x2 tiles each, new base vector at every tile");
+        for (int channel = 0; channel < LANES; channel++) begin
+            for (int frame = 0; frame < 2; frame++) begin
+                scene_t scene = stim.default_scene();
+                scene.width = 4;
+                scene.height = 2;
+                scene.phase = pick(30, 34);
+                scene.slot = frame;
+                stim.add_frame(channel, scene);
+            end
+        end
+        stim.interleave(0);
+        drain("workload");
+        for (int link = 0; link < LANES; link++) begin
+            real mean;
+            if (link_words[link] <= WARM_WORDS) begin
+                fail($sformatf("link %0d carried only %0d words", link, link_words[link]));
+                continue;
+            end
+            mean = real'(link_last_cycle[link] - link_warm_cycle[link]) / real'(link_words[link] - WARM_WORDS);
+            $display("link %0d: %0d words, %0.3f cycles per pair after warm-up, longest gap %0d", link,
+                     link_words[link], mean, link_max_gap[link]);
+            if (mean > slowest) begin
+                slowest = mean;
+                slowest_link = link;
+            end
+        end
+        $display("slowest link %0d", slowest_link);
+        $display("FIGURE cycles_per_pair %0.3f", slowest);
+        require(max_beat_run >= 4, "read data returned in bunches");
+    endtask
+
+    task automatic run_backpressure();
+        int held = 5;
+        int words_at_hold[LANES];
+        longint hold_cycle;
+        $display("backpressure: random out_ready on every link, then link %0d held off", held);
+        set_all_ready(60);
+        vec_gap_percent = 20;
+        for (int channel = 0; channel < LANES; channel++) begin
+            for (int frame = 0; frame < 2; frame++) begin
+                scene_t scene = stim.default_scene();
+                scene.slot = frame;
+                stim.add_frame(channel, scene);
+            end
+        end
+        stim.interleave(1);
+        wait_cycles(2500);
+        link_hold[held] = 1;
+        stall_watch = 0;
+        hold_cycle = cycle;
+        for (int n = 0; n < LANES; n++)
+            words_at_hold[n] = link_words[n];
+        $display("cycle %0d: link %0d held off", cycle, held);
+        // The others must finish every tile they took before the stream stops behind the held lane
+        while (!(vec_stall_cycles > 200 && expected_total() == model.lanes[held].expected.size())
+               && cycle - hold_cycle < 40000)
+            @(posedge clk);
+        if (expected_total() != model.lanes[held].expected.size())
+            fail("the other lanes did not finish their tiles while the link was held");
+        else if (stim.stream.size() == 0 || int'(stim.stream[0][60:58]) != held)
+            fail("the vector stream did not stop at a word for the held lane");
+        else
+            $display("cycle %0d: vector stream stalled at a word for lane %0d, %0d cycles after the hold", cycle,
+                     held, cycle - hold_cycle);
+        for (int n = 0; n < LANES; n++) begin
+            if (n != held && link_words[n] == words_at_hold[n])
+                fail($sformatf("link %0d sent no word while link %0d was held", n, held));
+        end
+        if (link_words[held] != words_at_hold[held])
+            fail("the held link sent words");
+        wait_cycles(500);
+        link_hold[held] = 0;
+        stall_watch = 1;
+        last_word_cycle = cycle;
+        $display("cycle %0d: link %0d released", cycle, held);
+        drain("backpressure");
+        require(rready_low_cycles > 0, "axi_rready lowered by a full return buffer");
+    endtask
+
+    task automatic reset_traffic(int width, int height, bit configure_occlusion, int first_slot);
+        for (int channel = 0; channel < LANES; channel++) begin
+            scene_t scene = stim.default_scene();
+            scene.width = width;
+            scene.height = height;
+            scene.slot = first_slot;
+            scene.send_phase = configure_occlusion;
+            scene.send_thresh = configure_occlusion;
+            scene.phase = 40;
+            scene.t_dis = 10;
+            scene.t_key = 50;
+            stim.add_frame(channel, scene);
+        end
+        stim.interleave(1);
+    endtask
+
+    task automatic run_reset();
+        int swapped[LANES];
+        longint start_words;
+        $display("reset: reset in mid-traffic with reads outstanding, then traffic at the reset values");
+        reset_traffic(3, 2, 1, 0);
+        while (read_address.size() < 16 || board.words_checked < 100)
+            @(posedge clk);
+        $display("cycle %0d: reset with %0d reads outstanding, %0d words expected", cycle, read_address.size(),
+                 expected_total());
+        fork
+            apply_reset(6);
+            begin
+                // Offer the new stream while the block is still in reset
+                wait (in_reset);
+                first_read_cycle = -1;
+                first_beat_cycle = -1;
+                fast_first_read = 1;
+                while (edges_since_fall < 3)
+                    @(posedge clk);
+                first_vector_cycle = -1;
+                reset_traffic(2, 2, 0, 1);
+            end
+        join
+        while (first_beat_cycle < 0)
+            @(posedge clk);
+        $display("cycle %0d: first vector word at cycle %0d, first read at %0d, first beat at %0d", cycle,
+                 first_vector_cycle, first_read_cycle, first_beat_cycle);
+        if (first_beat_cycle != first_read_cycle + 1)
+            fail("the first read after reset was not answered in the next cycle");
+        if (first_vector_cycle != vec_ready_rise_cycle)
+            fail($sformatf("the first vector word after reset was taken at cycle %0d, vec_ready rose for cycle %0d",
+                           first_vector_cycle, vec_ready_rise_cycle));
+        drain("after the first reset");
+
+        $display("reset: links exchanged, then a reset while read data return and a link is held");
+        for (int n = 0; n < LANES; n++)
+            swapped[n] = n ^ 1;
+        stim.push_steer(swapped);
+        reset_traffic(3, 2, 1, 2);
+        link_hold[0] = 1;
+        stall_watch = 0;
+        start_words = board.words_checked;
+        while (!(axi_rvalid === 1'b1 && read_address.size() > 4 && out_valid[0] === 1'b1
+                 && board.words_checked > start_words + 1000))
+            @(posedge clk);
+        $display("cycle %0d: reset with read data returning and link 0 held", cycle);
+        fork
+            apply_reset(5);
+            begin
+                wait (in_reset);
+                fast_first_read = 1;
+                while (edges_since_fall < 3)
+                    @(posedge clk);
+                link_hold[0] = 0;
+                reset_traffic(2, 1, 0, 3);
+            end
+        join
+        stall_watch = 1;
+        last_word_cycle = cycle;
+        drain("after the second reset");
+    endtask
+
+    task automatic run_config();
+        int swapped[LANES];
+        int identity[LANES];
+        scene_t scene;
+        $display("config: phase change within a strip, new frame addresses with tiles in flight, link exchange");
+        for (int n = 0; n < LANES; n++) begin
+            swapped[n] = n;
+            identity[n] = n;
+        end
+        swapped[3] = 4;
+        swapped[4] = 3;
+
+        // Channel 0: zero base, phase 16 then 48 within the strip
+        scene = stim.default_scene();
+        scene.width = 4;
+        scene.height = 1;
+        scene.base_x = 0;
+        scene.base_y = 0;
+        scene.zoom_x = 0;
+        scene.zoom_y = 0;
+        scene.tilt_x = 0;
+        scene.tilt_y = 0;
+        scene.jitter = 0;
+        scene.phase = 16;
+        scene.phase_tile = 2;
+        scene.phase_later = 48;
+        scene.thresh_tile = 3;
+        scene.t_dis_later = 5;
+        scene.t_key_later = 20;
+        stim.add_frame(0, scene);
+
+        // Channels 1 and 2: back-to-back frames of new sizes and addresses
+        for (int channel = 1; channel <= 2; channel++) begin
+            for (int frame = 0; frame < 3; frame++) begin
+                scene = stim.default_scene();
+                scene.width = 1 + (frame + channel) % 3;
+                scene.height = 1 + frame % 2;
+                scene.slot = frame;
+                scene.phase = pick(0, 63);
+                stim.add_frame(channel, scene);
+            end
+        end
+
+        // Channels 3 and 4 exchange links between their frames
+        for (int channel = 3; channel < LANES; channel++) begin
+            scene = stim.default_scene();
+            scene.width = 2;
+            scene.height = 2;
+            stim.add_frame(channel, scene);
+        end
+        stim.interleave(1);
+        wait_sof(3, 1);
+        wait_sof(4, 1);
+        stim.push_steer(swapped);
+        $display("cycle %0d: exchange of links 3 and 4 queued", cycle);
+        for (int channel = 3; channel < LANES; channel++) begin
+            scene = stim.default_scene();
+            scene.width = 2;
+            scene.height = 2;
+            scene.slot = 1;
+            stim.add_frame(channel, scene);
+        end
+        stim.interleave(1);
+        wait_sof(3, 2);
+        wait_sof(4, 2);
+        stim.push_steer(identity);
+        $display("cycle %0d: links 3 and 4 restored", cycle);
+        for (int channel = 3; channel <= 4; channel++) begin
+            scene = stim.default_scene();
+            scene.width = 2;
+            scene.height = 1;
+            scene.slot = 2;
+            stim.add_frame(channel, scene);
+        end
+        stim.interleave(1);
+        drain("config");
+        require(board.sof_sent[3] == 3 && board.sof_sent[4] == 3, "three frames on each exchanged lane");
+    endtask
+
+    task automatic run_errors();
+        $display("errors: beats with error responses, junk in source bits 63:62");
+        memory.top_bits_junk = 1;
+        arready_percent = 80;
+        for (int channel = 0; channel < 4; channel++) begin
+            scene_t scene = stim.default_scene();
+            longint base_a = frame_address(channel, 0);
+            longint base_b = frame_address(channel, 1);
+            scene.stride = 4096;
+            stim.add_frame(channel, scene);
+            case (channel)
+                0: memory.mark_error(base_a + 5 * 4096, base_a + 7 * 4096 - 1);
+                1: for (int line = 0; line < 16 * scene.height; line++)
+                       memory.mark_error(base_b + line * 4096 + 128, base_b + line * 4096 + 128);
+                2: memory.mark_error(base_a, base_b - 1);
+                default: ;
+            endcase
+        end
+        stim.interleave(1);
+        drain("errors");
+        require(model.coverage.error_words > 0, "words with ERR set");
+        require(model.coverage.clean_words > 0, "words without ERR");
+    endtask
+
+    task automatic run_edges();
+        scene_t scene;
+        $display("edges: vectors past each frame edge, last pair-column and line");
+        for (int channel = 0; channel < 5; channel++) begin
+            scene = stim.default_scene();
+            scene.width = 2;
+            scene.height = 2;
+            scene.zoom_x = 0;
+            scene.zoom_y = 0;
+            scene.tilt_x = 0;
+            scene.tilt_y = 0;
+            scene.jitter = 0;
+            case (channel)
+                0: begin
+                    scene.base_x = 400;
+                    scene.base_y = 0;
+                    scene.phase = 32;
+                end
+                1: begin
+                    scene.base_x = 0;
+                    scene.base_y = 120;
+                    scene.phase = 32;
+                end
+                2: begin
+                    scene.base_x = -300;
+                    scene.base_y = -100;
+                    scene.phase = 0;
+                end
+                3: begin
+                    scene.width = 1;
+                    scene.height = 1;
+                    scene.base_x = 0;
+                    scene.base_y = 0;
+                    scene.spread_x = 0;
+                    scene.spread_y = 0;
+                    scene.wild_percent = 0;
+                    scene.phase = 63;
+                end
+                default: begin
+                    scene.base_x = -500;
+                    scene.base_y = 200;
+                    scene.jitter = 40;
+                    scene.phase = 5;
+                    scene.wild_percent = 40;
+                end
+            endcase
+            stim.add_frame(channel, scene);
+        end
+        stim.interleave(1);
+        drain("edges");
+        require(model.coverage.clamp_left > 0, "a position clamped at the left edge");
+        require(model.coverage.clamp_right > 0, "a position clamped at the right edge");
+        require(model.coverage.clamp_top > 0, "a position clamped at the top edge");
+        require(model.coverage.clamp_bottom > 0, "a position clamped at the bottom edge");
+        require(model.coverage.last_column_substituted > 0, "the last pair-column substituted");
+        require(model.coverage.last_line_substituted > 0, "the last line substituted");
+    endtask
+
+    task automatic run_jump();
+        int lane = 2;
+        longint bound;
+        scene_t scene;
+        $display("jump: base jumps too large for the window on lane %0d", lane);
+        latency_jitter = 0;
+        bunch = 1;
+        bound = 1024 + latency_min + latency_jitter + bunch;
+        scene = stim.default_scene();
+        scene.width = 8;
+        scene.height = 1;
+        scene.phase = 32;
+        scene.base_x = 0;
+        scene.base_y = 0;
+        scene.zoom_x = 0;
+        scene.zoom_y = 0;
+        scene.tilt_x = 0;
+        scene.tilt_y = 0;
+        scene.jitter = 2;
+        scene.jump_tile = 3;
+        scene.jump_back_tile = 6;
+        scene.jump_x = 480;
+        stim.add_frame(lane, scene);
+        scene.width = 4;
+        scene.height = 3;
+        scene.slot = 1;
+        scene.jump_tile = 6;
+        scene.jump_back_tile = -1;
+        scene.jump_x = 0;
+        scene.jump_y = 200;
+        stim.add_frame(lane, scene);
+        stim.interleave(0);
+        drain("jump");
+        $display("link %0d: longest gap %0d cycles, bound %0d", lane, link_max_gap[lane], bound);
+        if (link_max_gap[lane] > bound)
+            fail($sformatf("output gap of %0d cycles on link %0d exceeds %0d", link_max_gap[lane], lane, bound));
+        require(model.coverage.window_overflows > 0, "a tile whose range does not fit the window");
+    endtask
+
+    task automatic run_occlusion();
+        occlusion_memory flat_keys;
+        scene_t scene;
+        $display("occlusion: covered and uncovered pairs, threshold ties");
+        $cast(flat_keys, memory);
+        flat_keys.key_a[1] = 600;
+        flat_keys.key_b[1] = 450;
+        flat_keys.key_a[2] = 300;
+        flat_keys.key_b[2] = 700;
+        for (int channel = 0; channel < 4; channel++) begin
+            scene = stim.default_scene();
+            scene.width = 3;
+            scene.height = 2;
+            case (channel)
+                0: begin
+                    scene.t_dis = 10;
+                    scene.t_key = 150;
+                end
+                1: begin
+                    // Key sums differ by exactly 300: a tie, then covered
+                    scene.t_dis = 12;
+                    scene.t_key = 300;
+                    scene.fixed_disagreement = 12;
+                    scene.thresh_tile = 3;
+                    scene.t_dis_later = 12;
+                    scene.t_key_later = 299;
+                end
+                2: begin
+                    scene.t_dis = 30;
+                    scene.t_key = 800;
+                    scene.fixed_disagreement = 30;
+                    scene.thresh_tile = 2;
+                    scene.t_dis_later = 0;
+                    scene.t_key_later = 799;
+                end
+                default: begin
+                    scene.t_dis = 0;
+                    scene.t_key = 0;
+                end
+            endcase
+            stim.add_frame(channel, scene);
+        end
+        stim.interleave(1);
+        drain("occlusion");
+        require(model.coverage.classes[CLASS_COVERED] > 0, "covered pairs");
+        require(model.coverage.classes[CLASS_UNCOVERED] > 0, "uncovered pairs");
+        require(model.coverage.normal_key_tie > 0, "key sums exactly at the threshold");
+        require(model.coverage.normal_below_dis > 0, "disagreement at or below T_dis");
+        require(model.coverage.normal_no_edge > 0, "disagreement without key edge");
+    endtask
+
+    task automatic run_lanebunch();
+        scene_t scene;
+        $display("lanebunch: lane 0 alone, read data returned in bunches");
+        bunch = 64;
+        scene = stim.default_scene();
+        scene.width = 4;
+        scene.height = 2;
+        scene.phase = 24;
+        scene.zoom_x = 8;
+        scene.tilt_y = 4;
+        stim.add_frame(0, scene);
+        stim.interleave(0);
+        drain("lanebunch");
+        require(max_beat_run >= 4, "four or more beats back to back");
+        require(same_parity_reads > 0, "two reads of one frame and line parity in a row");
+        require(rready_low_cycles > 0, "axi_rready lowered by a full return buffer");
+    endtask
+
+    task automatic run_stream();
+        int map[LANES];
+        $display("stream: dropped words, ignored registers, clamped offsets, a steering map, long latency");
+        latency_min = 300;
+        bunch = 32;
+        vec_gap_percent = 30;
+        for (int n = 0; n < LANES; n++)
+            map[n] = (n + 3) % LANES;
+        stim.push_steer(map);
+        for (int channel = 0; channel < LANES; channel++) begin
+            scene_t scene = stim.default_scene();
+            scene.width = 2;
+            scene.height = 2;
+            scene.wild_percent = 30;
+            stim.add_frame(channel, scene);
+        end
+        stim.interleave(1);
+        stim.sprinkle_unused(40);
+        drain("stream");
+        require(model.dropped_words > 0, "words of unused kinds");
+        require(model.coverage.offsets_clamped > 0, "candidate offsets beyond the bounds");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Main
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        random = new(longint'(seed));
+        cycle = 0;
+        errors = 0;
+        finished = 0;
+        finish_requested = 0;
+        cycle_limit = 200000;
+        latency_min = 100;
+        latency_jitter = 8;
+        bunch = 16;
+        arready_percent = 100;
+        vec_gap_percent = 0;
+        fast_first_read = 0;
+        stall_watch = 1;
+        for (int n = 0; n < LANES; n++) begin
+            ready_percent[n] = 100;
+            link_hold[n] = 0;
+            link_words[n] = 0;
+            link_warm_cycle[n] = 0;
+            link_last_cycle[n] = 0;
+            link_max_gap[n] = 0;
+        end
+        last_word_cycle = 0;
+        reads_accepted = 0;
+        beats_returned = 0;
+        max_outstanding = 0;
+        max_beat_run = 0;
+        same_parity_reads = 0;
+        rready_low_cycles = 0;
+        first_read_cycle = -1;
+        first_beat_cycle = -1;
+        first_vector_cycle = -1;
+        in_reset = 0;
+        flush_pending = 0;
+        checks_armed = 0;
+        edges_since_fall = 0;
+        edges_since_rise = 1000;
+        vec_ready_seen = 0;
+        vec_ready_rise_cycle = -1;
+        resets_applied = 0;
+        reset_cycles = 0;
+        vec_stall_cycles = 0;
+        vector_words_sent = 0;
+        pt_samples = 0;
+        memory_reset();
+
+        if (test_name == "occlusion") begin
+            occlusion_memory flat_keys = new(longint'(seed));
+            memory = flat_keys;
+        end else begin
+            memory = new(longint'(seed));
+        end
+        model = new(memory);
+        board = new(model);
+        stim = new(random);
+        frames = new();
+
+        // Ports at rest, reset from time zero
+        rst_n = 1'b0;
+        scan_en = 1'b0;
+        scan_in = '0;
+        axi_arready = 1'b1;
+        axi_rvalid = 1'b0;
+        axi_rdata = '0;
+        axi_rresp = 2'b00;
+        vec_valid = 1'b0;
+        vec_data = '0;
+        out_ready = '1;
+        pt_in = '0;
+        $display("run %s, seed %0d, clock period %0.5f ns", test_name, seed, period_ns);
+        repeat (8) @(negedge clk);
+        rst_n = 1'b1;
+        edges_since_rise = 0;
+        reset_cycles = 8;
+        wait_cycles(8);
+
+        case (test_name)
+            "workload":     run_workload();
+            "backpressure": run_backpressure();
+            "reset":        run_reset();
+            "config":       run_config();
+            "errors":       run_errors();
+            "edges":        run_edges();
+            "jump":         run_jump();
+            "occlusion":    run_occlusion();
+            "lanebunch":    run_lanebunch();
+            "stream":       run_stream();
+            default:        fail($sformatf("unknown run %s", test_name));
+        endcase
+        report_coverage();
+        finish_run();
+    end
+
+endmodule

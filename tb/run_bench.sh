@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# Top-level testbench runner
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${BENCH_BUILD:-$root/build/bench}
+design=${BENCH_DESIGN:-designs/mci_top.json}
+threads=${BENCH_THREADS:-4}
+period=0.84175
+cd "$root"
+
+# Read the source list and the runs from the design file
+mapfile -t sources < <(python3 -c '
+import json, sys
+d = json.load(open(sys.argv[1]))
+seen = []
+for f in d["files"] + d["bench"]["files"]:
+    if f not in seen:
+        seen.append(f)
+print("\n".join(seen))' "$design")
+if [ $# -gt 0 ]; then
+    runs=("$@")
+else
+    mapfile -t runs < <(python3 -c '
+import json, sys
+print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+fi
+
+# Write behavioural models of the clock-gate cell and the SRAM macro
+mkdir -p "$work/models" "$work/logs"
+cat > "$work/models/cells.sv" <<'MODELS'
+module ICGx1_ASAP7_75t_R (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+    logic open_enable;
+    always_latch
+        if (!CLK)
+            open_enable = ENA | SE;
+    assign GCLK = CLK & open_enable;
+endmodule
+
+module fakeram_256x64 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [7:0]  addr_in,
+    input  logic [63:0] wd_in,
+    output logic [63:0] rd_out
+);
+    logic [63:0] words [256];
+    always_ff @(posedge clk)
+        if (ce_in) begin
+            if (we_in)
+                words[addr_in] <= wd_in;
+            rd_out <= words[addr_in];
+        end
+endmodule
+MODELS
+
+# Build
+echo "building the bench for $design"
+build_start=$(date +%s.%N)
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module mci_tb \
+    -j "$threads" -Mdir "$work/verilator" "${sources[@]}" "$work/models/cells.sv" > "$work/logs/build.log" 2>&1 || {
+    tail -30 "$work/logs/build.log"
+    echo "build failed"
+    exit 1
+}
+echo "built in $(python3 -c "import sys; print(round($(date +%s.%N) - $build_start, 1))") s"
+
+# Run each entry with the clock period appended, as sign-off does
+passed=0
+failed=0
+total=0
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    log="$work/logs/$name.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    if timeout 300 "$work/verilator/Vmci_tb" $run "+period_ns=$period" > "$log" 2>&1 \
+        && [ "$(tail -n 1 "$log" | grep -c '^BENCH PASS$' || true)" = 1 ] \
+        && ! grep -q "BENCH FAIL" "$log"; then
+        verdict=PASS
+        passed=$((passed + 1))
+    else
+        verdict=FAIL
+        failed=$((failed + 1))
+    fi
+    seconds=$(python3 -c "print(round($(date +%s.%N) - $start, 2))")
+    total=$(python3 -c "print(round($total + $seconds, 2))")
+    figure=$(grep -h '^FIGURE' "$log" | tr '\n' ' ' || true)
+    printf '%-24s %s %6.2f s %s\n' "$name" "$verdict" "$seconds" "$figure"
+    if [ "$verdict" = FAIL ]; then
+        grep -m 5 "ERROR" "$log" || tail -5 "$log"
+    fi
+done
+echo "all runs: $total s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
