@@ -10,6 +10,21 @@ proc snap {value grid} {
     expr {ceil($value / $grid - 1e-6) * $grid}
 }
 
+# Size the core for the start utilization: cells as scan flops, taps aside, and macros over the core area.
+# The width moves in steps of the strap pitch, so small netlist changes keep the outline.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set used [expr {$used + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+}
+set core_width [format %.3f [expr {ceil($used / $start_utilization / $core_height / $width_step) * $width_step}]]
+log_step "[format %.0f $used] um2 of cells and macros need a core of $core_width x $core_height um"
+
 # outline
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -21,8 +36,6 @@ set_routing_layers -signal $routing_layers
 log_step "outline $die_width x $die_height um"
 
 # frame store banks by frame
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 set frames {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -1,7 +1,8 @@
 # Lane settings
 
-# outline, derived in doc/floorplan.rst
-set core_width 172.80
+# outline, derived in doc/floorplan.rst; the width follows the netlist's area
+set start_utilization 0.53
+set width_step 5.4
 set core_height 129.87
 set core_margin 1.08
 
