@@ -2,11 +2,11 @@
 
 module mci_tb;
 
-    import mci_model_pkg::*;
-    import mci_tb_pkg::*;
-
     timeunit 1ns;
     timeprecision 1ps;
+
+    import mci_model_pkg::*;
+    import mci_tb_pkg::*;
 
     localparam int WARM_WORDS = 256;
     localparam int MAX_OUTSTANDING = 128;
@@ -1027,7 +1027,8 @@ module mci_tb;
         memory_reset();
 
         if (test_name == "occlusion") begin
-            occlusion_memory flat_keys = new(longint'(seed));
+            occlusion_memory flat_keys;
+            flat_keys = new(longint'(seed));
             memory = flat_keys;
         end else begin
             memory = new(longint'(seed));

@@ -340,10 +340,10 @@ package mci_tb_pkg;
             if (tag.frame_last)
                 in_frame[lane] = 0;
             if (data !== want) begin
-                message = $sformatf({"link %0d lane %0d frame %0d tile (%0d, %0d) pair-column %0d line %0d: ",
-                                     "got %h, expected %h\n    got      %s\n    expected %s"},
+                message = $sformatf("link %0d lane %0d frame %0d tile (%0d, %0d) pair-column %0d line %0d: got %h, expected %h",
                                     link, lane, tag.frame, tag.tile_x, tag.tile_y, 16 * tag.tile_x + tag.index / 16,
-                                    16 * tag.tile_y + tag.index % 16, data, want, describe(data), describe(want));
+                                    16 * tag.tile_y + tag.index % 16, data, want);
+                message = {message, "\n    got      ", describe(data), "\n    expected ", describe(want)};
                 return 0;
             end
             return 1;

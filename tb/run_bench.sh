@@ -27,45 +27,13 @@ import json, sys
 print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 fi
 
-# Write behavioural models of the clock-gate cell and the SRAM macro
-mkdir -p "$work/models" "$work/logs"
-cat > "$work/models/cells.sv" <<'MODELS'
-module ICGx1_ASAP7_75t_R (
-    input  logic CLK,
-    input  logic ENA,
-    input  logic SE,
-    output logic GCLK
-);
-    logic open_enable;
-    always_latch
-        if (!CLK)
-            open_enable = ENA | SE;
-    assign GCLK = CLK & open_enable;
-endmodule
-
-module fakeram_256x64 (
-    input  logic        clk,
-    input  logic        ce_in,
-    input  logic        we_in,
-    input  logic [7:0]  addr_in,
-    input  logic [63:0] wd_in,
-    output logic [63:0] rd_out
-);
-    logic [63:0] words [256];
-    always_ff @(posedge clk)
-        if (ce_in) begin
-            if (we_in)
-                words[addr_in] <= wd_in;
-            rd_out <= words[addr_in];
-        end
-endmodule
-MODELS
+mkdir -p "$work/logs"
 
 # Build
 echo "building the bench for $design"
 build_start=$(date +%s.%N)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module mci_tb \
-    -j "$threads" -Mdir "$work/verilator" "${sources[@]}" "$work/models/cells.sv" > "$work/logs/build.log" 2>&1 || {
+    -j "$threads" -Mdir "$work/verilator" "${sources[@]}" tb/models/cells.sv > "$work/logs/build.log" 2>&1 || {
     tail -30 "$work/logs/build.log"
     echo "build failed"
     exit 1
