@@ -1,0 +1,251 @@
+Floorplan
+=========
+
+The die holds two rows of four lanes, all in orientation R0, with a north
+band for the tile loader, the vector distributor and the read-data fan-out, a
+south band for the output steering, and margins at the west and east edges
+for the pass-through and scan ports. The lane is laid out once and placed
+eight times. Its floorplan follows the data flow: load data enters at the north
+centre, each frame store sits in its own half around a channel that holds its
+alignment muxes and interpolator, the pass-through crosses the middle, and the
+occlusion unit, blend and output buffer lie towards the south edge.
+
+You build and check the layouts through placement with:
+
+.. code-block:: sh
+
+   make lane-place lane-check lane-eqcheck lane-early
+   make top-place top-check top-early
+
+The scripts are in ``flow/`` (``common.tcl`` and ``scan.tcl`` for both levels,
+and ``setup``, ``floorplan``, ``pdn``, ``place`` and ``views`` for each
+level). ``scripts/check_floorplan.tcl`` holds a placed DEF and the level's
+settings to the targets below.
+
+Lane outline
+------------
+
+The height comes from the macro stack and the width from the netlist's area.
+Each column of the stack holds two SRAMs (42 um each), a middle gap for the
+pass-through and bands at the north and south edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, from the south edge
+     - Height (um)
+     - Holds
+   * - south band
+     - 24.03
+     - occlusion unit, blend, output buffer, ``lo_*`` pins
+   * - lower SRAM row
+     - 42.00
+     - banks 2 and 3 of each frame
+   * - middle gap
+     - 13.77 and more
+     - pass-through on M4 and M6, its buffers and registers
+   * - upper SRAM row
+     - 42.00
+     - banks 0 and 1 of each frame
+   * - north band
+     - the rest, about 8
+     - load data register, vector queue, port registers
+
+The core is 129.87 um (481 rows) high. The floorplan script sums the area of
+the synthesized cells, counting each flop as the scan flop that replaces it,
+and the eight SRAMs, and divides by 53% and by the height. It rounds the width
+up to a multiple of the 5.4 um strap pitch, so small changes of the netlist
+keep the outline. With 35,310 cells this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cells with scan flops, and SRAMs
+     - 12,114 um2 (of which SRAMs 5,618 um2)
+   * - core area at 53%
+     - 22,857 um2
+   * - core width, 22,857 / 129.87, rounded up to 5.4 um
+     - 178.2 um
+   * - lane outline with a 1.08 um margin
+     - 180.36 x 132.03 um
+   * - start utilization, taps included
+     - 52.6%
+
+The plan expected 26,000 cells and an outline of 140 x 130 um. The lane has
+about 36% more cells, so it is 40 um wider.
+
+Lane macros and channels
+------------------------
+
+The SRAM pins lie on the left edge, on M4, and the SRAMs block M1 to M4. Each
+frame's four banks form two mirrored pairs: the west SRAM of a pair is turned
+MY so that its pins face the east one's across a shared 28 um channel, which
+gives the 139 pins of each SRAM room for their wires and the cells that drive
+and read them. The frame stores are found by instance name (``u_store_a.*``
+and ``u_store_b.*``), and the banks of each frame in name order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Frame A (west half)
+     - Frame B (east half)
+   * - 0, upper row, west
+     - MY
+     - MY
+   * - 1, upper row, east
+     - R0
+     - R0
+   * - 2, lower row, west
+     - MY
+     - MY
+   * - 3, lower row, east
+     - R0
+     - R0
+
+A 10 um column runs along the west and east edges, and the rest of the width
+forms a column between the frames. No fence holds the other units: the placer
+puts them by connectivity and timing. In the placed lane the frame stores'
+registers gather towards the centre with the control, below the load data
+pins, and the interpolators, blend and output buffer lie in the south band.
+The partition budgets pull the registers of pass-through groups 0 and 2 to the
+west and east edges. Rows stop 1 um short of every SRAM.
+
+The occlusion unit (``u_occlusion*``) is fenced in an exclusive region at the
+south centre, sized from its own cell area for 45% density, so that the late
+change to its rule has room.
+
+Lane pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``ld_*``
+     - north
+     - M5
+     - centre, 90 um wide
+   * - ``clk``
+     - north
+     - M5
+     - centre
+   * - ``vin_*``, ``rst_n``, ``scan_en``, ``scan_in[*]``
+     - north
+     - M5
+     - west of the load data
+   * - ``lreq_*``, ``scan_out[*]``
+     - north
+     - M5
+     - east of the load data
+   * - ``lo_*``
+     - south
+     - M5
+     - centre, 60 um wide
+   * - ``ptw_in[*]``
+     - west
+     - M4, M6
+     - middle, level with ``pte_out``
+   * - ``pte_out[*]``
+     - east
+     - M4, M6
+     - middle, level with ``ptw_in``
+
+Bit i of ``ptw_in`` and of ``pte_out`` stand at the same height on the same
+layer, so a registered bit runs straight across the lane. The pins fill the
+middle gap on M4 (every third track) and M6 (every second track, clear of the
+supply straps), then spread over the SRAMs on M6 alone. The four groups are
+interleaved slot by slot, so the top's rotation of group g into group g + 1
+moves each wire by one to three slots in the channel between lanes.
+
+Lane power and layers
+---------------------
+
+The grid has M1 and M2 rails, M5 straps 0.12 um wide and M6 straps 0.288 um
+wide, both at a 5.4 um pitch. The M6 straps are the supply pins. Each SRAM's
+M4 supply pins join the M5 straps. Signals route on M2 to M6.
+
+Top outline
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value (um)
+   * - lane, from its abstract
+     - 180.36 x 132.03
+   * - channel between lanes and between rows
+     - 10
+   * - west and east margins
+     - 20
+   * - north band
+     - 30.24
+   * - south band
+     - 17.28
+   * - die width, 2 x 20 + 4 x 180.36 + 3 x 10
+     - 791.48
+   * - die height, 17.28 + 2 x 132.03 + 10 + 30.24
+     - 321.84
+
+The plan's die was about 630 x 320 um; the width grows with the lane. The
+die is sized from the lane's abstract, so it follows the lane. Lanes 0 to 3
+form the north row and lanes 4 to 7 the south row, west to east, on the row
+and site grid. The top places its own cells in the bands, margins and
+channels, and the placed utilization, lanes included, is about 77%.
+
+Top pins, power and layers
+--------------------------
+
+``clk``, ``rst_n``, the AXI read port and the vector stream are on the north
+edge and the output links on the south edge. Each ``pt_in`` and ``pt_out``
+port stands at the height and on the layer of the lane pin it feeds or leaves,
+in the west and east margins. ``scan_en`` and ``scan_in`` are on the west edge
+and ``scan_out`` on the east edge, between the rows.
+
+The top's grid has M1 and M2 rails and M5 straps in its own rows, and M8 and
+M9 straps 1.6 um wide at a 21.6 um pitch over the whole die. The M9 straps are
+the supply pins. Stacked vias join the M9 straps to each lane's M6 straps
+through M7 and M8. Signals route on M2 to M7.
+
+Scan
+----
+
+Every flop is swapped for its scan twin (``SDFHx1`` to ``SDFHx3``) after the
+floorplan, and the chains are stitched by location after a first global
+placement. Each lane has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``,
+and the top has four of its own on ``scan_in[35:32]`` and ``scan_out[35:32]``.
+The flops are cut into four strips by x, and each strip is walked down its
+west half and back up its east half, so a chain starts and ends near the
+north edge. A chain never ends on a synchronizer's first stage. ``scan_en``
+reaches every scan flop and clock gate through the buffers that repair adds.
+Since ``SDFH`` flops have only an inverted output, data inverts at every
+stage; the chain report lists the order.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` fails the placed layout unless:
+
+* the utilization (cells, taps and SRAMs or lanes over the core) lies within
+  the level's window, 50% to 60% for the lane and 70% to 85% for the top;
+* frame A's SRAMs lie in the west half and frame B's in the east, each pair
+  MY and R0 around its channel, and every macro is fixed; at the top, the lanes
+  stand R0 in two rows of four with 10 um channels;
+* no cell lies within 0.9 um of a macro, and the occlusion region's density
+  is below 50%;
+* every port is on its edge, and each pass-through bit keeps its height and
+  layer across the lane (at the top, lies within its row);
+* signals stay on the level's layers and supplies on theirs, with supply pins
+  on M6 (lane) or M9 (top);
+* every chain runs from its scan input to its scan output, covers every flop,
+  and ends on no synchronizer's first stage, the scan inputs feed only scan
+  inputs, and ``scan_en`` reaches every enable pin.
+
+``make lane-check-case`` shows that the check rejects a lane whose first
+mirrored SRAM is turned back to R0 (``tests/cases/check_floorplan``).
