@@ -292,6 +292,28 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $unchained] == 0 && $plain == 0}] \
     "$flops scan flops, [llength $unchained] off the chains, $plain flops without scan [lrange $unchained 0 3]"
 
+# Scan inputs feed nothing but scan inputs of registers and lanes, so they carry nothing while scan_en is 0.
+set stray {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {$pin ne "SI" && ![string match scan_in* $pin]} {
+                lappend stray "[$inst getName]/$pin"
+            }
+        }
+    }
+}
+verdict [expr {[llength $stray] == 0}] "scan inputs reach only scan inputs [lrange $stray 0 3]"
+
 # scan enable: every SE pin hangs on scan_en through buffers and inverter pairs alone
 set enabled [llength [reached [[$block findBTerm scan_en] getNet] SE]]
 verdict [expr {$enabled >= $flops && $flops > 0}] "scan_en reaches $enabled enable pins"

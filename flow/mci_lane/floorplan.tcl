@@ -7,7 +7,7 @@ load_netlist $::env(FLOW_NETLIST)
 
 # Snap a coordinate up to a grid, in microns.
 proc snap {value grid} {
-    expr {ceil($value / $grid - 1e-6) * $grid}
+    format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
 # Size the core for the start utilization: cells as scan flops, taps aside, and macros over the core area.

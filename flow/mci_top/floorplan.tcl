@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/mci_top/setup.tcl
 load_netlist $::env(FLOW_NETLIST)
 
 proc snap {value grid} {
-    expr {ceil($value / $grid - 1e-6) * $grid}
+    format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
 # Size the die from the lane's abstract: two rows of four lanes, the bands and the margins.
