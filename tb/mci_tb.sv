@@ -570,7 +570,16 @@ module mci_tb;
             end
         end
         stim.interleave(1);
-        wait_cycles(2500);
+
+        // Hold each link for a while in turn, so that every output buffer fills
+        wait_cycles(600);
+        for (int link = 0; link < LANES; link++) begin
+            link_hold[link] = 1;
+            wait_cycles(120);
+            link_hold[link] = 0;
+            wait_cycles(80);
+        end
+
         link_hold[held] = 1;
         stall_watch = 0;
         hold_cycle = cycle;
@@ -787,8 +796,9 @@ module mci_tb;
     task automatic run_edges();
         scene_t scene;
         $display("edges: vectors past each frame edge, last pair-column and line");
-        for (int channel = 0; channel < 5; channel++) begin
+        for (int pass = 0; pass < 2; pass++) for (int channel = 0; channel < LANES; channel++) begin
             scene = stim.default_scene();
+            scene.slot = pass;
             scene.width = 2;
             scene.height = 2;
             scene.zoom_x = 0;
@@ -796,7 +806,7 @@ module mci_tb;
             scene.tilt_x = 0;
             scene.tilt_y = 0;
             scene.jitter = 0;
-            case (channel)
+            case ((channel + 3 * pass) % 5)
                 0: begin
                     scene.base_x = 400;
                     scene.base_y = 0;

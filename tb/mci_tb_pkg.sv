@@ -110,7 +110,7 @@ package mci_tb_pkg;
             scene.width = 3;
             scene.height = 2;
             scene.stride = 0;
-            scene.phase = random.pick(28, 36);
+            scene.phase = random.pick(0, 63);
             scene.t_dis = random.pick(20, 60);
             scene.t_key = random.pick(100, 400);
             scene.base_x = random.pick(-40, 40);
@@ -140,6 +140,31 @@ package mci_tb_pkg;
             return scene;
         endfunction
 
+        // Fill the bits that the interface marks as ignored
+        function logic [63:0] noisy(logic [63:0] data);
+            logic [63:0] mask = '0;
+            case (int'(data[63:61]))
+                KIND_CONFIG: begin
+                    mask[53:40] = '1;
+                    case (int'(data[57:54]))
+                        REG_PHASE: mask[39:6] = '1;
+                        REG_THRESH: mask[39:19] = '1;
+                        REG_BASE_A, REG_BASE_B: mask[5:0] = '1;
+                        REG_GEOMETRY: begin
+                            mask[39:36] = '1;
+                            mask[5:0] = '1;
+                        end
+                        REG_STEER: mask[39:24] = '1;
+                        default: ;
+                    endcase
+                end
+                KIND_TILE: mask[16:0] = '1;
+                KIND_BLOCK: mask[31:0] = '1;
+                default: ;
+            endcase
+            return data | (random.next() & mask);
+        endfunction
+
         function int candidate_offset(int spread, int bound, int field_low, int field_high, int wild_percent);
             if (random.chance(wild_percent))
                 return random.chance(50) ? random.pick(bound + 1, field_high) : random.pick(field_low, -bound - 1);
@@ -154,18 +179,18 @@ package mci_tb_pkg;
             int tile_index = 0;
             if (scene.send_frames) begin
                 longint base_a = frame_address(channel, 2 * scene.slot) + random.pick(0, 63);
-                channel_words[channel].push_back(config_word(channel, REG_BASE_A, base_a));
-                channel_words[channel].push_back(config_word(channel, REG_BASE_B, frame_address(channel, 2 * scene.slot + 1)));
-                channel_words[channel].push_back(config_word(channel, REG_GEOMETRY,
-                                                             geometry_value(stride, scene.width, scene.height)));
+                channel_words[channel].push_back(noisy(config_word(channel, REG_BASE_A, base_a)));
+                channel_words[channel].push_back(noisy(config_word(channel, REG_BASE_B, frame_address(channel, 2 * scene.slot + 1))));
+                channel_words[channel].push_back(noisy(config_word(channel, REG_GEOMETRY,
+                                                             geometry_value(stride, scene.width, scene.height))));
                 open_words += 3;
             end
             if (scene.send_phase) begin
-                channel_words[channel].push_back(config_word(channel, REG_PHASE, scene.phase));
+                channel_words[channel].push_back(noisy(config_word(channel, REG_PHASE, scene.phase)));
                 open_words++;
             end
             if (scene.send_thresh) begin
-                channel_words[channel].push_back(config_word(channel, REG_THRESH, thresh_value(scene.t_dis, scene.t_key)));
+                channel_words[channel].push_back(noisy(config_word(channel, REG_THRESH, thresh_value(scene.t_dis, scene.t_key))));
                 open_words++;
             end
             for (int tile_y = 0; tile_y < scene.height; tile_y++) begin
@@ -175,12 +200,12 @@ package mci_tb_pkg;
                     int base_y = scene.base_y + scene.tilt_y * tile_x + scene.zoom_y * tile_y
                                  + random.pick(-scene.jitter, scene.jitter);
                     if (tile_index == scene.phase_tile) begin
-                        channel_words[channel].push_back(config_word(channel, REG_PHASE, scene.phase_later));
+                        channel_words[channel].push_back(noisy(config_word(channel, REG_PHASE, scene.phase_later)));
                         open_words++;
                     end
                     if (tile_index == scene.thresh_tile) begin
-                        channel_words[channel].push_back(config_word(channel, REG_THRESH,
-                                                                     thresh_value(scene.t_dis_later, scene.t_key_later)));
+                        channel_words[channel].push_back(noisy(config_word(channel, REG_THRESH,
+                                                                     thresh_value(scene.t_dis_later, scene.t_key_later))));
                         open_words++;
                     end
                     if (scene.jump_tile >= 0 && tile_index >= scene.jump_tile
@@ -188,9 +213,9 @@ package mci_tb_pkg;
                         base_x += scene.jump_x;
                         base_y += scene.jump_y;
                     end
-                    channel_words[channel].push_back(tile_word(channel, tile_x, tile_y, base_x, base_y));
+                    channel_words[channel].push_back(noisy(tile_word(channel, tile_x, tile_y, base_x, base_y)));
                     for (int b = 0; b < 8; b++)
-                        channel_words[channel].push_back(candidate_block(channel, scene, b));
+                        channel_words[channel].push_back(noisy(candidate_block(channel, scene, b)));
                     open_words += 9;
                     channel_chunks[channel].push_back(open_words);
                     open_words = 0;
@@ -236,7 +261,7 @@ package mci_tb_pkg;
             longint unsigned value = 0;
             for (int n = 0; n < LANES; n++)
                 value[3 * n +: 3] = 3'(map[n]);
-            stream.push_back(config_word(random.pick(0, 7), REG_STEER, value));
+            stream.push_back(noisy(config_word(random.pick(0, 7), REG_STEER, value)));
         endfunction
 
         // Words of unused kinds anywhere, ignored registers between tiles
@@ -249,7 +274,7 @@ package mci_tb_pkg;
                 end else begin
                     junk[63:61] = 3'(KIND_CONFIG);
                     junk[57:54] = 4'(random.pick(6, 15));
-                    while (position < stream.size() && stream[position][63:61] == 3'(KIND_BLOCK))
+                    while (position < stream.size() && stream[position][63:61] >= 3'(KIND_BLOCK))
                         position++;
                 end
                 stream.insert(position, junk);
