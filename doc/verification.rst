@@ -61,7 +61,9 @@ Bench structure
      - ``tb/mci_tb_pkg.sv``
      - builds each channel's frames (configuration words, then tiles in raster
        order with their eight block words) and interleaves the channels tile
-       by tile into one stream
+       by tile into one stream. Every field that the interface marks as
+       ignored carries random bits, and the phase is random (0 to 63) unless
+       a run sets it
    * - scoreboard
      - ``tb/mci_tb_pkg.sv``
      - matches each link's words to the lane that owns the link (see below)
@@ -194,8 +196,9 @@ The runs are given as ``+test=NAME``. The last column names the findings of
      - R1, R3, S3
    * - ``backpressure``
      - eight lanes, two frames of 3 by 2 tiles, ``out_ready`` high 60% of
-       cycles, gaps in ``vec_valid``; after 2,500 cycles link 5 is held off
-       until the stream stops, then released
+       cycles, gaps in ``vec_valid``; each link held for 120 cycles in turn,
+       so that every output buffer fills; then link 5 is held off until the
+       stream stops, and released
      - every other lane finishes all the tiles it took, the stream stops at
        a word for lane 5, link 5 sends nothing while held, all words arrive
        after the release; ``axi_rready`` falls
@@ -224,9 +227,10 @@ The runs are given as ``+test=NAME``. The last column names the findings of
      - words with and without ``ERR``
      -
    * - ``edges``
-     - large base vectors (past the left and right edges, past the top and
-       bottom, diagonal at phase 0, random large vectors at phase 5), and a
-       1 by 1 frame with zero vectors at phase 63
+     - five cases, two frames per lane, so that every lane meets two of
+       them: large base vectors past the left and right edges, past the top
+       and bottom, diagonal at phase 0, random large vectors at phase 5, and
+       a 1 by 1 frame with zero vectors at phase 63
      - clamped positions at all four edges, substitution of the last
        pair-column and of the last line
      - R6
@@ -370,7 +374,7 @@ Results
 -------
 
 Measured on the RTL of commit ``2ffa1f4``, with seed 1, in Verilator
-5.046. The ten runs take 7.3 s together, and the build about 30 s.
+5.046. The ten runs take 6.5 s together, and the build about 25 s.
 
 .. list-table::
    :header-rows: 1
@@ -382,52 +386,52 @@ Measured on the RTL of commit ``2ffa1f4``, with seed 1, in Verilator
      - Words checked
      - Result
    * - ``workload``
-     - 17,650
-     - 1.3 s
+     - 17,602
+     - 0.8 s
      - 32,768
      - all words match; cycles_per_pair 4.000 on every link
    * - ``backpressure``
-     - 20,506
-     - 0.8 s
+     - 21,906
+     - 1.1 s
      - 24,576
-     - all words match; the stream stopped 5,963 cycles after the hold
+     - all words match; the stream stopped 6,871 cycles after the hold
    * - ``reset``
-     - 10,907
-     - 0.7 s
-     - 13,393
+     - 10,855
+     - 0.8 s
+     - 13,389
      - fails on the reset timing (see below)
    * - ``config``
-     - 11,574
-     - 0.8 s
+     - 11,590
+     - 0.6 s
      - 16,384
      - all words match
    * - ``errors``
-     - 7,246
+     - 7,614
      - 0.6 s
      - 6,144
-     - all words match; 2,148 with ``ERR``
+     - all words match; 2,024 with ``ERR``
    * - ``edges``
-     - 5,058
-     - 0.3 s
-     - 4,352
+     - 9,166
+     - 0.4 s
+     - 14,080
      - all words match
    * - ``jump``
      - 22,046
-     - 0.9 s
+     - 0.8 s
      - 5,120
      - all words match; longest gap 324 cycles against a bound of 1,125
    * - ``occlusion``
-     - 7,158
-     - 0.3 s
-     - 6,144
-     - all words match; 611 pairs at the key tie
-   * - ``lanebunch``
-     - 9,006
+     - 7,550
      - 0.5 s
+     - 6,144
+     - all words match; 607 pairs at the key tie
+   * - ``lanebunch``
+     - 8,958
+     - 0.4 s
      - 2,048
      - all words match; 14 beats back to back
    * - ``stream``
-     - 7,374
+     - 7,574
      - 0.4 s
      - 8,192
      - all words match; 128 reads outstanding
@@ -448,6 +452,36 @@ follows:
   at the fifth edge of the reset.
 
 The words before and after each reset match the model.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off judges mutants and coverage only when every run passes, which the
+reset timing above prevents. They were therefore measured on a scratch copy
+of the repository in which the reset checks allowed the design's timing and
+the ``reset`` run was left out. That copy is not part of the project, and
+its figures will change once the reset timing is settled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - line and branch coverage
+     - passed
+     - 90%
+   * - mutants over all modules
+     - 27 of 30 caught
+     - 26
+   * - mutants in control logic
+     - 19 of 20 caught
+     - 14
+
+The survivors were a steering-owner bit of the reset (which only the
+``reset`` run reaches), one bit of a window slot's valid flags in lane 3,
+one bit of a vector product in lane 4, and a configuration decode enable in
+lane 3's control. The last three still need sharper tests.
 
 Not checked
 -----------
