@@ -27,7 +27,8 @@ Running the bench
      - the sign-off bench check
    * - model self-test
      - ``verilator --binary --timing --top-module mci_model_selftest
-       tb/mci_model_pkg.sv tb/mci_model_selftest.sv`` and run the binary
+       rtl/mci_pkg.sv tb/mci_model_pkg.sv tb/mci_model_selftest.sv`` and run
+       the binary
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints its progress
 every 8,192 cycles. A run also fails when it does not reach the case it was
@@ -187,7 +188,7 @@ The runs are given as ``+test=NAME``. The last column names the findings of
      - Reached and checked besides the words
      - Findings
    * - ``workload``
-     - all eight lanes, two frames of 4 by 2 tiles each, a new base vector at
+     - every lane, two frames of 4 by 2 tiles each, a new base vector at
        every tile (zoom, tilt and jitter of a few quarter pixels), phase 30
        to 34, every link ready, latency 100 with bunches of 16
      - prints ``FIGURE cycles_per_pair``, the mean cycles between words on
@@ -195,7 +196,7 @@ The runs are given as ``+test=NAME``. The last column names the findings of
        to back
      - R1, R3, S3
    * - ``backpressure``
-     - eight lanes, two frames of 3 by 2 tiles, ``out_ready`` high 60% of
+     - every lane, two frames of 3 by 2 tiles, ``out_ready`` high 60% of
        cycles, gaps in ``vec_valid``; each link held for 120 cycles in turn,
        so that every output buffer fills; then link 5 is held off until the
        stream stops, and released
@@ -256,7 +257,7 @@ The runs are given as ``+test=NAME``. The last column names the findings of
      - S1, S3
    * - ``stream``
      - ``STEER`` with a rotated map before any tile, 40 words of unused kinds
-       and ignored registers, 30% of candidate offsets beyond their bounds,
+       and ignored registers, a tile for each channel that the build lacks, 30% of candidate offsets beyond their bounds,
        latency 300, gaps in ``vec_valid``
      - dropped words, clamped offsets; 128 reads outstanding
      -
@@ -373,8 +374,8 @@ shows that the word check catches a one-step rounding error.
 Results
 -------
 
-Measured on the RTL of commit ``2ffa1f4``, with seed 1, in Verilator
-5.046. The ten runs take 6.5 s together, and the build about 25 s.
+Measured with six lanes (commit ``46699a2``), seed 1, in Verilator 5.046.
+The ten runs take 5.5 s together, and the build about 25 s.
 
 .. list-table::
    :header-rows: 1
@@ -386,54 +387,54 @@ Measured on the RTL of commit ``2ffa1f4``, with seed 1, in Verilator
      - Words checked
      - Result
    * - ``workload``
-     - 17,602
-     - 0.8 s
-     - 32,768
+     - 17,402
+     - 0.7 s
+     - 24,576
      - all words match; cycles_per_pair 4.000 on every link
    * - ``backpressure``
-     - 21,906
-     - 1.1 s
-     - 24,576
-     - all words match; the stream stopped 6,871 cycles after the hold
+     - 21,786
+     - 1.0 s
+     - 18,432
+     - all words match; the stream stopped 6,893 cycles after the hold
    * - ``reset``
-     - 10,855
-     - 0.8 s
-     - 13,389
+     - 10,303
+     - 0.5 s
+     - 10,321
      - fails on the reset timing (see below)
    * - ``config``
-     - 11,590
+     - 11,698
      - 0.6 s
-     - 16,384
+     - 12,288
      - all words match
    * - ``errors``
-     - 7,614
-     - 0.6 s
-     - 6,144
-     - all words match; 2,024 with ``ERR``
-   * - ``edges``
-     - 9,166
+     - 7,638
      - 0.4 s
-     - 14,080
+     - 6,144
+     - all words match; 2,008 with ``ERR``
+   * - ``edges``
+     - 9,066
+     - 0.4 s
+     - 9,984
      - all words match
    * - ``jump``
      - 22,046
-     - 0.8 s
+     - 1.0 s
      - 5,120
      - all words match; longest gap 324 cycles against a bound of 1,125
    * - ``occlusion``
-     - 7,550
-     - 0.5 s
+     - 7,522
+     - 0.3 s
      - 6,144
-     - all words match; 607 pairs at the key tie
+     - all words match; 628 pairs at the key tie
    * - ``lanebunch``
-     - 8,958
-     - 0.4 s
+     - 9,066
+     - 0.3 s
      - 2,048
      - all words match; 14 beats back to back
    * - ``stream``
-     - 7,574
-     - 0.4 s
-     - 8,192
+     - 6,862
+     - 0.3 s
+     - 6,144
      - all words match; 128 reads outstanding
 
 Every run fails on the reset checks, so the sign-off bench check fails as
@@ -459,8 +460,8 @@ Mutants and coverage
 Sign-off judges mutants and coverage only when every run passes, which the
 reset timing above prevents. They were therefore measured on a scratch copy
 of the repository in which the reset checks allowed the design's timing and
-the ``reset`` run was left out. That copy is not part of the project, and
-its figures will change once the reset timing is settled.
+the ``reset`` run was left out, with eight lanes. That copy is not part of
+the project, and its figures will change once the reset timing is settled.
 
 .. list-table::
    :header-rows: 1
@@ -495,4 +496,6 @@ Not checked
   causes no stall, except through the throughput figure of ``workload``.
 * Two lanes steered to one link, and ``STEER`` words where a moved lane is
   mid-frame, are not run, because the interface leaves their outcome open.
-* The bench uses eight lanes only. The six-lane variant is not built.
+* The bench follows ``LANES`` of ``mci_pkg``. Its results above are for six
+  lanes. The eight-lane build passed the same checks before the lane count
+  changed, and is not run now.

@@ -2,7 +2,9 @@
 
 package mci_model_pkg;
 
-    localparam int LANES = 8;
+    // Lanes of the build; the stream's channel field can name eight
+    localparam int LANES = mci_pkg::LANES;
+    localparam int CHANNELS = 8;
 
     // Vector stream word kinds
     localparam int KIND_CONFIG = 0;
@@ -582,10 +584,10 @@ package mci_model_pkg;
 
     // The vector stream as the distributor splits it
     class stream_model;
-        lane_model lanes[LANES];
+        lane_model lanes[CHANNELS];
         source_memory memory;
         model_coverage coverage;
-        int steer_map[LANES];
+        int steer_map[CHANNELS];
         int dropped_words;
 
         function new(source_memory source);
@@ -613,7 +615,7 @@ package mci_model_pkg;
                     steer_map[n] = int'(data[3 * n +: 3]);
                 return 1;
             end
-            if (kind > KIND_BLOCK) begin
+            if (kind > KIND_BLOCK || channel >= LANES) begin
                 dropped_words++;
                 return 0;
             end

@@ -67,8 +67,8 @@ module mci_tb;
     int     bunch;
     int     arready_percent;
     int     vec_gap_percent;
-    int     ready_percent[LANES];
-    bit     link_hold[LANES];
+    int     ready_percent[CHANNELS];
+    bit     link_hold[CHANNELS];
     bit     fast_first_read;
     bit     stall_watch;
 
@@ -85,12 +85,12 @@ module mci_tb;
     frame_map frames;
 
     // Scoreboard state
-    int     link_words[LANES];
-    longint link_warm_cycle[LANES];
-    longint link_last_cycle[LANES];
-    longint link_max_gap[LANES];
-    bit     link_pending[LANES];
-    logic [65:0] link_held_data[LANES];
+    int     link_words[CHANNELS];
+    longint link_warm_cycle[CHANNELS];
+    longint link_last_cycle[CHANNELS];
+    longint link_max_gap[CHANNELS];
+    bit     link_pending[CHANNELS];
+    logic [65:0] link_held_data[CHANNELS];
     longint last_word_cycle;
 
     // Memory state
@@ -103,7 +103,7 @@ module mci_tb;
     int     beat_run;
     int     max_beat_run;
     int     same_parity_reads;
-    int     last_parity[LANES][2];
+    int     last_parity[CHANNELS][2];
     int     rready_low_cycles;
     bit     ar_pending;
     logic [39:0] ar_held_address;
@@ -523,7 +523,7 @@ module mci_tb;
     task automatic run_workload();
         real slowest = 0.0;
         int slowest_link = 0;
-        $display("workload: eight lanes, two frames of 4x2 tiles each, new base vector at every tile");
+        $display("workload: every lane, two frames of 4x2 tiles each, new base vector at every tile");
         for (int channel = 0; channel < LANES; channel++) begin
             for (int frame = 0; frame < 2; frame++) begin
                 scene_t scene = stim.default_scene();
@@ -557,7 +557,7 @@ module mci_tb;
 
     task automatic run_backpressure();
         int held = 5;
-        int words_at_hold[LANES];
+        int words_at_hold[CHANNELS];
         longint hold_cycle;
         $display("backpressure: random out_ready on every link, then link %0d held off", held);
         set_all_ready(60);
@@ -629,7 +629,7 @@ module mci_tb;
     endtask
 
     task automatic run_reset();
-        int swapped[LANES];
+        int swapped[CHANNELS];
         longint start_words;
         $display("reset: reset in mid-traffic with reads outstanding, then traffic at the reset values");
         reset_traffic(3, 2, 1, 0);
@@ -691,8 +691,8 @@ module mci_tb;
     endtask
 
     task automatic run_config();
-        int swapped[LANES];
-        int identity[LANES];
+        int swapped[CHANNELS];
+        int identity[CHANNELS];
         scene_t scene;
         $display("config: phase change within a strip, new frame addresses with tiles in flight, link exchange");
         for (int n = 0; n < LANES; n++) begin
@@ -961,7 +961,7 @@ module mci_tb;
     endtask
 
     task automatic run_stream();
-        int map[LANES];
+        int map[CHANNELS];
         $display("stream: dropped words, ignored registers, clamped offsets, a steering map, long latency");
         latency_min = 300;
         bunch = 32;
@@ -978,6 +978,8 @@ module mci_tb;
         end
         stim.interleave(1);
         stim.sprinkle_unused(40);
+        for (int channel = LANES; channel < CHANNELS; channel++)
+            stim.push_missing_channel_tile(channel);
         drain("stream");
         require(model.dropped_words > 0, "words of unused kinds");
         require(model.coverage.offsets_clamped > 0, "candidate offsets beyond the bounds");

@@ -37,8 +37,8 @@ package mci_tb_pkg;
     // Flat key areas: a channel given a key gets that key in every pixel of
     // the frame, so that the key sums and their threshold ties are exact
     class occlusion_memory extends source_memory;
-        int key_a[LANES];
-        int key_b[LANES];
+        int key_a[CHANNELS];
+        int key_b[CHANNELS];
 
         function new(longint unsigned seed);
             super.new(seed);
@@ -97,8 +97,8 @@ package mci_tb_pkg;
     // Vector stream words, built per channel and then interleaved
     class stimulus;
         bench_random random;
-        logic [63:0] channel_words[LANES][$];
-        int channel_chunks[LANES][$];
+        logic [63:0] channel_words[CHANNELS][$];
+        int channel_chunks[CHANNELS][$];
         logic [63:0] stream[$];
 
         function new(bench_random source);
@@ -257,11 +257,19 @@ package mci_tb_pkg;
             end
         endfunction
 
-        function void push_steer(int map[LANES]);
+        // A tile for a channel that the build does not have, which the distributor drops
+        function void push_missing_channel_tile(int channel);
+            stream.push_back(noisy(config_word(channel, REG_PHASE, random.pick(0, 63))));
+            stream.push_back(noisy(tile_word(channel, 0, 0, 0, 0)));
+            for (int b = 0; b < 8; b++)
+                stream.push_back(noisy(block_word(channel, 0, 0, 0, 0)));
+        endfunction
+
+        function void push_steer(int map[CHANNELS]);
             longint unsigned value = 0;
             for (int n = 0; n < LANES; n++)
                 value[3 * n +: 3] = 3'(map[n]);
-            stream.push_back(noisy(config_word(random.pick(0, 7), REG_STEER, value)));
+            stream.push_back(noisy(config_word(random.pick(0, CHANNELS - 1), REG_STEER, value)));
         endfunction
 
         // Words of unused kinds anywhere, ignored registers between tiles
@@ -293,10 +301,10 @@ package mci_tb_pkg;
     // Output links against the model, with the steering rules
     class scoreboard;
         stream_model model;
-        int owner[LANES];
-        int lane_link[LANES];
-        bit in_frame[LANES];
-        int sof_sent[LANES];
+        int owner[CHANNELS];
+        int lane_link[CHANNELS];
+        bit in_frame[CHANNELS];
+        int sof_sent[CHANNELS];
         longint words_checked;
         string message;
 
