@@ -116,7 +116,11 @@ module mci_tb;
     bit     checks_armed;
     int     edges_since_fall;
     int     edges_since_rise;
-    bit     vec_ready_seen;
+    bit     block_held;
+    bit     state_flushed;
+    int     reset_vector_words;
+    int     reset_output_words;
+    int     reset_link_words[CHANNELS];
     longint vec_ready_rise_cycle;
     int     resets_applied;
     longint reset_cycles;
@@ -210,43 +214,54 @@ module mci_tb;
     // ------------------------------------------------------------------
     // One clock edge: sample the ports as they were before the edge, then drive
 
+    // Edges are counted from the first rising edge after rst_n changes. A
+    // value sampled at an edge was set at the edge before, so the outputs show
+    // the reset of edge 5 from edge 6 on, and the run of edge 5 after the rise
+    // from edge 6 on.
     task automatic step_reset_checks();
-        if (rst_n !== 1'b1) begin
+        bit low = rst_n !== 1'b1;
+        if (low || edges_since_rise < 6)
             edges_since_fall++;
-            if (axi_arvalid !== 1'b0 || axi_rready !== 1'b0)
-                fail($sformatf("axi_arvalid %b, axi_rready %b while rst_n is low", axi_arvalid, axi_rready));
-            if (edges_since_fall >= 3) begin
-                if (out_valid !== '0)
-                    fail($sformatf("out_valid %b at edge %0d of reset", out_valid, edges_since_fall));
-                if (vec_ready !== 1'b0)
-                    fail($sformatf("vec_ready %b at edge %0d of reset", vec_ready, edges_since_fall));
-            end
-            if (edges_since_fall == 2)
-                flush_pending = 1;
-        end else if (edges_since_rise < 1000) begin
+        if (!low && edges_since_rise < 1000)
             edges_since_rise++;
-            if (edges_since_rise <= 3 && axi_rready !== 1'b0)
-                fail($sformatf("axi_rready %b at edge %0d after reset", axi_rready, edges_since_rise));
-            if (edges_since_rise == 4 && axi_rready !== 1'b1)
-                fail($sformatf("axi_rready %b at edge 4 after reset, expected to rise on the third", axi_rready));
-            if (edges_since_rise <= 4 && vec_ready !== 1'b0)
-                fail($sformatf("vec_ready %b at edge %0d after reset, while the lanes are in reset", vec_ready,
-                               edges_since_rise));
-            if (edges_since_rise <= 4 && out_valid !== '0)
-                fail($sformatf("out_valid %b at edge %0d after reset", out_valid, edges_since_rise));
-            if (edges_since_rise >= 5 && edges_since_rise <= 6 && vec_ready === 1'b1 && !vec_ready_seen) begin
-                vec_ready_seen = 1;
-                vec_ready_rise_cycle = cycle;
-            end
-            if (edges_since_rise == 6 && !vec_ready_seen)
-                fail("vec_ready did not rise by the fifth edge after reset");
+        block_held = edges_since_fall >= 6 && (low || edges_since_rise <= 5);
+
+        // Read port gated by rst_n itself
+        if (low && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
+            fail($sformatf("axi_arvalid %b, axi_rready %b at edge %0d while rst_n is low", axi_arvalid, axi_rready,
+                           edges_since_fall));
+
+        // Port registers cleared from the fifth edge after the fall to the fourth after the rise
+        if (block_held) begin
+            if (out_valid !== '0 || vec_ready !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0)
+                fail($sformatf("%s: out_valid %b vec_ready %b axi_arvalid %b axi_rready %b, all must be low",
+                               reset_edge_name(), out_valid, vec_ready, axi_arvalid, axi_rready));
         end
-        if (checks_armed && rst_n === 1'b1) begin
+
+        // Ready ports rise at the fifth edge after the rise
+        if (!low && edges_since_rise == 6) begin
+            if (axi_rready !== 1'b1 || vec_ready !== 1'b1)
+                fail($sformatf("%s: axi_rready %b vec_ready %b, both must have risen at the fifth edge",
+                               reset_edge_name(), axi_rready, vec_ready));
+            vec_ready_rise_cycle = cycle;
+        end
+
+        // Words transferred up to the fifth edge after the fall are lost
+        if (edges_since_fall == 5 && (low || edges_since_rise <= 4))
+            flush_pending = 1;
+
+        if (checks_armed) begin
             if ($isunknown(out_valid) || $isunknown(vec_ready) || $isunknown(axi_arvalid) || $isunknown(axi_rready))
                 fail($sformatf("unknown control output: out_valid %b vec_ready %b axi_arvalid %b axi_rready %b",
                                out_valid, vec_ready, axi_arvalid, axi_rready));
         end
     endtask
+
+    function automatic string reset_edge_name();
+        if (rst_n !== 1'b1 || edges_since_rise >= 1000)
+            return $sformatf("edge %0d after rst_n fell", edges_since_fall);
+        return $sformatf("edge %0d after rst_n rose (%0d after it fell)", edges_since_rise, edges_since_fall);
+    endfunction
 
     task automatic step_pass_through();
         if (pt_samples >= 3 && pt_out !== pt_history[2]) begin
@@ -273,7 +288,8 @@ module mci_tb;
 
     task automatic step_read_port();
         // Address channel
-        if (checks_armed && rst_n === 1'b1 && ar_pending && (axi_arvalid !== 1'b1 || axi_araddr !== ar_held_address))
+        if (checks_armed && rst_n === 1'b1 && !block_held && ar_pending
+            && (axi_arvalid !== 1'b1 || axi_araddr !== ar_held_address))
             fail($sformatf("axi_arvalid dropped or axi_araddr changed before axi_arready (%h, now %h)",
                            ar_held_address, axi_araddr));
         ar_pending = 0;
@@ -324,7 +340,7 @@ module mci_tb;
     task automatic step_links();
         for (int link = 0; link < LANES; link++) begin
             logic [65:0] data = out_data[66 * link +: 66];
-            if (checks_armed && rst_n === 1'b1 && link_pending[link]
+            if (checks_armed && !block_held && link_pending[link]
                 && (out_valid[link] !== 1'b1 || data !== link_held_data[link]))
                 fail($sformatf("link %0d: out_valid dropped or out_data changed before out_ready", link));
             link_pending[link] = 0;
@@ -332,6 +348,10 @@ module mci_tb;
                 if (out_ready[link] === 1'b1) begin
                     if (!board.check(link, data))
                         fail(board.message);
+                    if (!state_flushed) begin
+                        reset_output_words++;
+                        reset_link_words[link]++;
+                    end
                     last_word_cycle = cycle;
                     if (cycle - link_last_cycle[link] > link_max_gap[link] && link_words[link] > 0)
                         link_max_gap[link] = cycle - link_last_cycle[link];
@@ -354,6 +374,8 @@ module mci_tb;
                 $display("cycle %0d: steering map %h taken", cycle, vec_data[23:0]);
             void'(stim.stream.pop_front());
             vector_words_sent++;
+            if (!state_flushed)
+                reset_vector_words++;
             frames.collect(model);
             if (first_vector_cycle < 0)
                 first_vector_cycle = cycle;
@@ -398,8 +420,12 @@ module mci_tb;
         end
     endtask
 
-    // Words taken or sent up to the second edge of a reset are lost with the block's state
+    // Drop the block's state after the fifth edge of a reset, with the words
+    // transferred up to that edge
     task automatic flush_block_state();
+        if (resets_applied > 0)
+            $display("cycle %0d: block state cleared at %s, %0d vector words and %0d output words transferred since the fall, %0d reads outstanding",
+                     cycle, reset_edge_name(), reset_vector_words, reset_output_words, read_address.size());
         model.reset();
         board.reset();
         stim.clear();
@@ -407,6 +433,7 @@ module mci_tb;
         vec_valid <= 1'b0;
         checks_armed = 1;
         flush_pending = 0;
+        state_flushed = 1;
     endtask
 
     always @(posedge clk) begin
@@ -458,6 +485,12 @@ module mci_tb;
         rst_n = 1'b0;
         in_reset = 1;
         edges_since_fall = 0;
+        edges_since_rise = 1000;
+        state_flushed = 0;
+        reset_vector_words = 0;
+        reset_output_words = 0;
+        for (int n = 0; n < LANES; n++)
+            reset_link_words[n] = 0;
         resets_applied++;
         #(period_ns / 8.0);
         if (checks_armed && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
@@ -466,7 +499,6 @@ module mci_tb;
         rst_n = 1'b1;
         in_reset = 0;
         edges_since_rise = 0;
-        vec_ready_seen = 0;
         reset_cycles += hold_cycles;
     endtask
 
@@ -628,38 +660,48 @@ module mci_tb;
         stim.interleave(1);
     endtask
 
-    task automatic run_reset();
-        int swapped[CHANNELS];
-        longint start_words;
-        $display("reset: reset in mid-traffic with reads outstanding, then traffic at the reset values");
-        reset_traffic(3, 2, 1, 0);
-        while (read_address.size() < 16 || board.words_checked < 100)
-            @(posedge clk);
-        $display("cycle %0d: reset with %0d reads outstanding, %0d words expected", cycle, read_address.size(),
-                 expected_total());
+    // Reset in mid-traffic, offer new traffic as soon as the block's state is
+    // cleared, and check the first transfers after the rise
+    task automatic reset_and_restart(int hold_cycles, int width, int height, int first_slot, int release_link);
         fork
-            apply_reset(6);
+            apply_reset(hold_cycles);
             begin
-                // Offer the new stream while the block is still in reset
                 wait (in_reset);
+                if (release_link >= 0) begin
+                    while (edges_since_fall < 2)
+                        @(posedge clk);
+                    link_hold[release_link] = 0;
+                end
+                wait (state_flushed);
                 first_read_cycle = -1;
                 first_beat_cycle = -1;
-                fast_first_read = 1;
-                while (edges_since_fall < 3)
-                    @(posedge clk);
                 first_vector_cycle = -1;
-                reset_traffic(2, 2, 0, 1);
+                fast_first_read = 1;
+                reset_traffic(width, height, 0, first_slot);
             end
         join
-        while (first_beat_cycle < 0)
+        while (first_beat_cycle < 0 || first_vector_cycle < 0)
             @(posedge clk);
-        $display("cycle %0d: first vector word at cycle %0d, first read at %0d, first beat at %0d", cycle,
-                 first_vector_cycle, first_read_cycle, first_beat_cycle);
+        $display("cycle %0d: first vector word at cycle %0d, vec_ready high from %0d, first read at %0d, first beat at %0d",
+                 cycle, first_vector_cycle, vec_ready_rise_cycle, first_read_cycle, first_beat_cycle);
         if (first_beat_cycle != first_read_cycle + 1)
             fail("the first read after reset was not answered in the next cycle");
         if (first_vector_cycle != vec_ready_rise_cycle)
             fail($sformatf("the first vector word after reset was taken at cycle %0d, vec_ready rose for cycle %0d",
                            first_vector_cycle, vec_ready_rise_cycle));
+    endtask
+
+    task automatic run_reset();
+        int swapped[CHANNELS];
+        longint start_words;
+        $display("reset: reset in mid-traffic with reads outstanding, then traffic at the reset values");
+        reset_traffic(3, 2, 1, 0);
+        while (read_address.size() < 16 || board.words_checked < 100 || vec_ready !== 1'b1 || vec_valid !== 1'b1)
+            @(posedge clk);
+        $display("cycle %0d: reset with %0d reads outstanding, %0d words expected", cycle, read_address.size(),
+                 expected_total());
+        reset_and_restart(6, 2, 2, 1, -1);
+        require(reset_vector_words > 0, "a vector word taken in the first five edges of a reset");
         drain("after the first reset");
 
         $display("reset: links exchanged, then a reset while read data return and a link is held");
@@ -674,20 +716,24 @@ module mci_tb;
                  && board.words_checked > start_words + 1000))
             @(posedge clk);
         $display("cycle %0d: reset with read data returning and link 0 held", cycle);
-        fork
-            apply_reset(5);
-            begin
-                wait (in_reset);
-                fast_first_read = 1;
-                while (edges_since_fall < 3)
-                    @(posedge clk);
-                link_hold[0] = 0;
-                reset_traffic(2, 1, 0, 3);
-            end
-        join
+        reset_and_restart(5, 2, 1, 3, 0);
+        require(reset_link_words[0] > 0, "the held word of link 0 sent in the first five edges of a reset");
         stall_watch = 1;
         last_word_cycle = cycle;
         drain("after the second reset");
+    endtask
+
+    // The shortest reset that the interface allows: the block is reset from
+    // the third to the fourth edge after the rise, so the read port is open
+    // at the first two
+    task automatic run_shortreset();
+        $display("shortreset: rst_n low for two edges in mid-traffic with reads outstanding");
+        reset_traffic(3, 2, 1, 0);
+        while (read_address.size() < 16 || board.words_checked < 100 || vec_ready !== 1'b1 || vec_valid !== 1'b1)
+            @(posedge clk);
+        reset_and_restart(2, 2, 2, 1, -1);
+        require(reset_vector_words > 0, "a vector word taken in the first five edges of a reset");
+        drain("after the short reset");
     endtask
 
     task automatic run_config();
@@ -1029,7 +1075,10 @@ module mci_tb;
         checks_armed = 0;
         edges_since_fall = 0;
         edges_since_rise = 1000;
-        vec_ready_seen = 0;
+        block_held = 0;
+        state_flushed = 0;
+        reset_vector_words = 0;
+        reset_output_words = 0;
         vec_ready_rise_cycle = -1;
         resets_applied = 0;
         reset_cycles = 0;
@@ -1073,6 +1122,7 @@ module mci_tb;
             "workload":     run_workload();
             "backpressure": run_backpressure();
             "reset":        run_reset();
+            "shortreset":   run_shortreset();
             "config":       run_config();
             "errors":       run_errors();
             "edges":        run_edges();

@@ -50,7 +50,7 @@ for run in "${runs[@]}"; do
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
     if timeout 300 "$work/verilator/Vmci_tb" $run "+period_ns=$period" > "$log" 2>&1 \
-        && [ "$(tail -n 1 "$log" | grep -c '^BENCH PASS$' || true)" = 1 ] \
+        && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
         && ! grep -q "BENCH FAIL" "$log"; then
         verdict=PASS
         passed=$((passed + 1))
