@@ -1,22 +1,26 @@
 // Bilinear interpolation of one frame
 
 module mci_bilinear #(
-    parameter int LATENCY = 3
+    parameter int LATENCY = 3,
+    parameter int SIDE_W  = 8
 ) (
-    input  logic        clk,
-    input  logic        scan_en,
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              scan_en,
 
-    input  logic        in_valid,
-    input  logic [63:0] w00,
-    input  logic [63:0] w01,
-    input  logic [63:0] w10,
-    input  logic [63:0] w11,
-    input  logic [4:0]  x0,
-    input  logic [5:0]  x1,
-    input  logic [3:0]  fy,
+    input  logic              in_valid,
+    input  logic [63:0]       w00,
+    input  logic [63:0]       w01,
+    input  logic [63:0]       w10,
+    input  logic [63:0]       w11,
+    input  logic [4:0]        x0,
+    input  logic [5:0]        x1,
+    input  logic [3:0]        fy,
+    input  logic [SIDE_W-1:0] side_in,
 
-    output logic        out_valid,
-    output logic [62:0] out_interp
+    output logic              out_valid,
+    output logic [62:0]       out_interp,
+    output logic [SIDE_W-1:0] side_out
 );
 
     localparam int CORE_LATENCY = 3;
@@ -124,7 +128,11 @@ module mci_bilinear #(
     logic stage1_clk;
 
     always_ff @(posedge clk) begin
-        stage1_valid <= in_valid;
+        if (!rst_n) begin
+            stage1_valid <= 1'b0;
+        end else begin
+            stage1_valid <= in_valid;
+        end
     end
 
     mci_clock_gate u_gate_stage1 (
@@ -146,6 +154,7 @@ module mci_bilinear #(
     logic [3:0]         stage1_fy;
     logic [1:0]         stage1_edges;
     logic               stage1_error;
+    logic [SIDE_W-1:0]  stage1_side;
 
     always_ff @(posedge stage1_clk) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -161,6 +170,7 @@ module mci_bilinear #(
         stage1_fy              <= fy;
         stage1_edges           <= edges;
         stage1_error           <= w00[62] | w01[62] | w10[62] | w11[62];
+        stage1_side            <= side_in;
     end
 
     // Stage 2: horizontal sum of line r and its step to line r', in 1/32 of a pair
@@ -179,7 +189,11 @@ module mci_bilinear #(
     logic stage2_clk;
 
     always_ff @(posedge clk) begin
-        stage2_valid <= stage1_valid;
+        if (!rst_n) begin
+            stage2_valid <= 1'b0;
+        end else begin
+            stage2_valid <= stage1_valid;
+        end
     end
 
     mci_clock_gate u_gate_stage2 (
@@ -194,6 +208,7 @@ module mci_bilinear #(
     logic [3:0]         stage2_fy;
     logic [1:0]         stage2_edges;
     logic               stage2_error;
+    logic [SIDE_W-1:0]  stage2_side;
 
     always_ff @(posedge stage2_clk) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -205,6 +220,7 @@ module mci_bilinear #(
         stage2_fy    <= stage1_fy;
         stage2_edges <= stage1_edges;
         stage2_error <= stage1_error;
+        stage2_side  <= stage1_side;
     end
 
     // Stage 3: vertical sum, one rounding
@@ -226,15 +242,21 @@ module mci_bilinear #(
         .gated_clk   (stage3_clk)
     );
 
-    logic        core_valid;
-    logic [62:0] core_result;
+    logic              core_valid;
+    logic [62:0]       core_result;
+    logic [SIDE_W-1:0] core_side;
 
     always_ff @(posedge clk) begin
-        core_valid <= stage2_valid;
+        if (!rst_n) begin
+            core_valid <= 1'b0;
+        end else begin
+            core_valid <= stage2_valid;
+        end
     end
 
     always_ff @(posedge stage3_clk) begin
         core_result <= {stage2_error, stage2_edges, samples};
+        core_side   <= stage2_side;
     end
 
     // Extra delay stages
@@ -242,21 +264,35 @@ module mci_bilinear #(
     if (EXTRA_STAGES == 0) begin : g_direct
         assign out_valid  = core_valid;
         assign out_interp = core_result;
+        assign side_out   = core_side;
     end else begin : g_delay
-        logic        delayed_valid  [EXTRA_STAGES];
-        logic [62:0] delayed_result [EXTRA_STAGES];
+        logic              delayed_valid  [EXTRA_STAGES];
+        logic [62:0]       delayed_result [EXTRA_STAGES];
+        logic [SIDE_W-1:0] delayed_side   [EXTRA_STAGES];
 
         always_ff @(posedge clk) begin
-            delayed_valid[0]  <= core_valid;
+            if (!rst_n) begin
+                delayed_valid <= '{default: 1'b0};
+            end else begin
+                delayed_valid[0] <= core_valid;
+                for (int stage = 1; stage < EXTRA_STAGES; stage++) begin
+                    delayed_valid[stage] <= delayed_valid[stage - 1];
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
             delayed_result[0] <= core_result;
+            delayed_side[0]   <= core_side;
             for (int stage = 1; stage < EXTRA_STAGES; stage++) begin
-                delayed_valid[stage]  <= delayed_valid[stage - 1];
                 delayed_result[stage] <= delayed_result[stage - 1];
+                delayed_side[stage]   <= delayed_side[stage - 1];
             end
         end
 
         assign out_valid  = delayed_valid[EXTRA_STAGES - 1];
         assign out_interp = delayed_result[EXTRA_STAGES - 1];
+        assign side_out   = delayed_side[EXTRA_STAGES - 1];
     end
 
 endmodule

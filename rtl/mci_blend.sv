@@ -4,6 +4,7 @@ module mci_blend #(
     parameter int LATENCY = 2
 ) (
     input  logic        clk,
+    input  logic        rst_n,
     input  logic        scan_en,
 
     input  logic        in_valid,
@@ -46,7 +47,11 @@ module mci_blend #(
     logic stage1_clk;
 
     always_ff @(posedge clk) begin
-        stage1_valid <= in_valid;
+        if (!rst_n) begin
+            stage1_valid <= 1'b0;
+        end else begin
+            stage1_valid <= in_valid;
+        end
     end
 
     mci_clock_gate u_gate_stage1 (
@@ -101,7 +106,11 @@ module mci_blend #(
     logic [65:0] core_result;
 
     always_ff @(posedge clk) begin
-        core_valid <= stage1_valid;
+        if (!rst_n) begin
+            core_valid <= 1'b0;
+        end else begin
+            core_valid <= stage1_valid;
+        end
     end
 
     always_ff @(posedge stage2_clk) begin
@@ -118,10 +127,19 @@ module mci_blend #(
         logic [65:0] delayed_result [EXTRA_STAGES];
 
         always_ff @(posedge clk) begin
-            delayed_valid[0]  <= core_valid;
+            if (!rst_n) begin
+                delayed_valid <= '{default: 1'b0};
+            end else begin
+                delayed_valid[0] <= core_valid;
+                for (int stage = 1; stage < EXTRA_STAGES; stage++) begin
+                    delayed_valid[stage] <= delayed_valid[stage - 1];
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
             delayed_result[0] <= core_result;
             for (int stage = 1; stage < EXTRA_STAGES; stage++) begin
-                delayed_valid[stage]  <= delayed_valid[stage - 1];
                 delayed_result[stage] <= delayed_result[stage - 1];
             end
         end

@@ -325,20 +325,29 @@ module mci_lane #(
 
     // A column retires when its last background read leaves the banks
     logic [TAG_W-1:0] stored_tag;
+    logic [7:0]       stored_disagreement;
 
-    assign stored_tag     = stored_a_side[TAG_W-1:0];
-    assign column_retired = stored_a_valid && stored_tag[TAG_W-1] && stored_tag[TAG_W-2];
+    assign stored_tag          = stored_a_side[TAG_W-1:0];
+    assign stored_disagreement = stored_a_side[TAG_W +: 8];
+    assign column_retired      = stored_a_valid && stored_tag[TAG_W-1] && stored_tag[TAG_W-2];
 
     // ------------------------------------------------------------------
-    // Bilinear interpolation, with the side band delayed alongside
+    // Bilinear interpolation; frame A's unit carries the pair's tag and
+    // frame B's the disagreement
 
-    logic        interp_a_valid;
-    logic [62:0] interp_a;
-    logic        interp_b_valid;
-    logic [62:0] interp_b;
+    logic               interp_a_valid;
+    logic [62:0]        interp_a;
+    logic [TAG_W-1:0]   interp_tag;
+    logic               interp_b_valid;
+    logic [62:0]        interp_b;
+    logic [7:0]         interp_disagreement;
 
-    mci_bilinear #(.LATENCY(BILINEAR_LATENCY)) u_bilinear_a (
+    mci_bilinear #(
+        .LATENCY (BILINEAR_LATENCY),
+        .SIDE_W  (TAG_W)
+    ) u_bilinear_a (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .in_valid   (stored_a_valid),
         .w00        (a_w00),
@@ -348,12 +357,18 @@ module mci_lane #(
         .x0         (stored_a_side[SIDE_W-1 -: 5]),
         .x1         (stored_a_side[SIDE_W-6 -: 6]),
         .fy         (stored_a_side[SIDE_W-12 -: 4]),
+        .side_in    (stored_tag),
         .out_valid  (interp_a_valid),
-        .out_interp (interp_a)
+        .out_interp (interp_a),
+        .side_out   (interp_tag)
     );
 
-    mci_bilinear #(.LATENCY(BILINEAR_LATENCY)) u_bilinear_b (
+    mci_bilinear #(
+        .LATENCY (BILINEAR_LATENCY),
+        .SIDE_W  (8)
+    ) u_bilinear_b (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .in_valid   (stored_a_valid),
         .w00        (b_w00),
@@ -363,57 +378,16 @@ module mci_lane #(
         .x0         (stored_b_side[14:10]),
         .x1         (stored_b_side[9:4]),
         .fy         (stored_b_side[3:0]),
+        .side_in    (stored_disagreement),
         .out_valid  (interp_b_valid),
-        .out_interp (interp_b)
+        .out_interp (interp_b),
+        .side_out   (interp_disagreement)
     );
 
-    // The interpolators' valid bits are not reset, so the reset side band
-    // valid stands for both and drops pairs caught in a reset
-    logic unused_interp_valid;
+    // Both interpolators run in step
+    logic unused_interp_b_valid;
 
-    assign unused_interp_valid = interp_a_valid ^ interp_b_valid;
-
-    localparam int CARRY_W = 8 + TAG_W;
-
-    logic [CARRY_W-1:0] carry      [BILINEAR_LATENCY + 1];
-    logic               carry_valid [BILINEAR_LATENCY + 1];
-
-    assign carry[0]       = stored_a_side[CARRY_W-1:0];
-    assign carry_valid[0] = stored_a_valid;
-
-    for (genvar stage = 1; stage <= BILINEAR_LATENCY; stage++) begin : g_carry
-        logic               stage_clk;
-        logic [CARRY_W-1:0] value;
-
-        mci_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (carry_valid[stage - 1]),
-            .test_enable (scan_en),
-            .gated_clk   (stage_clk)
-        );
-
-        always_ff @(posedge stage_clk) begin
-            value <= carry[stage - 1];
-        end
-
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                carry_valid[stage] <= 1'b0;
-            end else begin
-                carry_valid[stage] <= carry_valid[stage - 1];
-            end
-        end
-
-        assign carry[stage] = value;
-    end
-
-    logic [CARRY_W-1:0] interp_side;
-    logic [7:0]         interp_disagreement;
-    logic [TAG_W-1:0]   interp_tag;
-
-    assign interp_side         = carry[BILINEAR_LATENCY];
-    assign interp_disagreement = interp_side[CARRY_W-1 -: 8];
-    assign interp_tag          = interp_side[TAG_W-1:0];
+    assign unused_interp_b_valid = interp_b_valid;
 
     // ------------------------------------------------------------------
     // Occlusion and blend
@@ -431,7 +405,7 @@ module mci_lane #(
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .in_valid     (carry_valid[BILINEAR_LATENCY]),
+        .in_valid     (interp_a_valid),
         .in_cand      (interp_tag[TAG_W-2]),
         .interp_a     (interp_a),
         .interp_b     (interp_b),
@@ -452,10 +426,10 @@ module mci_lane #(
     );
 
     logic [65:0] out_word;
-    logic        blended_valid;
 
     mci_blend #(.LATENCY(BLEND_LATENCY)) u_blend (
         .clk       (clk),
+        .rst_n     (rst_n),
         .scan_en   (scan_en),
         .in_valid  (occluded_valid),
         .sel_a     (sel_a),
@@ -465,25 +439,9 @@ module mci_lane #(
         .err       (err),
         .sof       (occluded_sof),
         .sos       (occluded_sos),
-        .out_valid (blended_valid),
+        .out_valid (pair_done),
         .out_word  (out_word)
     );
-
-    // The blend's valid bits are not reset either, so a reset valid runs
-    // beside them and keeps a pair caught in a short reset out of the buffer
-    logic [BLEND_LATENCY:0] blend_shadow;
-
-    assign blend_shadow[0] = occluded_valid;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            blend_shadow[BLEND_LATENCY:1] <= '0;
-        end else begin
-            blend_shadow[BLEND_LATENCY:1] <= blend_shadow[BLEND_LATENCY-1:0];
-        end
-    end
-
-    assign pair_done = blended_valid && blend_shadow[BLEND_LATENCY];
 
     // ------------------------------------------------------------------
     // Output buffer

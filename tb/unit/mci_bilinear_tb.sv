@@ -3,10 +3,12 @@
 module mci_bilinear_tb;
 
     localparam int  LATENCY = 3;
+    localparam int  SIDE_W  = 9;
     localparam int  VECTORS = 40000;
     localparam real PERIOD  = 0.84175;
 
     logic        clk;
+    logic        rst_n;
     logic        scan_en;
     logic        in_valid;
     logic [63:0] w00;
@@ -16,11 +18,14 @@ module mci_bilinear_tb;
     logic [4:0]  x0;
     logic [5:0]  x1;
     logic [3:0]  fy;
+    logic [SIDE_W-1:0] side_in;
     logic        out_valid;
     logic [62:0] out_interp;
+    logic [SIDE_W-1:0] side_out;
 
     mci_bilinear #(
-        .LATENCY (LATENCY)
+        .LATENCY (LATENCY),
+        .SIDE_W  (SIDE_W)
     ) dut (.*);
 
     initial begin
@@ -135,6 +140,7 @@ module mci_bilinear_tb;
     endfunction
 
     logic [62:0]        pending[$];
+    logic [SIDE_W-1:0]  pending_side[$];
     logic [LATENCY-1:0] sampled_valid;
     bit                 started;
     int                 checked;
@@ -151,29 +157,35 @@ module mci_bilinear_tb;
         x0       <= 5'(even_x);
         x1       <= 6'(odd_x);
         fy       <= 4'(fraction_y);
+        side_in  <= SIDE_W'($urandom);
         if (valid) begin
             pending.push_back(reference(word00, word01, word10, word11, even_x, odd_x, fraction_y));
         end
     endtask
 
     always @(posedge clk) begin
-        if (!started) begin
+        if (!started || !rst_n) begin
             sampled_valid <= '0;
         end else begin
             sampled_valid <= {sampled_valid[LATENCY-2:0], in_valid};
         end
+        if (in_valid && rst_n && started) begin
+            pending_side.push_back(side_in);
+        end
     end
 
     always @(negedge clk) begin
-        logic [62:0] want;
+        logic [62:0]       want;
+        logic [SIDE_W-1:0] want_side;
         if (started) begin
             if (sampled_valid[LATENCY-1]) begin
-                want = pending.pop_front();
-                if (out_valid !== 1'b1 || out_interp !== want) begin
+                want      = pending.pop_front();
+                want_side = pending_side.pop_front();
+                if (out_valid !== 1'b1 || out_interp !== want || side_out !== want_side) begin
                     errors++;
                     if (errors <= 10) begin
-                        $display("mci_bilinear_tb: result %0d: valid %b interp %h, expected %h",
-                                 checked, out_valid, out_interp, want);
+                        $display("mci_bilinear_tb: result %0d: valid %b interp %h side %h, expected %h side %h",
+                                 checked, out_valid, out_interp, side_out, want, want_side);
                     end
                 end
                 checked++;
@@ -197,8 +209,10 @@ module mci_bilinear_tb;
         errors   = 0;
         scan_en  = 1'b0;
         in_valid = 1'b0;
-        // flush the valid pipeline, which has no reset
-        repeat (LATENCY + 1) @(negedge clk);
+        rst_n    = 1'b0;
+        side_in  = '0;
+        repeat (2) @(negedge clk);
+        rst_n   = 1'b1;
         started = 1'b1;
 
         $display("mci_bilinear_tb: directed fractions 0 and 15 at full scale");
@@ -228,6 +242,24 @@ module mci_bilinear_tb;
                 $display("mci_bilinear_tb: %0d neighbourhoods driven, %0d results checked", count + 1, checked);
             end
         end
+        $display("mci_bilinear_tb: reset in mid-traffic for one cycle, then a result in the first cycle after it");
+        repeat (LATENCY - 1) begin
+            drive(1'b1, pick_word(), pick_word(), pick_word(), pick_word(), 7, 23, 9);
+            @(negedge clk);
+        end
+        // Take the reset a quarter period after the check, so the results in flight are dropped from the
+        // expected list before the reset edge clears them
+        #(PERIOD / 4.0);
+        pending.delete();
+        pending_side.delete();
+        rst_n = 1'b0;
+        drive(1'b1, pick_word(), pick_word(), pick_word(), pick_word(), 7, 23, 9);
+        pending.delete();
+        @(negedge clk);
+        #(PERIOD / 4.0);
+        rst_n = 1'b1;
+        drive(1'b1, pick_word(), pick_word(), pick_word(), pick_word(), 16, 40, 15);
+        @(negedge clk);
         in_valid <= 1'b0;
         repeat (LATENCY + 2) @(negedge clk);
 

@@ -7,6 +7,7 @@ module mci_blend_tb;
     localparam real PERIOD  = 0.84175;
 
     logic        clk;
+    logic        rst_n;
     logic        scan_en;
     logic        in_valid;
     logic [62:0] sel_a;
@@ -124,7 +125,7 @@ module mci_blend_tb;
     endtask
 
     always @(posedge clk) begin
-        if (!started) begin
+        if (!started || !rst_n) begin
             sampled_valid <= '0;
         end else begin
             sampled_valid <= {sampled_valid[LATENCY-2:0], in_valid};
@@ -164,8 +165,9 @@ module mci_blend_tb;
         errors   = 0;
         scan_en  = 1'b0;
         in_valid = 1'b0;
-        // flush the valid pipeline, which has no reset
-        repeat (LATENCY + 1) @(negedge clk);
+        rst_n    = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n   = 1'b1;
         started = 1'b1;
 
         $display("mci_blend_tb: random pairs of every class");
@@ -175,6 +177,18 @@ module mci_blend_tb;
                 $display("mci_blend_tb: %0d pairs driven, %0d results checked", count + 1, checked);
             end
         end
+        $display("mci_blend_tb: reset in mid-traffic for one cycle, then a pair in the first cycle after it");
+        repeat (LATENCY) drive(1'b1);
+        // Take the reset a quarter period after the check, so the pairs in flight are dropped from the
+        // expected list before the reset edge clears them
+        #(PERIOD / 4.0);
+        pending.delete();
+        rst_n = 1'b0;
+        drive(1'b1);
+        pending.delete();
+        #(PERIOD / 4.0);
+        rst_n = 1'b1;
+        drive(1'b1);
         in_valid <= 1'b0;
         repeat (LATENCY + 2) @(negedge clk);
 
