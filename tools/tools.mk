@@ -17,3 +17,7 @@ SIM_RUN = poppy sim
 
 # message codes that mean a constraint named nothing or was dropped
 PNR_LOG_CHECK = tools/hooks/check_pnr_log.sh
+
+# four-state reset check of the top, and scan shift through a level's netlist
+XCHECK_RUN = tools/xcheck_reset.sh
+SCAN_RUN = tools/scan_shift.sh
