@@ -172,3 +172,14 @@ lane-early: $(LANE)/3_place.odb
 	$(SIGNOFF) run signoff/mci_lane.toml --early $(LANE)/3_place.def
 
 FORCE:
+
+# four-state reset check of the top, and scan shift through each level's final netlist
+.PHONY: xcheck lane-scan top-scan
+xcheck:
+	$(XCHECK_RUN)
+
+lane-scan:
+	$(SCAN_RUN) mci_lane
+
+top-scan:
+	$(SCAN_RUN) mci_top
