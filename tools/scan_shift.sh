@@ -8,6 +8,8 @@ level=${1:-mci_lane}
 build=$root/build/flow
 netlist=${SCAN_NETLIST:-$build/$level/final/$level.v}
 lane_netlist=${SCAN_LANE_NETLIST:-$build/mci_lane/final/mci_lane.v}
+table=${SCAN_TABLE:-$build/$level/reports/scan_chains.rpt}
+lane_table=${SCAN_LANE_TABLE:-$build/mci_lane/reports/scan_chains.rpt}
 work=${SCAN_BUILD:-$root/build/scan}/$level
 cycles=${SCAN_CYCLES:-6000}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
@@ -18,12 +20,12 @@ mkdir -p "$work"
 [ -f "$netlist" ] || { echo "no netlist at $netlist"; exit 1; }
 cp "$netlist" "$work/netlist.v"
 sources=("$work/netlist.v")
-tables=("$(dirname "$netlist")/../reports/scan_chains.rpt")
+tables=("$table")
 if [ "$level" = mci_top ]; then
     [ -f "$lane_netlist" ] || { echo "no lane netlist at $lane_netlist"; exit 1; }
     cp "$lane_netlist" "$work/lane_netlist.v"
     sources+=("$work/lane_netlist.v")
-    tables+=("$(dirname "$lane_netlist")/../reports/scan_chains.rpt")
+    tables+=("$lane_table")
 fi
 echo "scan shift check of $level: ${sources[*]}"
 
@@ -39,6 +41,26 @@ with open(out, "w") as f:
     f.write(text)
     for vt in ("L", "SL"):
         f.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + vt, without_primitives))
+PY
+
+# Give cells without connections (taps, fill) empty modules
+python3 - "$work/cells.v" "${sources[@]}" <<'PY'
+import re, sys
+models, netlists = sys.argv[1], sys.argv[2:]
+defined = set(re.findall(r"^\s*module\s+(\w+)", open(models).read(), flags=re.M))
+defined |= {"fakeram_256x64", "mci_lane", "mci_top"}
+empty, connected = set(), set()
+for path in netlists:
+    for cell, ports in re.findall(r"^\s*([A-Za-z]\w*)\s+\S+\s*\(([^;]*)\)\s*;", open(path).read(), flags=re.M):
+        if cell in defined or cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        (connected if ports.strip() else empty).add(cell)
+if connected:
+    sys.exit("no model for connected cells: " + " ".join(sorted(connected)))
+with open(models, "a") as f:
+    for cell in sorted(empty):
+        f.write("module %s;\nendmodule\n" % cell)
+print("empty modules for " + (" ".join(sorted(empty)) or "no cell"))
 PY
 
 # Chain count from the netlist's scan_in port, expected lengths from the chain tables
