@@ -449,6 +449,7 @@ module mci_lane #(
     mci_out_fifo u_out_fifo (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .push_valid (pair_done),
         .push_data  (out_word),
         .lo_data    (lo_data),

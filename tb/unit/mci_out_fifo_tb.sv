@@ -8,6 +8,7 @@ module mci_out_fifo_tb;
 
     logic        clk;
     logic        rst_n;
+    logic        scan_en;
     logic        push_valid;
     logic [65:0] push_data;
     logic [65:0] lo_data;
@@ -86,6 +87,7 @@ module mci_out_fifo_tb;
         full_cycles = 0;
         errors      = 0;
         rst_n       = 1'b0;
+        scan_en     = 1'b0;
         push_valid  = 1'b0;
         lo_ready    = 1'b0;
         repeat (3) @(negedge clk);
