@@ -1,7 +1,7 @@
 // Bilinear interpolation of one frame
 
 module mci_bilinear #(
-    parameter int LATENCY = 3,
+    parameter int LATENCY = 4,
     parameter int SIDE_W  = 8
 ) (
     input  logic              clk,
@@ -23,7 +23,7 @@ module mci_bilinear #(
     output logic [SIDE_W-1:0] side_out
 );
 
-    localparam int CORE_LATENCY = 3;
+    localparam int CORE_LATENCY = 4;
     localparam int EXTRA_STAGES = LATENCY - CORE_LATENCY;
     localparam int CHANNELS     = 6;
 
@@ -142,12 +142,12 @@ module mci_bilinear #(
         .gated_clk   (stage1_clk)
     );
 
-    // Each channel is kept as its upper-left sample and three differences, so that
-    // the later stages multiply by the fractions alone.
-    logic [9:0]         stage1_left       [CHANNELS];
-    logic signed [10:0] stage1_across     [CHANNELS];
-    logic signed [10:0] stage1_down       [CHANNELS];
-    logic signed [11:0] stage1_across_down [CHANNELS];
+    // Each channel is kept as its upper-left sample and the steps across
+    // and down from it, so that the later stages multiply by the fractions alone
+    logic [9:0]         stage1_left         [CHANNELS];
+    logic signed [10:0] stage1_across       [CHANNELS];
+    logic signed [10:0] stage1_down         [CHANNELS];
+    logic signed [10:0] stage1_across_lower [CHANNELS];
     logic [3:0]         stage1_even_fraction;
     logic [3:0]         stage1_odd_fraction;
     logic [4:0]         stage1_chroma_fraction;
@@ -158,11 +158,10 @@ module mci_bilinear #(
 
     always_ff @(posedge stage1_clk) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            stage1_left[channel]        <= left_sample[channel][0];
-            stage1_across[channel]      <= 11'(right_sample[channel][0]) - 11'(left_sample[channel][0]);
-            stage1_down[channel]        <= 11'(left_sample[channel][1]) - 11'(left_sample[channel][0]);
-            stage1_across_down[channel] <= 12'(right_sample[channel][1]) - 12'(left_sample[channel][1])
-                                         - 12'(right_sample[channel][0]) + 12'(left_sample[channel][0]);
+            stage1_left[channel]         <= left_sample[channel][0];
+            stage1_across[channel]       <= 11'(right_sample[channel][0]) - 11'(left_sample[channel][0]);
+            stage1_down[channel]         <= 11'(left_sample[channel][1]) - 11'(left_sample[channel][0]);
+            stage1_across_lower[channel] <= 11'(right_sample[channel][1]) - 11'(left_sample[channel][1]);
         end
         stage1_even_fraction   <= fraction_even;
         stage1_odd_fraction    <= fraction_odd;
@@ -173,7 +172,8 @@ module mci_bilinear #(
         stage1_side            <= side_in;
     end
 
-    // Stage 2: horizontal sum of line r and its step to line r', in 1/32 of a pair
+    // Stage 2: horizontal sum of line r, and the change of the step across
+    // from line r to line r'
 
     // luma and key fractions are doubled so that every channel rounds at bit 9
     logic [4:0] across_weight [CHANNELS];
@@ -203,8 +203,12 @@ module mci_bilinear #(
         .gated_clk   (stage2_clk)
     );
 
-    logic signed [15:0] stage2_upper [CHANNELS];
-    logic signed [15:0] stage2_step  [CHANNELS];
+    logic signed [15:0] stage2_upper       [CHANNELS];
+    logic signed [10:0] stage2_down        [CHANNELS];
+    logic signed [11:0] stage2_across_down [CHANNELS];
+    logic [3:0]         stage2_even_fraction;
+    logic [3:0]         stage2_odd_fraction;
+    logic [4:0]         stage2_chroma_fraction;
     logic [3:0]         stage2_fy;
     logic [1:0]         stage2_edges;
     logic               stage2_error;
@@ -212,34 +216,85 @@ module mci_bilinear #(
 
     always_ff @(posedge stage2_clk) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            stage2_upper[channel] <= $signed({1'b0, stage1_left[channel], 5'd0})
-                                   + $signed({1'b0, across_weight[channel]}) * stage1_across[channel];
-            stage2_step[channel]  <= 16'($signed({stage1_down[channel], 5'd0}))
-                                   + $signed({1'b0, across_weight[channel]}) * stage1_across_down[channel];
+            stage2_upper[channel]       <= $signed({1'b0, stage1_left[channel], 5'd0})
+                                         + $signed({1'b0, across_weight[channel]}) * stage1_across[channel];
+            stage2_down[channel]        <= stage1_down[channel];
+            stage2_across_down[channel] <= 12'(stage1_across_lower[channel]) - 12'(stage1_across[channel]);
         end
-        stage2_fy    <= stage1_fy;
-        stage2_edges <= stage1_edges;
-        stage2_error <= stage1_error;
-        stage2_side  <= stage1_side;
+        stage2_even_fraction   <= stage1_even_fraction;
+        stage2_odd_fraction    <= stage1_odd_fraction;
+        stage2_chroma_fraction <= stage1_chroma_fraction;
+        stage2_fy              <= stage1_fy;
+        stage2_edges           <= stage1_edges;
+        stage2_error           <= stage1_error;
+        stage2_side            <= stage1_side;
     end
 
-    // Stage 3: vertical sum, one rounding
+    // Stage 3: step from line r to line r'
 
-    logic [59:0] samples;
+    logic [4:0] step_weight [CHANNELS];
 
-    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_vertical
-        assign samples[10*channel +: 10] = 10'(($signed({stage2_upper[channel], 4'd0})
-                                              + $signed({1'b0, stage2_fy}) * stage2_step[channel]
-                                              + 20'sd256) >>> 9);
-    end
+    assign step_weight[0] = {stage2_even_fraction, 1'b0};
+    assign step_weight[1] = {stage2_odd_fraction, 1'b0};
+    assign step_weight[2] = stage2_chroma_fraction;
+    assign step_weight[3] = stage2_chroma_fraction;
+    assign step_weight[4] = step_weight[0];
+    assign step_weight[5] = step_weight[1];
 
+    logic stage3_valid;
     logic stage3_clk;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stage3_valid <= 1'b0;
+        end else begin
+            stage3_valid <= stage2_valid;
+        end
+    end
 
     mci_clock_gate u_gate_stage3 (
         .clk         (clk),
         .enable      (stage2_valid),
         .test_enable (scan_en),
         .gated_clk   (stage3_clk)
+    );
+
+    logic signed [15:0] stage3_upper [CHANNELS];
+    logic signed [15:0] stage3_step  [CHANNELS];
+    logic [3:0]         stage3_fy;
+    logic [1:0]         stage3_edges;
+    logic               stage3_error;
+    logic [SIDE_W-1:0]  stage3_side;
+
+    always_ff @(posedge stage3_clk) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            stage3_upper[channel] <= stage2_upper[channel];
+            stage3_step[channel]  <= 16'($signed({stage2_down[channel], 5'd0}))
+                                   + $signed({1'b0, step_weight[channel]}) * stage2_across_down[channel];
+        end
+        stage3_fy    <= stage2_fy;
+        stage3_edges <= stage2_edges;
+        stage3_error <= stage2_error;
+        stage3_side  <= stage2_side;
+    end
+
+    // Stage 4: vertical sum, one rounding
+
+    logic [59:0] samples;
+
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_vertical
+        assign samples[10*channel +: 10] = 10'(($signed({stage3_upper[channel], 4'd0})
+                                              + $signed({1'b0, stage3_fy}) * stage3_step[channel]
+                                              + 20'sd256) >>> 9);
+    end
+
+    logic stage4_clk;
+
+    mci_clock_gate u_gate_stage4 (
+        .clk         (clk),
+        .enable      (stage3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage4_clk)
     );
 
     logic              core_valid;
@@ -250,13 +305,13 @@ module mci_bilinear #(
         if (!rst_n) begin
             core_valid <= 1'b0;
         end else begin
-            core_valid <= stage2_valid;
+            core_valid <= stage3_valid;
         end
     end
 
-    always_ff @(posedge stage3_clk) begin
-        core_result <= {stage2_error, stage2_edges, samples};
-        core_side   <= stage2_side;
+    always_ff @(posedge stage4_clk) begin
+        core_result <= {stage3_error, stage3_edges, samples};
+        core_side   <= stage3_side;
     end
 
     // Extra delay stages

@@ -1,7 +1,7 @@
 // Temporal blend of frames A and B
 
 module mci_blend #(
-    parameter int LATENCY = 2
+    parameter int LATENCY = 3
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -20,7 +20,7 @@ module mci_blend #(
     output logic [65:0] out_word
 );
 
-    localparam int CORE_LATENCY = 2;
+    localparam int CORE_LATENCY = 3;
     localparam int EXTRA_STAGES = LATENCY - CORE_LATENCY;
     localparam int CHANNELS     = 6;
 
@@ -84,22 +84,62 @@ module mci_blend #(
         stage1_sos    <= sos;
     end
 
-    // Stage 2: 64 A + w (B - A), rounded once
+    // Stage 2: weighted difference w (B - A)
 
-    logic [59:0] samples;
-
-    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
-        assign samples[10*channel +: 10] = 10'(($signed({2'b00, stage1_sample_a[channel], 6'd32})
-                                              + $signed({1'b0, stage1_weight}) * stage1_difference[channel]) >>> 6);
-    end
-
+    logic stage2_valid;
     logic stage2_clk;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stage2_valid <= 1'b0;
+        end else begin
+            stage2_valid <= stage1_valid;
+        end
+    end
 
     mci_clock_gate u_gate_stage2 (
         .clk         (clk),
         .enable      (stage1_valid),
         .test_enable (scan_en),
         .gated_clk   (stage2_clk)
+    );
+
+    logic [9:0]         stage2_sample_a [CHANNELS];
+    logic signed [17:0] stage2_product  [CHANNELS];
+    logic [1:0]         stage2_edges;
+    logic               stage2_occ;
+    logic               stage2_error;
+    logic               stage2_sof;
+    logic               stage2_sos;
+
+    always_ff @(posedge stage2_clk) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            stage2_sample_a[channel] <= stage1_sample_a[channel];
+            stage2_product[channel]  <= $signed({1'b0, stage1_weight}) * stage1_difference[channel];
+        end
+        stage2_edges <= stage1_edges;
+        stage2_occ   <= stage1_occ;
+        stage2_error <= stage1_error;
+        stage2_sof   <= stage1_sof;
+        stage2_sos   <= stage1_sos;
+    end
+
+    // Stage 3: 64 A + w (B - A), rounded once
+
+    logic [59:0] samples;
+
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+        assign samples[10*channel +: 10] = 10'(($signed({2'b00, stage2_sample_a[channel], 6'd32})
+                                              + stage2_product[channel]) >>> 6);
+    end
+
+    logic stage3_clk;
+
+    mci_clock_gate u_gate_stage3 (
+        .clk         (clk),
+        .enable      (stage2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage3_clk)
     );
 
     logic        core_valid;
@@ -109,12 +149,12 @@ module mci_blend #(
         if (!rst_n) begin
             core_valid <= 1'b0;
         end else begin
-            core_valid <= stage1_valid;
+            core_valid <= stage2_valid;
         end
     end
 
-    always_ff @(posedge stage2_clk) begin
-        core_result <= {stage1_error, stage1_sos, stage1_sof, stage1_occ, stage1_edges, samples};
+    always_ff @(posedge stage3_clk) begin
+        core_result <= {stage2_error, stage2_sos, stage2_sof, stage2_occ, stage2_edges, samples};
     end
 
     // Extra delay stages

@@ -38,8 +38,8 @@ module mci_lane #(
 );
 
     localparam int SCALE_LATENCY    = 4;
-    localparam int BILINEAR_LATENCY = 3;
-    localparam int BLEND_LATENCY    = 2;
+    localparam int BILINEAR_LATENCY = 4;
+    localparam int BLEND_LATENCY    = 3;
     localparam int POSITION_W       = 15;
 
     // Side band of a candidate: column_last, cand, sof, sos, t_dis, t_key, phase

@@ -73,11 +73,8 @@ module mci_lane_ctrl (
     logic [44:0] in_word;
     logic        push;
     logic        pop;
-    logic [4:0]  queue_write;
-    logic [4:0]  queue_read;
     logic [5:0]  queue_count;
     logic [5:0]  queue_next;
-    logic [44:0] queue_word [QUEUE_DEPTH];
 
     assign in_kind   = vin_data[63:61];
     assign in_index  = vin_data[57:54];
@@ -135,22 +132,15 @@ module mci_lane_ctrl (
         end
     end
 
+    // The queue counts every word it holds, the head register included
     assign push       = staged_valid;
     assign queue_next = queue_count + 6'(push) - 6'(pop);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            queue_write <= 5'd0;
-            queue_read  <= 5'd0;
             queue_count <= 6'd0;
             vin_ready   <= 1'b0;
         end else begin
-            if (push) begin
-                queue_write <= queue_write + 5'd1;
-            end
-            if (pop) begin
-                queue_read <= queue_read + 5'd1;
-            end
             queue_count <= queue_next;
             // Leave room for a word that may be taken in this cycle; the
             // pop is left out to keep the head decode off this path
@@ -158,12 +148,56 @@ module mci_lane_ctrl (
         end
     end
 
-    for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
+    // The oldest word waits in a head register and the rest in a ring, so
+    // the parser decides from flops
+    localparam int RING_DEPTH = QUEUE_DEPTH - 1;
+
+    logic        head_valid;
+    logic        head_load;
+    logic        ring_empty;
+    logic        ring_take;
+    logic        ring_put;
+    logic [4:0]  ring_write;
+    logic [4:0]  ring_read;
+    logic [4:0]  ring_count;
+    logic [44:0] ring_word [RING_DEPTH];
+
+    assign head_load  = pop || !head_valid;
+    assign ring_empty = (ring_count == 5'd0);
+    assign ring_take  = head_load && !ring_empty;
+    assign ring_put   = push && !(head_load && ring_empty);
+
+    function automatic logic [4:0] next_pointer(input logic [4:0] pointer);
+        return (pointer == 5'(RING_DEPTH - 1)) ? 5'd0 : pointer + 5'd1;
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ring_write <= 5'd0;
+            ring_read  <= 5'd0;
+            ring_count <= 5'd0;
+            head_valid <= 1'b0;
+        end else begin
+            if (ring_put) begin
+                ring_write <= next_pointer(ring_write);
+            end
+            if (ring_take) begin
+                ring_read <= next_pointer(ring_read);
+            end
+            ring_count <= ring_count + 5'(ring_put) - 5'(ring_take);
+            if (head_load) begin
+                head_valid <= push || !ring_empty;
+            end
+        end
+    end
+
+    // The entry at the write pointer is free, so it takes every staged word
+    for (genvar index = 0; index < RING_DEPTH; index++) begin : g_queue
         logic entry_clk;
 
         mci_clock_gate u_gate (
             .clk         (clk),
-            .enable      (push && (queue_write == 5'(index))),
+            .enable      (push && (ring_write == 5'(index))),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
@@ -174,15 +208,27 @@ module mci_lane_ctrl (
             word <= staged_word;
         end
 
-        assign queue_word[index] = word;
+        assign ring_word[index] = word;
+    end
+
+    logic [44:0] head;
+    logic        head_clk;
+
+    mci_clock_gate u_gate_head (
+        .clk         (clk),
+        .enable      (head_load && (push || !ring_empty)),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        head <= ring_empty ? staged_word : ring_word[ring_read];
     end
 
     // ------------------------------------------------------------------
     // Parser: configuration, then tiles of a header and eight blocks
 
-    logic [44:0] head;
     logic [1:0]  head_kind;
-    logic        head_valid;
     logic        build_entry;
     logic        building;
     logic [2:0]  block_count;
@@ -192,9 +238,7 @@ module mci_lane_ctrl (
     logic        tile_done;
     logic        issue_entry;
 
-    assign head       = queue_word[queue_read];
-    assign head_kind  = head[44:43];
-    assign head_valid = (queue_count != 6'd0);
+    assign head_kind = head[44:43];
 
     // A header waits for its tile entry; other words are taken at once
     assign pop         = head_valid && ((head_kind != KIND_HEADER) || !tile_valid[build_entry]);
@@ -267,6 +311,31 @@ module mci_lane_ctrl (
 
     assign header_x = head[40:33];
     assign header_y = head[32:25];
+
+    // Block offsets are clamped once, as they enter the tile entry
+    function automatic logic [6:0] clamp_dx(input logic signed [6:0] offset);
+        if (offset > 7'sd60) begin
+            return 7'sd60;
+        end
+        if (offset < -7'sd60) begin
+            return -7'sd60;
+        end
+        return offset;
+    endfunction
+
+    function automatic logic [5:0] clamp_dy(input logic signed [5:0] offset);
+        if (offset > 6'sd28) begin
+            return 6'sd28;
+        end
+        if (offset < -6'sd28) begin
+            return -6'sd28;
+        end
+        return offset;
+    endfunction
+
+    logic [25:0] block_clamped;
+
+    assign block_clamped = {clamp_dx(head[25:19]), clamp_dy(head[18:13]), clamp_dx(head[12:6]), clamp_dy(head[5:0])};
 
     // Tile entries
     logic [7:0]       entry_t_dis [2];
@@ -363,7 +432,7 @@ module mci_lane_ctrl (
             );
 
             always_ff @(posedge block_clk) begin
-                word <= head[25:0];
+                word <= block_clamped;
             end
 
             assign entry_block[entry][block] = word;
@@ -392,9 +461,10 @@ module mci_lane_ctrl (
     logic       decide;
     logic [2:0] block_index;
     logic [25:0] block_word;
+    logic        credit;
 
     assign fetch_seq   = {tile_seq[issue_entry], column};
-    assign decide      = (slot == 2'd3) && tile_valid[issue_entry] && fetch_ready && (in_flight < free_count);
+    assign decide      = (slot == 2'd3) && tile_valid[issue_entry] && fetch_ready && credit;
     assign tile_done   = (slot == 2'd0) && scale_valid && (column == 4'd15) && (line == 4'd15);
     assign block_index = {line[3], column[3:2]};
     assign block_word  = entry_block[issue_entry][block_index];
@@ -408,6 +478,7 @@ module mci_lane_ctrl (
             column      <= 4'd0;
             line        <= 4'd0;
             in_flight   <= 4'd0;
+            credit      <= 1'b0;
         end else begin
             slot <= slot + 2'd1;
 
@@ -429,6 +500,10 @@ module mci_lane_ctrl (
             end
 
             in_flight <= in_flight + 4'(decide) - 4'(pair_done);
+
+            // Judge the buffer room a cycle ahead; pairs are issued only in
+            // slot 3, so the room seen in slot 2 can only have grown since
+            credit <= (in_flight < free_count);
         end
     end
 

@@ -50,41 +50,14 @@ module mci_vec_scale #(
     localparam int POSITION_W = 41;
     localparam int RESULT_W   = TAG_W + 8 + 2 * POSITION_W;
 
-    function automatic logic signed [6:0] clamp_dx(input logic signed [6:0] offset);
-        if (offset > 7'sd60) begin
-            return 7'sd60;
-        end
-        if (offset < -7'sd60) begin
-            return -7'sd60;
-        end
-        return offset;
-    endfunction
+    // Stage 1: candidate, negated vector, frame B base; the offsets arrive
+    // clamped
 
-    function automatic logic signed [5:0] clamp_dy(input logic signed [5:0] offset);
-        if (offset > 6'sd28) begin
-            return 6'sd28;
-        end
-        if (offset < -6'sd28) begin
-            return -6'sd28;
-        end
-        return offset;
-    endfunction
-
-    // Stage 1: clamp offsets, negated candidate vector, frame B base
-
-    logic signed [6:0]  prim_dx_clamped;
-    logic signed [5:0]  prim_dy_clamped;
-    logic signed [6:0]  back_dx_clamped;
-    logic signed [5:0]  back_dy_clamped;
     logic signed [6:0]  chosen_dx;
     logic signed [5:0]  chosen_dy;
 
-    assign prim_dx_clamped = clamp_dx(prim_dx);
-    assign prim_dy_clamped = clamp_dy(prim_dy);
-    assign back_dx_clamped = clamp_dx(back_dx);
-    assign back_dy_clamped = clamp_dy(back_dy);
-    assign chosen_dx = cand ? back_dx_clamped : prim_dx_clamped;
-    assign chosen_dy = cand ? back_dy_clamped : prim_dy_clamped;
+    assign chosen_dx = cand ? back_dx : prim_dx;
+    assign chosen_dy = cand ? back_dy : prim_dy;
 
     logic                stage1_valid;
     logic [TAG_W-1:0]    stage1_tag;
@@ -92,7 +65,8 @@ module mci_vec_scale #(
     logic signed [12:0]  stage1_negated_y;
     logic signed [22:0]  stage1_base_b_x;
     logic signed [21:0]  stage1_base_b_y;
-    logic [5:0]          stage1_phase;
+    logic [5:0]          stage1_phase_x;
+    logic [5:0]          stage1_phase_y;
     logic [11:0]         stage1_pos_x;
     logic [11:0]         stage1_pos_y;
     logic [11:0]         stage1_last_col;
@@ -115,22 +89,26 @@ module mci_vec_scale #(
         stage1_negated_y <= ~13'(base_y) + ~13'(chosen_dy) + 13'sd2;
         stage1_base_b_x  <= $signed({2'b00, pos_x, 9'd8}) + 23'($signed({base_x, 6'd0})) + 23'($signed({chosen_dx, 6'd0}));
         stage1_base_b_y  <= $signed({2'b00, pos_y, 8'd8}) + 22'($signed({base_y, 6'd0})) + 22'($signed({chosen_dy, 6'd0}));
-        stage1_phase     <= phase;
+        stage1_phase_x   <= phase;
+        stage1_phase_y   <= phase;
         stage1_pos_x     <= pos_x;
         stage1_pos_y     <= pos_y;
         stage1_last_col  <= last_col;
         stage1_last_line <= last_line;
-        stage1_diff_x    <= 8'(prim_dx_clamped) - 8'(back_dx_clamped);
-        stage1_diff_y    <= 7'(prim_dy_clamped) - 7'(back_dy_clamped);
+        stage1_diff_x    <= 8'(prim_dx) - 8'(back_dx);
+        stage1_diff_y    <= 7'(prim_dy) - 7'(back_dy);
     end
 
     // Stage 2: phase products, disagreement
 
-    logic signed [6:0]  phase_weight;
+    // Each axis has its own copy of the phase, to halve its fan-out
+    logic signed [6:0]  phase_weight_x;
+    logic signed [6:0]  phase_weight_y;
     logic [7:0]         magnitude_x;
     logic [6:0]         magnitude_y;
 
-    assign phase_weight = $signed({1'b0, stage1_phase});
+    assign phase_weight_x = $signed({1'b0, stage1_phase_x});
+    assign phase_weight_y = $signed({1'b0, stage1_phase_y});
     assign magnitude_x  = stage1_diff_x[7] ? 8'(-stage1_diff_x) : 8'(stage1_diff_x);
     assign magnitude_y  = stage1_diff_y[6] ? 7'(-stage1_diff_y) : 7'(stage1_diff_y);
 
@@ -156,8 +134,8 @@ module mci_vec_scale #(
 
     always_ff @(posedge clk) begin
         stage2_tag          <= stage1_tag;
-        stage2_product_x    <= stage1_negated_x * phase_weight;
-        stage2_product_y    <= stage1_negated_y * phase_weight;
+        stage2_product_x    <= stage1_negated_x * phase_weight_x;
+        stage2_product_y    <= stage1_negated_y * phase_weight_y;
         stage2_base_b_x     <= stage1_base_b_x;
         stage2_base_b_y     <= stage1_base_b_y;
         stage2_pos_x        <= stage1_pos_x;

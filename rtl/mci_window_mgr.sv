@@ -53,15 +53,18 @@ module mci_window_mgr #(
     logic                   setup_busy;
     logic                   setup_entry;
     logic [3:0]             setup_step;
-    logic signed [21:0]     multiplicand_x;
-    logic signed [21:0]     multiplicand_y;
+
+    // Widths hold the extremes: a base of -4096 times 64, and the spread
+    // of 60 x 63 + 8 and the frame B bias of 3840 on top of it
+    logic signed [18:0]     multiplicand_x;
+    logic signed [17:0]     multiplicand_y;
     logic [5:0]             multiplier;
-    logic signed [21:0]     product_x;
-    logic signed [21:0]     product_y;
-    logic signed [21:0]     scaled_x   [2];
-    logic signed [21:0]     scaled_y   [2];
-    logic signed [21:0]     spread     [4];
-    logic signed [21:0]     numerator  [2][4];
+    logic signed [18:0]     product_x;
+    logic signed [17:0]     product_y;
+    logic signed [18:0]     scaled_x   [2];
+    logic signed [17:0]     scaled_y   [2];
+    logic signed [12:0]     spread     [4];
+    logic signed [19:0]     numerator  [2][4];
     logic signed [13:0]     raw_first  [2][2];
     logic signed [13:0]     raw_last   [2][2];
     logic signed [10:0]     reach_low  [2];
@@ -82,23 +85,37 @@ module mci_window_mgr #(
     logic [5:0]             setup_phase;
     logic signed [12:0]     setup_base_x;
     logic signed [11:0]     setup_base_y;
+    logic [7:0]             setup_tile_x;
+    logic [7:0]             setup_tile_y;
+    logic [7:0]             setup_width;
+    logic [7:0]             setup_height;
     logic signed [13:0]     setup_col0;
     logic signed [13:0]     setup_line0;
-    logic signed [21:0]     phase_28;
-    logic signed [21:0]     phase_60;
+    logic signed [12:0]     phase_28;
+    logic signed [12:0]     phase_60;
 
     assign setup_pick  = (tile_valid[0] && !setup_done[0]) ? 1'b0 : 1'b1;
     assign setup_start = !setup_busy && (|(tile_valid & ~setup_done));
 
-    assign setup_phase     = tile_phase[setup_entry];
-    assign setup_base_x    = $signed(tile_base_x[setup_entry]);
-    assign setup_base_y    = $signed(tile_base_y[setup_entry]);
-    assign setup_last_col  = {tile_width[setup_entry] - 8'd1, 4'hf};
-    assign setup_last_line = {tile_height[setup_entry] - 8'd1, 4'hf};
-    assign setup_col0      = $signed({2'b00, tile_x[setup_entry], 4'h0});
-    assign setup_line0     = $signed({2'b00, tile_y[setup_entry], 4'h0});
-    assign phase_28        = $signed({16'd0, setup_phase} * 22'd28);
-    assign phase_60        = $signed({16'd0, setup_phase} * 22'd60);
+    // Take the tile's fields into registers as the setup starts
+    always_ff @(posedge clk) begin
+        if (setup_start) begin
+            setup_phase  <= tile_phase[setup_pick];
+            setup_base_x <= $signed(tile_base_x[setup_pick]);
+            setup_base_y <= $signed(tile_base_y[setup_pick]);
+            setup_tile_x <= tile_x[setup_pick];
+            setup_tile_y <= tile_y[setup_pick];
+            setup_width  <= tile_width[setup_pick] - 8'd1;
+            setup_height <= tile_height[setup_pick] - 8'd1;
+        end
+    end
+
+    assign setup_last_col  = {setup_width, 4'hf};
+    assign setup_last_line = {setup_height, 4'hf};
+    assign setup_col0      = $signed({2'b00, setup_tile_x, 4'h0});
+    assign setup_line0     = $signed({2'b00, setup_tile_y, 4'h0});
+    assign phase_28        = $signed({7'd0, setup_phase} * 13'd28);
+    assign phase_60        = $signed({7'd0, setup_phase} * 13'd60);
 
     function automatic logic [11:0] clamp_to(input logic signed [13:0] value, input logic [11:0] limit, input logic floor);
         if (value < $signed({13'd0, floor})) begin
@@ -142,8 +159,8 @@ module mci_window_mgr #(
         case (setup_step)
             // Load base times phase by shift and add
             4'd0: begin
-                multiplicand_x <= 22'(setup_base_x);
-                multiplicand_y <= 22'(setup_base_y);
+                multiplicand_x <= 19'(setup_base_x);
+                multiplicand_y <= 18'(setup_base_y);
                 multiplier     <= setup_phase;
                 product_x      <= '0;
                 product_y      <= '0;
@@ -162,23 +179,23 @@ module mci_window_mgr #(
             4'd7: begin
                 scaled_y[0] <= -product_y;
                 scaled_x[0] <= -product_x;
-                scaled_y[1] <= (22'(setup_base_y) <<< 6) - product_y;
-                scaled_x[1] <= (22'(setup_base_x) <<< 6) - product_x;
-                spread[0]   <= 22'sd8 - phase_28;
-                spread[1]   <= 22'sd8 + phase_28;
-                spread[2]   <= 22'sd8 - phase_60;
-                spread[3]   <= 22'sd8 + phase_60;
+                scaled_y[1] <= (18'(setup_base_y) <<< 6) - product_y;
+                scaled_x[1] <= (19'(setup_base_x) <<< 6) - product_x;
+                spread[0]   <= 13'sd8 - phase_28;
+                spread[1]   <= 13'sd8 + phase_28;
+                spread[2]   <= 13'sd8 - phase_60;
+                spread[3]   <= 13'sd8 + phase_60;
             end
             // Offsets of the extreme candidates; frame B scales by 64 - phase
             4'd8: begin
-                numerator[0][0] <= scaled_y[0] + spread[0];
-                numerator[0][1] <= scaled_y[0] + spread[1];
-                numerator[0][2] <= scaled_x[0] + spread[2];
-                numerator[0][3] <= scaled_x[0] + spread[3];
-                numerator[1][0] <= scaled_y[1] + spread[1] - 22'sd1792;
-                numerator[1][1] <= scaled_y[1] + spread[0] + 22'sd1792;
-                numerator[1][2] <= scaled_x[1] + spread[3] - 22'sd3840;
-                numerator[1][3] <= scaled_x[1] + spread[2] + 22'sd3840;
+                numerator[0][0] <= 20'(scaled_y[0]) + 20'(spread[0]);
+                numerator[0][1] <= 20'(scaled_y[0]) + 20'(spread[1]);
+                numerator[0][2] <= 20'(scaled_x[0]) + 20'(spread[2]);
+                numerator[0][3] <= 20'(scaled_x[0]) + 20'(spread[3]);
+                numerator[1][0] <= 20'(scaled_y[1]) + 20'(spread[1]) - 20'sd1792;
+                numerator[1][1] <= 20'(scaled_y[1]) + 20'(spread[0]) + 20'sd1792;
+                numerator[1][2] <= 20'(scaled_x[1]) + 20'(spread[3]) - 20'sd3840;
+                numerator[1][3] <= 20'(scaled_x[1]) + 20'(spread[2]) + 20'sd3840;
             end
             // Unclipped first and last line and column
             4'd9: begin
@@ -676,6 +693,14 @@ module mci_window_mgr #(
         end
     end
 
-    assign fetch_ready = &frame_ready;
+    // Register the gate; the fetch sequence is steady from slot 1 to slot 3,
+    // and a resident range only grows, so the value of slot 2 holds in slot 3
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fetch_ready <= 1'b0;
+        end else begin
+            fetch_ready <= &frame_ready;
+        end
+    end
 
 endmodule

@@ -2,7 +2,7 @@
 
 module mci_bilinear_tb;
 
-    localparam int  LATENCY = 3;
+    localparam int  LATENCY = 4;
     localparam int  SIDE_W  = 9;
     localparam int  VECTORS = 40000;
     localparam real PERIOD  = 0.84175;

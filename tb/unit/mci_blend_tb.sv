@@ -2,7 +2,7 @@
 
 module mci_blend_tb;
 
-    localparam int  LATENCY = 2;
+    localparam int  LATENCY = 3;
     localparam int  VECTORS = 40000;
     localparam real PERIOD  = 0.84175;
 

@@ -203,10 +203,11 @@ module mci_vec_scale_tb;
         int tag;
         bx          = pick_signed(13);
         by          = pick_signed(12);
-        pdx         = pick_signed(7);
-        pdy         = pick_signed(6);
-        bdx         = pick_signed(7);
-        bdy         = pick_signed(6);
+        // The lane control clamps the offsets before they reach the unit
+        pdx         = clamp(pick_signed(7), -60, 60);
+        pdy         = clamp(pick_signed(6), -28, 28);
+        bdx         = clamp(pick_signed(7), -60, 60);
+        bdy         = clamp(pick_signed(6), -28, 28);
         candidate   = $urandom_range(1);
         ph          = pick_phase();
         last_column = pick_last(4095);
@@ -275,8 +276,8 @@ module mci_vec_scale_tb;
         int corner_y[3] = '{0, 1000, 4095};
         int vector_x[2] = '{-4096, 4095};
         int vector_y[2] = '{-2048, 2047};
-        int offset_x[2] = '{-64, 63};
-        int offset_y[2] = '{-32, 31};
+        int offset_x[2] = '{-60, 60};
+        int offset_y[2] = '{-28, 28};
         int phases[3]   = '{0, 1, 63};
         expected_t want;
         foreach (vector_x[ix]) foreach (vector_y[iy]) foreach (offset_x[ox]) foreach (offset_y[oy])
