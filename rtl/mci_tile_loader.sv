@@ -157,70 +157,81 @@ module mci_tile_loader #(
         end
     end
 
-    // Queue three addresses, entry 0 on the port
-    logic [2:0]       ar_full;
-    logic [2:0]       ar_shifted;
-    logic [2:0]       ar_load;
-    logic [2:0]       ar_gclk;
-    logic [2:0][39:6] ar_entry;
-    logic             ar_pop;
+    // Queue three addresses: the head drives the port and two wait in a
+    // ring behind it, so a handshake moves pointers and not addresses
+    logic        ar_pop;
+    logic        ar_head_load;
+    logic        ar_ring_empty;
+    logic        ar_ring_take;
+    logic        ar_ring_put;
+    logic        ar_ring_write;
+    logic        ar_ring_read;
+    logic [1:0]  ar_ring_count;
+    logic [39:6] ar_ring [2];
+    logic [39:6] ar_head;
+    logic        ar_head_gclk;
 
-    assign ar_pop = ar_full[0] & axi_arready;
-    assign ar_shifted = ar_pop ? {1'b0, ar_full[2:1]} : ar_full;
+    assign ar_pop        = axi_arvalid & axi_arready;
+    assign ar_head_load  = ar_pop | ~axi_arvalid;
+    assign ar_ring_empty = ar_ring_count == 2'd0;
+    assign ar_ring_take  = ar_head_load & ~ar_ring_empty;
+    assign ar_ring_put   = granted_valid & ~(ar_head_load & ar_ring_empty);
 
     // Grant only when the queue has room for the granted request as well
-    assign address_room = ~ar_full[2] & ~(ar_full[1] & granted_valid);
+    assign address_room = ~(axi_arvalid & ar_ring_count == 2'd2)
+                        & ~(granted_valid & (ar_ring_count == 2'd2 | (axi_arvalid & ar_ring_count == 2'd1)));
 
-    // Shift on a port handshake, append the granted address
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ar_full <= '0;
-        end else if (granted_valid) begin
-            ar_full <= {ar_shifted[1:0], 1'b1};
+            axi_arvalid   <= 1'b0;
+            ar_ring_write <= 1'b0;
+            ar_ring_read  <= 1'b0;
+            ar_ring_count <= 2'd0;
         end else begin
-            ar_full <= ar_shifted;
+            if (ar_head_load) begin
+                axi_arvalid <= granted_valid | ~ar_ring_empty;
+            end
+            if (ar_ring_put) begin
+                ar_ring_write <= ~ar_ring_write;
+            end
+            if (ar_ring_take) begin
+                ar_ring_read <= ~ar_ring_read;
+            end
+            ar_ring_count <= ar_ring_count + 2'(ar_ring_put) - 2'(ar_ring_take);
         end
     end
 
-    for (genvar k = 0; k < 3; k++) begin : g_address
-        logic shift_in;
-        logic push_here;
-        logic [39:6] next_addr;
-
-        if (k < 2) begin : g_shift
-            assign shift_in = ar_pop & ar_full[k+1];
-            assign next_addr = shift_in ? ar_entry[k+1] : granted_addr;
-        end else begin : g_last
-            assign shift_in = 1'b0;
-            assign next_addr = granted_addr;
-        end
-
-        if (k == 0) begin : g_first
-            assign push_here = granted_valid & ~ar_shifted[0];
-        end else begin : g_rest
-            assign push_here = granted_valid & ~ar_shifted[k] & ar_shifted[k-1];
-        end
-
-        assign ar_load[k] = shift_in | push_here;
+    // The entry at the write pointer is free, so it takes every granted address
+    for (genvar k = 0; k < 2; k++) begin : g_address
+        logic        gclk;
+        logic [39:6] address;
 
         mci_clock_gate u_gate (
             .clk         (clk),
-            .enable      (ar_load[k]),
+            .enable      (granted_valid & (ar_ring_write == k[0])),
             .test_enable (scan_en),
-            .gated_clk   (ar_gclk[k])
+            .gated_clk   (gclk)
         );
 
-        logic [39:6] address;
-
-        always_ff @(posedge ar_gclk[k]) begin
-            address <= next_addr;
+        always_ff @(posedge gclk) begin
+            address <= granted_addr;
         end
 
-        assign ar_entry[k] = address;
+        assign ar_ring[k] = address;
     end
 
-    assign axi_arvalid = ar_full[0];
-    assign axi_araddr = {ar_entry[0], 6'd0};
+    mci_clock_gate u_ar_head_gate (
+        .clk         (clk),
+        .enable      (ar_head_load & (granted_valid | ~ar_ring_empty)),
+        .test_enable (scan_en),
+        .gated_clk   (ar_head_gclk)
+    );
+
+    always_ff @(posedge ar_head_gclk) begin
+        ar_head <= ar_ring_empty ? granted_addr : ar_ring[ar_ring_read];
+    end
+
+    assign axi_araddr = {ar_head, 6'd0};
 
     // Queue the lane of every outstanding read, in issue order
     logic [LANE_BITS-1:0]  lane_queue [QUEUE_DEPTH];
@@ -233,9 +244,28 @@ module mci_tile_loader #(
     assign queue_room = queue_count < (QUEUE_BITS + 1)'(QUEUE_DEPTH - 1)
                         | (queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH - 1) & ~granted_valid);
 
+    // Write each lane a cycle after its grant, from registers; its beat
+    // can return at the earliest in the cycle after that write
+    logic                  lane_write_valid;
+    logic [QUEUE_BITS-1:0] lane_write_index;
+    logic [LANE_BITS-1:0]  lane_write_lane;
+
     always_ff @(posedge clk) begin
-        if (granted_valid) begin
-            lane_queue[queue_write] <= granted_lane;
+        if (!rst_n) begin
+            lane_write_valid <= 1'b0;
+        end else begin
+            lane_write_valid <= granted_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        lane_write_index <= queue_write;
+        lane_write_lane  <= granted_lane;
+    end
+
+    always_ff @(posedge clk) begin
+        if (lane_write_valid) begin
+            lane_queue[lane_write_index] <= lane_write_lane;
         end
     end
 

@@ -320,6 +320,13 @@ module mci_tile_loader_tb;
         check_positions(start_index, "saturated traffic");
         drain();
 
+        // Beats in the cycle after their address handshake, the earliest the port allows
+        $display("shortest read latency");
+        latency = 0;
+        repeat (1000) @(posedge clk);
+        drain();
+        latency = 20;
+
         // Two lanes only: each waits out the spacing, so two reads go out in four cycles
         $display("two lanes");
         active_lanes = 2;
