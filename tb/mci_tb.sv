@@ -813,6 +813,32 @@ module mci_tb;
         stim.interleave(1);
         drain("config");
         require(board.sof_sent[3] == 3 && board.sof_sent[4] == 3, "three frames on each exchanged lane");
+
+        // Rotate the map through every shift, one small frame per lane each, so every lane drives every link
+        for (int shift = 1; shift <= LANES; shift++) begin
+            int rotated[CHANNELS];
+            int sent[CHANNELS];
+            for (int n = 0; n < LANES; n++) begin
+                rotated[n] = (n + shift) % LANES;
+                sent[n] = board.sof_sent[n];
+            end
+            stim.push_steer(rotated);
+            for (int channel = 0; channel < LANES; channel++) begin
+                scene = stim.default_scene();
+                scene.width = 1;
+                scene.height = 1;
+                scene.slot = shift % 3;
+                stim.add_frame(channel, scene);
+            end
+            stim.interleave(1);
+            for (int n = 0; n < LANES; n++)
+                wait_sof(n, sent[n] + 1);
+        end
+        $display("cycle %0d: map rotated through every shift", cycle);
+        drain("rotation");
+        for (int n = 0; n < LANES; n++)
+            for (int k = 0; k < LANES; k++)
+                require(board.link_taken[n][k], $sformatf("lane %0d on link %0d", n, k));
     endtask
 
     task automatic run_errors();

@@ -305,13 +305,17 @@ package mci_tb_pkg;
         int lane_link[CHANNELS];
         bit in_frame[CHANNELS];
         int sof_sent[CHANNELS];
+        bit link_taken[CHANNELS][CHANNELS];
         longint words_checked;
         string message;
 
         function new(stream_model reference_model);
             model = reference_model;
-            for (int n = 0; n < LANES; n++)
+            for (int n = 0; n < LANES; n++) begin
                 sof_sent[n] = 0;
+                for (int k = 0; k < LANES; k++)
+                    link_taken[n][k] = 0;
+            end
             words_checked = 0;
             reset();
         endfunction
@@ -369,6 +373,7 @@ package mci_tb_pkg;
                 lane_link[lane] = link;
                 in_frame[lane] = 1;
                 sof_sent[lane]++;
+                link_taken[lane][link] = 1;
             end
             if (tag.frame_last)
                 in_frame[lane] = 0;
