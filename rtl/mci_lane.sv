@@ -42,8 +42,8 @@ module mci_lane #(
     localparam int BLEND_LATENCY    = 3;
     localparam int POSITION_W       = 15;
 
-    // Side band of a candidate: column_last, cand, sof, sos, t_dis, t_key, phase
-    localparam int TAG_W  = 29;
+    // Tag of a candidate: column_last, cand, sof, sos, tile
+    localparam int TAG_W  = 5;
     localparam int SIDE_W = POSITION_W + 8 + TAG_W;
 
     // ------------------------------------------------------------------
@@ -78,13 +78,15 @@ module mci_lane #(
     logic [5:0]        phase;
     logic [11:0]       pos_x;
     logic [11:0]       pos_y;
-    logic [11:0]       last_col;
-    logic [11:0]       last_line;
+    logic [7:0]        last_tile_x;
+    logic [7:0]        last_tile_y;
     logic              column_last;
     logic              sof;
     logic              sos;
-    logic [7:0]        t_dis;
-    logic [10:0]       t_key;
+    logic              tile;
+    logic [1:0][5:0]   tile_occlusion_phase;
+    logic [1:0][7:0]   tile_occlusion_t_dis;
+    logic [1:0][10:0]  tile_occlusion_t_key;
 
     mci_lane_ctrl u_ctrl (
         .clk            (clk),
@@ -122,13 +124,16 @@ module mci_lane #(
         .phase          (phase),
         .pos_x          (pos_x),
         .pos_y          (pos_y),
-        .last_col       (last_col),
-        .last_line      (last_line),
+        .last_tile_x    (last_tile_x),
+        .last_tile_y    (last_tile_y),
         .column_last    (column_last),
         .sof            (sof),
         .sos            (sos),
-        .t_dis          (t_dis),
-        .t_key          (t_key)
+        .tile           (tile),
+
+        .tile_occlusion_phase (tile_occlusion_phase),
+        .tile_occlusion_t_dis (tile_occlusion_t_dis),
+        .tile_occlusion_t_key (tile_occlusion_t_key)
     );
 
     // ------------------------------------------------------------------
@@ -184,16 +189,16 @@ module mci_lane #(
     logic              scaled_valid;
     logic [TAG_W-1:0]  scaled_tag;
     logic [7:0]        disagreement;
-    logic [11:0]       a_col;
+    logic [4:0]        a_col;
     logic              a_col_edge;
-    logic [11:0]       a_line;
+    logic [4:0]        a_line;
     logic              a_line_edge;
     logic [4:0]        a_x0;
     logic [5:0]        a_x1;
     logic [3:0]        a_fy;
-    logic [11:0]       b_col;
+    logic [4:0]        b_col;
     logic              b_col_edge;
-    logic [11:0]       b_line;
+    logic [4:0]        b_line;
     logic              b_line_edge;
     logic [4:0]        b_x0;
     logic [5:0]        b_x1;
@@ -216,9 +221,9 @@ module mci_lane #(
         .phase        (phase),
         .pos_x        (pos_x),
         .pos_y        (pos_y),
-        .last_col     (last_col),
-        .last_line    (last_line),
-        .tag_in       ({column_last, cand, sof, sos, t_dis, t_key, phase}),
+        .last_tile_x  (last_tile_x),
+        .last_tile_y  (last_tile_y),
+        .tag_in       ({column_last, cand, sof, sos, tile}),
         .out_valid    (scaled_valid),
         .tag_out      (scaled_tag),
         .disagreement (disagreement),
@@ -237,12 +242,6 @@ module mci_lane #(
         .b_x1         (b_x1),
         .b_fy         (b_fy)
     );
-
-    // The window holds 32 pair-columns and 32 lines, so the store takes
-    // only the low bits of each position
-    logic unused_position;
-
-    assign unused_position = ^{a_col[11:5], a_line[11:5], b_col[11:5], b_line[11:5]};
 
     // ------------------------------------------------------------------
     // Frame stores; the store's bank cycle trails the issue by the scaling
@@ -272,9 +271,9 @@ module mci_lane #(
         .beat_done  (done_a),
         .write_slot (write_slot),
         .in_valid   (scaled_valid),
-        .col        (a_col[4:0]),
+        .col        (a_col),
         .col_edge   (a_col_edge),
-        .line       (a_line[4:0]),
+        .line       (a_line),
         .line_edge  (a_line_edge),
         .side_in    ({a_x0, a_x1, a_fy, disagreement, scaled_tag}),
         .out_valid  (stored_a_valid),
@@ -305,9 +304,9 @@ module mci_lane #(
         .beat_done  (done_b),
         .write_slot (write_slot),
         .in_valid   (scaled_valid),
-        .col        (b_col[4:0]),
+        .col        (b_col),
         .col_edge   (b_col_edge),
-        .line       (b_line[4:0]),
+        .line       (b_line),
         .line_edge  (b_line_edge),
         .side_in    ({b_x0, b_x1, b_fy}),
         .out_valid  (stored_b_valid),
@@ -337,14 +336,14 @@ module mci_lane #(
 
     logic               interp_a_valid;
     logic [62:0]        interp_a;
-    logic [TAG_W-1:0]   interp_tag;
+    logic [TAG_W-2:0]   interp_tag;
     logic               interp_b_valid;
     logic [62:0]        interp_b;
     logic [7:0]         interp_disagreement;
 
     mci_bilinear #(
         .LATENCY (BILINEAR_LATENCY),
-        .SIDE_W  (TAG_W)
+        .SIDE_W  (TAG_W - 1)
     ) u_bilinear_a (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -357,7 +356,7 @@ module mci_lane #(
         .x0         (stored_a_side[SIDE_W-1 -: 5]),
         .x1         (stored_a_side[SIDE_W-6 -: 6]),
         .fy         (stored_a_side[SIDE_W-12 -: 4]),
-        .side_in    (stored_tag),
+        .side_in    (stored_tag[TAG_W-2:0]),
         .out_valid  (interp_a_valid),
         .out_interp (interp_a),
         .side_out   (interp_tag)
@@ -406,15 +405,15 @@ module mci_lane #(
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .in_valid     (interp_a_valid),
-        .in_cand      (interp_tag[TAG_W-2]),
+        .in_cand      (interp_tag[3]),
         .interp_a     (interp_a),
         .interp_b     (interp_b),
         .disagreement (interp_disagreement),
-        .phase        (interp_tag[5:0]),
-        .t_dis        (interp_tag[24:17]),
-        .t_key        (interp_tag[16:6]),
-        .sof          (interp_tag[26]),
-        .sos          (interp_tag[25]),
+        .phase        (tile_occlusion_phase[interp_tag[0]]),
+        .t_dis        (tile_occlusion_t_dis[interp_tag[0]]),
+        .t_key        (tile_occlusion_t_key[interp_tag[0]]),
+        .sof          (interp_tag[2]),
+        .sos          (interp_tag[1]),
         .out_valid    (occluded_valid),
         .sel_a        (sel_a),
         .sel_b        (sel_b),

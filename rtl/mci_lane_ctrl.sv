@@ -46,13 +46,17 @@ module mci_lane_ctrl (
     output logic [5:0]             phase,
     output logic [11:0]            pos_x,
     output logic [11:0]            pos_y,
-    output logic [11:0]            last_col,
-    output logic [11:0]            last_line,
+    output logic [7:0]             last_tile_x,
+    output logic [7:0]             last_tile_y,
     output logic                   column_last,
     output logic                   sof,
     output logic                   sos,
-    output logic [7:0]             t_dis,
-    output logic [10:0]            t_key
+    output logic                   tile,
+
+    // occlusion settings of the two tiles in issue, by tile
+    output logic [1:0][5:0]        tile_occlusion_phase,
+    output logic [1:0][7:0]        tile_occlusion_t_dis,
+    output logic [1:0][10:0]       tile_occlusion_t_key
 );
 
     localparam int QUEUE_DEPTH = 32;
@@ -527,13 +531,41 @@ module mci_lane_ctrl (
         phase       <= tile_phase[issue_entry];
         pos_x       <= {tile_x[issue_entry], column};
         pos_y       <= {tile_y[issue_entry], line};
-        last_col    <= {tile_width[issue_entry] - 8'd1, 4'hf};
-        last_line   <= {tile_height[issue_entry] - 8'd1, 4'hf};
+        last_tile_x <= tile_width[issue_entry] - 8'd1;
+        last_tile_y <= tile_height[issue_entry] - 8'd1;
         column_last <= (line == 4'd15);
         sof         <= (tile_x[issue_entry] == 8'd0) && (tile_y[issue_entry] == 8'd0) && (column == 4'd0) && (line == 4'd0);
         sos         <= (tile_x[issue_entry] == 8'd0) && (column == 4'd0) && (line == 4'd0);
-        t_dis       <= entry_t_dis[issue_entry];
-        t_key       <= entry_t_key[issue_entry];
+        tile        <= issue_entry;
+    end
+
+    // Copy a tile's occlusion settings as it issues its first pair, because
+    // its entry may take the next header while its last pairs are still in
+    // the pipeline; the copy of the other tile lasts until the tile after
+    // next starts, 256 pairs later
+    for (genvar entry = 0; entry < 2; entry++) begin : g_occlusion
+        logic copy_clk;
+
+        mci_clock_gate u_gate_copy (
+            .clk         (clk),
+            .enable      (decide && (issue_entry == entry[0]) && (column == 4'd0) && (line == 4'd0)),
+            .test_enable (scan_en),
+            .gated_clk   (copy_clk)
+        );
+
+        logic [5:0]  copy_phase;
+        logic [7:0]  copy_t_dis;
+        logic [10:0] copy_t_key;
+
+        always_ff @(posedge copy_clk) begin
+            copy_phase <= tile_phase[entry];
+            copy_t_dis <= entry_t_dis[entry];
+            copy_t_key <= entry_t_key[entry];
+        end
+
+        assign tile_occlusion_phase[entry] = copy_phase;
+        assign tile_occlusion_t_dis[entry] = copy_t_dis;
+        assign tile_occlusion_t_key[entry] = copy_t_key;
     end
 
 endmodule

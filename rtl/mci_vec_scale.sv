@@ -18,25 +18,25 @@ module mci_vec_scale #(
     input  logic [5:0]         phase,
     input  logic [11:0]        pos_x,
     input  logic [11:0]        pos_y,
-    input  logic [11:0]        last_col,
-    input  logic [11:0]        last_line,
+    input  logic [7:0]         last_tile_x,
+    input  logic [7:0]         last_tile_y,
     input  logic [TAG_W-1:0]   tag_in,
 
     output logic               out_valid,
     output logic [TAG_W-1:0]   tag_out,
     output logic [7:0]         disagreement,
 
-    output logic [11:0]        a_col,
+    output logic [4:0]         a_col,
     output logic               a_col_edge,
-    output logic [11:0]        a_line,
+    output logic [4:0]         a_line,
     output logic               a_line_edge,
     output logic [4:0]         a_x0,
     output logic [5:0]         a_x1,
     output logic [3:0]         a_fy,
 
-    output logic [11:0]        b_col,
+    output logic [4:0]         b_col,
     output logic               b_col_edge,
-    output logic [11:0]        b_line,
+    output logic [4:0]         b_line,
     output logic               b_line_edge,
     output logic [4:0]         b_x0,
     output logic [5:0]         b_x1,
@@ -46,8 +46,10 @@ module mci_vec_scale #(
     localparam int CORE_LATENCY = 4;
     localparam int EXTRA_STAGES = LATENCY - CORE_LATENCY;
 
-    // frame position: col, col_edge, line, line_edge, x0, x1, fy
-    localparam int POSITION_W = 41;
+    // frame position: col, col_edge, line, line_edge, x0, x1, fy; the
+    // window holds 32 pair-columns and 32 lines, so the position keeps the
+    // low five bits of each
+    localparam int POSITION_W = 27;
     localparam int RESULT_W   = TAG_W + 8 + 2 * POSITION_W;
 
     // Stage 1: candidate, negated vector, frame B base; the offsets arrive
@@ -69,8 +71,8 @@ module mci_vec_scale #(
     logic [5:0]          stage1_phase_y;
     logic [11:0]         stage1_pos_x;
     logic [11:0]         stage1_pos_y;
-    logic [11:0]         stage1_last_col;
-    logic [11:0]         stage1_last_line;
+    logic [7:0]          stage1_last_tile_x;
+    logic [7:0]          stage1_last_tile_y;
     logic signed [7:0]   stage1_diff_x;
     logic signed [6:0]   stage1_diff_y;
 
@@ -93,8 +95,8 @@ module mci_vec_scale #(
         stage1_phase_y   <= phase;
         stage1_pos_x     <= pos_x;
         stage1_pos_y     <= pos_y;
-        stage1_last_col  <= last_col;
-        stage1_last_line <= last_line;
+        stage1_last_tile_x <= last_tile_x;
+        stage1_last_tile_y <= last_tile_y;
         stage1_diff_x    <= 8'(prim_dx) - 8'(back_dx);
         stage1_diff_y    <= 7'(prim_dy) - 7'(back_dy);
     end
@@ -120,8 +122,8 @@ module mci_vec_scale #(
     logic signed [21:0]  stage2_base_b_y;
     logic [11:0]         stage2_pos_x;
     logic [11:0]         stage2_pos_y;
-    logic [11:0]         stage2_last_col;
-    logic [11:0]         stage2_last_line;
+    logic [7:0]          stage2_last_tile_x;
+    logic [7:0]          stage2_last_tile_y;
     logic [7:0]          stage2_disagreement;
 
     always_ff @(posedge clk) begin
@@ -140,8 +142,8 @@ module mci_vec_scale #(
         stage2_base_b_y     <= stage1_base_b_y;
         stage2_pos_x        <= stage1_pos_x;
         stage2_pos_y        <= stage1_pos_y;
-        stage2_last_col     <= stage1_last_col;
-        stage2_last_line    <= stage1_last_line;
+        stage2_last_tile_x  <= stage1_last_tile_x;
+        stage2_last_tile_y  <= stage1_last_tile_y;
         stage2_disagreement <= magnitude_x + 8'(magnitude_y);
     end
 
@@ -151,8 +153,8 @@ module mci_vec_scale #(
     logic [TAG_W-1:0]    stage3_tag;
     logic signed [18:0]  stage3_position_x [2];
     logic signed [17:0]  stage3_position_y [2];
-    logic [11:0]         stage3_last_col;
-    logic [11:0]         stage3_last_line;
+    logic [7:0]          stage3_last_tile_x;
+    logic [7:0]          stage3_last_tile_y;
     logic [7:0]          stage3_disagreement;
 
     always_ff @(posedge clk) begin
@@ -169,19 +171,19 @@ module mci_vec_scale #(
         stage3_position_x[1] <= 19'((stage2_base_b_x + 23'(stage2_product_x)) >>> 4);
         stage3_position_y[0] <= 18'(($signed({2'b00, stage2_pos_y, 8'd8}) + 22'(stage2_product_y)) >>> 4);
         stage3_position_y[1] <= 18'((stage2_base_b_y + 22'(stage2_product_y)) >>> 4);
-        stage3_last_col     <= stage2_last_col;
-        stage3_last_line    <= stage2_last_line;
+        stage3_last_tile_x  <= stage2_last_tile_x;
+        stage3_last_tile_y  <= stage2_last_tile_y;
         stage3_disagreement <= stage2_disagreement;
     end
 
     // Stage 4: clamp to the frame, split into pair-column, line and fractions
 
     logic [POSITION_W-1:0] position [2];
-    logic                  last_col_zero;
-    logic                  last_line_zero;
+    logic [11:0]           stage3_last_col;
+    logic [11:0]           stage3_last_line;
 
-    assign last_col_zero  = (stage3_last_col == 12'd0);
-    assign last_line_zero = (stage3_last_line == 12'd0);
+    assign stage3_last_col  = {stage3_last_tile_x, 4'hf};
+    assign stage3_last_line = {stage3_last_tile_y, 4'hf};
 
     for (genvar frame = 0; frame < 2; frame++) begin : g_frame
         logic               left_of_frame;
@@ -192,7 +194,7 @@ module mci_vec_scale #(
         logic               column_equal;
         logic               past_right_even;
         logic               past_right_odd;
-        logic [11:0]        column;
+        logic [4:0]         column;
         logic               column_edge;
         logic [4:0]         even_x;
         logic [5:0]         odd_x;
@@ -208,17 +210,17 @@ module mci_vec_scale #(
 
         always_comb begin
             if (left_of_frame) begin
-                column      = 12'd0;
-                column_edge = last_col_zero;
+                column      = 5'd0;
+                column_edge = 1'b0;
                 even_x      = 5'd0;
                 odd_x       = odd_left_of_frame ? 6'd0 : {2'b00, stage3_position_x[frame][3:0]};
             end else if (past_right_even) begin
-                column      = stage3_last_col;
+                column      = stage3_last_col[4:0];
                 column_edge = 1'b1;
                 even_x      = 5'd16;
                 odd_x       = 6'd16;
             end else begin
-                column      = column_unclamped[11:0];
+                column      = column_unclamped[4:0];
                 column_edge = column_equal;
                 even_x      = column_fraction;
                 odd_x       = past_right_odd ? 6'd16 : {column_fraction[4], !column_fraction[4], column_fraction[3:0]};
@@ -231,7 +233,7 @@ module mci_vec_scale #(
         logic               line_beyond;
         logic               line_equal;
         logic               past_bottom;
-        logic [11:0]        line;
+        logic [4:0]         line;
         logic               line_edge;
         logic [3:0]         fraction_y;
 
@@ -244,15 +246,15 @@ module mci_vec_scale #(
 
         always_comb begin
             if (above_frame) begin
-                line       = 12'd0;
-                line_edge  = last_line_zero;
+                line       = 5'd0;
+                line_edge  = 1'b0;
                 fraction_y = 4'd0;
             end else if (past_bottom) begin
-                line       = stage3_last_line;
+                line       = stage3_last_line[4:0];
                 line_edge  = 1'b1;
                 fraction_y = 4'd0;
             end else begin
-                line       = line_unclamped[11:0];
+                line       = line_unclamped[4:0];
                 line_edge  = line_equal;
                 fraction_y = line_fraction;
             end

@@ -282,6 +282,30 @@ module mci_lane_tb;
     fetch_t fetches [$];
     int     reads = 0;
 
+    // The scaler gives only the window's five bits of a position; the full
+    // one is the nearest to where the tile's base vector points, since the
+    // candidate offsets move it by less than 16
+    function automatic int unwrap(input int low_bits, input int near);
+        int step;
+        step = (low_bits - near) & 31;
+        return near + ((step > 15) ? step - 32 : step);
+    endfunction
+
+    function automatic int base_position(input int tile, input int pair, input int frame, input bit vertical);
+        int weight;
+        int offset;
+        int output_position;
+        weight = (frame == 0) ? -tile_phase[tile] : 64 - tile_phase[tile];
+        if (vertical) begin
+            offset = (tile_base_y[tile] * weight + 8) >>> 4;
+            output_position = 16 * (16 * ((tile / WIDTH_TILES) % HEIGHT_TILES) + pair % 16);
+            return clip((output_position + offset) >>> 4, 0, LINES - 1);
+        end
+        offset = (tile_base_x[tile] * weight + 8) >>> 4;
+        output_position = 32 * (16 * (tile % WIDTH_TILES) + pair / 16);
+        return clip((output_position + offset) >>> 5, 0, WP - 1);
+    endfunction
+
     always @(posedge clk) begin
         if (!rst_n) begin
             fetches.delete();
@@ -320,8 +344,10 @@ module mci_lane_tb;
                     int          r;
                     longint      address;
                     logic [63:0] want;
-                    c = item.col[frame] + ((index[0] && !item.col_edge[frame]) ? 1 : 0);
-                    r = item.line[frame] + ((index[1] && !item.line_edge[frame]) ? 1 : 0);
+                    c = unwrap(item.col[frame], base_position(tile, (reads % 512) / 2, frame, 1'b0))
+                      + ((index[0] && !item.col_edge[frame]) ? 1 : 0);
+                    r = unwrap(item.line[frame], base_position(tile, (reads % 512) / 2, frame, 1'b1))
+                      + ((index[1] && !item.line_edge[frame]) ? 1 : 0);
                     address = base + r * STRIDE + 8 * c;
                     want = source_word(address);
                     want[62] = beat_error(address & ~64'd63);

@@ -20,23 +20,23 @@ module mci_vec_scale_tb;
     logic [5:0]         phase;
     logic [11:0]        pos_x;
     logic [11:0]        pos_y;
-    logic [11:0]        last_col;
-    logic [11:0]        last_line;
+    logic [7:0]         last_tile_x;
+    logic [7:0]         last_tile_y;
     logic [TAG_W-1:0]   tag_in;
 
     logic               out_valid;
     logic [TAG_W-1:0]   tag_out;
     logic [7:0]         disagreement;
-    logic [11:0]        a_col;
+    logic [4:0]         a_col;
     logic               a_col_edge;
-    logic [11:0]        a_line;
+    logic [4:0]         a_line;
     logic               a_line_edge;
     logic [4:0]         a_x0;
     logic [5:0]         a_x1;
     logic [3:0]         a_fy;
-    logic [11:0]        b_col;
+    logic [4:0]         b_col;
     logic               b_col_edge;
-    logic [11:0]        b_line;
+    logic [4:0]         b_line;
     logic               b_line_edge;
     logic [4:0]         b_x0;
     logic [5:0]         b_x1;
@@ -163,13 +163,13 @@ module mci_vec_scale_tb;
         return $urandom_range(63);
     endfunction
 
-    function automatic int pick_last(input int limit);
+    // Frames are whole tiles wide and whole strips high
+    function automatic int pick_last();
         int choice;
         choice = $urandom_range(9);
-        if (choice == 0) return 0;
-        if (choice == 1) return limit;
-        if (choice < 5) return 16 * int'($urandom_range(255, 1)) - 1;
-        return $urandom_range(limit);
+        if (choice == 0) return 15;
+        if (choice == 1) return 4095;
+        return 16 * int'($urandom_range(255)) + 15;
     endfunction
 
     function automatic int pick_position(input int last);
@@ -210,8 +210,8 @@ module mci_vec_scale_tb;
         bdy         = clamp(pick_signed(6), -28, 28);
         candidate   = $urandom_range(1);
         ph          = pick_phase();
-        last_column = pick_last(4095);
-        last_row    = pick_last(4095);
+        last_column = pick_last();
+        last_row    = pick_last();
         column_x    = pick_position(last_column);
         line_y      = pick_position(last_row);
         tag         = $urandom_range(255);
@@ -226,8 +226,8 @@ module mci_vec_scale_tb;
         phase     <= 6'(ph);
         pos_x     <= 12'(column_x);
         pos_y     <= 12'(line_y);
-        last_col  <= 12'(last_column);
-        last_line <= 12'(last_row);
+        last_tile_x <= 8'(last_column >> 4);
+        last_tile_y <= 8'(last_row >> 4);
         tag_in    <= 8'(tag);
         if (valid) begin
             pending.push_back(reference(bx, by, pdx, pdy, bdx, bdy, candidate, ph,
@@ -249,16 +249,16 @@ module mci_vec_scale_tb;
             if (!out_valid) report_mismatch("out_valid", 0, 1);
             if (int'(tag_out) != want.tag) report_mismatch("tag_out", int'(tag_out), want.tag);
             if (int'(disagreement) != want.disagreement) report_mismatch("disagreement", int'(disagreement), want.disagreement);
-            if (int'(a_col) != want.col[0]) report_mismatch("a_col", int'(a_col), want.col[0]);
+            if (int'(a_col) != want.col[0] % 32) report_mismatch("a_col", int'(a_col), want.col[0] % 32);
             if (int'(a_col_edge) != want.col_edge[0]) report_mismatch("a_col_edge", int'(a_col_edge), want.col_edge[0]);
-            if (int'(a_line) != want.line[0]) report_mismatch("a_line", int'(a_line), want.line[0]);
+            if (int'(a_line) != want.line[0] % 32) report_mismatch("a_line", int'(a_line), want.line[0] % 32);
             if (int'(a_line_edge) != want.line_edge[0]) report_mismatch("a_line_edge", int'(a_line_edge), want.line_edge[0]);
             if (int'(a_x0) != want.x0[0]) report_mismatch("a_x0", int'(a_x0), want.x0[0]);
             if (int'(a_x1) != want.x1[0]) report_mismatch("a_x1", int'(a_x1), want.x1[0]);
             if (int'(a_fy) != want.fy[0]) report_mismatch("a_fy", int'(a_fy), want.fy[0]);
-            if (int'(b_col) != want.col[1]) report_mismatch("b_col", int'(b_col), want.col[1]);
+            if (int'(b_col) != want.col[1] % 32) report_mismatch("b_col", int'(b_col), want.col[1] % 32);
             if (int'(b_col_edge) != want.col_edge[1]) report_mismatch("b_col_edge", int'(b_col_edge), want.col_edge[1]);
-            if (int'(b_line) != want.line[1]) report_mismatch("b_line", int'(b_line), want.line[1]);
+            if (int'(b_line) != want.line[1] % 32) report_mismatch("b_line", int'(b_line), want.line[1] % 32);
             if (int'(b_line_edge) != want.line_edge[1]) report_mismatch("b_line_edge", int'(b_line_edge), want.line_edge[1]);
             if (int'(b_x0) != want.x0[1]) report_mismatch("b_x0", int'(b_x0), want.x0[1]);
             if (int'(b_x1) != want.x1[1]) report_mismatch("b_x1", int'(b_x1), want.x1[1]);
@@ -293,8 +293,8 @@ module mci_vec_scale_tb;
             phase     <= 6'(phases[ip]);
             pos_x     <= 12'(corner_x[cx]);
             pos_y     <= 12'(corner_y[cy]);
-            last_col  <= 12'd4095;
-            last_line <= 12'd4095;
+            last_tile_x <= 8'd255;
+            last_tile_y <= 8'd255;
             tag_in    <= 8'(pending.size());
             want = reference(vector_x[ix], vector_y[iy], offset_x[ox], offset_y[oy],
                              offset_x[1 - ox], offset_y[1 - oy], cx % 2, phases[ip],
