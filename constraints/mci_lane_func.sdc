@@ -44,20 +44,10 @@ set_input_delay {*}$outside -min 0 [get_ports lo_ready]
 set_output_delay {*}$outside -max 320 [get_ports {lo_data[*] lo_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {lo_data[*] lo_valid}]
 
-# pass-through, group g is bits 74g+73:74g
-# Groups 0 to 2 are registered and group 3 passes on buffers. The top moves group g into group g+1 of the next
-# lane, so group 0 arrives after the previous lane's feed and group 2 leaves into the next lane's feed.
-proc pt_groups {name groups} {
-    set bits {}
-    foreach group $groups {
-        for {set bit [expr {74 * $group}]} {$bit < 74 * $group + 74} {incr bit} { lappend bits "${name}\[$bit\]" }
-    }
-    get_ports $bits
-}
-set_input_delay {*}$outside -max 690 [pt_groups ptw_in 0]
-set_input_delay {*}$outside -max 485 [pt_groups ptw_in {1 2 3}]
+# pass-through
+# Every bit is registered once in each lane, so each path runs from a register across one lane boundary to the
+# next register, or between a register and a top port at the row's end.
+set_input_delay {*}$outside -max 485 [get_ports ptw_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports ptw_in[*]]
-set_output_delay {*}$outside -max 485 [pt_groups pte_out {0 1}]
-set_output_delay {*}$outside -max 690 [pt_groups pte_out 2]
-set_output_delay {*}$outside -max 131.75 [pt_groups pte_out 3]
+set_output_delay {*}$outside -max 485 [get_ports pte_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports pte_out[*]]

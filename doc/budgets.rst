@@ -9,8 +9,8 @@ here. All figures are at SS, with the 5% OCV derates and 25 ps of setup
 uncertainty, in a period of 841.75 ps.
 
 The figures for wires come from the top floorplan (see the floorplan
-document): the lanes stand in two rows of four, 10 um apart, with a north band
-above them, a south band below and margins of 20 um at the west and east
+document): the lanes stand in two rows of three, 10 um apart, with a north
+band above them, a south band below and margins of 20 um at the west and east
 edges.
 
 Lane port budgets
@@ -29,26 +29,14 @@ Lane port budgets
      - 320
      - 320
      - 496.75 ps from pin to register or from clock to pin
-   * - ``ptw_in[73:0]`` (group 0)
-     - 690
-     -
-     - 126.75 ps from pin to register, setup included
-   * - ``ptw_in[295:74]`` (groups 1 to 3)
+   * - ``ptw_in[295:0]``
      - 485
      -
-     - 331.75 ps from pin to register
-   * - ``pte_out[147:0]`` (groups 0 and 1)
+     - 331.75 ps from pin to register, setup included
+   * - ``pte_out[295:0]``
      -
      - 485
-     - 331.75 ps from clock to pin
-   * - ``pte_out[221:148]`` (group 2)
-     -
-     - 690
-     - 126.75 ps from clock to pin, clock-to-output included
-   * - ``pte_out[295:222]`` (group 3, the feed)
-     -
-     - 131.75
-     - 200 ps from ``ptw_in`` to ``pte_out``, with the input delay of 485
+     - 331.75 ps from clock to pin, clock-to-output included
 
 Minimum delays are 0 ps on every port. Outputs drive 10 fF, the wire to the
 nearest top repeater, and ``pte_out`` drives 4 fF, the 10 um channel and the
@@ -72,13 +60,13 @@ far corner of a south-row lane.
      - Estimate (ps)
    * - clock to output of the top register
      - 70
-   * - 385 um along the north band and 157 um down on M7, over the north row,
-       in five buffered stages
-     - 175
+   * - 290 um along the north band and 157 um down on M7, over the north row,
+       in four buffered stages
+     - 150
    * - OCV, 5% of the above
-     - 12
+     - 11
    * - margin for the top's placement and congestion
-     - 63
+     - 89
    * - input delay of the lane
      - 320
 
@@ -90,21 +78,17 @@ has 320 ps for the wire and the setup of its register, and the lane has
 Pass-through
 ------------
 
-The capture block's write bus crosses each row in exactly three cycles. Each
-lane registers groups 0 to 2 of its 296 bits and passes group 3 on buffers,
-and the top connects group g of one lane to group g + 1 (mod 4) of the next.
-A bit is therefore unregistered in exactly one lane of its row. These paths
-arise:
+The capture block's write bus crosses each row in exactly three cycles, and
+with three lanes a row each lane registers all four groups of its 296 bits.
+The top connects ``pte_out`` of one lane to ``ptw_in`` of the next, bit for
+bit, with no rotation and no cell of its own. Every path of the bus therefore
+runs from one register to the next across exactly one lane boundary, or
+between a register and a top port at the end of a row:
 
-* in the middle of a row, from a group 2 register of one lane through the next
-  lane's feed to a group 0 register of the lane after it;
-* at the west end, from ``pt_in`` through the feed of the first lane to a
-  group 0 register of the second;
-* at the east end, from a group 2 register of the third lane through the feed
-  of the last lane to ``pt_out``.
-
-The row ends bind, because the top's own ports take 460 ps each. With these
-figures:
+* at the west end, from ``pt_in`` to a register of the first lane;
+* between lanes, from a register of one lane through the 10 um channel to a
+  register of the next;
+* at the east end, from a register of the last lane to ``pt_out``.
 
 .. list-table::
    :header-rows: 1
@@ -118,34 +102,22 @@ figures:
    * - C
      - 10 um channel between two lanes, unbuffered
      - 5
-   * - F
-     - feed through a lane, ``ptw_in`` to ``pte_out``, 175 um on M4 and M6
-     - 200
    * - R\ :sub:`in`
-     - from a group 0 pin to its register, setup included
-     - 126.75
+     - from a ``ptw_in`` pin to its register, setup included
+     - 331.75
    * - R\ :sub:`out`
-     - from the clock to a group 2 pin, clock-to-output included
-     - 126.75
+     - from the clock to a ``pte_out`` pin, clock-to-output included
+     - 331.75
 
-the west end needs 460 + W + F + C + R\ :sub:`in` = 816.75 ps and the east end
-R\ :sub:`out` + C + F + W + 460 = 816.75 ps, which is the period less the
-uncertainty. The lane's budgets follow:
-
-* group 0 arrives at 460 + W + F + C = 690 ps;
-* groups 1 to 3 arrive from ``pt_in`` at 460 + W = 485 ps, later than from a
-  register of the previous lane (R\ :sub:`out` + C = 131.75 ps);
-* group 2 must leave by 841.75 - 25 - 690 = 126.75 ps, since the next lane's
-  feed and the east port follow it;
-* groups 0 and 1 leave towards a register or ``pt_out`` at 485 ps;
-* the feed output must reach the next lane's group 0 register, so it has an
-  output delay of C + R\ :sub:`in` = 131.75 ps, and the feed itself gets
-  841.75 - 25 - 485 - 131.75 = 200 ps.
-
-In the middle of a row the same path takes R\ :sub:`out` + C + F + C +
-R\ :sub:`in` = 463.5 ps, so only the row ends bind. The lane's floorplan
-follows from these budgets: group 0 registers sit at the west edge, group 2
-registers at the east edge and group 1 registers anywhere between.
+The row ends bind, because the top's own ports take 460 ps each. The west end
+needs 460 + W + R\ :sub:`in` = 816.75 ps and the east end R\ :sub:`out` + W +
+460 = 816.75 ps, which is the period less the uncertainty. So every
+``ptw_in`` bit arrives at 460 + W = 485 ps and every ``pte_out`` bit must leave
+by 841.75 - 25 - 485 = 331.75 ps, which is an output delay of 485 ps. Between
+two lanes the same path takes R\ :sub:`out` + C + R\ :sub:`in` = 668.5 ps,
+148.25 ps inside the cycle. The lane's registers may therefore sit anywhere
+along the 180 um between its pins, and the floorplan leaves them to the
+placer.
 
 Checking the budgets
 --------------------

@@ -1,11 +1,11 @@
 Floorplan
 =========
 
-The die holds two rows of four lanes, all in orientation R0, with a north
+The die holds two rows of three lanes, all in orientation R0, with a north
 band for the tile loader, the vector distributor and the read-data fan-out, a
 south band for the output steering, and margins at the west and east edges
 for the pass-through and scan ports. The lane is laid out once and placed
-eight times. Its floorplan follows the data flow: load data enters at the north
+six times. Its floorplan follows the data flow: load data enters at the north
 centre, each frame store sits in its own half around a channel that holds its
 alignment muxes and interpolator, the pass-through crosses the middle, and the
 occlusion unit, blend and output buffer lie towards the south edge.
@@ -157,11 +157,11 @@ Lane pins
      - middle, level with ``ptw_in``
 
 Bit i of ``ptw_in`` and of ``pte_out`` stand at the same height on the same
-layer, so a registered bit runs straight across the lane. The pins fill the
-middle gap on M4 (every third track) and M6 (every second track, clear of the
-supply straps), then spread over the SRAMs on M6 alone. The four groups are
-interleaved slot by slot, so the top's rotation of group g into group g + 1
-moves each wire by one to three slots in the channel between lanes.
+layer, so a registered bit runs straight across the lane and the channel to
+the next lane's pin. The pins fill the middle gap on M4 (every third track)
+and M6 (every second track, clear of the supply straps), then spread over the
+SRAMs on M6 alone, bit 0 lowest. Each pin is a 0.048 um square set wholly
+inside the die.
 
 Lane power and layers
 ---------------------
@@ -188,15 +188,15 @@ Top outline
      - 30.24
    * - south band
      - 17.28
-   * - die width, 2 x 20 + 4 x 180.36 + 3 x 10
-     - 791.48
+   * - die width, 2 x 20 + 3 x 180.36 + 2 x 10
+     - 601.13
    * - die height, 17.28 + 2 x 132.03 + 10 + 30.24
      - 321.84
 
-The plan's die was about 630 x 320 um; the width grows with the lane. The
-die is sized from the lane's abstract, so it follows the lane. Lanes 0 to 3
-form the north row and lanes 4 to 7 the south row, west to east, on the row
-and site grid. The top places its own cells in the bands, margins and
+The plan's die was about 630 x 320 um for eight narrower lanes. With six
+lanes of 180 um it is 601 um wide. The die is sized from the lane's abstract,
+so it follows the lane. Lanes 0 to 2 form the north row and lanes 3 to 5 the
+south row, west to east, on the row and site grid. The top places its own cells in the bands, margins and
 channels, and the placed utilization, lanes included, is about 77%.
 
 Top pins, power and layers
@@ -219,7 +219,7 @@ Scan
 Every flop is swapped for its scan twin (``SDFHx1`` to ``SDFHx3``) after the
 floorplan, and the chains are stitched by location after a first global
 placement. Each lane has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``,
-and the top has four of its own on ``scan_in[35:32]`` and ``scan_out[35:32]``.
+and the top has four of its own on ``scan_in[27:24]`` and ``scan_out[27:24]``.
 The flops are cut into four strips by x, and each strip is walked down its
 west half and back up its east half, so a chain starts and ends near the
 north edge. A chain never ends on a synchronizer's first stage. ``scan_en``
@@ -236,7 +236,7 @@ Checks
   the level's window, 50% to 60% for the lane and 70% to 85% for the top;
 * frame A's SRAMs lie in the west half and frame B's in the east, each pair
   MY and R0 around its channel, and every macro is fixed; at the top, the lanes
-  stand R0 in two rows of four with 10 um channels;
+  stand R0 in two rows of three with 10 um channels;
 * no cell lies within 0.9 um of a macro, and the occlusion region's density
   is below 50%;
 * every port is on its edge, and each pass-through bit keeps its height and

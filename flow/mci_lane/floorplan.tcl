@@ -81,8 +81,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 source $::env(FLOW_DIR)/mci_lane/pdn.tcl
 
-# Put the pass-through pins at matching heights on both sides, across the middle gap on M4 and M6,
-# then on M6 alone over the macros, clear of the M6 straps.
+# Put the pass-through pins at matching heights on both sides, across the middle gap on M4, then on M6
+# over the macro rows, nearest the gap first and clear of the M6 straps. M6 in the gap stays free, because
+# the gap is the only passage below M5 between the centre column and the frame B channel.
 set straps [strap_spans M6]
 proc clear_of_straps {y spans} {
     foreach span $spans {
@@ -92,27 +93,29 @@ proc clear_of_straps {y spans} {
 }
 set gap_low [expr {$lower_y + $macro_height + 0.5}]
 set gap_high [expr {$upper_y - 0.5}]
-set middle [expr {($gap_low + $gap_high) / 2}]
 set slots {}
 for {set y $gap_low} {$y < $gap_high} {set y [expr {$y + 0.144}]} {
     lappend slots [list M4 [expr {floor(($y - 0.012) / 0.048) * 0.048 + 0.012}]]
 }
 set offset 0
 while {[llength $slots] < 4 * $pass_through_group} {
-    foreach side {1 -1} {
-        set y [expr {floor(($middle + $side * $offset - 0.016) / 0.064) * 0.064 + 0.016}]
+    foreach start [list [expr {$upper_y + 0.5 + $offset}] [expr {$lower_y + $macro_height - 0.5 - $offset}]] {
+        set y [expr {floor(($start - 0.016) / 0.064) * 0.064 + 0.016}]
         if {[clear_of_straps $y $straps]} { lappend slots [list M6 $y] }
     }
     set offset [expr {$offset + 0.128}]
 }
-# Interleave the four groups slot by slot, so the top's rotation of groups between lanes jogs each wire by a few slots.
+
+# Place the bits in order from the south. Each pin is as wide as its layer's wires, since the
+# layers allow only a few widths and rectangular shapes, and lies wholly inside the die.
 set slots [lsort -real -index 1 [lrange $slots 0 [expr {4 * $pass_through_group - 1}]]]
-set pin_size 0.048
-for {set slot 0} {$slot < 4 * $pass_through_group} {incr slot} {
-    set bit [expr {($slot % 4) * $pass_through_group + $slot / 4}]
-    lassign [lindex $slots $slot] layer y
-    place_pin -pin_name "ptw_in\[$bit\]" -layer $layer -location [list 0 $y] -pin_size [list $pin_size $pin_size]
-    place_pin -pin_name "pte_out\[$bit\]" -layer $layer -location [list $die_width $y] -pin_size [list $pin_size $pin_size]
+set pin_length 0.096
+for {set bit 0} {$bit < 4 * $pass_through_group} {incr bit} {
+    lassign [lindex $slots $bit] layer y
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($micron)}]
+    set size [list $pin_length $width]
+    place_pin -pin_name "ptw_in\[$bit\]" -layer $layer -location [list [expr {$pin_length / 2}] $y] -pin_size $size
+    place_pin -pin_name "pte_out\[$bit\]" -layer $layer -location [list [expr {$die_width - $pin_length / 2}] $y] -pin_size $size
 }
 log_step "pass-through pins from [format %.2f [lindex $slots 0 1]] to [format %.2f [lindex $slots end 1]] um"
 
