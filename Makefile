@@ -25,7 +25,9 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # No scan twin exists for DFFHQx4 or the negative-edge and set-reset flops, so synthesis may not use them.
+# Layout swaps in the scan flops itself and bars the weak cells from repair too.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRH* DHL* DLL* ICGx*DC*
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRH* DHL* DLL*
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 LANE_RTL := $(call design_files,mci_lane)
@@ -36,21 +38,33 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS
     SYNTH_LIBS="$(SLOW_LIBS) $(2)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOX="$(3)" \
     TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
     SYNTH_FILES="$(4)" SYNTH_SDC=constraints/$(1)_func.sdc
-pnr_env = BLOCK=$(1) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+pnr_env = BLOCK=$(1) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
     FLOW_LIBS="$(or $(4),$(SLOW_LIBS)) $(2)" FLOW_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
-    FLOW_SDC=constraints/$(1)_func.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v
+    FLOW_SDC=constraints/$(1)_func.sdc FLOW_SHIFT_SDC=constraints/$(1)_shift.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v
+# stages from the clock tree on repair hold at SS and FF together
+two_corners = FLOW_FAST_LIBS="$(FAST_LIBS) $(1)"
+
+# GDS of a routed DEF, with the cells' drawn layouts and the blocks' GDS merged in
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+stream_gds = klayout -zz -r scripts/stream_gds.py -rd design=$(1) -rd out=$(2) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+    -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) $(3)" \
+    -rd layouts="$(CELL_GDS) $(4)" -rd black_boxes="fakeram_*"
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
-.PHONY: all lane-synth lane-floorplan lane-place lane-check lane-check-case lane-eqcheck lane-early lane-views \
-    top-synth top-floorplan top-place top-check top-early FORCE
-all: lane-place top-floorplan
+.PHONY: all lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check lane-check-case lane-eqcheck \
+    lane-early lane-views top-synth top-floorplan top-place top-cts top-route top-final top-check top-early \
+    pins pictures signoff lane-signoff top-signoff FORCE
+all: lane-final top-final
 
 # lane stages
 LANE := $(BUILD)/mci_lane
 lane-synth: $(LANE)/synth/mci_lane.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-place: $(LANE)/3_place.odb
+lane-cts: $(LANE)/4_cts.odb
+lane-route: $(LANE)/5_route.odb
+lane-final: $(LANE)/final/mci_lane.gds lane-views
 
 $(LANE)/synth.stamp: FORCE
 	@$(STAMP) $@ $(LANE_RTL) constraints/mci_lane_func.sdc tools/synth.tcl
@@ -84,12 +98,51 @@ $(LANE)/3_place.odb: $(LANE)/place.stamp
 	@$(PNR_LOG_CHECK) $(LANE)/logs/place.log
 	@grep -h "3_place: wns" $(LANE)/logs/place.log
 
+$(LANE)/cts.stamp: $(LANE)/3_place.odb FORCE
+	@$(STAMP) $@ $(LANE)/3_place.def $(FLOW_COMMON) flow/mci_lane/setup.tcl flow/mci_lane/cts.tcl \
+	    constraints/mci_lane_func.sdc constraints/mci_lane_shift.sdc
+
+$(LANE)/4_cts.odb: $(LANE)/cts.stamp
+	@echo "clock tree of mci_lane"
+	@$(call pnr_env,mci_lane) $(call two_corners) $(call PNR_RUN,flow/mci_lane/cts.tcl,$(LANE)/logs/cts.log) > /dev/null \
+	    || (tail -20 $(LANE)/logs/cts.log; exit 1)
+	@$(PNR_LOG_CHECK) $(LANE)/logs/cts.log
+	@grep -h "4_cts: wns\|SRAM clock lead" $(LANE)/logs/cts.log
+
+$(LANE)/route.stamp: $(LANE)/4_cts.odb FORCE
+	@$(STAMP) $@ $(LANE)/4_cts.def $(FLOW_COMMON) flow/mci_lane/setup.tcl flow/mci_lane/route.tcl \
+	    constraints/mci_lane_func.sdc constraints/mci_lane_shift.sdc
+
+$(LANE)/5_route.odb: $(LANE)/route.stamp
+	@echo "routing of mci_lane"
+	@$(call pnr_env,mci_lane) $(call two_corners) $(call PNR_RUN,flow/mci_lane/route.tcl,$(LANE)/logs/route.log) > /dev/null \
+	    || (tail -20 $(LANE)/logs/route.log; exit 1)
+	@$(PNR_LOG_CHECK) $(LANE)/logs/route.log
+	@grep -h "5_1_grt: wns\|detailed route done" $(LANE)/logs/route.log
+
+$(LANE)/final.stamp: $(LANE)/5_route.odb FORCE
+	@$(STAMP) $@ $(LANE)/5_route.def $(FLOW_COMMON) flow/final.tcl flow/mci_lane/setup.tcl flow/mci_lane/final.tcl \
+	    scripts/stream_gds.py constraints/mci_lane_func.sdc
+
+$(LANE)/final/mci_lane.gds: $(LANE)/final.stamp
+	@echo "final database and GDS of mci_lane"
+	@FINAL_FROM=5_route $(call pnr_env,mci_lane) $(call two_corners) \
+	    $(call PNR_RUN,flow/mci_lane/final.tcl,$(LANE)/logs/final.log) > /dev/null || (tail -20 $(LANE)/logs/final.log; exit 1)
+	@$(PNR_LOG_CHECK) $(LANE)/logs/final.log
+	@grep -h "final: wns" $(LANE)/logs/final.log
+	@$(call stream_gds,$(LANE)/final/mci_lane.def,$@) > $(LANE)/logs/gds.log 2>&1 || (tail -5 $(LANE)/logs/gds.log; exit 1)
+	@tail -1 $(LANE)/logs/gds.log
+
 # top stages, with the lane as a hardened block
 TOP := $(BUILD)/mci_top
-LANE_VIEWS := $(LANE)/views/mci_lane.lef $(LANE)/views/mci_lane_ss.lib
+LANE_VIEWS := $(LANE)/views/mci_lane.lef $(LANE)/views/mci_lane_ss.lib $(LANE)/views/mci_lane_tt.lib \
+    $(LANE)/views/mci_lane_ff.lib
 top-synth: $(TOP)/synth/mci_top.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/final/mci_top.gds
 
 $(TOP)/synth.stamp: $(LANE)/views/mci_lane.lef FORCE
 	@$(STAMP) $@ $(TOP_RTL) constraints/mci_top_func.sdc tools/synth.tcl $(LANE)/views/mci_lane_ss.lib
@@ -124,6 +177,43 @@ $(TOP)/3_place.odb: $(TOP)/place.stamp
 	@$(PNR_LOG_CHECK) $(TOP)/logs/place.log
 	@grep -h "3_place: wns" $(TOP)/logs/place.log
 
+$(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $(TOP)/3_place.def $(LANE_VIEWS) $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/cts.tcl \
+	    constraints/mci_top_func.sdc constraints/mci_top_shift.sdc
+
+$(TOP)/4_cts.odb: $(TOP)/cts.stamp
+	@echo "clock tree of mci_top"
+	@$(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) $(call two_corners,$(LANE)/views/mci_lane_ff.lib) \
+	    $(call PNR_RUN,flow/mci_top/cts.tcl,$(TOP)/logs/cts.log) > /dev/null || (tail -20 $(TOP)/logs/cts.log; exit 1)
+	@$(PNR_LOG_CHECK) $(TOP)/logs/cts.log
+	@grep -h "4_cts: wns" $(TOP)/logs/cts.log
+
+$(TOP)/route.stamp: $(TOP)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_cts.def $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/route.tcl \
+	    constraints/mci_top_func.sdc constraints/mci_top_shift.sdc
+
+$(TOP)/5_route.odb: $(TOP)/route.stamp
+	@echo "routing of mci_top"
+	@$(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) $(call two_corners,$(LANE)/views/mci_lane_ff.lib) \
+	    $(call PNR_RUN,flow/mci_top/route.tcl,$(TOP)/logs/route.log) > /dev/null || (tail -20 $(TOP)/logs/route.log; exit 1)
+	@$(PNR_LOG_CHECK) $(TOP)/logs/route.log
+	@grep -h "5_1_grt: wns\|detailed route done" $(TOP)/logs/route.log
+
+$(TOP)/final.stamp: $(TOP)/5_route.odb $(LANE)/final/mci_lane.gds FORCE
+	@$(STAMP) $@ $(TOP)/5_route.def $(LANE)/final/mci_lane.gds $(FLOW_COMMON) flow/final.tcl flow/mci_top/setup.tcl \
+	    flow/mci_top/final.tcl scripts/stream_gds.py constraints/mci_top_func.sdc
+
+$(TOP)/final/mci_top.gds: $(TOP)/final.stamp
+	@echo "final database and GDS of mci_top"
+	@FINAL_FROM=5_route $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
+	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) \
+	    $(call PNR_RUN,flow/mci_top/final.tcl,$(TOP)/logs/final.log) > /dev/null || (tail -20 $(TOP)/logs/final.log; exit 1)
+	@$(PNR_LOG_CHECK) $(TOP)/logs/final.log
+	@grep -h "final: wns" $(TOP)/logs/final.log
+	@$(call stream_gds,$(TOP)/final/mci_top.def,$@,$(LANE)/views/mci_lane.lef,$(LANE)/final/mci_lane.gds) \
+	    > $(TOP)/logs/gds.log 2>&1 || (tail -5 $(TOP)/logs/gds.log; exit 1)
+	@tail -1 $(TOP)/logs/gds.log
+
 top-early: $(TOP)/synth/mci_top.v
 	$(SIGNOFF) run signoff/mci_top.toml --early $(TOP)/synth/mci_top.v
 
@@ -133,16 +223,16 @@ top-check: $(TOP)/3_place.odb
 	    || (grep -E "^FAIL|CHECK FAIL" $(TOP)/logs/check.log; exit 1)
 	@tail -1 $(TOP)/logs/check.log
 
-# Views of the placed lane let the top start before the lane is routed; its timing then counts as an estimate.
-lane-views: $(LANE)/views/mci_lane.lef
+# The top uses the views of the routed lane, each corner written in a session of its own.
+lane-views: $(LANE_VIEWS)
 
-$(LANE)/views/mci_lane.lef: $(LANE)/3_place.odb flow/mci_lane/views.tcl
+$(LANE_VIEWS) &: $(LANE)/final/mci_lane.gds flow/mci_lane/views.tcl constraints/mci_lane_func.sdc
 	@echo "views of mci_lane"
-	@MCI_VIEW_SDC=1 VIEW_STAGE=3_place VIEW_CORNER=ss $(call pnr_env,mci_lane) \
+	@MCI_VIEW_SDC=1 VIEW_CORNER=ss $(call pnr_env,mci_lane) \
 	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views_ss.log) > /dev/null || (tail -20 $(LANE)/logs/views_ss.log; exit 1)
-	@MCI_VIEW_SDC=1 VIEW_STAGE=3_place VIEW_CORNER=tt $(call pnr_env,mci_lane,,,$(TYPICAL_LIBS)) \
+	@MCI_VIEW_SDC=1 VIEW_CORNER=tt $(call pnr_env,mci_lane,,,$(TYPICAL_LIBS)) \
 	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views_tt.log) > /dev/null || (tail -20 $(LANE)/logs/views_tt.log; exit 1)
-	@MCI_VIEW_SDC=1 VIEW_STAGE=3_place VIEW_CORNER=ff $(call pnr_env,mci_lane,,,$(FAST_LIBS)) \
+	@MCI_VIEW_SDC=1 VIEW_CORNER=ff $(call pnr_env,mci_lane,,,$(FAST_LIBS)) \
 	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views_ff.log) > /dev/null || (tail -20 $(LANE)/logs/views_ff.log; exit 1)
 
 # checks of the placed lane
@@ -170,6 +260,34 @@ lane-eqcheck: $(LANE)/3_place.odb
 
 lane-early: $(LANE)/3_place.odb
 	$(SIGNOFF) run signoff/mci_lane.toml --early $(LANE)/3_place.def
+
+
+# pin order files and layout pictures of the routed levels, both committed
+PICTURE_WIDTH ?= 900
+pin_order = PLATFORM_DIR=$(PLATFORM_DIR) PIN_DEF=$(1) PIN_FILE=$(2) PIN_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
+    openroad -no_splash -exit scripts/pin_order.tcl
+picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
+    PICTURE_MACRO_LEFS="$(MACRO_LEFS) $(3)" PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit scripts/layout_picture.tcl
+
+pins: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
+	@$(call pin_order,$(LANE)/final/mci_lane.def,pins/mci_lane.pins) | grep -v "^\[INFO"
+	@$(call pin_order,$(TOP)/final/mci_top.def,pins/mci_top.pins,$(LANE)/views/mci_lane.lef) | grep -v "^\[INFO"
+
+pictures: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
+	@mkdir -p doc/layout
+	@$(call picture,$(LANE)/final/mci_lane.def,doc/layout/mci_lane.png) 2>&1 | grep "wrote"
+	@$(call picture,$(TOP)/final/mci_top.def,doc/layout/mci_top.png,$(LANE)/views/mci_lane.lef) 2>&1 | grep "wrote"
+
+# Sign-off of every level from the sources: the lane first, since the top reads its report.
+lane-signoff: lane-final
+	$(SIGNOFF) run signoff/mci_lane.toml
+
+top-signoff: top-final
+	$(SIGNOFF) run signoff/mci_top.toml
+
+signoff: lane-final top-final
+	$(SIGNOFF) run signoff/mci_lane.toml
+	$(SIGNOFF) run signoff/mci_top.toml
 
 FORCE:
 

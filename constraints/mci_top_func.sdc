@@ -68,8 +68,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_max_delay 10000 -from [get_ports {scan_in[*]}]
 set_max_delay 10000 -to [get_ports {scan_out[*]}]
 
-# reset
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# Time the asynchronous reset from the port itself, not from the tree, since its bound below ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
 
 # rst_n is asynchronous: it feeds the reset synchronizer and the gates that force axi_arvalid and axi_rready
 # low while the fabric's ARESETn is low. Bound its paths to one period, the AXI outputs' budget included, and

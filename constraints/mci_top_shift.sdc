@@ -36,8 +36,8 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# reset
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# Time the asynchronous reset from the port itself, not from the tree, since its bound below ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
 
 # rst_n is asynchronous and feeds the reset synchronizer and the AXI valid and ready gates. No clock relates it,
 # so its paths get a one-period bound and no hold check.

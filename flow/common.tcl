@@ -14,10 +14,23 @@ foreach lef $::env(FLOW_MACRO_LEFS) {
     read_lef $lef
 }
 
-# read slow-corner libraries
-foreach lib $::env(FLOW_LIBS) {
-    read_liberty $lib
+# Read the slow corner's libraries, and the fast corner's where a stage repairs hold.
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+    define_corners ss ff
+    foreach lib $::env(FLOW_LIBS) {
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::env(FLOW_FAST_LIBS) {
+        read_liberty -corner ff $lib
+    }
+} else {
+    foreach lib $::env(FLOW_LIBS) {
+        read_liberty $lib
+    }
 }
+
+# Keep repair off the cells that synthesis may not use either.
+set_dont_use $::env(FLOW_DONT_USE)
 
 # Read the netlist of the previous stage and the functional constraints.
 proc load_netlist {netlist} {
@@ -48,6 +61,7 @@ proc apply_parasitics {} {
     global platform
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
+    if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} { source $::env(FLOW_ESTIMATE_HOOK) }
 }
 
 # The y or x spans of the supply straps on a layer, in microns.
@@ -68,6 +82,16 @@ proc strap_spans {layer} {
         }
     }
     lsort -unique $spans
+}
+
+# Repair setup at SS, then hold at SS and FF in the functional and the shift mode, since the chains
+# only shift with scan_en at 1.
+proc repair_modes {setup_margin hold_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    read_sdc $::env(FLOW_SHIFT_SDC)
+    repair_timing -hold -hold_margin $hold_margin
+    read_sdc $::env(FLOW_SDC)
 }
 
 proc log_step {text} {

@@ -14,8 +14,9 @@ global_placement -density $place_density -timing_driven
 scan_stitch $scan_chains 0 scan_in scan_out $sync_first_stage BUFx2_ASAP7_75t_R
 global_placement -density $place_density -timing_driven -incremental
 
-# repair and legalize
+# Buffer every port, so no port meets logic directly, then repair and legalize.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement

@@ -36,6 +36,24 @@ set routing_layers M2-M6
 set scan_chains 4
 set sync_first_stage *stage1*
 
+# Build the register tree from RVT buffers and the SRAM branch from SLVT ones, so the SRAMs lead by at least
+# sram_clock_lead (ps) at FF.
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_max_skew 30
+set sram_clock_lead 60
+set sram_frame_buffer BUFx12_ASAP7_75t_SL
+set sram_pin_buffer BUFx8_ASAP7_75t_SL
+
+# repair margins in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set clock_layers M2-M6
+set layer_adjustment 0.25
+set fill_cells [concat {*}[lmap vt {R L SL} { list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
 # targets that scripts/check_floorplan.tcl holds the layout to
 set min_utilization 0.50
 set max_utilization 0.60

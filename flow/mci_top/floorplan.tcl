@@ -47,7 +47,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 source $::env(FLOW_DIR)/mci_top/pdn.tcl
 
-# Pass-through ports sit at the height and on the layer of the lane pin that they feed or leave.
+# Pass-through ports sit at the height and on the layer of the lane pin that they feed or leave, as wide as
+# that layer's wires.
 proc lane_pin_of {port} {
     global lane_master
     set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -56,13 +57,14 @@ proc lane_pin_of {port} {
     }
     return ""
 }
+set pin_length 0.096
 set placed 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[string match pt_in* $name]} {
-        set x 0
+        set x [expr {$pin_length / 2}]
     } elseif {[string match pt_out* $name]} {
-        set x $die_width
+        set x [expr {$die_width - $pin_length / 2}]
     } else {
         continue
     }
@@ -74,7 +76,8 @@ foreach bterm [$block getBTerms] {
         foreach shape [$mpin getGeometry] { set layer [[$shape getTechLayer] getName] }
     }
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.048 0.048}
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($micron)}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_length $width]
     incr placed
 }
 log_step "$placed pass-through ports placed level with their lane pins"
@@ -86,6 +89,88 @@ set_io_pin_constraint -pin_names {out_*} -region bottom:*
 set_io_pin_constraint -pin_names {scan_en scan_in[*]} -region left:[expr {$south_band + 2}]-[expr {$north_row_y - 2}]
 set_io_pin_constraint -pin_names {scan_out[*]} -region right:[expr {$south_band + 2}]-[expr {$north_row_y - 2}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# Give each lane its own copy of every data net that several lanes share (read data, vector words), from a
+# buffer in the north band straight above the lane's pin. The copies for the south row then drop over the
+# north row on M7, and no shared net runs along the channel between the rows, which cannot carry them.
+# This runs before placement, whose timing-driven buffering would split the nets first.
+set drop_master [[ord::get_db] findMaster $lane_drop_buffer]
+set drop_width [$drop_master getWidth]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set band_bottom [expr {round(([lindex $row_y 0] + $lane_height + $lane_halo) * $micron)}]
+set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+set requests {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports [$net getName]] >= 0} continue
+    set lane_pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $lane_master} { lappend lane_pins $iterm }
+    }
+    if {[llength $lane_pins] < 2} continue
+    foreach iterm $lane_pins {
+        lassign [$iterm getAvgXY] found x y
+        lappend requests [list $x $iterm $net]
+    }
+}
+
+# rows of the north band, with the taps and end caps already in them
+set band_rows {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y_dbu
+    if {$row_y_dbu >= $band_bottom} { dict set band_rows $row_y_dbu [list $row_x [$row getOrient] {}] }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[dict exists $band_rows [$box yMin]] && ![[$inst getMaster] isBlock]} {
+        set entry [dict get $band_rows [$box yMin]]
+        lset entry 2 end+1 [list [$box xMin] [$box xMax]]
+        dict set band_rows [$box yMin] $entry
+    }
+}
+set row_ys [lsort -integer [dict keys $band_rows]]
+
+# Fill the rows upwards from the north row's edge, each buffer within a micron of the x of its pin.
+proc first_free {x width taken} {
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span low high
+        if {$x < $high && $low < $x + $width} { set x $high }
+    }
+    return $x
+}
+set reach [expr {round(1.0 * $micron)}]
+set drops {}
+foreach request [lsort -integer -index 0 $requests] {
+    lassign $request x iterm net
+    set wanted [expr {($x - $drop_width / 2) / $site_width * $site_width}]
+    set spot ""
+    foreach row_y_dbu $row_ys {
+        lassign [dict get $band_rows $row_y_dbu] row_x orient taken
+        set free [first_free $wanted $drop_width $taken]
+        if {$free - $wanted <= $reach} {
+            set spot [list $free $row_y_dbu $orient]
+            dict set band_rows $row_y_dbu [list $row_x $orient [concat $taken [list [list $free [expr {$free + $drop_width}]]]]]
+            break
+        }
+    }
+    if {$spot eq ""} { fail "no room in the north band for the buffer of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    set name "drop_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName]_[[$iterm getMTerm] getName] _]"
+    set buffer [odb::dbInst_create $block $drop_master $name]
+    set copy [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $copy
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $copy
+    lassign $spot spot_x spot_y orient
+    $buffer setOrient $orient
+    $buffer setLocation $spot_x $spot_y
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    $copy setDoNotTouch 1
+    lappend drops $buffer
+}
+log_step "[llength $drops] lane pins of shared nets fed from their own buffers in the north band"
 
 # scan flops of the top's own registers
 scan_swap scan_en

@@ -1,15 +1,18 @@
 # Top settings
 
-# outline around two rows of four lanes, derived in doc/floorplan.rst
+# outline around two rows of three lanes, derived in doc/floorplan.rst
 set lane_channel 10.0
 set side_margin 20.0
 set north_band 30.24
 set south_band 17.28
-set lanes_per_row 4
+set lanes_per_row 3
 
 # hardened lanes, north row then south row, west to east
 set lane_master mci_lane
 set lane_halo 1.0
+
+# buffers that give each lane its own copy of a shared net
+set lane_drop_buffer BUFx4_ASAP7_75t_R
 
 # power grid
 set rail_width 0.018
@@ -23,8 +26,22 @@ set strap_pitch 21.6
 set place_density 0.55
 set routing_layers M2-M7
 set scan_chains 4
-set scan_first_port 32
+set scan_first_port 24
 set sync_first_stage *stage1*
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_max_skew 30
+
+# repair margins in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set clock_layers M2-M7
+set layer_adjustment 0.25
+set fill_cells [concat {*}[lmap vt {R L SL} { list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # targets that scripts/check_floorplan.tcl holds the layout to
 set max_layer M7

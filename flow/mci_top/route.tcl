@@ -1,0 +1,38 @@
+# Top routing
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/mci_top/setup.tcl
+set ::clock_tree_built 1
+load_stage 4_cts
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# global route, with the congestion report kept
+set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+global_route -congestion_report_file $results/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+log_step "global route done"
+
+# repair on global routes, then route the changed nets again
+repair_design
+repair_modes $setup_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+check_antennas -report_file $results/reports/antenna_grt.rpt
+
+# Fill every row before detailed routing, since fill placed after it can break spacing to wires.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# detailed route
+detailed_route -output_drc $results/reports/drc.rpt -verbose 1
+set antennas [check_antennas -report_file $results/reports/antenna.rpt]
+log_step "detailed route done, $antennas antenna violations"
+
+check_macros
+check_supplies
+save_stage 5_route
