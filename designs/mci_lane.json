@@ -49,6 +49,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=reset",
+      "+test=shortreset",
       "+test=config",
       "+test=errors",
       "+test=edges",

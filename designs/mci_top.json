@@ -48,6 +48,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=reset",
+      "+test=shortreset",
       "+test=config",
       "+test=errors",
       "+test=edges",

@@ -467,7 +467,9 @@ edge may be taken one edge later. ``rst_n`` must stay low for at least two
 rising edges. While ``rst_n`` is low:
 
 * ``axi_arvalid`` and ``axi_rready`` are low at once, gated by ``rst_n``
-  itself, as AXI4 requires of a master while ARESETn is low;
+  itself, as AXI4 requires of a master while ARESETn is low. They stay low
+  until the reset has passed the tree, so a reset of two edges, which ends
+  before the block takes it, leaves no read outstanding in the fabric;
 * every register of the top and of every lane takes its reset value at the
   fifth edge and at every edge after it;
 * ``vec_ready`` and ``out_valid`` fall at the fifth edge, cleared by the

@@ -7,7 +7,8 @@ module mci_reset_sync #(
     input  logic             rst_n,
     output logic [LANES-1:0] lane_rst_n,
     output logic             north_rst_n,
-    output logic             south_rst_n
+    output logic             south_rst_n,
+    output logic             reset_clear
 );
 
     localparam int ROW_LANES = LANES / 2;
@@ -36,6 +37,10 @@ module mci_reset_sync #(
         north_rst_n <= north_branch_rst_n;
         south_rst_n <= south_branch_rst_n;
     end
+
+    // Flag a reset still on its way through the tree
+    // A reset of two edges ends before the tree acts, so the read port must stay idle until the band has taken it.
+    assign reset_clear = sync_rst_n & north_branch_rst_n & north_rst_n;
 
     // Drive each lane from its own register
     for (genvar n = 0; n < LANES; n++) begin : g_lane

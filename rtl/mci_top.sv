@@ -46,13 +46,15 @@ module mci_top #(
     logic [LANES-1:0] lane_rst_n;
     logic             north_rst_n;
     logic             south_rst_n;
+    logic             reset_clear;
 
     mci_reset_sync u_reset_sync (
         .clk         (clk),
         .rst_n       (rst_n),
         .lane_rst_n  (lane_rst_n),
         .north_rst_n (north_rst_n),
-        .south_rst_n (south_rst_n)
+        .south_rst_n (south_rst_n),
+        .reset_clear (reset_clear)
     );
 
     // Lane connections
@@ -97,9 +99,10 @@ module mci_top #(
         .axi_rready  (loader_rready)
     );
 
-    // Force the read port idle at once while rst_n is low, because the synchronized reset acts only at the fifth edge
-    assign axi_arvalid = loader_arvalid & rst_n;
-    assign axi_rready = loader_rready & rst_n;
+    // Hold the read port idle from the fall of rst_n until the tree has passed the reset on
+    // The synchronized reset acts only at the fifth edge, and a short reset may end before it does.
+    assign axi_arvalid = loader_arvalid & rst_n & reset_clear;
+    assign axi_rready = loader_rready & rst_n & reset_clear;
 
     // Vector distributor
     mci_vec_dist u_vec_dist (
