@@ -94,6 +94,14 @@ proc repair_modes {setup_margin hold_margin} {
     read_sdc $::env(FLOW_SDC)
 }
 
+# Repair slew, load and fanout with scan_en live, since repair leaves alone the nets that case
+# analysis holds constant, and the functional mode holds the whole scan_en tree at 0.
+proc repair_drivers {slew_margin} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $slew_margin
+    read_sdc $::env(FLOW_SDC)
+}
+
 proc log_step {text} {
     puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
 }

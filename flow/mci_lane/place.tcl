@@ -17,7 +17,7 @@ global_placement -density $place_density -timing_driven -incremental
 # Buffer every port, so no port meets logic directly, then repair and legalize.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_drivers $slew_margin
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose

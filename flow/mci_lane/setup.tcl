@@ -45,6 +45,9 @@ set sram_clock_lead 60
 set sram_frame_buffer BUFx12_ASAP7_75t_SL
 set sram_pin_buffer BUFx8_ASAP7_75t_SL
 
+# Repair slews to 15% under the limits, which leaves room for what routing adds.
+set slew_margin 15
+
 # repair margins in ps
 set setup_margin 10
 set hold_margin 10

@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 log_step "global route done"
 
 # repair on global routes, then route the changed nets again
-repair_design
+repair_drivers $slew_margin
 repair_modes $setup_margin $hold_margin
 detailed_placement
 check_placement -verbose

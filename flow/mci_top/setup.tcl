@@ -3,7 +3,7 @@
 # outline around two rows of three lanes, derived in doc/floorplan.rst
 set lane_channel 10.0
 set side_margin 20.0
-set north_band 30.24
+set north_band 40.5
 set south_band 17.28
 set lanes_per_row 3
 
@@ -11,8 +11,8 @@ set lanes_per_row 3
 set lane_master mci_lane
 set lane_halo 1.0
 
-# buffers that give each lane its own copy of a shared net
-set lane_drop_buffer BUFx4_ASAP7_75t_R
+# buffers that give each column of lanes its own copy of a shared net
+set lane_drop_buffer BUFx6f_ASAP7_75t_L
 
 # power grid
 set rail_width 0.018
@@ -30,13 +30,16 @@ set scan_first_port 24
 set sync_first_stage *stage1*
 
 # clock tree
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
+
+# Repair slews to 15% under the limits, which leaves room for what routing adds.
+set slew_margin 15
 
 # repair margins in ps
 set setup_margin 10
-set hold_margin 10
+set hold_margin 3
 
 # routing
 set clock_layers M2-M7
