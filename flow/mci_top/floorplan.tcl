@@ -90,9 +90,9 @@ set_io_pin_constraint -pin_names {scan_en scan_in[*]} -region left:[expr {$south
 set_io_pin_constraint -pin_names {scan_out[*]} -region right:[expr {$south_band + 2}]-[expr {$north_row_y - 2}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
-# Give each lane its own copy of every data net that several lanes share (read data, vector words), from a
-# buffer in the north band straight above the lane's pin. The copies for the south row then drop over the
-# north row on M7, and no shared net runs along the channel between the rows, which cannot carry them.
+# Feed each column of lanes its own copy of every data net that several lanes share (read data, vector
+# words), from a buffer in the north band straight above the pins. The south lane's branch then drops over
+# the north lane on M7, and no shared net runs along the channel between the rows, which cannot carry them.
 # This runs before placement, whose timing-driven buffering would split the nets first.
 set drop_master [[ord::get_db] findMaster $lane_drop_buffer]
 set drop_width [$drop_master getWidth]
@@ -104,14 +104,16 @@ set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $
 set requests {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports [$net getName]] >= 0} continue
-    set lane_pins {}
+    set columns {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $lane_master} { lappend lane_pins $iterm }
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne $lane_master} continue
+        dict lappend columns [lindex [$inst getLocation] 0] $iterm
     }
-    if {[llength $lane_pins] < 2} continue
-    foreach iterm $lane_pins {
-        lassign [$iterm getAvgXY] found x y
-        lappend requests [list $x $iterm $net]
+    if {[dict size $columns] < 2} continue
+    dict for {column iterms} $columns {
+        lassign [[lindex $iterms 0] getAvgXY] found x y
+        lappend requests [list $x $iterms $net]
     }
 }
 
@@ -142,7 +144,7 @@ proc first_free {x width taken} {
 set reach [expr {round(1.0 * $micron)}]
 set drops {}
 foreach request [lsort -integer -index 0 $requests] {
-    lassign $request x iterm net
+    lassign $request x iterms net
     set wanted [expr {($x - $drop_width / 2) / $site_width * $site_width}]
     set spot ""
     foreach row_y_dbu $row_ys {
@@ -154,12 +156,16 @@ foreach request [lsort -integer -index 0 $requests] {
             break
         }
     }
-    if {$spot eq ""} { fail "no room in the north band for the buffer of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    set name "drop_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName]_[[$iterm getMTerm] getName] _]"
+    set first [lindex $iterms 0]
+    set pin_name [[$first getMTerm] getName]
+    if {$spot eq ""} { fail "no room in the north band for the buffer of [[$first getInst] getName]/$pin_name" }
+    set name "drop_[regsub -all {[^A-Za-z0-9]+} [[$first getInst] getName]_$pin_name _]"
     set buffer [odb::dbInst_create $block $drop_master $name]
     set copy [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    $iterm connect $copy
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $copy
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $copy
     lassign $spot spot_x spot_y orient
@@ -170,7 +176,7 @@ foreach request [lsort -integer -index 0 $requests] {
     $copy setDoNotTouch 1
     lappend drops $buffer
 }
-log_step "[llength $drops] lane pins of shared nets fed from their own buffers in the north band"
+log_step "[llength $requests] lane columns of shared nets fed from their own buffers in the north band"
 
 # scan flops of the top's own registers
 scan_swap scan_en
