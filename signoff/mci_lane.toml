@@ -9,6 +9,24 @@ gds = "build/flow/mci_lane/final/mci_lane.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# The layout swaps every flop for its scan twin and stitches the chains by location.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the floorplan and placement scripts"
+
+# Bits 63:62 of every source word are written as zero and never read, and the channel field (60:58) of a
+# vector word has served the distributor before the word reaches the lane.
+[[allow]]
+what = "unread_input"
+names = [
+    "ld_data[62]", "ld_data[63]", "ld_data[126]", "ld_data[127]", "ld_data[190]", "ld_data[191]",
+    "ld_data[254]", "ld_data[255]", "ld_data[318]", "ld_data[319]", "ld_data[382]", "ld_data[383]",
+    "ld_data[446]", "ld_data[447]", "ld_data[510]", "ld_data[511]", "vin_data[58]", "vin_data[59]", "vin_data[60]",
+]
+reason = "unused bits of the source words and the vector word's channel field, as the interface document states"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mci_lane_func.sdc"]

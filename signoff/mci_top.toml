@@ -15,6 +15,13 @@ lef = "build/flow/mci_lane/views/mci_lane.lef"
 gds = "build/flow/mci_lane/final/mci_lane.gds"
 lib = { slow = "build/flow/mci_lane/views/mci_lane_ss.lib", typical = "build/flow/mci_lane/views/mci_lane_tt.lib", fast = "build/flow/mci_lane/views/mci_lane_ff.lib" }
 
+# The layout swaps every flop for its scan twin and stitches the chains by location, at both levels.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the floorplan and placement scripts"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mci_top_func.sdc"]
