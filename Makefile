@@ -267,7 +267,8 @@ PICTURE_WIDTH ?= 900
 pin_order = PLATFORM_DIR=$(PLATFORM_DIR) PIN_DEF=$(1) PIN_FILE=$(2) PIN_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
     openroad -no_splash -exit scripts/pin_order.tcl
 picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
-    PICTURE_MACRO_LEFS="$(MACRO_LEFS) $(3)" PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit scripts/layout_picture.tcl
+    PICTURE_MACRO_LEFS="$(MACRO_LEFS) $(3)" PICTURE_LAYERS="$(4)" PICTURE_WIDTH=$(PICTURE_WIDTH) \
+    openroad -no_splash -exit scripts/layout_picture.tcl
 
 pins: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 	@$(call pin_order,$(LANE)/final/mci_lane.def,pins/mci_lane.pins) | grep -v "^\[INFO"
@@ -275,19 +276,23 @@ pins: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 
 pictures: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 	@mkdir -p doc/layout
-	@$(call picture,$(LANE)/final/mci_lane.def,doc/layout/mci_lane.png) 2>&1 | grep "wrote"
-	@$(call picture,$(TOP)/final/mci_top.def,doc/layout/mci_top.png,$(LANE)/views/mci_lane.lef) 2>&1 | grep "wrote"
+	@$(call picture,$(LANE)/final/mci_lane.def,doc/layout/mci_lane.png,,M1 V1 M2) 2>&1 | grep "wrote"
+	@$(call picture,$(TOP)/final/mci_top.def,doc/layout/mci_top.png,$(LANE)/views/mci_lane.lef,M1 V1 M2 M7) 2>&1 | grep "wrote"
 
-# Sign-off of every level from the sources: the lane first, since the top reads its report.
+# Sign-off of every level from the sources: the lane first, since the top reads its report. Every
+# check runs, and the target fails at the end if any did.
 lane-signoff: lane-final
-	$(SIGNOFF) run signoff/mci_lane.toml
+	$(SIGNOFF) run signoff/mci_lane.toml --record
 
 top-signoff: top-final
-	$(SIGNOFF) run signoff/mci_top.toml
+	$(SIGNOFF) run signoff/mci_top.toml --record
 
 signoff: lane-final top-final
-	$(SIGNOFF) run signoff/mci_lane.toml
-	$(SIGNOFF) run signoff/mci_top.toml
+	@status=0; \
+	$(SIGNOFF) run signoff/mci_lane.toml --record || status=1; \
+	$(SIGNOFF) run signoff/mci_top.toml --record || status=1; \
+	$(MAKE) --no-print-directory xcheck lane-scan top-scan || status=1; \
+	exit $$status
 
 FORCE:
 
