@@ -53,7 +53,7 @@ stream_gds = klayout -zz -r scripts/stream_gds.py -rd design=$(1) -rd out=$(2) -
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check lane-check-case lane-eqcheck \
-    lane-early lane-views top-synth top-floorplan top-place top-cts top-route top-final top-check top-early \
+    lane-early lane-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check top-early \
     pins pictures signoff lane-signoff top-signoff FORCE
 all: lane-final top-final
 
@@ -142,6 +142,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/6_eco.odb
 top-final: $(TOP)/final/mci_top.gds
 
 $(TOP)/synth.stamp: $(LANE)/views/mci_lane.lef FORCE
@@ -199,13 +200,25 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 	@$(PNR_LOG_CHECK) $(TOP)/logs/route.log
 	@grep -h "5_1_grt: wns\|detailed route done" $(TOP)/logs/route.log
 
-$(TOP)/final.stamp: $(TOP)/5_route.odb $(LANE)/final/mci_lane.gds FORCE
-	@$(STAMP) $@ $(TOP)/5_route.def $(LANE)/final/mci_lane.gds $(FLOW_COMMON) flow/final.tcl flow/mci_top/setup.tcl \
+# The ECO stage repairs hold, and setup where it must, on the routed database.
+$(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_route.def $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/eco.tcl \
+	    constraints/mci_top_func.sdc constraints/mci_top_shift.sdc
+
+$(TOP)/6_eco.odb: $(TOP)/eco.stamp
+	@echo "ECO of mci_top"
+	@$(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) $(call two_corners,$(LANE)/views/mci_lane_ff.lib) \
+	    $(call PNR_RUN,flow/mci_top/eco.tcl,$(TOP)/logs/eco.log) > /dev/null || (tail -20 $(TOP)/logs/eco.log; exit 1)
+	@$(PNR_LOG_CHECK) $(TOP)/logs/eco.log
+	@grep -h "6_eco_before: wns\|6_eco: wns\|eco done" $(TOP)/logs/eco.log
+
+$(TOP)/final.stamp: $(TOP)/6_eco.odb $(LANE)/final/mci_lane.gds FORCE
+	@$(STAMP) $@ $(TOP)/6_eco.def $(LANE)/final/mci_lane.gds $(FLOW_COMMON) flow/final.tcl flow/mci_top/setup.tcl \
 	    flow/mci_top/final.tcl scripts/stream_gds.py constraints/mci_top_func.sdc
 
 $(TOP)/final/mci_top.gds: $(TOP)/final.stamp
 	@echo "final database and GDS of mci_top"
-	@FINAL_FROM=5_route $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
+	@FINAL_FROM=6_eco $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
 	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) \
 	    $(call PNR_RUN,flow/mci_top/final.tcl,$(TOP)/logs/final.log) > /dev/null || (tail -20 $(TOP)/logs/final.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/final.log

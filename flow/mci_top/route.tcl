@@ -12,9 +12,11 @@ global_route -congestion_report_file $results/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 log_step "global route done"
 
-# repair on global routes, then route the changed nets again
+# Repair slews and setup on the global routes, then route the changed nets again. Hold waits for the
+# routed database (eco.tcl), because the global routes put the loader's clock about 70 ps later at FF than
+# the placement and the extracted layout do, and hold repair here padded the lanes' outputs by up to 500 ps.
 repair_drivers $slew_margin
-repair_modes $setup_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

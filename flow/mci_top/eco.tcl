@@ -1,0 +1,44 @@
+# Top ECO on the routed database
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/mci_top/setup.tcl
+set ::clock_tree_built 1
+load_stage 5_route
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# time the routed layout from its own extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+report_stage 6_eco_before
+
+# Take the fill out, so the repairs find room. Repair only the ends that miss hold, in both modes, since
+# padding every end that meets hold narrowly took 3,900 buffers and 60 ps of setup on the lanes' outputs.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+read_sdc $::env(FLOW_SHIFT_SDC)
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+read_sdc $::env(FLOW_SDC)
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
+
+# refill and route the changed nets
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+detailed_route -output_drc $results/reports/drc_eco.rpt -verbose 1
+set antennas [check_antennas -report_file $results/reports/antenna_eco.rpt]
+
+# time the result again from its extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_eco.spef
+read_spef $results/6_eco.spef
+report_stage 6_eco
+log_step "eco done, $antennas antenna violations"
+
+check_macros
+check_supplies
+save_stage 6_eco
