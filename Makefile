@@ -276,7 +276,7 @@ lane-early: $(LANE)/3_place.odb
 
 
 # pin order files and layout pictures of the routed levels, both committed
-PICTURE_WIDTH ?= 900
+PICTURE_WIDTH ?= 600
 pin_order = PLATFORM_DIR=$(PLATFORM_DIR) PIN_DEF=$(1) PIN_FILE=$(2) PIN_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
     openroad -no_splash -exit scripts/pin_order.tcl
 picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
@@ -289,7 +289,7 @@ pins: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 
 pictures: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 	@mkdir -p doc/layout
-	@$(call picture,$(LANE)/final/mci_lane.def,doc/layout/mci_lane.png,,M1 V1 M2) 2>&1 | grep "wrote"
+	@$(call picture,$(LANE)/final/mci_lane.def,doc/layout/mci_lane.png,,M6) 2>&1 | grep "wrote"
 	@$(call picture,$(TOP)/final/mci_top.def,doc/layout/mci_top.png,$(LANE)/views/mci_lane.lef,M1 V1 M2 M7) 2>&1 | grep "wrote"
 
 # Sign-off of every level from the sources: the lane first, since the top reads its report. Every
