@@ -3,8 +3,9 @@
 # synthesis
 SYNTH_RUN = gatesyn --run-record $(1)/run-record.json tools/synth.tcl
 
-# place and route; a script runs once and exits, with estimates that follow the extraction rules
-PNR_RUN = FLOW_ESTIMATE_HOOK=tools/hooks/estimates.tcl laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+# place and route; a script runs once and exits, with estimates that follow the extraction rules and the
+# tool's own options
+PNR_RUN = FLOW_ESTIMATE_HOOK=tools/hooks/estimates.tcl FLOW_OPTIONS_HOOK=tools/hooks/options.tcl laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
 # equivalence of a netlist with the RTL: TOP NETLIST WORK STAGES THREADS -- LIBS -- RTL
 EQUIV_RUN = tools/equiv.sh
