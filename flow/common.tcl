@@ -29,6 +29,13 @@ if {[info exists ::env(FLOW_FAST_LIBS)]} {
     }
 }
 
+# Options of the place-and-route tool's own come from its hook; plain OpenROAD gets none.
+if {[info exists ::env(FLOW_OPTIONS_HOOK)]} { source $::env(FLOW_OPTIONS_HOOK) }
+proc tool_options {name args} {
+    if {[info commands $name] eq ""} { return {} }
+    $name {*}$args
+}
+
 # Keep repair off the cells that synthesis may not use either.
 set_dont_use $::env(FLOW_DONT_USE)
 

@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 log_step "[llength $sram_pins] SRAM clock pins taken off the tree"
 
 # register tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[tool_options tree_options $cts_max_skew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $results/reports/cts.rpt

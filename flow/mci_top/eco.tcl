@@ -16,9 +16,9 @@ report_stage 6_eco_before
 # padding every end that meets hold narrowly took 3,900 buffers and 60 ps of setup on the lanes' outputs.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SHIFT_SDC)
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SDC)
 repair_timing -setup -setup_margin 0
 detailed_placement
