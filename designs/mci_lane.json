@@ -56,7 +56,8 @@
       "+test=jump",
       "+test=occlusion",
       "+test=lanebunch",
-      "+test=stream"
+      "+test=stream",
+      "+test=bounds"
     ]
   },
   "spec": "doc/specification.rst",

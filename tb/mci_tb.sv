@@ -12,6 +12,12 @@ module mci_tb;
     localparam int MAX_OUTSTANDING = 128;
     localparam int ERROR_LIMIT = 40;
 
+    // A landing entry is busy for the eight cycles of its write slots, plus
+    // the landing register and the ld_ready register
+    localparam int LANDING_CYCLES = 10;
+    localparam int RETURN_BEATS = 8;
+    localparam int TAKE_SLACK = 4;
+
     // Design ports
     logic                 clk;
     logic                 rst_n;
@@ -96,6 +102,7 @@ module mci_tb;
     // Memory state
     longint read_address[$];
     longint read_ready[$];
+    int     read_entry[$];
     longint last_ready;
     longint reads_accepted;
     longint beats_returned;
@@ -105,7 +112,18 @@ module mci_tb;
     int     same_parity_reads;
     int     last_parity[CHANNELS][2];
     int     rready_low_cycles;
+
+    // Beat take bound
+    longint beat_offer;
+    longint landing_free[CHANNELS][4];
+    longint lane_takes[$];
+    longint last_lane_take;
+    int     last_beat_lane;
+    longint beat_slack_worst;
+    int     lane_bound_beats[CHANNELS];
     bit     ar_pending;
+    int     read_waiting_cycles;
+    bit     arvalid_at_fall;
     logic [39:0] ar_held_address;
     longint first_read_cycle;
     longint first_beat_cycle;
@@ -172,12 +190,14 @@ module mci_tb;
         index = frames.find(address & ~longint'(63), line);
         if (index < 0) begin
             fail($sformatf("read address %h is outside every configured frame", address));
+            read_entry.push_back(-1);
         end else begin
             int lane = frames.regions[index].lane;
             int frame_b = frames.regions[index].frame_b;
             if (last_parity[lane][frame_b] == (line & 1))
                 same_parity_reads++;
             last_parity[lane][frame_b] = line & 1;
+            read_entry.push_back(4 * lane + 2 * frame_b + (line & 1));
         end
         ready = cycle + latency_min + pick(0, latency_jitter);
         if (bunch > 1)
@@ -199,12 +219,56 @@ module mci_tb;
             max_outstanding = read_address.size();
     endtask
 
+    // A lane takes its beats in port order into the landing entry of their
+    // frame and line parity, one every two cycles at most and one an entry
+    // every LANDING_CYCLES. The port must take a beat once it is offered and
+    // the lane has taken the beat RETURN_BEATS ahead of it, so a lane that
+    // writes its beats too slowly shows as a late take at the port.
+    task automatic check_beat_take(longint ready, int entry);
+        longint offer = (ready > beat_offer + 1) ? ready : beat_offer + 1;
+        longint bound = offer;
+        longint lane_take = cycle + 2;
+        int lane = (entry < 0) ? -1 : entry / 4;
+        beat_offer = offer;
+        if (lane_takes.size() >= RETURN_BEATS && lane_takes[lane_takes.size() - RETURN_BEATS] > bound)
+            bound = lane_takes[lane_takes.size() - RETURN_BEATS];
+        if (cycle - bound > beat_slack_worst)
+            beat_slack_worst = cycle - bound;
+        if (bound > offer && lane >= 0)
+            lane_bound_beats[lane]++;
+        if (cycle > bound + TAKE_SLACK)
+            fail($sformatf("beat for lane %0d taken %0d cycles after it was offered and the buffer had room at the lanes' rate",
+                           lane, cycle - bound));
+
+        // Predict the lane's take of this beat
+        if (last_lane_take + ((lane == last_beat_lane) ? 2 : 1) > lane_take)
+            lane_take = last_lane_take + ((lane == last_beat_lane) ? 2 : 1);
+        if (lane >= 0 && landing_free[lane][entry % 4] > lane_take)
+            lane_take = landing_free[lane][entry % 4];
+        if (lane >= 0)
+            landing_free[lane][entry % 4] = lane_take + LANDING_CYCLES;
+        last_lane_take = lane_take;
+        last_beat_lane = lane;
+        lane_takes.push_back(lane_take);
+        if (lane_takes.size() > 16)
+            void'(lane_takes.pop_front());
+    endtask
+
     function automatic void memory_reset();
         read_address.delete();
         read_ready.delete();
+        read_entry.delete();
         last_ready = 0;
+        beat_offer = 0;
+        lane_takes.delete();
+        last_lane_take = 0;
+        last_beat_lane = -1;
+        for (int n = 0; n < LANES; n++)
+            for (int e = 0; e < 4; e++)
+                landing_free[n][e] = 0;
         beat_run = 0;
         ar_pending = 0;
+        read_waiting_cycles = 0;
         for (int n = 0; n < LANES; n++) begin
             last_parity[n][0] = -1;
             last_parity[n][1] = -1;
@@ -226,10 +290,10 @@ module mci_tb;
             edges_since_rise++;
         block_held = edges_since_fall >= 6 && (low || edges_since_rise <= 5);
 
-        // Read port gated by rst_n itself
-        if (low && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
-            fail($sformatf("axi_arvalid %b, axi_rready %b at edge %0d while rst_n is low", axi_arvalid, axi_rready,
-                           edges_since_fall));
+        // Read port closed from the fall to edge 5 after the rise, so a reset shorter than the tree leaves no read
+        if ((low || edges_since_rise <= 5) && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
+            fail($sformatf("%s: axi_arvalid %b, axi_rready %b, both must stay low until edge 6 after the rise",
+                           reset_edge_name(), axi_arvalid, axi_rready));
 
         // Port registers cleared from the fifth edge after the fall to the fourth after the rise
         if (block_held) begin
@@ -293,6 +357,10 @@ module mci_tb;
             fail($sformatf("axi_arvalid dropped or axi_araddr changed before axi_arready (%h, now %h)",
                            ar_held_address, axi_araddr));
         ar_pending = 0;
+        if (rst_n === 1'b1 && axi_arvalid === 1'b1 && axi_arready !== 1'b1)
+            read_waiting_cycles++;
+        else
+            read_waiting_cycles = 0;
         if (rst_n === 1'b1 && axi_arvalid === 1'b1) begin
             if (axi_arready === 1'b1)
                 accept_read(longint'(axi_araddr));
@@ -312,8 +380,10 @@ module mci_tb;
         if (axi_rready === 1'b0)
             rready_low_cycles++;
         if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+            check_beat_take(read_ready[0], read_entry[0]);
             void'(read_address.pop_front());
             void'(read_ready.pop_front());
+            void'(read_entry.pop_front());
             beats_returned++;
             if (first_beat_cycle < 0)
                 first_beat_cycle = cycle;
@@ -482,6 +552,7 @@ module mci_tb;
     // Reset the block for a number of cycles, from a falling edge of the clock
     task automatic apply_reset(int hold_cycles);
         @(negedge clk);
+        arvalid_at_fall = axi_arvalid === 1'b1;
         rst_n = 1'b0;
         in_reset = 1;
         edges_since_fall = 0;
@@ -542,6 +613,10 @@ module mci_tb;
                  c.window_overflows);
         $display("memory: %0d reads, %0d outstanding at most, %0d beats back to back at most, %0d same-parity reads, axi_rready low %0d cycles",
                  reads_accepted, max_outstanding, max_beat_run, same_parity_reads, rready_low_cycles);
+        $display("memory: latest beat %0d cycles after the lanes' take rate allowed", beat_slack_worst);
+        for (int n = 0; n < LANES; n++)
+            if (lane_bound_beats[n] > 0)
+                $display("memory: %0d beats held back by the take rate of lane %0d", lane_bound_beats[n], n);
     endfunction
 
     task automatic require(bit condition, string what);
@@ -724,14 +799,28 @@ module mci_tb;
     endtask
 
     // The shortest reset that the interface allows: the block is reset from
-    // the third to the fourth edge after the rise, so the read port is open
-    // at the first two
+    // the third to the fourth edge after the rise, and the read port must
+    // stay closed until the fifth although rst_n is already high
     task automatic run_shortreset();
-        $display("shortreset: rst_n low for two edges in mid-traffic with reads outstanding");
+        $display("shortreset: rst_n low for two edges in mid-traffic with reads outstanding and waiting");
         reset_traffic(3, 2, 1, 0);
         while (read_address.size() < 16 || board.words_checked < 100 || vec_ready !== 1'b1 || vec_valid !== 1'b1)
             @(posedge clk);
-        reset_and_restart(2, 2, 2, 1, -1);
+
+        // Hold the address channel off so that reads wait at the fall
+        arready_percent = 0;
+        while (read_waiting_cycles < 4 || vec_ready !== 1'b1 || vec_valid !== 1'b1)
+            @(posedge clk);
+        $display("cycle %0d: reset with a read waiting for %0d cycles and %0d outstanding", cycle, read_waiting_cycles,
+                 read_address.size());
+        fork
+            reset_and_restart(2, 2, 2, 1, -1);
+            begin
+                wait (in_reset);
+                arready_percent = 100;
+            end
+        join
+        require(arvalid_at_fall, "a read waiting on the address channel when rst_n fell");
         require(reset_vector_words > 0, "a vector word taken in the first five edges of a reset");
         drain("after the short reset");
     endtask
@@ -1016,20 +1105,46 @@ module mci_tb;
 
     task automatic run_lanebunch();
         scene_t scene;
-        $display("lanebunch: lane 0 alone, read data returned in bunches");
+        $display("lanebunch: one lane at a time, read data returned in bunches");
         bunch = 64;
-        scene = stim.default_scene();
-        scene.width = 4;
-        scene.height = 2;
-        scene.phase = 24;
-        scene.zoom_x = 8;
-        scene.tilt_y = 4;
-        stim.add_frame(0, scene);
-        stim.interleave(0);
-        drain("lanebunch");
+        for (int lane = 0; lane < LANES; lane++) begin
+            scene = stim.default_scene();
+            scene.width = (lane == 0) ? 4 : 2;
+            scene.height = 2;
+            scene.phase = 24;
+            scene.zoom_x = 8;
+            scene.tilt_y = 4;
+            stim.add_frame(lane, scene);
+            stim.interleave(0);
+            drain($sformatf("lanebunch, lane %0d", lane));
+        end
         require(max_beat_run >= 4, "four or more beats back to back");
         require(same_parity_reads > 0, "two reads of one frame and line parity in a row");
         require(rready_low_cycles > 0, "axi_rready lowered by a full return buffer");
+        for (int lane = 0; lane < LANES; lane++)
+            require(lane_bound_beats[lane] > 0, $sformatf("beats held back by the take rate of lane %0d", lane));
+    endtask
+
+    task automatic run_bounds();
+        int phases[12] = '{1, 62, 2, 61, 16, 48, 63, 0, 3, 58, 31, 60};
+        $display("bounds: vertical candidates at and beyond their bounds, phases near 0 and 63, base moving by lines");
+        for (int pass = 0; pass < 2; pass++) for (int channel = 0; channel < LANES; channel++) begin
+            scene_t scene = stim.default_scene();
+            scene.slot = pass;
+            scene.width = 2;
+            scene.height = 3;
+            scene.phase = phases[(2 * channel + pass) % 12];
+            scene.base_y = 40;
+            scene.swing_y = 120;
+            scene.extreme_dy = 1;
+            scene.wild_percent = 0;
+            scene.t_dis = 255;
+            scene.t_key = 2047;
+            stim.add_frame(channel, scene);
+        end
+        stim.interleave(1);
+        drain("bounds");
+        require(model.coverage.offsets_clamped > 0, "vertical offsets beyond the bound");
     endtask
 
     task automatic run_stream();
@@ -1093,6 +1208,9 @@ module mci_tb;
         max_beat_run = 0;
         same_parity_reads = 0;
         rready_low_cycles = 0;
+        beat_slack_worst = -1000;
+        for (int n = 0; n < LANES; n++)
+            lane_bound_beats[n] = 0;
         first_read_cycle = -1;
         first_beat_cycle = -1;
         first_vector_cycle = -1;
@@ -1106,6 +1224,7 @@ module mci_tb;
         reset_vector_words = 0;
         reset_output_words = 0;
         vec_ready_rise_cycle = -1;
+        arvalid_at_fall = 0;
         resets_applied = 0;
         reset_cycles = 0;
         vec_stall_cycles = 0;
@@ -1156,6 +1275,7 @@ module mci_tb;
             "occlusion":    run_occlusion();
             "lanebunch":    run_lanebunch();
             "stream":       run_stream();
+            "bounds":       run_bounds();
             default:        fail($sformatf("unknown run %s", test_name));
         endcase
         report_coverage();

@@ -89,6 +89,8 @@ package mci_tb_pkg;
         int jump_y;
         int jump_back_tile;
         int fixed_disagreement;
+        int swing_y;
+        bit extreme_dy;
         bit send_phase;
         bit send_thresh;
         bit send_frames;
@@ -134,6 +136,8 @@ package mci_tb_pkg;
             scene.jump_y = 0;
             scene.jump_back_tile = -1;
             scene.fixed_disagreement = -1;
+            scene.swing_y = 0;
+            scene.extreme_dy = 0;
             scene.send_phase = 1;
             scene.send_thresh = 1;
             scene.send_frames = 1;
@@ -198,7 +202,7 @@ package mci_tb_pkg;
                     int base_x = scene.base_x + scene.zoom_x * tile_x + scene.tilt_x * tile_y
                                  + random.pick(-scene.jitter, scene.jitter);
                     int base_y = scene.base_y + scene.tilt_y * tile_x + scene.zoom_y * tile_y
-                                 + random.pick(-scene.jitter, scene.jitter);
+                                 + random.pick(-scene.jitter, scene.jitter) + random.pick(-scene.swing_y, scene.swing_y);
                     if (tile_index == scene.phase_tile) begin
                         channel_words[channel].push_back(noisy(config_word(channel, REG_PHASE, scene.phase_later)));
                         open_words++;
@@ -229,6 +233,11 @@ package mci_tb_pkg;
             int prim_dy = candidate_offset(scene.spread_y, 28, -32, 31, scene.wild_percent);
             int back_dx = candidate_offset(scene.spread_x, 60, -64, 63, scene.wild_percent);
             int back_dy = candidate_offset(scene.spread_y, 28, -32, 31, scene.wild_percent);
+            if (scene.extreme_dy) begin
+                // Top row mostly up, bottom row mostly down, at the bound or clamped to it
+                prim_dy = extreme_offset(28, -32, 31, (block < 4) == random.chance(80));
+                back_dy = extreme_offset(28, -32, 31, random.chance(50));
+            end
             if (scene.fixed_disagreement >= 0) begin
                 // Alternate blocks at the threshold and one above it
                 prim_dx = random.pick(-20, 20);
@@ -237,6 +246,12 @@ package mci_tb_pkg;
                 back_dy = prim_dy;
             end
             return block_word(channel, prim_dx, prim_dy, back_dx, back_dy);
+        endfunction
+
+        function int extreme_offset(int bound, int field_low, int field_high, bit up);
+            if (random.chance(60))
+                return up ? -bound : bound;
+            return up ? random.pick(field_low, -bound) : random.pick(bound, field_high);
         endfunction
 
         // Move the channels' chunks onto the stream, one chunk per channel in turn
