@@ -10,17 +10,23 @@ centre, each frame store sits in its own half around a channel that holds its
 alignment muxes and interpolator, the pass-through crosses the middle, and the
 occlusion unit, blend and output buffer lie towards the south edge.
 
-You build and check the layouts through placement with:
+You build and check the layouts through placement, and then carry them to
+GDS, with:
 
 .. code-block:: sh
 
    make lane-place lane-check lane-eqcheck lane-early
    make top-place top-check top-early
+   make lane-final top-final pins pictures
+   make signoff
 
-The scripts are in ``flow/`` (``common.tcl`` and ``scan.tcl`` for both levels,
-and ``setup``, ``floorplan``, ``pdn``, ``place`` and ``views`` for each
-level). ``scripts/check_floorplan.tcl`` holds a placed DEF and the level's
-settings to the targets below.
+The scripts are in ``flow/`` (``common.tcl``, ``scan.tcl`` and ``final.tcl``
+for both levels, and ``setup``, ``floorplan``, ``pdn``, ``place``, ``cts``,
+``route`` and ``final`` for each level, with ``views`` for the lane).
+``scripts/check_floorplan.tcl`` holds a placed DEF and the level's settings to
+the targets below. Each stage saves its database and DEF in
+``build/flow/LEVEL``, and make reruns a stage only when the contents of its
+inputs change.
 
 Lane outline
 ------------
@@ -110,8 +116,8 @@ forms a column between the frames. No fence holds the other units: the placer
 puts them by connectivity and timing. In the placed lane the frame stores'
 registers gather towards the centre with the control, below the load data
 pins, and the interpolators, blend and output buffer lie in the south band.
-The partition budgets pull the registers of pass-through groups 0 and 2 to the
-west and east edges. Rows stop 1 um short of every SRAM.
+The pass-through registers may sit anywhere between their pins, since every
+bit has a third of the cycle on each side of its register. Rows stop 1 um short of every SRAM.
 
 The occlusion unit (``u_occlusion*``) is fenced in an exclusive region at the
 south centre, sized from its own cell area for 45% density, so that the late
@@ -160,8 +166,9 @@ Bit i of ``ptw_in`` and of ``pte_out`` stand at the same height on the same
 layer, so a registered bit runs straight across the lane and the channel to
 the next lane's pin. The pins fill the middle gap on M4 (every third track)
 and M6 (every second track, clear of the supply straps), then spread over the
-SRAMs on M6 alone, bit 0 lowest. Each pin is a 0.048 um square set wholly
-inside the die.
+SRAMs on M6 alone, bit 0 lowest. Each pin is 0.096 um long and as wide as
+its layer's wires (0.024 um on M4, 0.032 um on M6), since both layers allow
+only a few widths and rectangular shapes, and it lies wholly inside the die.
 
 Lane power and layers
 ---------------------
@@ -185,19 +192,22 @@ Top outline
    * - west and east margins
      - 20
    * - north band
-     - 30.24
+     - 40.50
    * - south band
      - 17.28
    * - die width, 2 x 20 + 3 x 180.36 + 2 x 10
      - 601.13
-   * - die height, 17.28 + 2 x 132.03 + 10 + 30.24
-     - 321.84
+   * - die height, 17.28 + 2 x 132.03 + 10 + 40.50, on the row grid
+     - 332.10
 
-The plan's die was about 630 x 320 um for eight narrower lanes. With six
-lanes of 180 um it is 601 um wide. The die is sized from the lane's abstract,
-so it follows the lane. Lanes 0 to 2 form the north row and lanes 3 to 5 the
-south row, west to east, on the row and site grid. The top places its own cells in the bands, margins and
-channels, and the placed utilization, lanes included, is about 77%.
+The plan's die was about 630 x 320 um for eight narrower lanes. With six lanes
+of 180 um it is 601 um wide. The north band holds the loader's 5,400
+registers, the column buffers of the shared nets and the AXI and vector ports;
+at 30.24 um its routing slowed the loader's clock, so it is 40.5 um. The die
+is sized from the lane's abstract, so it follows the lane. Lanes 0 to 2 form
+the north row and lanes 3 to 5 the south row, west to east, on the row and
+site grid. The top places its own cells in the bands, margins and channels,
+and the placed utilization, lanes included, is about 75%.
 
 Top pins, power and layers
 --------------------------
@@ -212,6 +222,101 @@ The top's grid has M1 and M2 rails and M5 straps in its own rows, and M8 and
 M9 straps 1.6 um wide at a 21.6 um pitch over the whole die. The M9 straps are
 the supply pins. Stacked vias join the M9 straps to each lane's M6 straps
 through M7 and M8. Signals route on M2 to M7.
+
+Read-data fan-out
+-----------------
+
+The read data (``ld_data``, ``ld_err``) and the vector words (``vin_data``)
+reach every lane on one net a bit, and ``scan_en`` reaches every lane too.
+Before placement, the floorplan script gives each column of lanes its own
+copy of every such net, from a buffer (``BUFx6f``) in the north band straight
+above the column's pins. The north lane's pin is then a short drop and the
+south lane's branch runs down over the north lane on M7, so no shared net
+runs along the 10 um channel between the rows, whose horizontal tracks cannot
+carry 578 nets. The buffers are fixed and kept from repair, in rows filled
+upwards from the north row's edge, each within 1 um of its pins' x.
+
+Clock trees
+-----------
+
+Each level has one tree, built after placement with ``set_wire_rc -clock
+-layer M5``, and the constraints are read again once it stands, so the port
+budgets count from the mean arrival of the built tree.
+
+In the lane the SRAMs' clock pins are taken off the clock net before the
+tree is built. The register tree is built from RVT buffers (BUFx4 to BUFx12)
+with a 30 ps skew target. Each frame's four SRAMs are then clocked from the
+clock port through an SLVT ``BUFx12`` at the centre of their pins and an SLVT
+``BUFx8`` beside each SRAM's pin, in the channel that the pin edge faces. The
+SRAMs therefore run ahead of every register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SRAM lead over the earliest register (ps)
+     - Requirement
+   * - FF
+     - 94 to 96
+     - at least 60, for the SRAM's 50 ps input hold
+   * - SS
+     - about 200
+     - the SRAM input setup, which sign-off meets
+
+The clock tree stage fails when the lead at FF drops under 60 ps
+(``sram_clock_lead``), and writes each SRAM's lead to
+``reports/sram_clock.rpt``. A register tree of LVT buffers gave only 55 ps at
+FF, because the SRAM branch's wires do not speed up from SS to FF while the
+tree's buffers do.
+
+The top's tree balances its own registers against each lane's clock pin plus
+the insertion delay that the lane's SS view gives (about 270 ps). It is built
+from LVT buffers.
+
+Repair and routing
+------------------
+
+After the tree, setup is repaired at SS and hold at SS and FF together (both
+corners are loaded), in the functional mode and then in the shift mode, whose
+chains run from ``QN`` straight into ``SI``. The hold margin is 10 ps in the
+lane and 3 ps at the top. Slew, load and fanout are repaired with ``scan_en``
+live and 15% in hand, because repair leaves alone the nets that case analysis
+holds constant, and the functional mode holds the whole ``scan_en`` tree.
+Global routing reserves 25% of every layer (``layer_adjustment``) and writes
+its congestion report. Repair runs again on the global routes, the changed
+nets are rerouted, every row is filled with decap and filler cells, and then
+detailed routing runs. Fill goes in before detailed routing, because fill
+placed after it can break spacing to wires.
+
+At the top, hold is not repaired on the global routes, which put the loader's
+clock about 70 ps later at FF than both the placement and the extracted
+layout. The ECO stage (``flow/mci_top/eco.tcl``) instead times the routed
+database from its own extraction, takes the fill out, repairs hold in both
+modes and then setup, refills and routes the changed nets.
+
+The final stage writes the database, DEF, netlists (with and without supply
+pins, taps and fill left out), the SPEF and the constraints as read, and
+reports timing at both corners from the SPEF read back. The GDS is streamed
+by KLayout with the platform's layer map, with the cells' drawn layouts merged
+in (``scripts/stream_gds.py``). The platform's SRAM has no drawn layout and
+stays a black box.
+
+Lane views
+----------
+
+The top uses the lane's LEF abstract and its Liberty at SS, TT and FF, all
+written from the routed lane and its SPEF. Each Liberty file is written in a
+session of its own with one corner loaded, from the constraints without
+``set_driving_cell`` (``MCI_VIEW_SDC``), since a driving cell on ``clk`` is
+counted into every arc of the view and a session with several corners gives
+every view the slow clock-to-output.
+
+Pin order files
+---------------
+
+``make pins`` writes ``pins/mci_lane.pins`` and ``pins/mci_top.pins`` from
+the routed DEFs (``scripts/pin_order.tcl``). Each lists the signal pins edge
+by edge, clockwise from the north-west corner, with layer and position.
 
 Scan
 ----
