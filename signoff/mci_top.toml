@@ -1,6 +1,9 @@
 include = "signoff/mci_top.limits.toml"
 design = "designs/mci_top.json"
 
+# The top's bench and netlist simulations carry six lanes' RTL, so every tool gets twice its time.
+patience = 2
+
 [files]
 synth = "build/flow/mci_top/synth/mci_top.v"
 def = "build/flow/mci_top/final/mci_top.def"
