@@ -6,3 +6,15 @@ top-1,2026-12-20,75f43e8,place,-604.1,-1491124.2,,,,
 top-2,2026-12-20,75f43e8,place,-330.9,-7873.1,,,,
 top-3,2026-12-20,8274c5e,place,30.8,0.0,-6.1,,,189942
 top-4,2026-12-20,167875d,place,13.8,0.0,-6.1,,,189942
+lane-4,2026-12-20,cf6958e,route,42.9,0.0,-35.5,92,1094,12878
+lane-5,2026-12-20,cf6958e,final,14.1,0.0,10.3,14,0,12954
+lane-6,2026-12-20,cf6958e,signoff,24.7,0.0,8.7,7,0,13198
+top-5,2026-12-20,cf6958e,global route,,,,35480,,
+top-7,2026-12-20,cf6958e,final,-151.1,-53281.6,5.0,2090,0,
+top-8,2026-12-20,a6421a6,final,-115.8,,5.3,3194,0,149246
+top-9,2026-12-20,a6421a6,final,-326.1,-181466.2,7.5,,0,
+top-10,2026-12-20,54eeed9,final,-87.1,-5071.4,6.0,1156,0,148631
+top-11,2026-12-20,a3691e2,eco,-65.7,-2143.9,6.3,1156,0,
+top-12,2026-12-20,a3691e2,eco,4.2,0.0,2.1,1156,0,148116
+lane-7,2026-12-20,e86eca8,signoff,29.4,0.0,9.4,7,0,13198
+lane-8,2026-12-20,a33a452,signoff pass,29.4,0.0,9.4,7,0,13198

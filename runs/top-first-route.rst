@@ -1,0 +1,138 @@
+Top: first route to GDS
+=======================
+
+Runs ``top-5`` to ``top-10`` in the run table took the six-lane top from
+placement to GDS with ``make top-final``, on the views of the routed lane.
+Timing is at SS for setup and over SS and FF for hold, from the SPEF read back.
+
+Shared nets along the channel
+-----------------------------
+
+``top-5`` stopped in global routing:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill, up to 145% near (233.7, 158.5) um
+   [ERROR GRT-0116] Global routing finished with congestion.
+   Total   10010756   1742759   17.41%   13 / 10 / 35480
+
+The overflow lay in the 10 um channel between the rows, on M2, M4 and M6. The
+read data (512 bits), ``ld_err`` and the vector words (64 bits) reach all six
+lanes on one net a bit, and the router joined the three south lanes' pins of
+each net along the channel, which holds about 470 horizontal tracks after the
+reserve. The requirements cap the channels at 12 um, so the nets had to leave
+the channel. The floorplan script now gives each column of lanes its own copy
+of every shared net from a buffer in the north band straight above the pins,
+and the south lane's branch drops over the north lane on M7. The step first
+ran after the first global placement and found only 2 shared nets, because
+timing-driven placement had already split the others with its own buffers, so
+it runs in the floorplan stage. One buffer a lane (3,468) gave WNS -151 ps,
+through chains of eleven buffers from the loader register; one a column
+(1,734, ``BUFx6f``) halved the loads on the loader's nets.
+
+Clock tree and hold
+-------------------
+
+The top's tree balances its registers against each lane's clock pin plus the
+view's insertion delay, about 270 ps at SS. Built from RVT buffers it reached
+the lanes in six levels and the top's registers in up to sixteen, 670 to 720
+ps at SS; from LVT buffers the registers lie within 543 to 575 ps and the lane
+pins at 270 to 280 ps, so the lanes' registers and the top's agree within the
+32 ps spread of the top's own.
+
+The remaining misses come from hold repair on global routes. With the global
+routes in view, the loader's registers clock about 70 ps later at FF than on
+the placement, while the lane pins do not move:
+
+.. code-block:: text
+
+   placement estimate:  u_loader.g_buffer[2].data[112]/CLK  376.81   pt_out[316] hold +30.08
+   global-route estimate: u_loader.g_buffer[2].data[112]/CLK 446.10  pt_out[316] hold -42.97
+
+Hold repair then padded the lanes' outputs and the ports, up to fourteen
+buffers a path (about 500 ps at SS), which setup cannot afford:
+
+.. code-block:: text
+
+   u_lane5/pte_out[20] -> output8522 -> hold21566 ... hold30431 -> pt_out[316]   -326.08
+
+The loader's clock nets run through the north band, which also holds the
+loader's 5,400 registers, the column buffers and every shared net, and its
+congestion slows them once routed. ``top-10`` makes the north band 40.5 um
+high instead of 30.24 um, which took WNS from -326 ps to -87 ps and the
+overflow from 3,194 to 1,156 tracks.
+
+ECO on the routed database
+--------------------------
+
+``top-11`` moved hold repair off the global routes into an ECO stage on the
+routed database, timed from its own extraction. Before the ECO the layout
+missed setup by 9.2 ps and hold by 21.5 ps at 101 ends. Padding every end
+below the 3 ps margin took 3,933 buffers and left -65.7 ps on the lanes'
+pass-through outputs. ``top-12`` pads only the ends that miss hold: 119
+buffers in the functional mode and 16 in the shift mode, then 178 for setup,
+and detailed routing closes with no violation.
+
+.. code-block:: text
+
+   [16:24:47] 6_eco_before: wns -9.2 ps, tns -15.4 ps    (worst hold -21.45 ps)
+   [16:26:49] 6_eco: wns 4.1 ps, tns 0.0 ps
+   [16:27:04] final: wns 4.2 ps, hold 2.1 ps, 0 antenna violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+   * - ``top-5``
+     - first route
+     - 
+     - 
+     - 
+     - 35,480, stopped
+   * - ``top-7``
+     - a buffer a lane for shared nets
+     - -151.1
+     - -53.3
+     - +5.0
+     - 2,090
+   * - ``top-8``
+     - a buffer a column, LVT tree
+     - -115.8
+     - 
+     - +5.3
+     - 3,194
+   * - ``top-9``
+     - 15% slew margin, 3 ps hold margin
+     - -326.1
+     - -181.5
+     - +7.5
+     - 
+   * - ``top-10``
+     - north band 40.5 um, scan_en repaired live
+     - -87.1
+     - -5.1
+     - +6.0
+     - 1,156
+   * - ``top-11``
+     - hold repaired on the routed database, every end to 3 ps
+     - -65.7
+     - -2.1
+     - +6.3
+     - 1,156
+   * - ``top-12``
+     - hold repaired only where missed
+     - +4.2
+     - 0
+     - +2.1
+     - 1,156
+
+The overflow is counted against the 25% reserve of global routing; every edge
+still has free tracks, and 1.1% of the die asks for more than detailed routing
+can fill, at worst 115% near (326, 183) um in the north row's drop region.
+Detailed routing ends with no violation. The top's own 16,000 cells and the six
+lanes give 148,116 um2 of cells and macros, 75% of the core.
