@@ -29,9 +29,9 @@ Running the bench
      - the scan shift check of a level's final netlist (see "Scan shift
        check"); give ``SCAN_NETLIST=build/flow/mci_lane/3_place.v`` to check
        an earlier netlist
-   * - ``tb/run_bench.sh +test=shortreset``
-     - the two-edge reset run, which is not in the sign-off list (see
-       "Results")
+   * - ``tests/cases/scale_rounding/prove.sh``
+     - the rounding proof of the vector scaling (see "Mutants and
+       coverage")
    * - ``signoff run signoff/mci_top.toml --only design,bench``
      - the sign-off bench check
    * - model self-test
@@ -167,9 +167,14 @@ Checks
      - from the sixth edge of the first reset on, ``out_valid``,
        ``vec_ready``, ``axi_arvalid`` and ``axi_rready`` are never unknown,
        whether ``rst_n`` is high or low
-   * - read port while ``rst_n`` is low
-     - ``axi_arvalid`` and ``axi_rready`` are low at every edge, and one
-       eighth of a cycle after ``rst_n`` falls
+   * - read port through a reset
+     - ``axi_arvalid`` and ``axi_rready`` are low at every edge from the fall
+       of ``rst_n`` to edge 5 after its rise, and one eighth of a cycle after
+       ``rst_n`` falls
+   * - beat take rate
+     - every beat is taken at the port within 4 cycles of the later of its
+       offer and the lanes' predicted take of the beat eight places ahead
+       (see below)
    * - ports held in reset
      - from edge 6 after ``rst_n`` falls to edge 5 after it rises,
        ``out_valid``, ``vec_ready``, ``axi_arvalid`` and ``axi_rready`` are
@@ -196,6 +201,17 @@ a port at an edge before the design's registers change, so it sees at edge 6
 what the design did at edge 5. When ``rst_n`` is low for fewer than five
 edges, the block still runs at the first edges after the rise, and the ports
 are held from edge 6 after the fall to edge 5 after the rise.
+
+The take-rate bound follows the landing rules of *Whimbrel-MCI
+specification*, section "Loads". The bench predicts when each lane takes each
+beat: in port order, one beat a cycle at most, two cycles apart for one lane,
+and no sooner than 10 cycles after the previous beat into the same landing
+entry (frame and line parity). The 10 cycles are the 8 cycles of a beat's
+write slots plus the landing register and the ``ld_ready`` register. The
+return buffer holds eight beats, so a beat must find room once the lane has
+taken the beat eight places ahead of it. Over the runs below, no beat was
+taken more than one cycle after its bound. A lane that writes its beats at
+half rate is late by 6 or more cycles within a few beats.
 
 Runs
 ----
@@ -279,9 +295,11 @@ The runs are given as ``+test=NAME``. The last column names the findings of
        disagreement at ``T_dis``, disagreement without a key edge
      - R5
    * - ``lanebunch``
-     - lane 0 alone, base moving by about a line per tile, bunches of 64
+     - each lane alone in turn (lane 0 with 4 by 2 tiles, the others with 2
+       by 2), base moving by about a line per tile, bunches of 64
      - four or more beats back to back, two reads of one frame and line
-       parity in a row, ``axi_rready`` falls
+       parity in a row, ``axi_rready`` falls, beats held back by the take
+       rate of every lane
      - S1, S3
    * - ``stream``
      - ``STEER`` with a rotated map before any tile, 40 words of unused kinds
@@ -291,11 +309,21 @@ The runs are given as ``+test=NAME``. The last column names the findings of
      -
    * - ``shortreset``
      - ``rst_n`` low for two edges, the shortest reset that *Whimbrel-MCI
-       interface* allows, in mid-traffic with reads outstanding; new traffic
-       from edge 6
-     - vector words taken at edges 1 to 5. Not in the sign-off list while
-       it fails (see "Results")
+       interface* allows, in mid-traffic with reads outstanding, after
+       ``axi_arready`` has been held low until a read waited four cycles;
+       new traffic from edge 6
+     - vector words taken at edges 1 to 5, a read waiting when ``rst_n``
+       falls
      - R8
+   * - ``bounds``
+     - every lane, two frames of 2 by 3 tiles, phases from 0, 1, 2, 3, 16,
+       31, 48, 58, 60, 61, 62 and 63 spread over the lanes, base 40 quarter
+       lines with up to 120 more or less at each tile, primary vertical
+       offsets at 28 or beyond (up in the top row of blocks and down in the
+       bottom row, four times in five), thresholds at their reset values
+     - vertical offsets clamped to the bound, fetches of the first and last
+       line of a tile's range
+     -
 
 Model self-test
 ---------------
@@ -409,10 +437,10 @@ shows that the word check catches a one-step rounding error.
 Results
 -------
 
-Measured with six lanes at commit ``655c741``, seed 1, in Verilator 5.046,
+Measured with six lanes at commit ``4e13cee``, seed 1, in Verilator 5.046,
 by the sign-off bench check (``signoff run signoff/mci_top.toml --only
-design,bench,mutants,coverage``). The ten runs take 5.2 s together, and the
-build about 25 s. Every run passes.
+design,bench,mutants,coverage -j 3``). The twelve runs take 9.1 s together
+there (5.7 s with ``tb/run_bench.sh``), and every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -424,61 +452,73 @@ build about 25 s. Every run passes.
      - Words checked
      - Result
    * - ``workload``
-     - 17,408
-     - 0.8 s
+     - 17,460
+     - 1.1 s
      - 24,576
      - cycles_per_pair 4.000 on every link
    * - ``backpressure``
-     - 21,808
-     - 1.1 s
+     - 19,782
+     - 1.4 s
      - 18,432
-     - the stream stopped 6,901 cycles after the hold
+     - the stream stopped 5,649 cycles after the hold
    * - ``reset``
-     - 11,445
-     - 0.5 s
-     - 11,701
+     - 11,533
+     - 0.7 s
+     - 11,867
      - 5 vector words and 6 output words transferred at edges 1 to 5 of
        the first reset, 7 output words at those of the second; first vector
        word at edge 6 after each rise, first beat taken in the cycle after
        its read
+   * - ``shortreset``
+     - 7,051
+     - 0.4 s
+     - 7,828
+     - a read waiting for 38 cycles at the fall, 5 vector words and 6
+       output words transferred at edges 1 to 5
    * - ``config``
-     - 20,060
-     - 0.7 s
+     - 20,172
+     - 1.1 s
      - 21,504
      - every lane took every link
    * - ``errors``
-     - 7,640
-     - 0.4 s
+     - 7,344
+     - 0.5 s
      - 6,144
-     - 2,008 words with ``ERR``
+     - 2,044 words with ``ERR``
    * - ``edges``
-     - 9,072
-     - 0.3 s
+     - 9,100
+     - 0.4 s
      - 9,984
      - clamps at all four edges
    * - ``jump``
      - 22,064
-     - 0.7 s
+     - 1.0 s
      - 5,120
      - longest gap 328 cycles against a bound of 1,125
    * - ``occlusion``
-     - 7,524
-     - 0.3 s
+     - 7,332
+     - 0.4 s
      - 6,144
-     - 628 pairs at the key tie
+     - 622 pairs at the key tie
    * - ``lanebunch``
-     - 9,072
-     - 0.2 s
-     - 2,048
-     - 14 beats back to back
+     - 33,780
+     - 1.2 s
+     - 7,168
+     - 14 beats back to back, beats held back by every lane's take rate
    * - ``stream``
-     - 6,864
-     - 0.2 s
+     - 6,672
+     - 0.4 s
      - 6,144
      - 128 reads outstanding
+   * - ``bounds``
+     - 15,336
+     - 0.8 s
+     - 18,432
+     - 305 offsets clamped, 6,236 positions clamped at the top and 8,072
+       at the bottom
 
-The same ten runs pass in the four-state simulator
-(``tools/bench_fourstate.sh``).
+The four-state simulator (``tools/bench_fourstate.sh``) passed the ten runs
+of commit ``655c741``. It was not run on this bench.
 
 Before these checks were aligned with *Whimbrel-MCI interface*, section
 "Reset", a copy of the RTL with one more register stage in the reset tree
@@ -491,43 +531,53 @@ build folder only.
 Two-edge reset
 ~~~~~~~~~~~~~~
 
-The ``shortreset`` run fails, and it is therefore left out of the sign-off
-list until the RTL or the interface changes. ``rst_n`` is low for two edges,
-which the interface allows. The block is then reset from edge 5 after the
-fall, which is edge 3 after the rise, so at edges 3 and 4 after the fall the
-loader still runs while ``rst_n`` is high, and the fabric accepts its reads.
-At seed 1 one read was outstanding when the block's state was cleared
-(cycle 1,634). Its beat came back after the reset and was taken as the
-answer to the first new read, so the first beat arrived at cycle 1,744 and
-not in the cycle after the read, and every later beat was shifted by one.
-The first wrong word was on link 0 at cycle 2,083 (lane 0, tile (0, 0),
-pair-column 0, line 0, Y0 964 where the model gives 736). This contradicts
-the interface's statement that no read is outstanding after a reset. Either
-``rst_n`` must stay low for at least five edges, or the read port must stay
-idle until the block has taken its reset.
+At commit ``655c741`` the ``shortreset`` run failed. ``rst_n`` was low for
+two edges, and the block took its reset at edge 5 after the fall, which is
+edge 3 after the rise, so the loader still ran at edges 3 and 4 and the
+fabric accepted a read. Its beat came back after the reset and answered the
+first new read, and the first wrong word followed on link 0 (lane 0, tile
+(0, 0), Y0 964 where the model gives 736). Since commit ``f7ac366`` the read
+port stays low until the reset has passed the tree, and the run passes and is
+in the sign-off list.
+
+The mutant draw of ``f7ac366`` then showed that no check looked at the port
+between the rise and edge 5 after it. With the synchronizer's output left out
+of the port gate, ``axi_arvalid`` and ``axi_rready`` rose at edge 1 after the
+rise. The read port check now covers every edge up to edge 5 after the rise,
+and ``shortreset`` holds ``axi_arready`` low before the reset so that a read
+waits when ``rst_n`` falls. With that mutant the run fails at edge 1 after
+the rise (cycle 1,712).
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant and coverage checks at commit ``655c741``:
+Sign-off's checks at commit ``4e13cee``. The RTL has not changed since
+``f7ac366``, so the top's draw is the one that the survivors below refer to.
+The lane's design is tested where it stands, in ``dut.u_lane0``, and has a
+draw of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Top
+     - Lane
      - Bar
    * - line coverage
-     - 99.6% (981 of 985)
+     - 99.6% (985 of 989)
+     - 99.5% (773 of 777)
      - 90%
    * - branch coverage
      - 99.2% (354 of 357)
+     - 98.9% (279 of 282)
      - 90%
    * - mutants over all modules
+     - 27 of 30 caught
      - 26 of 30 caught, 1 more proved equivalent
      - 26
    * - mutants in control logic
      - 19 of 20 caught
+     - 16 of 20 caught
      - 14
 
 The code not reached is the ``default`` arm of the lane control's word
@@ -535,13 +585,28 @@ decode, since the distributor drops words of unused kinds before any lane,
 the window manager's wait at a full checkpoint queue (four checkpoints
 pending), and its clamp of a negative last reader. No exclusion is used.
 
-At commit ``a3d9716`` the draw was different and left a steering owner bit
-as a survivor (lane 2 on link 1 forced off while the block runs). The
-``config`` run now rotates the map through every shift and requires that
-every lane has driven every link, and a copy of the RTL with that bit
-forced off hangs in ``config``.
+Three survivors of the top's draw at ``f7ac366`` are now caught. Each new
+check was seen to fail on its mutant before the runs were recorded:
 
-The survivors at ``655c741`` are these:
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Caught by
+   * - synchronizer output stuck at 1 in the port gate (``reset_clear``)
+     - the read port check in ``shortreset``, at edge 1 after the rise
+   * - one write slot of lane 1's frame store A taken away (``>= 2'd2``
+       becomes ``>= 2'd3``)
+     - the beat take-rate bound, in ``lanebunch`` when lane 1 runs alone
+       (9 cycles late) and in ``workload``
+   * - bit 6 of ``scaled_y[1]`` inverted in the window manager (lane 1),
+       which moves frame B's line range by a quarter line
+     - ``bounds``: at tile (0, 1) of lane 1's second frame the last line of
+       the range was not loaded, and line 31 of pair-column 0 read a stale
+       word. Five seeds of six catch it.
+
+These survive at ``4e13cee``:
 
 .. list-table::
    :header-rows: 1
@@ -553,34 +618,50 @@ The survivors at ``655c741`` are these:
        (lane 4, vector scaling)
      - Equivalent. Both positions add the product to a value whose low four
        bits are 8, then shift right by four, so product bits 2 to 0 never
-       reach the result. A SAT proof of the two position expressions with
-       and without these bits (Yosys ``sat -prove``) passes, and fails when
-       bit 3 is cut too.
-   * - one write slot of lane 1's frame store A taken away (``>= 2'd2``
-       becomes ``>= 2'd3``)
-     - The beats are still written, one word pair per four cycles instead of
-       two, so the data stay right. At the required load rate (50 beats per
-       512 cycles) the slower store still keeps up, and no run checks the
-       rate at which one lane takes beats.
-   * - bit 6 of ``scaled_y[1]`` inverted in the window manager (lane 1)
-     - It moves frame B's computed line range by a quarter line. Not yet
-       analysed to a failing input.
+       reach the result. ``tests/cases/scale_rounding/prove.sh`` proves this
+       by SAT in Yosys and shows that the proof fails with bit 3 cut too.
    * - bit 1 of the window's ``slot_valid`` set at any slot take (lane 3,
        frame B)
      - ``slot_valid`` matters only until the first tile after a reset, and
        that tile is always tile (0, 0), which marks every slot stale. Only a
        stream that starts inside a frame after a reset would show it, which
        the interface does not allow.
+   * - bit 7 of the distributor's spare word stuck at 0
+     - The spare register holds a word only when the head is full as the
+       word arrives, and bit 7 matters only in ``THRESH``, ``BASE_A``,
+       ``BASE_B`` and ``GEOMETRY`` words. ``config`` caught it at
+       ``655c741`` by chance. The per-tile draw of the base swing added for
+       ``bounds`` moved the random sequence of every run, and no run aims
+       at it yet.
    * - the configuration enable of ``config_height`` stuck at 1 (lane 3,
        control)
-     - The head register then rewrites the height from the word it holds.
-       While words flow, a configuration word is taken in the cycle it
-       reaches the head, so nothing changes. After a reset the head still
-       holds the last word before it, and a ``GEOMETRY`` word there would
-       set the height. But a frame after a reset without its own
-       ``GEOMETRY`` word has a stride of 0, so every line reads the same
-       beat and the height cannot change a word.
+     - The lane packs each word into its queue with a configuration index
+       only for configuration words: a tile header carries 0 in the index's
+       top bit and a block word carries zeros. So only a ``GEOMETRY`` word
+       can select the height, whatever bits 57:54 of other words hold. While
+       words flow, ``GEOMETRY`` is taken in the cycle it reaches the head,
+       and the mutant only writes the same height again. After a reset the
+       head still holds the last word before it, and if that is a
+       ``GEOMETRY`` word the next frame takes its height instead of 1. A
+       frame after a reset without its own ``GEOMETRY`` word has a stride of
+       0, so all its lines are one beat and every output word is the same.
+       Only the number of reads changes (lines below line 15), and the bench
+       does not count reads.
 
+The lane's draw at ``4e13cee`` leaves eight survivors, all in the window
+manager and the lane control of ``dut.u_lane0``. They have not been analysed
+to a failing input yet:
+
+* bit 12 of ``raw_last`` inverted where it gives ``group_last``;
+* the constant of ``last_reader_raw < 0`` changed (frame B), which touches
+  the clamp that no run reaches;
+* bit 0 of the checkpoint sequence stuck at 0 where ``ready_seq`` takes it
+  (frame A);
+* ``building`` set by reset;
+* the constant of the ``mark_pop`` comparison changed (frame B);
+* the valid term of the occlusion's primary load stuck at 1;
+* the ``state == CHECK`` enable of ``below_end`` inverted (frame A);
+* ``take_config`` inverted where it clears ``config_moved``.
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -632,17 +713,17 @@ Not checked
 * The bench holds ``scan_en`` at 0. Scan shift is checked only on netlists,
   and capture is not simulated.
 * ``axi_rready`` is not checked against the return buffer's fill, which the
-  ports do not show; the bench only checks that it falls in the runs that
+  ports do not show. The take-rate bound only limits how late a beat is
+  taken, and the bench checks that ``axi_rready`` falls in the runs that
   should fill the buffer and that no beat is lost.
-* The rate at which one lane takes beats is not checked, so a frame store
-  that writes at half its specified rate passes while the load rate stays
-  below it.
+* The number of reads is not checked. A lane that loads lines it does not
+  need passes, as long as they lie in the frame. In a frame with a stride of
+  0 every line is the same beat, so even lines below the frame go unseen
+  (see the surviving height enable in "Mutants and coverage").
 * The stall rule of the window is checked only through its bound on the
   output gap. The bench does not check that a tile which fits the window
   causes no stall, except through the throughput figure of ``workload``.
 * Two lanes steered to one link, and ``STEER`` words where a moved lane is
   mid-frame, are not run, because the interface leaves their outcome open.
-* A reset shorter than five edges is not in the sign-off list (see
-  "Two-edge reset").
 * The bench follows ``LANES`` of ``mci_pkg``. Its results above are for six
   lanes. The eight-lane build is not run.
