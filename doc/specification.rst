@@ -232,10 +232,12 @@ each line parity, so the lane buffers up to four beats, and the beats are
 written in slots 2 and 3. A beat fills four words in each of the two banks of
 its line's parity, one word per bank in each write slot. Beats of opposite
 parity or of different frames are therefore written together, one every four
-cycles, and two of the same frame and parity take eight. The lane requests
-lines of each frame in alternating parity where it can. ``ld_ready`` is high
-while the entry that the next beat needs is free, and low for one cycle after
-each beat.
+cycles, and two of the same frame and parity take eight. With the landing
+register and ``ld_ready`` itself, a lane takes at most one beat every two
+cycles, and the next beat for the same landing entry at least ten cycles after
+the previous one. The lane requests lines of each frame in alternating parity
+where it can. ``ld_ready`` is high while the entry that the next beat needs is
+free, and low for one cycle after each beat.
 
 Output
 ~~~~~~
