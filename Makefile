@@ -319,3 +319,21 @@ lane-scan:
 
 top-scan:
 	$(SCAN_RUN) mci_top
+
+# Continuous integration: unit benches, the function checks of both levels, the lane to GDS with its
+# floorplan, equivalence and early checks, the top's early check and the four-state reset check. Each
+# sign-off run has a folder of its own, since a run empties its folder first.
+CI := build/ci
+.PHONY: ci
+ci:
+	@echo "ci: unit benches"
+	tb/unit/run.sh
+	@echo "ci: function checks of the top"
+	$(SIGNOFF) run signoff/mci_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/mci_top
+	@echo "ci: function checks of the lane"
+	$(SIGNOFF) run signoff/mci_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/mci_lane
+	@echo "ci: lane layout, floorplan check, equivalence and early sign-off"
+	$(MAKE) --no-print-directory lane-place lane-check lane-check-case lane-eqcheck lane-early
+	@echo "ci: top early sign-off and four-state reset"
+	$(MAKE) --no-print-directory top-early xcheck
+	@echo "ci: PASS"
