@@ -25,6 +25,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the floorplan and placement scripts"
 
+# Every read is one 64-byte beat aligned to 64 bytes.
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "the low six address bits of an aligned 64-byte read are zero"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage1"]
+reason = "the asynchronous reset enters the two-stage synchronizer of the reset tree"
+
+# The functional mode bounds the scan data ports by the shift period, which makes them asynchronous there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan data moves only in the shift mode; with scan_en at 0 no register takes it"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mci_top_func.sdc"]

@@ -12,15 +12,20 @@ write_spef $results/5_route.spef
 read_spef $results/5_route.spef
 report_stage 6_eco_before
 
+# Keep more in hand than the earlier stages, since sign-off's extraction read 4 ps worse setup and 2 ps
+# worse hold than the flow's on the first routed top.
+set eco_setup_margin 10
+set eco_hold_margin 6
+
 # Take the fill out, so the repairs find room. Repair only the ends that miss hold, in both modes, since
 # padding every end that meets hold narrowly took 3,900 buffers and 60 ps of setup on the lanes' outputs.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold_eco_options]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SHIFT_SDC)
-repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold_eco_options]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SDC)
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
