@@ -22,3 +22,6 @@ PNR_LOG_CHECK = tools/hooks/check_pnr_log.sh
 # four-state reset check of the top, and scan shift through a level's netlist
 XCHECK_RUN = tools/xcheck_reset.sh
 SCAN_RUN = tools/scan_shift.sh
+
+# flat timing of the assembled top, on four threads
+STA_RUN = laypnr -threads 4 -no_splash -exit -log $(2) $(1)
