@@ -304,7 +304,7 @@ signoff: lane-final top-final
 	@status=0; \
 	$(SIGNOFF) run signoff/mci_lane.toml --record || status=1; \
 	$(SIGNOFF) run signoff/mci_top.toml --record || status=1; \
-	$(MAKE) --no-print-directory xcheck lane-scan top-scan || status=1; \
+	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing || status=1; \
 	exit $$status
 
 FORCE:
@@ -337,3 +337,37 @@ ci:
 	@echo "ci: top early sign-off and four-state reset"
 	$(MAKE) --no-print-directory top-early xcheck
 	@echo "ci: PASS"
+
+# Own checks of what sign-off leaves out: flat timing across both levels. They read the final layouts and
+# build nothing, so run them after make lane-final top-final.
+CHECKS := build/checks
+.PHONY: flat-timing checks-cases
+
+# one mode at one corner: MODE CORNER LIBS [LANE_NETLIST [FOLDER]]
+flat_folder = $(or $(5),$(CHECKS)/flat)
+flat_session = rm -f $(flat_folder)/$(1)_$(2).txt; echo "flat timing: $(1) mode at $(2)"; \
+    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_MACRO_LEFS="$(MACRO_LEFS)" \
+    FLAT_TOP_NETLIST=$(TOP)/final/mci_top.v FLAT_LANE_NETLIST=$(or $(4),$(LANE)/final/mci_lane.v) \
+    FLAT_TOP_SPEF=$(TOP)/final/mci_top.spef FLAT_LANE_SPEF=$(LANE)/final/mci_lane.spef \
+    FLAT_SDC=constraints/mci_top_$(1).sdc FLAT_REPORTS=$(flat_folder) \
+    $(call STA_RUN,scripts/flat_timing.tcl,$(flat_folder)/$(1)_$(2).log) > /dev/null 2>&1; \
+    result=$$?; cat $(flat_folder)/$(1)_$(2).txt 2>/dev/null || tail -3 $(flat_folder)/$(1)_$(2).log; test $$result -eq 0
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@status=0; \
+	$(call flat_session,func,ss,$(SLOW_LIBS)) || status=1; \
+	$(call flat_session,func,ff,$(FAST_LIBS)) || status=1; \
+	$(call flat_session,shift,ss,$(SLOW_LIBS)) || status=1; \
+	$(call flat_session,shift,ff,$(FAST_LIBS)) || status=1; \
+	grep -h "^FLAT TIMING" $(CHECKS)/flat/func_ss.txt $(CHECKS)/flat/func_ff.txt $(CHECKS)/flat/shift_ss.txt \
+	    $(CHECKS)/flat/shift_ff.txt; \
+	exit $$status
+
+# Each check must reject a bad input: a lane left as an empty box.
+checks-cases:
+	@mkdir -p $(CHECKS)/cases
+	@if $(call flat_session,func,ss,$(SLOW_LIBS),tests/cases/flat_timing/box_lane.v,$(CHECKS)/cases); then \
+	    echo "FAIL: flat timing passed a lane without cells"; exit 1; fi
+	@grep -q "^FAIL: u_lane0 holds no cell" $(CHECKS)/cases/func_ss.txt || (echo "FAIL: flat timing failed for another reason"; exit 1)
+	@echo "pass: flat timing rejected the empty lane"
