@@ -304,7 +304,7 @@ signoff: lane-final top-final
 	@status=0; \
 	$(SIGNOFF) run signoff/mci_lane.toml --record || status=1; \
 	$(SIGNOFF) run signoff/mci_top.toml --record || status=1; \
-	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing || status=1; \
+	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing vt-share || status=1; \
 	exit $$status
 
 FORCE:
@@ -338,10 +338,11 @@ ci:
 	$(MAKE) --no-print-directory top-early xcheck
 	@echo "ci: PASS"
 
-# Own checks of what sign-off leaves out: flat timing across both levels. They read the final layouts and
-# build nothing, so run them after make lane-final top-final.
+# Own checks of what sign-off leaves out: flat timing across both levels and the SLVT share. They read the
+# final layouts and build nothing, so run them after make lane-final top-final.
 CHECKS := build/checks
-.PHONY: flat-timing checks-cases
+SLVT_LIMIT := 0.28
+.PHONY: flat-timing vt-share checks-cases
 
 # one mode at one corner: MODE CORNER LIBS [LANE_NETLIST [FOLDER]]
 flat_folder = $(or $(5),$(CHECKS)/flat)
@@ -364,10 +365,18 @@ flat-timing:
 	    $(CHECKS)/flat/shift_ff.txt; \
 	exit $$status
 
-# Each check must reject a bad input: a lane left as an empty box.
+vt-share:
+	@tclsh scripts/vt_share.tcl $(SLVT_LIMIT) $(LANE)/final/mci_lane.def $(TOP)/final/mci_top.def
+
+# Each check must reject a bad input: a lane left as an empty box, and a lane of SLVT cells alone.
 checks-cases:
 	@mkdir -p $(CHECKS)/cases
 	@if $(call flat_session,func,ss,$(SLOW_LIBS),tests/cases/flat_timing/box_lane.v,$(CHECKS)/cases); then \
 	    echo "FAIL: flat timing passed a lane without cells"; exit 1; fi
 	@grep -q "^FAIL: u_lane0 holds no cell" $(CHECKS)/cases/func_ss.txt || (echo "FAIL: flat timing failed for another reason"; exit 1)
 	@echo "pass: flat timing rejected the empty lane"
+	@sed -f tests/cases/vt_share/all_slvt.sed $(LANE)/final/mci_lane.def > $(CHECKS)/cases/all_slvt.def
+	@if tclsh scripts/vt_share.tcl $(SLVT_LIMIT) $(CHECKS)/cases/all_slvt.def $(TOP)/final/mci_top.def > $(CHECKS)/cases/all_slvt.log; then \
+	    echo "FAIL: the SLVT share passed a lane of SLVT cells"; exit 1; fi
+	@grep "^FAIL: mci_lane" $(CHECKS)/cases/all_slvt.log || (echo "FAIL: the SLVT share failed for another reason"; exit 1)
+	@echo "pass: the SLVT share rejected the lane of SLVT cells"
