@@ -304,7 +304,7 @@ signoff: lane-final top-final
 	@status=0; \
 	$(SIGNOFF) run signoff/mci_lane.toml --record || status=1; \
 	$(SIGNOFF) run signoff/mci_top.toml --record || status=1; \
-	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing vt-share || status=1; \
+	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing vt-share targets || status=1; \
 	exit $$status
 
 FORCE:
@@ -338,11 +338,12 @@ ci:
 	$(MAKE) --no-print-directory top-early xcheck
 	@echo "ci: PASS"
 
-# Own checks of what sign-off leaves out: flat timing across both levels and the SLVT share. They read the
-# final layouts and build nothing, so run them after make lane-final top-final.
+# Own checks of what sign-off leaves out: flat timing across both levels, the SLVT share and the layout
+# targets. They read the final layouts and the sign-off reports and build nothing, so run them after
+# make lane-final top-final, and after make signoff for the IR drop shares.
 CHECKS := build/checks
 SLVT_LIMIT := 0.28
-.PHONY: flat-timing vt-share checks-cases
+.PHONY: flat-timing vt-share targets checks-cases
 
 # one mode at one corner: MODE CORNER LIBS [LANE_NETLIST [FOLDER]]
 flat_folder = $(or $(5),$(CHECKS)/flat)
@@ -368,7 +369,12 @@ flat-timing:
 vt-share:
 	@tclsh scripts/vt_share.tcl $(SLVT_LIMIT) $(LANE)/final/mci_lane.def $(TOP)/final/mci_top.def
 
-# Each check must reject a bad input: a lane left as an empty box, and a lane of SLVT cells alone.
+targets:
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" LANE_DIR=$(LANE) TOP_DIR=$(TOP) \
+	    LANE_LEF=$(LANE)/views/mci_lane.lef SIGNOFF_DIR=build/signoff OUT=$(CHECKS)/targets scripts/check_targets.sh
+
+# Each check must reject a bad input: a lane left as an empty box, a lane of SLVT cells alone, and a top
+# signal wire lifted onto M8.
 checks-cases:
 	@mkdir -p $(CHECKS)/cases
 	@if $(call flat_session,func,ss,$(SLOW_LIBS),tests/cases/flat_timing/box_lane.v,$(CHECKS)/cases); then \
@@ -380,3 +386,9 @@ checks-cases:
 	    echo "FAIL: the SLVT share passed a lane of SLVT cells"; exit 1; fi
 	@grep "^FAIL: mci_lane" $(CHECKS)/cases/all_slvt.log || (echo "FAIL: the SLVT share failed for another reason"; exit 1)
 	@echo "pass: the SLVT share rejected the lane of SLVT cells"
+	@sed -f tests/cases/check_targets/signal_on_m8.sed $(TOP)/final/mci_top.def > $(CHECKS)/cases/signal_on_m8.def
+	@if BLOCK=mci_top PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow TARGET_MACRO_LEFS="$(MACRO_LEFS) $(LANE)/views/mci_lane.lef" \
+	    TARGET_DEF=$(CHECKS)/cases/signal_on_m8.def openroad -no_splash -exit scripts/check_targets.tcl \
+	    > $(CHECKS)/cases/signal_on_m8.log 2>&1; then echo "FAIL: the targets passed a signal on M8"; exit 1; fi
+	@grep "^FAIL: signal routes" $(CHECKS)/cases/signal_on_m8.log || (echo "FAIL: the targets failed for another reason"; exit 1)
+	@echo "pass: the targets rejected the signal on M8"
