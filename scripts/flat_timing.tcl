@@ -165,13 +165,14 @@ foreach {name size selection} $paths {
     }
     set row [list $name $size]
     foreach side {max min} {
+        # One path comes back for each path group, so the worst is the least of them.
         set ends [sta::find_timing_paths -path_delay $side {*}$selection -group_path_count 1 -endpoint_path_count 1]
         if {[llength $ends] == 0} {
             lappend failures "$name has no $side path"
             lappend row - 0
             continue
         }
-        set worst [sta::time_sta_ui [[lindex $ends 0] slack]]
+        set worst [tcl::mathfunc::min {*}[lmap end $ends { sta::time_sta_ui [$end slack] }]]
         set violators [sta::find_timing_paths -path_delay $side {*}$selection -group_path_count 100000 \
             -endpoint_path_count 1 -slack_max 0]
         lappend row [format %.1f $worst] [llength $violators]
