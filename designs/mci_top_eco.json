@@ -1,0 +1,83 @@
+{
+  "top": "mci_top",
+  "files": [
+    "build/eco/src/rtl/mci_pkg.sv",
+    "build/eco/src/rtl/mci_sram.sv",
+    "build/eco/src/rtl/mci_clock_gate.sv",
+    "build/eco/src/rtl/mci_sync.sv",
+    "build/eco/src/rtl/mci_lane_ctrl.sv",
+    "build/eco/src/rtl/mci_window_mgr.sv",
+    "build/eco/src/rtl/mci_frame_store.sv",
+    "build/eco/src/rtl/mci_vec_scale.sv",
+    "build/eco/src/rtl/mci_bilinear.sv",
+    "build/eco/src/rtl/mci_occlusion.sv",
+    "build/eco/src/rtl/mci_blend.sv",
+    "build/eco/src/rtl/mci_out_fifo.sv",
+    "build/eco/src/rtl/mci_ptfeed.sv",
+    "build/eco/src/rtl/mci_lane.sv",
+    "build/eco/src/rtl/mci_reset_sync.sv",
+    "build/eco/src/rtl/mci_tile_loader.sv",
+    "build/eco/src/rtl/mci_vec_dist.sv",
+    "build/eco/src/rtl/mci_out_steer.sv",
+    "build/eco/src/rtl/mci_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.84175,
+      "target_ns": 0.84175
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mci_tb",
+    "files": [
+      "build/eco/src/tb/mci_model_pkg.sv",
+      "build/eco/src/tb/mci_tb_pkg.sv",
+      "build/eco/src/tb/mci_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=shortreset",
+      "+test=config",
+      "+test=errors",
+      "+test=edges",
+      "+test=jump",
+      "+test=occlusion",
+      "+test=lanebunch",
+      "+test=stream",
+      "+test=bounds"
+    ]
+  },
+  "spec": "doc/eco.rst",
+  "model": "build/eco/src/tb/mci_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "mci_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mci_top/setup.tcl",
+    "sdc": [
+      "constraints/mci_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pair",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
