@@ -154,3 +154,19 @@
      endtask
  
      task automatic run_lanebunch();
+--- a/tb/unit/mci_occlusion_tb.sv
++++ b/tb/unit/mci_occlusion_tb.sv
+@@ -85,10 +85,11 @@
+             result.sel_b  = background_b;
+             result.weight = 7'd0;
+         end else if (uncovered) begin
++            // The primary's frame B goes to the blend's frame A input, weighted by its key level.
+             uncovered_count++;
+-            result.sel_a  = background_a;
++            result.sel_a  = primary_b;
+             result.sel_b  = background_b;
+-            result.weight = 7'd64;
++            result.weight = 7'(64 - 4 * (key_b >> 7));
+         end else begin
+             normal_count++;
+             result.sel_a  = primary_a;
