@@ -219,9 +219,10 @@ in the west and east margins. ``scan_en`` and ``scan_in`` are on the west edge
 and ``scan_out`` on the east edge, between the rows.
 
 The top's grid has M1 and M2 rails and M5 straps in its own rows, and M8 and
-M9 straps 1.6 um wide at a 21.6 um pitch over the whole die. The M9 straps are
-the supply pins. Stacked vias join the M9 straps to each lane's M6 straps
-through M7 and M8. Signals route on M2 to M7.
+M9 straps 1.6 um wide at a 10.8 um pitch over the whole die, since at 21.6 um
+the lanes' M6 straps met the M9 straps too seldom and the top dropped 2.7%.
+The M9 straps are the supply pins. Stacked vias join the M9 straps to each
+lane's M6 straps through M7 and M8. Signals route on M2 to M7.
 
 Read-data fan-out
 -----------------
@@ -229,7 +230,7 @@ Read-data fan-out
 The read data (``ld_data``, ``ld_err``) and the vector words (``vin_data``)
 reach every lane on one net a bit, and ``scan_en`` reaches every lane too.
 Before placement, the floorplan script gives each column of lanes its own
-copy of every such net, from a buffer (``BUFx6f``) in the north band straight
+copy of every such net, from a buffer (``BUFx12f``) in the north band straight
 above the column's pins. The north lane's pin is then a short drop and the
 south lane's branch runs down over the north lane on M7, so no shared net
 runs along the 10 um channel between the rows, whose horizontal tracks cannot

@@ -18,3 +18,7 @@ top-11,2026-12-20,a3691e2,eco,-65.7,-2143.9,6.3,1156,0,
 top-12,2026-12-20,a3691e2,eco,4.2,0.0,2.1,1156,0,148116
 lane-7,2026-12-20,e86eca8,signoff,29.4,0.0,9.4,7,0,13198
 lane-8,2026-12-20,a33a452,signoff pass,29.4,0.0,9.4,7,0,13198
+top-13,2026-12-20,93c06e4,eco,2.6,0.0,6.1,1156,0,
+flat-1,2026-12-20,93c06e4,flat func,-47.4,-47.4,-27.3,,,
+flat-2,2026-12-20,93c06e4,flat shift,6256.9,0.0,-27.3,,,
+top-13s,2026-12-20,93c06e4,signoff,-29.0,-133.8,,1156,,

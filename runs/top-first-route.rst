@@ -1,8 +1,9 @@
 Top: first route to GDS
 =======================
 
-Runs ``top-5`` to ``top-10`` in the run table took the six-lane top from
-placement to GDS with ``make top-final``, on the views of the routed lane.
+Runs ``top-5`` to ``top-14`` in the run table took the six-lane top from
+placement to GDS with ``make top-final``, on the views of the routed lane,
+and through its first sign-off runs.
 Timing is at SS for setup and over SS and FF for hold, from the SPEF read back.
 
 Shared nets along the channel
@@ -130,9 +131,62 @@ and detailed routing closes with no violation.
      - 0
      - +2.1
      - 1,156
+   * - ``top-13``
+     - ECO with 10 ps setup and 6 ps hold in hand
+     - +2.6
+     - 0
+     - +6.1
+     - 1,156
+
+Sign-off
+--------
+
+The first sign-off run of ``top-12`` (stopped after the timing checks, to
+start the next one sooner) passed bench, equivalence with the RTL, gate
+simulation, electrical, grid and macros, and showed these misses:
+
+.. code-block:: text
+
+   FAIL  structure    constant_output: 6 constant outputs ... axi_araddr[0] ... axi_araddr[4] and 1 more
+   FAIL  crossings    25 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.u_sync.stage1 (clk),
+                      scan_in[23] (asynchronous) to u_lane5.scan_in[3] (clk)
+   FAIL  slack        setup/func/SS: -0.003663 ns, u_loader.ld_data[271]$_DFF_P_/QN to u_lane5/ld_data[271]
+                      hold/func/FF: -0.001467 ns, u_loader.g_buffer[5].data[469]$_DFF_P_/QN to u_loader.age[0]$_DFFE_PP_/SI
+
+The read address's low six bits are zero by design and stand under
+``[[allow]]``. The reset enters the reset tree's synchronizer, and the scan
+data ports are asynchronous in the functional mode only because their bound
+there is the shift period; both stand under ``[[crossing]]``. Sign-off read
+setup 7.9 ps and hold 3.6 ps worse than the flow's own extraction, so the ECO
+(``top-13``) keeps 10 ps of setup and 6 ps of hold in hand. It met hold with
+6.1 ps, but setup only with 2.6 ps, on ``pt_in[474]`` into lane 3, where the
+top has 25 ps between its port budget and the lane's.
+
+The whole sign-off run of ``top-13`` (commit 93c06e4) passed structure,
+crossings, equivalence, bench, gate simulation, mutants, coverage, electrical,
+grid, macros, power, routing, clocks, constraints and LVS, and missed two
+checks:
+
+.. code-block:: text
+
+   FAIL  slack  setup/func/SS: -0.029045 ns (at least 0), u_loader.ld_data[498]$_DFF_P_/QN to u_lane5/ld_data[498];
+                14 of 18247 endpoints miss, by 0.1338 ns in all
+   FAIL  ir     drop/VDD: 2.6634 % (at most 2), 18.6 mV at u_lane1 (300.564, 225.116)
+                drop/VSS: 2.7044 % (at most 2), 18.9 mV at u_lane2 (490.932, 224.732)
+
+The setup miss sits on the column buffer of a shared net: the ``BUFx6f``
+drives 41 fF down the M7 drop over the north lane, and the south lane's pin
+sees a 206 ps slew and 65 ps of wire, where the flow's own extraction had
++10.4 ps. The drop peaks over the lanes, whose M6 straps, the lanes' supply
+pins, meet the top's vertical M9 straps only every 21.6 um; the lane alone,
+fed along its whole straps, drops 0.38%. ``top-14`` makes the column buffers
+``BUFx12f`` and halves the M8 and M9 strap pitch to 10.8 um. Both misses
+stand in ``signoff/pending`` until a run shows the fix.
 
 The overflow is counted against the 25% reserve of global routing; every edge
 still has free tracks, and 1.1% of the die asks for more than detailed routing
 can fill, at worst 115% near (326, 183) um in the north row's drop region.
-Detailed routing ends with no violation. The top's own 16,000 cells and the six
-lanes give 148,116 um2 of cells and macros, 75% of the core.
+Nearly all of it is on M7 over the north-west lane, where the south-west
+lane's copies of the shared nets drop. Detailed routing ends with no
+violation. The top's cells and the six lanes give 148,116 um2, 75% of the
+core.

@@ -12,7 +12,7 @@ set lane_master mci_lane
 set lane_halo 1.0
 
 # buffers that give each column of lanes its own copy of a shared net
-set lane_drop_buffer BUFx6f_ASAP7_75t_L
+set lane_drop_buffer BUFx12f_ASAP7_75t_L
 
 # power grid
 set rail_width 0.018
@@ -20,7 +20,7 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m8_strap_width 1.6
 set m9_strap_width 1.6
-set strap_pitch 21.6
+set strap_pitch 10.8
 
 # placement and scan
 set place_density 0.55
