@@ -392,3 +392,160 @@ checks-cases:
 	    > $(CHECKS)/cases/signal_on_m8.log 2>&1; then echo "FAIL: the targets passed a signal on M8"; exit 1; fi
 	@grep "^FAIL: signal routes" $(CHECKS)/cases/signal_on_m8.log || (echo "FAIL: the targets failed for another reason"; exit 1)
 	@echo "pass: the targets rejected the signal on M8"
+
+# Late change: the new occlusion rule as an ECO on the signed-off lane, and the top reassembled with it.
+# The frozen RTL, bench and layout stay as they are. The patches in eco/ are applied to copies, and the
+# ECO stages start from the frozen lane's final database.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_LANE := $(ECO)/mci_lane
+ECO_TOP := $(ECO)/mci_top
+ECO_LANE_VIEWS := $(ECO_LANE)/views/mci_lane.lef $(ECO_LANE)/views/mci_lane_ss.lib $(ECO_LANE)/views/mci_lane_tt.lib \
+    $(ECO_LANE)/views/mci_lane_ff.lib
+
+# The frozen final databases are named as files that no rule makes, so the ECO follows a new frozen build
+# but never starts one. Build the frozen design first (make lane-final top-final).
+FROZEN_LANE_FINAL := $(LANE)/final/mci_lane.odb $(LANE)/final/mci_lane.spef
+FROZEN_TOP_FINAL := $(TOP)/final/mci_top.odb
+
+.PHONY: eco-src eco-bench eco-lane-synth eco-lane eco-lane-views eco-top eco-signoff eco-lane-signoff eco-top-signoff
+eco-src: $(ECO_SRC)/patched.stamp
+
+$(ECO_SRC)/patched.stamp: eco/rtl.patch eco/tb.patch $(wildcard rtl/*.sv tb/*.sv)
+	@echo "patching copies of the RTL and bench"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
+	@patch -s -p1 -d $(ECO_SRC) < eco/tb.patch
+	@touch $@
+
+# The patched occlusion run must fail on the frozen RTL, and every run and the occlusion unit bench must pass
+# on the patched one.
+eco-bench: $(ECO_SRC)/patched.stamp
+	@python3 -c 'import json; d = json.load(open("designs/mci_top_eco.json")); \
+	    d["files"] = [f.replace("$(ECO_SRC)/", "") for f in d["files"]]; \
+	    json.dump(d, open("$(ECO)/frozen_rtl_bench.json", "w"), indent=2)'
+	@echo "patched bench on the frozen RTL, which must fail"
+	@if BENCH_BUILD=$(ECO)/bench_frozen BENCH_DESIGN=$(ECO)/frozen_rtl_bench.json tb/run_bench.sh +test=occlusion; then \
+	    echo "FAIL: the patched bench passed the frozen RTL"; exit 1; fi
+	@echo "patched bench on the patched RTL, which must pass"
+	@BENCH_BUILD=$(ECO)/bench BENCH_DESIGN=designs/mci_top_eco.json tb/run_bench.sh
+	@UNIT_BUILD=$(abspath $(ECO)/unit) $(ECO_SRC)/tb/unit/run.sh mci_occlusion
+
+# synthesis of the patched lane, into a folder of its own
+ECO_LANE_RTL := $(call design_files,mci_lane_eco)
+eco-lane-synth: $(ECO_LANE)/synth/mci_lane.v
+
+$(ECO_LANE)/synth/mci_lane.v: $(ECO_SRC)/patched.stamp constraints/mci_lane_func.sdc tools/synth.tcl
+	@mkdir -p $(ECO_LANE)/synth $(ECO_LANE)/logs
+	@echo "synthesis of the patched mci_lane"
+	@$(call synth_env,mci_lane,,,$(ECO_LANE_RTL)) SYNTH_OUT=$(ECO_LANE)/synth $(call SYNTH_RUN,$(ECO_LANE)/synth) \
+	    > $(ECO_LANE)/logs/synth.log 2>&1 || (tail -20 $(ECO_LANE)/logs/synth.log; exit 1)
+	@grep -h "FLOW-040" $(ECO_LANE)/logs/synth.log || true
+
+# The lane ECO: the new netlist's cones of the changed registers, copied into the frozen routed lane
+ECO_LANE_PNR = $(call pnr_env,mci_lane) $(call two_corners) FLOW_RESULTS=$(ECO_LANE) \
+    ECO_START=$(LANE)/final/mci_lane.odb ECO_START_SPEF=$(LANE)/final/mci_lane.spef \
+    ECO_NETLIST=$(ECO_LANE)/synth/mci_lane.v ECO_CONES=$(ECO_LANE)/cones.tcl
+
+$(ECO_LANE)/cones.tcl: $(ECO_LANE)/synth/mci_lane.v flow/mci_lane/eco_cones.tcl
+	@echo "cones of the changed registers"
+	@$(ECO_LANE_PNR) $(call PNR_RUN,flow/mci_lane/eco_cones.tcl,$(ECO_LANE)/logs/cones.log) > /dev/null \
+	    || (tail -20 $(ECO_LANE)/logs/cones.log; exit 1)
+	@grep -h "changed registers" $(ECO_LANE)/logs/cones.log
+
+$(ECO_LANE)/6_eco.odb: $(ECO_LANE)/cones.tcl $(FROZEN_LANE_FINAL) flow/mci_lane/eco_late.tcl $(FLOW_COMMON) \
+    flow/mci_lane/setup.tcl constraints/mci_lane_func.sdc constraints/mci_lane_shift.sdc
+	@echo "ECO of mci_lane"
+	@$(ECO_LANE_PNR) $(call PNR_RUN,flow/mci_lane/eco_late.tcl,$(ECO_LANE)/logs/eco.log) > /dev/null \
+	    || (tail -20 $(ECO_LANE)/logs/eco.log; exit 1)
+	@$(PNR_LOG_CHECK) $(ECO_LANE)/logs/eco.log
+	@grep -h "6_eco_start: wns\|eco: \|6_eco_[12]: wns\|eco done" $(ECO_LANE)/logs/eco.log
+
+# final database, netlist, SPEF and GDS of the ECO lane, by the frozen lane's own final stage
+eco-lane: $(ECO_LANE)/final/mci_lane.gds eco-lane-views
+
+$(ECO_LANE)/final/mci_lane.gds: $(ECO_LANE)/6_eco.odb flow/final.tcl flow/mci_lane/final.tcl scripts/stream_gds.py
+	@echo "final database and GDS of the ECO lane"
+	@FINAL_FROM=6_eco $(ECO_LANE_PNR) $(call PNR_RUN,flow/mci_lane/final.tcl,$(ECO_LANE)/logs/final.log) > /dev/null \
+	    || (tail -20 $(ECO_LANE)/logs/final.log; exit 1)
+	@$(PNR_LOG_CHECK) $(ECO_LANE)/logs/final.log
+	@grep -h "final: wns" $(ECO_LANE)/logs/final.log
+	@$(call stream_gds,$(ECO_LANE)/final/mci_lane.def,$@) > $(ECO_LANE)/logs/gds.log 2>&1 \
+	    || (tail -5 $(ECO_LANE)/logs/gds.log; exit 1)
+	@tail -1 $(ECO_LANE)/logs/gds.log
+
+# The views come from the frozen lane's view script, one corner a session. The LEF must not change, since
+# the top's layout is kept as it is.
+eco-lane-views: $(ECO_LANE_VIEWS)
+
+$(ECO_LANE_VIEWS) &: $(ECO_LANE)/final/mci_lane.gds flow/mci_lane/views.tcl constraints/mci_lane_func.sdc
+	@echo "views of the ECO lane"
+	@MCI_VIEW_SDC=1 VIEW_CORNER=ss $(call pnr_env,mci_lane) FLOW_RESULTS=$(ECO_LANE) \
+	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(ECO_LANE)/logs/views_ss.log) > /dev/null || (tail -20 $(ECO_LANE)/logs/views_ss.log; exit 1)
+	@MCI_VIEW_SDC=1 VIEW_CORNER=tt $(call pnr_env,mci_lane,,,$(TYPICAL_LIBS)) FLOW_RESULTS=$(ECO_LANE) \
+	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(ECO_LANE)/logs/views_tt.log) > /dev/null || (tail -20 $(ECO_LANE)/logs/views_tt.log; exit 1)
+	@MCI_VIEW_SDC=1 VIEW_CORNER=ff $(call pnr_env,mci_lane,,,$(FAST_LIBS)) FLOW_RESULTS=$(ECO_LANE) \
+	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(ECO_LANE)/logs/views_ff.log) > /dev/null || (tail -20 $(ECO_LANE)/logs/views_ff.log; exit 1)
+	@if diff -q $(LANE)/views/mci_lane.lef $(ECO_LANE)/views/mci_lane.lef > /dev/null; then \
+	    echo "the ECO lane's LEF equals the frozen lane's"; \
+	else echo "FAIL: the ECO changed the lane's LEF"; diff $(LANE)/views/mci_lane.lef $(ECO_LANE)/views/mci_lane.lef | head; exit 1; fi
+
+# The top reassembled: its frozen layout, timed with the ECO lane's views and merged with its GDS
+ECO_TOP_PNR = $(call pnr_env,mci_top,$(ECO_LANE)/views/mci_lane_ss.lib,$(ECO_LANE)/views/mci_lane.lef) \
+    $(call two_corners,$(ECO_LANE)/views/mci_lane_ff.lib) FLOW_RESULTS=$(ECO_TOP) ECO_TOP_START=$(TOP)/final/mci_top.odb
+eco-top: $(ECO_TOP)/final/mci_top.gds
+
+$(ECO_TOP)/7_eco_late.odb: $(ECO_LANE_VIEWS) $(FROZEN_TOP_FINAL) flow/mci_top/eco_late.tcl $(FLOW_COMMON) \
+    flow/mci_top/setup.tcl constraints/mci_top_func.sdc constraints/mci_top_shift.sdc
+	@mkdir -p $(ECO_TOP)/logs
+	@echo "mci_top with the ECO lane"
+	@$(ECO_TOP_PNR) $(call PNR_RUN,flow/mci_top/eco_late.tcl,$(ECO_TOP)/logs/eco.log) > /dev/null \
+	    || (tail -20 $(ECO_TOP)/logs/eco.log; exit 1)
+	@$(PNR_LOG_CHECK) $(ECO_TOP)/logs/eco.log
+	@grep -h "top with the ECO lane" $(ECO_TOP)/logs/eco.log
+
+$(ECO_TOP)/final/mci_top.gds: $(ECO_TOP)/7_eco_late.odb $(ECO_LANE)/final/mci_lane.gds flow/final.tcl \
+    flow/mci_top/final.tcl scripts/stream_gds.py
+	@echo "final database and GDS of mci_top with the ECO lane"
+	@FINAL_FROM=7_eco_late $(ECO_TOP_PNR) $(call PNR_RUN,flow/mci_top/final.tcl,$(ECO_TOP)/logs/final.log) > /dev/null \
+	    || (tail -20 $(ECO_TOP)/logs/final.log; exit 1)
+	@$(PNR_LOG_CHECK) $(ECO_TOP)/logs/final.log
+	@grep -h "final: wns" $(ECO_TOP)/logs/final.log
+	@$(call stream_gds,$(ECO_TOP)/final/mci_top.def,$@,$(ECO_LANE)/views/mci_lane.lef,$(ECO_LANE)/final/mci_lane.gds) \
+	    > $(ECO_TOP)/logs/gds.log 2>&1 || (tail -5 $(ECO_TOP)/logs/gds.log; exit 1)
+	@tail -1 $(ECO_TOP)/logs/gds.log
+
+# flat timing of the top with the ECO lane, by the frozen build's own script
+eco_flat = echo "flat timing of the ECO build: $(1) mode at $(2)"; rm -f $(ECO)/flat/$(1)_$(2).txt; \
+    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_MACRO_LEFS="$(MACRO_LEFS)" \
+    FLAT_TOP_NETLIST=$(ECO_TOP)/final/mci_top.v FLAT_LANE_NETLIST=$(ECO_LANE)/final/mci_lane.v \
+    FLAT_TOP_SPEF=$(ECO_TOP)/final/mci_top.spef FLAT_LANE_SPEF=$(ECO_LANE)/final/mci_lane.spef \
+    FLAT_SDC=constraints/mci_top_$(1).sdc FLAT_REPORTS=$(ECO)/flat \
+    $(call STA_RUN,scripts/flat_timing.tcl,$(ECO)/flat/$(1)_$(2).log) > /dev/null 2>&1; \
+    result=$$?; cat $(ECO)/flat/$(1)_$(2).txt 2>/dev/null || tail -3 $(ECO)/flat/$(1)_$(2).log; test $$result -eq 0
+
+.PHONY: eco-flat-timing
+eco-flat-timing: eco-lane eco-top
+	@mkdir -p $(ECO)/flat
+	@status=0; \
+	$(call eco_flat,func,ss,$(SLOW_LIBS)) || status=1; \
+	$(call eco_flat,func,ff,$(FAST_LIBS)) || status=1; \
+	$(call eco_flat,shift,ss,$(SLOW_LIBS)) || status=1; \
+	$(call eco_flat,shift,ff,$(FAST_LIBS)) || status=1; \
+	grep -h "^FLAT TIMING" $(ECO)/flat/func_ss.txt $(ECO)/flat/func_ff.txt $(ECO)/flat/shift_ss.txt $(ECO)/flat/shift_ff.txt; \
+	exit $$status
+
+# Sign-off of both ECO levels, the lane first, since the top reads its report. One heavy run at a time.
+ECO_SIGNOFF_JOBS ?= 4
+eco-lane-signoff: eco-lane
+	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record -j $(ECO_SIGNOFF_JOBS)
+
+eco-top-signoff: eco-top
+	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record -j $(ECO_SIGNOFF_JOBS)
+
+eco-signoff: eco-lane eco-top
+	@status=0; \
+	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record -j $(ECO_SIGNOFF_JOBS) || status=1; \
+	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record -j $(ECO_SIGNOFF_JOBS) || status=1; \
+	exit $$status
