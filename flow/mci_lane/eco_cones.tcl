@@ -38,6 +38,7 @@ foreach inst [$design getInsts] {
 if {![llength $targets]} { fail "no register matches $eco_registers in the new netlist" }
 
 set seen [dict create]
+set copied [dict create]
 while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
@@ -56,6 +57,10 @@ while {[llength $pending]} {
         lappend sources [list [$net getName] register [$inst getName] [[$driver getMTerm] getName]]
         continue
     }
+
+    # A cell with two outputs (a full adder) is reached once through each, and copied once.
+    if {[dict exists $copied [$inst getName]]} continue
+    dict set copied [$inst getName] 1
     set pins {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
