@@ -174,6 +174,21 @@ checks:
    FAIL  ir     drop/VDD: 2.6634 % (at most 2), 18.6 mV at u_lane1 (300.564, 225.116)
                 drop/VSS: 2.7044 % (at most 2), 18.9 mV at u_lane2 (490.932, 224.732)
 
+Its design-rule check, on 415 of the die's 2,074 windows, found three rules
+broken in the via stacks that join the top's M9 straps to the lanes' M6
+straps; the lanes' own cells and wires showed none:
+
+.. code-block:: text
+
+   FAIL  drc    rule/M6.W.2: 358 of 'Max. vertical width of M6 : 640nm' at (396.48, 307.48) in mci_top ...
+                rule/M7.W.2: 302 of 'Max. horizontal width of M7 : 640nm' at (285.88, 286.83) in mci_top ...
+                rule/V6.S.1-2-3: 31020 of 'Min. spacing between V6 : 45nm' at (402.04, 310.21) in mci_top ...
+   SIGNOFF FAIL mci_top (not signed off): 26 passed; failed: ir, drc, slack
+
+Sign-off's figures: 32,725 placed cells of the top's own (4,869 um2), 221,229
+cells over both levels, 74.9% utilization, hold +0.9 ps, clock skew 54 ps,
+port skew 20 ps, 290.6 mW, bench 4.0 cycles a pair.
+
 The setup miss sits on the column buffer of a shared net: the ``BUFx6f``
 drives 41 fF down the M7 drop over the north lane, and the south lane's pin
 sees a 206 ps slew and 65 ps of wire, where the flow's own extraction had

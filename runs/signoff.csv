@@ -1,0 +1,28 @@
+name,figure,value
+mci_lane,bench_cycles_per_pair,4
+mci_lane,cell_area_um2,7484.15
+mci_lane,core_area_um2,23142.8
+mci_lane,die_area_um2,23812.9
+mci_lane,excepted_endpoints,0
+mci_lane,exceptions,2
+mci_lane,hold_slack_ns,0.009407
+mci_lane,period_ns,0.84175
+mci_lane,power_mw,45.5942
+mci_lane,setup_slack_ns,0.029377
+mci_lane,synth_cells,34505
+mci_lane,timed_endpoints,46190
+mci_lane,wire_length_um,356673
+mci_top,bench_cycles_per_pair,4
+mci_top,cell_area_um2,4868.71
+mci_top,core_area_um2,197624
+mci_top,die_area_um2,199635
+mci_top,excepted_endpoints,68
+mci_top,exceptions,8
+mci_top,hold_slack_ns,0.000881
+mci_top,max_delays_ns,10.8417
+mci_top,period_ns,0.84175
+mci_top,power_mw,290.637
+mci_top,setup_slack_ns,-0.029045
+mci_top,synth_cells,14246
+mci_top,timed_endpoints,38612
+mci_top,wire_length_um,891559
