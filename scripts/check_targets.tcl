@@ -141,9 +141,6 @@ if {[info exists lane_master]} {
 }
 
 # IR drop: each level within its share, and the shares of both levels within the rail's budget
-proc file_sha256 {path} {
-    lindex [exec sha256sum $path] 0
-}
 if {[info exists ::env(TARGET_IR_REPORTS)]} {
     set drops [dict create]
     set shares [dict create]
@@ -155,8 +152,10 @@ if {[info exists ::env(TARGET_IR_REPORTS)]} {
         set file [open $report]
         set data [json::json2dict [read $file]]
         close $file
-        set inputs [dict get $data inputs]
-        set fresh [expr {[dict exists $inputs $layout] && [dict get $inputs $layout] eq [file_sha256 $layout]}]
+        # The layout must be older than sign-off's own copy of it, taken as the run began. The report's input
+        # hashes are taken as the run ends, so they follow a layout rebuilt during the run.
+        set copy [file join [file dirname $report] layout final.def]
+        set fresh [expr {[file exists $copy] && [file mtime $layout] <= [file mtime $copy]}]
         verdict $fresh "sign-off report of $level is of the current $layout"
         set items {}
         if {[dict exists $data checks ir items]} { set items [dict get $data checks ir items] }
