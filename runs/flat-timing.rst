@@ -131,6 +131,48 @@ finds +4.4 ps through the lane's own netlist. The view is pessimistic by about
 33 ps on this path, so this one of the top's 14 failing setup endpoints is
 not a failure of the assembled design. The other 13 were not compared.
 
+Second run, on the rebuilt top
+------------------------------
+
+Runs ``flat-3`` and ``flat-4`` repeat ``make flat-timing`` on the top of
+commit f9a4a93 (column buffers of ``BUFx12f``, supply straps at a 10.8 um
+pitch) with the same lane. Its registers arrive earlier and closer to the
+lanes' (564.4 ps against 542.5 ps at SS, 341.7 ps against 318.7 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+     - Failing endpoints
+   * - func, SS
+     - +23.1
+     - +10.4
+     - 0
+     - none
+   * - func, FF
+     - +173.2
+     - -14.9
+     - -11,782
+     - 2,502 hold, all from top inputs
+   * - shift, SS
+     - +6,328.7
+     - +10.4
+     - 0
+     - none
+   * - shift, FF
+     - +6,916.9
+     - -14.9
+     - -11,782
+     - 2,502 hold, all from top inputs
+
+Every lane-boundary path still meets, at worst +24.9 ps setup at SS (last
+lane of a row to ``pt_out``) and +4.7 ps hold at FF (lanes to loader and
+distributor). Only the hold of the top's inputs at FF fails, for the cause
+above.
+
 SLVT share and targets
 ----------------------
 

@@ -23,3 +23,5 @@ flat-1,2026-12-20,93c06e4,flat func,-47.4,-47.4,-27.3,,,
 flat-2,2026-12-20,93c06e4,flat shift,6256.9,0.0,-27.3,,,
 top-13s,2026-12-20,93c06e4,signoff,-29.0,-133.8,,1156,,
 top-14,2026-12-20,f9a4a93,final,28.2,0.0,6.1,2096,0,
+flat-3,2026-12-20,f9a4a93,flat func,23.1,0.0,-14.9,,,
+flat-4,2026-12-20,f9a4a93,flat shift,6328.7,0.0,-14.9,,,
