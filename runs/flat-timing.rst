@@ -225,6 +225,11 @@ reports:
 
 The top's worst drops lie over ``u_lane1`` and ``u_lane2`` in the north row.
 
+On the rebuilt top of f9a4a93 the SLVT share is 17.2% of the top's own
+cells and 5.6% of the assembled design, and every layout target passes again,
+but its sign-off report predates the layout, so ``make targets`` fails on the
+top's IR drop until the top is signed off again.
+
 Not checked
 -----------
 
