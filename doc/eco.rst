@@ -1,0 +1,170 @@
+Whimbrel-MCI late change
+========================
+
+After sign-off the occlusion rule changes for uncovered pairs. Instead of
+taking frame B of the background candidate alone, the lane mixes the frame B
+interpolants of both candidates, weighted by the primary candidate's key at 4
+bits. Covered and normal pairs are unchanged. The change is delivered as an
+ECO on the signed-off lane, with its outline and pins unchanged, and the top
+is reassembled from all six lane instances. The frozen RTL, bench, scripts
+and databases stay as they are, so that make still rebuilds the signed-off
+design. This document changes section "Occlusion" of *Whimbrel-MCI
+specification* and is otherwise read together with it.
+
+Specification change
+--------------------
+
+An uncovered pair is classified exactly as before. Its key level ``k4`` is
+bits 10:7 of ``kB``, the sum of the primary candidate's two frame B keys
+(the pair's mean key at 4 bits, 0 to 15):
+
+.. code-block:: text
+
+   k4  = kB >> 7                                 kB = K0(B) + K1(B)
+   out = (P k4 + Q (16 - k4) + 8) >> 4
+
+for each of the six samples (``Y0``, ``Y1``, ``Cb``, ``Cr``, ``K0`` and
+``K1``), where ``P`` is the primary candidate's frame B interpolant and ``Q``
+the background candidate's. The edge flags are those of the primary
+candidate's frame B interpolant when ``k4`` is 1 or more, and those of the
+background candidate's frame B interpolant when ``k4`` is 0. ``OCC`` is set
+and ``ERR`` is the OR of the error flags of all four interpolants, as before.
+
+The class table of the specification becomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 32
+
+   * - Class
+     - Samples
+     - Weight
+     - Edge flags Ei
+   * - normal
+     - blend of the primary's frames A and B
+     - ``ph``
+     - ``Ei(A) | Ei(B)`` of the primary
+   * - covered
+     - the background's frame A
+     - 0
+     - ``Ei(A)`` of the background
+   * - uncovered
+     - mix of both candidates' frame B
+     - ``k4`` for the primary, ``16 - k4`` for the background, in 1/16
+     - ``Ei(B)`` of the primary if ``k4`` > 0, else of the background
+
+Implementation
+--------------
+
+The change lies in ``mci_occlusion`` alone. For an uncovered pair the unit
+hands the blend the primary candidate's frame B interpolant as its frame A
+input, the background candidate's frame B interpolant as its frame B input,
+and the weight ``w = 64 - 4 k4``. The unchanged blend then gives
+
+.. code-block:: text
+
+   (P 4 k4 + Q (64 - 4 k4) + 32) >> 6  =  (P k4 + Q (16 - k4) + 8) >> 4
+
+because the numerator on the left is exactly four times the one on the
+right. The blend takes its edge flags by the class that it decodes from the
+weight and ``OCC``: with ``w`` = 64 (``k4`` = 0) the pair counts as uncovered
+and takes the flags of its frame B input, the background's; with ``OCC`` set
+and ``w`` < 64 it counts as covered and takes those of its frame A input, the
+primary's frame B. That is the flag rule above.
+
+Two registers of ``u_occlusion`` change their next state, and no register is
+added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Next state for an uncovered pair
+   * - ``background_a``
+     - the primary candidate's frame B interpolant (``primary_b``), in place
+       of the background candidate's frame A interpolant
+   * - ``class_weight``
+     - ``64 - 4 k4``, with ``k4`` formed from ``primary_b`` in the cycle that
+       the background candidate arrives
+
+Because no flop is added, the scan chains, the clock tree and the lane's
+pins stay as signed off.
+
+The patches are ``eco/rtl.patch`` (against ``rtl/mci_occlusion.sv``) and
+``eco/tb.patch`` (against the reference model, the bench package, the bench
+and the occlusion unit bench). ``make eco-src`` applies them to copies in
+``build/eco/src``, which ``designs/mci_lane_eco.json`` and
+``designs/mci_top_eco.json`` name.
+
+Verification
+------------
+
+The model computes the mix from the specification above, not through the
+blend. The ``occlusion`` run gains a fifth channel whose frame A key is 0
+and whose frame B key is ``64 (L mod 16) + 8`` on line ``L``, with both
+thresholds at 0, so that uncovered pairs occur at every key level. The run
+fails unless it reaches uncovered pairs at all 16 levels, and prints their
+count for each level. The occlusion unit bench checks the new selection and
+weight on random interpolants.
+
+``make eco-bench`` runs the patched bench's ``occlusion`` run on the frozen
+RTL, where it must fail, and then every run on the patched RTL, where each
+must pass.
+
+Layout ECO
+----------
+
+No tool computes a functional patch, so the lane ECO copies logic from a
+fresh netlist. Synthesis runs on the patched RTL with the frozen lane's
+script and constraints. The cone script walks back from the D pins of
+``class_weight`` and ``background_a`` in that netlist to flops, clock gates,
+macros and ports, and writes the cells in between. The ECO stage then works
+on the frozen lane's final database:
+
+#. The fill is removed, and the cone's cells are created with names of their
+   own (``eco_late_*``) in the occlusion region. Their sources are the
+   routed lane's nets at the same registers' outputs, since register names
+   match while gate and net names do not.
+#. Each changed register's D pin moves to its new cone, and gates of the old
+   cones that nothing reads any more are removed.
+#. The new cells start at the mean position of their placed neighbours and
+   are legalized with every other cell locked.
+#. Every net whose pins changed or moved loses its wires and is routed
+   again after fill, by incremental global routing and the detailed router.
+#. The layout is extracted and timed in both modes. Where setup or hold is
+   missed, one round of repair follows, and its cells are placed and routed
+   the same way.
+
+The frozen lane's final stage and view script then write the database,
+DEF, netlists, SPEF, GDS and the three Liberty views under
+``build/eco/mci_lane``. The LEF must equal the frozen one, and the target
+fails otherwise. The top keeps its own netlist and layout. It is timed again
+with the ECO lane's views and its GDS is merged with the ECO lane's GDS under
+``build/eco/mci_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it builds
+   * - ``make eco-src``
+     - the patched copies of the RTL and bench
+   * - ``make eco-bench``
+     - the bench check on the frozen and the patched RTL
+   * - ``make eco-lane``
+     - the ECO lane with its GDS and views
+   * - ``make eco-top``
+     - the top with the ECO lane
+   * - ``make eco-signoff``
+     - sign-off of ``signoff/mci_lane_eco.toml``, then
+       ``signoff/mci_top_eco.toml``
+
+The ECO targets read the frozen databases and never rebuild them. Build the
+frozen design first with ``make lane-final top-final``. The sign-off
+configurations hold the same locked limits as the frozen ones, and their
+``[frozen]`` tables compare each level with its frozen final layout: the
+lane keeps its ports, pins, pin order, outline and clock tree, and the top
+keeps everything, its wires on M1 to M7 included. The figures of the run are
+in the run record *ECO of the late change*.
