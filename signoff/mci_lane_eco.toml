@@ -1,0 +1,68 @@
+include = "signoff/mci_lane.limits.toml"
+name = "mci_lane_eco"
+design = "designs/mci_lane_eco.json"
+
+# The late change on the signed-off lane: the patched RTL's netlist, and the routed lane after the ECO.
+[files]
+synth = "build/eco/mci_lane/synth/mci_lane.v"
+def = "build/eco/mci_lane/final/mci_lane.def"
+gds = "build/eco/mci_lane/final/mci_lane.gds"
+
+# The ECO copies the changed registers' cones into the frozen lane and repairs their timing, so the
+# netlist and placement change while the outline, pins and clock tree stay.
+[frozen]
+start = "build/flow/mci_lane/final/mci_lane.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The layout swaps every flop for its scan twin and stitches the chains by location.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the floorplan and placement scripts"
+
+# Bits 63:62 of every source word are written as zero and never read, and the channel field (60:58) of a
+# vector word has served the distributor before the word reaches the lane.
+[[allow]]
+what = "unread_input"
+names = [
+    "ld_data[62]", "ld_data[63]", "ld_data[126]", "ld_data[127]", "ld_data[190]", "ld_data[191]",
+    "ld_data[254]", "ld_data[255]", "ld_data[318]", "ld_data[319]", "ld_data[382]", "ld_data[383]",
+    "ld_data[446]", "ld_data[447]", "ld_data[510]", "ld_data[511]", "vin_data[58]", "vin_data[59]", "vin_data[60]",
+]
+reason = "unused bits of the source words and the vector word's channel field, as the interface document states"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mci_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mci_lane_shift.sdc"]
+
+# Port budgets of the lane, derived from the top floorplan in doc/budgets.rst.
+[[timing.port]]
+name = ["ptw_in*", "pte_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.485]
+output_ns = [0.0, 0.485]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,63 @@
+include = "signoff/mci_top.limits.toml"
+name = "mci_top_eco"
+design = "designs/mci_top_eco.json"
+
+# The top's bench and netlist simulations carry six lanes' RTL, so every tool gets twice its time.
+patience = 2
+
+# The top's own netlist and layout are the frozen ones. Only the lane changed, and its GDS is merged anew.
+[files]
+synth = "build/flow/mci_top/synth/mci_top.v"
+def = "build/eco/mci_top/final/mci_top.def"
+gds = "build/eco/mci_top/final/mci_top.gds"
+
+[frozen]
+start = "build/flow/mci_top/final/mci_top.def"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# the lane after the late change, with the report of its own sign-off run
+[[macro]]
+name = "mci_lane"
+lef = "build/eco/mci_lane/views/mci_lane.lef"
+gds = "build/eco/mci_lane/final/mci_lane.gds"
+lib = { slow = "build/eco/mci_lane/views/mci_lane_ss.lib", typical = "build/eco/mci_lane/views/mci_lane_tt.lib", fast = "build/eco/mci_lane/views/mci_lane_ff.lib" }
+report = "build/signoff/mci_lane_eco/report.json"
+
+# The layout swaps every flop for its scan twin and stitches the chains by location, at both levels.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the floorplan and placement scripts"
+
+# Every read is one 64-byte beat aligned to 64 bytes.
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "the low six address bits of an aligned 64-byte read are zero"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage1"]
+reason = "the asynchronous reset enters the two-stage synchronizer of the reset tree"
+
+# The functional mode bounds the scan data ports by the shift period, which makes them asynchronous there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan data moves only in the shift mode; with scan_en at 0 no register takes it"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mci_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mci_top_shift.sdc"]
