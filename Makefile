@@ -512,6 +512,9 @@ $(ECO_TOP)/final/mci_top.gds: $(ECO_TOP)/7_eco_late.odb $(ECO_LANE)/final/mci_la
 	    || (tail -20 $(ECO_TOP)/logs/final.log; exit 1)
 	@$(PNR_LOG_CHECK) $(ECO_TOP)/logs/final.log
 	@grep -h "final: wns" $(ECO_TOP)/logs/final.log
+	@cmp -s $(TOP)/final/mci_top.def $(ECO_TOP)/final/mci_top.def \
+	    || (echo "FAIL: the top's own layout differs from the frozen one"; exit 1)
+	@echo "the top's own layout equals the frozen one"
 	@$(call stream_gds,$(ECO_TOP)/final/mci_top.def,$@,$(ECO_LANE)/views/mci_lane.lef,$(ECO_LANE)/final/mci_lane.gds) \
 	    > $(ECO_TOP)/logs/gds.log 2>&1 || (tail -5 $(ECO_TOP)/logs/gds.log; exit 1)
 	@tail -1 $(ECO_TOP)/logs/gds.log
