@@ -12,6 +12,19 @@ mci_lane,setup_slack_ns,0.029377
 mci_lane,synth_cells,34505
 mci_lane,timed_endpoints,46190
 mci_lane,wire_length_um,356673
+mci_lane_eco,bench_cycles_per_pair,4
+mci_lane_eco,cell_area_um2,7506.62
+mci_lane_eco,core_area_um2,23142.8
+mci_lane_eco,die_area_um2,23812.9
+mci_lane_eco,excepted_endpoints,0
+mci_lane_eco,exceptions,2
+mci_lane_eco,hold_slack_ns,0.00939
+mci_lane_eco,period_ns,0.84175
+mci_lane_eco,power_mw,45.6644
+mci_lane_eco,setup_slack_ns,0.029871
+mci_lane_eco,synth_cells,35280
+mci_lane_eco,timed_endpoints,46190
+mci_lane_eco,wire_length_um,360796
 mci_top,bench_cycles_per_pair,4
 mci_top,cell_area_um2,4868.71
 mci_top,core_area_um2,197624
