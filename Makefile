@@ -268,8 +268,10 @@ lane-check-case: $(LANE)/3_place.odb
 	    || (echo "FAIL: the check failed for another reason"; tail -3 $(LANE)/logs/check_case.log; exit 1)
 	@echo "pass: the turned macro was rejected"
 
+# The placed lane against its synthesized netlist, register by register; sign-off's rtl check holds that netlist to
+# the RTL.
 lane-eqcheck: $(LANE)/3_place.odb
-	@$(EQUIV_RUN) mci_lane $(LANE)/3_place.v $(LANE)/eqcheck $(LANE)/synth/stages $(THREADS) -- $(SLOW_LIBS) -- $(LANE_RTL)
+	@$(EQUIV_RUN) mci_lane $(LANE)/3_place.v $(LANE)/synth/mci_lane.v $(LANE)/eqcheck $(THREADS) -- $(SLOW_LIBS)
 
 lane-early: $(LANE)/3_place.odb
 	$(SIGNOFF) run signoff/mci_lane.toml --early $(LANE)/3_place.def
@@ -552,3 +554,8 @@ eco-signoff: eco-lane eco-top
 	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record -j $(ECO_SIGNOFF_JOBS) || status=1; \
 	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record -j $(ECO_SIGNOFF_JOBS) || status=1; \
 	exit $$status
+
+# Scan shift through the ECO lane's netlist, by the frozen lane's chain table, since the ECO adds no flop.
+.PHONY: eco-lane-scan
+eco-lane-scan: eco-lane
+	SCAN_NETLIST=$(ECO_LANE)/final/mci_lane.v SCAN_BUILD=$(abspath $(ECO)/scan) $(SCAN_RUN) mci_lane
