@@ -559,3 +559,8 @@ eco-signoff: eco-lane eco-top
 .PHONY: eco-lane-scan
 eco-lane-scan: eco-lane
 	SCAN_NETLIST=$(ECO_LANE)/final/mci_lane.v SCAN_BUILD=$(abspath $(ECO)/scan) $(SCAN_RUN) mci_lane
+
+# four-state reset check of the top with the patched RTL
+.PHONY: eco-xcheck
+eco-xcheck: $(ECO_SRC)/patched.stamp
+	XCHECK_DESIGN=designs/mci_top_eco.json XCHECK_BUILD=$(abspath $(ECO)/xcheck) $(XCHECK_RUN)
