@@ -157,6 +157,11 @@ with the ECO lane's views and its GDS is merged with the ECO lane's GDS under
      - the ECO lane with its GDS and views
    * - ``make eco-top``
      - the top with the ECO lane
+   * - ``make eco-flat-timing``
+     - flat timing of the top with the ECO lane, by the frozen build's script
+   * - ``make eco-lane-scan``, ``make eco-xcheck``
+     - the scan shift check of the ECO lane's netlist and the four-state
+       reset check of the patched RTL
    * - ``make eco-signoff``
      - sign-off of ``signoff/mci_lane_eco.toml``, then
        ``signoff/mci_top_eco.toml``
@@ -164,7 +169,9 @@ with the ECO lane's views and its GDS is merged with the ECO lane's GDS under
 The ECO targets read the frozen databases and never rebuild them. Build the
 frozen design first with ``make lane-final top-final``. The sign-off
 configurations hold the same locked limits as the frozen ones, and their
-``[frozen]`` tables compare each level with its frozen final layout: the
-lane keeps its ports, pins, pin order, outline and clock tree, and the top
-keeps everything, its wires on M1 to M7 included. The figures of the run are
-in the run record *ECO of the late change*.
+``[frozen]`` tables compare each level with the frozen build: the lane keeps
+its ports, pins, pin order, outline and clock tree, and the top
+keeps its ports, netlist, logic and clock tree. Because sign-off refuses a
+start equal to the final layout, the top's table starts from the frozen
+netlist, and make checks instead that the top's own DEF equals the frozen
+one. The figures of the run are in the run record *ECO of the late change*.
