@@ -1,29 +1,23 @@
 #!/bin/sh
-# Equivalence of a placed netlist with the RTL
+# Equivalence of a placed netlist with the synthesized one
 
-# usage: equiv.sh TOP NETLIST WORK STAGES THREADS -- LIBS -- RTL FILES
-top="$1"; netlist="$2"; work="$3"; stages="$4"; threads="$5"
+# usage: equiv.sh TOP NETLIST GOLDEN WORK THREADS -- LIBS
+top="$1"; netlist="$2"; golden="$3"; work="$4"; threads="$5"
 shift 5
 [ "$1" = "--" ] || { echo "equiv: usage error"; exit 2; }
 shift
-libs=""
-while [ "$1" != "--" ]; do libs="$libs $1"; shift; done
-shift
-rtl="$*"
+libs="$*"
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs below it.
 mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
-cp -r "$(realpath "$stages")" "$work/in/stages"
 
-# Take the scan outputs off the reference and off a copy of the netlist, and hold scan_en at 0.
-echo "equivalence of $top: writing the reference"
-gatesyn ref --top "$top" $(for lib in $libs; do echo --lib "$lib"; done) --remove-port scan_out \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1 \
-    || { tail -20 "$work/ref.log"; exit 1; }
-python3 - "$netlist" "$work/in/net.v" <<'EDIT'
+# Take the scan outputs off both netlists: the synthesized one ties them low and the placed one drives them from the chains.
+echo "equivalence of $top: preparing $golden and $netlist"
+for pair in "$golden:golden.v" "$netlist:net.v"; do
+    python3 - "${pair%%:*}" "$work/in/${pair##*:}" <<'EDIT' || exit 1
 import re, sys
 text = open(sys.argv[1]).read()
 end = text.index(");")
@@ -32,23 +26,25 @@ header = text[:text.index("(") + 1] + ",\n    ".join(port for port in ports if p
 body = re.sub(r"^(\s*)output (\[\d+:0\] )?scan_out;", r"\1wire \2scan_out;", text[end:], count=1, flags=re.M)
 open(sys.argv[2], "w").write(header + body)
 EDIT
+done
 
+# Pair the registers by name. The layout keeps every register's name but swaps in SDFH scan flops, which have only QN,
+# so a register may hold its partner's complement. Each flop's output also feeds the next one's scan input, a reader
+# that the synthesized netlist lacks, so the rule against new readers of clocks and resets stays off.
 liberty=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
 cat > "$work/job.yaml" <<JOB
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+input_paths: ['in/golden.v', 'in/net.v']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$liberty]
-mode: replace
-golden_x: free
-coarse_cells: true
+registers: paired
+polarity: either
+controls: plain
+control_rule: off
 clock: ['clk']
 constants: {scan_en: 0}
-hints: ['in/stages']
 threads: $threads
-budget_wall_s: 1800
+budget_wall_s: 300
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB

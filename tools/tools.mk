@@ -7,7 +7,7 @@ SYNTH_RUN = gatesyn --run-record $(1)/run-record.json tools/synth.tcl
 # tool's own options
 PNR_RUN = FLOW_ESTIMATE_HOOK=tools/hooks/estimates.tcl FLOW_OPTIONS_HOOK=tools/hooks/options.tcl laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
-# equivalence of a netlist with the RTL: TOP NETLIST WORK STAGES THREADS -- LIBS -- RTL
+# equivalence of a placed netlist with the synthesized one: TOP NETLIST GOLDEN WORK THREADS -- LIBS
 EQUIV_RUN = tools/equiv.sh
 
 # sign-off command
