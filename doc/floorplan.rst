@@ -222,7 +222,32 @@ The top's grid has M1 and M2 rails and M5 straps in its own rows, and M8 and
 M9 straps 1.6 um wide at a 10.8 um pitch over the whole die, since at 21.6 um
 the lanes' M6 straps met the M9 straps too seldom and the top dropped 2.7%.
 The M9 straps are the supply pins. Stacked vias join the M9 straps to each
-lane's M6 straps through M7 and M8. Signals route on M2 to M7.
+lane's M6 straps through M7 and M8, and the top's M5 straps to the M8 straps
+through M6 and M7. The deck allows V6 cuts no closer than 45 nm and M6 or M7
+pads no wider than 0.64 um across their layer's direction, and a free-standing
+pad may not be an even multiple of 32 nm wide. The flow therefore bounds both
+kinds of stack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stack
+     - Cuts
+     - Cut pitch (um)
+     - M6 and M7 pads (um)
+   * - lane M6 to M9
+     - two columns of V6 bars, four rows
+     - 0.34 x 0.08
+     - M7 0.628 x 0.272
+   * - top M5 to M8
+     - one column, four rows
+     - 0.08 x 0.08
+     - M6 0.054 x 0.272, M7 0.032 x 0.294
+
+Each stack pad over a lane blocks M7, the only signal layer that crosses a
+lane, so a shared net's drop to the south lane cannot step around it. The
+narrow pads leave most of the M7 tracks at each strap free. Signals route on
+M2 to M7.
 
 Read-data fan-out
 -----------------
