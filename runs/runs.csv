@@ -25,5 +25,7 @@ top-13s,2026-12-20,93c06e4,signoff,-29.0,-133.8,,1156,,
 top-14,2026-12-20,f9a4a93,final,28.2,0.0,6.1,2096,0,
 flat-3,2026-12-20,f9a4a93,flat func,23.1,0.0,-14.9,,,
 flat-4,2026-12-20,f9a4a93,flat shift,6328.7,0.0,-14.9,,,
+top-15,2026-12-20,f4a67e9,final,28.1,0.0,6.2,785,0,148277
 lane-eco-1,2026-12-20,64f78d6,signoff pass,29.9,0.0,9.4,,0,13260
 top-eco-1,2026-12-20,9dd374d,signoff partial,253.5,0.0,3.0,,,
+top-15s,2026-12-20,f4a67e9,signoff,1.1,0.0,3.0,785,,148277
