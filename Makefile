@@ -294,8 +294,8 @@ pictures: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 	@$(call picture,$(LANE)/final/mci_lane.def,doc/layout/mci_lane.png,,M6) 2>&1 | grep "wrote"
 	@$(call picture,$(TOP)/final/mci_top.def,doc/layout/mci_top.png,$(LANE)/views/mci_lane.lef,M1 V1 M2 M7) 2>&1 | grep "wrote"
 
-# Sign-off of every level from the sources: the lane first, since the top reads its report. Every
-# check runs, and the target fails at the end if any did.
+# Sign-off of every level from the sources, the late-change ECO included: the lane first, since the top
+# reads its report. Every check runs, and the target fails at the end if any did.
 lane-signoff: lane-final
 	$(SIGNOFF) run signoff/mci_lane.toml --record
 
@@ -307,6 +307,7 @@ signoff: lane-final top-final
 	$(SIGNOFF) run signoff/mci_lane.toml --record || status=1; \
 	$(SIGNOFF) run signoff/mci_top.toml --record || status=1; \
 	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing vt-share targets || status=1; \
+	$(MAKE) -k --no-print-directory eco-signoff eco-lane-scan eco-xcheck eco-flat-timing || status=1; \
 	exit $$status
 
 FORCE:
