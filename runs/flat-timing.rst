@@ -236,3 +236,24 @@ Not checked
 Crosstalk was not timed. The top's SPEF sees each lane as its abstract, so
 coupling between the top's M7 wires and the lanes' own wires is left out. The
 typical corner was not run.
+
+Third run, on the top with bounded via stacks
+---------------------------------------------
+
+Runs ``flat-5`` and ``flat-6`` repeat ``make flat-timing`` on the top of
+commit f4a67e9 (run ``top-15``). Setup meets in both modes and hold misses
+only on the top's inputs at FF:
+
+.. code-block:: text
+
+   FLAT TIMING PASS: func SS, setup WNS 23.8 ps TNS 0.0 ps, hold WNS 7.7 ps TNS 0.0 ps, 0 unannotated
+   FLAT TIMING FAIL: func FF, setup WNS 175.1 ps TNS 0.0 ps, hold WNS -6.1 ps TNS -762.6 ps, 0 unannotated
+   shift FF: mean clock arrival, lanes 329.3 ps over 66180 registers, top 346.1 ps over 6518 registers
+   top inputs                          1209     7077.7      0       -6.1    303
+
+The top's registers still arrive 17 ps after the lanes' at FF, which moves
+the reference of the input budgets against them. Every path across a lane
+boundary meets, at worst +4.7 ps of hold (``pt_in`` into the first lane of a
+row). The miss stands in ``signoff/pending`` under ``flat_timing``; the fix
+is a top tree balanced to the lanes' registers rather than to their clock
+pins plus the views' insertion delay.

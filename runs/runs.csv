@@ -29,3 +29,5 @@ top-15,2026-12-20,f4a67e9,final,28.1,0.0,6.2,785,0,148277
 lane-eco-1,2026-12-20,64f78d6,signoff pass,29.9,0.0,9.4,,0,13260
 top-eco-1,2026-12-20,9dd374d,signoff partial,253.5,0.0,3.0,,,
 top-15s,2026-12-20,f4a67e9,signoff,1.1,0.0,3.0,785,,148277
+flat-5,2026-12-20,f4a67e9,flat func,23.8,0.0,-6.1,,,
+flat-6,2026-12-20,f4a67e9,flat shift,6221.3,0.0,-6.1,,,
