@@ -70,7 +70,8 @@ covers the finding, and says whether it has been run.
      - Registered groups set from the lane count; no reset on the
        pass-through registers.
      - every run checks ``pt_out`` against ``pt_in``, ``reset`` through a
-       reset; flat timing of the crossing (not run yet)
+       reset; flat timing of the crossing (run ``flat-5``: lane to lane
+       meets with +75.6 ps of hold at FF)
    * - R8
      - After ``rst_n`` fell, port valids stayed high for two or three edges,
        and a fabric not reset with the block matched stale beats to new
@@ -92,7 +93,9 @@ covers the finding, and says whether it has been run.
        the macros on M4.
      - medium
      - M6 alone over the macros; feed-through cells in the rows beside them.
-     - lane routing (not run yet); floorplan check of the feed-through layers
+     - lane routing (run ``lane-8``: routed clean with the bus on M4 in the
+       middle gap and M6 over the macros); floorplan check of the
+       feed-through layers
    * - R11
      - One held-off output link stops the vector stream for every lane.
      - medium
@@ -103,7 +106,8 @@ covers the finding, and says whether it has been run.
        50 ps input hold.
      - medium
      - Lead sized at FF, SRAM setup then checked at SS.
-     - lane hold at FF and setup at SS in sign-off (not run yet)
+     - lane sign-off (run ``lane-8``): lead of 94 to 96 ps at FF, hold and
+       setup met
    * - S1
      - Only lane 0 requests; the fabric returns its four spaced reads back to
        back. With a fixed two-beat landing buffer and no ready, beats are lost.
@@ -143,4 +147,5 @@ covers the finding, and says whether it has been run.
        registers, and the top's tree balances the lanes' registers with its
        own. The lane's pass-through budgets are derived in *Whimbrel-MCI
        partition budgets*.
-     - flat timing of the assembled top (not run yet)
+     - flat timing of the assembled top (run ``flat-5``: last lane of a row
+       to ``pt_out`` meets at SS)
