@@ -52,7 +52,7 @@ stream_gds = klayout -zz -r scripts/stream_gds.py -rd design=$(1) -rd out=$(2) -
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
-.PHONY: all lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check lane-check-case lane-eqcheck \
+.PHONY: all lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check lane-check-case lane-equiv \
     lane-early lane-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check top-early \
     pins pictures signoff lane-signoff top-signoff FORCE
 all: lane-final top-final
@@ -270,8 +270,8 @@ lane-check-case: $(LANE)/3_place.odb
 
 # The placed lane against its synthesized netlist, register by register; sign-off's rtl check holds that netlist to
 # the RTL.
-lane-eqcheck: $(LANE)/3_place.odb
-	@$(EQUIV_RUN) mci_lane $(LANE)/3_place.v $(LANE)/synth/mci_lane.v $(LANE)/eqcheck $(THREADS) -- $(SLOW_LIBS)
+lane-equiv: $(LANE)/3_place.odb
+	@$(EQUIV_RUN) mci_lane $(LANE)/3_place.v $(LANE)/synth/mci_lane.v $(LANE)/equiv $(THREADS) -- $(SLOW_LIBS)
 
 lane-early: $(LANE)/3_place.odb
 	$(SIGNOFF) run signoff/mci_lane.toml --early $(LANE)/3_place.def
@@ -336,7 +336,7 @@ ci:
 	@echo "ci: function checks of the lane"
 	$(SIGNOFF) run signoff/mci_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/mci_lane
 	@echo "ci: lane layout, floorplan check, equivalence and early sign-off"
-	$(MAKE) --no-print-directory lane-place lane-check lane-check-case lane-eqcheck lane-early
+	$(MAKE) --no-print-directory lane-place lane-check lane-check-case lane-equiv lane-early
 	@echo "ci: top early sign-off and four-state reset"
 	$(MAKE) --no-print-directory top-early xcheck
 	@echo "ci: PASS"

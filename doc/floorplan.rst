@@ -15,7 +15,7 @@ GDS, with:
 
 .. code-block:: sh
 
-   make lane-place lane-check lane-eqcheck lane-early
+   make lane-place lane-check lane-equiv lane-early
    make top-place top-check top-early
    make lane-final top-final pins pictures
    make signoff
