@@ -109,6 +109,50 @@ proc repair_drivers {slew_margin} {
     read_sdc $::env(FLOW_SDC)
 }
 
+# Read the constraints again once the tree stands, so the port budgets count from it, then repair both
+# modes and save the clock tree stage.
+proc finish_clock_tree {setup_margin hold_margin} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    estimate_parasitics -placement
+    repair_modes $setup_margin $hold_margin
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_stage 4_cts
+    check_constrained
+    check_macros
+    check_supplies
+    save_stage 4_cts
+}
+
+# Legalize the repaired cells and route the changed nets again.
+proc reroute_repaired {} {
+    global results
+    detailed_placement
+    check_placement -verbose
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_stage 5_1_grt
+    check_antennas -report_file $results/reports/antenna_grt.rpt
+}
+
+# Fill every row before detailed routing, since fill placed after it can break spacing to wires; then
+# route, check and save the routed stage.
+proc route_detailed {fill_cells} {
+    global results
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $results/reports/drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $results/reports/antenna.rpt]
+    log_step "detailed route done, $antennas antenna violations"
+    check_macros
+    check_supplies
+    save_stage 5_route
+}
+
 proc log_step {text} {
     puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
 }

@@ -104,19 +104,5 @@ close $report
 log_step "SRAM clock lead at least [format %.1f $shortest] ps at FF"
 if {$shortest < $sram_clock_lead} { fail "the SRAM clock lead is under $sram_clock_lead ps at FF" }
 
-# Read the constraints again, so the port budgets count from the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
-
-# repair both modes
-repair_modes $setup_margin $hold_margin
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_stage 4_cts
-check_constrained
-check_macros
-check_supplies
-save_stage 4_cts
+# repair both modes on the built tree
+finish_clock_tree $setup_margin $hold_margin

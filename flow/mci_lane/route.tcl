@@ -15,24 +15,7 @@ log_step "global route done"
 # repair on global routes, then route the changed nets again
 repair_drivers $slew_margin
 repair_modes $setup_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_stage 5_1_grt
-check_antennas -report_file $results/reports/antenna_grt.rpt
-
-# Fill every row before detailed routing, since fill placed after it can break spacing to wires.
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+reroute_repaired
 
 # detailed route
-detailed_route -output_drc $results/reports/drc.rpt -verbose 1
-set antennas [check_antennas -report_file $results/reports/antenna.rpt]
-log_step "detailed route done, $antennas antenna violations"
-
-check_macros
-check_supplies
-save_stage 5_route
+route_detailed $fill_cells

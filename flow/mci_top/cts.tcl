@@ -10,19 +10,5 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $results/reports/cts.rpt
 
-# Read the constraints again, so the port budgets count from the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
-
-# repair both modes
-repair_modes $setup_margin $hold_margin
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_stage 4_cts
-check_constrained
-check_macros
-check_supplies
-save_stage 4_cts
+# repair both modes on the built tree
+finish_clock_tree $setup_margin $hold_margin
