@@ -22,3 +22,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Lane outline at the specification's 53% start utilization, fixed at RTL freeze (180.36 x 132.03 um)
+[[goal]]
+figure = "die_area_um2"
+max = 23813

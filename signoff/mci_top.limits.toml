@@ -74,3 +74,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_pair"
 max = 4.0
+
+# Top outline from six lane outlines, channels, bands and margins, fixed at RTL freeze (601.128 x 332.1 um)
+[[goal]]
+figure = "die_area_um2"
+max = 199640
