@@ -347,22 +347,80 @@ of its tiles.
 Output steering
 ~~~~~~~~~~~~~~~
 
-Each lane drives the link that the ``STEER`` map names. A lane takes up a new
-map entry at its next word with ``SOF`` set, so a change never splits a frame.
-When a lane's new link is still held by another lane, the lane holds its
-``SOF`` word until that lane has sent its last word before its own next
-``SOF``. Two lanes that exchange links therefore each finish their frame on the
-old link and then start the next on the new one. A lane passes at most one word
-to its link every two cycles. With six lanes, a lane whose entry names link 6
-or 7 has no link and holds its next ``SOF`` word.
+Each lane drives the link that the ``STEER`` map names. A lane holds one link
+at a time and keeps it for as long as its own map entry names that link. It
+compares its entry with the link that it holds only at a word with ``SOF``
+set. When the two differ, the lane stops at that ``SOF`` word and gives up its
+old link at once. The old link sends the words already in its buffer and then
+keeps ``out_valid`` low until a lane takes it. The stopped lane takes the link
+that its entry names as soon as no lane holds it, and sends the held ``SOF``
+word and the rest of its frame there. When several stopped lanes wait for a
+link as it comes free, the lowest-numbered one takes it. A change therefore
+never splits a frame, and two lanes that exchange links each finish their
+frame on the old link and then start the next on the new one. A lane passes
+at most one word to its link every two cycles. With six lanes, a lane whose
+entry names link 6 or 7 has no link and holds its next ``SOF`` word.
+
+A ``STEER`` word applies from the first ``SOF`` word that a lane offers after
+the word has passed the distributor. The output of a lane runs well behind its
+part of the vector stream, so this can be the ``SOF`` word of a frame whose
+tiles came before the ``STEER`` word. To move a given frame, send the
+``STEER`` word after the lane has sent the ``SOF`` word of the frame before
+it. A ``STEER`` word that reaches a lane while it waits at its ``SOF`` word
+applies at once, so you can send a waiting lane to any free link, its old
+one included.
 
 The estimator must send a ``STEER`` word only at a point of the vector stream
 where every lane that the change moves is between frames: all tiles of its
-current frame are before the word, and no tile of its next frame. A ``STEER``
-word elsewhere can stop the block, because a lane waiting for a link fills its
-vector queue and the stream is shared. A map that sends two lanes to one link
-makes the later one wait for as long as the first keeps it. Neither is
-detected.
+current frame are before the word, and no tile of its next frame.
+
+Two lanes on one link
+^^^^^^^^^^^^^^^^^^^^^
+
+A map may name one link for two or more lanes. The link then carries whole
+frames of one lane at a time, and no word is dropped, merged or sent twice.
+The rules above decide which lane's words reach the link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Lane
+     - Outcome
+   * - the lane that holds the link, while its entry names the link
+     - keeps the link and sends every frame on it
+   * - any other lane whose entry names the link
+     - stops at its next ``SOF`` word and holds it. Its old link stays idle
+       unless another lane takes it
+   * - the lowest-numbered stopped lane, once the holder has reached an
+       ``SOF`` word with an entry that names another link
+     - takes the link and sends its held frame from the ``SOF`` word on
+   * - the other stopped lanes
+     - go on waiting
+
+A stopped lane holds back its own traffic. Its output buffer fills, its
+pipeline stops, and it goes on taking vector words until its queue is full.
+The next vector word for its channel then holds the vector stream for every
+lane, as a link that is held off does (see "Where requests meet"), and the
+other lanes stop once they have finished the tiles that they took. A
+``STEER`` word behind the held word cannot reach the distributor, so only a
+reset ends this stop. To share a link without stopping the block, send a
+stopped lane no more than two tiles with their configuration words, counted
+from the first tile of the frame that waits, and then a ``STEER`` word that
+frees it. That word either names a free link for the lane, or moves the holder
+to another link, which the holder then gives up at its next ``SOF`` word.
+
+``STEER`` outside the allowed points
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A ``STEER`` word elsewhere in the stream is not detected. It can stop the
+block as above, and it can split a frame. If the word reaches the steering
+unit in the cycle in which a moved lane hands the ``SOF`` word of its next
+frame to its old link, that ``SOF`` word goes out on the old link. The lane
+then stops at the second word of the frame and gives the old link up. Once
+its new link is free, it sends the rest of the frame there without an ``SOF``
+word, so the words join the frame that the new link carried last, which may be
+another lane's.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -519,9 +577,12 @@ Where requests meet
      - Words are passed in stream order. A word whose lane queue is full
        holds the stream for every lane.
    * - output link, lanes
-     - One lane owns a link at a time. A lane moved by ``STEER`` waits at
-       its ``SOF`` word until the old owner has sent its last word before
-       its own next ``SOF``.
+     - One lane holds a link at a time and keeps it while its own ``STEER``
+       entry names the link. A lane moved by ``STEER`` waits at its ``SOF``
+       word until no lane holds its new link, and of several waiting lanes
+       the lowest-numbered takes a free link. While ``STEER`` words keep to
+       the points that "Output steering" allows, a frame on a link holds
+       the words of one lane only.
    * - configuration register, tiles
      - A configuration word applies to every tile header after it in its
        channel and to none before it.

@@ -19,7 +19,8 @@ Running the bench
      - What it does
    * - ``tb/run_bench.sh``
      - builds the bench in Verilator under ``build/bench`` and runs every run
-       listed in ``designs/mci_top.json``, with ``+period_ns=0.84175``
+       listed in ``designs/mci_top.json`` and the extra runs of the same
+       bench in ``signoff/mci_top.toml``, with ``+period_ns=0.84175``
        appended; give run arguments (``+test=jump``) to run only those
    * - ``tools/bench_fourstate.sh``
      - the same runs in the four-state simulator
@@ -124,12 +125,16 @@ The model keeps one queue of expected words per lane. A word on link n is
 taken from the lane that owns link n while that lane is inside a frame. Once
 the owner has sent the last word of its frame, the next word on link n may
 be the ``SOF`` word of any lane whose ``STEER`` entry names link n, and that
-lane then owns the link. A lane that is moved therefore fails the check if it
-sends its ``SOF`` word before the old owner has finished. The bench applies a
-``STEER`` word to its map when the word is transferred, and sends ``STEER``
-only where the interface allows it: after the moved lanes have sent the
-``SOF`` word of their current frame and after all tiles of that frame, before
-any tile of their next frame.
+lane then owns the link. While the owner's own entry still names link n, no
+other lane may start a frame there. A lane that is moved therefore fails the
+check if it sends its ``SOF`` word before the old owner has finished, and a
+lane steered onto a link that another lane keeps fails it with its first
+word. The bench applies a ``STEER`` word to its map when the word is
+transferred, and sends ``STEER`` only where the interface allows it: after
+the moved lanes have sent the ``SOF`` word of their current frame and after
+all tiles of that frame, before any tile of their next frame. The
+``latesteer`` run alone breaks this rule, and lets the next frame of lane 1
+start on its old link too.
 
 Checks
 ------
@@ -217,7 +222,14 @@ Runs
 ----
 
 The runs are given as ``+test=NAME``. The last column names the findings of
-*Whimbrel-MCI design review* that the run covers.
+*Whimbrel-MCI design review* that the run covers. Sign-off takes at most
+twelve runs from the design file, so ``sharedlink`` stands in the top's
+sign-off configuration as an extra bench of the same testbench. The sign-off
+bench check runs the design file's twelve, while the coverage and mutant
+checks and ``tb/run_bench.sh`` run all thirteen. The ``latesteer`` run is in
+no list (see "Two lanes on one link"). These two runs came after the rest.
+They follow *Whimbrel-MCI interface*, section "Output steering", whose rules
+for two lanes on one link were taken from the RTL's behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +336,28 @@ The runs are given as ``+test=NAME``. The last column names the findings of
      - vertical offsets clamped to the bound, fetches of the first and last
        line of a tile's range
      -
+   * - ``sharedlink``
+     - frames of 2 by 1 tiles; lanes 2 and 3 steered onto link 1, which lane
+       1 keeps for another two frames; then lane 1 moved to link 2, lane 3
+       sent back to link 3 while it waits, and the map restored; then lane 4
+       steered onto link 0 with three frames on every lane, and a reset of
+       six edges
+     - lanes 2 and 3 send nothing and links 2 and 3 stay idle while lane 1
+       keeps link 1, link 1 passes to lane 2 (the lower waiting lane) and
+       link 2 to lane 1, lane 3 then sends its held frame on link 3, the
+       stream stops at a word for lane 4 after every other lane has
+       finished its tiles, all words arrive after the reset
+     - S2
+   * - ``latesteer``
+     - lanes 0 and 1, frames of 1 by 1 tile; link 1 held with the last two
+       words of a frame of lane 1 in its buffer, then released with a
+       ``STEER`` word that moves lane 1 onto link 0, which lane 0 keeps, sent
+       from two cycles before to two cycles after the release; then links 0
+       and 1 exchanged, and the map restored
+     - every frame whole on one link, the next frame of lane 1 starting on
+       link 1 at some offsets and waiting for link 0 at others; fails (see
+       "Two lanes on one link")
+     - S2
 
 Model self-test
 ---------------
@@ -548,6 +582,49 @@ and ``shortreset`` holds ``axi_arready`` low before the reset so that a read
 waits when ``rst_n`` falls. With that mutant the run fails at edge 1 after
 the rise (cycle 1,712).
 
+Two lanes on one link
+~~~~~~~~~~~~~~~~~~~~~
+
+Measured with ``tb/run_bench.sh`` on the RTL of commit ``0e677f0``, seed 1.
+``sharedlink`` passes in 24,031 cycles (0.9 s) with 18,688 words checked.
+While lane 1 kept link 1, lanes 2 and 3 held frames of 512 words each, and
+links 2 and 3 carried nothing after their first frame. Once lane 1 had moved,
+link 1 passed to lane 2, and lane 3 waited until it was sent back to link 3.
+With lane 4 steered onto link 0, the stream stopped at a word for lane 4,
+6,804 cycles after the ``STEER`` word and after every other lane had finished
+its tiles. All thirteen runs pass, in 9.3 s together.
+
+Two copies of the steering unit, kept in the build folder only, show the
+run's checks failing. In the first, a stopped lane could take a link that
+another lane holds. Link 1 then carried the OR of the words of lanes 1 and 2,
+and ``sharedlink`` failed at cycle 2,518 in the middle of a frame of lane 1
+(``config`` and ``reset`` failed as well). In the second, a free link went to
+the highest-numbered waiting lane. Only ``sharedlink`` failed, at cycle
+11,100, because link 1 had passed to lane 3.
+
+``latesteer`` fails. It repeats one case five times, with the ``STEER`` word
+sent from two cycles before to two cycles after the edge that releases link
+1. Sent at that edge (cycle 19,996), the word reaches the steering unit in the
+cycle in which lane 1 hands the ``SOF`` word of its next frame to link 1. That
+word goes out on link 1, and lane 1 stops at the second word of the frame.
+When lane 0 leaves link 0 at its next ``SOF`` word, lane 1 takes link 0 and
+sends the rest of its frame there without ``SOF``, after the last frame of
+lane 0. Lane 0 starts its frame on link 1 after the lone ``SOF`` word of lane
+1:
+
+.. code-block:: text
+
+   ERROR at cycle 20678: link 0: unexpected word 003e8cdbe0866d58b (Y0 395 Y1 437 Cb 134 Cr 760 K0 205 K1 250 E 00 OCC 0 SOF 0 SOS 0 ERR 0)
+   ERROR at cycle 20678: link 1 lane 1 frame 10 tile (0, 0) pair-column 0 line 1: got 1f2217de909ec0fc4, expected 003e8cdbe0866d58b
+
+The steering unit decides that a lane moves from the ``SOF`` bit of the word
+at the lane's output, also in the cycle in which ``lo_ready`` hands that word
+to the old link. A copy of the RTL in which ``moving`` also needs ``lo_ready``
+low passes ``latesteer`` and every other run. Three of its five frames
+started on link 1 and two waited for link 0, so the five offsets span the
+hand-over. The case needs a ``STEER`` word outside the points that the
+interface allows, and it stands in the pending list.
+
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -662,6 +739,7 @@ to a failing input yet:
 * the valid term of the occlusion's primary load stuck at 1;
 * the ``state == CHECK`` enable of ``below_end`` inverted (frame A);
 * ``take_config`` inverted where it clears ``config_moved``.
+
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -723,7 +801,8 @@ Not checked
 * The stall rule of the window is checked only through its bound on the
   output gap. The bench does not check that a tile which fits the window
   causes no stall, except through the throughput figure of ``workload``.
-* Two lanes steered to one link, and ``STEER`` words where a moved lane is
-  mid-frame, are not run, because the interface leaves their outcome open.
+* ``STEER`` words outside the points that the interface allows are run only
+  in ``latesteer``, at the ``SOF`` word of one lane. A ``STEER`` word between
+  the tiles of a moved lane's frame is not run.
 * The bench follows ``LANES`` of ``mci_pkg``. Its results above are for six
   lanes. The eight-lane build is not run.

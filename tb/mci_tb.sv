@@ -75,6 +75,11 @@ module mci_tb;
     int     vec_gap_percent;
     int     ready_percent[CHANNELS];
     bit     link_hold[CHANNELS];
+    int     link_hold_after[CHANNELS];
+    longint release_cycle;
+    int     release_link;
+    longint steer_cycle;
+    int     steer_next[CHANNELS];
     bit     fast_first_read;
     bit     stall_watch;
 
@@ -434,6 +439,12 @@ module mci_tb;
                     link_held_data[link] = data;
                 end
             end
+
+            // Hold the link from the edge that transfers its counted word
+            if (link_hold_after[link] >= 0 && link_words[link] >= link_hold_after[link]) begin
+                link_hold[link] = 1;
+                link_hold_after[link] = -1;
+            end
             out_ready[link] <= !link_hold[link] && chance(ready_percent[link]);
         end
     endtask
@@ -468,6 +479,14 @@ module mci_tb;
                 vec_data <= 'x;
             end
         end
+    endtask
+
+    // Timed actions of a run, taken before the ports are driven at this edge
+    task automatic step_schedule();
+        if (cycle == release_cycle)
+            link_hold[release_link] = 0;
+        if (cycle == steer_cycle)
+            stim.push_steer(steer_next);
     endtask
 
     task automatic step_watchdog();
@@ -510,6 +529,7 @@ module mci_tb;
         if (!finished) begin
             cycle++;
             step_reset_checks();
+            step_schedule();
             step_pass_through();
             step_read_port();
             step_links();
@@ -1172,6 +1192,195 @@ module mci_tb;
         require(model.coverage.offsets_clamped > 0, "candidate offsets beyond the bounds");
     endtask
 
+    function automatic void add_strip_frame(int channel, int width, int slot);
+        scene_t scene = stim.default_scene();
+        scene.width = width;
+        scene.height = 1;
+        scene.slot = slot;
+        stim.add_frame(channel, scene);
+    endfunction
+
+    function automatic int pending(int lane);
+        return model.lanes[lane].expected.size();
+    endfunction
+
+    task automatic wait_quiet_except(int first, int second);
+        while (stim.stream.size() > 0 || expected_total() != pending(first) + pending(second))
+            @(posedge clk);
+    endtask
+
+    // Links 1 and 0 are each named by two lanes' entries, so the lane that
+    // holds the link keeps it and the other waits at its SOF word
+    task automatic run_sharedlink();
+        int map[CHANNELS];
+        int frame_words = 512;
+        int lane4_frames;
+        longint hold_cycle;
+        $display("sharedlink: lanes 2 and 3 steered onto link 1, which lane 1 keeps, then released in turn");
+        for (int n = 0; n < LANES; n++)
+            map[n] = n;
+
+        // Send one frame on every lane with the map at reset
+        for (int channel = 0; channel < LANES; channel++)
+            add_strip_frame(channel, 2, 0);
+        stim.interleave(1);
+
+        // Steer lanes 2 and 3 onto link 1 once their first frames have started, then give every lane its next frame
+        wait_sof(2, 1);
+        wait_sof(3, 1);
+        map[2] = 1;
+        map[3] = 1;
+        stim.push_steer(map);
+        for (int channel = 0; channel < LANES; channel++)
+            add_strip_frame(channel, 2, 1);
+        stim.interleave(1);
+        for (int channel = 0; channel < LANES; channel++)
+            if (channel != 2 && channel != 3)
+                add_strip_frame(channel, 2, 2);
+        stim.interleave(1);
+        wait_quiet_except(2, 3);
+        wait_cycles(1000);
+        $display("cycle %0d: lanes 2 and 3 wait with %0d and %0d words, links 1 to 3 carried %0d, %0d and %0d", cycle,
+                 pending(2), pending(3), link_words[1], link_words[2], link_words[3]);
+        if (pending(2) != frame_words || pending(3) != frame_words)
+            fail("a lane steered onto a held link sent words");
+        if (link_words[2] != frame_words || link_words[3] != frame_words)
+            fail("the links left by lanes 2 and 3 carried words after their first frame");
+        if (link_words[1] != 3 * frame_words || board.sof_sent[1] != 3)
+            fail("link 1 did not carry exactly the three frames of lane 1");
+
+        // Move lane 1 to link 2, so that it leaves link 1 at its next SOF word and the lower waiting lane takes it
+        map[1] = 2;
+        stim.push_steer(map);
+        add_strip_frame(1, 1, 0);
+        stim.interleave(1);
+        while (stim.stream.size() > 0 || pending(1) > 0 || (pending(2) > 0 && pending(3) > 0))
+            @(posedge clk);
+        wait_cycles(1000);
+        $display("cycle %0d: lane 1 on link %0d, lane 2 on link %0d, lane 3 waits with %0d words", cycle,
+                 board.lane_link[1], board.lane_link[2], pending(3));
+        if (board.owner[1] != 2 || board.owner[2] != 1)
+            fail("link 1 did not pass to lane 2 and link 2 to lane 1");
+        if (pending(3) != frame_words || link_words[3] != frame_words)
+            fail("lane 3 sent words while lane 2 kept link 1");
+
+        // Send lane 3 back to its own link, which is free
+        map[3] = 3;
+        stim.push_steer(map);
+        while (pending(3) > 0)
+            @(posedge clk);
+        $display("cycle %0d: lane 3 sent its held frame on link %0d", cycle, board.lane_link[3]);
+        if (board.lane_link[3] != 3)
+            fail("lane 3 did not send its held frame on link 3");
+
+        // Restore the map with one frame per lane
+        for (int n = 0; n < LANES; n++)
+            map[n] = n;
+        stim.push_steer(map);
+        for (int channel = 0; channel < LANES; channel++)
+            add_strip_frame(channel, 1, 2);
+        stim.interleave(1);
+        drain("sharedlink, map restored");
+        for (int n = 0; n < LANES; n++)
+            if (board.owner[n] != n)
+                fail($sformatf("link %0d ended with lane %0d", n, board.owner[n]));
+
+        // Steer lane 4 onto link 0 with more frames than its queue holds
+        $display("sharedlink: lane 4 steered onto link 0, which lane 0 keeps, until the stream stops");
+        map[4] = 0;
+        lane4_frames = board.sof_sent[4];
+        stim.push_steer(map);
+        for (int frame = 0; frame < 3; frame++)
+            for (int channel = 0; channel < LANES; channel++)
+                add_strip_frame(channel, 2, frame);
+        stim.interleave(1);
+        stall_watch = 0;
+        hold_cycle = cycle;
+        while (!(vec_stall_cycles > 200 && expected_total() == pending(4)) && cycle - hold_cycle < 40000)
+            @(posedge clk);
+        if (expected_total() != pending(4))
+            fail("the other lanes did not finish their tiles while lane 4 waited");
+        else if (stim.stream.size() == 0 || int'(stim.stream[0][60:58]) != 4)
+            fail("the vector stream did not stop at a word for lane 4");
+        else
+            $display("cycle %0d: vector stream stopped at a word for lane 4, %0d cycles after the map", cycle,
+                     cycle - hold_cycle);
+        if (board.sof_sent[4] != lane4_frames)
+            fail("lane 4 sent a frame after it was steered onto link 0");
+
+        // Only a reset ends the wait, since the next STEER word is behind the held one
+        reset_and_restart(6, 1, 1, 0, -1);
+        stall_watch = 1;
+        last_word_cycle = cycle;
+        drain("sharedlink, after the reset");
+        require(board.link_taken[1][2] && board.link_taken[2][1], "links 1 and 2 exchanged by the release");
+        require(resets_applied == 1, "a reset after the stream stopped");
+    endtask
+
+    // A STEER word outside the points that the interface allows, timed to
+    // reach the block as lane 1 hands its SOF word to link 1. The frame must
+    // stay whole, either on link 1 or on link 0 once lane 0 leaves it.
+    task automatic run_latesteer();
+        int identity[CHANNELS];
+        int exchanged[CHANNELS];
+        int frames_before;
+        int frames_on_old = 0;
+        int frames_held = 0;
+        $display("latesteer: lane 1 steered onto link 0, which lane 0 keeps, as its SOF word is handed over");
+        for (int n = 0; n < LANES; n++) begin
+            identity[n] = n;
+            exchanged[n] = n;
+            steer_next[n] = n;
+        end
+        exchanged[0] = 1;
+        exchanged[1] = 0;
+        steer_next[1] = 0;
+        for (int offset = -2; offset <= 2; offset++) begin
+            // Send lane 1 two frames back to back and lane 0 one
+            add_strip_frame(0, 1, 0);
+            add_strip_frame(1, 1, 0);
+            add_strip_frame(1, 1, 1);
+            stim.interleave(0);
+
+            // Hold link 1 with the last two words of the first frame in its buffer, so the next SOF word waits
+            link_hold_after[1] = link_words[1] + 254;
+            while (!link_hold[1] || stim.stream.size() > 0)
+                @(posedge clk);
+            wait_cycles(2000);
+
+            // Release the link and send the STEER word offset cycles apart
+            $display("cycle %0d: link 1 released at cycle %0d, STEER word sent at cycle %0d", cycle, cycle + 4,
+                     cycle + 4 + offset);
+            board.old_link_allowed[1] = 1;
+            frames_before = board.sof_sent[1];
+            release_link = 1;
+            release_cycle = cycle + 4;
+            steer_cycle = cycle + 4 + offset;
+            wait_cycles(400);
+            if (board.sof_sent[1] > frames_before)
+                frames_on_old++;
+            else
+                frames_held++;
+
+            // Exchange links 0 and 1 with one frame each, so that link 0 comes free for lane 1
+            stim.push_steer(exchanged);
+            add_strip_frame(0, 1, 1);
+            add_strip_frame(1, 1, 2);
+            stim.interleave(0);
+            while (stim.stream.size() > 0 || pending(0) > 0 || pending(1) > 0)
+                @(posedge clk);
+
+            // Restore the map with one frame each
+            stim.push_steer(identity);
+            add_strip_frame(0, 1, 2);
+            add_strip_frame(1, 1, 0);
+            stim.interleave(0);
+            drain($sformatf("latesteer, offset %0d", offset));
+        end
+        $display("latesteer: %0d frames started on the old link, %0d waited for the new one", frames_on_old, frames_held);
+        require(frames_on_old > 0 && frames_held > 0, "STEER words on both sides of the SOF hand-over");
+    endtask
+
     // ------------------------------------------------------------------
     // Main
 
@@ -1193,9 +1402,14 @@ module mci_tb;
         vec_gap_percent = 0;
         fast_first_read = 0;
         stall_watch = 1;
+        release_cycle = -1;
+        release_link = 0;
+        steer_cycle = -1;
         for (int n = 0; n < LANES; n++) begin
             ready_percent[n] = 100;
             link_hold[n] = 0;
+            link_hold_after[n] = -1;
+            steer_next[n] = n;
             link_words[n] = 0;
             link_warm_cycle[n] = 0;
             link_last_cycle[n] = 0;
@@ -1276,6 +1490,8 @@ module mci_tb;
             "lanebunch":    run_lanebunch();
             "stream":       run_stream();
             "bounds":       run_bounds();
+            "sharedlink":   run_sharedlink();
+            "latesteer":    run_latesteer();
             default:        fail($sformatf("unknown run %s", test_name));
         endcase
         report_coverage();

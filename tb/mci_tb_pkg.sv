@@ -321,6 +321,7 @@ package mci_tb_pkg;
         bit in_frame[CHANNELS];
         int sof_sent[CHANNELS];
         bit link_taken[CHANNELS][CHANNELS];
+        bit old_link_allowed[CHANNELS];
         longint words_checked;
         string message;
 
@@ -340,6 +341,7 @@ package mci_tb_pkg;
                 owner[n] = n;
                 lane_link[n] = n;
                 in_frame[n] = 0;
+                old_link_allowed[n] = 0;
             end
         endfunction
 
@@ -350,18 +352,23 @@ package mci_tb_pkg;
         endfunction
 
         // A lane mid-frame keeps its link; between frames, the lane whose SOF
-        // word is next and whose map entry names the link may take it
+        // word is next and whose map entry names the link may take it, unless
+        // the owner's own entry still names the link
         function int source_lane(int link, logic [65:0] data);
             int current = owner[link];
             int first = -1;
+            bit held;
             if (lane_link[current] == link && in_frame[current])
                 return current;
             if (lane_link[current] == link && model.lanes[current].expected.size() > 0
                 && !model.lanes[current].expected[0][63])
                 return current;
+            held = lane_link[current] == link && model.steer_map[current] == link;
             for (int n = 0; n < LANES; n++) begin
-                if (model.lanes[n].expected.size() > 0 && model.lanes[n].expected[0][63]
-                    && model.steer_map[n] == link && !in_frame[n]) begin
+                if (held && n != current)
+                    continue;
+                if (model.lanes[n].expected.size() > 0 && model.lanes[n].expected[0][63] && !in_frame[n]
+                    && (model.steer_map[n] == link || (old_link_allowed[n] && lane_link[n] == link))) begin
                     if (model.lanes[n].expected[0] === data)
                         return n;
                     if (first < 0)
@@ -384,6 +391,7 @@ package mci_tb_pkg;
             tag = model.lanes[lane].tags.pop_front();
             words_checked++;
             if (want[63]) begin
+                old_link_allowed[lane] = 0;
                 owner[link] = lane;
                 lane_link[lane] = link;
                 in_frame[lane] = 1;

@@ -10,7 +10,8 @@ threads=${BENCH_THREADS:-4}
 period=0.84175
 cd "$root"
 
-# Read the source list and the runs from the design file
+# Read the source list and the runs from the design file, and the extra runs
+# of the same bench from the sign-off configuration of the same name
 mapfile -t sources < <(python3 -c '
 import json, sys
 d = json.load(open(sys.argv[1]))
@@ -23,8 +24,19 @@ if [ $# -gt 0 ]; then
     runs=("$@")
 else
     mapfile -t runs < <(python3 -c '
-import json, sys
-print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+import json, os, sys, tomllib
+d = json.load(open(sys.argv[1]))
+runs = list(d["bench"]["plusargs"])
+config = os.path.join("signoff", os.path.splitext(os.path.basename(sys.argv[1]))[0] + ".toml")
+if os.path.exists(config):
+    for extra in tomllib.load(open(config, "rb")).get("extra_bench", []):
+        if extra["top"] == d["bench"]["top"] and extra["files"] == d["bench"]["files"]:
+            runs += extra["plusargs"]
+sys.stdout.write("".join(run + "\n" for run in runs))' "$design")
+fi
+if [ ${#runs[@]} -eq 0 ]; then
+    echo "no runs found for $design"
+    exit 1
 fi
 
 mkdir -p "$work/logs"
