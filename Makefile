@@ -40,7 +40,8 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS
     SYNTH_FILES="$(4)" SYNTH_SDC=constraints/$(1)_func.sdc
 pnr_env = BLOCK=$(1) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
     FLOW_LIBS="$(or $(4),$(SLOW_LIBS)) $(2)" FLOW_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
-    FLOW_SDC=constraints/$(1)_func.sdc FLOW_SHIFT_SDC=constraints/$(1)_shift.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v
+    FLOW_SDC=constraints/$(1)_func.sdc FLOW_SHIFT_SDC=constraints/$(1)_shift.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+    $(if $(filter mci_top,$(1)),FLOW_RCX="$(RCX_RUN)")
 # stages from the clock tree on repair hold at SS and FF together
 two_corners = FLOW_FAST_LIBS="$(FAST_LIBS) $(1)"
 
@@ -50,10 +51,10 @@ stream_gds = klayout -zz -r scripts/stream_gds.py -rd design=$(1) -rd out=$(2) -
     -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) $(3)" \
     -rd layouts="$(CELL_GDS) $(4)" -rd black_boxes="fakeram_*"
 
-FLOW_COMMON := flow/common.tcl flow/scan.tcl
+FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/extract.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check lane-check-case lane-equiv \
-    lane-early lane-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check top-early \
+    lane-equiv-rtl lane-early lane-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check top-early \
     pins pictures signoff lane-signoff top-signoff FORCE
 all: lane-final top-final
 
@@ -136,7 +137,8 @@ $(LANE)/final/mci_lane.gds: $(LANE)/final.stamp
 # top stages, with the lane as a hardened block
 TOP := $(BUILD)/mci_top
 LANE_VIEWS := $(LANE)/views/mci_lane.lef $(LANE)/views/mci_lane_ss.lib $(LANE)/views/mci_lane_tt.lib \
-    $(LANE)/views/mci_lane_ff.lib
+    $(LANE)/views/mci_lane_ff.lib \
+    $(LANE)/views/mci_lane_ss_clock.txt $(LANE)/views/mci_lane_tt_clock.txt $(LANE)/views/mci_lane_ff_clock.txt
 top-synth: $(TOP)/synth/mci_top.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
@@ -184,10 +186,10 @@ $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	@echo "clock tree of mci_top"
-	@$(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) $(call two_corners,$(LANE)/views/mci_lane_ff.lib) \
-	    $(call PNR_RUN,flow/mci_top/cts.tcl,$(TOP)/logs/cts.log) > /dev/null || (tail -20 $(TOP)/logs/cts.log; exit 1)
+	@FLOW_LANE_VIEWS=$(LANE)/views $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
+	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) $(call PNR_RUN,flow/mci_top/cts.tcl,$(TOP)/logs/cts.log) > /dev/null || (tail -20 $(TOP)/logs/cts.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/cts.log
-	@grep -h "4_cts: wns" $(TOP)/logs/cts.log
+	@grep -h "4_cts: wns\|lane u_lane\|pads in the lane trunk" $(TOP)/logs/cts.log
 
 $(TOP)/route.stamp: $(TOP)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/4_cts.def $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/route.tcl \
@@ -273,6 +275,10 @@ lane-check-case: $(LANE)/3_place.odb
 lane-equiv: $(LANE)/3_place.odb
 	@$(EQUIV_RUN) mci_lane $(LANE)/3_place.v $(LANE)/synth/mci_lane.v $(LANE)/equiv $(THREADS) -- $(SLOW_LIBS)
 
+# the synthesized lane against its RTL
+lane-equiv-rtl: $(LANE)/synth/mci_lane.v
+	@$(EQUIV_RTL_RUN) mci_lane $(LANE)/synth/mci_lane.v $(LANE)/synth/stages $(LANE)/equiv_rtl $(THREADS) -- $(SLOW_LIBS) -- $(LANE_RTL)
+
 lane-early: $(LANE)/3_place.odb
 	$(SIGNOFF) run signoff/mci_lane.toml --early $(LANE)/3_place.def
 
@@ -307,7 +313,8 @@ signoff: lane-final top-final
 	$(SIGNOFF) run signoff/mci_lane.toml --record || status=1; \
 	$(SIGNOFF) run signoff/mci_top.toml --record || status=1; \
 	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing vt-share targets || status=1; \
-	$(MAKE) -k --no-print-directory eco-signoff eco-lane-scan eco-xcheck eco-flat-timing || status=1; \
+	$(MAKE) -k --no-print-directory eco-signoff eco-lane-scan eco-xcheck eco-flat-timing eco-by-lane eco-checks-cases \
+	    || status=1; \
 	exit $$status
 
 FORCE:
@@ -324,7 +331,7 @@ top-scan:
 	$(SCAN_RUN) mci_top
 
 # Continuous integration: unit benches, the function checks of both levels, the lane to GDS with its
-# floorplan, equivalence and early checks, the top's early check and the four-state reset check. Each
+# floorplan, equivalence with the synthesized netlist and with the RTL, early checks, the top's early check and the four-state reset check. Each
 # sign-off run has a folder of its own, since a run empties its folder first.
 CI := build/ci
 .PHONY: ci
@@ -336,7 +343,7 @@ ci:
 	@echo "ci: function checks of the lane"
 	$(SIGNOFF) run signoff/mci_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/mci_lane
 	@echo "ci: lane layout, floorplan check, equivalence and early sign-off"
-	$(MAKE) --no-print-directory lane-place lane-check lane-check-case lane-equiv lane-early
+	$(MAKE) --no-print-directory lane-place lane-check lane-check-case lane-equiv lane-equiv-rtl lane-early
 	@echo "ci: top early sign-off and four-state reset"
 	$(MAKE) --no-print-directory top-early xcheck
 	@echo "ci: PASS"
@@ -565,3 +572,46 @@ eco-lane-scan: eco-lane
 .PHONY: eco-xcheck
 eco-xcheck: $(ECO_SRC)/patched.stamp
 	XCHECK_DESIGN=designs/mci_top_eco.json XCHECK_BUILD=$(abspath $(ECO)/xcheck) $(XCHECK_RUN)
+
+# Lane report of the late change, each lane instance read from its own netlist
+LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5
+
+# netlists of both builds, one a lane instance; a call with INSTANCE,NETLIST puts NETLIST in place of that
+# instance's ECO lane
+eco_by_lane_inputs = --frozen-top $(TOP)/final/mci_top.v --eco-top $(ECO_TOP)/final/mci_top.v \
+    $(foreach lane,$(LANE_INSTANCES),--frozen-lane $(lane)=$(LANE)/final/mci_lane.v \
+    --eco-lane $(lane)=$(if $(filter $(lane),$(1)),$(2),$(ECO_LANE)/final/mci_lane.v))
+
+.PHONY: eco-by-lane eco-checks-cases
+eco-by-lane: eco-lane eco-top
+	@python3 scripts/eco_by_lane.py $(call eco_by_lane_inputs) --out $(ECO)/by_lane.rst --list $(ECO)/by_lane.txt
+
+# The lane report must tell a lane with one changed cell apart, and reject a netlist cut short or missing.
+eco-checks-cases: eco-lane eco-top
+	@mkdir -p $(CHECKS)/cases
+	@sed -f tests/cases/eco_by_lane/inverter_to_buffer.sed $(ECO_LANE)/final/mci_lane.v > $(CHECKS)/cases/inverter_to_buffer.v
+	@python3 scripts/eco_by_lane.py $(call eco_by_lane_inputs,u_lane3,$(CHECKS)/cases/inverter_to_buffer.v) \
+	    --out $(CHECKS)/cases/inverter_to_buffer.rst --list $(CHECKS)/cases/inverter_to_buffer.txt \
+	    > /dev/null 2> $(CHECKS)/cases/inverter_to_buffer.log || (tail -1 $(CHECKS)/cases/inverter_to_buffer.log; exit 1)
+	@grep "^The changes in u_lane3 differ from those in u_lane0" $(CHECKS)/cases/inverter_to_buffer.rst \
+	    || (echo "FAIL: the lane report missed the changed cell of u_lane3"; exit 1)
+	@grep "^u_lane3 changed .* INVx1_ASAP7_75t_L -> BUFx2_ASAP7_75t_L$$" $(CHECKS)/cases/inverter_to_buffer.txt \
+	    || (echo "FAIL: the lane report listed u_lane3 otherwise"; exit 1)
+	@echo "pass: the lane report told u_lane3 with a changed cell apart"
+	@sed -f tests/cases/eco_by_lane/no_endmodule.sed $(ECO_LANE)/final/mci_lane.v > $(CHECKS)/cases/no_endmodule.v
+	@if python3 scripts/eco_by_lane.py $(call eco_by_lane_inputs,u_lane5,$(CHECKS)/cases/no_endmodule.v) \
+	    --out $(CHECKS)/cases/no_endmodule.rst > /dev/null 2> $(CHECKS)/cases/no_endmodule.log; then \
+	    echo "FAIL: the lane report read a netlist cut short"; exit 1; fi
+	@grep "^FAIL: .*unexpected end of file" $(CHECKS)/cases/no_endmodule.log \
+	    || (echo "FAIL: the lane report failed for another reason"; exit 1)
+	@echo "pass: the lane report rejected the netlist cut short"
+	@rm -f $(CHECKS)/cases/missing_lane.v
+	@if python3 scripts/eco_by_lane.py $(call eco_by_lane_inputs,u_lane2,$(CHECKS)/cases/missing_lane.v) \
+	    --out $(CHECKS)/cases/missing_lane.rst > /dev/null 2> $(CHECKS)/cases/missing_lane.log; then \
+	    echo "FAIL: the lane report ran without the netlist of u_lane2"; exit 1; fi
+	@grep "^FAIL: .*missing_lane.v: No such file" $(CHECKS)/cases/missing_lane.log \
+	    || (echo "FAIL: the lane report failed for another reason"; exit 1)
+	@echo "pass: the lane report rejected a missing lane netlist"
+
+# views for chip integration
+include handoff.mk
