@@ -175,3 +175,145 @@ keeps its ports, netlist, logic and clock tree. Because sign-off refuses a
 start equal to the final layout, the top's table starts from the frozen
 netlist, and make checks instead that the top's own DEF equals the frozen
 one. The figures of the run are in the run record *ECO of the late change*.
+
+Changes per lane
+----------------
+
+The lanes are hardened, so each lane instance of the top (``u_lane0`` to
+``u_lane5``) is an instance of ``mci_lane``, and the assembled netlist of a
+build is the top's final netlist with one lane netlist for each lane
+instance. ``scripts/eco_by_lane.py`` compares the assembled netlists of the
+frozen and the ECO build instance by instance. For each lane instance, and
+for the top's own cells outside the lanes, it counts the instances that are
+added, removed, resized and changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Count
+     - Instances
+   * - Added
+     - in the ECO netlist only
+   * - Removed
+     - in the frozen netlist only
+   * - Resized
+     - same name and connections, another drive or threshold flavour of the
+       same function (``SDFHx4`` LVT to SLVT, for example)
+   * - Changed
+     - same name, another function or other connections
+
+You give every lane instance its own netlist on the command line, once for
+each build (``--frozen-lane u_lane3=FILE`` and ``--eco-lane u_lane3=FILE``),
+and the script reads each of them, even where all six name the same file. A
+lane instance whose netlist differs from the others therefore gets its own
+counts, and the report says which lane instances differ from ``u_lane0``.
+The lane's module is taken from the file that is given for the instance,
+even when the top netlist holds one as well. The script also states whether
+the lane instances' pins at the top changed. The report starts with the
+inputs and their SHA-256 checksums (the first 16 digits), and ``--list``
+writes every differing instance, one a line. A missing or unparsable
+netlist, a lane instance of the top without a netlist, or a netlist that
+lacks the instance's module makes the script exit with status 1.
+
+The report below was made at commit ``2ed89a4f709c`` with:
+
+.. code-block:: text
+
+   python3 scripts/eco_by_lane.py \
+       --frozen-top build/flow/mci_top/final/mci_top.v --eco-top build/eco/mci_top/final/mci_top.v \
+       $(for lane in 0 1 2 3 4 5; do echo --frozen-lane u_lane$lane=build/flow/mci_lane/final/mci_lane.v \
+       --eco-lane u_lane$lane=build/eco/mci_lane/final/mci_lane.v; done) \
+       --out build/ecoreport/eco_by_lane.rst --list build/ecoreport/eco_by_lane.txt
+
+The frozen build reads the top from ``build/flow/mci_top/final/mci_top.v``
+(sha256 ``f0ddfba8af68e430``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
+``u_lane3``, ``u_lane4``, ``u_lane5`` from
+``build/flow/mci_lane/final/mci_lane.v`` (sha256 ``dda2b1fc377625f7``).
+Every lane instance of the frozen build reads the same netlist file.
+
+The ECO build reads the top from ``build/eco/mci_top/final/mci_top.v``
+(sha256 ``f0ddfba8af68e430``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
+``u_lane3``, ``u_lane4``, ``u_lane5`` from
+``build/eco/mci_lane/final/mci_lane.v`` (sha256 ``3a522175d5764276``). Every
+lane instance of the ECO build reads the same netlist file.
+
+Every lane instance has exactly the changes of u_lane0, instance by
+instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 10 10 10 10 20
+
+   * - Instance
+     - Frozen instances
+     - ECO instances
+     - Added
+     - Removed
+     - Resized
+     - Changed
+     - Pins at the top
+   * - ``u_lane0``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``u_lane1``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``u_lane2``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``u_lane3``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``u_lane4``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``u_lane5``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``mci_top`` outside the lanes
+     - 33,066
+     - 33,066
+     - 0
+     - 0
+     - 0
+     - 0
+     -
+
+The 267 added instances are the copied cones (``eco_late_*``) and the 8
+removed ones the old weight logic. The one resized instance is
+``u_bilinear_a.core_side[0]``, and the 69 changed ones are the registers
+whose D pin moved to a new cone (62 bits of ``background_a`` and 7 of
+``class_weight``). The top's own netlist is the frozen one, so none of its
+instances and none of the lane instances' pins at the top change. The run
+record *ECO of the late change* gives the cells behind these counts.

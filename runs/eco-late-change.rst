@@ -102,6 +102,147 @@ against the frozen final layout.
      - 580
      - the new nets and the source nets that gained loads
 
+The assembled netlists of both builds were then compared lane instance by
+lane instance, each from the netlist given for it, at commit
+``2ed89a4f709c`` with:
+
+.. code-block:: text
+
+   python3 scripts/eco_by_lane.py \
+       --frozen-top build/flow/mci_top/final/mci_top.v --eco-top build/eco/mci_top/final/mci_top.v \
+       $(for lane in 0 1 2 3 4 5; do echo --frozen-lane u_lane$lane=build/flow/mci_lane/final/mci_lane.v \
+       --eco-lane u_lane$lane=build/eco/mci_lane/final/mci_lane.v; done) \
+       --out build/ecoreport/eco_by_lane.rst --list build/ecoreport/eco_by_lane.txt
+
+The frozen build reads the top from ``build/flow/mci_top/final/mci_top.v``
+(sha256 ``f0ddfba8af68e430``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
+``u_lane3``, ``u_lane4``, ``u_lane5`` from
+``build/flow/mci_lane/final/mci_lane.v`` (sha256 ``dda2b1fc377625f7``).
+Every lane instance of the frozen build reads the same netlist file.
+
+The ECO build reads the top from ``build/eco/mci_top/final/mci_top.v``
+(sha256 ``f0ddfba8af68e430``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
+``u_lane3``, ``u_lane4``, ``u_lane5`` from
+``build/eco/mci_lane/final/mci_lane.v`` (sha256 ``3a522175d5764276``). Every
+lane instance of the ECO build reads the same netlist file.
+
+Every lane instance has exactly the changes of u_lane0, instance by
+instance.
+
+All six lane instances read the same netlist file in each build, since one
+master serves every lane, and the table shows this one change six times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 10 10 10 10 20
+
+   * - Instance
+     - Frozen instances
+     - ECO instances
+     - Added
+     - Removed
+     - Resized
+     - Changed
+     - Pins at the top
+   * - ``u_lane0``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``u_lane1``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``u_lane2``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``u_lane3``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``u_lane4``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``u_lane5``
+     - 45,001
+     - 45,260
+     - 267
+     - 8
+     - 1
+     - 69
+     - unchanged
+   * - ``mci_top`` outside the lanes
+     - 33,066
+     - 33,066
+     - 0
+     - 0
+     - 0
+     - 0
+     -
+
+The netlist counts agree with sign-off's. The added cells hold 128 of the
+inverter function (126 INVx1, one INVx3 and one INVx4), 74 AO32, 22 OAI22,
+10 OA332, four each of OA331, OA222, OA22, NOR2 and AO21, three FA, three
+AO221, two each of OR2 and AND2, and one each of XNOR2, OA21 and AND3. Of
+them 235 are RVT, 27 LVT and 5 SLVT. The 69 changed instances are the
+registers whose D pin moved: 62 bits of ``u_occlusion.background_a`` and 7
+of ``u_occlusion.class_weight``, each with its cell unchanged. The ECO
+lane's netlist was written before the frozen design was last rebuilt, and
+it differs from the rebuilt frozen lane in these instances alone.
+
+The script was seen to tell a differing lane apart and to fail on bad
+netlists. The inputs below are in ``build/ecoreport``, each given to one lane
+instance in place of the ECO lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - ``u_lane3``: the first ``INVx1_ASAP7_75t_L`` turned into
+       ``BUFx2_ASAP7_75t_L`` on the same nets
+     - exit 0, ``u_lane3`` with 70 changed, "The changes in u_lane3
+       differ from those in u_lane0"
+   * - ``u_lane1``: one ``NAND2x1`` (``_39254_``) removed
+     - exit 0, ``u_lane1`` with 9 removed and 45,259 instances
+   * - ``u_lane5``: ``endmodule`` dropped
+     - exit 1, ``no_endmodule.v:225986: unexpected end of file``
+   * - ``u_lane2``: a file that does not exist
+     - exit 1, ``No such file or directory``
+   * - ``u_lane4`` left off the command line
+     - exit 1, ``no lane netlist given for u_lane4 of the frozen build``
+   * - ECO top with one ``BUFx2`` resized and the clock of ``u_lane2``
+       moved to another net
+     - exit 0, the top with 1 resized, ``u_lane2`` with its pins changed
+       and named as differing from ``u_lane0``
+   * - frozen top file that also holds the frozen ``mci_lane``, and
+       ``u_lane2`` turned as ``u_lane3`` above
+     - exit 0, ``u_lane2`` with 70 changed, read from its own file
+
+The first and the third case are kept under ``tests/cases/eco_by_lane``.
+
 Timing
 ------
 
