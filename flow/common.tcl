@@ -153,6 +153,27 @@ proc route_detailed {fill_cells} {
     save_stage 5_route
 }
 
+# Extract the routed layout and time from the result. Where the build names an extractor of its own
+# (FLOW_RCX), the layout goes to it as DEF, since the session's own extraction read the top's long
+# drops up to 30 ps apart from sign-off's in either direction.
+proc extract_for_timing {spef} {
+    global platform
+    if {[info exists ::env(FLOW_RCX)]} {
+        set def [file rootname $spef]_rcx.def
+        write_def $def
+        set lefs [concat $platform/lef/asap7_tech_1x_201209.lef \
+            [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }] $::env(FLOW_MACRO_LEFS)]
+        exec env RCX_LEFS=$lefs RCX_DEF=$def RCX_SPEF=$spef RCX_RULES=$platform/rcx_patterns.rules \
+            {*}$::env(FLOW_RCX) $::env(FLOW_DIR)/extract.tcl > [file rootname $spef]_rcx.log 2>@1
+        file delete $def
+    } else {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $spef
+    }
+    read_spef $spef
+    log_step "timed from [file tail $spef]"
+}
+
 proc log_step {text} {
     puts "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
 }

@@ -20,9 +20,7 @@ write_verilog -include_pwr_gnd -remove_cells $physical_only_cells $final/${block
 
 # extracted timing at both corners
 # Time from the written SPEF, since the session's own annotation after extraction reads far faster clocks.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/$block.spef
-read_spef $final/$block.spef
+extract_for_timing $final/$block.spef
 write_sdc $final/${block}_func.sdc
 report_stage final
 foreach corner {ss ff} {

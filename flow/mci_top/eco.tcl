@@ -7,9 +7,7 @@ load_stage 5_route
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # time the routed layout from its own extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
+extract_for_timing $results/5_route.spef
 report_stage 6_eco_before
 
 # Keep more in hand than the earlier stages, since sign-off's extraction read 4 ps worse setup and 2 ps
@@ -38,9 +36,7 @@ detailed_route -output_drc $results/reports/drc_eco.rpt -verbose 1
 set antennas [check_antennas -report_file $results/reports/antenna_eco.rpt]
 
 # time the result again from its extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_eco.spef
-read_spef $results/6_eco.spef
+extract_for_timing $results/6_eco.spef
 report_stage 6_eco
 log_step "eco done, $antennas antenna violations"
 

@@ -11,9 +11,7 @@ read_sdc $::env(FLOW_SDC)
 apply_parasitics
 
 # time the top from its own extraction with the new lane views
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/7_eco_late.spef
-read_spef $results/7_eco_late.spef
+extract_for_timing $results/7_eco_late.spef
 report_stage 7_eco_late
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -34,6 +34,14 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 
+# lane clock trunk, and the pads that balance each lane to the top's registers
+set trunk_root_buffer BUFx12_ASAP7_75t_L
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_tap_buffer BUFx8_ASAP7_75t_L
+set pad_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
+set pad_sizes [concat {*}[lmap vt {L SL R} { list BUFx2_ASAP7_75t_$vt BUFx3_ASAP7_75t_$vt BUFx4_ASAP7_75t_$vt BUFx5_ASAP7_75t_$vt }]]
+set pad_step 20.0
+
 # Repair slews to 15% under the limits, which leaves room for what routing adds.
 set slew_margin 15
 
