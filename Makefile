@@ -376,6 +376,17 @@ flat-timing:
 	    $(CHECKS)/flat/shift_ff.txt; \
 	exit $$status
 
+# The top's worst setup endpoints at SS on the flow's SPEF and on sign-off's, after make signoff
+.PHONY: top-correlation
+top-correlation:
+	@mkdir -p $(CHECKS)/correlation
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS) $(LANE)/views/mci_lane.lef" \
+	    LIBS="$(SLOW_LIBS) $(LANE)/views/mci_lane_ss.lib" ODB=$(TOP)/final/mci_top.odb SDC=constraints/mci_top_func.sdc \
+	    PATHS=100 SPEF_FLOW=$(TOP)/final/mci_top.spef SPEF_OTHER=build/signoff/mci_top/parasitics/SS.spef \
+	    OUT=$(CHECKS)/correlation/top_ss.tsv $(call STA_RUN,scripts/correlate_timing.tcl,$(CHECKS)/correlation/top.log) \
+	    > /dev/null || (tail -3 $(CHECKS)/correlation/top.log; exit 1)
+	@grep "^CORRELATION" $(CHECKS)/correlation/top.log
+
 vt-share:
 	@tclsh scripts/vt_share.tcl $(SLVT_LIMIT) $(LANE)/final/mci_lane.def $(TOP)/final/mci_top.def
 

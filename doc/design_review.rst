@@ -4,8 +4,10 @@ Whimbrel-MCI design review
 The architecture plan was reviewed before any design work by readers who had
 no part in it. Each worked concrete cases through the plan and reported only
 faults that it could show. A second reading of the plan and the requirements
-added cases S1 to S5. Every finding below changed the plan or the
-specification, except where the fix column says otherwise. The last column
+added cases S1 to S5. A reading of the top's first designed clock trunk (run
+``top-16``) against the requirements added R13 to R17. Every finding below
+changed the plan, the specification or the layout, except where the fix
+column says otherwise. The last column
 names the bench run (see *Whimbrel-MCI verification*) or the layout run that
 covers the finding, and says whether it has been run.
 
@@ -108,6 +110,45 @@ covers the finding, and says whether it has been run.
      - Lead sized at FF, SRAM setup then checked at SS.
      - lane sign-off (run ``lane-8``): lead of 94 to 96 ps at FF, hold and
        setup met
+   * - R13
+     - The trunk was balanced at SS alone. Its pads are cells, which slow twice
+       from FF to SS, and the trunk is mostly wire, so at FF the west lanes came
+       up to 27 ps after the top's registers and flat timing missed hold by
+       2.2 ps on a top output.
+     - high
+     - Balance late at SS and early at FF, with pads of two thresholds in the
+       counts that meet both.
+     - flat timing ``flat-9``: top and lanes within 6.8 ps at SS and 3.3 ps at
+       FF, hold +6.2 ps
+   * - R14
+     - The lanes' late arrival at FF drew 371 hold buffers onto the west lanes'
+       ``ptw_in`` pins, which took flat setup from ``pt_in`` to +3.3 ps.
+     - high
+     - Follows from R13.
+     - flat timing ``flat-9``: ``pt_in`` to lane +40.4 ps setup
+   * - R15
+     - The top's tree and the lanes split at the ``clk`` port, with about
+       300 ps of pads and trunk on each side, so no common path offset the
+       on-chip variation on paths between the top and a lane.
+     - medium
+     - The top's tree hangs on the east node at the depth of a north lane's
+       pin, sharing the root and that node with lanes 1, 2, 4 and 5.
+     - run ``top-18``; the west lanes share only the root
+   * - R16
+     - Trunk nets had no routing rule and ran up to 350 um from one driver,
+       with 158 ps of slew at a node at SS.
+     - medium
+     - A driver for each branch, no wire much over 100 um, the tree's
+       non-default rule on every trunk net.
+     - run ``top-18``, sign-off clock checks of ``top-18s``
+   * - R17
+     - The balance is taken on placement estimates and an ideal edge at the
+       lane's ``clk`` port, so after routing the lanes spread by up to 25 ps.
+     - medium
+     - Not changed in the script; flat timing of the routed layouts judges
+       the balance.
+     - flat timing ``flat-9``, listed as unchecked in the run record of the
+       clock trunk
    * - S1
      - Only lane 0 requests; the fabric returns its four spaced reads back to
        back. With a fixed two-beat landing buffer and no ready, beats are lost.

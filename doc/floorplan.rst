@@ -295,9 +295,72 @@ The clock tree stage fails when the lead at FF drops under 60 ps
 FF, because the SRAM branch's wires do not speed up from SS to FF while the
 tree's buffers do.
 
-The top's tree balances its own registers against each lane's clock pin plus
-the insertion delay that the lane's SS view gives (about 270 ps). It is built
-from LVT buffers.
+The top's clock is built in two parts by ``flow/mci_top/cts.tcl``, which
+finds every object by query: the lanes and their ``clk`` pins, the two lane
+rows, the channels between the lanes and the ``clk`` port.
+
+First the lanes' ``clk`` pins are taken off the clock net, and the tree
+builder balances the top's own 6,518 registers and 33 clock gates from LVT
+buffers (about 310 ps at SS, 20 ps skew). Then a trunk of LVT ``BUFx12``
+cells is placed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Place
+     - Drives
+   * - root
+     - north band, midway between the two channels (300.6 um)
+     - one branch driver at each channel node
+   * - node branch drivers
+     - north band, above each channel (205.4 and 395.75 um)
+     - the tap of a north lane, the drop, and on the east node the top's tree
+   * - drop
+     - each channel, halfway down the north row
+     - the row node's branch drivers
+   * - row branch drivers
+     - row channel, below each channel
+     - the tap of a south lane
+   * - taps (``BUFx8``)
+     - beside each lane's ``clk`` pin, in the north band or the row channel
+     - the lane's ``clk`` pin
+
+Each column of lanes hangs on the nearer channel, the middle column on the
+west one. Every branch has a driver of its own, so no trunk wire runs much
+over 100 um, and the trunk nets take the tree's non-default rule
+(``CTS_NDR_0``, double spacing). The top's tree hangs on the east node at the
+depth of a north lane's pin, so the top's registers share the root and the
+east node with lanes 1, 2, 4 and 5.
+
+Pads then balance the mean clock arrival of each lane's registers (its pin
+plus the mean insertion that its views give) against the mean of the top's
+registers, late at SS and early at FF. The top's tree first gets pads until it
+meets the latest lane (a south one, a node deeper), then each lane gets pads
+ahead of its tap. A chain mixes ``BUFx2`` pads of two thresholds, since an
+SLVT pad slows less from FF to SS than an RVT one, in the counts that meet
+both corners, and its last pad is sized to the remainder. The stage fails if a
+lane stays more than one pad (20 ps) off. The build of commit a64c771 (run
+top-18 in the run table) placed 18 trunk cells and 25 pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (late)
+     - FF (early)
+   * - lanes from the top's registers after pads, on placement
+     - -1.9 to -0.7 ps
+     - -0.7 to +3.2 ps
+   * - mean arrival in flat timing of the routed layouts, lanes and top (run
+       flat-9)
+     - 570.3 and 577.1 ps
+     - 333.6 and 336.9 ps
+
+Only flat timing reads the balance on the routed layout, since the pads are
+chosen on placement estimates. The lane's insertion in its views is taken
+with an ideal edge at ``clk``, while the taps drive the pins with about 45 ps
+of slew at SS, which the run record of the clock trunk discusses.
 
 Repair and routing
 ------------------
@@ -317,8 +380,14 @@ placed after it can break spacing to wires.
 At the top, hold is not repaired on the global routes, which put the loader's
 clock about 70 ps later at FF than both the placement and the extracted
 layout. The ECO stage (``flow/mci_top/eco.tcl``) instead times the routed
-database from its own extraction, takes the fill out, repairs hold in both
-modes and then setup, refills and routes the changed nets.
+database from its extraction, takes the fill out, repairs hold in both modes
+and then setup, refills and routes the changed nets.
+
+The top's ECO and final stages take their SPEF from the extractor that
+sign-off uses, run on the routed DEF with the platform's cut resistances
+(``flow/extract.tcl``), because the place-and-route tool's own extraction
+read the long drops over the lanes up to 30 ps apart from sign-off's in
+either direction. The lane keeps the tool's own extraction.
 
 The final stage writes the database, DEF, netlists (with and without supply
 pins, taps and fill left out), the SPEF and the constraints as read, and
@@ -335,7 +404,10 @@ written from the routed lane and its SPEF. Each Liberty file is written in a
 session of its own with one corner loaded, from the constraints without
 ``set_driving_cell`` (``MCI_VIEW_SDC``), since a driving cell on ``clk`` is
 counted into every arc of the view and a session with several corners gives
-every view the slow clock-to-output.
+every view the slow clock-to-output. Each session also writes the mean, least
+and greatest clock arrival at the lane's registers from ``clk``
+(``views/mci_lane_<corner>_clock.txt``), late and early, which the top's clock
+stage balances against.
 
 Pin order files
 ---------------

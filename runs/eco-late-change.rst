@@ -265,7 +265,7 @@ Timing
    * - top setup at SS
      - +28.2 ps (flow)
      - +28.2 ps
-     - +253.5 ps
+     - +1.1 ps
    * - top hold at FF
      - +6.2 ps (flow)
      - +6.2 ps
@@ -279,6 +279,22 @@ the new lane GDS, so its flow figures equal the frozen top's. The top's
 sign-off times the lane by its Liberty view and leaves out paths inside it.
 The frozen column of the top is the frozen top's flow at the time of the ECO
 run, since its own sign-off was being rerun then.
+
+The ECO top's sign-off setup was first recorded as +253.5 ps. That is the
+first path of ``timing/func/SS/setup.rpt``, the ``rst_n`` to ``axi_rready``
+path of the max-delay group, and not the worst one. Both the ECO top's run
+(``top-eco-1``) and the frozen top's (``top-15s``) time the same paths into
+the lanes' inputs, and the worst of the ``clk`` group is the same in both,
+``u_loader.ld_data[347]`` to ``u_lane5``, at +1.1 ps:
+
+.. code-block:: text
+
+   Startpoint: u_loader.ld_data[347]$_DFF_P_
+   Endpoint: u_lane5 (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+                                           0.0011   slack (MET)
+
+The run table's row of ``top-eco-1`` now holds +1.1 ps.
 
 Open and unchecked
 ------------------

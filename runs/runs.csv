@@ -27,7 +27,15 @@ flat-3,2026-12-20,f9a4a93,flat func,23.1,0.0,-14.9,,,
 flat-4,2026-12-20,f9a4a93,flat shift,6328.7,0.0,-14.9,,,
 top-15,2026-12-20,f4a67e9,final,28.1,0.0,6.2,785,0,148277
 lane-eco-1,2026-12-20,64f78d6,signoff pass,29.9,0.0,9.4,,0,13260
-top-eco-1,2026-12-20,9dd374d,signoff partial,253.5,0.0,3.0,,,
+top-eco-1,2026-12-20,9dd374d,signoff partial,1.1,0.0,3.0,,,
 top-15s,2026-12-20,f4a67e9,signoff,1.1,0.0,3.0,785,,148277
 flat-5,2026-12-20,f4a67e9,flat func,23.8,0.0,-6.1,,,
 flat-6,2026-12-20,f4a67e9,flat shift,6221.3,0.0,-6.1,,,
+top-16,2026-12-20,2ed89a4+,final,10.3,0.0,6.1,,0,
+flat-7,2026-12-20,2ed89a4+,flat func,3.3,0.0,-2.2,,,
+top-17,2026-12-20,2ed89a4+,final,16.7,0.0,6.2,,0,
+flat-8,2026-12-20,2ed89a4+,flat func,16.3,0.0,2.9,,,
+top-18,2026-12-20,a64c771,final,18.0,0.0,6.2,752,0,
+flat-9,2026-12-20,a64c771,flat func,17.3,0.0,6.2,,,
+flat-10,2026-12-20,a64c771,flat shift,6350.8,0.0,6.2,,,
+eco-flat-2,2026-12-20,a64c771,flat func eco,16.9,0.0,6.2,,,

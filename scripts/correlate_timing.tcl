@@ -8,6 +8,7 @@ foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(ODB)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set count $::env(PATHS)

@@ -297,7 +297,7 @@ proc location_of {inst} {
     lmap value [$inst getLocation] { microns $value }
 }
 proc report_balance {what error} {
-    log_step [format "%s: %+.1f ps late at SS, %+.1f ps early at FF against the top's registers" $what \
+    log_step [format "%s: registers %+.1f ps at SS (late) and %+.1f ps at FF (early) from the top's" $what \
         [expr {-[lindex $error 0]}] [expr {-[lindex $error 1]}]]
 }
 

@@ -9,7 +9,7 @@ proc snap {value grid} {
     format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
-# Size the die from the lane's abstract: two rows of four lanes, the bands and the margins.
+# Size the die from the lane's abstract: two rows of lanes, the bands and the margins.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster $lane_master]
