@@ -299,6 +299,8 @@ pictures: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 	@mkdir -p doc/layout
 	@$(call picture,$(LANE)/final/mci_lane.def,doc/layout/mci_lane.png,,M6) 2>&1 | grep "wrote"
 	@$(call picture,$(TOP)/final/mci_top.def,doc/layout/mci_top.png,$(LANE)/views/mci_lane.lef,M1 V1 M2 M7) 2>&1 | grep "wrote"
+	@PICTURE_CLOCK=1 $(call picture,$(TOP)/final/mci_top.def,doc/layout/mci_top_clock.png,$(LANE)/views/mci_lane.lef,M2 M3 M4 M5 M6 M7) \
+	    2>&1 | grep "wrote"
 
 # Sign-off of every level from the sources, the late-change ECO included: the lane first, since the top
 # reads its report. Every check runs, and the target fails at the end if any did.

@@ -12,5 +12,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $::env(PICTURE_LAYERS)} { lappend options -display_option [list "Layers/[$layer getName]" false] }
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+
+# A clock picture shows the clock nets alone among the wiring.
+if {[info exists ::env(PICTURE_CLOCK)]} {
+    foreach group {Signal Reset} { lappend options -display_option [list Nets/$group false] }
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)
 puts "wrote $::env(PICTURE_FILE)"
