@@ -10,9 +10,9 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 extract_for_timing $results/5_route.spef
 report_stage 6_eco_before
 
-# Keep more in hand than the earlier stages, since sign-off's extraction read 4 ps worse setup and 2 ps
-# worse hold than the flow's on the first routed top.
-set eco_setup_margin 10
+# Keep more setup in hand than the earlier stages, since the hold repair below takes about 9 ps from the
+# port paths into the loader's clock gates, and sign-off read the worst of them 3 ps worse than the flow.
+set eco_setup_margin 30
 set eco_hold_margin 6
 
 # Take the fill out, so the repairs find room. Repair only the ends that miss hold, in both modes, since
