@@ -1,10 +1,12 @@
 Top: clock trunk, extraction and the third sign-off
 ===================================================
 
-Runs ``top-16`` to ``top-18`` in the run table rebuilt the top from its clock
-tree stage with ``make top-final``, and ``flat-7`` to ``flat-9`` are the flat
+Runs ``top-16`` to ``top-19`` in the run table rebuilt the top from its clock
+tree stage with ``make top-final``, and ``flat-7`` to ``flat-11`` are the flat
 timing of each result (``make flat-timing``). ``top-18`` is the layout of
-commit a64c771, and ``top-18s`` its whole sign-off run. ``top-16`` and
+commit a64c771, whose sign-off run ``top-18s`` was stopped after its timing
+checks when the ECO stage's setup margin changed. ``top-19`` is the layout of
+commit c7bb390, and ``top-19s`` its whole sign-off run. ``top-16`` and
 ``top-17`` were built from the working tree over commit 2ed89a4 while the
 clock stage was written, and the run table marks them ``2ed89a4+``. Flow figures are at SS
 for setup and over SS and FF for hold.
@@ -98,6 +100,11 @@ describes it in its section on clock trees. Three versions were built:
      - 570.3, 577.1 / 333.6, 336.9
      - +17.3, +6.2
      - +18.0, +6.2
+   * - ``top-19``, ``flat-11``
+     - as ``top-18``, with 30 ps of setup in hand in the ECO stage
+     - 570.3, 577.2 / 333.6, 336.9
+     - +23.8, +6.2
+     - +25.2, +6.2
 
 In ``top-16`` the pads were all LVT ``BUFx2`` (19 ps at SS, 9 ps at FF),
 while the trunk is mostly wire, so the lanes came 11 ps late at FF against
