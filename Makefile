@@ -310,10 +310,14 @@ lane-signoff: lane-final
 top-signoff: top-final
 	$(SIGNOFF) run signoff/mci_top.toml --record
 
+# Whole sign-off of every level of both builds and the project's own checks; make release applies the
+# release bars, under which an open item fails.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_BARS ?=
 signoff: lane-final top-final
 	@status=0; \
-	$(SIGNOFF) run signoff/mci_lane.toml --record || status=1; \
-	$(SIGNOFF) run signoff/mci_top.toml --record || status=1; \
+	nice $(SIGNOFF) run signoff/mci_lane.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) || status=1; \
+	nice $(SIGNOFF) run signoff/mci_top.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing vt-share targets || status=1; \
 	$(MAKE) -k --no-print-directory eco-signoff eco-lane-scan eco-xcheck eco-flat-timing eco-by-lane eco-checks-cases \
 	    || status=1; \
@@ -563,18 +567,22 @@ eco-flat-timing: eco-lane eco-top
 	exit $$status
 
 # Sign-off of both ECO levels, the lane first, since the top reads its report. One heavy run at a time.
-ECO_SIGNOFF_JOBS ?= 4
 eco-lane-signoff: eco-lane
-	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record -j $(ECO_SIGNOFF_JOBS)
+	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS)
 
 eco-top-signoff: eco-top
-	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record -j $(ECO_SIGNOFF_JOBS)
+	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS)
 
 eco-signoff: eco-lane eco-top
 	@status=0; \
-	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record -j $(ECO_SIGNOFF_JOBS) || status=1; \
-	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record -j $(ECO_SIGNOFF_JOBS) || status=1; \
+	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) || status=1; \
+	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
+
+# release run: the same, under the release bars
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release
 
 # Scan shift through the ECO lane's netlist, by the frozen lane's chain table, since the ECO adds no flop.
 .PHONY: eco-lane-scan

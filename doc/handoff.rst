@@ -3,7 +3,7 @@ Whimbrel-MCI hand-off views
 
 The hand-off carries both levels of Whimbrel-MCI, the hardened lane
 ``mci_lane`` and the top ``mci_top`` with its six lane instances, for two
-builds: the frozen design that was signed off, and the ECO build with the
+builds: the frozen design, and the ECO build with the
 late change to the occlusion rule (*Whimbrel-MCI late change*). Every file is
 taken from, or written from, the final database of its level, so the views
 of one build agree with each other and with its GDS.
