@@ -216,7 +216,7 @@ writes every differing instance, one a line. A missing or unparsable
 netlist, a lane instance of the top without a netlist, or a netlist that
 lacks the instance's module makes the script exit with status 1.
 
-The report below was made at commit ``2ed89a4f709c`` with:
+The report below was made at commit ``c7bb390`` (top run ``top-19``) with:
 
 .. code-block:: text
 
@@ -227,13 +227,13 @@ The report below was made at commit ``2ed89a4f709c`` with:
        --out build/ecoreport/eco_by_lane.rst --list build/ecoreport/eco_by_lane.txt
 
 The frozen build reads the top from ``build/flow/mci_top/final/mci_top.v``
-(sha256 ``f0ddfba8af68e430``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
+(sha256 ``d05cd7ec9fdca520``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
 ``u_lane3``, ``u_lane4``, ``u_lane5`` from
 ``build/flow/mci_lane/final/mci_lane.v`` (sha256 ``dda2b1fc377625f7``).
 Every lane instance of the frozen build reads the same netlist file.
 
 The ECO build reads the top from ``build/eco/mci_top/final/mci_top.v``
-(sha256 ``f0ddfba8af68e430``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
+(sha256 ``d05cd7ec9fdca520``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
 ``u_lane3``, ``u_lane4``, ``u_lane5`` from
 ``build/eco/mci_lane/final/mci_lane.v`` (sha256 ``3a522175d5764276``). Every
 lane instance of the ECO build reads the same netlist file.
@@ -302,8 +302,8 @@ instance.
      - 69
      - unchanged
    * - ``mci_top`` outside the lanes
-     - 33,066
-     - 33,066
+     - 30,790
+     - 30,790
      - 0
      - 0
      - 0

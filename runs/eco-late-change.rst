@@ -104,7 +104,7 @@ against the frozen final layout.
 
 The assembled netlists of both builds were then compared lane instance by
 lane instance, each from the netlist given for it, at commit
-``2ed89a4f709c`` with:
+``c7bb390`` (top run ``top-19``) with:
 
 .. code-block:: text
 
@@ -115,13 +115,13 @@ lane instance, each from the netlist given for it, at commit
        --out build/ecoreport/eco_by_lane.rst --list build/ecoreport/eco_by_lane.txt
 
 The frozen build reads the top from ``build/flow/mci_top/final/mci_top.v``
-(sha256 ``f0ddfba8af68e430``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
+(sha256 ``d05cd7ec9fdca520``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
 ``u_lane3``, ``u_lane4``, ``u_lane5`` from
 ``build/flow/mci_lane/final/mci_lane.v`` (sha256 ``dda2b1fc377625f7``).
 Every lane instance of the frozen build reads the same netlist file.
 
 The ECO build reads the top from ``build/eco/mci_top/final/mci_top.v``
-(sha256 ``f0ddfba8af68e430``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
+(sha256 ``d05cd7ec9fdca520``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
 ``u_lane3``, ``u_lane4``, ``u_lane5`` from
 ``build/eco/mci_lane/final/mci_lane.v`` (sha256 ``3a522175d5764276``). Every
 lane instance of the ECO build reads the same netlist file.
@@ -193,8 +193,8 @@ master serves every lane, and the table shows this one change six times.
      - 69
      - unchanged
    * - ``mci_top`` outside the lanes
-     - 33,066
-     - 33,066
+     - 30,790
+     - 30,790
      - 0
      - 0
      - 0
