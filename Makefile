@@ -311,16 +311,29 @@ top-signoff: top-final
 	$(SIGNOFF) run signoff/mci_top.toml --record
 
 # Whole sign-off of every level of both builds and the project's own checks; make release applies the
-# release bars, under which an open item fails.
+# release bars, under which an open item fails. The frozen lane goes first, since the other runs read its
+# report or its layout; then the frozen top and the ECO lane and top run side by side, each on half the
+# cores, because the top's design-rule check takes most of two hours.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_BARS ?=
-signoff: lane-final top-final
+SIGNOFF_HALF = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+SIGNOFF_LOGS := build/signoff-logs
+signoff: lane-final top-final eco-lane eco-top
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	nice $(SIGNOFF) run signoff/mci_lane.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) || status=1; \
-	nice $(SIGNOFF) run signoff/mci_top.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) || status=1; \
+	nice $(SIGNOFF) run signoff/mci_top.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_HALF) > $(SIGNOFF_LOGS)/mci_top.log 2>&1 & \
+	top=$$!; \
+	( eco=0; \
+	  nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_HALF) || eco=1; \
+	  nice $(SIGNOFF) run signoff/mci_top_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_HALF) || eco=1; \
+	  exit $$eco ) > $(SIGNOFF_LOGS)/eco.log 2>&1 & \
+	eco=$$!; \
+	wait $$top || status=1; \
+	wait $$eco || status=1; \
+	grep -h "^SIGNOFF" $(SIGNOFF_LOGS)/mci_top.log $(SIGNOFF_LOGS)/eco.log; \
 	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing vt-share targets || status=1; \
-	$(MAKE) -k --no-print-directory eco-signoff eco-lane-scan eco-xcheck eco-flat-timing eco-by-lane eco-checks-cases \
-	    || status=1; \
+	$(MAKE) -k --no-print-directory eco-lane-scan eco-xcheck eco-flat-timing eco-by-lane eco-checks-cases || status=1; \
 	exit $$status
 
 FORCE:
