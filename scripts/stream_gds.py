@@ -51,8 +51,12 @@ for cell in placed:
     else:
         missing.append(cell.name)
 
-# drop the cells of the merged files that the design does not place
+# Drop the cells of the merged files that the design does not place, so that the design is the only top cell.
 layout.cleanup([top.cell_index()])
+unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+for index in unused:
+    layout.prune_cell(index, -1)
+print(f"dropped {len(unused)} cells that the design does not place")
 layout.write(out)  # noqa: F821
 print(f"wrote {out}")  # noqa: F821
 if missing:
