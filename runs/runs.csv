@@ -40,7 +40,8 @@ flat-9,2026-12-20,a64c771,flat func,17.3,0.0,6.2,,,
 flat-10,2026-12-20,a64c771,flat shift,6350.8,0.0,6.2,,,
 eco-flat-2,2026-12-20,a64c771,flat func eco,16.9,0.0,6.2,,,
 top-18s,2026-12-20,a64c771,signoff stopped,15.0,0.0,6.2,752,,
-top-19,2026-12-20,c7bb390,final,25.2,0.0,6.2,752,0,
+top-19,2026-12-20,c7bb390,final,25.2,0.0,6.2,752,0,148124
 flat-11,2026-12-20,c7bb390,flat func,23.8,0.0,6.2,,,
 flat-12,2026-12-20,c7bb390,flat shift,6351.9,0.0,6.2,,,
 eco-flat-3,2026-12-20,c7bb390,flat func eco,16.9,0.0,6.2,,,
+top-19s,2026-12-20,c7bb390,signoff fail,23.1,0.0,6.2,752,,

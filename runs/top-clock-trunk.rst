@@ -130,6 +130,54 @@ judges the balance.
 the top's registers, lane minus top, at SS with late derates and at FF with
 early ones; it now reads "registers ... from the top's".)
 
+Sign-off of top-19
+------------------
+
+``top-19s`` (``signoff run signoff/mci_top.toml --record -j 12``, 56 minutes,
+beside the ECO top's run and a CI run) passed 27 checks and failed two, for
+reasons outside the layout:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 6 items passed, 3372 s
+           fail pending/rule/V6.S.1-2-3: nothing fails under the pending row mci_top:drc:rule/V6.S.1-2-3: remove the row
+           fail pending/rule/M6.W.2: nothing fails under the pending row mci_top:drc:rule/M6.W.2: remove the row
+           fail pending/rule/M7.W.2: nothing fails under the pending row mci_top:drc:rule/M7.W.2: remove the row
+           note: the deck ran on 415 of the die's 2074 windows; --seed draws others
+           note: 153551 markers lie in 13 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mci_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... setup_slack_ns=0.023061 hold_slack_ns=0.006184 ...
+
+The design-rule check ran to its end for the first time at the top, and none
+of the three via-stack rules fails any more, so their pending rows went. The
+lane's GDS had been streamed again when the lane was rebuilt at the start of
+this work (its DEF is byte for byte that of ``lane-8``, but a GDS carries its
+date), so no lane run had judged that file. Both are settled by the release
+run, which judges every level from one checkout.
+
+The slowest checks of the run, as the report gives their seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Seconds
+   * - drc
+     - 3,373
+   * - lvs
+     - 1,322
+   * - mutants
+     - 1,279
+   * - ir
+     - 1,229
+   * - sdc, constrained, clocks, exceptions
+     - 1,053 to 1,066
+   * - routing
+     - 904
+   * - power
+     - 737
+
 Before and after
 ----------------
 
@@ -139,32 +187,51 @@ Before and after
    * - Figure
      - ``top-15`` (f4a67e9)
      - ``top-18`` (a64c771)
+     - ``top-19`` (c7bb390)
    * - setup at SS, sign-off
      - +1.1 ps (``top-15s``)
      - +15.0 ps (``top-18s``)
+     - +23.1 ps (``top-19s``)
    * - hold at FF, sign-off
      - +3.0 ps (``top-15s``)
      - +6.2 ps (``top-18s``)
+     - +6.2 ps (``top-19s``)
    * - setup at SS, flow
      - +28.1 ps
      - +18.0 ps
+     - +25.2 ps
    * - flat timing, setup at SS and hold at FF
      - +23.8 ps, -6.1 ps (``flat-5``)
      - +17.3 ps, +6.2 ps (``flat-9``)
+     - +23.8 ps, +6.2 ps (``flat-11``)
    * - flat timing of the ECO build
      - -13.3 ps hold
-     - +16.9 ps, +6.2 ps (``eco-flat-timing`` on ``top-18``)
+     - +16.9 ps, +6.2 ps
+     - +16.9 ps, +6.2 ps (``eco-flat-3``)
+   * - IR drop at the top, VDD and VSS
+     - 1.73%, 1.64% (``top-15s``, log)
+     - not run
+     - 1.02%, 0.66% (``top-19s``)
+   * - drc
+     - cut off after 67 of 415 windows
+     - not run
+     - none of the three via-stack rules (``top-19s``)
    * - M7 global-route overflow
      - 785 tracks
+     - 752 tracks, 748 gcell edges
      - 752 tracks, 748 gcell edges
    * - detailed-route violations
      - 0
      - 0
+     - 0
 
-The flow's setup figure fell from +28.1 to +18.0 ps because the flow now
-reads sign-off's parasitics. The sign-off figure rose from +1.1 to +15.0 ps.
+The flow's setup figure first fell from +28.1 to +18.0 ps because the flow
+now reads sign-off's parasitics, and sign-off's rose from +1.1 to +15.0 ps.
 The drops into the south lanes are no longer among the worst paths, and the
-worst path is now a port budget into a clock gate's enable.
+worst path is a port budget into a clock gate's enable (``axi_rvalid`` to
+``u_loader.g_buffer[3].u_gate``). The ECO stage's hold repair took about 9 ps
+from such paths, so ``top-19`` keeps 30 ps of setup in hand there instead of
+10 ps, which brought sign-off to +23.1 ps, near the lane's +29.4 ps.
 
 M7 overflow
 -----------
