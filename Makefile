@@ -310,23 +310,22 @@ lane-signoff: lane-final
 top-signoff: top-final
 	$(SIGNOFF) run signoff/mci_top.toml --record
 
-# Whole sign-off of every level of both builds and the project's own checks; make release applies the
-# release bars, under which an open item fails. The frozen lane goes first, since the other runs read its
-# report or its layout; then the frozen top and the ECO lane and top run side by side, each on half the
-# cores, because the top's design-rule check takes most of two hours.
+# Whole sign-off of every level of both builds and the project's own checks, with each run's figures
+# written to runs/signoff.csv. The frozen lane goes first, since the other runs read its report or its
+# layout; then the frozen top and the ECO lane and top run side by side, each on half the cores, because
+# the top's design-rule check takes most of an hour.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_BARS ?=
 SIGNOFF_HALF = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 SIGNOFF_LOGS := build/signoff-logs
 signoff: lane-final top-final eco-lane eco-top
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	nice $(SIGNOFF) run signoff/mci_lane.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) || status=1; \
-	nice $(SIGNOFF) run signoff/mci_top.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_HALF) > $(SIGNOFF_LOGS)/mci_top.log 2>&1 & \
+	nice $(SIGNOFF) run signoff/mci_lane.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	nice $(SIGNOFF) run signoff/mci_top.toml --record -j $(SIGNOFF_HALF) > $(SIGNOFF_LOGS)/mci_top.log 2>&1 & \
 	top=$$!; \
 	( eco=0; \
-	  nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_HALF) || eco=1; \
-	  nice $(SIGNOFF) run signoff/mci_top_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_HALF) || eco=1; \
+	  nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record -j $(SIGNOFF_HALF) || eco=1; \
+	  nice $(SIGNOFF) run signoff/mci_top_eco.toml --record -j $(SIGNOFF_HALF) || eco=1; \
 	  exit $$eco ) > $(SIGNOFF_LOGS)/eco.log 2>&1 & \
 	eco=$$!; \
 	wait $$top || status=1; \
@@ -581,21 +580,38 @@ eco-flat-timing: eco-lane eco-top
 
 # Sign-off of both ECO levels, the lane first, since the top reads its report. One heavy run at a time.
 eco-lane-signoff: eco-lane
-	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS)
+	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record -j $(SIGNOFF_JOBS)
 
 eco-top-signoff: eco-top
-	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS)
+	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record -j $(SIGNOFF_JOBS)
 
 eco-signoff: eco-lane eco-top
 	@status=0; \
-	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) || status=1; \
-	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) || status=1; \
+	nice $(SIGNOFF) run signoff/mci_lane_eco.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	nice $(SIGNOFF) run signoff/mci_top_eco.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 
-# release run: the same, under the release bars
+# Release runs, after make signoff has written the record: each configuration under the release bars,
+# which compare its figures with the record, in a folder of its own, the lanes first and then the tops.
+RELEASE := build/release
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release
+	@mkdir -p $(RELEASE)
+	@status=0; \
+	for pair in "mci_lane mci_lane_eco" "mci_top mci_top_eco"; do \
+	    pids=""; \
+	    for name in $$pair; do \
+	        nice $(SIGNOFF) run signoff/$$name.toml --release -j $(SIGNOFF_HALF) --out $(RELEASE)/$$name \
+	            > $(RELEASE)/$$name.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	grep -h "^SIGNOFF" $(RELEASE)/*.log; \
+	for name in mci_lane mci_lane_eco mci_top mci_top_eco; do \
+	    grep -q "^SIGNOFF PASS" $(RELEASE)/$$name.log || status=1; \
+	done; \
+	exit $$status
 
 # Scan shift through the ECO lane's netlist, by the frozen lane's chain table, since the ECO adds no flop.
 .PHONY: eco-lane-scan
