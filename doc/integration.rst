@@ -13,10 +13,13 @@ east in three cycles. The function and the word formats are given in
 *Whimbrel-MCI specification* and *Whimbrel-MCI interface*. This guide covers
 what you need to place, clock, power, reset and test the block in the chip.
 
-The block is not signed off yet. What remains stands in "Open items" with
-its figure. Every figure here names the run that made it, as the run table
-(``runs/runs.csv``) lists it. The top's layout is that of run ``top-18``
-(commit a64c771) and the lane's that of run ``lane-8`` (commit a33a452).
+Every level of both builds signs off in the whole sign-off of commit
+db35e1e from a clean checkout (runs ``lane-9``, ``top-20``, ``lane-eco-2``
+and ``top-eco-3``). What remains open stands in "Open items" with its figure.
+Every figure here names the run that made it, as the run table
+(``runs/runs.csv``) lists it. The top's layout is that of run ``top-20``,
+equal to that of ``top-19``, and the lane's that of ``lane-9``, equal to that
+of ``lane-8``.
 
 Views and corners
 -----------------
@@ -115,7 +118,7 @@ and "Top outline". The signal pins of the top stand on all four edges:
 The pin order files ``pins/mci_top.pins`` and ``pins/mci_lane.pins`` list
 every signal pin with its edge, its order along the edge (clockwise from the
 north-west corner), its layer and its position. ``make pins`` writes them
-from the routed layouts, at present those of ``top-18`` and ``lane-8``. Do not
+from the routed layouts, at present those of ``top-20`` and ``lane-9``. Do not
 edit them. The top has 2,275 signal pins. No lane pin reaches the die
 edge, and you need the lane's file only to work inside the block. The supply
 pins are the M9 straps, which the LEF gives (see "Power").
@@ -224,8 +227,8 @@ port budgets", and you need them only to time a lane on its own. Flat timing
 of the assembled block, with both levels' netlists and SPEF, is the check
 that the two levels' budgets add up (same document, section "Checking the
 budgets"). It counts the top's budgets from the mean of all registers, lanes
-included. Run ``flat-9`` (functional mode, layouts of ``top-18`` and
-``lane-8``) gives at the ports:
+included. Run ``flat-13`` (functional mode, layouts of ``top-20`` and
+``lane-9``) gives at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -234,22 +237,22 @@ included. Run ``flat-9`` (functional mode, layouts of ``top-18`` and
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - top inputs into registers
-     - +21.1
-     - +9.3
+     - +28.5
+     - +8.4
    * - registers to top outputs
-     - +32.0
-     - +18.7
+     - +31.4
+     - +17.8
    * - ``pt_in`` into the first lane of a row
-     - +40.4
-     - +16.8
+     - +40.5
+     - +15.9
    * - last lane of a row to ``pt_out``
-     - +32.0
-     - +26.5
+     - +31.4
+     - +25.6
    * - every path
-     - +17.3
+     - +23.8
      - +6.2
 
-The shift mode (run ``flat-10``) gives +6,350.8 ps of setup at SS and +6.2 ps
+The shift mode (run ``flat-14``) gives +6,351.9 ps of setup at SS and +6.2 ps
 of hold at FF.
 
 Clock
@@ -270,6 +273,8 @@ are clocked ahead of the registers, which concerns only the lane.
 
 The insertion delays below were measured by ``scripts/clock_insertion.tcl`` on
 the final database of run ``top-18`` with its SPEF, in one session a corner,
+whose clock ``top-20`` keeps (flat timing reads the same mean arrivals
+within 0.1 ps),
 with that corner's cell libraries and the lane's view of the same corner. They
 include the 5% OCV derates (late and early) and the port's driving cell from
 the constraints. With that cell and the wire from the port, the edge reaches
@@ -368,7 +373,7 @@ registers therefore arrive up to about 14 ps later at SS and 5 ps later at
 FF than the second table shows (run record *Top: clock trunk, extraction and
 the third sign-off*, section "Not checked"). Flat timing, which reads the
 lanes' own netlists, puts them at 570.3 ps at SS and 333.6 ps at FF on
-average (run ``flat-9``), 6.8 ps and 3.3 ps ahead of the top's registers. TT
+average (run ``flat-13``), 6.9 ps and 3.3 ps ahead of the top's registers. TT
 is not balanced on its own.
 
 To meet the port budgets, clock the registers that talk to the block at the
@@ -434,8 +439,8 @@ Scan is full. Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``), and the
 block has 28 chains. Lane n has the four chains on ``scan_in[4n+3:4n]`` and
 ``scan_out[4n+3:4n]``, and the top's own four are on ``scan_in[27:24]`` and
 ``scan_out[27:24]``. The chain tables of the layouts
-(``build/flow/mci_lane/reports/scan_chains.rpt`` of ``lane-8`` and
-``build/flow/mci_top/reports/scan_chains.rpt`` of ``top-18``) list every chain
+(``build/flow/mci_lane/reports/scan_chains.rpt`` of ``lane-9`` and
+``build/flow/mci_top/reports/scan_chains.rpt`` of ``top-20``) list every chain
 in shift order:
 
 .. list-table::
@@ -472,8 +477,8 @@ scan flops too. While ``scan_en`` is 1 they shift, and ``pt_out`` does not
 follow ``pt_in``.
 
 ``make top-scan`` shifts a random pattern through all 28 chains of the top's
-final netlist with the lane's, and passed on the netlists of ``top-18`` and
-``lane-8`` (*Whimbrel-MCI verification*, section "Scan shift check"). Capture
+final netlist with the lane's, and passed on the netlists of ``top-20`` and
+``lane-9`` (*Whimbrel-MCI verification*, section "Scan shift check"). Capture
 is not simulated, and no test patterns come with the block.
 
 Power
@@ -511,22 +516,20 @@ measured from its M9 straps:
      - 0.5%
      - 0.38%
      - 0.31%
-     - ``lane-8``
+     - ``lane-9``
    * - top
      - 2.0%
      - 1.73%
      - 1.64%
-     - ``top-15s``, from its log
+     - ``top-20``
    * - both
      - 2.5%
      - 2.11%
      - 1.95%
      -
 
-The worst drop of ``top-15s`` lies at lane 0's pins (12.1 mV on VDD). That
-run checked the layout of ``top-15`` (commit f4a67e9), whose grid ``top-18``
-keeps. It was cut off in its design-rule check before it wrote its report,
-so the top's figures come from its log (see "Open items").
+The worst drop of ``top-20`` is 12.1 mV on VDD, as in ``top-15s`` on the same
+grid, where it lay at lane 0's pins.
 
 Layers and keep-outs
 --------------------
@@ -583,9 +586,9 @@ and leaves at the same height:
      - 67.6 (bit 296) to 115.2 (bit 591)
 
 Both ends have 460 ps, counted from the top's mean register arrival. In run
-``flat-9`` the entry into the first lane of a row meets setup at SS by
-+40.4 ps and hold at FF by +16.8 ps, and the exit from the last lane by
-+32.0 ps and +26.5 ps. Each lane's share of the crossing is derived in
+``flat-13`` the entry into the first lane of a row meets setup at SS by
++40.5 ps and hold at FF by +15.9 ps, and the exit from the last lane by
++31.4 ps and +25.6 ps. Each lane's share of the crossing is derived in
 *Whimbrel-MCI partition budgets*, section "Pass-through".
 
 In-band configuration
@@ -669,10 +672,8 @@ words to the allowed points.
 Open items
 ----------
 
-The pending list (``signoff/pending``) holds the items below. The design is
-not signed off, since no single run has yet given ``SIGNOFF PASS`` at every
-level. The lane signs off in ``lane-8``, and the lane with the late change in
-``lane-eco-1``.
+The pending list (``signoff/pending``) holds one item, and the run records
+note two more. None of them fails a sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -681,30 +682,19 @@ level. The lane signs off in ``lane-8``, and the lane with the late change in
    * - Item
      - Figure
      - Run
-   * - design rules of the grid's via stacks (V6.S.1-2-3, M6.W.2, M7.W.2)
-     - 31,020, 358 and 302 markers before the stacks were bounded in
-       f4a67e9. None in the 67 of 415 windows that ``top-15s`` finished, and
-       no whole check of the bounded stacks yet
-     - ``top-13s``, ``top-15s``
-   * - flat timing
-     - listed with hold -6.1 ps at FF on 303 top inputs. ``flat-9`` on the
-       present layout meets setup by +17.3 ps at SS and hold by +6.2 ps at
-       FF
-     - ``flat-5``, ``flat-9``
-   * - IR-drop shares
-     - no report of the top. Its log reads 1.73% (VDD) and 1.64% (VSS)
-       against 2.0%
-     - ``top-15s``
    * - ``STEER`` outside the allowed points
      - bench run ``latesteer`` fails at cycle 20,678
      - bench
    * - M7 over the north lanes
-     - global routing overflows by 752 tracks on 748 M7 edges, and detailed
-       routing ends with no violation
-     - ``top-18``
-   * - sign-off of the top with the late change (``mci_top_eco``)
-     - cut off in its design-rule check, like the frozen top's
-     - ``top-eco-1``
+     - global routing overflows by 752 tracks on 748 M7 edges; detailed
+       routing ends with no violation, and sign-off passes on the routed
+       layout
+     - ``top-20``
+   * - clock balance of the lanes against the top's registers
+     - chosen on placement estimates; flat timing of the routed layouts puts
+       the top's registers 6.9 ps after the lanes' at SS and 3.3 ps after at
+       FF, and TT is not balanced on its own
+     - ``flat-13``
 
-Flat timing of the build with the late change (``eco-flat-2``) meets setup
+Flat timing of the build with the late change (``eco-flat-4``) meets setup
 by +16.9 ps at SS and hold by +6.2 ps at FF.
