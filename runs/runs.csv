@@ -52,3 +52,7 @@ top-eco-3,2026-12-20,db35e1e,signoff pass,23.1,0.0,6.2,752,0,148124
 flat-13,2026-12-20,db35e1e,flat func,23.8,0.0,6.2,,,
 flat-14,2026-12-20,db35e1e,flat shift,6351.9,0.0,6.2,,,
 eco-flat-4,2026-12-20,db35e1e,flat func eco,16.9,0.0,6.2,,,
+release-lane,2026-12-21,db35e1e,release pass,29.4,0.0,9.4,,0,
+release-lane-eco,2026-12-21,db35e1e,release pass,29.9,0.0,9.4,,0,
+release-top-eco,2026-12-21,db35e1e,release pass,23.1,0.0,6.2,752,0,
+release-top,2026-12-21,db35e1e,release pass,23.1,0.0,6.2,752,0,
