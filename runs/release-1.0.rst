@@ -5,13 +5,14 @@ Commit db35e1e was cloned into an empty folder, with no ``build/`` and a
 private ``HOME``, and built and signed off there. The runs are ``lane-9``,
 ``top-20``, ``lane-eco-2`` and ``top-eco-3`` in the run table, with the
 project's own checks of both builds (``flat-13``, ``flat-14``,
-``eco-flat-4``), and the four release runs after them.
+``eco-flat-4``), and the four release runs after them (``release-lane``,
+``release-lane-eco``, ``release-top-eco``, ``release-top``).
 
 Sequence
 --------
 
 The first command was ``make release`` of that commit, which then ran the
-whole sign-off with ``--release --record``. It built every level of both
+whole sign-off with ``--release --record`` (``release-0`` in the run table). It built every level of both
 builds from the RTL (15 minutes), and each sign-off run then stopped at once:
 
 .. code-block:: text
@@ -166,12 +167,32 @@ tops on 7 from 00:08.
    SIGNOFF PASS mci_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
    SIGNOFF PASS mci_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The frozen top's first release run was killed by the kernel for want of
+The frozen top's first release run (``release-top-0``) was killed by the kernel for want of
 memory at 00:28, while both tops, both lanes' release runs and a CI run went
 on together (its sign-off process held 12 GB). It was run again alone beside
 the ECO top, on 9 cores, from 00:49. Every figure of the release runs equals
 that of the record. The lanes' release runs took 54 minutes each, the ECO
-top's 89 and the frozen top's second one 61 minutes.
+top's 89 and the frozen top's second one 60 minutes.
+
+From the frozen top's release run (``build/release/mci_top``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3573 s
+           note: the deck ran on 415 of the die's 2074 windows; --seed draws others
+           note: 153551 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+
+   timing/func/SS/setup.rpt, worst path of the clk group
+   Startpoint: axi_rvalid (input port clocked by clk)
+   Endpoint: u_loader.g_buffer[7].u_gate.u_icg
+                                           0.0231   slack (MET)
+
+   timing/func/FF/hold.rpt, worst path
+   Startpoint: u_loader.ld_data[309]$_DFF_P_
+   Endpoint: u_loader.g_buffer[2].data[129]$_DFF_P_
+                                           0.0062   slack (MET)
 
 Release 1.0 is commit db35e1e: every level of both builds passed under the
 release bars.

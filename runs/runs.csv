@@ -45,6 +45,7 @@ flat-11,2026-12-20,c7bb390,flat func,23.8,0.0,6.2,,,
 flat-12,2026-12-20,c7bb390,flat shift,6351.9,0.0,6.2,,,
 eco-flat-3,2026-12-20,c7bb390,flat func eco,16.9,0.0,6.2,,,
 top-19s,2026-12-20,c7bb390,signoff fail,23.1,0.0,6.2,752,,
+top-eco-2,2026-12-20,c7bb390,signoff stopped,,,,752,,
 lane-9,2026-12-20,db35e1e,signoff pass,29.4,0.0,9.4,,0,
 top-20,2026-12-20,db35e1e,signoff pass,23.1,0.0,6.2,752,0,148124
 lane-eco-2,2026-12-20,db35e1e,signoff pass,29.9,0.0,9.4,,0,
@@ -52,7 +53,9 @@ top-eco-3,2026-12-20,db35e1e,signoff pass,23.1,0.0,6.2,752,0,148124
 flat-13,2026-12-20,db35e1e,flat func,23.8,0.0,6.2,,,
 flat-14,2026-12-20,db35e1e,flat shift,6351.9,0.0,6.2,,,
 eco-flat-4,2026-12-20,db35e1e,flat func eco,16.9,0.0,6.2,,,
+release-0,2026-12-20,db35e1e,release error,,,,,,
 release-lane,2026-12-21,db35e1e,release pass,29.4,0.0,9.4,,0,
 release-lane-eco,2026-12-21,db35e1e,release pass,29.9,0.0,9.4,,0,
+release-top-0,2026-12-21,db35e1e,release killed,,,,,,
 release-top-eco,2026-12-21,db35e1e,release pass,23.1,0.0,6.2,752,0,
 release-top,2026-12-21,db35e1e,release pass,23.1,0.0,6.2,752,0,

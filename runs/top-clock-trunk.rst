@@ -156,7 +156,12 @@ this work (its DEF is byte for byte that of ``lane-8``, but a GDS carries its
 date), so no lane run had judged that file. Both are settled by the release
 run, which judges every level from one checkout.
 
-The slowest checks of the run, as the report gives their seconds:
+The ECO top's run of the same layout (``top-eco-2``) was stopped inside its
+design-rule check, after 191 of 415 windows, once ``top-19s`` had shown what
+was left, since the whole sign-off from a clean checkout was to judge both
+builds again.
+
+The slowest checks of ``top-19s``, as the report gives their seconds:
 
 .. list-table::
    :header-rows: 1
