@@ -165,7 +165,8 @@ covers the finding, and says whether it has been run.
        frames; a lane holds its ``SOF`` word until the old owner has finished
        its frame.
      - ``config`` (exchange of two links), ``sharedlink`` (two lanes on one
-       link, and the stream stopped behind a waiting lane)
+       link, and the stream stopped behind a waiting lane), ``latesteer``
+       (a ``STEER`` word at the hand-over of an ``SOF`` word)
    * - S3
      - Groups of 17 + 2n lines are odd, so two successive lines of one
        parity arrive four cycles apart and overflow the landing buffer.

@@ -658,22 +658,22 @@ run ``sharedlink`` holds these outcomes (*Whimbrel-MCI interface*, section
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block does not detect a ``STEER`` word sent elsewhere. Such a word can
-stop the block as above, and it can split a frame. If the word reaches the
-steering unit in the cycle in which a moved lane hands the ``SOF`` word of its
-next frame to its old link, that ``SOF`` word goes out on the old link, and
-the rest of the frame follows later on the new link without ``SOF``, where it
-joins the frame that link carried last. The bench run ``latesteer`` runs this
-case and fails at cycle 20,678, and it stands in the pending list. A copy of
-the steering unit that moves a lane only while ``lo_ready`` is low passes
-``latesteer`` and every other run (*Whimbrel-MCI verification*, section "Two
-lanes on one link"), but the RTL has not taken that change. Keep ``STEER``
-words to the allowed points.
+stop the block as above, and it can move a frame other than the one meant,
+but it does not split a frame: a lane decides a move only at an ``SOF`` word
+that it has not yet handed to its link. A word that reaches the steering unit
+in the cycle in which a moved lane hands the ``SOF`` word of its next frame to
+its old link leaves that frame whole on the old link, and the lane moves at
+the frame after it. The bench run ``latesteer`` holds this case at five
+offsets around the hand-over (*Whimbrel-MCI verification*, section "Two
+lanes on one link"). A ``STEER`` word between the tiles of a moved lane's
+frame is not run. Keep ``STEER`` words to the allowed points, so that each
+change moves the frame that you mean.
 
 Open items
 ----------
 
-The pending list (``signoff/pending``) holds one item, and the run records
-note two more. None of them fails a sign-off check.
+The pending list (``signoff/pending``) is empty, and the run records note two
+open items. Neither fails a sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -682,9 +682,6 @@ note two more. None of them fails a sign-off check.
    * - Item
      - Figure
      - Run
-   * - ``STEER`` outside the allowed points
-     - bench run ``latesteer`` fails at cycle 20,678
-     - bench
    * - M7 over the north lanes
      - global routing overflows by 752 tracks on 748 M7 edges; detailed
        routing ends with no violation, and sign-off passes on the routed

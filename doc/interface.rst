@@ -414,13 +414,12 @@ to another link, which the holder then gives up at its next ``SOF`` word.
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A ``STEER`` word elsewhere in the stream is not detected. It can stop the
-block as above, and it can split a frame. If the word reaches the steering
-unit in the cycle in which a moved lane hands the ``SOF`` word of its next
-frame to its old link, that ``SOF`` word goes out on the old link. The lane
-then stops at the second word of the frame and gives the old link up. Once
-its new link is free, it sends the rest of the frame there without an ``SOF``
-word, so the words join the frame that the new link carried last, which may be
-another lane's.
+block as above, and it can move a frame other than the one meant, but it
+never splits a frame. A lane decides a move only at an ``SOF`` word that it
+has not yet handed to its link. If the word reaches the steering unit in the
+cycle in which a moved lane hands the ``SOF`` word of its next frame to its
+old link, that frame goes out whole on the old link, and the lane moves at
+the ``SOF`` word of the frame after it.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -580,9 +579,9 @@ Where requests meet
      - One lane holds a link at a time and keeps it while its own ``STEER``
        entry names the link. A lane moved by ``STEER`` waits at its ``SOF``
        word until no lane holds its new link, and of several waiting lanes
-       the lowest-numbered takes a free link. While ``STEER`` words keep to
-       the points that "Output steering" allows, a frame on a link holds
-       the words of one lane only.
+       the lowest-numbered takes a free link. A frame on a link holds the
+       words of one lane only, wherever ``STEER`` words come in the
+       stream.
    * - configuration register, tiles
      - A configuration word applies to every tile header after it in its
        channel and to none before it.

@@ -223,11 +223,11 @@ Runs
 
 The runs are given as ``+test=NAME``. The last column names the findings of
 *Whimbrel-MCI design review* that the run covers. Sign-off takes at most
-twelve runs from the design file, so ``sharedlink`` stands in the top's
-sign-off configuration as an extra bench of the same testbench. The sign-off
-bench check runs the design file's twelve, while the coverage and mutant
-checks and ``tb/run_bench.sh`` run all thirteen. The ``latesteer`` run is in
-no list (see "Two lanes on one link"). These two runs came after the rest.
+twelve runs from the design file, so ``sharedlink`` and ``latesteer`` stand
+in the top's sign-off configuration as extra benches of the same testbench.
+The sign-off bench check runs the design file's twelve, while the coverage
+and mutant checks and ``tb/run_bench.sh`` run all fourteen. These two runs
+came after the rest.
 They follow *Whimbrel-MCI interface*, section "Output steering", whose rules
 for two lanes on one link were taken from the RTL's behaviour.
 
@@ -355,8 +355,7 @@ for two lanes on one link were taken from the RTL's behaviour.
        from two cycles before to two cycles after the release; then links 0
        and 1 exchanged, and the map restored
      - every frame whole on one link, the next frame of lane 1 starting on
-       link 1 at some offsets and waiting for link 0 at others; fails (see
-       "Two lanes on one link")
+       link 1 at some offsets and waiting for link 0 at others
      - S2
 
 Model self-test
@@ -602,28 +601,31 @@ and ``sharedlink`` failed at cycle 2,518 in the middle of a frame of lane 1
 the highest-numbered waiting lane. Only ``sharedlink`` failed, at cycle
 11,100, because link 1 had passed to lane 3.
 
-``latesteer`` fails. It repeats one case five times, with the ``STEER`` word
-sent from two cycles before to two cycles after the edge that releases link
-1. Sent at that edge (cycle 19,996), the word reaches the steering unit in the
-cycle in which lane 1 hands the ``SOF`` word of its next frame to link 1. That
-word goes out on link 1, and lane 1 stops at the second word of the frame.
-When lane 0 leaves link 0 at its next ``SOF`` word, lane 1 takes link 0 and
-sends the rest of its frame there without ``SOF``, after the last frame of
-lane 0. Lane 0 starts its frame on link 1 after the lone ``SOF`` word of lane
-1:
+``latesteer`` repeats one case five times, with the ``STEER`` word sent from
+two cycles before to two cycles after the edge that releases link 1. On the
+RTL of the freeze (commit ``f7ac366``) it failed. Sent at that edge (cycle
+19,996), the word reached the steering unit in the cycle in which lane 1
+handed the ``SOF`` word of its next frame to link 1. That word went out on
+link 1, and lane 1 stopped at the second word of the frame. When lane 0 left
+link 0 at its next ``SOF`` word, lane 1 took link 0 and sent the rest of its
+frame there without ``SOF``, after the last frame of lane 0. Lane 0 started
+its frame on link 1 after the lone ``SOF`` word of lane 1:
 
 .. code-block:: text
 
    ERROR at cycle 20678: link 0: unexpected word 003e8cdbe0866d58b (Y0 395 Y1 437 Cb 134 Cr 760 K0 205 K1 250 E 00 OCC 0 SOF 0 SOS 0 ERR 0)
    ERROR at cycle 20678: link 1 lane 1 frame 10 tile (0, 0) pair-column 0 line 1: got 1f2217de909ec0fc4, expected 003e8cdbe0866d58b
 
-The steering unit decides that a lane moves from the ``SOF`` bit of the word
-at the lane's output, also in the cycle in which ``lo_ready`` hands that word
-to the old link. A copy of the RTL in which ``moving`` also needs ``lo_ready``
-low passes ``latesteer`` and every other run. Three of its five frames
-started on link 1 and two waited for link 0, so the five offsets span the
-hand-over. The case needs a ``STEER`` word outside the points that the
-interface allows, and it stands in the pending list.
+The steering unit decided that a lane moves from the ``SOF`` bit of the word
+at the lane's output, also in the cycle in which ``lo_ready`` handed that
+word to the old link. Two links then carried one frame, and one link the
+words of two lanes, which harms the link, so the RTL changed after the
+freeze: ``moving`` in ``mci_out_steer`` also needs ``lo_ready`` low (see the
+run record of the steering change). With it, measured with
+``tb/run_bench.sh`` on that RTL, ``latesteer`` passes in 39,008 cycles with
+8,960 words checked. Three of its five frames started on link 1 and two
+waited for link 0, so the five offsets span the hand-over. All fourteen runs
+pass, in 9.9 s together.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~

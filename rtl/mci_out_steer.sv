@@ -39,12 +39,14 @@ module mci_out_steer #(
 
     assign map_link = steer_map;
 
-    // A lane whose map entry differs stops at its next SOF word
+    // A lane whose map entry differs stops at its next SOF word. In the cycle in which lo_ready hands a
+    // SOF word to the lane's link, that word and the rest of its frame stay on that link, and the lane
+    // moves at the SOF word of its next frame.
     for (genvar n = 0; n < LANES; n++) begin : g_lane
         logic [LANES-1:0] picked;
         logic             word_fits;
 
-        assign moving[n] = lo_data[n][SOF] & (map_link[n] != lane_link[n]);
+        assign moving[n] = lo_data[n][SOF] & ~lo_ready[n] & (map_link[n] != lane_link[n]);
 
         for (genvar k = 0; k < LANES; k++) begin : g_link
             assign picked[k] = pick[k][n];

@@ -55,11 +55,12 @@ to = ["u_lane*.scan_in"]
 modes = ["func"]
 reason = "scan data moves only in the shift mode; with scan_en at 0 no register takes it"
 
-# The design file lists the twelve runs that sign-off allows, so the run with two lanes on one link stands here.
+# The design file lists the twelve runs that sign-off allows, so the runs with two lanes on one link and
+# with a STEER word at a SOF hand-over stand here.
 [[extra_bench]]
 top = "mci_tb"
 files = ["build/eco/src/tb/mci_model_pkg.sv", "build/eco/src/tb/mci_tb_pkg.sv", "build/eco/src/tb/mci_tb.sv"]
-plusargs = ["+test=sharedlink"]
+plusargs = ["+test=sharedlink", "+test=latesteer"]
 
 [[mode]]
 name = "func"
