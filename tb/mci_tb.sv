@@ -12,6 +12,9 @@ module mci_tb;
     localparam int MAX_OUTSTANDING = 128;
     localparam int ERROR_LIMIT = 40;
 
+    // Sustained cycles per output pair of the workload's slowest link
+    localparam real RATE_LIMIT = 4.001;
+
     // A landing entry is busy for the eight cycles of its write slots, plus
     // the landing register and the ld_ready register
     localparam int LANDING_CYCLES = 10;
@@ -679,6 +682,10 @@ module mci_tb;
         end
         $display("slowest link %0d", slowest_link);
         $display("FIGURE cycles_per_pair %0.3f", slowest);
+
+        // Every lane must keep the specified rate of one pair per four cycles
+        if (slowest > RATE_LIMIT)
+            fail($sformatf("link %0d: %0.3f cycles per pair, more than %0.3f", slowest_link, slowest, RATE_LIMIT));
         require(max_beat_run >= 4, "read data returned in bunches");
     endtask
 
