@@ -208,6 +208,7 @@ package mci_model_pkg;
         int previous_tile_x;
         int previous_tile_y;
         int previous_range[2][4];
+        int tile_loads[2];
 
         function new(int lane_number, source_memory source, model_coverage counters);
             lane = lane_number;
@@ -452,6 +453,7 @@ package mci_model_pkg;
             for (int f = 0; f < 2; f++) begin
                 int range[4];
                 tile_ranges(config_value, tile_x, tile_y, base_x, base_y, f[0], range);
+                tile_loads[f] = (range[1] - range[0] + 1) * ((range[3] >> 3) - (range[2] >> 3) + 1);
                 // Lines must fit together; columns slide by a tile, so a shift of
                 // more than half the window beyond that cannot be loaded ahead
                 if (previous_valid && previous_tile_y == tile_y && previous_tile_x == tile_x - 1) begin

@@ -156,6 +156,13 @@ module mci_tb;
     int     vec_stall_cycles;
     longint vector_words_sent;
 
+    // Words taken as the stream stopped, and the registers they set
+    logic [63:0] taken_word;
+    bit     taken_at_last_edge;
+    int     stopping_words;
+    bit     stopping_config[CHANNELS][REG_GEOMETRY + 1];
+    int     stopping_config_used;
+
     // Pass-through history
     logic [591:0] pt_history[3];
     int     pt_samples;
@@ -202,6 +209,7 @@ module mci_tb;
         end else begin
             int lane = frames.regions[index].lane;
             int frame_b = frames.regions[index].frame_b;
+            frames.reads[index]++;
             if (last_parity[lane][frame_b] == (line & 1))
                 same_parity_reads++;
             last_parity[lane][frame_b] = line & 1;
@@ -452,8 +460,39 @@ module mci_tb;
         end
     endtask
 
+    // A word taken at one edge with vec_ready low at the next was taken as
+    // the stream stopped. Note the frame addresses and strides with bit 7
+    // set that such a word gives a tile.
+    function automatic void note_stopping_word(logic [63:0] data);
+        int channel = int'(data[60:58]);
+        int index = int'(data[57:54]);
+        stopping_words++;
+        if (int'(data[63:61]) == KIND_CONFIG && index >= REG_BASE_A && index <= REG_GEOMETRY && data[7])
+            stopping_config[channel][index] = 1;
+    endfunction
+
+    function automatic void note_taken_word(logic [63:0] data);
+        int channel = int'(data[60:58]);
+        int index = int'(data[57:54]);
+        if (int'(data[63:61]) == KIND_CONFIG && index <= REG_GEOMETRY)
+            stopping_config[channel][index] = 0;
+        if (int'(data[63:61]) == KIND_TILE) begin
+            for (int r = REG_BASE_A; r <= REG_GEOMETRY; r++) begin
+                if (stopping_config[channel][r])
+                    stopping_config_used++;
+                stopping_config[channel][r] = 0;
+            end
+        end
+    endfunction
+
     task automatic step_vector_stream();
+        if (taken_at_last_edge && vec_ready === 1'b0 && rst_n === 1'b1)
+            note_stopping_word(taken_word);
+        taken_at_last_edge = 0;
         if (vec_valid === 1'b1 && vec_ready === 1'b1) begin
+            note_taken_word(vec_data);
+            taken_word = vec_data;
+            taken_at_last_edge = 1;
             if (model.accept(vec_data))
                 $display("cycle %0d: steering map %h taken", cycle, vec_data[23:0]);
             void'(stim.stream.pop_front());
@@ -521,7 +560,11 @@ module mci_tb;
         model.reset();
         board.reset();
         stim.clear();
-        frames.regions.delete();
+        frames.clear();
+        for (int n = 0; n < CHANNELS; n++)
+            for (int r = 0; r <= REG_GEOMETRY; r++)
+                stopping_config[n][r] = 0;
+        taken_at_last_edge = 0;
         vec_valid <= 1'b0;
         checks_armed = 1;
         flush_pending = 0;
@@ -1388,6 +1431,136 @@ module mci_tb;
         require(frames_on_old > 0 && frames_held > 0, "STEER words on both sides of the SOF hand-over");
     endtask
 
+    // The distributor takes a word while it holds another that waits for a
+    // full lane, and keeps it in a second register. Lanes 0 and 1 take long
+    // frames and fill their queues, and the others take one-tile frames whose
+    // addresses and strides have bit 7 set. Each word of lanes 0 and 1 is
+    // followed by two words of the others, so most words taken as the stream
+    // stops belong to a one-tile frame.
+    task automatic run_stall();
+        int heavy = 2;
+        $display("stall: words of one-tile frames taken as the stream stops at a full lane");
+        for (int channel = 0; channel < heavy; channel++) begin
+            for (int frame = 0; frame < 3; frame++) begin
+                scene_t scene = stim.default_scene();
+                scene.width = 4;
+                scene.height = 2;
+                scene.slot = frame;
+                stim.add_frame(channel, scene);
+            end
+        end
+        for (int frame = 0; frame < 76 / (LANES - heavy); frame++) begin
+            for (int channel = heavy; channel < LANES; channel++) begin
+                scene_t scene = stim.default_scene();
+                scene.width = 1;
+                scene.height = 1;
+                scene.slot = frame;
+                scene.stride = 384;
+                scene.address_offset = 128 + 64 * pick(0, 1);
+                scene.send_phase = 0;
+                scene.send_thresh = 0;
+                stim.add_frame(channel, scene);
+            end
+        end
+        stim.interleave_behind(heavy);
+        drain("stall");
+        $display("stall: %0d words taken as the stream stopped, %0d frame addresses or strides with bit 7 among them reached a tile",
+                 stopping_words, stopping_config_used);
+        require(stopping_config_used > 0, "a frame address or stride with bit 7 set, taken as the stream stopped, used by a tile");
+    endtask
+
+    // A lane keeps the last word it parsed through a reset. Each lane's last
+    // word before the reset is a GEOMETRY word of four strips, and after the
+    // reset each lane takes a frame at the reset geometry (one tile, stride
+    // 0), with candidates that reach below the frame. Every line of such a
+    // frame has the same address, so only the number of reads shows the
+    // lines that the lane loads.
+    task automatic run_resetgeometry();
+        int bottom_clamps;
+        $display("resetgeometry: GEOMETRY as the last word before a reset, then frames at the reset geometry");
+        for (int channel = 0; channel < LANES; channel++) begin
+            scene_t scene = stim.default_scene();
+            scene.width = 2;
+            scene.height = 1;
+            stim.add_frame(channel, scene);
+            stim.add_trailing_config(channel, REG_GEOMETRY, geometry_value(4096, 4, 4));
+        end
+        stim.interleave(1);
+        drain("before the reset");
+        bottom_clamps = model.coverage.clamp_bottom;
+
+        fork
+            apply_reset(6);
+            begin
+                wait (in_reset);
+                wait (state_flushed);
+                for (int channel = 0; channel < LANES; channel++) begin
+                    scene_t scene = stim.default_scene();
+                    scene.width = 1;
+                    scene.height = 1;
+                    scene.slot = 1;
+                    scene.send_geometry = 0;
+                    scene.base_x = 0;
+                    scene.base_y = 40;
+                    scene.phase = 4 * channel;
+                    scene.extreme_dy = 1;
+                    stim.add_frame(channel, scene);
+                end
+                stim.interleave(1);
+            end
+        join
+        drain("after the reset");
+
+        // One read for each line and group of the tile's ranges
+        foreach (frames.regions[i]) begin
+            int lane = frames.regions[i].lane;
+            int want = model.lanes[lane].tile_loads[frames.regions[i].frame_b];
+            $display("lane %0d frame %s: %0d reads, %0d lines and groups in the tile's ranges", lane,
+                     frames.regions[i].frame_b ? "B" : "A", frames.reads[i], want);
+            if (frames.regions[i].stride != 0)
+                fail($sformatf("lane %0d: the frame after the reset has a stride of %0d", lane, frames.regions[i].stride));
+            if (frames.reads[i] != want)
+                fail($sformatf("lane %0d frame %s: %0d reads for a frame of one tile whose ranges hold %0d lines and groups",
+                               lane, frames.regions[i].frame_b ? "B" : "A", frames.reads[i], want));
+        end
+        require(frames.regions.size() == 2 * LANES, "one frame at the reset geometry on every lane");
+        require(model.coverage.clamp_bottom > bottom_clamps, "positions clamped at the bottom of a frame at the reset geometry");
+    endtask
+
+    // Each tile's base moves up by one line in frame B (phase 0), and both
+    // candidates sit at the upper bound, so a tile's only new line in a
+    // resident group is the first line that its first pair reads. The memory
+    // answers in bunches after longer than a tile takes, so the lanes wait for
+    // loads, and a group's last beat can land long after the one before it.
+    task automatic run_lateline();
+        $display("lateline: one new line at the top of each tile, read data slower than a tile");
+        latency_min = 1500;
+        latency_jitter = 0;
+        bunch = 512;
+        for (int channel = 0; channel < LANES; channel++) begin
+            scene_t scene = stim.default_scene();
+            scene.width = 4;
+            scene.height = 1;
+            scene.phase = 0;
+            scene.base_x = 0;
+            scene.base_y = 40;
+            scene.zoom_x = 0;
+            scene.zoom_y = 0;
+            scene.tilt_x = 0;
+            scene.tilt_y = -4;
+            scene.jitter = 0;
+            scene.wild_percent = 0;
+            scene.corner = 1;
+            stim.add_frame(channel, scene);
+        end
+        stim.interleave(1);
+        drain("lateline");
+        for (int link = 0; link < LANES; link++)
+            $display("link %0d: longest gap %0d cycles", link, link_max_gap[link]);
+        for (int link = 0; link < LANES; link++)
+            require(link_max_gap[link] > 100, $sformatf("lane %0d waiting for loads inside a frame", link));
+    endtask
+
     // ------------------------------------------------------------------
     // Main
 
@@ -1499,6 +1672,9 @@ module mci_tb;
             "bounds":       run_bounds();
             "sharedlink":   run_sharedlink();
             "latesteer":    run_latesteer();
+            "stall":        run_stall();
+            "resetgeometry": run_resetgeometry();
+            "lateline":     run_lateline();
             default:        fail($sformatf("unknown run %s", test_name));
         endcase
         report_coverage();

@@ -91,9 +91,12 @@ package mci_tb_pkg;
         int fixed_disagreement;
         int swing_y;
         bit extreme_dy;
+        bit corner;
         bit send_phase;
         bit send_thresh;
         bit send_frames;
+        bit send_geometry;
+        longint address_offset;
     } scene_t;
 
     // Vector stream words, built per channel and then interleaved
@@ -138,9 +141,12 @@ package mci_tb_pkg;
             scene.fixed_disagreement = -1;
             scene.swing_y = 0;
             scene.extreme_dy = 0;
+            scene.corner = 0;
             scene.send_phase = 1;
             scene.send_thresh = 1;
             scene.send_frames = 1;
+            scene.send_geometry = 1;
+            scene.address_offset = 0;
             return scene;
         endfunction
 
@@ -182,12 +188,16 @@ package mci_tb_pkg;
             int open_words = 0;
             int tile_index = 0;
             if (scene.send_frames) begin
-                longint base_a = frame_address(channel, 2 * scene.slot) + random.pick(0, 63);
+                longint base_a = frame_address(channel, 2 * scene.slot) + scene.address_offset + random.pick(0, 63);
+                longint base_b = frame_address(channel, 2 * scene.slot + 1) + scene.address_offset;
                 channel_words[channel].push_back(noisy(config_word(channel, REG_BASE_A, base_a)));
-                channel_words[channel].push_back(noisy(config_word(channel, REG_BASE_B, frame_address(channel, 2 * scene.slot + 1))));
-                channel_words[channel].push_back(noisy(config_word(channel, REG_GEOMETRY,
-                                                             geometry_value(stride, scene.width, scene.height))));
-                open_words += 3;
+                channel_words[channel].push_back(noisy(config_word(channel, REG_BASE_B, base_b)));
+                open_words += 2;
+                if (scene.send_geometry) begin
+                    channel_words[channel].push_back(noisy(config_word(channel, REG_GEOMETRY,
+                                                                 geometry_value(stride, scene.width, scene.height))));
+                    open_words++;
+                end
             end
             if (scene.send_phase) begin
                 channel_words[channel].push_back(noisy(config_word(channel, REG_PHASE, scene.phase)));
@@ -238,6 +248,13 @@ package mci_tb_pkg;
                 prim_dy = extreme_offset(28, -32, 31, (block < 4) == random.chance(80));
                 back_dy = extreme_offset(28, -32, 31, random.chance(50));
             end
+            if (scene.corner) begin
+                // Both candidates at the upper right bound, so each pair reads the top line and right end of the range
+                prim_dx = 60;
+                prim_dy = -28;
+                back_dx = 60;
+                back_dy = -28;
+            end
             if (scene.fixed_disagreement >= 0) begin
                 // Alternate blocks at the threshold and one above it
                 prim_dx = random.pick(-20, 20);
@@ -270,6 +287,47 @@ package mci_tb_pkg;
                     end
                 end
             end
+        endfunction
+
+        // Configuration words after a channel's last tile, for a frame that
+        // does not follow
+        function void add_trailing_config(int channel, int index, longint unsigned value);
+            channel_words[channel].push_back(noisy(config_word(channel, index, value)));
+            channel_chunks[channel].push_back(1);
+        endfunction
+
+        // One word of the heavy channels in turn, then two of the others in
+        // turn, so that the word two places behind a held word of a heavy
+        // channel belongs to another channel
+        function void interleave_behind(int heavy);
+            int next_heavy = 0;
+            int next_light = 0;
+            bit remaining = 1;
+            while (remaining) begin
+                remaining = 0;
+                for (int k = 0; k < heavy; k++) begin
+                    int channel = (next_heavy + k) % heavy;
+                    if (channel_words[channel].size() > 0) begin
+                        stream.push_back(channel_words[channel].pop_front());
+                        next_heavy = channel + 1;
+                        remaining = 1;
+                        break;
+                    end
+                end
+                for (int i = 0; i < 2; i++) begin
+                    for (int k = 0; k < LANES - heavy; k++) begin
+                        int channel = heavy + (next_light + k) % (LANES - heavy);
+                        if (channel_words[channel].size() > 0) begin
+                            stream.push_back(channel_words[channel].pop_front());
+                            next_light = channel - heavy + 1;
+                            remaining = 1;
+                            break;
+                        end
+                    end
+                end
+            end
+            for (int n = 0; n < LANES; n++)
+                channel_chunks[n].delete();
         endfunction
 
         // A tile for a channel that the build does not have, which the distributor drops
@@ -421,6 +479,7 @@ package mci_tb_pkg;
     // The frames that accepted tiles may read, and where a read falls
     class frame_map;
         frame_region_t regions[$];
+        int reads[$];
 
         function void collect(stream_model model);
             for (int n = 0; n < LANES; n++) begin
@@ -432,10 +491,17 @@ package mci_tb_pkg;
                             && regions[i].pair_columns == region.pair_columns && regions[i].lines == region.lines
                             && regions[i].lane == region.lane && regions[i].frame_b == region.frame_b)
                             known = 1;
-                    if (!known)
+                    if (!known) begin
                         regions.push_back(region);
+                        reads.push_back(0);
+                    end
                 end
             end
+        endfunction
+
+        function void clear();
+            regions.delete();
+            reads.delete();
         endfunction
 
         function int find(longint address, output int line);
