@@ -27,6 +27,23 @@ names = [
 ]
 reason = "unused bits of the source words and the vector word's channel field, as the interface document states"
 
+# The lane is tested where it stands in the top, and the design file lists the twelve runs that sign-off
+# allows, so the runs with a reset after a GEOMETRY word and with read data slower than a tile stand here.
+[[extra_bench]]
+top = "mci_tb"
+files = [
+    "rtl/mci_sync.sv",
+    "rtl/mci_reset_sync.sv",
+    "rtl/mci_tile_loader.sv",
+    "rtl/mci_vec_dist.sv",
+    "rtl/mci_out_steer.sv",
+    "rtl/mci_top.sv",
+    "tb/mci_model_pkg.sv",
+    "tb/mci_tb_pkg.sv",
+    "tb/mci_tb.sv",
+]
+plusargs = ["+test=resetgeometry", "+test=lateline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mci_lane_func.sdc"]

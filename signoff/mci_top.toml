@@ -45,12 +45,13 @@ to = ["u_lane*.scan_in"]
 modes = ["func"]
 reason = "scan data moves only in the shift mode; with scan_en at 0 no register takes it"
 
-# The design file lists the twelve runs that sign-off allows, so the runs with two lanes on one link and
-# with a STEER word at a SOF hand-over stand here.
+# The design file lists the twelve runs that sign-off allows, so the runs with two lanes on one link, with a
+# STEER word at a SOF hand-over, with words taken as the vector stream stops, with a reset after a GEOMETRY
+# word and with read data slower than a tile stand here.
 [[extra_bench]]
 top = "mci_tb"
 files = ["tb/mci_model_pkg.sv", "tb/mci_tb_pkg.sv", "tb/mci_tb.sv"]
-plusargs = ["+test=sharedlink", "+test=latesteer"]
+plusargs = ["+test=sharedlink", "+test=latesteer", "+test=stall", "+test=resetgeometry", "+test=lateline"]
 
 [[mode]]
 name = "func"
