@@ -33,6 +33,9 @@ Running the bench
    * - ``tests/cases/scale_rounding/prove.sh``
      - the rounding proof of the vector scaling (see "Mutants and
        coverage")
+   * - ``tests/cases/reader_clamp/prove.sh``
+     - the proof of the window manager's last reader clamp (see "Mutants
+       and coverage")
    * - ``signoff run signoff/mci_top.toml --only design,bench``
      - the sign-off bench check
    * - model self-test
@@ -164,6 +167,13 @@ Checks
        falls outside every frame
    * - outstanding reads
      - never more than 128
+   * - reads of a frame
+     - in ``resetgeometry``, each frame of one tile is read exactly once for
+       every line and group of the tile's ranges, as *Whimbrel-MCI
+       specification*, section "Window", gives them
+   * - output rate
+     - in ``workload``, the slowest link needs at most 4.001 cycles per pair
+       after its first 256 words
    * - pass-through
      - ``pt_out`` equals ``pt_in`` of three cycles earlier on every bit and
        every cycle, from the fourth cycle of the run, through resets;
@@ -223,13 +233,17 @@ Runs
 
 The runs are given as ``+test=NAME``. The last column names the findings of
 *Whimbrel-MCI design review* that the run covers. Sign-off takes at most
-twelve runs from the design file, so ``sharedlink`` and ``latesteer`` stand
-in the top's sign-off configuration as extra benches of the same testbench.
-The sign-off bench check runs the design file's twelve, while the coverage
-and mutant checks and ``tb/run_bench.sh`` run all fourteen. These two runs
-came after the rest.
-They follow *Whimbrel-MCI interface*, section "Output steering", whose rules
-for two lanes on one link were taken from the RTL's behaviour.
+twelve runs from the design file, so the later runs stand in the sign-off
+configurations as extra benches of the same testbench: ``sharedlink``,
+``latesteer``, ``stall``, ``resetgeometry`` and ``lateline`` in the top's,
+and ``resetgeometry`` and ``lateline`` in the lane's. The sign-off bench
+check runs the design file's twelve, while the coverage and mutant checks and
+``tb/run_bench.sh`` run all seventeen (fourteen for the lane). Note that a
+release run of sign-off counts the design file's runs alone.
+``sharedlink`` and ``latesteer`` follow *Whimbrel-MCI interface*, section
+"Output steering", whose rules for two lanes on one link were taken from the
+RTL's behaviour. ``stall``, ``resetgeometry`` and ``lateline`` were written
+for mutants that the other runs left alive.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +258,8 @@ for two lanes on one link were taken from the RTL's behaviour.
        every tile (zoom, tilt and jitter of a few quarter pixels), phase 30
        to 34, every link ready, latency 100 with bunches of 16
      - prints ``FIGURE cycles_per_pair``, the mean cycles between words on
-       the slowest link after its first 256 words; four or more beats back
-       to back
+       the slowest link after its first 256 words, which must not exceed
+       4.001; four or more beats back to back
      - R1, R3, S3
    * - ``backpressure``
      - every lane, two frames of 3 by 2 tiles, ``out_ready`` high 60% of
@@ -357,6 +371,34 @@ for two lanes on one link were taken from the RTL's behaviour.
      - every frame whole on one link, the next frame of lane 1 starting on
        link 1 at some offsets and waiting for link 0 at others
      - S2
+   * - ``stall``
+     - lanes 0 and 1, three frames of 4 by 2 tiles each; the other lanes
+       frames of one tile without ``PHASE`` and ``THRESH`` words, whose
+       frame addresses lie 128 or 192 bytes into their slot and whose
+       stride is 384 bytes, so bit 7 is set in both; every word of lanes 0
+       and 1 is followed in the stream by two words of the other lanes
+     - words taken at an edge after which ``vec_ready`` is low, that is, as
+       the stream stops at a full lane; among them a ``BASE_A``,
+       ``BASE_B`` or ``GEOMETRY`` word with bit 7 set that the lane's next
+       tile uses
+     -
+   * - ``resetgeometry``
+     - every lane, a frame of 2 by 1 tiles and then a ``GEOMETRY`` word of
+       four strips with no tile after it; a reset of six edges; then
+       ``BASE_A`` and ``BASE_B`` and a frame of one tile at the reset
+       geometry (stride 0), base 40 quarter lines down, vertical candidates
+       at or beyond their bounds, phase 4n on lane n
+     - positions clamped at the bottom of the new frames; the reads of each
+       new frame counted against its ranges, since every line of a frame
+       with a stride of 0 has the same address
+     - R6, R8
+   * - ``lateline``
+     - every lane, a frame of 4 by 1 tiles at phase 0 whose base moves up by
+       4 quarter lines (one line of frame B) at each tile, both candidates
+       of every block at (60, -28), latency 1,500 with bunches of 512
+     - every lane waits for loads inside its frame; a tile's only new line
+       in a resident group is the first line that its first pair reads
+     - R3
 
 Model self-test
 ---------------
@@ -627,37 +669,92 @@ run record of the steering change). With it, measured with
 waited for link 0, so the five offsets span the hand-over. All fourteen runs
 pass, in 9.9 s together.
 
+Runs for surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured with ``tb/run_bench.sh`` on the RTL of commit ``054ea7a``, seed 1.
+All seventeen runs pass, in 13.7 s together. The fourteen earlier runs give
+the same cycles, words and reads as before, and ``workload`` still gives
+4.000 cycles per pair. The lane's fourteen pass on its design file, and the
+ECO build's seventeen and fourteen pass on the patched RTL and bench
+(``designs/mci_top_eco.json`` and ``designs/mci_lane_eco.json``). The
+mutant and coverage checks of the ECO configurations were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 14 46
+
+   * - Run
+     - Cycles
+     - Time
+     - Words checked
+     - Result
+   * - ``stall``
+     - 25,808
+     - 1.3 s
+     - 31,744
+     - 74 words taken as the stream stopped, 13 of them frame addresses or
+       strides with bit 7 set that a tile used (8, 12 and 8 at seeds 2 to 4)
+   * - ``resetgeometry``
+     - 5,107
+     - 0.2 s
+     - 4,608
+     - 26 to 32 reads per frame after the reset, each equal to the lines
+       times the groups of its tile's ranges
+   * - ``lateline``
+     - 21,976
+     - 0.9 s
+     - 6,144
+     - longest gap 1,980 to 2,076 cycles on every link
+
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's checks at commit ``4e13cee``. The RTL has not changed since
-``f7ac366``, so the top's draw is the one that the survivors below refer to.
-The lane's design is tested where it stands, in ``dut.u_lane0``, and has a
-draw of its own.
+Sign-off's checks (``--only lock,design,bench,mutants,coverage -j 4``) at
+commit ``b1e3e7c``, before the runs of "Runs for surviving mutants", and at
+``054ea7a``, after them. The RTL is the same at both commits, so the draws
+are the same. The lane's design is tested where it stands, in
+``dut.u_lane0``, and has a draw of its own. No mutant that was caught at
+``b1e3e7c`` survives at ``054ea7a``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Top
-     - Lane
+     - Top, ``b1e3e7c``
+     - Top, ``054ea7a``
+     - Lane, ``b1e3e7c``
+     - Lane, ``054ea7a``
      - Bar
    * - line coverage
      - 99.6% (985 of 989)
+     - 99.6% (985 of 989)
+     - 99.5% (773 of 777)
      - 99.5% (773 of 777)
      - 90%
    * - branch coverage
      - 99.2% (354 of 357)
+     - 99.2% (354 of 357)
+     - 98.9% (279 of 282)
      - 98.9% (279 of 282)
      - 90%
    * - mutants over all modules
-     - 27 of 30 caught
-     - 26 of 30 caught, 1 more proved equivalent
-     - 26
+     - 27 of 30 caught (90%)
+     - 28 of 30 caught (93.3%)
+     - 26 of 30 caught (86.7%), 1 more proved equivalent
+     - 27 of 30 caught (90%), 1 more proved equivalent
+     - 85%
    * - mutants in control logic
-     - 19 of 20 caught
-     - 16 of 20 caught
-     - 14
+     - 19 of 20 caught (95%)
+     - 20 of 20 caught (100%)
+     - 16 of 20 caught (80%)
+     - 18 of 20 caught (90%)
+     - 70%
+
+A release run counts the design file's runs alone. By those, the top's
+mutant figures at ``054ea7a`` stay at 90% and 95%, since ``stall`` and
+``resetgeometry`` are extra benches, and the lane's are 90% and 85%, since
+``lateline`` is one too.
 
 The code not reached is the ``default`` arm of the lane control's word
 decode, since the distributor drops words of unused kinds before any lane,
@@ -685,7 +782,58 @@ check was seen to fail on its mutant before the runs were recorded:
        the range was not loaded, and line 31 of pair-column 0 read a stale
        word. Five seeds of six catch it.
 
-These survive at ``4e13cee``:
+The draws at ``b1e3e7c`` left four survivors at the top and eight at the
+lane, the same as at ``4e13cee``. Each was worked to a failing input that
+*Whimbrel-MCI interface* allows, or to the reason why none exists. Every new check was seen to fail
+on a copy of the RTL with the mutant applied by hand to the instance that the
+draw named (lane 3 or lane 4 of the top's draw, lane 0 of the lane's), run
+with ``tb/run_bench.sh`` from the build folder. The copies stand in no
+commit. Five are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Failing input and check
+     - First failing line on the copy
+   * - bit 7 of the distributor's spare word stuck at 0 (top)
+     - ``stall``: a ``BASE_A`` word with bit 7 set, taken as the stream
+       stops, reaches the lane without it, and the lane reads 128 bytes to
+       the left of its frame
+     - ``read address 0000002023000040 is outside every configured frame``,
+       at cycle 7,721 (lane 2, frame 6, base at offset ``0xc0``)
+   * - the configuration enable of ``config_height`` stuck at 1 (lane 3,
+       control)
+     - ``resetgeometry``: the head of the lane's queue still holds the
+       ``GEOMETRY`` word of four strips after the reset, so the frame at the
+       reset geometry is taken as 64 lines high and its lane loads lines
+       below line 15
+     - ``lane 3 frame B: 56 reads for a frame of one tile whose ranges hold
+       26 lines and groups``, at cycle 5,143
+   * - bit 12 of ``raw_last`` inverted where it gives ``group_last`` (lane
+       0)
+     - ``workload``: every tile loads its groups up to the frame's last and
+       waits for slots that its own columns still hold
+     - ``link 0: 5.763 cycles per pair, more than 4.001``, at cycle 23,984
+   * - ``take_config`` inverted where it sets and clears ``config_moved``
+       (lane 0, control)
+     - ``workload``: ``config_moved`` is set by the first tile (0, 0) and
+       never cleared, so every tile starts a new epoch and reloads the window
+     - ``link 0: 5.855 cycles per pair, more than 4.001``, at cycle 24,340
+   * - bit 0 of the constant in the ``mark_pop`` comparison inverted (lane
+       0, frame B, control). The constant is one bit wide after synthesis,
+       so the comparison becomes ``>= -1``, and a checkpoint is released
+       when every beat but its last has landed
+     - ``lateline``: read data arrive in bunches of 512 cycles, so the last
+       beat of a checkpoint can come a bunch after the others. The first
+       pairs of the next columns read its line, the top line of the tile,
+       before it lands
+     - ``link 0 lane 0 frame 1 tile (0, 0) pair-column 11 line 12: got
+       00af9e0022869f239, expected 02af9e0022869f239``, at cycle 7,988.
+       Only ``E1`` differs, since frame B has weight 0 at phase 0
+
+These survive, and no allowed input shows them:
 
 .. list-table::
    :header-rows: 1
@@ -699,48 +847,53 @@ These survive at ``4e13cee``:
        bits are 8, then shift right by four, so product bits 2 to 0 never
        reach the result. ``tests/cases/scale_rounding/prove.sh`` proves this
        by SAT in Yosys and shows that the proof fails with bit 3 cut too.
-   * - bit 1 of the window's ``slot_valid`` set at any slot take (lane 3,
+   * - bit 1 of the window's ``slot_valid`` set at every slot take (lane 3,
        frame B)
-     - ``slot_valid`` matters only until the first tile after a reset, and
-       that tile is always tile (0, 0), which marks every slot stale. Only a
-       stream that starts inside a frame after a reset would show it, which
-       the interface does not allow.
-   * - bit 7 of the distributor's spare word stuck at 0
-     - The spare register holds a word only when the head is full as the
-       word arrives, and bit 7 matters only in ``THRESH``, ``BASE_A``,
-       ``BASE_B`` and ``GEOMETRY`` words. ``config`` caught it at
-       ``655c741`` by chance. The per-tile draw of the base swing added for
-       ``bounds`` moved the random sequence of every run, and no run aims
-       at it yet.
-   * - the configuration enable of ``config_height`` stuck at 1 (lane 3,
-       control)
-     - The lane packs each word into its queue with a configuration index
-       only for configuration words: a tile header carries 0 in the index's
-       top bit and a block word carries zeros. So only a ``GEOMETRY`` word
-       can select the height, whatever bits 57:54 of other words hold. While
-       words flow, ``GEOMETRY`` is taken in the cycle it reaches the head,
-       and the mutant only writes the same height again. After a reset the
-       head still holds the last word before it, and if that is a
-       ``GEOMETRY`` word the next frame takes its height instead of 1. A
-       frame after a reset without its own ``GEOMETRY`` word has a stride of
-       0, so all its lines are one beat and every output word is the same.
-       Only the number of reads changes (lines below line 15), and the bench
-       does not count reads.
-
-The lane's draw at ``4e13cee`` leaves eight survivors, all in the window
-manager and the lane control of ``dut.u_lane0``. They have not been analysed
-to a failing input yet:
-
-* bit 12 of ``raw_last`` inverted where it gives ``group_last``;
-* the constant of ``last_reader_raw < 0`` changed (frame B), which touches
-  the clamp that no run reaches;
-* bit 0 of the checkpoint sequence stuck at 0 where ``ready_seq`` takes it
-  (frame A);
-* ``building`` set by reset;
-* the constant of the ``mark_pop`` comparison changed (frame B);
-* the valid term of the occlusion's primary load stuck at 1;
-* the ``state == CHECK`` enable of ``below_end`` inverted (frame A);
-* ``take_config`` inverted where it clears ``config_moved``.
+     - ``slot_valid[1]`` then rises before slot 1 is first taken after a
+       reset. It matters only while slot 1 is not stale, and the first tile
+       after a reset always starts a new epoch, which marks every slot
+       stale: without a ``BASE_A``, ``BASE_B`` or ``GEOMETRY`` word the
+       frame has the reset geometry of one tile, so that tile is tile
+       (0, 0), and any of those words starts an epoch itself. Taking slot 1
+       clears its stale mark and sets ``slot_valid[1]`` in the design too.
+   * - bit 0 of the constant in ``last_reader_raw < 0`` inverted (lane 0,
+       frame B)
+     - Equivalent. The constant is one bit wide after synthesis, so the
+       clamp becomes ``< -1`` and differs only at a raw last reader of -1.
+       A raw last reader below 0 needs the tile's first group to be clipped
+       at the frame's right edge, and that group is the frame's last, which
+       the clamp passes over. ``tests/cases/reader_clamp/prove.sh`` proves
+       by SAT in Yosys that every group that the cursor visits gives the
+       same column, and finds a counterexample once the groups before the
+       tile's first count too.
+   * - bit 0 of the checkpoint sequence stuck at 0 where ``ready_seq``
+       takes it (lane 0, frame A)
+     - The fetch gate then holds a column one checkpoint longer at odd
+       sequence values. Only the time at which a fetch may start changes,
+       never the data it reads or the order of words. The bench bounds the
+       rate only in ``workload``, where the window loads a group ahead, and
+       the copy still gave 4.000 cycles per pair there and passed ``jump``
+       and ``lateline``.
+   * - ``building`` set by reset (lane 0)
+     - A lane then takes block words that arrive after a reset and before
+       any tile header. The stream format has every block word follow its
+       tile header in its channel, and a reset clears every queue, so no
+       allowed stream sends such a word.
+   * - the valid term of the occlusion unit's primary load stuck at 1 (lane
+       0, control)
+     - The primary registers then also load while ``in_cand`` is low with
+       no valid pair. ``in_cand`` is low only with a valid primary
+       candidate and from a reset to the first pair, and the registers are
+       read only by the background candidate, one cycle after its own
+       primary. Every read therefore sees the primary of its own pair, and
+       only the clock gate's activity changes.
+   * - the ``state == CHECK`` enable of ``below_end`` inverted (lane 0,
+       frame A)
+     - ``below_end`` then loads in every state but ``CHECK``. Its inputs,
+       the tile's line range and the slot's first line, do not change
+       between ``CHECK`` and ``DECIDE``, where a slot take reads it, so the
+       value read is the same. The equivalence is sequential, and no short
+       proof of it was written.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -796,13 +949,20 @@ Not checked
   ports do not show. The take-rate bound only limits how late a beat is
   taken, and the bench checks that ``axi_rready`` falls in the runs that
   should fill the buffer and that no beat is lost.
-* The number of reads is not checked. A lane that loads lines it does not
-  need passes, as long as they lie in the frame. In a frame with a stride of
-  0 every line is the same beat, so even lines below the frame go unseen
-  (see the surviving height enable in "Mutants and coverage").
+* The number of reads is checked only in ``resetgeometry``, for frames of one
+  tile. Elsewhere a lane that loads lines it does not need passes, as long
+  as they lie in the frame.
 * The stall rule of the window is checked only through its bound on the
   output gap. The bench does not check that a tile which fits the window
-  causes no stall, except through the throughput figure of ``workload``.
+  causes no stall, except through the rate bound of ``workload``. While a
+  lane waits for loads (``lateline``, ``stream``) its rate is not bounded,
+  so a fetch gate that opens later than it could passes.
+* In ``backpressure`` the held link's word count is taken at the edge where
+  the hold starts, after ``out_ready`` for the next edge may already have
+  been driven high. A word transferred at that next edge then fails the run
+  with ``the held link sent words``. The design passes at seed 1, but three
+  copies of the RTL with a mutant that only changes the lanes' pace failed
+  this way, so this message alone does not show a fault.
 * ``STEER`` words outside the points that the interface allows are run only
   in ``latesteer``, at the ``SOF`` word of one lane. A ``STEER`` word between
   the tiles of a moved lane's frame is not run.
