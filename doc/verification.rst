@@ -677,8 +677,12 @@ All seventeen runs pass, in 13.7 s together. The fourteen earlier runs give
 the same cycles, words and reads as before, and ``workload`` still gives
 4.000 cycles per pair. The lane's fourteen pass on its design file, and the
 ECO build's seventeen and fourteen pass on the patched RTL and bench
-(``designs/mci_top_eco.json`` and ``designs/mci_lane_eco.json``). The
-mutant and coverage checks of the ECO configurations were not run.
+(``designs/mci_top_eco.json`` and ``designs/mci_lane_eco.json``). In the
+four-state simulator (``tools/bench_fourstate.sh``) ``stall``,
+``resetgeometry``, ``lateline`` and ``workload`` pass with the same counts.
+The ECO configurations' mutant checks at ``054ea7a`` catch 28 of 30 and 20
+of 20 at the top, with the same two survivors as the frozen top, and 27 of 30
+and 19 of 20 at the lane, where the occlusion unit's survivor is set aside.
 
 .. list-table::
    :header-rows: 1
