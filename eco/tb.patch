@@ -20,7 +20,7 @@
          int clamp_left;
          int clamp_right;
          int clamp_top;
-@@ -499,6 +505,7 @@
+@@ -501,6 +507,7 @@
                  int occlusion_class;
                  int candidate;
                  int weight;
@@ -28,7 +28,7 @@
                  bit edge0;
                  bit edge1;
                  logic [65:0] out_word;
-@@ -535,15 +542,19 @@
+@@ -537,15 +544,19 @@
                  coverage.classes[occlusion_class]++;
  
                  candidate = (occlusion_class == CLASS_NORMAL) ? 0 : 1;
@@ -51,7 +51,7 @@
                      end
                      default: begin
                          edge0 = value[0][0].e0 | value[0][1].e0;
-@@ -552,12 +563,21 @@
+@@ -554,12 +565,21 @@
                  endcase
  
                  // Blend and pack the output word
@@ -108,7 +108,7 @@
                  value[59:50] = 10'(key);
 --- a/tb/mci_tb.sv
 +++ b/tb/mci_tb.sv
-@@ -606,6 +606,12 @@
+@@ -672,6 +672,12 @@
                   c.classes[CLASS_NORMAL], c.classes[CLASS_COVERED], c.classes[CLASS_UNCOVERED]);
          $display("model: normal below T_dis %0d, without edge %0d, key tie %0d; clamped offsets %0d",
                   c.normal_below_dis, c.normal_no_edge, c.normal_key_tie, c.offsets_clamped);
@@ -121,7 +121,7 @@
          $display("model: clamps left %0d right %0d top %0d bottom %0d; last column %0d, last line %0d",
                   c.clamp_left, c.clamp_right, c.clamp_top, c.clamp_bottom, c.last_column_substituted,
                   c.last_line_substituted);
-@@ -1061,7 +1067,9 @@
+@@ -1131,7 +1137,9 @@
          flat_keys.key_b[1] = 450;
          flat_keys.key_a[2] = 300;
          flat_keys.key_b[2] = 700;
@@ -132,7 +132,7 @@
              scene = stim.default_scene();
              scene.width = 3;
              scene.height = 2;
-@@ -1087,6 +1095,12 @@
+@@ -1157,6 +1165,12 @@
                      scene.t_dis_later = 0;
                      scene.t_key_later = 799;
                  end
@@ -145,7 +145,7 @@
                  default: begin
                      scene.t_dis = 0;
                      scene.t_key = 0;
-@@ -1101,6 +1115,8 @@
+@@ -1171,6 +1185,8 @@
          require(model.coverage.normal_key_tie > 0, "key sums exactly at the threshold");
          require(model.coverage.normal_below_dis > 0, "disagreement at or below T_dis");
          require(model.coverage.normal_no_edge > 0, "disagreement without key edge");
