@@ -6,6 +6,8 @@ THREADS ?= 8
 BUILD := build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# The scan shift and other checks read the platform from the environment, which may be empty.
+export PLATFORM_DIR
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 STAMP := scripts/stamp.sh
 
@@ -392,6 +394,25 @@ flat-timing:
 	$(call flat_session,shift,ff,$(FAST_LIBS)) || status=1; \
 	grep -h "^FLAT TIMING" $(CHECKS)/flat/func_ss.txt $(CHECKS)/flat/func_ff.txt $(CHECKS)/flat/shift_ss.txt \
 	    $(CHECKS)/flat/shift_ff.txt; \
+	exit $$status
+
+# The top's clock insertion at each corner, one session a corner, from its final layout and the lane's view and
+# clock file of the same corner; the integration guide's clock tables come from it.
+.PHONY: clock-insertion
+clock_insertion = echo "clock insertion at $(1)"; rm -f $(CHECKS)/clock/$(1).txt; \
+    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) OUT=$(CHECKS)/clock/$(1).txt LANE_CLOCK=$(LANE)/views/mci_lane_$(1)_clock.txt \
+    MACRO_LEFS="$(MACRO_LEFS) $(LANE)/views/mci_lane.lef" LIBS="$(2) $(LANE)/views/mci_lane_$(1).lib" \
+    ODB=$(TOP)/final/mci_top.odb SDC=constraints/mci_top_func.sdc SPEF=$(TOP)/final/mci_top.spef \
+    $(call STA_RUN,scripts/clock_insertion.tcl,$(CHECKS)/clock/$(1).log) > /dev/null 2>&1; \
+    result=$$?; grep -h "^CLOCK INSERTION" $(CHECKS)/clock/$(1).txt 2>/dev/null || tail -3 $(CHECKS)/clock/$(1).log; \
+    test $$result -eq 0
+
+clock-insertion: $(TOP)/final/mci_top.gds $(LANE_VIEWS)
+	@mkdir -p $(CHECKS)/clock
+	@status=0; \
+	$(call clock_insertion,ss,$(SLOW_LIBS)) || status=1; \
+	$(call clock_insertion,tt,$(TYPICAL_LIBS)) || status=1; \
+	$(call clock_insertion,ff,$(FAST_LIBS)) || status=1; \
 	exit $$status
 
 # The top's worst setup endpoints at SS on the flow's SPEF and on sign-off's, after make signoff
