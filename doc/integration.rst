@@ -14,12 +14,13 @@ east in three cycles. The function and the word formats are given in
 what you need to place, clock, power, reset and test the block in the chip.
 
 Every level of both builds signs off in the whole sign-off of commit
-db35e1e from a clean checkout (runs ``lane-9``, ``top-20``, ``lane-eco-2``
-and ``top-eco-3``). What remains open stands in "Open items" with its figure.
+b1e3e7c from a clean checkout (runs ``lane-10``, ``top-22``, ``lane-eco-3``
+and ``top-eco-4``), release 1.1. What remains open stands in "Open items" with
+its figure, and what changed since release 1.0 in "Changes from release 1.0".
 Every figure here names the run that made it, as the run table
-(``runs/runs.csv``) lists it. The top's layout is that of run ``top-20``,
-equal to that of ``top-19``, and the lane's that of ``lane-9``, equal to that
-of ``lane-8``.
+(``runs/runs.csv``) lists it. The top's layout is that of run ``top-22``,
+equal to that of ``top-21``, and the lane's that of ``lane-10``, equal to
+that of ``lane-8``.
 
 Views and corners
 -----------------
@@ -118,7 +119,7 @@ and "Top outline". The signal pins of the top stand on all four edges:
 The pin order files ``pins/mci_top.pins`` and ``pins/mci_lane.pins`` list
 every signal pin with its edge, its order along the edge (clockwise from the
 north-west corner), its layer and its position. ``make pins`` writes them
-from the routed layouts, at present those of ``top-20`` and ``lane-9``. Do not
+from the routed layouts, at present those of ``top-22`` and ``lane-10``. Do not
 edit them. The top has 2,275 signal pins. No lane pin reaches the die
 edge, and you need the lane's file only to work inside the block. The supply
 pins are the M9 straps, which the LEF gives (see "Power").
@@ -227,8 +228,8 @@ port budgets", and you need them only to time a lane on its own. Flat timing
 of the assembled block, with both levels' netlists and SPEF, is the check
 that the two levels' budgets add up (same document, section "Checking the
 budgets"). It counts the top's budgets from the mean of all registers, lanes
-included. Run ``flat-13`` (functional mode, layouts of ``top-20`` and
-``lane-9``) gives at the ports:
+included. Run ``flat-16`` (functional mode, layouts of ``top-22`` and
+``lane-10``) gives at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -237,28 +238,28 @@ included. Run ``flat-13`` (functional mode, layouts of ``top-20`` and
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - top inputs into registers
-     - +28.5
-     - +8.4
+     - +30.5
+     - +7.9
    * - registers to top outputs
-     - +31.4
-     - +17.8
+     - +29.4
+     - +15.7
    * - ``pt_in`` into the first lane of a row
-     - +40.5
-     - +15.9
+     - +36.3
+     - +15.4
    * - last lane of a row to ``pt_out``
-     - +31.4
-     - +25.6
+     - +29.4
+     - +30.5
    * - every path
-     - +23.8
-     - +6.2
+     - +18.5
+     - +6.1
 
-The shift mode (run ``flat-14``) gives +6,351.9 ps of setup at SS and +6.2 ps
+The shift mode (run ``flat-17``) gives +6,345.2 ps of setup at SS and +6.1 ps
 of hold at FF.
 
 Clock
 -----
 
-``clk`` enters on the north edge, on M7 at x = 326.2 um. The top's clock is
+``clk`` enters on the north edge, on M7 at x = 325.1 um. The top's clock is
 built in two parts (*Whimbrel-MCI floorplan*, section "Clock trees"). The
 tree builder balances the top's own 6,518 registers and 33 clock gates. A
 trunk of ``BUFx12`` cells then takes ``clk`` from a root in the north band
@@ -271,21 +272,20 @@ lane (its pin plus the insertion that the lane's view gives) against that of
 the top's registers, late at SS and early at FF. Inside each lane the SRAMs
 are clocked ahead of the registers, which concerns only the lane.
 
-The insertion delays below were measured by ``scripts/clock_insertion.tcl`` on
-the final database of run ``top-18`` with its SPEF, in one session a corner,
-whose clock ``top-20`` keeps (flat timing reads the same mean arrivals
-within 0.1 ps),
+The insertion delays below were measured by ``make clock-insertion``
+(``scripts/clock_insertion.tcl``) on the final database of the top's layout of
+run ``top-22`` with its SPEF, in one session a corner,
 with that corner's cell libraries and the lane's view of the same corner. They
 include the 5% OCV derates (late and early) and the port's driving cell from
 the constraints. With that cell and the wire from the port, the edge reaches
-the first cell behind the port at 22.4 ps at SS, 15.1 ps at TT and 11.6 ps at
+the first cell behind the port at 22.0 ps at SS, 14.9 ps at TT and 11.4 ps at
 FF (late). The lanes' figures are the arrival at each lane's ``clk`` pin plus
 the lane's own mean insertion from the view of that corner
 (``build/flow/mci_lane/views/mci_lane_<corner>_clock.txt``, written from the
-routed lane of ``lane-8``), which is 293.6 ps at SS, 214.4 ps at TT and 168.5
-ps at FF, midway between early and late.
+routed lane of ``lane-10``, equal to that of ``lane-8``), which is 293.6 ps at
+SS, 214.4 ps at TT and 168.5 ps at FF, midway between early and late.
 
-.. list-table:: Insertion from ``clk`` to the registers, run ``top-18`` (ps)
+.. list-table:: Insertion from ``clk`` to the registers, run ``top-22`` (ps)
    :header-rows: 1
    :widths: 10 20 18 18 18 16
 
@@ -296,25 +296,25 @@ ps at FF, midway between early and late.
      - Lanes' registers, mean of each lane, midway
      - All 72,650 registers, mean, midway
    * - SS
-     - 577.1
-     - 615.9, 538.3
-     - 605.0 to 631.2
-     - 560.1 to 567.9
-     - 564.7
+     - 574.7
+     - 614.3, 535.1
+     - 599.2 to 623.1
+     - 558.3 to 569.3
+     - 565.7
    * - TT
-     - 422.9
-     - 451.1, 394.7
-     - 438.8 to 471.9
-     - 413.6 to 419.6
-     - 417.2
+     - 421.9
+     - 450.6, 393.3
+     - 435.0 to 466.9
+     - 413.5 to 421.1
+     - 418.3
    * - FF
-     - 336.9
-     - 359.2, 314.5
-     - 345.1 to 382.4
-     - 330.0 to 335.4
-     - 333.4
+     - 337.6
+     - 360.2, 315.0
+     - 345.5 to 379.0
+     - 331.2 to 337.4
+     - 334.9
 
-.. list-table:: Each lane, midway between early and late, run ``top-18`` (ps)
+.. list-table:: Each lane, midway between early and late, run ``top-22`` (ps)
    :header-rows: 1
 
    * - Lane
@@ -325,56 +325,58 @@ ps at FF, midway between early and late.
      - ``clk`` pin, FF
      - Registers, FF
    * - ``u_lane0``
-     - 271.4
-     - 565.0
-     - 202.8
-     - 417.2
-     - 164.7
-     - 333.2
+     - 275.6
+     - 569.3
+     - 206.8
+     - 421.1
+     - 168.9
+     - 337.4
    * - ``u_lane1``
-     - 274.3
-     - 567.9
-     - 205.3
-     - 419.6
-     - 166.9
-     - 335.4
+     - 274.9
+     - 568.6
+     - 206.1
+     - 420.4
+     - 168.1
+     - 336.6
    * - ``u_lane2``
-     - 268.5
-     - 562.1
-     - 200.1
-     - 414.4
-     - 162.1
-     - 330.6
+     - 274.7
+     - 568.4
+     - 205.8
+     - 420.1
+     - 167.8
+     - 336.3
    * - ``u_lane3``
-     - 269.9
-     - 563.5
-     - 203.5
-     - 417.9
-     - 166.7
-     - 335.2
+     - 264.7
+     - 558.3
+     - 199.1
+     - 413.5
+     - 162.7
+     - 331.2
    * - ``u_lane4``
-     - 268.8
-     - 562.4
-     - 202.5
-     - 416.8
-     - 165.7
-     - 334.2
+     - 265.2
+     - 558.8
+     - 199.5
+     - 413.9
+     - 163.0
+     - 331.5
    * - ``u_lane5``
-     - 266.5
-     - 560.1
-     - 199.3
-     - 413.6
-     - 161.5
-     - 330.0
+     - 272.1
+     - 565.8
+     - 204.6
+     - 418.9
+     - 166.5
+     - 335.0
 
 The lane's view takes its insertion from an ideal edge at its ``clk`` pin,
 while the taps drive the pins with about 45 ps of slew at SS. The lanes'
 registers therefore arrive up to about 14 ps later at SS and 5 ps later at
 FF than the second table shows (run record *Top: clock trunk, extraction and
 the third sign-off*, section "Not checked"). Flat timing, which reads the
-lanes' own netlists, puts them at 570.3 ps at SS and 333.6 ps at FF on
-average (run ``flat-13``), 6.9 ps and 3.3 ps ahead of the top's registers. TT
-is not balanced on its own.
+lanes' own netlists, puts them at 571.6 ps at SS and 335.2 ps at FF on
+average (run ``flat-16``), 3.1 ps and 2.4 ps ahead of the top's registers. The
+south lanes (3 and 4) arrive about 10 ps ahead of the north ones at SS, since
+the trunk's pads were chosen on placement estimates. TT is not balanced on its
+own.
 
 To meet the port budgets, clock the registers that talk to the block at the
 time of the top's mean register, that is, treat the ``clk`` port as a sink
@@ -439,8 +441,8 @@ Scan is full. Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``), and the
 block has 28 chains. Lane n has the four chains on ``scan_in[4n+3:4n]`` and
 ``scan_out[4n+3:4n]``, and the top's own four are on ``scan_in[27:24]`` and
 ``scan_out[27:24]``. The chain tables of the layouts
-(``build/flow/mci_lane/reports/scan_chains.rpt`` of ``lane-9`` and
-``build/flow/mci_top/reports/scan_chains.rpt`` of ``top-20``) list every chain
+(``build/flow/mci_lane/reports/scan_chains.rpt`` of ``lane-10`` and
+``build/flow/mci_top/reports/scan_chains.rpt`` of ``top-22``) list every chain
 in shift order:
 
 .. list-table::
@@ -477,8 +479,8 @@ scan flops too. While ``scan_en`` is 1 they shift, and ``pt_out`` does not
 follow ``pt_in``.
 
 ``make top-scan`` shifts a random pattern through all 28 chains of the top's
-final netlist with the lane's, and passed on the netlists of ``top-20`` and
-``lane-9`` (*Whimbrel-MCI verification*, section "Scan shift check"). Capture
+final netlist with the lane's, and passed on the netlists of ``top-22`` and
+``lane-10`` (*Whimbrel-MCI verification*, section "Scan shift check"). Capture
 is not simulated, and no test patterns come with the block.
 
 Power
@@ -516,20 +518,20 @@ measured from its M9 straps:
      - 0.5%
      - 0.38%
      - 0.31%
-     - ``lane-9``
+     - ``lane-10``
    * - top
      - 2.0%
      - 1.73%
      - 1.64%
-     - ``top-20``
+     - ``top-22``
    * - both
      - 2.5%
      - 2.11%
      - 1.95%
      -
 
-The worst drop of ``top-20`` is 12.1 mV on VDD, as in ``top-15s`` on the same
-grid, where it lay at lane 0's pins.
+The worst drop of ``top-22`` is 12.1 mV on VDD, as in ``top-20`` and
+``top-15s`` on the same grid, where it lay at lane 0's pins.
 
 Layers and keep-outs
 --------------------
@@ -586,9 +588,9 @@ and leaves at the same height:
      - 67.6 (bit 296) to 115.2 (bit 591)
 
 Both ends have 460 ps, counted from the top's mean register arrival. In run
-``flat-13`` the entry into the first lane of a row meets setup at SS by
-+40.5 ps and hold at FF by +15.9 ps, and the exit from the last lane by
-+31.4 ps and +25.6 ps. Each lane's share of the crossing is derived in
+``flat-16`` the entry into the first lane of a row meets setup at SS by
++36.3 ps and hold at FF by +15.4 ps, and the exit from the last lane by
++29.4 ps and +30.5 ps. Each lane's share of the crossing is derived in
 *Whimbrel-MCI partition budgets*, section "Pass-through".
 
 In-band configuration
@@ -668,6 +670,25 @@ offsets around the hand-over (*Whimbrel-MCI verification*, section "Two
 lanes on one link"). A ``STEER`` word between the tiles of a moved lane's
 frame is not run. Keep ``STEER`` words to the allowed points, so that each
 change moves the frame that you mean.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 (commit b1e3e7c) changes one term of the top's steering unit, so
+that a ``STEER`` word at the hand-over of an ``SOF`` word no longer splits a
+frame (see "``STEER`` outside the allowed points"). The lane partition, its
+views and the ECO lane are unchanged. The top was synthesized and laid out
+again, and these views of ``mci_top`` differ from release 1.0:
+
+* Pins: 1,034 of the 2,275 signal pins moved along their edge, by up to
+  105 um, and 488 of them changed layer (``clk`` from x = 326.2 to 325.1 um,
+  still on M7). Each pin stays on its edge, the pass-through pins keep their
+  positions, and ``pins/mci_top.pins`` gives the new places. The pin placer spreads the AXI, vector and output pins by the
+  netlist, so a new synthesis moves them.
+* Timing: setup at SS +26.2 ps, hold at FF +6.1 ps in sign-off (release 1.0:
+  +23.1 ps and +6.2 ps); the port figures above.
+* Clock: the insertion tables above, within 3 ps of release 1.0's at the
+  top's registers.
 
 Open items
 ----------

@@ -59,3 +59,13 @@ release-lane-eco,2026-12-21,db35e1e,release pass,29.9,0.0,9.4,,0,
 release-top-0,2026-12-21,db35e1e,release killed,,,,,,
 release-top-eco,2026-12-21,db35e1e,release pass,23.1,0.0,6.2,752,0,
 release-top,2026-12-21,db35e1e,release pass,23.1,0.0,6.2,752,0,
+top-fn-1,2026-12-21,b1e3e7c,function pass,,,,,,
+top-21,2026-12-21,b1e3e7c,final,18.1,0.0,6.1,745,0,148087
+flat-15,2026-12-21,b1e3e7c,flat func,18.5,0.0,6.1,,,
+lane-10,2026-12-21,b1e3e7c,signoff pass,29.4,0.0,9.4,,0,
+top-22,2026-12-21,b1e3e7c,signoff pass,26.2,0.0,6.1,745,0,148087
+lane-eco-3,2026-12-21,b1e3e7c,signoff pass,29.9,0.0,9.4,,0,
+top-eco-4,2026-12-21,b1e3e7c,signoff pass,26.2,0.0,6.1,745,0,148087
+flat-16,2026-12-21,b1e3e7c,flat func,18.5,0.0,6.1,,,
+flat-17,2026-12-21,b1e3e7c,flat shift,6345.2,0.0,6.1,,,
+eco-flat-5,2026-12-21,b1e3e7c,flat func eco,16.9,0.0,6.1,,,
