@@ -693,8 +693,8 @@ again, and these views of ``mci_top`` differ from release 1.0:
 Open items
 ----------
 
-The pending list (``signoff/pending``) is empty, and the run records note two
-open items. Neither fails a sign-off check.
+The pending list (``signoff/pending``) is empty, and the run records note
+three open items. None of them fails a sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -704,15 +704,19 @@ open items. Neither fails a sign-off check.
      - Figure
      - Run
    * - M7 over the north lanes
-     - global routing overflows by 752 tracks on 748 M7 edges; detailed
-       routing ends with no violation, and sign-off passes on the routed
-       layout
-     - ``top-20``
+     - global routing overflows by 745 tracks (744 on M7); detailed routing
+       ends with no violation, and sign-off passes on the routed layout
+     - ``top-21``, ``top-22``
    * - clock balance of the lanes against the top's registers
      - chosen on placement estimates; flat timing of the routed layouts puts
-       the top's registers 6.9 ps after the lanes' at SS and 3.3 ps after at
-       FF, and TT is not balanced on its own
-     - ``flat-13``
+       the top's registers 3.1 ps after the lanes' at SS and 2.4 ps after at
+       FF, the south lanes about 10 ps ahead of the north ones at SS, and TT
+       is not balanced on its own
+     - ``flat-16``, ``make clock-insertion``
+   * - top pin positions
+     - placed by the pin placer from the netlist, not held to a committed
+       placement; 1,034 pins moved between release 1.0 and 1.1
+     - ``top-22``
 
-Flat timing of the build with the late change (``eco-flat-4``) meets setup
-by +16.9 ps at SS and hold by +6.2 ps at FF.
+Flat timing of the build with the late change (``eco-flat-5``) meets setup
+by +16.9 ps at SS and hold by +6.1 ps at FF.
