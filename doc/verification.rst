@@ -672,7 +672,7 @@ pass, in 9.9 s together.
 Runs for surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Measured with ``tb/run_bench.sh`` on the RTL of commit ``054ea7a``, seed 1.
+Measured with ``tb/run_bench.sh`` on the RTL of commit ``e80b931``, seed 1.
 All seventeen runs pass, in 13.7 s together. The fourteen earlier runs give
 the same cycles, words and reads as before, and ``workload`` still gives
 4.000 cycles per pair. The lane's fourteen pass on its design file, and the
@@ -680,7 +680,7 @@ ECO build's seventeen and fourteen pass on the patched RTL and bench
 (``designs/mci_top_eco.json`` and ``designs/mci_lane_eco.json``). In the
 four-state simulator (``tools/bench_fourstate.sh``) ``stall``,
 ``resetgeometry``, ``lateline`` and ``workload`` pass with the same counts.
-The ECO configurations' mutant checks at ``054ea7a`` catch 28 of 30 and 20
+The ECO configurations' mutant checks at ``e80b931`` catch 28 of 30 and 20
 of 20 at the top, with the same two survivors as the frozen top, and 27 of 30
 and 19 of 20 at the lane, where the occlusion unit's survivor is set aside.
 
@@ -716,19 +716,20 @@ Mutants and coverage
 
 Sign-off's checks (``--only lock,design,bench,mutants,coverage -j 4``) at
 commit ``b1e3e7c``, before the runs of "Runs for surviving mutants", and at
-``054ea7a``, after them. The RTL is the same at both commits, so the draws
-are the same. The lane's design is tested where it stands, in
+``e80b931``, after them (runs ``top-fn-1``, ``top-fn-2`` and ``lane-fn-2``
+of the run table). The RTL is the same at both commits, so the draws are the
+same. The lane's design is tested where it stands, in
 ``dut.u_lane0``, and has a draw of its own. No mutant that was caught at
-``b1e3e7c`` survives at ``054ea7a``.
+``b1e3e7c`` survives at ``e80b931``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Top, ``b1e3e7c``
-     - Top, ``054ea7a``
+     - Top, ``e80b931``
      - Lane, ``b1e3e7c``
-     - Lane, ``054ea7a``
+     - Lane, ``e80b931``
      - Bar
    * - line coverage
      - 99.6% (985 of 989)
@@ -756,7 +757,7 @@ are the same. The lane's design is tested where it stands, in
      - 70%
 
 A release run counts the design file's runs alone. By those, the top's
-mutant figures at ``054ea7a`` stay at 90% and 95%, since ``stall`` and
+mutant figures at ``e80b931`` stay at 90% and 95%, since ``stall`` and
 ``resetgeometry`` are extra benches, and the lane's are 90% and 85%, since
 ``lateline`` is one too.
 

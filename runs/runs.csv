@@ -69,3 +69,8 @@ top-eco-4,2026-12-21,b1e3e7c,signoff pass,26.2,0.0,6.1,745,0,148087
 flat-16,2026-12-21,b1e3e7c,flat func,18.5,0.0,6.1,,,
 flat-17,2026-12-21,b1e3e7c,flat shift,6345.2,0.0,6.1,,,
 eco-flat-5,2026-12-21,b1e3e7c,flat func eco,16.9,0.0,6.1,,,
+top-fn-2,2026-12-21,e80b931,function pass,,,,,,
+lane-fn-2,2026-12-21,e80b931,function pass,,,,,,
+top-eco-fn-1,2026-12-21,e80b931,function pass,,,,,,
+lane-eco-fn-1,2026-12-21,e80b931,function pass,,,,,,
+ci-1,2026-12-21,8c3360e,ci pass,,,,,,
