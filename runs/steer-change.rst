@@ -234,3 +234,12 @@ pin changed edge. ``clk`` moved from x = 326.2 to 325.1 um on M7.
 *Whimbrel-MCI integration*, section "Changes from release 1.0", tells the
 integrator. The top's floorplan does not yet hold its pins to a committed
 placement, so any new synthesis of the top can move them again.
+
+A trial in a scratch checkout replaced the pin placer by ``place_pin``
+commands written from this layout's DEF (every signal pin but the
+pass-through ports, at its position and layer). Placement came out identical
+(the COMPONENTS section of ``3_place.def`` equal byte for byte), but the pins
+did not: ``place_pin`` makes each M7 pin 70 nm long where the placer made it
+69 nm, and marks it fixed, also with the shape's size given. The layout would
+then differ from the one signed off, so the trial was not taken into the
+flow; holding the pins needs the next build of the top and its sign-off.
