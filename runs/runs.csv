@@ -74,3 +74,7 @@ lane-fn-2,2026-12-21,e80b931,function pass,,,,,,
 top-eco-fn-1,2026-12-21,e80b931,function pass,,,,,,
 lane-eco-fn-1,2026-12-21,e80b931,function pass,,,,,,
 ci-1,2026-12-21,8c3360e,ci pass,,,,,,
+release11-lane,2026-12-21,b1e3e7c,release pass,29.4,0.0,9.4,,0,
+release11-lane-eco,2026-12-21,b1e3e7c,release pass,29.9,0.0,9.4,,0,
+release11-top,2026-12-21,b1e3e7c,release pass,26.2,0.0,6.1,745,0,
+release11-top-eco,2026-12-21,b1e3e7c,release pass,26.2,0.0,6.1,745,0,

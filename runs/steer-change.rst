@@ -243,3 +243,34 @@ did not: ``place_pin`` makes each M7 pin 70 nm long where the placer made it
 69 nm, and marks it fixed, also with the shape's size given. The layout would
 then differ from the one signed off, so the trial was not taken into the
 flow; holding the pins needs the next build of the top and its sign-off.
+
+Release runs
+------------
+
+The release runs of commit b1e3e7c ran in the same checkout after the
+record, each under the release bars and in a folder of its own, with the
+command lines of ``make release`` (``signoff run signoff/NAME.toml --release
+-j N --out build/release/NAME``), started one at a time as each record was
+written: the lane on 3 cores from 03:03 (65 minutes), the ECO lane on 3 from
+03:48 (52 minutes), the top on 6 from 04:30 (78 minutes) and the ECO top on 7
+from 05:00 (69 minutes).
+
+.. code-block:: text
+
+   SIGNOFF PASS mci_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mci_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mci_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mci_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Every figure of the release runs equals that of the record. From the top's
+release run (``build/release/mci_top``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4694 s
+           note: the deck ran on 415 of the die's 2074 windows; --seed draws others
+           note: 155103 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Release 1.1 is commit b1e3e7c: every level of both builds passed under the
+release bars. The bench's later runs (``stall``, ``resetgeometry``,
+``lateline``) came after it and are not part of its release runs.
