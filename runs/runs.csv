@@ -78,3 +78,4 @@ release11-lane,2026-12-21,b1e3e7c,release pass,29.4,0.0,9.4,,0,
 release11-lane-eco,2026-12-21,b1e3e7c,release pass,29.9,0.0,9.4,,0,
 release11-top,2026-12-21,b1e3e7c,release pass,26.2,0.0,6.1,745,0,
 release11-top-eco,2026-12-21,b1e3e7c,release pass,26.2,0.0,6.1,745,0,
+scan-1,2026-12-21,3986de0,scan pass,,,,,,

@@ -127,7 +127,13 @@ the same checkout, with ``PLATFORM_DIR`` given in an otherwise empty
 environment, ``make -k lane-scan top-scan eco-lane-scan`` passed: ``SCAN
 PASS`` for the lane, the top with the lane (28 chains) and the ECO lane. In
 the working checkout with the fixed Makefile and an empty environment, ``make
-lane-scan top-scan`` passed too.
+lane-scan top-scan`` passed too. Then, from a clean checkout of commit
+3986de0 with an empty environment and an empty build folder, ``make
+lane-final top-final eco-lane eco-top`` followed by ``make -k lane-scan
+top-scan eco-lane-scan`` passed (run ``scan-1``): ``SCAN PASS`` three times,
+status 0. The final DEFs of all four levels and the top's final netlist of
+that checkout equal those of b1e3e7c byte for byte, so the commits after the
+release change no layout.
 
 The checkout holds no copy of the locked limits outside the project, so its
 lock check had nothing to compare (N/A); in the working checkout the lock
