@@ -340,9 +340,14 @@ signoff: lane-final top-final eco-lane eco-top
 FORCE:
 
 # four-state reset check of the top, and scan shift through each level's final netlist
-.PHONY: xcheck lane-scan top-scan
+.PHONY: xcheck lane-scan top-scan proofs
 xcheck:
 	$(XCHECK_RUN)
+
+# Proofs of the mutants that no allowed input shows, each also run at a value where it must fail
+proofs:
+	tests/cases/prove.sh scale_rounding CUT 3 4
+	tests/cases/prove.sh reader_clamp FROM_FIRST 1 0
 
 lane-scan:
 	$(SCAN_RUN) mci_lane
@@ -351,8 +356,9 @@ top-scan:
 	$(SCAN_RUN) mci_top
 
 # Continuous integration: unit benches, the function checks of both levels, the lane to GDS with its
-# floorplan, equivalence with the synthesized netlist and with the RTL, early checks, the top's early check and the four-state reset check. Each
-# sign-off run has a folder of its own, since a run empties its folder first.
+# floorplan, equivalence with the synthesized netlist and with the RTL, early checks, the top's early check,
+# the four-state reset check and the proofs. Each sign-off run has a folder of its own, since a run empties
+# its folder first.
 CI := build/ci
 .PHONY: ci
 ci:
@@ -364,8 +370,8 @@ ci:
 	$(SIGNOFF) run signoff/mci_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/mci_lane
 	@echo "ci: lane layout, floorplan check, equivalence and early sign-off"
 	$(MAKE) --no-print-directory lane-place lane-check lane-check-case lane-equiv lane-equiv-rtl lane-early
-	@echo "ci: top early sign-off and four-state reset"
-	$(MAKE) --no-print-directory top-early xcheck
+	@echo "ci: top early sign-off, four-state reset and proofs"
+	$(MAKE) --no-print-directory top-early xcheck proofs
 	@echo "ci: PASS"
 
 # Own checks of what sign-off leaves out: flat timing across both levels, the SLVT share and the layout

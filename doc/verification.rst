@@ -30,12 +30,12 @@ Running the bench
      - the scan shift check of a level's final netlist (see "Scan shift
        check"); give ``SCAN_NETLIST=build/flow/mci_lane/3_place.v`` to check
        an earlier netlist
-   * - ``tests/cases/scale_rounding/prove.sh``
-     - the rounding proof of the vector scaling (see "Mutants and
-       coverage")
-   * - ``tests/cases/reader_clamp/prove.sh``
-     - the proof of the window manager's last reader clamp (see "Mutants
-       and coverage")
+   * - ``make proofs``
+     - the rounding proof of the vector scaling and the proof of the window
+       manager's last reader clamp, by ``tests/cases/prove.sh`` on the
+       models in ``tests/cases/scale_rounding`` and
+       ``tests/cases/reader_clamp``, each also at a value where it must find
+       a counterexample (see "Mutants and coverage"); part of ``make ci``
    * - ``signoff run signoff/mci_top.toml --only design,bench``
      - the sign-off bench check
    * - model self-test
@@ -850,8 +850,8 @@ These survive, and no allowed input shows them:
        (lane 4, vector scaling)
      - Equivalent. Both positions add the product to a value whose low four
        bits are 8, then shift right by four, so product bits 2 to 0 never
-       reach the result. ``tests/cases/scale_rounding/prove.sh`` proves this
-       by SAT in Yosys and shows that the proof fails with bit 3 cut too.
+       reach the result. ``make proofs`` proves this by SAT in Yosys on a
+       model of that sum and shows that the proof fails with bit 3 cut too.
    * - bit 1 of the window's ``slot_valid`` set at every slot take (lane 3,
        frame B)
      - ``slot_valid[1]`` then rises before slot 1 is first taken after a
@@ -867,8 +867,8 @@ These survive, and no allowed input shows them:
        clamp becomes ``< -1`` and differs only at a raw last reader of -1.
        A raw last reader below 0 needs the tile's first group to be clipped
        at the frame's right edge, and that group is the frame's last, which
-       the clamp passes over. ``tests/cases/reader_clamp/prove.sh`` proves
-       by SAT in Yosys that every group that the cursor visits gives the
+       the clamp passes over. ``make proofs`` proves by SAT in Yosys, on a
+       model of the clamp, that every group that the cursor visits gives the
        same column, and finds a counterexample once the groups before the
        tile's first count too.
    * - bit 0 of the checkpoint sequence stuck at 0 where ``ready_seq``
