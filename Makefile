@@ -6,8 +6,6 @@ THREADS ?= 8
 BUILD := build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-# The scan shift and other checks read the platform from the environment, which may be empty.
-export PLATFORM_DIR
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 STAMP := scripts/stamp.sh
 
@@ -350,10 +348,10 @@ proofs:
 	tests/cases/prove.sh reader_clamp FROM_FIRST 1 0
 
 lane-scan:
-	$(SCAN_RUN) mci_lane
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SCAN_RUN) mci_lane
 
 top-scan:
-	$(SCAN_RUN) mci_top
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SCAN_RUN) mci_top
 
 # Continuous integration: unit benches, the function checks of both levels, the lane to GDS with its
 # floorplan, equivalence with the synthesized netlist and with the RTL, early checks, the top's early check,
@@ -643,7 +641,7 @@ release:
 # Scan shift through the ECO lane's netlist, by the frozen lane's chain table, since the ECO adds no flop.
 .PHONY: eco-lane-scan
 eco-lane-scan: eco-lane
-	SCAN_NETLIST=$(ECO_LANE)/final/mci_lane.v SCAN_BUILD=$(abspath $(ECO)/scan) $(SCAN_RUN) mci_lane
+	PLATFORM_DIR=$(PLATFORM_DIR) SCAN_NETLIST=$(ECO_LANE)/final/mci_lane.v SCAN_BUILD=$(abspath $(ECO)/scan) $(SCAN_RUN) mci_lane
 
 # four-state reset check of the top with the patched RTL
 .PHONY: eco-xcheck

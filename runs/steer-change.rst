@@ -122,7 +122,10 @@ checks (``lane-scan``, ``top-scan``, ``eco-lane-scan``) stopped at once with
 ``tools/scan_shift.sh: line 15: FLOW_HOME: unbound variable``: the script
 takes the platform from the environment, which this run had emptied, and the
 Makefile did not export it. Release 1.0's run had the variable in its
-environment. The Makefile now exports ``PLATFORM_DIR`` (commit 57730be). In
+environment. Commit 57730be exported ``PLATFORM_DIR`` from the Makefile; a
+later commit passes it to the three scan rules instead, as the Makefile does
+for every other check that reads the platform, and the three passed so in the
+working checkout with an empty environment. In
 the same checkout, with ``PLATFORM_DIR`` given in an otherwise empty
 environment, ``make -k lane-scan top-scan eco-lane-scan`` passed: ``SCAN
 PASS`` for the lane, the top with the lane (28 chains) and the ECO lane. In
