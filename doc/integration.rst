@@ -273,8 +273,8 @@ the top's registers, late at SS and early at FF. Inside each lane the SRAMs
 are clocked ahead of the registers, which concerns only the lane.
 
 The insertion delays below were measured by ``make clock-insertion``
-(``scripts/clock_insertion.tcl``) on the final database of the top's layout of
-run ``top-22`` with its SPEF, in one session a corner,
+(``scripts/clock_insertion.tcl``, run ``clock-1``) on the final database of
+the top's layout of run ``top-22`` with its SPEF, in one session a corner,
 with that corner's cell libraries and the lane's view of the same corner. They
 include the 5% OCV derates (late and early) and the port's driving cell from
 the constraints. With that cell and the wire from the port, the edge reaches

@@ -69,6 +69,7 @@ top-eco-4,2026-12-21,b1e3e7c,signoff pass,26.2,0.0,6.1,745,0,148087
 flat-16,2026-12-21,b1e3e7c,flat func,18.5,0.0,6.1,,,
 flat-17,2026-12-21,b1e3e7c,flat shift,6345.2,0.0,6.1,,,
 eco-flat-5,2026-12-21,b1e3e7c,flat func eco,16.9,0.0,6.1,,,
+scan-0,2026-12-21,b1e3e7c,scan error,,,,,,
 top-fn-2,2026-12-21,e80b931,function pass,,,,,,
 lane-fn-2,2026-12-21,e80b931,function pass,,,,,,
 top-eco-fn-1,2026-12-21,e80b931,function pass,,,,,,
@@ -78,4 +79,6 @@ release11-lane,2026-12-21,b1e3e7c,release pass,29.4,0.0,9.4,,0,
 release11-lane-eco,2026-12-21,b1e3e7c,release pass,29.9,0.0,9.4,,0,
 release11-top,2026-12-21,b1e3e7c,release pass,26.2,0.0,6.1,745,0,
 release11-top-eco,2026-12-21,b1e3e7c,release pass,26.2,0.0,6.1,745,0,
+clock-1,2026-12-21,57730be,clock insertion,,,,,,
+pins-trial-1,2026-12-21,35e69ae,place trial,26.8,0.0,,,,
 scan-1,2026-12-21,3986de0,scan pass,,,,,,

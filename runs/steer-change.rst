@@ -117,7 +117,7 @@ byte. The runs are ``lane-10``, ``top-22``, ``lane-eco-3`` and ``top-eco-4``.
    FLAT TIMING PASS (ECO build): func SS, setup WNS 16.9 ps, hold WNS 13.3 ps; func FF, hold WNS 6.1 ps
    pass: the lane report told u_lane3 with a changed cell apart
 
-``make signoff`` nevertheless ended with status 2. The three scan shift
+``make signoff`` nevertheless ended with status 2 (run ``scan-0``). The three scan shift
 checks (``lane-scan``, ``top-scan``, ``eco-lane-scan``) stopped at once with
 ``tools/scan_shift.sh: line 15: FLOW_HOME: unbound variable``: the script
 takes the platform from the environment, which this run had emptied, and the
@@ -244,7 +244,7 @@ pin changed edge. ``clk`` moved from x = 326.2 to 325.1 um on M7.
 integrator. The top's floorplan does not yet hold its pins to a committed
 placement, so any new synthesis of the top can move them again.
 
-A trial in a scratch checkout replaced the pin placer by ``place_pin``
+A trial in a scratch checkout of 35e69ae (run ``pins-trial-1``) replaced the pin placer by ``place_pin``
 commands written from this layout's DEF (every signal pin but the
 pass-through ports, at its position and layer). Placement came out identical
 (the COMPONENTS section of ``3_place.def`` equal byte for byte), but the pins
