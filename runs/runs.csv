@@ -82,3 +82,4 @@ release11-top-eco,2026-12-21,b1e3e7c,release pass,26.2,0.0,6.1,745,0,
 clock-1,2026-12-21,57730be,clock insertion,,,,,,
 pins-trial-1,2026-12-21,35e69ae,place trial,26.8,0.0,,,,
 scan-1,2026-12-21,3986de0,scan pass,,,,,,
+ci-2,2026-12-21,1c3081f,ci pass,,,,,,
