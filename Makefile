@@ -39,6 +39,7 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS
     TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
     SYNTH_FILES="$(4)" SYNTH_SDC=constraints/$(1)_func.sdc
 pnr_env = BLOCK=$(1) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+    FLOW_PINS=pins/$(1).pins \
     FLOW_LIBS="$(or $(4),$(SLOW_LIBS)) $(2)" FLOW_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
     FLOW_SDC=constraints/$(1)_func.sdc FLOW_SHIFT_SDC=constraints/$(1)_shift.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
     $(if $(filter mci_top,$(1)),FLOW_RCX="$(RCX_RUN)")
@@ -79,7 +80,7 @@ $(LANE)/synth/mci_lane.v: $(LANE)/synth.stamp
 
 $(LANE)/floorplan.stamp: $(LANE)/synth/mci_lane.v FORCE
 	@$(STAMP) $@ $< $(FLOW_COMMON) flow/mci_lane/setup.tcl flow/mci_lane/floorplan.tcl flow/mci_lane/pdn.tcl \
-	    constraints/mci_lane_func.sdc
+	    constraints/mci_lane_func.sdc pins/mci_lane.pins
 
 $(LANE)/2_floorplan.odb: $(LANE)/floorplan.stamp
 	@mkdir -p $(LANE)/logs
@@ -159,7 +160,7 @@ $(TOP)/synth/mci_top.v: $(TOP)/synth.stamp
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/mci_top.v FORCE
 	@$(STAMP) $@ $< $(LANE_VIEWS) $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/floorplan.tcl flow/mci_top/pdn.tcl \
-	    constraints/mci_top_func.sdc
+	    constraints/mci_top_func.sdc pins/mci_top.pins
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	@echo "floorplan of mci_top"
@@ -283,17 +284,16 @@ lane-early: $(LANE)/3_place.odb
 	$(SIGNOFF) run signoff/mci_lane.toml --early $(LANE)/3_place.def
 
 
-# pin order files and layout pictures of the routed levels, both committed
+# The pin order files are inputs of the floorplans. The lane's holds the positions of its signed-off layout;
+# the top's is generated from the pin plan in the floorplan document, and make pins writes it again.
 PICTURE_WIDTH ?= 600
-pin_order = PLATFORM_DIR=$(PLATFORM_DIR) PIN_DEF=$(1) PIN_FILE=$(2) PIN_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
-    openroad -no_splash -exit scripts/pin_order.tcl
 picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
     PICTURE_MACRO_LEFS="$(MACRO_LEFS) $(3)" PICTURE_LAYERS="$(4)" PICTURE_WIDTH=$(PICTURE_WIDTH) \
     openroad -no_splash -exit scripts/layout_picture.tcl
 
-pins: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
-	@$(call pin_order,$(LANE)/final/mci_lane.def,pins/mci_lane.pins) | grep -v "^\[INFO"
-	@$(call pin_order,$(TOP)/final/mci_top.def,pins/mci_top.pins,$(LANE)/views/mci_lane.lef) | grep -v "^\[INFO"
+.PHONY: pins
+pins:
+	@tclsh scripts/pin_plan.tcl doc/floorplan.rst pins/mci_lane.pins pins/mci_top.pins
 
 pictures: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 	@mkdir -p doc/layout

@@ -209,14 +209,226 @@ the north row and lanes 3 to 5 the south row, west to east, on the row and
 site grid. The top places its own cells in the bands, margins and channels,
 and the placed utilization, lanes included, is about 75%.
 
-Top pins, power and layers
---------------------------
+Top pins
+--------
 
-``clk``, ``rst_n``, the AXI read port and the vector stream are on the north
-edge and the output links on the south edge. Each ``pt_in`` and ``pt_out``
-port stands at the height and on the layer of the lane pin it feeds or leaves,
-in the west and east margins. ``scan_en`` and ``scan_in`` are on the west edge
-and ``scan_out`` on the east edge, between the rows.
+The top's pin plan follows the data flow through the north and south bands.
+The pin order file ``pins/mci_top.pins`` is generated from the two tables
+below by ``scripts/pin_plan.tcl`` (``make pins``), and the floorplan places
+every pin from that file, fixed, so a new synthesis of the top cannot move
+one. The pin placer is not used.
+
+North edge, west to east: the vector stream, ``clk``, the AXI read data, the
+read address channel and ``rst_n``. The tile loader registers the read data
+in the north band and hands every bit to a drop buffer above each column of
+lanes, so the read data is centred on the die (272.99 to 328.19 um, centre
+300.59 um), where the longest run to a column's drops is shortest. The
+vector stream ends just west of it, near the middle lanes' ``vin_*`` pins
+(about 250 um), where the distributor sits. ``clk`` stands between the two,
+and the clock stage puts the trunk's root buffer straight below it. The read
+address channel follows the read data, and ``rst_n`` ends the row beside
+``axi_arvalid`` and ``axi_rready``, which the raw reset forces low and whose
+channel it also resets as ``ARESETn``. Each bus runs in bit order, bit 0
+westmost, with its valid and ready pins at its east end.
+
+South edge, west to east: the six output links in link order, each with its
+66 data bits in bit order and then its valid and ready pins, 8.016 um apart.
+The links sit together under the middle of the south band (276.01 to
+323.10 um), where the output steering gathers the six lanes' ``lo_*`` wires,
+so the steering's crossbar stays about 50 um wide.
+
+West and east edges: the pass-through ports stay level with the lane pins
+that they feed or leave, on the lane pin's layer. The scan pins stand in the
+10 um channel between the lane rows, ``scan_in`` by chain index from the
+south on the west edge, then ``scan_en``, and ``scan_out`` by chain index
+from the south on the east edge, so chain n enters and leaves at the same
+height.
+
+Every north and south pin is on M5, which reaches the north band's registers
+without crossing the M7 tracks that the drops to the south row need. West and
+east pins are on M4, or on the lane pin's layer for the pass-through. A pin
+on M5 is 0.024 um wide and 0.084 um long, and a pin on M4 or M6 0.096 um long
+and as wide as the layer's wires, the shapes of the lane's own pins.
+
+.. list-table:: Top pin grid
+   :header-rows: 1
+
+   * - Quantity
+     - Value (um)
+   * - die width and height
+     - 601.128 332.100
+   * - M4 tracks, offset and pitch
+     - 0.012 0.048
+   * - M5 tracks, offset and pitch
+     - 0.012 0.048
+   * - M6 tracks, offset and pitch
+     - 0.016 0.064
+   * - M5 straps, first centre lines and pitch
+     - 2.280 2.472 5.400
+   * - least distance of a pin from a strap centre line
+     - 0.200
+   * - least distance between pins on one layer
+     - 0.096
+   * - lane rows, origin height
+     - 159.552 17.280
+
+North and south pins take every second M5 track (0.096 um), the pitch of
+the lane's own north pins, starting at the interface's first pin. A track
+less than 0.2 um from the centre line of a top M5 strap is passed over, so no
+pin stands at the end of a strap or at the via stacks that join the M5
+straps to the M8 straps; about one place in nine is lost that way. The
+scan pins take every fourth M4 track (0.192 um). The die has 12,523 M5
+tracks along the north edge and the north pins span 1,468 of them, from
+264.20 to 334.67 um, so each bus can grow or move along the edge without
+crowding. The south pins span 981 tracks.
+
+.. list-table:: Top pin plan
+   :header-rows: 1
+   :widths: 18 7 6 33 12 12 12
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins, in order along the edge
+     - First pin (um)
+     - Pitch (um)
+     - Span (um)
+   * - vector stream
+     - north
+     - M5
+     - ``vec_data[0:63]``, ``vec_valid``, ``vec_ready``
+     - 264.204
+     - 0.096
+     - 264.204 to 271.020
+   * - clock
+     - north
+     - M5
+     - ``clk``
+     - 271.980
+     - -
+     - 271.980 to 271.980
+   * - AXI read data
+     - north
+     - M5
+     - ``axi_rdata[0:511]``, ``axi_rresp[0:1]``, ``axi_rvalid``,
+       ``axi_rready``
+     - 272.988
+     - 0.096
+     - 272.988 to 328.188
+   * - AXI read address
+     - north
+     - M5
+     - ``axi_araddr[0:39]``, ``axi_arvalid``, ``axi_arready``
+     - 329.196
+     - 0.096
+     - 329.196 to 333.708
+   * - reset
+     - north
+     - M5
+     - ``rst_n``
+     - 334.668
+     - -
+     - 334.668 to 334.668
+   * - output link 0
+     - south
+     - M5
+     - ``out_data[0:65]``, ``out_valid[0]``, ``out_ready[0]``
+     - 276.012
+     - 0.096
+     - 276.012 to 283.596
+   * - output link 1
+     - south
+     - M5
+     - ``out_data[66:131]``, ``out_valid[1]``, ``out_ready[1]``
+     - 284.028
+     - 0.096
+     - 284.028 to 291.036
+   * - output link 2
+     - south
+     - M5
+     - ``out_data[132:197]``, ``out_valid[2]``, ``out_ready[2]``
+     - 292.044
+     - 0.096
+     - 292.044 to 299.052
+   * - output link 3
+     - south
+     - M5
+     - ``out_data[198:263]``, ``out_valid[3]``, ``out_ready[3]``
+     - 300.060
+     - 0.096
+     - 300.060 to 307.068
+   * - output link 4
+     - south
+     - M5
+     - ``out_data[264:329]``, ``out_valid[4]``, ``out_ready[4]``
+     - 308.076
+     - 0.096
+     - 308.076 to 315.084
+   * - output link 5
+     - south
+     - M5
+     - ``out_data[330:395]``, ``out_valid[5]``, ``out_ready[5]``
+     - 316.092
+     - 0.096
+     - 316.092 to 323.100
+   * - scan inputs
+     - west
+     - M4
+     - ``scan_in[0:27]``
+     - 151.644
+     - 0.192
+     - 151.644 to 156.828
+   * - scan enable
+     - west
+     - M4
+     - ``scan_en``
+     - 157.020
+     - -
+     - 157.020 to 157.020
+   * - pass-through in, north row
+     - west
+     - lane
+     - ``pt_in[0:295]``
+     - north row
+     - level with ``ptw_in[0:295]``
+     - 209.872 to 257.424
+   * - pass-through in, south row
+     - west
+     - lane
+     - ``pt_in[296:591]``
+     - south row
+     - level with ``ptw_in[0:295]``
+     - 67.600 to 115.152
+   * - scan outputs
+     - east
+     - M4
+     - ``scan_out[0:27]``
+     - 151.644
+     - 0.192
+     - 151.644 to 156.828
+   * - pass-through out, north row
+     - east
+     - lane
+     - ``pt_out[0:295]``
+     - north row
+     - level with ``pte_out[0:295]``
+     - 209.872 to 257.424
+   * - pass-through out, south row
+     - east
+     - lane
+     - ``pt_out[296:591]``
+     - south row
+     - level with ``pte_out[0:295]``
+     - 67.600 to 115.152
+
+A pass-through row's pins are spread over the lane's middle gap and the SRAM
+rows beside it (see "Lane pins"), so their span is not a plain walk at one
+pitch. The generator fails when a pin falls off its layer's tracks, off the
+edge, within 0.2 um of a strap's centre line, or within 0.096 um of another
+pin on its layer, and when a span differs from the one the pins take.
+
+Top power and layers
+--------------------
 
 The top's grid has M1 and M2 rails and M5 straps in its own rows, and M8 and
 M9 straps 1.6 um wide at a 10.8 um pitch over the whole die, since at 21.6 um
@@ -311,7 +523,7 @@ cells is placed:
      - Place
      - Drives
    * - root
-     - north band, midway between the two channels (300.6 um)
+     - north band, straight below ``clk`` (271.98 um)
      - one branch driver at each channel node
    * - node branch drivers
      - north band, above each channel (205.4 and 395.75 um)
@@ -412,9 +624,26 @@ stage balances against.
 Pin order files
 ---------------
 
-``make pins`` writes ``pins/mci_lane.pins`` and ``pins/mci_top.pins`` from
-the routed DEFs (``scripts/pin_order.tcl``). Each lists the signal pins edge
-by edge, clockwise from the north-west corner, with layer and position.
+The pin order files are inputs of the floorplans. Each lists the signal pins
+edge by edge, clockwise from the north-west corner, with layer and position
+along the edge, and the floorplan script places every pin from it, fixed
+(``place_pins_from_file`` in ``flow/common.tcl``). The script fails on a port
+that the file leaves out, a name that the netlist lacks, and a pin within
+spacing of a supply shape on its layer.
+
+``pins/mci_top.pins`` is generated from the tables "Top pin grid" and "Top
+pin plan" by ``make pins`` (``scripts/pin_plan.tcl``), which reads the lane's
+file for the pass-through heights. Continuous integration generates it again
+and fails when it differs from the committed file. ``pins/mci_lane.pins``
+holds the lane's pins where the signed-off layout ``lane-10`` had them, so a
+new synthesis of the lane cannot move a pin, as the late change requires.
+
+The floorplan check holds each placed and each final DEF to its level's file:
+every signal pin on the file's edge and layer, at its position within 1 nm
+(one database unit), and no pin more or less than the file lists.
+``make pins-check-case`` shows the check rejecting a lane whose ``clk`` pin
+moved by one track and a pin order file without ``lo_valid``
+(``tests/cases/pin_order``).
 
 Scan
 ----

@@ -91,6 +91,81 @@ proc strap_spans {layer} {
     lsort -unique $spans
 }
 
+# Place every signal pin from the level's pin order file, fixed, and fail on a port that the file leaves
+# out, a name that the netlist lacks, or a pin that touches a supply shape on its layer. A pin is as wide
+# as its layer's wires and runs inwards from the die edge, 0.084 um on M5 and 0.096 um on M4 and M6.
+proc place_pins_from_file {file} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set micron [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set pin_length {M4 0.096 M5 0.084 M6 0.096}
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+
+    set placed {}
+    foreach line $lines {
+        if {[llength $line] != 5 || [lindex $line 0] ni {north east south west}} continue
+        lassign $line edge order name layer position
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { fail "$file names $name, which the netlist lacks" }
+        if {[dict exists $placed $name]} { fail "$file names $name twice" }
+        if {![dict exists $pin_length $layer]} { fail "$file puts $name on $layer, which has no pin shape" }
+        set tech_layer [$tech findLayer $layer]
+        set half_width [expr {[$tech_layer getWidth] / 2}]
+        set length [expr {round([dict get $pin_length $layer] * $micron)}]
+        set at [expr {round($position * $micron)}]
+        switch $edge {
+            north { set box [list [expr {$at - $half_width}] [expr {[$die yMax] - $length}] [expr {$at + $half_width}] [$die yMax]] }
+            south { set box [list [expr {$at - $half_width}] [$die yMin] [expr {$at + $half_width}] [expr {[$die yMin] + $length}]] }
+            west { set box [list [$die xMin] [expr {$at - $half_width}] [expr {[$die xMin] + $length}] [expr {$at + $half_width}]] }
+            east { set box [list [expr {[$die xMax] - $length}] [expr {$at - $half_width}] [$die xMax] [expr {$at + $half_width}]] }
+        }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $tech_layer {*}$box
+        $bpin setPlacementStatus FIRM
+        dict set placed $name [list $layer $box]
+    }
+
+    set missing {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $placed [$bterm getName]]} { lappend missing [$bterm getName] }
+    }
+    if {[llength $missing]} { fail "$file leaves out [llength $missing] ports: [lrange $missing 0 5]" }
+
+    # Keep each pin off the supply shapes of its layer by at least the layer's spacing.
+    set supply_shapes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} continue
+                dict lappend supply_shapes [[$shape getTechLayer] getName] \
+                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    set touching {}
+    dict for {name pin} $placed {
+        lassign $pin layer box
+        if {![dict exists $supply_shapes $layer]} continue
+        set spacing [[$tech findLayer $layer] getSpacing]
+        lassign $box x0 y0 x1 y1
+        foreach shape [dict get $supply_shapes $layer] {
+            lassign $shape sx0 sy0 sx1 sy1
+            if {$sx0 < $x1 + $spacing && $x0 < $sx1 + $spacing && $sy0 < $y1 + $spacing && $y0 < $sy1 + $spacing} {
+                lappend touching $name
+                break
+            }
+        }
+    }
+    if {[llength $touching]} { fail "[llength $touching] pins lie within spacing of a supply shape: [lrange $touching 0 5]" }
+    log_step "[dict size $placed] pins placed from [file tail $file], none near a supply shape"
+}
+
 # Repair setup at SS, then hold at SS and FF in the functional and the shift mode, since the chains
 # only shift with scan_en at 1.
 proc repair_modes {setup_margin hold_margin} {

@@ -81,54 +81,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 source $::env(FLOW_DIR)/mci_lane/pdn.tcl
 
-# Put the pass-through pins at matching heights on both sides, across the middle gap on M4, then on M6
-# over the macro rows, nearest the gap first and clear of the M6 straps. M6 in the gap stays free, because
-# the gap is the only passage below M5 between the centre column and the frame B channel.
-set straps [strap_spans M6]
-proc clear_of_straps {y spans} {
-    foreach span $spans {
-        if {$y > [lindex $span 0] - 0.2 && $y < [lindex $span 1] + 0.2} { return 0 }
-    }
-    return 1
-}
-set gap_low [expr {$lower_y + $macro_height + 0.5}]
-set gap_high [expr {$upper_y - 0.5}]
-set slots {}
-for {set y $gap_low} {$y < $gap_high} {set y [expr {$y + 0.144}]} {
-    lappend slots [list M4 [expr {floor(($y - 0.012) / 0.048) * 0.048 + 0.012}]]
-}
-set offset 0
-while {[llength $slots] < 4 * $pass_through_group} {
-    foreach start [list [expr {$upper_y + 0.5 + $offset}] [expr {$lower_y + $macro_height - 0.5 - $offset}]] {
-        set y [expr {floor(($start - 0.016) / 0.064) * 0.064 + 0.016}]
-        if {[clear_of_straps $y $straps]} { lappend slots [list M6 $y] }
-    }
-    set offset [expr {$offset + 0.128}]
-}
-
-# Place the bits in order from the south. Each pin is as wide as its layer's wires, since the
-# layers allow only a few widths and rectangular shapes, and lies wholly inside the die.
-set slots [lsort -real -index 1 [lrange $slots 0 [expr {4 * $pass_through_group - 1}]]]
-set pin_length 0.096
-for {set bit 0} {$bit < 4 * $pass_through_group} {incr bit} {
-    lassign [lindex $slots $bit] layer y
-    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($micron)}]
-    set size [list $pin_length $width]
-    place_pin -pin_name "ptw_in\[$bit\]" -layer $layer -location [list [expr {$pin_length / 2}] $y] -pin_size $size
-    place_pin -pin_name "pte_out\[$bit\]" -layer $layer -location [list [expr {$die_width - $pin_length / 2}] $y] -pin_size $size
-}
-log_step "pass-through pins from [format %.2f [lindex $slots 0 1]] to [format %.2f [lindex $slots end 1]] um"
-
-# North edge: load data in the centre with the clock, vectors to the west, load requests to the east.
-set centre [expr {$die_width / 2}]
-set load_west [expr {$centre - $north_load_span / 2}]
-set load_east [expr {$centre + $north_load_span / 2}]
-set_io_pin_constraint -pin_names clk -region top:[expr {$centre - 1}]-[expr {$centre + 1}]
-set_io_pin_constraint -pin_names {ld_data[*] ld_valid ld_ready ld_err} -region top:$load_west-$load_east
-set_io_pin_constraint -pin_names {vin_data[*] vin_valid vin_ready rst_n scan_en scan_in[*]} -region top:2-$load_west
-set_io_pin_constraint -pin_names {lreq_valid lreq_ready lreq_addr[*] scan_out[*]} -region top:$load_east-[expr {$die_width - 2}]
-set_io_pin_constraint -pin_names {lo_data[*] lo_valid lo_ready} -region bottom:[expr {$centre - 30}]-[expr {$centre + 30}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Every pin stands where the lane's pin order file puts it, the positions of the signed-off layout, so that a
+# new synthesis cannot move one.
+place_pins_from_file $::env(FLOW_PINS)
 
 # scan flops
 scan_swap scan_en
@@ -147,7 +102,7 @@ foreach inst [$block getInsts] {
 if {![llength $occlusion_cells]} { fail "no instance matches $occlusion_pattern" }
 set region_height [expr {$south_band - 2.16}]
 set region_width [snap [expr {$occlusion_area / $occlusion_density / $region_height}] 0.054]
-set region_x [snap [expr {$centre - $region_width / 2}] 0.054]
+set region_x [snap [expr {$die_width / 2 - $region_width / 2}] 0.054]
 set region_y [expr {$core_margin + 1.08}]
 set region [odb::dbRegion_create $block occlusion]
 $region setRegionType EXCLUSIVE

@@ -20,10 +20,6 @@ set frame_b_pattern u_store_b.*
 set occlusion_pattern u_occlusion*
 set occlusion_density 0.45
 
-# pins
-set north_load_span 90.0
-set pass_through_group 74
-
 # power grid
 set rail_width 0.018
 set strap_pitch 5.4

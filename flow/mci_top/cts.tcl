@@ -71,13 +71,14 @@ proc feed {driver loads} {
     foreach load $loads { $load connect $net }
 }
 
-# Root in the north band midway between the channels, a node above each channel, and a drop down each
+# Root in the north band straight below the clk pin, a node above each channel, and a drop down each
 # channel to a node in the row channel. Each branch of a node has a driver of its own, so that no trunk
-# wire runs much over 100 um. The top's tree hangs on the east node at the depth of a north lane's clk
+# wire runs much over 130 um. The top's tree hangs on the east node at the depth of a north lane's clk
 # pin, so that the lanes share the root and their node with the top's registers.
 if {[llength $channels] != 2} { fail "found [llength $channels] channels in the north row, not 2" }
 set band_y [expr {$north_top + 4.0}]
-set root_x [expr {([lindex $channels 0] + [lindex $channels 1]) / 2.0}]
+set root_x $port_x
+if {$root_x <= [lindex $channels 0] || $root_x >= [lindex $channels 1]} { fail "clk at $root_x um is not between the channels" }
 set root [trunk_cell clk_trunk_root $trunk_root_buffer $root_x $band_y]
 [$root findITerm A] connect [$clk_port getNet]
 proc branch {name x y source load} {

@@ -47,48 +47,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 source $::env(FLOW_DIR)/mci_top/pdn.tcl
 
-# Pass-through ports sit at the height and on the layer of the lane pin that they feed or leave, as wide as
-# that layer's wires.
-proc lane_pin_of {port} {
-    global lane_master
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $lane_master} { return $iterm }
-    }
-    return ""
-}
-set pin_length 0.096
-set placed 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match pt_in* $name]} {
-        set x [expr {$pin_length / 2}]
-    } elseif {[string match pt_out* $name]} {
-        set x [expr {$die_width - $pin_length / 2}]
-    } else {
-        continue
-    }
-    set iterm [lane_pin_of $name]
-    if {$iterm eq ""} continue
-    set box [$iterm getBBox]
-    set layer ""
-    foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] { set layer [[$shape getTechLayer] getName] }
-    }
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($micron)}]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_length $width]
-    incr placed
-}
-log_step "$placed pass-through ports placed level with their lane pins"
-
-# North: clock, reset, AXI read port and vector stream. South: output links. Scan beside the pass-through.
-set north_row_y [lindex $row_y 0]
-set_io_pin_constraint -pin_names {clk rst_n axi_* vec_*} -region top:*
-set_io_pin_constraint -pin_names {out_*} -region bottom:*
-set_io_pin_constraint -pin_names {scan_en scan_in[*]} -region left:[expr {$south_band + 2}]-[expr {$north_row_y - 2}]
-set_io_pin_constraint -pin_names {scan_out[*]} -region right:[expr {$south_band + 2}]-[expr {$north_row_y - 2}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# Every pin stands where the top's pin order file puts it, as the pin plan sets it out.
+place_pins_from_file $::env(FLOW_PINS)
 
 # Feed each column of lanes its own copy of every data net that several lanes share (read data, vector
 # words), from a buffer in the north band straight above the pins. The south lane's branch then drops over
