@@ -253,6 +253,7 @@ $(LANE_VIEWS) &: $(LANE)/final/mci_lane.gds flow/mci_lane/views.tcl constraints/
 
 # checks of the placed lane
 floorplan_check = BLOCK=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CHECK_MACRO_LEFS="$(MACRO_LEFS) $(3)" CHECK_DEF=$(2) \
+    CHECK_PINS=$(or $(4),pins/$(1).pins) \
     openroad -no_splash -exit scripts/check_floorplan.tcl
 
 lane-check: $(LANE)/3_place.odb
@@ -270,6 +271,25 @@ lane-check-case: $(LANE)/3_place.odb
 	@grep -q "^FAIL: .* face their shared channel" $(LANE)/logs/check_case.log \
 	    || (echo "FAIL: the check failed for another reason"; tail -3 $(LANE)/logs/check_case.log; exit 1)
 	@echo "pass: the turned macro was rejected"
+
+# The pin order check must reject a lane whose clk pin moved one track, and a pin order file without lo_valid.
+.PHONY: pins-check-case
+pins-check-case: $(LANE)/3_place.odb
+	@echo "pin order check on a moved pin and on a file with a pin left out, which it must reject"
+	@mkdir -p $(LANE)/cases
+	@sed -f tests/cases/pin_order/moved_pin.sed $(LANE)/3_place.def > $(LANE)/cases/moved_pin.def
+	@if cmp -s $(LANE)/3_place.def $(LANE)/cases/moved_pin.def; then echo "FAIL: the case moved no pin"; exit 1; fi
+	@if $(call floorplan_check,mci_lane,$(LANE)/cases/moved_pin.def) > $(LANE)/logs/moved_pin.log 2>&1; then \
+	    echo "FAIL: the check passed a moved pin"; exit 1; fi
+	@grep "^FAIL: .* mci_lane.pins puts them clk (north M5 91.212, file north M5 91.164)" $(LANE)/logs/moved_pin.log \
+	    || (echo "FAIL: the check failed for another reason"; grep "^FAIL" $(LANE)/logs/moved_pin.log; exit 1)
+	@echo "pass: the moved pin was rejected"
+	@sed -f tests/cases/pin_order/missing_pin.sed pins/mci_lane.pins > $(LANE)/cases/missing_pin.pins
+	@if $(call floorplan_check,mci_lane,$(LANE)/3_place.def,,$(LANE)/cases/missing_pin.pins) > $(LANE)/logs/missing_pin.log 2>&1; then \
+	    echo "FAIL: the check passed a pin order file without lo_valid"; exit 1; fi
+	@grep "^FAIL: 1 pins that missing_pin.pins leaves out lo_valid" $(LANE)/logs/missing_pin.log \
+	    || (echo "FAIL: the check failed for another reason"; grep "^FAIL" $(LANE)/logs/missing_pin.log; exit 1)
+	@echo "pass: the pin order file without lo_valid was rejected"
 
 # The placed lane against its synthesized netlist, register by register; sign-off's rtl check holds that netlist to
 # the RTL.
@@ -291,9 +311,18 @@ picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1
     PICTURE_MACRO_LEFS="$(MACRO_LEFS) $(3)" PICTURE_LAYERS="$(4)" PICTURE_WIDTH=$(PICTURE_WIDTH) \
     openroad -no_splash -exit scripts/layout_picture.tcl
 
-.PHONY: pins
+.PHONY: pins pins-plan-check
 pins:
 	@tclsh scripts/pin_plan.tcl doc/floorplan.rst pins/mci_lane.pins pins/mci_top.pins
+
+# The committed top pin order file must be the one that the plan gives.
+pins-plan-check:
+	@mkdir -p build/pins
+	@tclsh scripts/pin_plan.tcl doc/floorplan.rst pins/mci_lane.pins build/pins/mci_top.pins > build/pins/plan.log \
+	    || (cat build/pins/plan.log; exit 1)
+	@diff -q pins/mci_top.pins build/pins/mci_top.pins > /dev/null \
+	    || (echo "FAIL: pins/mci_top.pins differs from the pin plan; run make pins"; exit 1)
+	@echo "pass: pins/mci_top.pins is the pin plan's"
 
 pictures: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 	@mkdir -p doc/layout
@@ -353,9 +382,10 @@ lane-scan:
 top-scan:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(SCAN_RUN) mci_top
 
-# Continuous integration: unit benches, the function checks of both levels, the lane to GDS with its
-# floorplan, equivalence with the synthesized netlist and with the RTL, early checks, the top's early check,
-# the four-state reset check and the proofs. Each sign-off run has a folder of its own, since a run empties
+# Continuous integration: unit benches, the function checks of both levels, the top pin plan against its
+# file, the lane placed with its floorplan and pin checks, equivalence with the synthesized netlist and with
+# the RTL, early checks, the top placed with its floorplan and pin checks, the top's early check, the
+# four-state reset check and the proofs. Each sign-off run has a folder of its own, since a run empties
 # its folder first.
 CI := build/ci
 .PHONY: ci
@@ -366,10 +396,11 @@ ci:
 	$(SIGNOFF) run signoff/mci_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/mci_top
 	@echo "ci: function checks of the lane"
 	$(SIGNOFF) run signoff/mci_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/mci_lane
-	@echo "ci: lane layout, floorplan check, equivalence and early sign-off"
-	$(MAKE) --no-print-directory lane-place lane-check lane-check-case lane-equiv lane-equiv-rtl lane-early
-	@echo "ci: top early sign-off, four-state reset and proofs"
-	$(MAKE) --no-print-directory top-early xcheck proofs
+	@echo "ci: lane layout, floorplan and pin checks, equivalence and early sign-off"
+	$(MAKE) --no-print-directory pins-plan-check lane-place lane-check lane-check-case pins-check-case lane-equiv \
+	    lane-equiv-rtl lane-early
+	@echo "ci: top placement with its floorplan and pin checks, early sign-off, four-state reset and proofs"
+	$(MAKE) --no-print-directory top-check top-early xcheck proofs
 	@echo "ci: PASS"
 
 # Own checks of what sign-off leaves out: flat timing across both levels, the SLVT share and the layout

@@ -161,6 +161,45 @@ foreach bterm [$block getBTerms] {
     if {$side ne $expected} { lappend misplaced "$name ($side, not $expected)" }
 }
 verdict [expr {[llength $misplaced] == 0}] "$pins pins on their edges [lrange $misplaced 0 5]"
+
+# pin order file: every signal pin on the file's edge and layer, and at its position within 1 nm, which is
+# one database unit; every pin of the file in the layout, and none more
+set pin_file $::env(CHECK_PINS)
+set planned {}
+set channel [open $pin_file]
+foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 5 && [lindex $line 0] in {north east south west}} {
+        lassign $line edge order name layer position
+        dict set planned $name [list $edge $layer $position]
+    }
+}
+close $channel
+set tolerance 0.001
+set moved {}
+set unplanned {}
+set found {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+    set name [$bterm getName]
+    if {![dict exists $planned $name]} {
+        lappend unplanned $name
+        continue
+    }
+    dict set found $name 1
+    lassign [dict get $planned $name] edge layer position
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set side [edge_of $bterm]
+    set along [um [expr {$side in {north south} ? ([$box xMin] + [$box xMax]) / 2.0 : ([$box yMin] + [$box yMax]) / 2.0}]]
+    set pin_layer [[$box getTechLayer] getName]
+    if {$side ne $edge || $pin_layer ne $layer || abs($along - $position) > $tolerance + 1e-9} {
+        lappend moved [format "%s (%s %s %.3f, file %s %s %.3f)" $name $side $pin_layer $along $edge $layer $position]
+    }
+}
+set absent [lmap name [dict keys $planned] { expr {[dict exists $found $name] ? [continue] : $name} }]
+verdict [expr {[llength $moved] == 0}] "[expr {[dict size $found] - [llength $moved]}] of [dict size $found] pins where [file tail $pin_file] puts them [join [lrange $moved 0 3] ", "]"
+verdict [expr {[llength $unplanned] == 0}] "[llength $unplanned] pins that [file tail $pin_file] leaves out [lrange $unplanned 0 5]"
+verdict [expr {[llength $absent] == 0}] "[llength $absent] pins of [file tail $pin_file] missing from the layout [lrange $absent 0 5]"
+
 if {[info exists lane_master]} {
     # Each row's pass-through ports lie within that row of lanes.
     set rows [lsort -integer -decreasing [dict keys $rows]]
