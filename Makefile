@@ -55,7 +55,7 @@ stream_gds = klayout -zz -r scripts/stream_gds.py -rd design=$(1) -rd out=$(2) -
 FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/extract.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check lane-check-case lane-equiv \
-    lane-equiv-rtl lane-early lane-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check top-early \
+    lane-equiv-rtl lane-early lane-views top-synth top-floorplan top-place top-cts top-route top-eco top-balance top-final top-check top-early \
     pins pictures signoff lane-signoff top-signoff FORCE
 all: lane-final top-final
 
@@ -146,6 +146,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/6_eco.odb
+top-balance: $(TOP)/6_balance.odb
 top-final: $(TOP)/final/mci_top.gds
 
 $(TOP)/synth.stamp: $(LANE)/views/mci_lane.lef FORCE
@@ -215,13 +216,37 @@ $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	@$(PNR_LOG_CHECK) $(TOP)/logs/eco.log
 	@grep -h "6_eco_before: wns\|6_eco: wns\|eco done" $(TOP)/logs/eco.log
 
-$(TOP)/final.stamp: $(TOP)/6_eco.odb $(LANE)/final/mci_lane.gds FORCE
-	@$(STAMP) $@ $(TOP)/6_eco.def $(LANE)/final/mci_lane.gds $(FLOW_COMMON) flow/final.tcl flow/mci_top/setup.tcl \
+# The clock balance stage measures the routed top with the routed lane flat, one corner a session, and swaps
+# the threshold voltage of trunk pads until the lanes' registers meet the top's.
+$(TOP)/balance.stamp: $(TOP)/6_eco.odb $(LANE)/final/mci_lane.gds FORCE
+	@$(STAMP) $@ $(TOP)/6_eco.def $(TOP)/6_eco.spef $(LANE)/final/mci_lane.v $(LANE)/final/mci_lane.spef $(LANE_VIEWS) \
+	    $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/balance_measure.tcl flow/mci_top/balance.tcl \
+	    constraints/mci_top_func.sdc
+
+balance_measure = BALANCE_CORNER=$(1) BALANCE_LIBS="$(2)" BALANCE_MACRO_LEFS="$(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+    BALANCE_TOP_NETLIST=$(TOP)/6_eco.v BALANCE_TOP_SPEF=$(TOP)/6_eco.spef BALANCE_LANE_NETLIST=$(LANE)/final/mci_lane.v \
+    BALANCE_LANE_SPEF=$(LANE)/final/mci_lane.spef BALANCE_SDC=constraints/mci_top_func.sdc \
+    BALANCE_OUT=$(TOP)/reports/balance_$(1).txt $(call STA_RUN,flow/mci_top/balance_measure.tcl,$(TOP)/logs/balance_$(1).log) \
+    > /dev/null || (tail -5 $(TOP)/logs/balance_$(1).log; exit 1)
+
+$(TOP)/6_balance.odb: $(TOP)/balance.stamp
+	@echo "clock balance of mci_top"
+	@$(call balance_measure,ss,$(SLOW_LIBS))
+	@$(call balance_measure,ff,$(FAST_LIBS))
+	@FLOW_LANE_VIEWS=$(LANE)/views BALANCE_SS=$(TOP)/reports/balance_ss.txt BALANCE_FF=$(TOP)/reports/balance_ff.txt \
+	    $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
+	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) $(call PNR_RUN,flow/mci_top/balance.tcl,$(TOP)/logs/balance.log) \
+	    > /dev/null || (tail -20 $(TOP)/logs/balance.log; exit 1)
+	@$(PNR_LOG_CHECK) $(TOP)/logs/balance.log
+	@grep -h "before:\|top's pads move\|lane u_lane\|pads set to\|6_balance: wns" $(TOP)/logs/balance.log
+
+$(TOP)/final.stamp: $(TOP)/6_balance.odb $(LANE)/final/mci_lane.gds FORCE
+	@$(STAMP) $@ $(TOP)/6_balance.def $(LANE)/final/mci_lane.gds $(FLOW_COMMON) flow/final.tcl flow/mci_top/setup.tcl \
 	    flow/mci_top/final.tcl scripts/stream_gds.py constraints/mci_top_func.sdc
 
 $(TOP)/final/mci_top.gds: $(TOP)/final.stamp
 	@echo "final database and GDS of mci_top"
-	@FINAL_FROM=6_eco $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
+	@FINAL_FROM=6_balance $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
 	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) \
 	    $(call PNR_RUN,flow/mci_top/final.tcl,$(TOP)/logs/final.log) > /dev/null || (tail -20 $(TOP)/logs/final.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/final.log
@@ -424,11 +449,13 @@ flat-timing:
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
 	$(call flat_session,func,ss,$(SLOW_LIBS)) || status=1; \
+	$(call flat_session,func,tt,$(TYPICAL_LIBS)) || status=1; \
 	$(call flat_session,func,ff,$(FAST_LIBS)) || status=1; \
 	$(call flat_session,shift,ss,$(SLOW_LIBS)) || status=1; \
 	$(call flat_session,shift,ff,$(FAST_LIBS)) || status=1; \
-	grep -h "^FLAT TIMING" $(CHECKS)/flat/func_ss.txt $(CHECKS)/flat/func_ff.txt $(CHECKS)/flat/shift_ss.txt \
-	    $(CHECKS)/flat/shift_ff.txt; \
+	grep -h "^FLAT TIMING" $(CHECKS)/flat/func_ss.txt $(CHECKS)/flat/func_tt.txt $(CHECKS)/flat/func_ff.txt \
+	    $(CHECKS)/flat/shift_ss.txt $(CHECKS)/flat/shift_ff.txt; \
+	grep -h "mean clock arrival" $(CHECKS)/flat/func_ss.txt $(CHECKS)/flat/func_tt.txt $(CHECKS)/flat/func_ff.txt; \
 	exit $$status
 
 # The top's clock insertion at each corner, one session a corner, from its final layout and the lane's view and

@@ -524,6 +524,9 @@ cells is placed:
      - Drives
    * - root
      - north band, straight below ``clk`` (271.98 um)
+     - the centre driver
+   * - centre driver
+     - north band, midway between the two channels (300.58 um)
      - one branch driver at each channel node
    * - node branch drivers
      - north band, above each channel (205.4 and 395.75 um)
@@ -539,8 +542,10 @@ cells is placed:
      - the lane's ``clk`` pin
 
 Each column of lanes hangs on the nearer channel, the middle column on the
-west one. Every branch has a driver of its own, so no trunk wire runs much
-over 100 um, and the trunk nets take the tree's non-default rule
+west one. The centre driver keeps the two node branches equal in length
+although ``clk`` stands 28.6 um west of the middle, beside the read data.
+Every branch has a driver of its own, so no trunk wire runs much over
+100 um, and the trunk nets take the tree's non-default rule
 (``CTS_NDR_0``, double spacing). The top's tree hangs on the east node at the
 depth of a north lane's pin, so the top's registers share the root and the
 east node with lanes 1, 2, 4 and 5.
@@ -552,27 +557,41 @@ meets the latest lane (a south one, a node deeper), then each lane gets pads
 ahead of its tap. A chain mixes ``BUFx2`` pads of two thresholds, since an
 SLVT pad slows less from FF to SS than an RVT one, in the counts that meet
 both corners, and its last pad is sized to the remainder. The stage fails if a
-lane stays more than one pad (20 ps) off. The build of commit a64c771 (run
-top-18 in the run table) placed 18 trunk cells and 25 pads:
+lane stays more than one pad (20 ps) off.
 
-.. list-table::
-   :header-rows: 1
+These pads are chosen on placement estimates, which read the top's tree
+about 30 ps faster at SS (20 ps at FF) than its extraction does, while the
+lanes' views take their insertion from an ideal edge at ``clk`` and read it
+about 17 ps short at SS (8 ps at FF). On the layout of the new pin plan the
+two errors left the top's registers about 9 ps after the lanes' at both
+corners, and flat timing missed hold at FF on the top's input ports by
+1.6 ps. The top therefore has a clock balance stage after its ECO
+(``flow/mci_top/balance.tcl``, ``make top-balance``):
 
-   * - Figure
-     - SS (late)
-     - FF (early)
-   * - lanes from the top's registers after pads, on placement
-     - -1.9 to -0.7 ps
-     - -0.7 to +3.2 ps
-   * - mean arrival in flat timing of the routed layouts, lanes and top (run
-       flat-9)
-     - 570.3 and 577.1 ps
-     - 333.6 and 336.9 ps
+#. Flat timing of the routed top and the routed lane measures the mean
+   register arrival of the top and of each lane, late at SS and early at FF,
+   one corner a session (``flow/mci_top/balance_measure.tcl``).
+#. For the offset that all lanes share, pads are taken out of the middle of
+   the top's chain, or added there, at the count that best meets both
+   corners. The changed nets are routed again and the layout is extracted
+   again.
+#. For what is left, lane by lane, pads change threshold voltage (SLVT, LVT
+   or RVT at the same size), which keeps their footprint, pins and wiring.
+   The effect of each choice is measured at the chain's end on the extracted
+   layout, and the assignment that best meets both corners is kept, the top's
+   chain first and then each lane's.
 
-Only flat timing reads the balance on the routed layout, since the pads are
-chosen on placement estimates. The lane's insertion in its views is taken
-with an ideal edge at ``clk``, while the taps drive the pins with about 45 ps
-of slew at SS, which the run record of the clock trunk discusses.
+A pad slows about twice as much from FF to SS as the wires behind the offset
+do, so the stage cannot meet both corners exactly. It weighs a miss at FF,
+where the top's hold lies, twice as much as one at SS, as the clock stage
+does. Flat timing then judges the result at SS, TT and FF; its figures for
+each build are in the run records.
+
+The top's clock nets route on M4 to M7. On M2 to M7 they took 6.8 mm of M2
+and M3. Of two layouts that differed only in this setting, the one on M4 to
+M7 had a global-route overflow on M7 of 707 tracks against 970, and put the
+top's registers 9.7 ps after the lanes at SS against 7.4 ps, which the
+balance stage then closes.
 
 Repair and routing
 ------------------

@@ -111,20 +111,32 @@ set report $reports/flat_${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
 
-# Report the mean clock arrival of each level's registers, midway between early and late. The port budgets count
-# from the mean over every register of the assembled design, which the lanes' registers dominate.
+# Report the mean clock arrival of the top's registers and of each lane's, midway between early and late, and
+# how far each lane lies from the top. The port budgets count from the mean over every register of the
+# assembled design, which the lanes' registers dominate.
 set arrivals [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set head [lindex [split [get_full_name $pin] /] 0]
-    set level [expr {$head in $lanes ? "lanes" : "top"}]
+    set level [expr {$head in $lanes ? $head : "top"}]
     dict lappend arrivals $level [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
 }
-set arrival_text {}
-dict for {level values} $arrivals {
-    lappend arrival_text [format "%s %.1f ps over %d registers" $level [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-        [llength $values]]
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+foreach level [concat top $lanes] {
+    if {![dict exists $arrivals $level]} {
+        lappend failures "no register of $level has a clock arrival"
+        finish "not timed"
+    }
 }
-step "$session: mean clock arrival, [join $arrival_text {, }]"
+set top_mean [mean [dict get $arrivals top]]
+set lane_values [concat {*}[lmap lane $lanes { dict get $arrivals $lane }]]
+step [format "%s: mean clock arrival, top %.1f ps over %d registers, lanes %.1f ps over %d registers" $session \
+    $top_mean [llength [dict get $arrivals top]] [mean $lane_values] [llength $lane_values]]
+set offsets {}
+foreach lane $lanes {
+    set lane_mean [mean [dict get $arrivals $lane]]
+    lappend offsets [format "%s %.1f (%+.1f)" $lane $lane_mean [expr {$lane_mean - $top_mean}]]
+}
+step "$session: mean clock arrival by lane in ps, and from the top's: [join $offsets {, }]"
 
 # Paths that cross a lane boundary, by the lane pins they pass through
 proc lane_pins {lanes patterns} {

@@ -71,10 +71,12 @@ proc feed {driver loads} {
     foreach load $loads { $load connect $net }
 }
 
-# Root in the north band straight below the clk pin, a node above each channel, and a drop down each
-# channel to a node in the row channel. Each branch of a node has a driver of its own, so that no trunk
-# wire runs much over 130 um. The top's tree hangs on the east node at the depth of a north lane's clk
-# pin, so that the lanes share the root and their node with the top's registers.
+# Root in the north band straight below the clk pin, a centre driver midway between the channels, a node
+# above each channel, and a drop down each channel to a node in the row channel. Each branch of a node has
+# a driver of its own, so that no trunk wire runs much over 100 um. The top's tree hangs on the east node
+# at the depth of a north lane's clk pin, so that the lanes share the root and their node with the top's
+# registers. Fed from the root alone, the east node sat 124 um away against 66 um for the west one, and
+# the routed layout put the top's registers 12 ps after the lanes at FF where placement had them balanced.
 if {[llength $channels] != 2} { fail "found [llength $channels] channels in the north row, not 2" }
 set band_y [expr {$north_top + 4.0}]
 set root_x $port_x
@@ -88,6 +90,9 @@ proc branch {name x y source load} {
     feed $driver [list $load]
     return $driver
 }
+set centre_x [expr {([lindex $channels 0] + [lindex $channels 1]) / 2.0}]
+set centre [trunk_cell clk_trunk_centre $trunk_buffer $centre_x $band_y]
+feed $root [list [$centre findITerm A]]
 
 # lanes by column, west to east, each column on the node of the nearer channel, the middle one west
 set taps {}
@@ -102,11 +107,11 @@ foreach north $north_lanes south $south_lanes {
 foreach side {0 1} {
     set x [lindex $channels $side]
     set drop [trunk_cell clk_trunk_drop$side $trunk_buffer $x [expr {($north_bottom + $north_top) / 2.0}]]
-    branch clk_trunk_node${side}_drop $x $band_y $root [$drop findITerm A]
+    branch clk_trunk_node${side}_drop $x $band_y $centre [$drop findITerm A]
     foreach column $columns {
         lassign $column north south pin_x column_side
         if {$column_side != $side} continue
-        foreach name [list $north $south] source [list $root $drop] y [list $band_y $row_channel_y] \
+        foreach name [list $north $south] source [list $centre $drop] y [list $band_y $row_channel_y] \
             prefix [list node$side row$side] {
             set top [lindex [dict get $lane_box $name] 3]
             set tap [trunk_cell clk_trunk_tap_$name $trunk_tap_buffer $pin_x [expr {$top + $lane_halo + 0.5}]]
@@ -125,7 +130,7 @@ set tree_roots [lmap iterm [[$clk_port getNet] getITerms] {
 }]
 if {![llength $tree_roots]} { fail "the tree builder left no tree on clk" }
 set tree_branch [trunk_cell clk_trunk_node1_tree $trunk_buffer [lindex $channels 1] $band_y]
-feed $root [list [$tree_branch findITerm A]]
+feed $centre [list [$tree_branch findITerm A]]
 foreach iterm $tree_roots {
     $iterm disconnect
     $iterm connect [[$tree_branch findITerm Y] getNet]

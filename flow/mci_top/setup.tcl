@@ -50,7 +50,7 @@ set setup_margin 10
 set hold_margin 3
 
 # routing
-set clock_layers M2-M7
+set clock_layers M4-M7
 set layer_adjustment 0.25
 set fill_cells [concat {*}[lmap vt {R L SL} { list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
