@@ -68,8 +68,11 @@ lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
 lane-final: $(LANE)/final/mci_lane.gds lane-views
 
+# The synthesis settings that the Makefile passes go into the stamp too, so a changed setting reruns the step.
 $(LANE)/synth.stamp: FORCE
-	@$(STAMP) $@ $(LANE_RTL) constraints/mci_lane_func.sdc tools/synth.tcl
+	@mkdir -p $(LANE)
+	@echo '$(call synth_env,mci_lane,,,$(LANE_RTL))' > $(LANE)/synth.settings
+	@$(STAMP) $@ $(LANE_RTL) constraints/mci_lane_func.sdc tools/synth.tcl $(LANE)/synth.settings
 
 $(LANE)/synth/mci_lane.v: $(LANE)/synth.stamp
 	@mkdir -p $(LANE)/synth $(LANE)/logs
@@ -150,7 +153,9 @@ top-balance: $(TOP)/6_balance.odb
 top-final: $(TOP)/final/mci_top.gds
 
 $(TOP)/synth.stamp: $(LANE)/views/mci_lane.lef FORCE
-	@$(STAMP) $@ $(TOP_RTL) constraints/mci_top_func.sdc tools/synth.tcl $(LANE)/views/mci_lane_ss.lib
+	@mkdir -p $(TOP)
+	@echo '$(call synth_env,mci_top,$(LANE)/views/mci_lane_ss.lib,mci_lane,$(TOP_RTL))' > $(TOP)/synth.settings
+	@$(STAMP) $@ $(TOP_RTL) constraints/mci_top_func.sdc tools/synth.tcl $(LANE)/views/mci_lane_ss.lib $(TOP)/synth.settings
 
 $(TOP)/synth/mci_top.v: $(TOP)/synth.stamp
 	@mkdir -p $(TOP)/synth $(TOP)/logs
