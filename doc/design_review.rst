@@ -5,7 +5,9 @@ The architecture plan was reviewed before any design work by readers who had
 no part in it. Each worked concrete cases through the plan and reported only
 faults that it could show. A second reading of the plan and the requirements
 added cases S1 to S5. A reading of the top's first designed clock trunk (run
-``top-16``) against the requirements added R13 to R17. Every finding below
+``top-16``) against the requirements added R13 to R17, and a reading of the
+first top pin plan against the requirements, before it was signed off, added
+P1 to P5. Every finding below
 changed the plan, the specification or the layout, except where the fix
 column says otherwise. The last column
 names the bench run (see *Whimbrel-MCI verification*) or the layout run that
@@ -145,10 +147,68 @@ covers the finding, and says whether it has been run.
      - The balance is taken on placement estimates and an ideal edge at the
        lane's ``clk`` port, so after routing the lanes spread by up to 25 ps.
      - medium
-     - Not changed in the script; flat timing of the routed layouts judges
-       the balance.
-     - flat timing ``flat-9``, listed as unchecked in the run record of the
-       clock trunk
+     - From release 1.2 a balance stage after the top's ECO measures both
+       levels flat on the routed layout and trims the trunk's pads
+       (*Whimbrel-MCI floorplan*, section "Clock trees").
+     - flat timing of release 1.2 at SS, TT and FF (run record *Top pin plan
+       and release 1.2*)
+   * - P1
+     - ``rst_n`` on the west edge, in the channel between the lane rows, was
+       about 567 um from the gates that force ``axi_arvalid`` and
+       ``axi_rready`` low. At 0.34 to 0.45 ps a micron that wire would take
+       the raw reset's path, 243 ps inside its bound in release 1.1, to between
+       +53 and -11 ps. It also left the read port's ``ARESETn`` apart from the
+       port and contradicted the port table of *Whimbrel-MCI interface*.
+     - high
+     - ``rst_n`` stands on the north edge at the east end of the read address
+       channel, beside ``axi_arvalid`` and ``axi_rready``.
+     - sign-off timing of the top in release 1.2 (the ``rst_n`` max-delay
+       group)
+   * - P2
+     - ``axi_rvalid`` at the east end of read data that spanned 301.5 to
+       384.3 um stood 93 to 104 um from the return buffer's clock gates
+       (297 to 304 um in release 1.1), on the path class that was the top's
+       worst in release 1.0 (+23.1 ps).
+     - medium
+     - The read data is centred on the die (272.99 to 328.19 um), which puts
+       ``axi_rvalid`` at 328.09 um.
+     - sign-off timing of the top in release 1.2
+   * - P3
+     - The read data and the vector stream sat east of the lane pins they
+       feed: the read data's centre 42 um east of the middle lanes' load
+       pins, the longest run to the west column's drop buffers 317.8 um
+       against 283.8 um, and the vector pins 33 to 49 um east of the middle
+       lanes' ``vin_*`` pins. A trial layout of that plan placed the read-data
+       registers 50 um further east and its worst path at placement, from a
+       read-data register into lane 3, had 3.1 ps against 26.8 ps for release
+       1.1's layout at the same stage.
+     - medium
+     - Read data centred on the die at every second M5 track, the vector
+       stream just west of it (264.20 to 271.02 um), and ``clk`` between
+       them with the trunk's root below it and a centre driver midway between
+       the channels, so the trunk's branches stay equal.
+     - placement and sign-off timing of the top in release 1.2 (run record
+       *Top pin plan and release 1.2*)
+   * - P4
+     - The integration guide and the floorplan document still gave the old
+       pin spans, ``rst_n`` and layers, and said that the pin order files are
+       written from the routed layouts, so an integrator would hold two pin
+       sets.
+     - medium
+     - The integration guide's section "Outline and pins" and the floorplan
+       document's sections "Top pins" and "Pin order files" are written from
+       the plan.
+     - this release's documents
+   * - P5
+     - The floorplan reads ``pins/mci_top.pins``, not the plan, so a plan
+       changed without ``make pins`` would leave a stale file in the build.
+       The document also gave the channels' midpoint as 300.56 and 300.6 um
+       (it is 300.576 um) and the lane's ``lo_*`` pins as 60 um wide at the
+       centre (they span 67.74 to 102.59 um).
+     - low
+     - ``make pins-plan-check`` generates the file again from the plan and
+       fails on any difference; the figures are corrected.
+     - ``make ci``
    * - S1
      - Only lane 0 requests; the fabric returns its four spaced reads back to
        back. With a fixed two-beat landing buffer and no ready, beats are lost.

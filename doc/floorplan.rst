@@ -136,23 +136,23 @@ Lane pins
    * - ``ld_*``
      - north
      - M5
-     - centre, 90 um wide
+     - 45.28 to 135.13 um
    * - ``clk``
      - north
      - M5
-     - centre
+     - 91.16 um
    * - ``vin_*``, ``rst_n``, ``scan_en``, ``scan_in[*]``
      - north
      - M5
-     - west of the load data
+     - 2.08 to 45.18 um, west of the load data
    * - ``lreq_*``, ``scan_out[*]``
      - north
      - M5
-     - east of the load data
+     - 135.23 to 142.72 um, east of the load data
    * - ``lo_*``
      - south
      - M5
-     - centre, 60 um wide
+     - 67.74 to 102.59 um
    * - ``ptw_in[*]``
      - west
      - M4, M6
@@ -161,6 +161,11 @@ Lane pins
      - east
      - M4, M6
      - middle, level with ``ptw_in``
+
+The north and south pins were placed by the pin placer in the first signed-off
+layout (``lane-10``), at least two M5 tracks apart within the regions above, and
+``pins/mci_lane.pins`` now holds them there: the floorplan places every lane
+pin from that file, so a new synthesis of the lane cannot move one.
 
 Bit i of ``ptw_in`` and of ``pte_out`` stand at the same height on the same
 layer, so a registered bit runs straight across the lane and the channel to
