@@ -354,6 +354,16 @@ pins-plan-check:
 	    || (echo "FAIL: pins/mci_top.pins differs from the pin plan; run make pins"; exit 1)
 	@echo "pass: pins/mci_top.pins is the pin plan's"
 
+# Moves of the top's pins from release 1.1, whose pin order file make pins wrote from that release's routed
+# layout (top-22) and commit 6225f4d holds, to the committed file. Needs the project's git history.
+RELEASE_11_PINS := 6225f4d
+.PHONY: pin-moves
+pin-moves:
+	@mkdir -p build/pins
+	@git show $(RELEASE_11_PINS):pins/mci_top.pins > build/pins/mci_top_release_1.1.pins
+	@python3 scripts/pin_changes.py --old build/pins/mci_top_release_1.1.pins --new pins/mci_top.pins \
+	    --plan doc/floorplan.rst --old-name "release 1.1" --new-name "release 1.2" --out doc/pin_moves_release_1.2.csv
+
 pictures: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 	@mkdir -p doc/layout
 	@$(call picture,$(LANE)/final/mci_lane.def,doc/layout/mci_lane.png,,M6) 2>&1 | grep "wrote"
