@@ -83,3 +83,16 @@ clock-1,2026-12-21,57730be,clock insertion,,,,,,
 pins-trial-1,2026-12-21,35e69ae,place trial,26.8,0.0,,,,
 scan-1,2026-12-21,3986de0,scan pass,,,,,,
 ci-2,2026-12-21,1c3081f,ci pass,,,,,,
+lane-11,2026-12-21,a60af9a,final,23.7,0.0,9.2,,0,
+top-23,2026-12-21,6225f4d,final,18.1,0.0,6.1,745,0,
+top-24,2026-12-21,uncommitted,final,28.1,0.0,6.1,1471,0,
+top-25,2026-12-21,a60af9a,final,26.6,0.0,6.1,1281,0,
+flat-18,2026-12-21,a60af9a,flat func fail,22.5,0.0,-2.7,,,
+top-26,2026-12-21,uncommitted,final,28.6,0.0,6.1,1010,0,
+flat-19,2026-12-21,uncommitted,flat func fail,23.8,0.0,-0.3,,,
+top-27,2026-12-21,uncommitted,final,25.7,0.0,6.1,710,0,
+flat-20,2026-12-21,uncommitted,flat func fail,,0.0,-1.6,,,
+top-28,2026-12-21,b006524,final,18.5,0.0,6.1,710,0,
+flat-21,2026-12-21,b006524,flat func,23.8,0.0,6.1,,,
+top-28s,2026-12-21,b006524,signoff partial,21.3,,6.1,,,
+pins-held-1,2026-12-21,ee56c03,place pins held,56.0,0.0,,,,
