@@ -91,6 +91,10 @@ With ``LANES`` = 6 the output links and scan chains follow the lane count:
 ``out_data[395:0]``, ``out_valid[5:0]``, ``out_ready[5:0]`` and
 ``scan_in[27:0]``.
 
+Each port's place along its edge, its layer and the bus order are set out in
+*Whimbrel-MCI floorplan*, section "Top pins", and listed pin by pin in
+``pins/mci_top.pins``.
+
 AXI4 read port
 ~~~~~~~~~~~~~~
 

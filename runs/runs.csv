@@ -96,3 +96,5 @@ top-28,2026-12-21,b006524,final,18.5,0.0,6.1,710,0,
 flat-21,2026-12-21,b006524,flat func,23.8,0.0,6.1,,,
 top-28s,2026-12-21,b006524,signoff partial,21.3,,6.1,,,
 pins-held-1,2026-12-21,ee56c03,place pins held,56.0,0.0,,,,
+ci-3,2026-12-21,b006524,ci pass,,,,,,
+clock-2,2026-12-21,f0f4835,clock insertion,,,,,,
