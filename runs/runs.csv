@@ -98,3 +98,12 @@ top-28s,2026-12-21,b006524,signoff partial,21.3,,6.1,,,
 pins-held-1,2026-12-21,ee56c03,place pins held,56.0,0.0,,,,
 ci-3,2026-12-21,b006524,ci pass,,,,,,
 clock-2,2026-12-21,f0f4835,clock insertion,,,,,,
+lane-12,2026-12-21,f0f4835,signoff pass,29.4,0.0,9.4,,0,
+top-29,2026-12-21,f0f4835,signoff pass,21.3,0.0,6.1,710,0,
+lane-eco-4,2026-12-21,f0f4835,signoff pass,29.9,0.0,9.4,,0,
+top-eco-5,2026-12-21,f0f4835,signoff pass,20.5,0.0,6.1,710,0,
+flat-22,2026-12-21,f0f4835,flat func,23.8,0.0,6.1,,,
+eco-flat-6,2026-12-21,f0f4835,flat func eco,16.9,0.0,5.7,,,
+scan-2,2026-12-21,f0f4835,scan pass,,,,,,
+release12-lane,2026-12-21,f0f4835,release pass,29.4,0.0,9.4,,0,
+release12-lane-eco,2026-12-21,f0f4835,release pass,29.9,0.0,9.4,,0,

@@ -26,30 +26,30 @@ mci_lane_eco,synth_cells,35280
 mci_lane_eco,timed_endpoints,46190
 mci_lane_eco,wire_length_um,360796
 mci_top,bench_cycles_per_pair,4
-mci_top,cell_area_um2,4882
+mci_top,cell_area_um2,4942.17
 mci_top,core_area_um2,197624
 mci_top,die_area_um2,199635
 mci_top,excepted_endpoints,68
 mci_top,exceptions,8
-mci_top,hold_slack_ns,0.006122
+mci_top,hold_slack_ns,0.0061
 mci_top,max_delays_ns,10.8417
 mci_top,period_ns,0.84175
-mci_top,power_mw,290.629
-mci_top,setup_slack_ns,0.026185
+mci_top,power_mw,291.202
+mci_top,setup_slack_ns,0.021286
 mci_top,synth_cells,14242
 mci_top,timed_endpoints,38612
-mci_top,wire_length_um,875667
+mci_top,wire_length_um,910961
 mci_top_eco,bench_cycles_per_pair,4
-mci_top_eco,cell_area_um2,4882
+mci_top_eco,cell_area_um2,4942.17
 mci_top_eco,core_area_um2,197624
 mci_top_eco,die_area_um2,199635
 mci_top_eco,excepted_endpoints,68
 mci_top_eco,exceptions,8
-mci_top_eco,hold_slack_ns,0.006122
+mci_top_eco,hold_slack_ns,0.0061
 mci_top_eco,max_delays_ns,10.8417
 mci_top_eco,period_ns,0.84175
-mci_top_eco,power_mw,291.048
-mci_top_eco,setup_slack_ns,0.026239
+mci_top_eco,power_mw,291.621
+mci_top_eco,setup_slack_ns,0.020457
 mci_top_eco,synth_cells,14242
 mci_top_eco,timed_endpoints,38612
-mci_top_eco,wire_length_um,875667
+mci_top_eco,wire_length_um,910961
