@@ -14,13 +14,13 @@ east in three cycles. The function and the word formats are given in
 what you need to place, clock, power, reset and test the block in the chip.
 
 Every level of both builds signs off in the whole sign-off of commit
-b1e3e7c from a clean checkout (runs ``lane-10``, ``top-22``, ``lane-eco-3``
-and ``top-eco-4``), release 1.1. What remains open stands in "Open items" with
-its figure, and what changed since release 1.0 in "Changes from release 1.0".
+f0f4835 from a clean checkout (runs ``lane-12``, ``top-29``, ``lane-eco-4``
+and ``top-eco-5``), release 1.2. What remains open stands in "Open items" with
+its figure, and what changed since release 1.1 in "Changes from release 1.1".
 Every figure here names the run that made it, as the run table
-(``runs/runs.csv``) lists it. The top's layout is that of run ``top-22``,
-equal to that of ``top-21``, and the lane's that of ``lane-10``, equal to
-that of ``lane-8``.
+(``runs/runs.csv``) lists it. The top's layout is that of run ``top-29``,
+equal to that of ``top-28``, and the lane's that of ``lane-12``, equal to
+that of ``lane-11``.
 
 Views and corners
 -----------------
@@ -89,40 +89,108 @@ Outline and pins
      - six times inside the top, all R0, in two rows of three
 
 *Whimbrel-MCI floorplan* derives both outlines in its sections "Lane outline"
-and "Top outline". The signal pins of the top stand on all four edges:
+and "Top outline". The top's signal pins follow the pin plan in that
+document's section "Top pins", and the layout places every one of them from
+the committed pin order file ``pins/mci_top.pins``, fixed, so they stay where
+they are from build to build. Each bus is contiguous and in bit order along
+its edge, bit 0 westmost on the north and south edges and southmost on the
+west and east edges, with its valid and ready pins at its east end.
 
-.. list-table::
+.. list-table:: Top pins, by interface, west to east or south to north
    :header-rows: 1
-   :widths: 12 42 14 32
+   :widths: 22 9 7 22 12 28
 
-   * - Edge
-     - Ports
-     - Layers
+   * - Interface
+     - Edge
+     - Layer
      - Span along the edge (um)
-   * - north
-     - ``clk``, ``rst_n``, AXI4 read port, vector stream
-     - M5, M7
-     - x = 250.1 to 363.7, with ``axi_araddr`` out to 600.1
-   * - south
-     - output links
-     - M5, M7
-     - x = 267.5 to 321.9
-   * - west
-     - ``pt_in``, ``scan_en``, ``scan_in``
+     - Pitch (um)
+     - Pins in order
+   * - vector stream
+     - north
+     - M5
+     - x = 264.204 to 271.020
+     - 0.096
+     - ``vec_data[0]`` to ``[63]``, ``vec_valid``, ``vec_ready``
+   * - clock
+     - north
+     - M5
+     - x = 271.980
+     -
+     - ``clk``
+   * - AXI4 read data
+     - north
+     - M5
+     - x = 272.988 to 328.188
+     - 0.096
+     - ``axi_rdata[0]`` to ``[511]``, ``axi_rresp[0]``, ``[1]``,
+       ``axi_rvalid``, ``axi_rready``
+   * - AXI4 read address
+     - north
+     - M5
+     - x = 329.196 to 333.708
+     - 0.096
+     - ``axi_araddr[0]`` to ``[39]``, ``axi_arvalid``, ``axi_arready``
+   * - reset
+     - north
+     - M5
+     - x = 334.668
+     -
+     - ``rst_n``
+   * - output links 0 to 5
+     - south
+     - M5
+     - x = 276.012 to 323.100, link n from 276.012 + 8.016 n
+     - 0.096
+     - per link, ``out_data[66n]`` to ``[66n+65]``, ``out_valid[n]``,
+       ``out_ready[n]``
+   * - scan inputs, scan enable
+     - west
+     - M4
+     - y = 151.644 to 157.020
+     - 0.192
+     - ``scan_in[0]`` to ``[27]``, ``scan_en``
+   * - pass-through in
+     - west
      - M4, M6
-     - y = 19.4 to 257.4
-   * - east
-     - ``pt_out``, ``scan_out``
+     - y = 67.600 to 115.152 (bits 296 to 591) and 209.872 to 257.424 (bits
+       0 to 295)
+     - lane's
+     - level with each lane row's ``ptw_in`` pins
+   * - scan outputs
+     - east
+     - M4
+     - y = 151.644 to 156.828
+     - 0.192
+     - ``scan_out[0]`` to ``[27]``, level with ``scan_in``
+   * - pass-through out
+     - east
      - M4, M6
-     - y = 67.6 to 257.4
+     - y = 67.600 to 115.152 (bits 296 to 591) and 209.872 to 257.424 (bits
+       0 to 295)
+     - lane's
+     - level with each lane row's ``pte_out`` pins
+
+North and south pins skip every M5 track within 0.2 um of the centre line of
+one of the top's M5 straps, so a bus has a few gaps of about 0.6 um at a
+5.4 um pitch. The file gives every pin's exact position. A pin on M5 is
+0.024 um wide and runs 0.084 um in from the edge, and one on M4 or M6 is as
+wide as the layer's wires and runs 0.096 um in. Bring each bus in on M5 from
+the north or south, or on M4 and M6 from the west or east, and keep every
+chip wire over the block off M1 to M9 (see "Layers and keep-outs").
 
 The pin order files ``pins/mci_top.pins`` and ``pins/mci_lane.pins`` list
 every signal pin with its edge, its order along the edge (clockwise from the
-north-west corner), its layer and its position. ``make pins`` writes them
-from the routed layouts, at present those of ``top-22`` and ``lane-10``. Do not
-edit them. The top has 2,275 signal pins. No lane pin reaches the die
-edge, and you need the lane's file only to work inside the block. The supply
-pins are the M9 straps, which the LEF gives (see "Power").
+north-west corner), its layer and its position. Both are inputs of the
+layout, not outputs of it. ``make pins`` generates the top's file from the
+plan, and continuous integration fails when the committed file differs from
+what the plan gives. The lane's file holds the lane's pins where its
+signed-off layout placed them. Do not edit either by hand. The floorplan
+check holds every placed and final layout to its file, each pin on its edge
+and layer and within 1 nm of its position. The top has 2,275 signal pins. No
+lane pin reaches the die edge, and you need the lane's file only to work
+inside the block. The supply pins are the M9 straps, which the LEF gives (see
+"Power").
 
 Ports and budgets
 -----------------
@@ -216,7 +284,7 @@ midway between their early and late arrival, and not from the edge at the
 ``clk`` port. The constraints hang the budgets on the register nearest that
 mean (``-reference_pin``), and the hand-off SDC names it. An input with a 380
 ps budget must therefore reach its pin no later than 380 ps after the edge
-reaches the top's mean register, which at SS is 577.1 ps after the edge at
+reaches the top's mean register, which at SS is 585.8 ps after the edge at
 ``clk`` (see "Clock"), and may change no earlier than that edge. Any skew
 between your registers and that mean arrival adds to or takes from your side
 of the budget.
@@ -228,8 +296,8 @@ port budgets", and you need them only to time a lane on its own. Flat timing
 of the assembled block, with both levels' netlists and SPEF, is the check
 that the two levels' budgets add up (same document, section "Checking the
 budgets"). It counts the top's budgets from the mean of all registers, lanes
-included. Run ``flat-16`` (functional mode, layouts of ``top-22`` and
-``lane-10``) gives at the ports:
+included. Run ``flat-22`` (functional mode, layouts of ``top-29`` and
+``lane-12``, release 1.2) gives at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -237,55 +305,58 @@ included. Run ``flat-16`` (functional mode, layouts of ``top-22`` and
    * - Paths
      - Setup at SS (ps)
      - Hold at FF (ps)
-   * - top inputs into registers
-     - +30.5
-     - +7.9
-   * - registers to top outputs
-     - +29.4
-     - +15.7
+   * - top inputs into registers and lanes
+     - +35.6
+     - +6.4
+   * - registers and lanes to top outputs
+     - +28.5
+     - +23.1
    * - ``pt_in`` into the first lane of a row
-     - +36.3
-     - +15.4
+     - +35.6
+     - +17.1
    * - last lane of a row to ``pt_out``
+     - +28.5
      - +29.4
-     - +30.5
    * - every path
-     - +18.5
+     - +23.8
      - +6.1
 
-The shift mode (run ``flat-17``) gives +6,345.2 ps of setup at SS and +6.1 ps
+The shift mode (run ``flat-22``) gives +6,254.6 ps of setup at SS and +6.1 ps
 of hold at FF.
 
 Clock
 -----
 
-``clk`` enters on the north edge, on M7 at x = 325.1 um. The top's clock is
+``clk`` enters on the north edge, on M5 at x = 271.980 um. The top's clock is
 built in two parts (*Whimbrel-MCI floorplan*, section "Clock trees"). The
 tree builder balances the top's own 6,518 registers and 33 clock gates. A
-trunk of ``BUFx12`` cells then takes ``clk`` from a root in the north band
-(x = 300.6 um) to a node above each of the two channels between the lanes,
-down each channel to the channel between the rows, and through a ``BUFx8``
-tap to each lane's ``clk`` pin. The top's tree hangs on the east node, so it
-shares the root and a node with lanes 1, 2, 4 and 5. Pads ahead of each tap
-and at the root of the top's tree balance the mean register arrival of each
-lane (its pin plus the insertion that the lane's view gives) against that of
-the top's registers, late at SS and early at FF. Inside each lane the SRAMs
-are clocked ahead of the registers, which concerns only the lane.
+trunk of ``BUFx12`` cells then takes ``clk`` from a root straight below the
+pin, through a centre driver midway between the two channels of the lane
+rows (x = 300.58 um), to a node above each channel, down each channel to the
+channel between the rows, and through a ``BUFx8`` tap to each lane's ``clk``
+pin. The top's tree hangs on the east node, so it shares the root, the centre
+driver and a node with lanes 1, 2, 4 and 5. Pads ahead of each tap and at the
+root of the top's tree balance the mean register arrival of each lane against
+that of the top's registers, late at SS and early at FF. After routing, a
+balance stage measures both levels flat and trims those pads, so the balance
+holds on the extracted layout, not only on placement estimates. Inside each
+lane the SRAMs are clocked ahead of the registers, which concerns only the
+lane.
 
 The insertion delays below were measured by ``make clock-insertion``
-(``scripts/clock_insertion.tcl``, run ``clock-1``) on the final database of
-the top's layout of run ``top-22`` with its SPEF, in one session a corner,
-with that corner's cell libraries and the lane's view of the same corner. They
-include the 5% OCV derates (late and early) and the port's driving cell from
-the constraints. With that cell and the wire from the port, the edge reaches
-the first cell behind the port at 22.0 ps at SS, 14.9 ps at TT and 11.4 ps at
-FF (late). The lanes' figures are the arrival at each lane's ``clk`` pin plus
-the lane's own mean insertion from the view of that corner
-(``build/flow/mci_lane/views/mci_lane_<corner>_clock.txt``, written from the
-routed lane of ``lane-10``, equal to that of ``lane-8``), which is 293.6 ps at
-SS, 214.4 ps at TT and 168.5 ps at FF, midway between early and late.
+(``scripts/clock_insertion.tcl``, run ``clock-2``) on the final database of
+the top's layout of run ``top-28``, the layout of release 1.2, with its SPEF,
+in one session a corner, with that corner's cell libraries and the lane's
+view of the same corner. They include the 5% OCV derates (late and early) and
+the port's driving cell from the constraints. With that cell and the wire from
+the port, the edge reaches the first cell behind the port at 14.3 ps at SS,
+9.5 ps at TT and 7.4 ps at FF (late). The lanes' figures are the arrival at
+each lane's ``clk`` pin plus the lane's own mean insertion from the view of
+that corner (``build/flow/mci_lane/views/mci_lane_<corner>_clock.txt``,
+written from the routed lane), which is 293.6 ps at SS, 214.4 ps at TT and
+168.5 ps at FF, midway between early and late.
 
-.. list-table:: Insertion from ``clk`` to the registers, run ``top-22`` (ps)
+.. list-table:: Insertion from ``clk`` to the registers, run ``top-28`` (ps)
    :header-rows: 1
    :widths: 10 20 18 18 18 16
 
@@ -293,90 +364,90 @@ SS, 214.4 ps at TT and 168.5 ps at FF, midway between early and late.
      - Top's registers, mean, midway (budget reference)
      - Top's registers, late and early mean
      - Top's registers, late, least to greatest
-     - Lanes' registers, mean of each lane, midway
-     - All 72,650 registers, mean, midway
+     - Lanes' registers, mean of each lane, midway, from the views
+     - All 72,650 registers, mean, midway, from the views
    * - SS
-     - 574.7
-     - 614.3, 535.1
-     - 599.2 to 623.1
-     - 558.3 to 569.3
-     - 565.7
+     - 585.8
+     - 625.0, 546.7
+     - 617.8 to 650.9
+     - 578.6 to 582.9
+     - 581.0
    * - TT
-     - 421.9
-     - 450.6, 393.3
-     - 435.0 to 466.9
-     - 413.5 to 421.1
-     - 418.3
+     - 433.3
+     - 461.9, 404.7
+     - 452.6 to 491.9
+     - 428.5 to 432.9
+     - 430.8
    * - FF
-     - 337.6
-     - 360.2, 315.0
-     - 345.5 to 379.0
-     - 331.2 to 337.4
-     - 334.9
+     - 347.1
+     - 369.8, 324.5
+     - 358.9 to 401.0
+     - 343.1 to 347.7
+     - 345.5
 
-.. list-table:: Each lane, midway between early and late, run ``top-22`` (ps)
+The lane's view takes its insertion from an ideal edge at its ``clk`` pin,
+while the taps drive the pins with about 45 ps of slew at SS, so the views
+read the lanes' registers about 17 ps early at SS and 8 ps early at FF. Flat
+timing, which reads the lanes' own netlists and parasitics, gives the real
+arrival, and the balance stage works from it:
+
+.. list-table:: Each lane, midway between early and late (ps)
    :header-rows: 1
 
    * - Lane
      - ``clk`` pin, SS
-     - Registers, SS
+     - Registers, SS, flat
      - ``clk`` pin, TT
-     - Registers, TT
+     - Registers, TT, flat
      - ``clk`` pin, FF
-     - Registers, FF
+     - Registers, FF, flat
    * - ``u_lane0``
-     - 275.6
-     - 569.3
-     - 206.8
-     - 421.1
-     - 168.9
-     - 337.4
+     - 285.9
+     - 586.3
+     - 215.4
+     - 432.2
+     - 176.3
+     - 345.3
    * - ``u_lane1``
-     - 274.9
-     - 568.6
-     - 206.1
-     - 420.4
-     - 168.1
-     - 336.6
+     - 288.5
+     - 589.3
+     - 217.5
+     - 434.6
+     - 178.2
+     - 347.4
    * - ``u_lane2``
-     - 274.7
-     - 568.4
-     - 205.8
-     - 420.1
-     - 167.8
-     - 336.3
+     - 289.2
+     - 589.6
+     - 218.5
+     - 435.3
+     - 179.2
+     - 348.2
    * - ``u_lane3``
-     - 264.7
-     - 558.3
-     - 199.1
-     - 413.5
-     - 162.7
-     - 331.2
+     - 285.9
+     - 585.9
+     - 215.2
+     - 431.6
+     - 175.6
+     - 344.3
    * - ``u_lane4``
-     - 265.2
-     - 558.8
-     - 199.5
-     - 413.9
-     - 163.0
-     - 331.5
+     - 284.9
+     - 584.9
+     - 214.2
+     - 430.6
+     - 174.6
+     - 343.2
    * - ``u_lane5``
-     - 272.1
-     - 565.8
-     - 204.6
-     - 418.9
-     - 166.5
-     - 335.0
+     - 286.9
+     - 586.9
+     - 216.6
+     - 433.0
+     - 176.9
+     - 345.6
 
-The lane's view takes its insertion from an ideal edge at its ``clk`` pin,
-while the taps drive the pins with about 45 ps of slew at SS. The lanes'
-registers therefore arrive up to about 14 ps later at SS and 5 ps later at
-FF than the second table shows (run record *Top: clock trunk, extraction and
-the third sign-off*, section "Not checked"). Flat timing, which reads the
-lanes' own netlists, puts them at 571.6 ps at SS and 335.2 ps at FF on
-average (run ``flat-16``), 3.1 ps and 2.4 ps ahead of the top's registers. The
-south lanes (3 and 4) arrive about 10 ps ahead of the north ones at SS, since
-the trunk's pads were chosen on placement estimates. TT is not balanced on its
-own.
+The pin figures come from ``clock-2`` and the register figures from flat
+timing (run ``flat-21``), which puts the top's registers at 585.8 ps at SS,
+433.3 ps at TT and 347.1 ps at FF. Every lane is within 3.9 ps of the top's
+registers at each of the three corners, and the lanes' mean within 1.4 ps.
 
 To meet the port budgets, clock the registers that talk to the block at the
 time of the top's mean register, that is, treat the ``clk`` port as a sink
@@ -441,8 +512,8 @@ Scan is full. Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``), and the
 block has 28 chains. Lane n has the four chains on ``scan_in[4n+3:4n]`` and
 ``scan_out[4n+3:4n]``, and the top's own four are on ``scan_in[27:24]`` and
 ``scan_out[27:24]``. The chain tables of the layouts
-(``build/flow/mci_lane/reports/scan_chains.rpt`` of ``lane-10`` and
-``build/flow/mci_top/reports/scan_chains.rpt`` of ``top-22``) list every chain
+(``build/flow/mci_lane/reports/scan_chains.rpt`` of ``lane-12`` and
+``build/flow/mci_top/reports/scan_chains.rpt`` of ``top-29``) list every chain
 in shift order:
 
 .. list-table::
@@ -479,8 +550,8 @@ scan flops too. While ``scan_en`` is 1 they shift, and ``pt_out`` does not
 follow ``pt_in``.
 
 ``make top-scan`` shifts a random pattern through all 28 chains of the top's
-final netlist with the lane's, and passed on the netlists of ``top-22`` and
-``lane-10`` (*Whimbrel-MCI verification*, section "Scan shift check"). Capture
+final netlist with the lane's, and passed on the netlists of ``top-29`` and
+``lane-12`` (*Whimbrel-MCI verification*, section "Scan shift check"). Capture
 is not simulated, and no test patterns come with the block.
 
 Power
@@ -518,20 +589,20 @@ measured from its M9 straps:
      - 0.5%
      - 0.38%
      - 0.31%
-     - ``lane-10``
+     - ``lane-12``
    * - top
      - 2.0%
      - 1.73%
      - 1.64%
-     - ``top-22``
+     - ``top-29``
    * - both
      - 2.5%
      - 2.11%
      - 1.95%
      -
 
-The worst drop of ``top-22`` is 12.1 mV on VDD, as in ``top-20`` and
-``top-15s`` on the same grid, where it lay at lane 0's pins.
+The worst drop of ``top-29`` is 12.1 mV on VDD, as in ``top-22``, ``top-20``
+and ``top-15s`` on the same grid.
 
 Layers and keep-outs
 --------------------
@@ -550,7 +621,7 @@ Layers and keep-outs
    * - ``mci_top``
      - M1 to M7
      - M1 and M2 rails, M5 straps, M8 and M9 straps
-     - signals on M4 to M7, supplies on M9
+     - signals on M4, M5 and M6, supplies on M9
 
 M8 and M9 carry only power. The top's abstract blocks every layer from M1 to
 M9 over the whole outline. Route nothing of the chip over the block. Reach
@@ -588,9 +659,9 @@ and leaves at the same height:
      - 67.6 (bit 296) to 115.2 (bit 591)
 
 Both ends have 460 ps, counted from the top's mean register arrival. In run
-``flat-16`` the entry into the first lane of a row meets setup at SS by
-+36.3 ps and hold at FF by +15.4 ps, and the exit from the last lane by
-+29.4 ps and +30.5 ps. Each lane's share of the crossing is derived in
+``flat-22`` the entry into the first lane of a row meets setup at SS by
++35.6 ps and hold at FF by +17.1 ps, and the exit from the last lane by
++28.5 ps and +29.4 ps. Each lane's share of the crossing is derived in
 *Whimbrel-MCI partition budgets*, section "Pass-through".
 
 In-band configuration
@@ -671,6 +742,87 @@ lanes on one link"). A ``STEER`` word between the tiles of a moved lane's
 frame is not run. Keep ``STEER`` words to the allowed points, so that each
 change moves the frame that you mean.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 (commit f0f4835) holds the pins and balances the clock on the
+routed layout. The RTL, the lane's layout and the late change are those of
+release 1.1; the top was laid out again.
+
+* Pins: the top's pins follow the pin plan ("Outline and pins"). 1,090 of
+  the 2,275 signal pins moved along their edge and 442 changed layer; none
+  changed edge, and no pass-through pin moved. ``clk`` moved from M7 at
+  x = 325.1 um to M5 at 271.980 um. ``doc/pin_moves_release_1.2.csv``
+  (``make pin-moves``) lists every moved pin with its old and new edge,
+  layer and position. The lane's pins did not move.
+
+  .. list-table:: Moved pins by interface
+     :header-rows: 1
+
+     * - Interface
+       - Pins
+       - Moved
+       - Changed layer
+       - Longest move (um)
+     * - vector stream
+       - 66
+       - 66
+       - 28
+       - 19.8
+     * - clock
+       - 1
+       - 1
+       - 1
+       - 53.1
+     * - AXI4 read data
+       - 516
+       - 516
+       - 204
+       - 79.1
+     * - AXI4 read address
+       - 42
+       - 42
+       - 20
+       - 270.8
+     * - reset
+       - 1
+       - 1
+       - 0
+       - 12.2
+     * - output links 0 to 5
+       - 408
+       - 407
+       - 164
+       - 54.9
+     * - scan inputs and scan enable
+       - 29
+       - 29
+       - 13
+       - 137.5
+     * - scan outputs
+       - 28
+       - 28
+       - 12
+       - 6.9
+     * - pass-through in and out
+       - 1,184
+       - 0
+       - 0
+       - 0
+
+* From now on a new synthesis or layout of the top does not move a pin: the
+  layout places every pin from the committed file, and the floorplan check
+  fails a layout with any pin off it by more than 1 nm.
+* Timing: setup at SS +21.3 ps and hold at FF +6.1 ps in sign-off (release
+  1.1: +26.2 ps and +6.1 ps); flat timing +23.8 ps and +6.1 ps (release 1.1:
+  +18.5 ps and +6.1 ps), and now also at TT (+125.1 ps, +12.6 ps).
+* Clock: the root of the trunk stands below ``clk`` with a centre driver
+  midway between the channels, and the lanes stand within 3.9 ps of the top's
+  registers at SS, TT and FF in flat timing (release 1.1: the top 3.1 ps
+  after the lanes at SS and 2.4 ps at FF, the south lanes about 10 ps ahead
+  of the north ones, TT not measured). The insertion tables above replace
+  release 1.1's.
+
 Changes from release 1.0
 ------------------------
 
@@ -678,17 +830,10 @@ Release 1.1 (commit b1e3e7c) changes one term of the top's steering unit, so
 that a ``STEER`` word at the hand-over of an ``SOF`` word no longer splits a
 frame (see "``STEER`` outside the allowed points"). The lane partition, its
 views and the ECO lane are unchanged. The top was synthesized and laid out
-again, and these views of ``mci_top`` differ from release 1.0:
-
-* Pins: 1,034 of the 2,275 signal pins moved along their edge, by up to
-  105 um, and 488 of them changed layer (``clk`` from x = 326.2 to 325.1 um,
-  still on M7). Each pin stays on its edge, the pass-through pins keep their
-  positions, and ``pins/mci_top.pins`` gives the new places. The pin placer spreads the AXI, vector and output pins by the
-  netlist, so a new synthesis moves them.
-* Timing: setup at SS +26.2 ps, hold at FF +6.1 ps in sign-off (release 1.0:
-  +23.1 ps and +6.2 ps); the port figures above.
-* Clock: the insertion tables above, within 3 ps of release 1.0's at the
-  top's registers.
+again: 1,034 of the 2,275 signal pins moved along their edge, setup at SS
+came to +26.2 ps and hold at FF to +6.1 ps in sign-off (release 1.0:
++23.1 ps and +6.2 ps), and the insertion at the top's registers stayed within
+3 ps of release 1.0's.
 
 Open items
 ----------
@@ -704,19 +849,22 @@ three open items. None of them fails a sign-off check.
      - Figure
      - Run
    * - M7 over the north lanes
-     - global routing overflows by 745 tracks (744 on M7); detailed routing
-       ends with no violation, and sign-off passes on the routed layout
-     - ``top-21``, ``top-22``
-   * - clock balance of the lanes against the top's registers
-     - chosen on placement estimates; flat timing of the routed layouts puts
-       the top's registers 3.1 ps after the lanes' at SS and 2.4 ps after at
-       FF, the south lanes about 10 ps ahead of the north ones at SS, and TT
-       is not balanced on its own
-     - ``flat-16``, ``make clock-insertion``
-   * - top pin positions
-     - placed by the pin placer from the netlist, not held to a committed
-       placement; 1,034 pins moved between release 1.0 and 1.1
-     - ``top-22``
+     - global routing overflows by 710 tracks (707 on M7, against 744 in
+       release 1.1), where the drops to the south lanes cross the north
+       ones; detailed routing ends with no violation, with the same 578 M7
+       wires over lane 0 as in release 1.1, and sign-off passes on the
+       routed layout
+     - ``top-28``, ``top-29``
+   * - clock balance at the corners
+     - the balance stage trims pads, which slow about twice as much from FF
+       to SS as the wires behind the offset, so it meets SS and FF in a
+       weighted sense; the lanes stand within 3.9 ps of the top's registers
+       at each corner, and the stage has run on one layout
+     - ``flat-22``
+   * - design-rule windows
+     - the deck runs on the windows that sign-off draws, 54 of the lane's
+       266 and 415 of the top's 2,074, with no violation in any of them
+     - ``lane-12``, ``top-29``, release runs
 
-Flat timing of the build with the late change (``eco-flat-5``) meets setup
-by +16.9 ps at SS and hold by +6.1 ps at FF.
+Flat timing of the build with the late change (``eco-flat-6``) meets setup
+by +16.9 ps at SS and hold by +5.7 ps at FF.

@@ -107,3 +107,7 @@ eco-flat-6,2026-12-21,f0f4835,flat func eco,16.9,0.0,5.7,,,
 scan-2,2026-12-21,f0f4835,scan pass,,,,,,
 release12-lane,2026-12-21,f0f4835,release pass,29.4,0.0,9.4,,0,
 release12-lane-eco,2026-12-21,f0f4835,release pass,29.9,0.0,9.4,,0,
+release12-top,2026-12-21,f0f4835,release pass,21.3,0.0,6.1,710,0,
+release12-top-eco,2026-12-21,f0f4835,release pass,20.5,0.0,6.1,710,0,
+handoff-release12,2026-12-21,f0f4835,handoff pass,,,,,,
+ci-4,2026-12-21,73c4ba1,ci pass,,,,,,
