@@ -129,7 +129,7 @@ takes pads out of the top's chain (or adds them) for the offset that every
 lane shares, reroutes the changed nets and extracts again, and then swaps pad
 thresholds for each lane's remainder, which keeps every footprint and wire.
 On ``top-27`` it took one pad out (the top's registers moved -15.5 ps at SS
-and -8.3 ps at FF) and swapped 22 pads (run ``top-28``):
+and -8.3 ps at FF) and swapped the threshold of 7 pads (run ``top-28``):
 
 .. code-block:: text
 
@@ -137,7 +137,14 @@ and -8.3 ps at FF) and swapped 22 pads (run ``top-28``):
    1 pads taken out of the top's chain, the top's registers moved -15.5 ps at SS and -8.3 ps at FF
    top's pads move its registers +6.2 ps at SS and +1.6 ps at FF
    lane u_lane4: +4.3 and +5.9 ps wanted, pads move it +4.6 and +1.5 ps, -0.3 and +4.4 ps left
-   22 pads set to another threshold voltage
+   7 pads set to another threshold voltage
+
+The stage as released (f0f4835) printed 22 in the last line: for a chain that
+no other assignment improved it had no cells to keep, so it counted the
+three north lanes' 15 pads as swapped and gave them an empty cell name, which
+left them as they were. A later commit keeps the present cells in that case
+and tries at most ten pads of a chain; run again on ``top-27``, it prints 7
+and writes a final DEF equal byte for byte to that of ``top-28``.
 
 Flat timing of ``top-28`` (run ``flat-21``), the lanes' mean register arrival
 from the top's, midway between early and late:

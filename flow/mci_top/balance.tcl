@@ -201,12 +201,16 @@ dict for {name pads} $chains {
     }
 }
 
-# the assignment of a chain's pads that best moves its end by the wanted amount, from the single-pad effects
+# The assignment of a chain's pads that best moves its end by the wanted amount, from the single-pad effects.
+# The present cells stand unless another assignment misses by less. Only the first ten pads of a chain are
+# tried, which keeps the search to 3^10 assignments; the others keep their cells.
 proc best_assignment {pads wanted} {
     global effects
-    set best [list {} 0.0 0.0 [miss {*}$wanted]]
+    set current [lmap pad $pads { get_property $pad ref_name }]
+    set best [list $current 0.0 0.0 [miss {*}$wanted]]
+    set kept [lrange $current 10 end]
     set assignments [list [list {} 0.0 0.0]]
-    foreach pad $pads {
+    foreach pad [lrange $pads 0 9] {
         set grown {}
         foreach assignment $assignments {
             lassign $assignment cells late early
@@ -219,7 +223,7 @@ proc best_assignment {pads wanted} {
     foreach assignment $assignments {
         lassign $assignment cells late early
         set left [miss [expr {[lindex $wanted 0] - $late}] [expr {[lindex $wanted 1] - $early}]]
-        if {$left < [lindex $best 3]} { set best [list $cells $late $early $left] }
+        if {$left < [lindex $best 3]} { set best [list [concat $cells $kept] $late $early $left] }
     }
     return $best
 }
