@@ -166,6 +166,30 @@ proc place_pins_from_file {file} {
     log_step "[dict size $placed] pins placed from [file tail $file], none near a supply shape"
 }
 
+# End an incremental change: finish the global routes, refill, route the changed nets, and return the count
+# of antenna violations.
+proc route_changes {stage fill_cells} {
+    global results
+    global_route -end_incremental -congestion_report_file $results/reports/congestion_$stage.rpt
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $results/reports/drc_$stage.rpt -verbose 1
+    check_antennas -report_file $results/reports/antenna_$stage.rpt
+}
+
+# A lane's mean clock insertion at one corner, from the clock file that its views come with.
+proc lane_insertion {corner key} {
+    global lane_master
+    set path $::env(FLOW_LANE_VIEWS)/${lane_master}_${corner}_clock.txt
+    if {![file exists $path]} { fail "$path is missing" }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp "\n$key (\[0-9.\]+)" $text -> value]} { fail "no $key insertion in $path" }
+    return $value
+}
+
 # Repair setup at SS, then hold at SS and FF in the functional and the shift mode, since the chains
 # only shift with scan_en at 1.
 proc repair_modes {setup_margin hold_margin} {

@@ -44,18 +44,14 @@ proc worst_slacks {} {
 
 # Route the touched nets again: new wires for nets whose pins changed or moved, fill, then the router.
 proc reroute {stage} {
-    global design touched fill_cells results
+    global design touched fill_cells
     foreach name [dict keys $touched] {
         set net [$design findNet $name]
         if {$net eq "NULL"} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental -congestion_report_file $results/reports/congestion_$stage.rpt
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
-    detailed_route -output_drc $results/reports/drc_$stage.rpt -verbose 1
+    route_changes $stage $fill_cells
 }
 
 # Legalize only the cells named, with every other cell locked where it is.

@@ -88,15 +88,6 @@ proc pad_delay {name} {
 }
 
 # Weigh an early miss as much as the same share of the late one, as the clock stage does.
-proc lane_insertion {corner key} {
-    set path $::env(FLOW_LANE_VIEWS)/mci_lane_${corner}_clock.txt
-    if {![file exists $path]} { fail "$path is missing" }
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    if {![regexp "\n$key (\[0-9.\]+)" $text -> value]} { fail "no $key insertion in $path" }
-    return $value
-}
 set corner_ratio [expr {[lane_insertion ss mean] / [lane_insertion ff early_mean]}]
 proc miss {late early} {
     expr {abs($late) + $::corner_ratio * abs($early)}
@@ -157,12 +148,7 @@ if {$best_count != 0} {
     }
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $results/reports/congestion_balance.rpt
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
-    detailed_route -output_drc $results/reports/drc_balance.rpt -verbose 1
-    set antennas [check_antennas -report_file $results/reports/antenna_balance.rpt]
+    set antennas [route_changes balance $fill_cells]
     if {$antennas > 0} { fail "$antennas antenna violations after the balance" }
     extract_for_timing $results/6_balance.spef
 } else {

@@ -155,15 +155,6 @@ log_step "clock trunk of [llength $trunk_cells] cells placed"
 # tree first gets pads at its root until it meets the latest lane, the south ones being a node deeper,
 # and each lane then gets pads ahead of its tap. A chain mixes two pad cells whose delays scale apart
 # between the corners, in the counts that meet both, and its last pad is sized to the remainder.
-proc lane_insertion {corner key} {
-    global lane_master
-    set path $::env(FLOW_LANE_VIEWS)/${lane_master}_${corner}_clock.txt
-    set file [open $path]
-    set text [read $file]
-    close $file
-    if {![regexp "\n$key (\[0-9.\]+)" $text -> value]} { fail "no $key insertion in $path" }
-    return $value
-}
 set late_insertion [lane_insertion ss mean]
 set early_insertion [lane_insertion ff early_mean]
 

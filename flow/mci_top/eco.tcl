@@ -26,14 +26,9 @@ read_sdc $::env(FLOW_SDC)
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
 
 # refill and route the changed nets
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-detailed_route -output_drc $results/reports/drc_eco.rpt -verbose 1
-set antennas [check_antennas -report_file $results/reports/antenna_eco.rpt]
+set antennas [route_changes eco $fill_cells]
 
 # time the result again from its extraction
 extract_for_timing $results/6_eco.spef
