@@ -111,3 +111,4 @@ release12-top,2026-12-21,f0f4835,release pass,21.3,0.0,6.1,710,0,
 release12-top-eco,2026-12-21,f0f4835,release pass,20.5,0.0,6.1,710,0,
 handoff-release12,2026-12-21,f0f4835,handoff pass,,,,,,
 ci-4,2026-12-21,73c4ba1,ci pass,,,,,,
+ci-5,2026-12-21,af5a662,ci pass,,,,,,
