@@ -7,7 +7,8 @@ faults that it could show. A second reading of the plan and the requirements
 added cases S1 to S5. A reading of the top's first designed clock trunk (run
 ``top-16``) against the requirements added R13 to R17, and a reading of the
 first top pin plan against the requirements, before it was signed off, added
-P1 to P5. Every finding below
+P1 to P5. A reading of the spare-cell plan against the requirements and the
+late change, with its first layout, added E1 to E8. Every finding below
 changed the plan, the specification or the layout, except where the fix
 column says otherwise. The last column
 names the bench run (see *Whimbrel-MCI verification*) or the layout run that
@@ -252,3 +253,76 @@ covers the finding, and says whether it has been run.
        partition budgets*.
      - flat timing of the assembled top (run ``flat-5``: last lane of a row
        to ``pt_out`` meets at SS)
+   * - E1
+     - The spares and the reserve change the frozen build of both levels after
+       release 1.2 was signed off, and the reserve and the near spares are
+       shaped by the known late change.
+     - high
+     - Accepted as the plan: the frozen build is laid out again with its
+       spares and signs off again at every level as release 1.3. The RTL and
+       the constraints are unchanged, and the floorplan document states where
+       the reserve and the sizing come from.
+     - the sign-off of the frozen build with spares (run record *Spare cells
+       and the metal-only late change*)
+   * - E2
+     - ``make eco-lane`` no longer built the patched lane's own synthesis,
+       which ``signoff/mci_lane_eco.toml`` reads as ``files.synth``, so
+       sign-off from a clean checkout could not prove the ECO lane.
+     - high
+     - ``eco-lane`` builds that netlist again. The hand-written patch is
+       proved against it by sign-off's equivalence check of the ECO lane.
+     - ``equiv`` of ``mci_lane_eco`` in the whole sign-off
+   * - E3
+     - The reserve's ``set_max_delay`` stayed in force after each repair, so
+       hold repair and the stage reports timed the late change's registers
+       against 541.75 ps. Its size rested on an RVT trial, and the patch's
+       constraints put every input at 420 ps.
+     - medium
+     - The exception is removed when the repair ends, the size is derived
+       from the path after ``uncovered``, the patch's constraints time
+       ``primary_b_n`` early and the other inputs at the reserve, and the ECO
+       stage prints the worst slack at the 69 changed registers.
+     - ECO stage log of the lane
+   * - E4
+     - The ECO stage could not use a spare flop, synthesis could map a patch
+       register onto another flop, the documented hold multiplexer lacked an
+       inverter for ``QN``, no spare flop stood near the occlusion region, and
+       the placed lane's own equivalence check failed on the spare flops,
+       which have no partner.
+     - medium
+     - The ECO stage takes a spare flop for a patch register and keeps its
+       clock and chain, synthesis of the patch bars every flop but the spare
+       flop's twin, the document names two inverters, each island beside the
+       region holds two ``SDFHx1``, and the equivalence check stands a tie
+       cell in for every unused spare flop.
+     - ``make lane-equiv``
+   * - E5
+     - The occlusion region ends at about 52% density after hold repair,
+       while the document said below 50%.
+     - medium
+     - The limit is stated at placement, where the check reads it, and the
+       document says that hold buffers add to it.
+     - ``make lane-check``
+   * - E6
+     - Four of the top's six north islands and two of its four south islands
+       stood 64 to 250 um from the loader, the distributor and the steering.
+     - medium
+     - The north islands stand over the loader from x = 215 to 390 um and the
+       south ones over the steering from x = 250 to 340 um.
+     - top layout of the frozen build
+   * - E7
+     - The lane's north-band islands stood in 80 to 88% local density, one
+       under the ``ld_*`` pins.
+     - low
+     - They move to y = 114 um between the SRAMs. The ECO also reroutes a few
+       nets whose pins did not change, so flat timing runs on the ECO build.
+     - ``make eco-flat-timing``
+   * - E8
+     - The late change document still described the copied cones, the old
+       ECO scripts were left in place, the spare types named a ``TIEHIx1``
+       that the lane lacks, and the middle-gap trial had no run record.
+     - low
+     - The document describes the patch on spares, the old scripts are
+       removed, ``TIEHIx1`` is dropped, and the run record *Spare cells and
+       the metal-only late change* gives every trial.
+     - none

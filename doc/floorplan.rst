@@ -683,6 +683,194 @@ reaches every scan flop and clock gate through the buffers that repair adds.
 Since ``SDFH`` flops have only an inverted output, data inverts at every
 stage; the chain report lists the order.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change after tape-out can be made
+on the metal and via masks alone. A spare is a kit cell that the floorplan
+places in an island, fixed and dont_touch, before global placement, so the
+placer and the router work around it and the route stage fills around it.
+Its inputs are tied low and its output is left open. Each ``TIELOx1`` tie
+cell of an island holds at most 16 spare inputs, so no tie net has a long
+route or a large fanout, and an ECO that uses a spare moves its inputs from
+the tie net to the change's nets in metal. Spares are named
+``spare_ISLAND_TYPE_N``, tie cells ``spare_ISLAND_tie_N`` and their nets
+``spare_ISLAND_low_N``.
+
+Every spare is LVT. The logic types have the lowest drive that the design
+allows (the ``xp`` cells are barred from both levels), with ``INVx2`` and
+``BUFx4`` for polarity and fanout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Type
+     - Use in a change
+   * - ``INVx2``, ``BUFx4``
+     - polarity, and the split of a net with many loads
+   * - ``NAND2x1``, ``NOR2x1``
+     - gates, decoders, a carry chain
+   * - ``AO22x1``, ``AOI22x1``, ``OAI22x1``
+     - 2:1 multiplexers and and-or terms
+   * - ``XNOR2x1``
+     - adders and comparators
+   * - ``SDFHx1``
+     - a new register
+
+The spare flops stand on the clock tree and on the scan chains. Each is
+clocked from the level's ungated ``clk`` net, which the clock tree reaches
+like any other sink, and the chains stitch it by location with the other
+flops, so its ``QN`` drives the next flop's scan input and its ``D`` is tied
+low. A change that uses one wires ``D`` and takes its loads from ``QN`` in
+metal, and the chain stays as it is. The flop is never clock gated, so a
+register that needs an enable takes a hold multiplexer ahead of ``D`` from
+spares (an ``AO22x1`` and two ``INVx2``, one for the enable and one for
+``QN``). An unused spare flop has no partner in the synthesized netlist, so
+the equivalence check of the placed lane (``make lane-equiv``) stands a tie
+cell in for each spare flop whose ``D`` is still tied, which scan_en at 0
+makes exact. Sign-off's own checks take the spare flops as they are.
+
+Sizing from the late change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares near the occlusion unit are sized from the late change of
+*Whimbrel-MCI late change*. Written against the frozen lane's own signals,
+the change is a 4-bit key level from ``primary_b``, a 7-bit weight from it,
+and a 2:1 multiplexer in front of each of the 62 ``background_a`` and 7
+``class_weight`` registers, with the ``uncovered`` flag as select (see
+section "Layout ECO" of that document). Synthesized on the spare types
+alone, with every other cell barred, it takes 165 cells. The ECO then splits
+each net with more than 12 loads over spare buffers, which takes 16
+``BUFx4``. The lane holds at least twice that need of every type within
+10 um of the occlusion region: once inside the region and once more in two
+islands beside it, on the side of the blend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Type
+     - Need
+     - Occlusion region
+     - West of it
+     - East of it
+     - Held near
+     - General islands
+   * - ``AO22x1``
+     - 77
+     - 80
+     - 40
+     - 40
+     - 160
+     - 22
+   * - ``INVx2``
+     - 67
+     - 68
+     - 34
+     - 34
+     - 136
+     - 44
+   * - ``BUFx4``
+     - 16
+     - 16
+     - 8
+     - 8
+     - 32
+     - 22
+   * - ``NOR2x1``
+     - 8
+     - 10
+     - 5
+     - 5
+     - 20
+     - 44
+   * - ``NAND2x1``
+     - 6
+     - 6
+     - 3
+     - 3
+     - 12
+     - 44
+   * - ``XNOR2x1``
+     - 4
+     - 4
+     - 2
+     - 2
+     - 8
+     - 22
+   * - ``OAI22x1``
+     - 3
+     - 3
+     - 2
+     - 2
+     - 7
+     - 22
+   * - ``AOI22x1``
+     - 0
+     - 2
+     - 1
+     - 1
+     - 4
+     - 22
+   * - ``SDFHx1``
+     - 0
+     - 0
+     - 2
+     - 2
+     - 4
+     - 11
+
+Placement
+~~~~~~~~~
+
+The occlusion region is sized from the unit's cells and its spares together
+for 45% density at placement, so it grows from 10.7 to 12.6 um wide, and its
+spares join the region's group. Hold repair later adds buffers inside it, so
+the routed region can end above 50%. The two islands beside it are 8.1 um
+wide and span the region's height, 1.08 um clear of it. In each island the
+cells are spread evenly over evenly spaced rows, with the types interleaved,
+so every part of an island holds every type.
+
+Eleven general islands of 6.48 x 4.05 um carry a mix of 27 cells (four
+``INVx2``, ``NAND2x1`` and ``NOR2x1``, two of each other logic type, one
+``SDFHx1`` and four tie cells). They stand in the three columns between the
+SRAM pairs (x = 41.8, 90.2 and 138.6 um) at y = 12 um (south band, except
+the centre, which the occlusion region takes), and at 46, 102 and 114 um
+between the SRAMs. None stands in the middle gap, which the pass-through
+crosses: a first plan with three islands there lengthened the pass-through's
+wires to the east pins, and the worst ``pte_out`` arrival rose by 12 ps.
+None stands in the north band either, whose load-data logic under the
+``ld_*`` pins already stands at 80% density.
+
+In all the lane holds 636 spares and 107 tie cells, 74 um2 of cells, and
+its placed utilization rises from 54.3% to 54.7%. The outline is sized from
+the synthesized netlist before the spares are placed, so it stays that of
+``pins/mci_lane.pins``.
+
+The top holds ten islands of the same general mix where its own logic is:
+six in the north band at y = 311 um, from x = 215 to 390 um in steps of
+35 um, over the loader (x = 214 to 398 um) and the vector distributor, and
+four in the south band at y = 9 um, from x = 250 to 340 um, over the output
+steering (x = 259 to 332 um). They hold 230 spares and 40 tie cells, 29 um2
+of cells.
+
+Timing reserve
+~~~~~~~~~~~~~~
+
+A change built from spares is slower than synthesis would make it, because
+the cells have low drive and stand where the islands are. After the
+``uncovered`` flag, the late change passes a buffer, an inverter, a second
+buffer and the multiplexer, about 250 ps at SS with their wires. In the
+frozen lane the flow therefore gives the D pins of ``class_weight`` and
+``background_a`` a reserve of 300 ps: each repair of setup times them against
+the period less the reserve (``set_max_delay``), and the exception is removed
+again when the repair ends. The reserve lives in the flow settings only
+(``eco_reserve``), and the sign-off constraints are the specification's.
+Without it, the ``uncovered`` flag arrived 640 ps after the clock in the
+re-laid-out lane, and the change built from RVT spares missed setup by 168 ps
+at SS (see the run record *Spare cells and the metal-only late change*).
+
 Checks
 ------
 
@@ -694,7 +882,7 @@ Checks
   MY and R0 around its channel, and every macro is fixed; at the top, the lanes
   stand R0 in two rows of three with 10 um channels;
 * no cell lies within 0.9 um of a macro, and the occlusion region's density
-  is below 50%;
+  is below 50% at placement;
 * every port is on its edge, and each pass-through bit keeps its height and
   layer across the lane (at the top, lies within its row);
 * signals stay on the level's layers and supplies on theirs, with supply pins

@@ -166,6 +166,161 @@ proc place_pins_from_file {file} {
     log_step "[dict size $placed] pins placed from [file tail $file], none near a supply shape"
 }
 
+# Place one island of spare cells in a box (um), spread evenly over its rows, clear of every placed cell.
+# Each tie cell holds at most tie_pins spare inputs low. A spare flop is clocked from clock_net and enabled
+# for scan by enable_net, and the chains stitch it with the rest. Cells and tie nets are dont_touch.
+proc place_spares {island box mix tie_master tie_pins clock_net enable_net {group NULL}} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set micron [$block getDbUnitsPerMicron]
+    lassign [lmap value $box { expr {round($value * $micron)} }] x0 y0 x1 y1
+
+    # interleave the types, so every part of the island holds each
+    set queues {}
+    dict for {type count} $mix {
+        set master [$db findMaster $type]
+        if {$master eq "NULL"} { fail "spare island $island names $type, which no library has" }
+        dict set queues $type $count
+    }
+    set cells {}
+    while {[dict size $queues]} {
+        dict for {type count} $queues {
+            lappend cells $type
+            if {$count > 1} { dict set queues $type [expr {$count - 1}] } else { dict unset queues $type }
+        }
+    }
+
+    # group the inputs behind tie cells
+    set items {}
+    set pins 0
+    foreach type $cells {
+        set inputs 0
+        foreach mterm [[$db findMaster $type] getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ni {CLK SE SI}} {
+                incr inputs
+            }
+        }
+        if {![llength $items] || $pins + $inputs > $tie_pins} {
+            lappend items $tie_master
+            set pins 0
+        }
+        incr pins $inputs
+        lappend items $type
+    }
+
+    # rows inside the box, and what already stands in them
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+        lappend rows [list [$row_box yMin] $row]
+    }
+    set rows [lsort -integer -index 0 $rows]
+    if {![llength $rows]} { fail "spare island $island has no row" }
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMax] <= $x0 || [$inst_box xMin] >= $x1 || [$inst_box yMax] <= $y0 || [$inst_box yMin] >= $y1} continue
+        foreach entry $rows {
+            lassign $entry row_y row
+            set row_box [$row getBBox]
+            if {[$inst_box yMax] <= [$row_box yMin] || [$inst_box yMin] >= [$row_box yMax]} continue
+            dict lappend taken $row_y [list [$inst_box xMin] [$inst_box xMax]]
+        }
+    }
+
+    # spread the items over evenly spaced rows, each row's items evenly along it
+    set per_row [expr {int(ceil([llength $items] / double([llength $rows])))}]
+    set used_rows [expr {int(ceil([llength $items] / double($per_row)))}]
+    set row_step [expr {[llength $rows] / double($used_rows)}]
+    set index 0
+    set tie_net NULL
+    set counts [dict create]
+    set placed 0
+    for {set slot_row 0} {$slot_row < $used_rows} {incr slot_row} {
+        lassign [lindex $rows [expr {int($slot_row * $row_step)}]] row_y row
+        set row_box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set origin [$row_box xMin]
+        set low [expr {max($x0, $origin)}]
+        set high [expr {min($x1, [$row_box xMax])}]
+        set row_items [lrange $items $index [expr {$index + $per_row - 1}]]
+        incr index $per_row
+        set pitch [expr {($high - $low) / double([llength $row_items])}]
+        set position 0
+        foreach type $row_items {
+            set master [$db findMaster $type]
+            set width [$master getWidth]
+            set target [expr {$low + ($position + 0.5) * $pitch - $width / 2.0}]
+            incr position
+            set target [expr {$origin + round(($target - $origin) / double($site_width)) * $site_width}]
+            set spot ""
+            for {set step 0} {$step < ($high - $low) / $site_width} {incr step} {
+                foreach x [list [expr {$target + $step * $site_width}] [expr {$target - $step * $site_width}]] {
+                    if {$x < $low || $x + $width > $high} continue
+                    set clear 1
+                    if {[dict exists $taken $row_y]} {
+                        foreach span [dict get $taken $row_y] {
+                            if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} { set clear 0; break }
+                        }
+                    }
+                    if {$clear} { set spot $x; break }
+                }
+                if {$spot ne ""} break
+            }
+            if {$spot eq ""} { fail "spare island $island has no room for $type in the row at [expr {$row_y / double($micron)}]" }
+            dict lappend taken $row_y [list $spot [expr {$spot + $width}]]
+
+            # name, place and tie the cell
+            set short [regsub {_ASAP7_75t_\w+$} $type {}]
+            dict incr counts $short
+            if {$type eq $tie_master} {
+                set inst [odb::dbInst_create $block $master spare_${island}_tie_[dict get $counts $short]]
+                set tie_net [odb::dbNet_create $block spare_${island}_low_[dict get $counts $short]]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} { $iterm connect $tie_net }
+                }
+            } else {
+                set inst [odb::dbInst_create $block $master spare_${island}_${short}_[dict get $counts $short]]
+                foreach iterm [$inst getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    if {[$iterm getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} continue
+                    switch $pin {
+                        CLK { $iterm connect $clock_net }
+                        SE { $iterm connect $enable_net }
+                        SI {}
+                        default { $iterm connect $tie_net }
+                    }
+                }
+            }
+            $inst setOrient [$row getOrient]
+            $inst setLocation $spot [$row_box yMin]
+            $inst setPlacementStatus FIRM
+            if {$group ne "NULL"} { $group addInst $inst }
+            incr placed
+        }
+    }
+    log_step "spare island $island: $placed cells in [format %.2f [expr {($x1 - $x0) / double($micron)}]] x [format %.2f [expr {($y1 - $y0) / double($micron)}]] um at [format %.2f [expr {$x0 / double($micron)}]] [format %.2f [expr {$y0 / double($micron)}]]"
+    return $placed
+}
+
+# Keep the spares and their ties as placed and wired. Spare flops are held only once the chains are stitched.
+proc hold_spares {flops} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        if {!$flops && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        incr count
+    }
+    foreach net [$block getNets] {
+        if {[string match spare_*_low_* [$net getName]]} { $net setDoNotTouch 1 }
+    }
+    return $count
+}
+
 # End an incremental change: finish the global routes, refill, route the changed nets, and return the count
 # of antenna violations.
 proc route_changes {stage fill_cells} {
@@ -190,10 +345,22 @@ proc lane_insertion {corner key} {
     return $value
 }
 
+# Repair setup. Where the level sets a reserve for a planned late change, the registers that the change
+# feeds must settle that much early, so the spare logic of the change fits ahead of them.
+proc repair_setup {margin} {
+    global eco_reserve eco_reserve_pins
+    if {[info exists eco_reserve]} {
+        set period [get_property [get_clocks clk] period]
+        set_max_delay [expr {$period - $eco_reserve}] -to [get_pins $eco_reserve_pins]
+    }
+    repair_timing -setup -setup_margin $margin
+    if {[info exists eco_reserve]} { unset_path_exceptions -to [get_pins $eco_reserve_pins] }
+}
+
 # Repair setup at SS, then hold at SS and FF in the functional and the shift mode, since the chains
 # only shift with scan_en at 1.
 proc repair_modes {setup_margin hold_margin} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     read_sdc $::env(FLOW_SHIFT_SDC)
     repair_timing -hold -hold_margin $hold_margin

@@ -100,8 +100,19 @@ foreach inst [$block getInsts] {
     }
 }
 if {![llength $occlusion_cells]} { fail "no instance matches $occlusion_pattern" }
+proc spare_mix {mix} {
+    global spare_vt
+    set full {}
+    dict for {type count} $mix { lappend full ${type}_ASAP7_75t_$spare_vt $count }
+    return $full
+}
+set occlusion_spare_area 0
+dict for {type count} [spare_mix $spare_occlusion_mix] {
+    set master [[ord::get_db] findMaster $type]
+    set occlusion_spare_area [expr {$occlusion_spare_area + $count * [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+}
 set region_height [expr {$south_band - 2.16}]
-set region_width [snap [expr {$occlusion_area / $occlusion_density / $region_height}] 0.054]
+set region_width [snap [expr {($occlusion_area + $occlusion_spare_area) / $occlusion_density / $region_height}] 0.054]
 set region_x [snap [expr {$die_width / 2 - $region_width / 2}] 0.054]
 set region_y [expr {$core_margin + 1.08}]
 set region [odb::dbRegion_create $block occlusion]
@@ -110,7 +121,30 @@ odb::dbBox_create $region [expr {round($region_x * $micron)}] [expr {round($regi
     [expr {round(($region_x + $region_width) * $micron)}] [expr {round(($region_y + $region_height) * $micron)}]
 set group [odb::dbGroup_create $region occlusion]
 foreach inst $occlusion_cells { $group addInst $inst }
-log_step "occlusion region [format %.1f $region_width] x [format %.1f $region_height] um for [llength $occlusion_cells] cells of [format %.0f $occlusion_area] um2"
+log_step "occlusion region [format %.1f $region_width] x [format %.1f $region_height] um for [llength $occlusion_cells] cells of [format %.0f $occlusion_area] um2 and spares of [format %.0f $occlusion_spare_area] um2"
+
+# Place the spares: the occlusion island in the region, one island each side of it, and the general mix.
+set clock_net [[$block findBTerm clk] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+set tie ${spare_tie}_ASAP7_75t_$spare_vt
+set spares [place_spares occ [list $region_x $region_y [expr {$region_x + $region_width}] [expr {$region_y + $region_height}]] \
+    [spare_mix $spare_occlusion_mix] $tie $spare_tie_pins $clock_net $enable_net $group]
+incr spares [place_spares blw [list [expr {$region_x - 1.08 - $spare_blend_width}] $region_y [expr {$region_x - 1.08}] \
+    [expr {$region_y + $region_height}]] [spare_mix $spare_blend_mix] $tie $spare_tie_pins $clock_net $enable_net]
+incr spares [place_spares ble [list [expr {$region_x + $region_width + 1.08}] $region_y \
+    [expr {$region_x + $region_width + 1.08 + $spare_blend_width}] [expr {$region_y + $region_height}]] \
+    [spare_mix $spare_blend_mix] $tie $spare_tie_pins $clock_net $enable_net]
+lassign $spare_general_size island_width island_height
+set island 0
+foreach {x y} $spare_general_centres {
+    set name g[format %02d [incr island]]
+    incr spares [place_spares $name [list [expr {$x - $island_width / 2}] [expr {$y - $island_height / 2}] \
+        [expr {$x + $island_width / 2}] [expr {$y + $island_height / 2}]] [spare_mix $spare_general_mix] $tie \
+        $spare_tie_pins $clock_net $enable_net]
+}
+global_connect
+hold_spares 0
+log_step "$spares spare and tie cells placed"
 
 check_macros
 check_supplies

@@ -20,6 +20,23 @@ set frame_b_pattern u_store_b.*
 set occlusion_pattern u_occlusion*
 set occlusion_density 0.45
 
+# spare cells, sized in doc/floorplan.rst: the late change's logic on the spare types once inside the
+# occlusion region and once more in two islands beside it, and a general mix over the channels and bands
+set spare_vt L
+set spare_tie TIELOx1
+set spare_tie_pins 16
+set spare_occlusion_mix {AO22x1 80 INVx2 68 BUFx4 16 NOR2x1 10 NAND2x1 6 XNOR2x1 4 OAI22x1 3 AOI22x1 2}
+set spare_blend_mix {AO22x1 40 INVx2 34 BUFx4 8 NOR2x1 5 NAND2x1 3 XNOR2x1 2 OAI22x1 2 AOI22x1 1 SDFHx1 2}
+set spare_blend_width 8.1
+set spare_general_mix {INVx2 4 BUFx4 2 NAND2x1 4 NOR2x1 4 AO22x1 2 AOI22x1 2 OAI22x1 2 XNOR2x1 2 SDFHx1 1}
+set spare_general_size {6.48 4.05}
+set spare_general_centres {
+    41.8 12.0  138.6 12.0
+    41.8 46.0  90.2 46.0  138.6 46.0
+    41.8 102.0  90.2 102.0  138.6 102.0
+    41.8 114.0  90.2 114.0  138.6 114.0
+}
+
 # power grid
 set rail_width 0.018
 set strap_pitch 5.4
@@ -43,6 +60,10 @@ set sram_pin_buffer BUFx8_ASAP7_75t_SL
 
 # Repair slews to 15% under the limits, which leaves room for what routing adds.
 set slew_margin 15
+
+# Reserve time ahead of the registers that the late change feeds, so its spare logic fits before them.
+set eco_reserve 300
+set eco_reserve_pins {u_occlusion.class_weight*/D u_occlusion.background_a*/D}
 
 # repair margins in ps
 set setup_margin 10

@@ -140,7 +140,23 @@ log_step "[llength $requests] lane columns of shared nets fed from their own buf
 
 # scan flops of the top's own registers
 scan_swap scan_en
+
+# Place the spare islands along the bands.
+set clock_net [[$block findBTerm clk] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+set full_mix {}
+dict for {type count} $spare_mix { lappend full_mix ${type}_ASAP7_75t_$spare_vt $count }
+lassign $spare_size island_width island_height
+set island 0
+set spares 0
+foreach {x y} $spare_centres {
+    incr spares [place_spares t[format %02d [incr island]] [list [expr {$x - $island_width / 2}] [expr {$y - $island_height / 2}] \
+        [expr {$x + $island_width / 2}] [expr {$y + $island_height / 2}]] $full_mix ${spare_tie}_ASAP7_75t_$spare_vt \
+        $spare_tie_pins $clock_net $enable_net]
+}
 global_connect
+hold_spares 0
+log_step "$spares spare and tie cells placed"
 
 check_macros
 check_supplies

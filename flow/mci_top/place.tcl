@@ -12,6 +12,7 @@ global_placement -density $place_density -timing_driven
 
 # The top's own chains come after the lanes' on the scan ports.
 scan_stitch $scan_chains $scan_first_port scan_in scan_out $sync_first_stage BUFx2_ASAP7_75t_R
+hold_spares 1
 global_placement -density $place_density -timing_driven -incremental
 
 # Buffer every port, so no port meets logic directly, then repair and legalize.

@@ -14,6 +14,18 @@ set lane_halo 1.0
 # buffers that give each column of lanes its own copy of a shared net
 set lane_drop_buffer BUFx12f_ASAP7_75t_L
 
+# spare cells, sized in doc/floorplan.rst: a general mix in the north band over the loader and the
+# distributor, and in the south band over the steering
+set spare_vt L
+set spare_tie TIELOx1
+set spare_tie_pins 16
+set spare_mix {INVx2 4 BUFx4 2 NAND2x1 4 NOR2x1 4 AO22x1 2 AOI22x1 2 OAI22x1 2 XNOR2x1 2 SDFHx1 1}
+set spare_size {6.48 4.05}
+set spare_centres {
+    215.0 311.0  250.0 311.0  285.0 311.0  320.0 311.0  355.0 311.0  390.0 311.0
+    250.0 9.0  280.0 9.0  310.0 9.0  340.0 9.0
+}
+
 # power grid
 set rail_width 0.018
 set m5_strap_width 0.12
