@@ -28,6 +28,26 @@ open(sys.argv[2], "w").write(header + body)
 EDIT
 done
 
+# Stand a tie cell in for every unused spare flop of the placed netlist: its D is tied low, and its only reader is the next
+# flop's scan input, which scan_en at 0 shuts off, but it has no partner in the synthesized netlist to pair with.
+python3 - "$work/in/net.v" <<'SPARES' || exit 1
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+flop = re.compile(r"^(\s*)(SDFH\w+)\s+(spare_\S+)\s*\((.*?)\);", re.S | re.M)
+count = 0
+def tie(match):
+    global count
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(4)))
+    if not re.match(r"^spare_\w+_low_\d+$", pins.get("D", "").strip()):
+        return match.group(0)
+    count += 1
+    return f"{match.group(1)}TIELOx1_ASAP7_75t_R {match.group(3)} (.L({pins['QN'].strip()}));"
+text = flop.sub(tie, text)
+open(path, "w").write(text)
+print(f"equivalence: {count} unused spare flops stand as tie cells")
+SPARES
+
 # Pair the registers by name. The layout keeps every register's name but swaps in SDFH scan flops, which have only QN,
 # so a register may hold its partner's complement. Each flop's output also feeds the next one's scan input, a reader
 # that the synthesized netlist lacks, so the rule against new readers of clocks and resets stays off.
