@@ -243,7 +243,7 @@ $(TOP)/6_balance.odb: $(TOP)/balance.stamp
 	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) $(call PNR_RUN,flow/mci_top/balance.tcl,$(TOP)/logs/balance.log) \
 	    > /dev/null || (tail -20 $(TOP)/logs/balance.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/balance.log
-	@grep -h "before:\|top's pads move\|lane u_lane\|pads set to\|6_balance: wns" $(TOP)/logs/balance.log
+	@grep -h "before:\|top.s chain\|top.s pads move\|lane u_lane\|pads set to\|6_balance: wns" $(TOP)/logs/balance.log
 
 $(TOP)/final.stamp: $(TOP)/6_balance.odb $(LANE)/final/mci_lane.gds FORCE
 	@$(STAMP) $@ $(TOP)/6_balance.def $(LANE)/final/mci_lane.gds $(FLOW_COMMON) flow/final.tcl flow/mci_top/setup.tcl \

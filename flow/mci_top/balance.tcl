@@ -98,16 +98,21 @@ proc miss {late early} {
 set mean_late [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 0 }]] / 6.0}]
 set mean_early [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 1 }]] / 6.0}]
 log_step [format "before: lanes %.1f ps at SS and %.1f ps at FF before the top's registers on average" $mean_late $mean_early]
+# The last pad drives the wire to the tree and reads slow, so a chain of two is measured at its first pad.
 set chain [top_chain]
-set middle [lindex $chain [expr {[llength $chain] / 2}]]
+set middle [lindex $chain [expr {([llength $chain] - 1) / 2}]]
 lassign [pad_delay $middle] pad_late pad_early
 set best_count 0
 set best_miss [miss $mean_late $mean_early]
+set misses [list 0 [format %.1f $best_miss]]
 foreach count {-2 -1 1 2} {
-    if {$count >= [llength $chain] - 1} continue
+    if {$count >= [llength $chain]} continue
     set left [miss [expr {$mean_late - $count * $pad_late}] [expr {$mean_early - $count * $pad_early}]]
+    lappend misses $count [format %.1f $left]
     if {$left < $best_miss} { set best_count $count; set best_miss $left }
 }
+log_step [format "top's chain: %d pads, the middle one %.1f ps at SS and %.1f ps at FF, corner ratio %.2f, miss by pads taken out: %s" \
+    [llength $chain] $pad_late $pad_early $corner_ratio $misses]
 
 set end_before [arrival [chain_end top]]
 if {$best_count != 0} {
@@ -116,7 +121,8 @@ if {$best_count != 0} {
     set block [ord::get_db_block]
     if {$best_count > 0} {
         # Take out pads from the middle of the chain, joining each one's loads to its input net.
-        foreach name [lrange $chain [expr {[llength $chain] / 2}] [expr {[llength $chain] / 2 + $best_count - 1}]] {
+        set first [expr {([llength $chain] - 1) / 2}]
+        foreach name [lrange $chain $first [expr {$first + $best_count - 1}]] {
             set inst [$block findInst $name]
             set input [[$inst findITerm A] getNet]
             set output [[$inst findITerm Y] getNet]

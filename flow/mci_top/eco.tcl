@@ -19,8 +19,17 @@ set eco_hold_margin 6
 # padding every end that meets hold narrowly took 3,900 buffers and 60 ps of setup on the lanes' outputs.
 remove_fillers
 global_route -start_incremental
+
+# Flat timing takes the port budgets from the mean clock arrival over the lanes' registers too, which
+# stands before the top's own at FF, so hold repair of the input ports keeps that much in hand. Each
+# read_sdc below sets the specification's budgets again.
+proc reserve_input_hold {} {
+    set_input_delay -min [expr {-$::input_hold_reserve}] {*}[at_mean_arrival clk] [all_inputs -no_clocks]
+}
+reserve_input_hold
 repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SHIFT_SDC)
+reserve_input_hold
 repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SDC)
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -61,6 +61,10 @@ set slew_margin 15
 set setup_margin 10
 set hold_margin 3
 
+# Hold kept in hand at the input ports by the ECO stage, for the lanes' registers that flat timing's mean
+# clock arrival counts, about 12 ps before the top's own at FF after the balance stage.
+set input_hold_reserve 12
+
 # routing
 set clock_layers M4-M7
 set layer_adjustment 0.25
