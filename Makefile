@@ -545,7 +545,7 @@ ECO_LANE_VIEWS := $(ECO_LANE)/views/mci_lane.lef $(ECO_LANE)/views/mci_lane_ss.l
 FROZEN_LANE_FINAL := $(LANE)/final/mci_lane.odb $(LANE)/final/mci_lane.spef
 FROZEN_TOP_FINAL := $(TOP)/final/mci_top.odb
 
-.PHONY: eco-src eco-bench eco-lane-synth eco-lane eco-lane-views eco-top eco-signoff eco-lane-signoff eco-top-signoff
+.PHONY: eco-src eco-bench eco-lane-synth eco-patch-synth eco-lane eco-lane-views eco-top eco-signoff eco-lane-signoff eco-top-signoff
 eco-src: $(ECO_SRC)/patched.stamp
 
 $(ECO_SRC)/patched.stamp: eco/rtl.patch eco/tb.patch $(wildcard rtl/*.sv tb/*.sv)
@@ -580,27 +580,50 @@ $(ECO_LANE)/synth/mci_lane.v: $(ECO_SRC)/patched.stamp constraints/mci_lane_func
 	    > $(ECO_LANE)/logs/synth.log 2>&1 || (tail -20 $(ECO_LANE)/logs/synth.log; exit 1)
 	@grep -h "FLOW-040" $(ECO_LANE)/logs/synth.log || true
 
-# The lane ECO: the new netlist's cones of the changed registers, copied into the frozen routed lane
+# The late change's own logic on the frozen lane's signals, synthesized onto the spare types alone with
+# every other combinational cell barred
+SPARE_VT := L
+SPARE_TYPES := INVx2 BUFx4 NAND2x1 NOR2x1 AO22x1 AOI22x1 OAI22x1 XNOR2x1 TIELOx1
+eco-patch-synth: $(ECO_LANE)/patch/mci_occlusion_patch.v
+
+$(ECO_LANE)/patch.stamp: FORCE
+	@mkdir -p $(ECO_LANE)
+	@echo '$(SPARE_VT) $(SPARE_TYPES) $(DONT_USE) $(SLOW_LIBS)' > $(ECO_LANE)/patch.settings
+	@$(STAMP) $@ eco/occlusion_patch.sv constraints/mci_occlusion_patch_func.sdc tools/synth.tcl scripts/spare_dont_use.py \
+	    $(ECO_LANE)/patch.settings
+
+$(ECO_LANE)/patch/mci_occlusion_patch.v: $(ECO_LANE)/patch.stamp
+	@mkdir -p $(ECO_LANE)/patch $(ECO_LANE)/logs
+	@echo "synthesis of the late change's logic on the spare types"
+	@barred="$$(python3 scripts/spare_dont_use.py --keep "$(SPARE_TYPES)" --vt $(SPARE_VT) $(SLOW_LIBS))" || exit 1; \
+	$(call synth_env,mci_occlusion_patch,,,eco/occlusion_patch.sv) SYNTH_OUT=$(ECO_LANE)/patch \
+	    SYNTH_DONT_USE="$(DONT_USE) $$barred" $(call SYNTH_RUN,$(ECO_LANE)/patch) > $(ECO_LANE)/logs/patch_synth.log 2>&1 \
+	    || (tail -20 $(ECO_LANE)/logs/patch_synth.log; exit 1)
+	@grep -h "FLOW-040" $(ECO_LANE)/logs/patch_synth.log || true
+
+# The lane ECO: the patch's cells wired from the frozen lane's spares
 ECO_LANE_PNR = $(call pnr_env,mci_lane) $(call two_corners) FLOW_RESULTS=$(ECO_LANE) \
     ECO_START=$(LANE)/final/mci_lane.odb ECO_START_SPEF=$(LANE)/final/mci_lane.spef \
-    ECO_NETLIST=$(ECO_LANE)/synth/mci_lane.v ECO_CONES=$(ECO_LANE)/cones.tcl
+    ECO_PATCH_NETLIST=$(ECO_LANE)/patch/mci_occlusion_patch.v ECO_CELLS=$(ECO_LANE)/patch/cells.tcl \
+    ECO_PORT_MAP=eco/occlusion_patch.map
 
-$(ECO_LANE)/cones.tcl: $(ECO_LANE)/synth/mci_lane.v flow/mci_lane/eco_cones.tcl
-	@echo "cones of the changed registers"
-	@$(ECO_LANE_PNR) $(call PNR_RUN,flow/mci_lane/eco_cones.tcl,$(ECO_LANE)/logs/cones.log) > /dev/null \
-	    || (tail -20 $(ECO_LANE)/logs/cones.log; exit 1)
-	@grep -h "changed registers" $(ECO_LANE)/logs/cones.log
+$(ECO_LANE)/patch/cells.tcl: $(ECO_LANE)/patch/mci_occlusion_patch.v flow/mci_lane/eco_patch.tcl
+	@echo "cells of the late change's patch"
+	@$(ECO_LANE_PNR) $(call PNR_RUN,flow/mci_lane/eco_patch.tcl,$(ECO_LANE)/logs/patch.log) > /dev/null \
+	    || (tail -20 $(ECO_LANE)/logs/patch.log; exit 1)
+	@grep -h "patch: " $(ECO_LANE)/logs/patch.log
 
-$(ECO_LANE)/6_eco.odb: $(ECO_LANE)/cones.tcl $(FROZEN_LANE_FINAL) flow/mci_lane/eco_late.tcl $(FLOW_COMMON) \
-    flow/mci_lane/setup.tcl constraints/mci_lane_func.sdc constraints/mci_lane_shift.sdc
+$(ECO_LANE)/6_eco.odb: $(ECO_LANE)/patch/cells.tcl eco/occlusion_patch.map $(FROZEN_LANE_FINAL) \
+    flow/mci_lane/eco_metal.tcl $(FLOW_COMMON) flow/mci_lane/setup.tcl constraints/mci_lane_func.sdc constraints/mci_lane_shift.sdc
 	@echo "ECO of mci_lane"
-	@$(ECO_LANE_PNR) $(call PNR_RUN,flow/mci_lane/eco_late.tcl,$(ECO_LANE)/logs/eco.log) > /dev/null \
+	@$(ECO_LANE_PNR) $(call PNR_RUN,flow/mci_lane/eco_metal.tcl,$(ECO_LANE)/logs/eco.log) > /dev/null \
 	    || (tail -20 $(ECO_LANE)/logs/eco.log; exit 1)
 	@$(PNR_LOG_CHECK) $(ECO_LANE)/logs/eco.log
-	@grep -h "6_eco_start: wns\|eco: \|6_eco_[12]: wns\|eco done" $(ECO_LANE)/logs/eco.log
+	@grep -h "6_eco_start: wns\|eco: \|6_eco: wns\|eco done" $(ECO_LANE)/logs/eco.log
 
 # final database, netlist, SPEF and GDS of the ECO lane, by the frozen lane's own final stage
-eco-lane: $(ECO_LANE)/final/mci_lane.gds eco-lane-views
+# The patched lane's own synthesis is the netlist that sign-off proves the ECO lane against.
+eco-lane: $(ECO_LANE)/final/mci_lane.gds eco-lane-views $(ECO_LANE)/synth/mci_lane.v
 
 $(ECO_LANE)/final/mci_lane.gds: $(ECO_LANE)/6_eco.odb flow/final.tcl flow/mci_lane/final.tcl scripts/stream_gds.py
 	@echo "final database and GDS of the ECO lane"

@@ -4,9 +4,10 @@ Whimbrel-MCI late change
 After sign-off the occlusion rule changes for uncovered pairs. Instead of
 taking frame B of the background candidate alone, the lane mixes the frame B
 interpolants of both candidates, weighted by the primary candidate's key at 4
-bits. Covered and normal pairs are unchanged. The change is delivered as an
-ECO on the signed-off lane, with its outline and pins unchanged, and the top
-is reassembled from all six lane instances. The frozen RTL, bench, scripts
+bits. Covered and normal pairs are unchanged. The change is delivered as a
+metal-only ECO on the signed-off lane's spare cells, with its cells, fill,
+outline and pins unchanged, and the top is reassembled from all six lane
+instances. The frozen RTL, bench, scripts
 and databases stay as they are, so that make still rebuilds the signed-off
 design. This document changes section "Occlusion" of *Whimbrel-MCI
 specification* and is otherwise read together with it.
@@ -115,33 +116,75 @@ must pass.
 Layout ECO
 ----------
 
-No tool computes a functional patch, so the lane ECO copies logic from a
-fresh netlist. Synthesis runs on the patched RTL with the frozen lane's
-script and constraints. The cone script walks back from the D pins of
-``class_weight`` and ``background_a`` in that netlist to flops, clock gates,
-macros and ports, and writes the cells in between. The ECO stage then works
-on the frozen lane's final database:
+The late change is made in metal on the frozen lane's spare cells (see
+section "Spare cells" of *Whimbrel-MCI floorplan*): no cell is added, moved,
+removed or resized, the fill stays as it is, and only the wiring of the
+changed nets and of the spares' ties is routed again. Since no tool computes
+a functional patch, the change is written by hand against the frozen lane's
+own signals in ``eco/occlusion_patch.sv``:
 
-#. The fill is removed, and the cone's cells are created with names of their
-   own (``eco_late_*``) in the occlusion region. Their sources are the
-   routed lane's nets at the same registers' outputs, since register names
-   match while gate and net names do not.
-#. Each changed register's D pin moves to its new cone, and gates of the old
-   cones that nothing reads any more are removed.
-#. The new cells start at the mean position of their placed neighbours and
-   are legalized with every other cell locked.
-#. Every net whose pins changed or moved loses its wires and is routed
-   again after fill, by incremental global routing and the detailed router.
-#. The layout is extracted and timed in both modes. Where setup or hold is
-   missed, one round of repair follows, and its cells are placed and routed
-   the same way.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
-The frozen lane's final stage and view script then write the database,
-DEF, netlists, SPEF, GDS and the three Liberty views under
-``build/eco/mci_lane``. The LEF must equal the frozen one, and the target
-fails otherwise. The top keeps its own netlist and layout. It is timed again
-with the ECO lane's views and its GDS is merged with the ECO lane's GDS under
-``build/eco/mci_top``.
+   * - Patch port
+     - Frozen signal
+   * - ``uncovered``
+     - the net at the D pin of ``class_weight[6]``, whose old next state is
+       the uncovered flag itself
+   * - ``primary_b_n``
+     - the QN outputs of the 62 ``primary_b`` registers
+   * - ``background_a_old``, ``class_weight_old``
+     - the nets at the D pins of the 62 ``background_a`` and 7
+       ``class_weight`` registers, their old next states
+   * - ``background_a_next``, ``class_weight_next``
+     - the new next states, which take those D pins
+
+The patch forms the key level and the weight from ``primary_b`` and places a
+2:1 multiplexer, with ``uncovered`` as select, in front of each of the 69
+registers. The old next-state logic stays in place and feeds the
+multiplexers' other inputs, so the next state of every pair that is not
+uncovered is unchanged. ``eco/occlusion_patch.map`` ties each port to its
+register and pin.
+
+Synthesis maps the patch onto the spare types alone, every other
+combinational cell barred (``scripts/spare_dont_use.py``), with the virtual
+clock of ``constraints/mci_occlusion_patch_func.sdc``. It takes 165 cells.
+The ECO stage (``flow/mci_lane/eco_metal.tcl``) then works on the frozen
+lane's final database:
+
+#. Each patch port is tied to its frozen net, and each patch cell is given a
+   place: the mean of the points of its nets, relaxed over the patch, where
+   a frozen net counts at its driver and an output at its register.
+#. Each patch cell takes the nearest free spare of its type, the rarest
+   types first. A spare is free while its inputs sit on tie nets and its
+   output is open. A register of the patch takes a spare flop, which is free
+   while its D is tied and which keeps its own clock, scan enable and chain.
+#. The chosen spares' pins move from their ties to the patch's nets, and the
+   69 D pins move to the patch's outputs.
+#. Every net with more than 12 loads among the patch's cells is split over
+   spare ``BUFx4`` buffers, one for each group of nearby loads.
+#. Every net whose pins changed loses its wires and is routed again, by
+   incremental global routing and the detailed router, with every cell and
+   all fill left as they stand. The layout is extracted and timed in both
+   modes.
+
+The frozen lane's final stage and view script then write the database, DEF,
+netlists, SPEF, GDS and the three Liberty views under ``build/eco/mci_lane``.
+The LEF must equal the frozen one, and the target fails otherwise. The top
+keeps its own netlist and layout. It is timed again with the ECO lane's views
+and its GDS is merged with the ECO lane's GDS under ``build/eco/mci_top``.
+The top's spares stay unused, since the ECO top meets timing without a fix.
+
+``scripts/mask_layers.py`` lists the GDS layers that differ between the
+frozen and the ECO build of each level, the masks that the change touches.
+It compares cell definitions and placements first, and XORs the flattened
+shapes only where they can differ. It fails when a base layer (well, fin,
+gate, diffusion, implants, threshold layers, local interconnect) differs,
+and passes a change on metal and via layers alone. ``make mask-layers-case``
+shows that it passes the frozen lane against itself, fails a copy with one
+inverter moved by one placement site, and refuses a GDS without the named
+top cell.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +196,8 @@ with the ECO lane's views and its GDS is merged with the ECO lane's GDS under
      - the patched copies of the RTL and bench
    * - ``make eco-bench``
      - the bench check on the frozen and the patched RTL
+   * - ``make eco-patch-synth``
+     - the patch on the spare types
    * - ``make eco-lane``
      - the ECO lane with its GDS and views
    * - ``make eco-top``
@@ -162,6 +207,8 @@ with the ECO lane's views and its GDS is merged with the ECO lane's GDS under
    * - ``make eco-lane-scan``, ``make eco-xcheck``
      - the scan shift check of the ECO lane's netlist and the four-state
        reset check of the patched RTL
+   * - ``make mask-layers``
+     - the list of the masks that differ at each level
    * - ``make eco-signoff``
      - sign-off of ``signoff/mci_lane_eco.toml``, then
        ``signoff/mci_top_eco.toml``
@@ -169,12 +216,14 @@ with the ECO lane's views and its GDS is merged with the ECO lane's GDS under
 The ECO targets read the frozen databases and never rebuild them. Build the
 frozen design first with ``make lane-final top-final``. The sign-off
 configurations hold the same locked limits as the frozen ones, and their
-``[frozen]`` tables compare each level with the frozen build: the lane keeps
-its ports, pins, pin order, outline and clock tree, and the top
-keeps its ports, netlist, logic and clock tree. Because sign-off refuses a
-start equal to the final layout, the top's table starts from the frozen
-netlist, and make checks instead that the top's own DEF equals the frozen
-one. The figures of the run are in the run record *ECO of the late change*.
+``[frozen]`` tables compare each level with the frozen build. The lane keeps
+its ports, pins, pin order, outline, clock tree, placement and base layers
+against the frozen lane's final DEF, so sign-off itself shows that the change
+is metal-only. The top keeps its ports, netlist, logic and clock tree against
+the frozen netlist. Sign-off refuses a start equal to the final layout, and
+the ECO top's own DEF equals the frozen one byte for byte, which make
+checks, so the top's base layers are held by that check and by the mask
+list rather than by sign-off.
 
 Changes per lane
 ----------------

@@ -8,11 +8,11 @@ synth = "build/eco/mci_lane/synth/mci_lane.v"
 def = "build/eco/mci_lane/final/mci_lane.def"
 gds = "build/eco/mci_lane/final/mci_lane.gds"
 
-# The ECO copies the changed registers' cones into the frozen lane and repairs their timing, so the
-# netlist and placement change while the outline, pins and clock tree stay.
+# The ECO wires the late change from the frozen lane's spare cells and reroutes the changed nets, so
+# every cell and fill stays where it is and only metal and vias change.
 [frozen]
 start = "build/flow/mci_lane/final/mci_lane.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 [[macro]]
 name = "fakeram_256x64"
