@@ -231,10 +231,18 @@ Changes per lane
 The lanes are hardened, so each lane instance of the top (``u_lane0`` to
 ``u_lane5``) is an instance of ``mci_lane``, and the assembled netlist of a
 build is the top's final netlist with one lane netlist for each lane
-instance. ``scripts/eco_by_lane.py`` compares the assembled netlists of the
-frozen and the ECO build instance by instance. For each lane instance, and
-for the top's own cells outside the lanes, it counts the instances that are
-added, removed, resized and changed:
+instance. ``make eco-by-lane`` runs ``scripts/eco_by_lane.py``, which compares
+the assembled netlists of the frozen and the ECO build instance by instance
+and writes ``build/eco/by_lane.rst`` and ``build/eco/by_lane.txt``. The late
+change is a metal-only ECO on the spare cells, so no instance should be added,
+removed or resized, and the change should show only as spares used and
+connections changed.
+
+A spare is an instance whose name begins with ``spare_`` (for example
+``spare_occ_NAND2x1_12``). The tie cells that hold the spares' inputs
+(``TIELOx1`` or ``TIEHIx1``, or any name that begins with ``spare_tie``) are
+not counted as spares. For each lane instance, and for the top's own cells
+outside the lanes, the report gives these counts, with a total row:
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +250,11 @@ added, removed, resized and changed:
 
    * - Count
      - Instances
+   * - Spares
+     - spares in the frozen netlist
+   * - Spares used
+     - spares with the same master in both builds, one of whose pins is on
+       another net in the ECO netlist, or whose output net drives other pins
    * - Added
      - in the ECO netlist only
    * - Removed
@@ -250,119 +263,86 @@ added, removed, resized and changed:
      - same name and connections, another drive or threshold flavour of the
        same function (``SDFHx4`` LVT to SLVT, for example)
    * - Changed
-     - same name, another function or other connections
+     - every other instance with the same name and another function or other
+       connections
+
+A second table gives the spares used by master for each lane instance and
+for the top. A spare whose master changed counts as resized or changed like
+any other cell. Only the loads of a spare's output pin are compared, and the
+kit's pin names (``Y``, ``QN`` and so on) identify that pin. The loads of its
+input nets are not compared, because a spare flop is stitched into a scan
+chain, and its scan input shares a net with the register ahead of it, which
+the ECO can give new loads.
+
+The ECO keeps the net names of the frozen build, so a net that the frozen
+netlist holds is matched by name. A net that the frozen netlist lacks is new
+(``eco_late_*``). Its name can differ between two runs of the ECO, so a new
+net is matched by the set of pins that it connects. Two lane instances whose
+new nets connect the same pins therefore have the same changes, whatever the
+nets are called. The netlists hold no placement, so the report cannot show a
+moved cell.
 
 You give every lane instance its own netlist on the command line, once for
 each build (``--frozen-lane u_lane3=FILE`` and ``--eco-lane u_lane3=FILE``),
 and the script reads each of them, even where all six name the same file. A
 lane instance whose netlist differs from the others therefore gets its own
-counts, and the report says which lane instances differ from ``u_lane0``.
-The lane's module is taken from the file that is given for the instance,
-even when the top netlist holds one as well. The script also states whether
-the lane instances' pins at the top changed. The report starts with the
-inputs and their SHA-256 checksums (the first 16 digits), and ``--list``
-writes every differing instance, one a line. A missing or unparsable
-netlist, a lane instance of the top without a netlist, or a netlist that
-lacks the instance's module makes the script exit with status 1.
+counts. The report says which lane instances differ from ``u_lane0``, and how
+many changes each one has that ``u_lane0`` lacks. It also states whether the
+lane instances' pins at the top changed. The lane's module is taken from the
+file that is given for the instance, even when the top netlist holds one as
+well. The report starts with the inputs and their SHA-256 checksums (the
+first 16 digits).
 
-The report below was made at commit ``c7bb390`` (top run ``top-19``) with:
+``--list`` writes one line for every differing instance, with the owner, the
+kind, the instance and its master (``u_lane0 spare_used
+spare_occ_NAND2x1_12 NAND2x1_ASAP7_75t_R``, or ``FROZEN -> ECO`` for a
+resized or changed one). After each used spare and changed instance, one
+``connection`` line names every pin that moved, with its frozen and its ECO
+net. A missing or unparsable netlist, a lane instance of the top without a
+netlist, or a netlist that lacks the instance's module makes the script exit
+with status 1.
 
-.. code-block:: text
+``make eco-checks-cases`` runs the script on altered netlists. It fails
+unless the report tells apart a lane instance with one changed cell, one added
+cell, another spare in use, or the same spares wired in another order. It
+also fails unless the report gives the same changes to a lane instance whose
+new nets have other names, and unless it rejects a netlist that is cut short
+or missing. For the spare cases, ``tests/cases/eco_by_lane/spare_island.py``
+adds an island of eleven spares and a tie cell to the frozen lane and top
+netlists, and rewires it as a metal-only ECO.
 
-   python3 scripts/eco_by_lane.py \
-       --frozen-top build/flow/mci_top/final/mci_top.v --eco-top build/eco/mci_top/final/mci_top.v \
-       $(for lane in 0 1 2 3 4 5; do echo --frozen-lane u_lane$lane=build/flow/mci_lane/final/mci_lane.v \
-       --eco-lane u_lane$lane=build/eco/mci_lane/final/mci_lane.v; done) \
-       --out build/ecoreport/eco_by_lane.rst --list build/ecoreport/eco_by_lane.txt
-
-The frozen build reads the top from ``build/flow/mci_top/final/mci_top.v``
-(sha256 ``d05cd7ec9fdca520``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
-``u_lane3``, ``u_lane4``, ``u_lane5`` from
-``build/flow/mci_lane/final/mci_lane.v`` (sha256 ``dda2b1fc377625f7``).
-Every lane instance of the frozen build reads the same netlist file.
-
-The ECO build reads the top from ``build/eco/mci_top/final/mci_top.v``
-(sha256 ``d05cd7ec9fdca520``) and ``u_lane0``, ``u_lane1``, ``u_lane2``,
-``u_lane3``, ``u_lane4``, ``u_lane5`` from
-``build/eco/mci_lane/final/mci_lane.v`` (sha256 ``3a522175d5764276``). Every
-lane instance of the ECO build reads the same netlist file.
-
-Every lane instance has exactly the changes of u_lane0, instance by
-instance.
+``make eco-by-lane`` writes the report of the current build. In the build of
+run ``lane-eco-5`` every lane instance has exactly the changes of
+``u_lane0``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 10 10 10 10 20
+   :widths: 22 13 13 13 13 13 13
 
    * - Instance
-     - Frozen instances
-     - ECO instances
+     - Spares
+     - Spares used
      - Added
      - Removed
      - Resized
      - Changed
-     - Pins at the top
-   * - ``u_lane0``
-     - 45,001
-     - 45,260
-     - 267
-     - 8
-     - 1
+   * - each of ``u_lane0`` to ``u_lane5``
+     - 636
+     - 181
+     - 0
+     - 0
+     - 0
      - 69
-     - unchanged
-   * - ``u_lane1``
-     - 45,001
-     - 45,260
-     - 267
-     - 8
-     - 1
-     - 69
-     - unchanged
-   * - ``u_lane2``
-     - 45,001
-     - 45,260
-     - 267
-     - 8
-     - 1
-     - 69
-     - unchanged
-   * - ``u_lane3``
-     - 45,001
-     - 45,260
-     - 267
-     - 8
-     - 1
-     - 69
-     - unchanged
-   * - ``u_lane4``
-     - 45,001
-     - 45,260
-     - 267
-     - 8
-     - 1
-     - 69
-     - unchanged
-   * - ``u_lane5``
-     - 45,001
-     - 45,260
-     - 267
-     - 8
-     - 1
-     - 69
-     - unchanged
    * - ``mci_top`` outside the lanes
-     - 30,790
-     - 30,790
+     - 230
      - 0
      - 0
      - 0
      - 0
-     -
+     - 0
 
-The 267 added instances are the copied cones (``eco_late_*``) and the 8
-removed ones the old weight logic. The one resized instance is
-``u_bilinear_a.core_side[0]``, and the 69 changed ones are the registers
-whose D pin moved to a new cone (62 bits of ``background_a`` and 7 of
-``class_weight``). The top's own netlist is the frozen one, so none of its
-instances and none of the lane instances' pins at the top change. The run
-record *ECO of the late change* gives the cells behind these counts.
+The 181 spares used in each lane are 77 ``AO22x1``, 67 ``INVx2``, 16
+``BUFx4``, 8 ``NOR2x1``, 6 ``NAND2x1``, 4 ``XNOR2x1`` and 3 ``OAI22x1``
+(all LVT), and the 69 changed instances are the registers whose D pin moved
+to the patch (62 bits of ``background_a`` and 7 of ``class_weight``). None
+of the lane instances' pins at the top changes.
