@@ -401,7 +401,8 @@ signoff: lane-final top-final eco-lane eco-top
 	wait $$eco || status=1; \
 	grep -h "^SIGNOFF" $(SIGNOFF_LOGS)/mci_top.log $(SIGNOFF_LOGS)/eco.log; \
 	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing vt-share targets || status=1; \
-	$(MAKE) -k --no-print-directory eco-lane-scan eco-xcheck eco-flat-timing eco-by-lane eco-checks-cases || status=1; \
+	$(MAKE) -k --no-print-directory eco-lane-scan eco-xcheck eco-flat-timing eco-by-lane eco-checks-cases mask-layers \
+	    mask-layers-case || status=1; \
 	exit $$status
 
 FORCE:
@@ -828,6 +829,54 @@ eco-checks-cases: eco-lane eco-top
 	@grep "^FAIL: .*missing_lane.v: No such file" $(CHECKS)/cases/missing_lane.log \
 	    || (echo "FAIL: the lane report failed for another reason"; exit 1)
 	@echo "pass: the lane report rejected a missing lane netlist"
+
+# Mask layers of the ECO at each level against the frozen build. A change on metal and via layers alone passes,
+# and a base layer that differs fails.
+MASKS := $(ECO)/masks
+MASK_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) scripts/mask_layers.py
+mask_layers = echo "mask layers of $(3)"; \
+    $(MASK_CHECK) --frozen $(1)/final/$(3).gds --eco $(2)/final/$(3).gds --top $(3) --out $(MASKS)/$(3).rst \
+    > $(MASKS)/$(3).log 2>&1; \
+    result=$$?; grep -h "^MASKS\|^no masks\|^FAIL" $(MASKS)/$(3).log || tail -3 $(MASKS)/$(3).log; test $$result -eq 0
+
+.PHONY: mask-layers mask-layers-case
+mask-layers: eco-lane eco-top
+	@mkdir -p $(MASKS)
+	@status=0; \
+	$(call mask_layers,$(LANE),$(ECO_LANE),mci_lane) || status=1; \
+	$(call mask_layers,$(TOP),$(ECO_TOP),mci_top) || status=1; \
+	exit $$status
+
+# The mask check must pass the frozen lane against itself, fail the lane with one inverter moved by one
+# placement site, on base layers, and refuse a GDS without the top cell that it is given.
+MASK_CASES := $(MASKS)/cases
+mask-layers-case: $(LANE)/final/mci_lane.gds
+	@mkdir -p $(MASK_CASES)
+	@echo "mask layers of the frozen lane against itself, which must pass"
+	@$(MASK_CHECK) --frozen $< --eco $< --top mci_lane --out $(MASK_CASES)/identical.rst > $(MASK_CASES)/identical.log 2>&1 \
+	    || (echo "FAIL: the mask check failed the lane against itself"; tail -3 $(MASK_CASES)/identical.log; exit 1)
+	@grep "^MASKS mci_lane: no layer differs$$" $(MASK_CASES)/identical.log \
+	    || (echo "FAIL: the mask check found a difference between the lane and itself"; exit 1)
+	@echo "pass: no layer of the lane differs from itself"
+	@echo "mask layers of the lane with one inverter moved by 0.054 um, which must fail"
+	@$(KLAYOUT_PYTHON) tests/cases/mask_layers/move_one_cell.py $< $(MASK_CASES)/moved_cell.gds --top mci_lane \
+	    --cell INVx1_ASAP7_75t_R --dx 0.054 > $(MASK_CASES)/moved_cell.log 2>&1 || (tail -3 $(MASK_CASES)/moved_cell.log; exit 1)
+	@head -1 $(MASK_CASES)/moved_cell.log
+	@$(MASK_CHECK) --frozen $< --eco $(MASK_CASES)/moved_cell.gds --top mci_lane --out $(MASK_CASES)/moved_cell.rst \
+	    >> $(MASK_CASES)/moved_cell.log 2>&1; \
+	    result=$$?; [ $$result -eq 1 ] || (echo "FAIL: the mask check ended with status $$result on the moved cell"; exit 1)
+	@grep "mci_lane: 1 placement only in the frozen build, 1 only in the ECO build" $(MASK_CASES)/moved_cell.log > /dev/null \
+	    || (echo "FAIL: the mask check did not find exactly one moved placement"; exit 1)
+	@grep "^FAIL: base layers differ: .*Active" $(MASK_CASES)/moved_cell.log \
+	    || (echo "FAIL: the mask check failed the moved cell for another reason"; grep "^FAIL" $(MASK_CASES)/moved_cell.log; exit 1)
+	@echo "pass: the moved cell was rejected"
+	@echo "mask layers of the lane GDS under the name mci_top, which must not run"
+	@$(MASK_CHECK) --frozen $< --eco $< --top mci_top --out $(MASK_CASES)/no_top.rst > $(MASK_CASES)/no_top.log 2>&1; \
+	    result=$$?; [ $$result -eq 2 ] || (echo "FAIL: the mask check ended with status $$result without its top cell"; exit 1)
+	@grep "^FAIL: .* holds no cell mci_top" $(MASK_CASES)/no_top.log \
+	    || (echo "FAIL: the mask check stopped for another reason"; tail -1 $(MASK_CASES)/no_top.log; exit 1)
+	@test ! -e $(MASK_CASES)/no_top.rst || (echo "FAIL: the mask check wrote a report without its top cell"; exit 1)
+	@echo "pass: the check refused to run without its top cell"
 
 # views for chip integration
 include handoff.mk
