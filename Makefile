@@ -402,7 +402,7 @@ signoff: lane-final top-final eco-lane eco-top
 	grep -h "^SIGNOFF" $(SIGNOFF_LOGS)/mci_top.log $(SIGNOFF_LOGS)/eco.log; \
 	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing vt-share targets || status=1; \
 	$(MAKE) -k --no-print-directory eco-lane-scan eco-xcheck eco-flat-timing eco-by-lane eco-checks-cases mask-layers \
-	    mask-layers-case || status=1; \
+	    mask-layers-case power-report || status=1; \
 	exit $$status
 
 FORCE:
@@ -877,6 +877,42 @@ mask-layers-case: $(LANE)/final/mci_lane.gds
 	    || (echo "FAIL: the mask check stopped for another reason"; tail -1 $(MASK_CASES)/no_top.log; exit 1)
 	@test ! -e $(MASK_CASES)/no_top.rst || (echo "FAIL: the mask check wrote a report without its top cell"; exit 1)
 	@echo "pass: the check refused to run without its top cell"
+
+# Power of both builds by level and group from their sign-off runs, with the leakage at SS and the static
+# timer checked against sign-off at TT. Run it after make signoff, or set POWER_SIGNOFF=build/release.
+POWER_SIGNOFF ?= build/signoff
+POWER := $(CHECKS)/power
+.PHONY: power-report
+
+# one level at one corner: BUILD LEVEL RUN CORNER LEVEL_FOLDER LIBS [LANE_LEF]
+power_session = echo "power of $(2) at $(4), $(1) build"; rm -f $(POWER)/$(1)/$(2)_$(4).txt; \
+    PLATFORM_DIR=$(PLATFORM_DIR) POWER_LEVEL=$(2) POWER_CORNER=$(4) POWER_RUN=$(POWER_SIGNOFF)/$(3) \
+    POWER_NETLIST=$(5)/final/$(2).v POWER_SPEF=$(5)/final/$(2).spef POWER_LIBS="$(6)" \
+    POWER_MACRO_LEFS="$(MACRO_LEFS) $(7)" POWER_REPORTS=$(POWER)/$(1) \
+    $(call STA_RUN,scripts/leakage_corner.tcl,$(POWER)/$(1)/$(2)_$(4).log) > /dev/null 2>&1; \
+    result=$$?; grep -h "^FAIL\|^POWER CORNER" $(POWER)/$(1)/$(2)_$(4).txt 2>/dev/null || tail -3 $(POWER)/$(1)/$(2)_$(4).log; \
+    test $$result -eq 0
+
+power-report:
+	@mkdir -p $(POWER)/frozen $(POWER)/eco
+	@status=0; \
+	$(call power_session,frozen,mci_lane,mci_lane,ss,$(LANE),$(SLOW_LIBS)) || status=1; \
+	$(call power_session,frozen,mci_lane,mci_lane,tt,$(LANE),$(TYPICAL_LIBS)) || status=1; \
+	$(call power_session,frozen,mci_top,mci_top,ss,$(TOP),$(SLOW_LIBS) $(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
+	    || status=1; \
+	$(call power_session,frozen,mci_top,mci_top,tt,$(TOP),$(TYPICAL_LIBS) $(LANE)/views/mci_lane_tt.lib,$(LANE)/views/mci_lane.lef) \
+	    || status=1; \
+	$(call power_session,eco,mci_lane,mci_lane_eco,ss,$(ECO_LANE),$(SLOW_LIBS)) || status=1; \
+	$(call power_session,eco,mci_lane,mci_lane_eco,tt,$(ECO_LANE),$(TYPICAL_LIBS)) || status=1; \
+	$(call power_session,eco,mci_top,mci_top_eco,ss,$(ECO_TOP),$(SLOW_LIBS) $(ECO_LANE)/views/mci_lane_ss.lib,$(ECO_LANE)/views/mci_lane.lef) \
+	    || status=1; \
+	$(call power_session,eco,mci_top,mci_top_eco,tt,$(ECO_TOP),$(TYPICAL_LIBS) $(ECO_LANE)/views/mci_lane_tt.lib,$(ECO_LANE)/views/mci_lane.lef) \
+	    || status=1; \
+	test $$status -eq 0
+	@python3 scripts/power_summary.py --build frozen --lane $(POWER_SIGNOFF)/mci_lane --top $(POWER_SIGNOFF)/mci_top \
+	    --build ECO --lane $(POWER_SIGNOFF)/mci_lane_eco --top $(POWER_SIGNOFF)/mci_top_eco \
+	    $(foreach build,frozen eco,$(foreach level,mci_lane mci_top,$(foreach corner,ss tt, \
+	    --corner $(POWER)/$(build)/$(level)_$(corner).tsv))) --out $(POWER)/power.rst
 
 # views for chip integration
 include handoff.mk
