@@ -557,6 +557,175 @@ is not simulated, and no test patterns come with the block.
 Power
 -----
 
+The block draws 291.2 mW at TT (0.7 V, 25 C) with every lane busy, and 291.6 mW
+with the late change. Sign-off measures each level on the final netlist with
+its extracted parasitics, at ``clk`` = 1.188 GHz, with the activity of the
+bench's ``workload`` run (14,701.7 ns, every lane delivering one pair every
+four cycles and a new base vector at every tile). The top counts each of its
+six lanes with the power of the lane's own sign-off run, so the top's figure
+is the block's. The figures below come from runs ``lane-12`` and ``top-29``
+(frozen build) and ``lane-eco-4`` and ``top-eco-5`` (late change) of release
+1.2, and ``make power-report`` writes them again in
+``build/checks/power/power.rst``.
+
+.. list-table:: Power at TT by level and group, frozen build (mW)
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Level
+     - Clock tree
+     - Registers
+     - Logic
+     - SRAMs
+     - Total
+   * - one lane (``lane-12``)
+     - 3.86
+     - 8.80
+     - 5.86
+     - 27.07
+     - 45.59
+   * - six lanes
+     - 23.14
+     - 52.82
+     - 35.17
+     - 162.44
+     - 273.57
+   * - top's own cells (``top-29``)
+     - 1.77
+     - 2.93
+     - 12.93
+     - 0
+     - 17.64
+   * - block
+     - 24.91
+     - 55.75
+     - 48.10
+     - 162.44
+     - 291.20
+
+.. list-table:: Power at TT by level and group, with the late change (mW)
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Level
+     - Clock tree
+     - Registers
+     - Logic
+     - SRAMs
+     - Total
+   * - one lane (``lane-eco-4``)
+     - 3.86
+     - 8.83
+     - 5.91
+     - 27.07
+     - 45.66
+   * - six lanes
+     - 23.16
+     - 52.96
+     - 35.43
+     - 162.44
+     - 273.99
+   * - top's own cells (``top-eco-5``)
+     - 1.77
+     - 2.93
+     - 12.93
+     - 0
+     - 17.63
+   * - block
+     - 24.93
+     - 55.89
+     - 48.36
+     - 162.44
+     - 291.62
+
+The clock tree group holds the cells that drive a clock net, clock gates
+included. Of the block's 291.2 mW, 230.4 mW is internal power of the cells
+and SRAMs, 54.3 mW is switching of the nets and 6.5 mW is leakage (230.5,
+54.6 and 6.5 mW with the late change). The SRAMs take 56% of the block, and
+the top's own cells 6%.
+
+Leakage at SS
+~~~~~~~~~~~~~
+
+At SS (0.63 V, 100 C), the corner of the setup sign-off, the block leaks
+8.38 mW with the same activity. These figures come from ``make
+power-report`` on the final netlists and SPEF of release 1.2 (run
+``power-1``), since sign-off measures power at TT only.
+
+.. list-table:: Leakage at SS by level and group, frozen build (mW)
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Level
+     - Clock tree
+     - Registers
+     - Logic
+     - SRAMs
+     - Total
+   * - one lane
+     - 0.041
+     - 0.083
+     - 0.158
+     - 1.031
+     - 1.313
+   * - six lanes
+     - 0.246
+     - 0.500
+     - 0.946
+     - 6.187
+     - 7.879
+   * - top's own cells
+     - 0.034
+     - 0.080
+     - 0.390
+     - 0
+     - 0.504
+   * - block
+     - 0.280
+     - 0.580
+     - 1.336
+     - 6.187
+     - 8.383
+
+With the late change the block leaks 8.386 mW. The cells leak about eight
+times as much at SS as at TT (2.20 mW against 0.29 mW for the whole block).
+The SRAM model has one Liberty file, characterised at 0.7 V and 25 C, so the
+SRAMs' 6.19 mW is their TT leakage at every corner and is an estimate. Take
+the SRAMs' leakage at SS from the memory that replaces them.
+
+SRAMs
+~~~~~
+
+The 48 ``fakeram_256x64`` SRAMs (eight in each lane) take 3.35 to 3.42 mW
+each at TT, 3.38 mW on average, in both builds. Of this, 3.20 mW is internal
+power, which the model charges at every clock edge whether the SRAM is
+accessed or not, and 0.13 mW is leakage. The specification's IR-drop limit
+of 2.5% assumes 3 mW per SRAM. Sign-off's static IR analysis takes every SRAM
+at its simulated power instead, so the drops in "Supplies and IR drop" rest on
+0.35 to 0.42 mW more per SRAM than the limit assumes. The SRAM model is the
+platform's stand-in with no drawn layout, so every SRAM figure here, and each
+total that contains one, is an estimate. Check the IR drop again with the
+memory that you place in its cell.
+
+What the figures leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Glitches. The workload's activity comes from a simulation without cell
+  delays.
+* Differences between lanes. Each lane counts with the activity of lane 0
+  in the workload, since the lane's run measures that instance.
+* Part of the top's nets that the lanes drive. The lanes' runs count their
+  output ports at 10 fF each (4 fF on ``pte_out``), 1.17 mW for six lanes at
+  TT, while those nets draw 1.58 mW at the top.
+* Dynamic power at SS and FF. Only the leakage is given at SS.
+
+The static timer repeats sign-off's TT figures to within 0.001 mW for the
+top's own cells. For the lane it gives 0.24 mW (0.5%) more, nearly all of it
+switching, because it reads the flow's SPEF where sign-off extracts its own.
+
+Supplies and IR drop
+--------------------
+
 The top's grid has M1 and M2 rails and M5 straps in its own rows, and M8 and
 M9 straps 1.6 um wide at a 10.8 um pitch over the whole die. The M9 straps
 run north to south and are the supply pins. VSS straps stand at

@@ -112,3 +112,17 @@ release12-top-eco,2026-12-21,f0f4835,release pass,20.5,0.0,6.1,710,0,
 handoff-release12,2026-12-21,f0f4835,handoff pass,,,,,,
 ci-4,2026-12-21,73c4ba1,ci pass,,,,,,
 ci-5,2026-12-21,af5a662,ci pass,,,,,,
+power-1,2026-12-21,b0203ad,power report release 1.2,,,,,,
+spare-1,2026-12-21,uncommitted,eco cones on spares,-387.0,,,,,
+spare-2,2026-12-21,uncommitted,eco patch on spares,-673.4,-2172.5,10.3,,,
+spare-3,2026-12-21,uncommitted,eco patch on spares,-168.5,-7620.9,10.3,,,
+spare-4,2026-12-21,uncommitted,eco patch on spares,27.1,0.0,5.5,,,
+signoff-trial-1,2026-12-21,uncommitted,signoff partial,,,,,,
+spare-5,2026-12-21,uncommitted,final top,-6.1,-6.1,6.1,,,
+spare-6,2026-12-21,uncommitted,final top,13.7,0.0,6.0,,,
+lane-13,2026-12-21,17c16e4,final,16.7,0.0,10.3,,,
+lane-eco-5,2026-12-21,17c16e4,eco metal only,16.9,0.0,10.3,,,
+top-30,2026-12-21,17c16e4,final,13.8,0.0,6.1,,,
+top-eco-6,2026-12-21,17c16e4,final eco,13.8,0.0,6.1,,,
+flat-23,2026-12-21,17c16e4,flat func,16.7,0.0,5.5,,,
+eco-flat-7,2026-12-21,17c16e4,flat func eco,9.0,0.0,6.0,,,

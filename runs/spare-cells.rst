@@ -1,0 +1,164 @@
+Spare cells and the metal-only late change
+==========================================
+
+Release 1.2 had no spare cells, so the late change added 267 cells, removed 8
+and resized 1 in each lane, which needs new base layers. Both levels now
+carry spare islands (*Whimbrel-MCI floorplan*, section "Spare cells"), and
+the late change is wired from the lane's spares in metal alone
+(*Whimbrel-MCI late change*, section "Layout ECO"). The lane was laid out
+again rather than keeping release 1.2's placement, because the spares must
+stand inside the occlusion region, which grows by 1.9 um, and beside it,
+where release 1.2 had placed the blend and the output buffer, and because
+the reserve ahead of the late change's registers changes every repair.
+These are runs ``spare-1`` to ``spare-6``, ``lane-13``, ``lane-eco-5``,
+``top-30``, ``top-eco-6``, ``flat-23`` and ``eco-flat-7`` of the run table.
+
+Building the change from spares
+-------------------------------
+
+The first three attempts missed setup at SS by a wide margin. Each changed
+one cause that the path reports showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 18 20
+
+   * - Run
+     - Change
+     - ECO setup at SS
+     - Worst path
+   * - ``spare-1``
+     - the old method's cones of the changed registers, taken from a
+       synthesis of the whole patched lane on RVT spare types, 248 cells
+     - -387.0 ps
+     - 19 spare cells from ``u_bilinear_a.core_side[0]`` through the copied
+       comparator
+   * - ``spare-2``
+     - the change written against the frozen lane's signals (the patch), 178
+       RVT cells, islands still sized for the cones
+     - -673.4 ps
+     - the key adder, on spares up to 74.7 um away in general islands
+   * - ``spare-3``
+     - islands sized for the patch
+     - -168.5 ps
+     - ``uncovered`` at 640 ps, then a buffer, an inverter, a buffer, a NOR
+       and the multiplexer
+   * - ``spare-4``
+     - LVT spares, and a 300 ps reserve ahead of the 69 registers in the
+       frozen lane's repair
+     - +27.1 ps
+     - not in the change, the lane's own worst path
+
+The copied cones failed because synthesis on the weak spare types alone
+builds the comparator that the frozen lane already has in 19 levels, and the
+copy stands apart from its sources. Writing the change against the frozen
+signals leaves that comparator where it is, and reuses its output, the old
+next state of ``class_weight[6]``. What remained was the depth after that
+flag, which the reserve and the faster spares cover:
+
+.. code-block:: text
+
+   spare-3:  1013.99 ^ _41002_/Y (AND3x1_ASAP7_75t_R)        uncovered
+             1109.72 ^ spare_blw_BUFx4_7/Y (BUFx4_ASAP7_75t_R)
+             1307.35 ^ spare_blw_AO22x1_15/Y (AO22x1_ASAP7_75t_R)
+             -168.52   slack (VIOLATED)
+   lane-eco-5: eco: 69 changed registers, worst setup 111.0 ps, worst hold 30.4 ps at their D pins
+
+Islands in the middle gap
+-------------------------
+
+The first general plan put three islands in the lane's middle gap. The lane
+met its own budgets, but the top missed setup by 6.1 ps on ``pt_out[157]``
+of ``u_lane2``, because the pass-through registers' wires to the east pins
+grew (``spare-5``). Without those islands, the worst ``pte_out`` arrival of
+the lane fell from 637.4 to 624.9 ps (release 1.2: 611.3 ps) and the top's
+flow ended at +13.7 ps (``spare-6``).
+
+Review
+------
+
+A reviewer read the plan and its first layout against the requirements and
+the late change (findings E1 to E8 of *Whimbrel-MCI design review*). The
+fixes moved the lane's north-band islands to y = 114 um, put two spare flops
+beside the occlusion region, moved the top's islands over the loader and the
+steering, made the ECO stage able to take a spare flop, removed the reserve's
+exception after each repair, and rebuilt the patched lane's synthesis that
+sign-off proves the ECO lane against.
+
+Clock balance and flat hold
+---------------------------
+
+With the spares, the top's clock stage placed only two pads at the root of
+its tree, and the lanes' registers ended 21.4 ps (SS) and 21.9 ps (FF) before
+the top's. The balance stage read the last pad, which drives the wire to the
+tree, as a 68.6 ps pad and kept the chain, and only threshold swaps were
+left, which move SS far more than FF. Flat timing then missed hold at FF by
+6.4 ps on 192 input ports into the loader, since its port budgets count from
+the mean clock arrival of all registers, lanes included. The stage now
+measures a chain of two at its first pad and may take out all but one pad,
+and the top's ECO keeps 12 ps of hold in hand at the input ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lanes from the top at FF
+     - Flat hold at FF
+   * - balance with the chain kept
+     - -15.3 to -18.1 ps
+     - -6.4 ps, 192 ends
+   * - one pad taken out
+     - -10.2 to -13.0 ps
+     - -2.2 ps, 36 ends
+   * - with 12 ps in hand at the inputs
+     - -10.2 to -13.0 ps
+     - +5.5 ps
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold
+     - Figures
+   * - ``lane-13``
+     - +16.7 ps
+     - +10.3 ps
+     - 636 spares and 107 tie cells, utilization 54.7%
+   * - ``lane-eco-5``
+     - +16.9 ps
+     - +10.3 ps
+     - 0 cells added, 181 spares used, 358 nets rerouted
+   * - ``top-30``
+     - +13.8 ps
+     - +6.1 ps
+     - 230 spares and 40 tie cells
+   * - ``flat-23``
+     - +16.7 ps
+     - +5.5 ps at FF
+     - TT +118.7 and +11.1 ps
+   * - ``eco-flat-7``
+     - +9.0 ps
+     - +6.0 ps at FF
+     -
+
+The mask list gives metal and via only at both levels, M2 to M6 and V1 to V5:
+
+.. code-block:: text
+
+   MASKS mci_lane: metal and via only: M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   MASKS mci_top: metal and via only: M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+
+The figures above are the flow's own timing. Sign-off of a first spare build
+(``signoff-trial-1``, not the final layout) passed ``frozen`` for
+``mci_lane_eco`` with all seven items, base layers and placement among them,
+and passed ``equiv``, ``lvs``, ``electrical``, ``parasitics`` and ``slack``
+at both lane levels. An earlier build failed ``equiv``, ``rtl``, ``power``
+and ``gatesim`` there because each tie cell and its net had the same name,
+which the netlist reader refuses; the nets are now ``spare_ISLAND_low_N``. A
+sign-off of the top's layout and timing groups on a build with the first
+island plan passed all 21 checks that it ran, but the top was laid out again
+while it ran, so it is not counted.
