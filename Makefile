@@ -371,6 +371,16 @@ pictures: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 	@PICTURE_CLOCK=1 $(call picture,$(TOP)/final/mci_top.def,doc/layout/mci_top_clock.png,$(LANE)/views/mci_lane.lef,M2 M3 M4 M5 M6 M7) \
 	    2>&1 | grep "wrote"
 
+# pictures of the spare cells: the lane's with those that the late change uses, and the top's
+SPARE_PICTURE_LEFS := --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(MACRO_LEFS)
+.PHONY: spare-pictures
+spare-pictures: eco-lane $(TOP)/final/mci_top.gds
+	@mkdir -p doc/layout
+	@python3 scripts/spare_picture.py --def $(LANE)/final/mci_lane.def --used $(ECO_LANE)/final/mci_lane.def \
+	    $(SPARE_PICTURE_LEFS) --out doc/layout/mci_lane_spares.svg
+	@python3 scripts/spare_picture.py --def $(TOP)/final/mci_top.def $(SPARE_PICTURE_LEFS) --lef $(LANE)/views/mci_lane.lef \
+	    --out doc/layout/mci_top_spares.svg
+
 # Sign-off of every level from the sources, the late-change ECO included: the lane first, since the top
 # reads its report. Every check runs, and the target fails at the end if any did.
 lane-signoff: lane-final
