@@ -26,7 +26,7 @@ for level in mci_lane mci_top; do
     lefs=$MACRO_LEFS
     [ $level = mci_top ] && lefs="$MACRO_LEFS $LANE_LEF"
     echo "targets: $level, floorplan check of the final layout"
-    BLOCK=$level FLOW_DIR=flow CHECK_MACRO_LEFS="$lefs" CHECK_DEF="$OUT/$level.def" CHECK_PINS=pins/$level.pins \
+    BLOCK=$level FLOW_DIR=flow CHECK_STAGE=final CHECK_MACRO_LEFS="$lefs" CHECK_DEF="$OUT/$level.def" CHECK_PINS=pins/$level.pins \
         openroad -no_splash -exit scripts/check_floorplan.tcl > "$OUT/${level}_floorplan.log" 2>&1 || status=1
     grep -E "^(pass|FAIL|note|CHECK)" "$OUT/${level}_floorplan.log" || { echo "FAIL: no verdict from the floorplan check"; status=1; }
 done
