@@ -911,6 +911,57 @@ lanes on one link"). A ``STEER`` word between the tiles of a moved lane's
 frame is not run. Keep ``STEER`` words to the allowed points, so that each
 change moves the frame that you mean.
 
+Changes after release 1.2
+-------------------------
+
+Main adds spare cells to both levels and makes the late change a metal-only
+ECO, for release 1.3, which is not made yet. Every level of both builds of
+commit 17c16e4 signs off in its whole sign-off from a clean checkout (runs
+``lane-14``, ``top-31``, ``lane-eco-6`` and ``top-eco-7``), and the rest of
+this guide still describes release 1.2. The RTL, the constraints, the pins,
+the outlines and the lane's LEF are those of release 1.2; both levels were
+laid out again around their spares.
+
+* Spares: the lane holds 636 spare cells and 107 tie cells, the top 230 and
+  40, all LVT, placed in islands, dont_touch, with their inputs tied low
+  (*Whimbrel-MCI floorplan*, section "Spare cells"). The spare flops
+  (``SDFHx1``, 15 in each lane and 10 in the top) are clocked from the
+  ungated ``clk`` and stitched into the scan chains, so each chain is one
+  flop longer for every spare flop on it. The chain report of the hand-off
+  gives the order.
+* Timing views: the Liberty views of both levels come from the new layouts.
+  The lane's LEF is equal to release 1.2's byte for byte, and the top's
+  abstract keeps every pin where ``pins/mci_top.pins`` puts it. The lane's
+  reserve ahead of the late change's registers lives in the flow only; the
+  views are timed with the specification's constraints.
+* The late change: the ECO build differs from the frozen one in metal and
+  vias alone. No cell is added, moved, removed or resized in any lane, and
+  the top's own layout is the frozen one. ``make mask-layers`` lists the
+  masks that the change touches, the same at both levels:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Level
+       - Masks that differ
+       - Masks that do not
+     * - ``mci_lane``
+       - M2, M3, M4, M5, M6, V1, V2, V3, V4, V5
+       - every base layer, M1, V0, and M7 and up
+     * - ``mci_top``
+       - M2, M3, M4, M5, M6, V1, V2, V3, V4, V5, all inside the lanes
+       - every base layer, M1, V0, M7, M8, M9 and V6 up
+
+  A chip that carries the frozen build takes the late change with new masks
+  for M2 to M6 and V1 to V5, and no other.
+
+* Timing and power of the spare build: setup +21.5 ps in the lane and
+  +13.5 ps in the top at SS, hold +10.3 ps and +6.1 ps at FF, the same with
+  the late change; flat timing +16.7 ps at SS and +5.5 ps hold at FF
+  (``flat-24``). The block takes 292.8 mW at TT (293.1 mW with the late
+  change) and leaks 8.48 mW at SS, 0.63 V, 100 C (run ``power-2``), and every
+  SRAM takes 3.35 to 3.42 mW, as in release 1.2.
+
 Changes from release 1.1
 ------------------------
 

@@ -126,3 +126,14 @@ top-30,2026-12-21,17c16e4,final,13.8,0.0,6.1,,,
 top-eco-6,2026-12-21,17c16e4,final eco,13.8,0.0,6.1,,,
 flat-23,2026-12-21,17c16e4,flat func,16.7,0.0,5.5,,,
 eco-flat-7,2026-12-21,17c16e4,flat func eco,9.0,0.0,6.0,,,
+lane-14,2026-12-21,17c16e4,signoff pass,21.5,0.0,10.3,,0,
+top-31,2026-12-21,17c16e4,signoff pass,13.5,0.0,6.1,943,0,
+lane-eco-6,2026-12-21,17c16e4,signoff pass,21.4,0.0,10.3,,0,
+top-eco-7,2026-12-21,17c16e4,signoff pass,13.5,0.0,6.1,943,0,
+flat-24,2026-12-21,17c16e4,flat func,16.7,0.0,5.5,,,
+eco-flat-8,2026-12-21,17c16e4,flat func eco,9.0,0.0,6.0,,,
+power-2,2026-12-21,17c16e4,power report,,,,,,
+targets-1,2026-12-21,17c16e4,targets fail,,,,,,
+targets-2,2026-12-21,c0eb06e,targets pass,,,,,,
+release13-lane,2026-12-21,17c16e4,release pass,21.5,0.0,10.3,,0,
+release13-lane-eco,2026-12-21,17c16e4,release pass,21.4,0.0,10.3,,0,

@@ -1,55 +1,55 @@
 name,figure,value
 mci_lane,bench_cycles_per_pair,4
-mci_lane,cell_area_um2,7484.15
+mci_lane,cell_area_um2,7540.57
 mci_lane,core_area_um2,23142.8
 mci_lane,die_area_um2,23812.9
 mci_lane,excepted_endpoints,0
 mci_lane,exceptions,2
-mci_lane,hold_slack_ns,0.009407
+mci_lane,hold_slack_ns,0.010347
 mci_lane,period_ns,0.84175
-mci_lane,power_mw,45.5942
-mci_lane,setup_slack_ns,0.029377
+mci_lane,power_mw,45.5796
+mci_lane,setup_slack_ns,0.021469
 mci_lane,synth_cells,34505
-mci_lane,timed_endpoints,46190
-mci_lane,wire_length_um,356673
+mci_lane,timed_endpoints,46220
+mci_lane,wire_length_um,356526
 mci_lane_eco,bench_cycles_per_pair,4
-mci_lane_eco,cell_area_um2,7506.62
+mci_lane_eco,cell_area_um2,7540.57
 mci_lane_eco,core_area_um2,23142.8
 mci_lane_eco,die_area_um2,23812.9
 mci_lane_eco,excepted_endpoints,0
 mci_lane_eco,exceptions,2
-mci_lane_eco,hold_slack_ns,0.00939
+mci_lane_eco,hold_slack_ns,0.010347
 mci_lane_eco,period_ns,0.84175
-mci_lane_eco,power_mw,45.6644
-mci_lane_eco,setup_slack_ns,0.029871
+mci_lane_eco,power_mw,45.6304
+mci_lane_eco,setup_slack_ns,0.021436
 mci_lane_eco,synth_cells,35280
-mci_lane_eco,timed_endpoints,46190
-mci_lane_eco,wire_length_um,360796
+mci_lane_eco,timed_endpoints,46220
+mci_lane_eco,wire_length_um,359676
 mci_top,bench_cycles_per_pair,4
-mci_top,cell_area_um2,4942.17
+mci_top,cell_area_um2,5271.56
 mci_top,core_area_um2,197624
 mci_top,die_area_um2,199635
 mci_top,excepted_endpoints,68
 mci_top,exceptions,8
-mci_top,hold_slack_ns,0.0061
+mci_top,hold_slack_ns,0.006094
 mci_top,max_delays_ns,10.8417
 mci_top,period_ns,0.84175
-mci_top,power_mw,291.202
-mci_top,setup_slack_ns,0.021286
-mci_top,synth_cells,14242
-mci_top,timed_endpoints,38612
-mci_top,wire_length_um,910961
+mci_top,power_mw,292.762
+mci_top,setup_slack_ns,0.01352
+mci_top,synth_cells,14251
+mci_top,timed_endpoints,38632
+mci_top,wire_length_um,906350
 mci_top_eco,bench_cycles_per_pair,4
-mci_top_eco,cell_area_um2,4942.17
+mci_top_eco,cell_area_um2,5271.56
 mci_top_eco,core_area_um2,197624
 mci_top_eco,die_area_um2,199635
 mci_top_eco,excepted_endpoints,68
 mci_top_eco,exceptions,8
-mci_top_eco,hold_slack_ns,0.0061
+mci_top_eco,hold_slack_ns,0.006094
 mci_top_eco,max_delays_ns,10.8417
 mci_top_eco,period_ns,0.84175
-mci_top_eco,power_mw,291.621
-mci_top_eco,setup_slack_ns,0.020457
-mci_top_eco,synth_cells,14242
-mci_top_eco,timed_endpoints,38612
-mci_top_eco,wire_length_um,910961
+mci_top_eco,power_mw,293.065
+mci_top_eco,setup_slack_ns,0.01352
+mci_top_eco,synth_cells,14251
+mci_top_eco,timed_endpoints,38632
+mci_top_eco,wire_length_um,906350

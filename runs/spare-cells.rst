@@ -11,13 +11,19 @@ stand inside the occlusion region, which grows by 1.9 um, and beside it,
 where release 1.2 had placed the blend and the output buffer, and because
 the reserve ahead of the late change's registers changes every repair.
 These are runs ``spare-1`` to ``spare-6``, ``lane-13``, ``lane-eco-5``,
-``top-30``, ``top-eco-6``, ``flat-23`` and ``eco-flat-7`` of the run table.
+``top-30``, ``top-eco-6``, ``flat-23`` and ``eco-flat-7`` of the run table,
+and the whole sign-off of commit 17c16e4 (``lane-14``, ``top-31``,
+``lane-eco-6``, ``top-eco-7``, ``flat-24``, ``eco-flat-8``, ``power-2``,
+``targets-1``) with the release runs beside it.
 
 Building the change from spares
 -------------------------------
 
-The first three attempts missed setup at SS by a wide margin. Each changed
-one cause that the path reports showed.
+Two attempts missed setup at SS by a wide margin before the third met it.
+Each changed one cause that the path reports showed. Run ``spare-2`` ran the
+patch on islands still sized for the copied cones, before they were resized
+to the patch as the plan requires, so it is listed but not counted as an
+attempt.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +168,105 @@ which the netlist reader refuses; the nets are now ``spare_ISLAND_low_N``. A
 sign-off of the top's layout and timing groups on a build with the first
 island plan passed all 21 checks that it ran, but the top was laid out again
 while it ran, so it is not counted.
+
+Whole sign-off of commit 17c16e4
+--------------------------------
+
+Commit 17c16e4 was cloned into an empty folder, with ``build/`` linked to an
+empty folder, and ``make signoff`` (``SIGNOFF_JOBS`` 12, ``THREADS`` 8) ran
+there with an empty environment (``env -i`` with only ``PATH`` and a private
+``HOME``) from 20:32 to 22:27, 115 minutes on 15 cores. It built every level
+of both builds, whose final DEFs equal those of runs ``lane-13``, ``top-30``,
+``lane-eco-5`` and ``top-eco-6`` byte for byte, and signed off all four:
+
+.. code-block:: text
+
+   SIGNOFF PASS mci_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mci_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mci_lane_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mci_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The ECO lane's ``frozen`` check passed all seven items (ports, pins, pin
+order, outline, clock tree, placement and base layers, each with 0 changes),
+with 0 cells added, removed, resized or moved and 362 nets rerouted. Every
+own check passed but the floorplan targets of the final lane:
+
+.. code-block:: text
+
+   FAIL: occlusion region density 51.4% below 50%
+   TARGETS FAIL
+   FLAT TIMING PASS: func SS, setup WNS 16.7 ps TNS 0.0 ps, hold WNS 14.3 ps TNS 0.0 ps, 0 unannotated
+   FLAT TIMING PASS: func TT, setup WNS 118.7 ps TNS 0.0 ps, hold WNS 11.1 ps TNS 0.0 ps, 0 unannotated
+   FLAT TIMING PASS: func FF, setup WNS 169.2 ps TNS 0.0 ps, hold WNS 5.5 ps TNS 0.0 ps, 0 unannotated
+   FLAT TIMING PASS (ECO build): func SS, setup WNS 9.0 ps, hold WNS 13.6 ps; func FF, hold WNS 6.0 ps
+   VT SHARE PASS (assembled 6.0%, lane 4.8%, the top's own cells 15.4%)
+   SCAN PASS (mci_lane, mci_top, and the ECO lane), XCHECK PASS
+   MASKS mci_lane: metal and via only: M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   MASKS mci_top: metal and via only: M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   power summary: frozen: block 292.762 mW, lane 45.580 mW, top's own cells 19.285 mW
+   power summary: ECO: block 293.065 mW, lane 45.630 mW, top's own cells 19.283 mW
+
+The targets check held the final lane to the region's 50% limit, which the
+floorplan document sets at placement, where the lane's check passes it at
+45%. Hold repair adds buffers in the region after placement, beside its
+spares, as finding E5 of the review had said, but only the document had
+been changed for it. Commit c0eb06e judges the limit at placement and notes
+the final figure. Run on the same build, the targets check then passed,
+with the IR drop at 0.365% in the lane and 1.727% in the top on VDD, 2.092%
+over both levels (1.958% on VSS), against 2.5%. Because that own check
+failed, commit 17c16e4 is not a release.
+
+.. list-table:: Check durations in seconds, as sign-off reports them
+   :header-rows: 1
+
+   * - Check
+     - ``lane-14`` (12 cores)
+     - ``top-31`` (6 cores)
+     - ``lane-eco-6`` (6 cores)
+     - ``top-eco-7`` (6 cores)
+   * - bench, coverage
+     - 149, 173
+     - 547, 610
+     - 636, 526
+     - 321, 545
+   * - mutants
+     - 620
+     - 1,858
+     - 1,171
+     - 2,385
+   * - gatesim, rtl, equiv
+     - 557, 587, 114
+     - 865, 342, 153
+     - 1,028, 685, 121
+     - 1,027, 304, 306
+   * - frozen
+     - n/a
+     - n/a
+     - 112
+     - 50
+   * - power, ir
+     - 624, 680
+     - 681, 953
+     - 830, 987
+     - 579, 1,047
+   * - drc, lvs
+     - 547, 194
+     - 4,108, 642
+     - 1,013, 200
+     - 4,116, 733
+   * - timing (sdc, clocks, constrained, exceptions)
+     - 600
+     - 833
+     - 1,020
+     - 828
+
+The design-rule deck ran on 54 of the lane's 266 windows and 415 of the
+top's 2,074 in each run, with no violation in any of them.
+
+``make release`` ran in the same checkout from 21:24, with ``SIGNOFF_JOBS``
+8, beside the sign-off. Its lane pair passed under the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS mci_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mci_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
