@@ -300,9 +300,11 @@ covers the finding, and says whether it has been run.
      - The occlusion region ends at about 52% density after hold repair,
        while the document said below 50%.
      - medium
-     - The limit is stated at placement, where the check reads it, and the
-       document says that hold buffers add to it.
-     - ``make lane-check``
+     - The limit is stated and judged at placement, and the document says
+       that hold buffers add to it. The targets check of the final lane
+       still judged it and failed at 51.4% in the whole sign-off of commit
+       17c16e4, so it now notes the final figure.
+     - ``make lane-check``, ``make targets`` (run ``targets-2``)
    * - E6
      - Four of the top's six north islands and two of its four south islands
        stood 64 to 250 um from the loader, the distributor and the steering.
