@@ -270,3 +270,25 @@ top's 2,074 in each run, with no violation in any of them.
 
    SIGNOFF PASS mci_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS mci_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``make handoff`` ran in the same checkout after the sign-off and wrote and
+read back all 40 views of both builds in one minute; its manifest names
+commit 17c16e4 with the tree marked dirty, because the sign-off record had
+rewritten ``runs/signoff.csv``.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of commit c0eb06e with an empty environment ran
+``make ci`` in 14 minutes and passed (run ``ci-6``), with the lane placed with
+its spares, its floorplan and pin checks and their failing cases, and its
+equivalence with the synthesized netlist.
+
+Not run
+-------
+
+No commit has yet run ``make signoff``, ``make release`` and ``make handoff``
+with every check passing, so release 1.3 is not made. The design-rule deck
+ran only on the windows that sign-off draws, and no run drew others with
+``--seed``. The ECO stage's use of a spare flop was not exercised, since the
+late change needs no register. The top's spares are unused.
