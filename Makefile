@@ -411,8 +411,8 @@ signoff: lane-final top-final eco-lane eco-top
 	wait $$eco || status=1; \
 	grep -h "^SIGNOFF" $(SIGNOFF_LOGS)/mci_top.log $(SIGNOFF_LOGS)/eco.log; \
 	$(MAKE) -k --no-print-directory xcheck lane-scan top-scan flat-timing vt-share targets || status=1; \
-	$(MAKE) -k --no-print-directory eco-lane-scan eco-xcheck eco-flat-timing eco-by-lane eco-checks-cases mask-layers \
-	    mask-layers-case power-report || status=1; \
+	$(MAKE) -k --no-print-directory eco-lane-scan eco-xcheck eco-flat-timing eco-by-lane eco-checks-cases eco-flop-case \
+	    mask-layers mask-layers-case power-report || status=1; \
 	exit $$status
 
 FORCE:
@@ -839,6 +839,32 @@ eco-checks-cases: eco-lane eco-top
 	@grep "^FAIL: .*missing_lane.v: No such file" $(CHECKS)/cases/missing_lane.log \
 	    || (echo "FAIL: the lane report failed for another reason"; exit 1)
 	@echo "pass: the lane report rejected a missing lane netlist"
+
+# The ECO stage must build a patch register from a spare flop: a case patch that holds two bits, wired into the
+# frozen lane in a folder of its own, must use two spare SDFHx1 and add no cell.
+FLOP_CASE := $(CHECKS)/cases/eco_spare_flop
+.PHONY: eco-flop-case
+eco-flop-case: $(LANE)/final/mci_lane.odb
+	@mkdir -p $(FLOP_CASE)/synth $(FLOP_CASE)/eco
+	@echo "spare flop case: synthesis of a patch with two registers on the spare types"
+	@barred="$$(python3 scripts/spare_dont_use.py --keep "$(SPARE_TYPES)" --vt $(SPARE_VT) $(SLOW_LIBS))" || exit 1; \
+	$(call synth_env,mci_occlusion_patch,,,tests/cases/eco_spare_flop/flop_patch.sv) SYNTH_OUT=$(FLOP_CASE)/synth \
+	    SYNTH_SDC=tests/cases/eco_spare_flop/flop_patch_func.sdc SYNTH_DONT_USE="$(DONT_USE) $$barred" \
+	    $(call SYNTH_RUN,$(FLOP_CASE)/synth) > $(FLOP_CASE)/synth.log 2>&1 || (tail -5 $(FLOP_CASE)/synth.log; exit 1)
+	@$(call pnr_env,mci_lane) FLOW_RESULTS=$(FLOP_CASE)/eco ECO_PATCH_NETLIST=$(FLOP_CASE)/synth/mci_occlusion_patch.v \
+	    ECO_CELLS=$(FLOP_CASE)/cells.tcl $(call PNR_RUN,flow/mci_lane/eco_patch.tcl,$(FLOP_CASE)/patch.log) > /dev/null \
+	    || (tail -5 $(FLOP_CASE)/patch.log; exit 1)
+	@echo "spare flop case: the patch wired into the frozen lane"
+	@$(call pnr_env,mci_lane) $(call two_corners) FLOW_RESULTS=$(FLOP_CASE)/eco ECO_START=$(LANE)/final/mci_lane.odb \
+	    ECO_START_SPEF=$(LANE)/final/mci_lane.spef ECO_CELLS=$(FLOP_CASE)/cells.tcl \
+	    ECO_PORT_MAP=tests/cases/eco_spare_flop/flop_patch.map \
+	    $(call PNR_RUN,flow/mci_lane/eco_metal.tcl,$(FLOP_CASE)/eco.log) > /dev/null || (tail -5 $(FLOP_CASE)/eco.log; exit 1)
+	@grep -h "spares used by type" $(FLOP_CASE)/eco.log
+	@grep -q "spares used by type:.*SDFHx1_ASAP7_75t_$(SPARE_VT) 2" $(FLOP_CASE)/eco.log \
+	    || (echo "FAIL: the ECO stage did not take two spare flops for the patch's registers"; exit 1)
+	@grep -q "eco done: 0 cells more than the start" $(FLOP_CASE)/eco.log \
+	    || (echo "FAIL: the ECO stage added cells for the patch's registers"; exit 1)
+	@echo "pass: the ECO stage built the patch's two registers from spare flops and added no cell"
 
 # Mask layers of the ECO at each level against the frozen build. A change on metal and via layers alone passes,
 # and a base layer that differs fails.

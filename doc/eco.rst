@@ -159,7 +159,8 @@ lane's final database:
 #. Each patch cell takes the nearest free spare of its type, the rarest
    types first. A spare is free while its inputs sit on tie nets and its
    output is open. A register of the patch takes a spare flop, which is free
-   while its D is tied and which keeps its own clock, scan enable and chain.
+   while its D is tied and which keeps its own clock, scan enable and chain,
+   so the patch's clock port is mapped to nothing (role ``clock``).
 #. The chosen spares' pins move from their ties to the patch's nets, and the
    69 D pins move to the patch's outputs.
 #. Every net with more than 12 loads among the patch's cells is split over
@@ -209,6 +210,9 @@ top cell.
        reset check of the patched RTL
    * - ``make mask-layers``
      - the list of the masks that differ at each level
+   * - ``make eco-flop-case``
+     - a case patch with two registers, wired into the frozen lane in a
+       folder of its own, which must take two spare flops and add no cell
    * - ``make eco-signoff``
      - sign-off of ``signoff/mci_lane_eco.toml``, then
        ``signoff/mci_top_eco.toml``

@@ -139,3 +139,4 @@ release13-lane,2026-12-21,17c16e4,release pass,21.5,0.0,10.3,,0,
 release13-lane-eco,2026-12-21,17c16e4,release pass,21.4,0.0,10.3,,0,
 handoff-17c16e4,2026-12-21,17c16e4,handoff pass,,,,,,
 ci-6,2026-12-21,c0eb06e,ci pass,,,,,,
+eco-flop-1,2026-12-21,uncommitted,eco spare flop case pass,16.7,0.0,10.3,,,

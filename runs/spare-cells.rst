@@ -290,5 +290,9 @@ Not run
 No commit has yet run ``make signoff``, ``make release`` and ``make handoff``
 with every check passing, so release 1.3 is not made. The design-rule deck
 ran only on the windows that sign-off draws, and no run drew others with
-``--seed``. The ECO stage's use of a spare flop was not exercised, since the
-late change needs no register. The top's spares are unused.
+``--seed``. The late change needs no register, so its ECO uses no spare flop.
+``make eco-flop-case`` wires a case patch with two registers into the frozen
+lane of this build and passes, with two spare ``SDFHx1`` used and no cell
+added; with the ECO stage of commit 0d22215, which lacked the patch's clock
+port, the case failed (``clk is an input of the patch and an clock in the
+port map``). That case was not signed off. The top's spares are unused.

@@ -120,6 +120,8 @@ foreach port $patch_ports {
         if {![dict exists $port_map $port_name]} { fail "the port map lacks $port_name" }
         lassign [dict get $port_map $port_name] key pin role
     }
+    # A spare flop keeps its own clock, so the patch's clock port ties to nothing.
+    if {$role eq "clock" && $direction eq "input"} continue
     if {$role ne $direction} { fail "$port_name is an $direction of the patch and an $role in the port map" }
     if {![dict exists $registers $key]} { fail "register $key is not in the routed lane" }
     set inst [dict get $registers $key]
@@ -327,7 +329,7 @@ lassign [worst_slacks] setup hold
 set patched [get_pins $eco_reserve_pins]
 set patched_setup [tcl::mathfunc::min {*}[lmap pin $patched { get_property $pin slack_max }]]
 set patched_hold [tcl::mathfunc::min {*}[lmap pin $patched { get_property $pin slack_min }]]
-log_step "eco: [llength $patched] changed registers, worst setup [format %.1f $patched_setup] ps, worst hold [format %.1f $patched_hold] ps at their D pins"
+log_step "eco: worst setup [format %.1f $patched_setup] ps and hold [format %.1f $patched_hold] ps at the [llength $patched] D pins that the reserve covers"
 log_step "eco done: [expr {[llength [$design getInsts]] - $start_cells}] cells more than the start, [dict size $touched] nets rerouted, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $antennas antenna violations"
 
 check_macros
