@@ -263,13 +263,20 @@ failed, commit 17c16e4 is not a release.
 The design-rule deck ran on 54 of the lane's 266 windows and 415 of the
 top's 2,074 in each run, with no violation in any of them.
 
-``make release`` ran in the same checkout from 21:24, with ``SIGNOFF_JOBS``
-8, beside the sign-off. Its lane pair passed under the release bars:
+``make release`` ran in the same checkout from 21:24 to 23:24 (120 minutes),
+with ``SIGNOFF_JOBS`` 8, beside the sign-off: the lanes first, then the tops,
+whose runs started before the ECO top's record was written and compared
+their figures with the record at their end. All four passed under the
+release bars, the record check with every item:
 
 .. code-block:: text
 
    SIGNOFF PASS mci_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS mci_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mci_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mci_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS  drc          3 of 3 items passed, 4887 s    (mci_top)
+   PASS  record       16 of 16 items passed, 0 s     (mci_top)
 
 ``make handoff`` ran in the same checkout after the sign-off and wrote and
 read back all 40 views of both builds in one minute; its manifest names
@@ -282,13 +289,16 @@ Continuous integration
 ``.ci/run`` from a clean clone of commit c0eb06e with an empty environment ran
 ``make ci`` in 14 minutes and passed (run ``ci-6``), with the lane placed with
 its spares, its floorplan and pin checks and their failing cases, and its
-equivalence with the synthesized netlist.
+equivalence with the synthesized netlist. It passed again from a clean clone
+of commit 1d1729a, after the spare flop case, in 14 minutes (run ``ci-7``).
 
 Not run
 -------
 
 No commit has yet run ``make signoff``, ``make release`` and ``make handoff``
-with every check passing, so release 1.3 is not made. The design-rule deck
+with every check passing, so release 1.3 is not made: commit 17c16e4 passed
+all three but for the targets check of its ``make signoff``, whose fix in
+c0eb06e changes a script and no layout. The design-rule deck
 ran only on the windows that sign-off draws, and no run drew others with
 ``--seed``. The late change needs no register, so its ECO uses no spare flop.
 ``make eco-flop-case`` wires a case patch with two registers into the frozen
