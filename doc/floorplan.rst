@@ -578,8 +578,10 @@ corners, and flat timing missed hold at FF on the top's input ports by
    one corner a session (``flow/mci_top/balance_measure.tcl``).
 #. For the offset that all lanes share, pads are taken out of the middle of
    the top's chain, or added there, at the count that best meets both
-   corners. The changed nets are routed again and the layout is extracted
-   again.
+   corners, and at least one pad stays. The pad's delay is measured on a
+   pad that drives the next one, since the last pad drives the wire to the
+   tree (a chain of two is measured at its first pad). The changed nets are
+   routed again and the layout is extracted again.
 #. For what is left, lane by lane, pads change threshold voltage (SLVT, LVT
    or RVT at the same size), which keeps their footprint, pins and wiring.
    The effect of each choice is measured at the chain's end on the extracted
@@ -590,7 +592,11 @@ A pad slows about twice as much from FF to SS as the wires behind the offset
 do, so the stage cannot meet both corners exactly. It weighs a miss at FF,
 where the top's hold lies, twice as much as one at SS, as the clock stage
 does. Flat timing then judges the result at SS, TT and FF; its figures for
-each build are in the run records.
+each build are in the run records. With the spares, the top's clock stage
+placed only two pads and the lanes' registers ended 10 to 13 ps before the
+top's at FF after the balance. Flat timing counts the lanes' registers in
+the mean clock arrival that the port budgets start from, so the top's ECO
+repairs hold at the input ports with 12 ps in hand (``input_hold_reserve``).
 
 The top's clock nets route on M4 to M7. On M2 to M7 they took 6.8 mm of M2
 and M3. Of two layouts that differed only in this setting, the one on M4 to
