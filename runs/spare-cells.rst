@@ -83,8 +83,8 @@ flow ended at +13.7 ps (``spare-6``).
 Review
 ------
 
-A reviewer read the plan and its first layout against the requirements and
-the late change (findings E1 to E8 of *Whimbrel-MCI design review*). The
+A reading of the plan and its first layout against the requirements and the
+late change gave findings E1 to E8 of *Whimbrel-MCI design review*. The
 fixes moved the lane's north-band islands to y = 114 um, put two spare flops
 beside the occlusion region, moved the top's islands over the loader and the
 steering, made the ECO stage able to take a spare flop, removed the reserve's
