@@ -770,6 +770,10 @@ spare_case_inputs = --frozen-top $(1)/top/frozen.v --eco-top $(1)/top/eco.v \
     $(foreach lane,$(LANE_INSTANCES),--frozen-lane $(lane)=$(1)/lane/frozen.v \
     --eco-lane $(lane)=$(1)/lane/$(if $(filter $(lane),$(2)),$(3),eco).v)
 
+# one case of the lane report: INPUTS NAME, into the cases folder, failing with the report's last line
+lane_report_case = python3 scripts/eco_by_lane.py $(1) --out $(CHECKS)/cases/$(2).rst --list $(CHECKS)/cases/$(2).txt \
+    > /dev/null 2> $(CHECKS)/cases/$(2).log || (tail -1 $(CHECKS)/cases/$(2).log; exit 1)
+
 .PHONY: eco-by-lane eco-checks-cases
 eco-by-lane: eco-lane eco-top
 	@python3 scripts/eco_by_lane.py $(call eco_by_lane_inputs) --out $(ECO)/by_lane.rst --list $(ECO)/by_lane.txt
@@ -779,18 +783,14 @@ eco-by-lane: eco-lane eco-top
 eco-checks-cases: eco-lane eco-top
 	@mkdir -p $(CHECKS)/cases
 	@sed -f tests/cases/eco_by_lane/inverter_to_buffer.sed $(ECO_LANE)/final/mci_lane.v > $(CHECKS)/cases/inverter_to_buffer.v
-	@python3 scripts/eco_by_lane.py $(call eco_by_lane_inputs,u_lane3,$(CHECKS)/cases/inverter_to_buffer.v) \
-	    --out $(CHECKS)/cases/inverter_to_buffer.rst --list $(CHECKS)/cases/inverter_to_buffer.txt \
-	    > /dev/null 2> $(CHECKS)/cases/inverter_to_buffer.log || (tail -1 $(CHECKS)/cases/inverter_to_buffer.log; exit 1)
+	@$(call lane_report_case,$(call eco_by_lane_inputs,u_lane3,$(CHECKS)/cases/inverter_to_buffer.v),inverter_to_buffer)
 	@grep "^The changes in u_lane3 differ from those in u_lane0" $(CHECKS)/cases/inverter_to_buffer.rst \
 	    || (echo "FAIL: the lane report missed the changed cell of u_lane3"; exit 1)
 	@grep "^u_lane3 changed .* INVx1_ASAP7_75t_L -> BUFx2_ASAP7_75t_L$$" $(CHECKS)/cases/inverter_to_buffer.txt \
 	    || (echo "FAIL: the lane report listed u_lane3 otherwise"; exit 1)
 	@echo "pass: the lane report told u_lane3 with a changed cell apart"
 	@sed -f tests/cases/eco_by_lane/added_buffer.sed $(ECO_LANE)/final/mci_lane.v > $(CHECKS)/cases/added_buffer.v
-	@python3 scripts/eco_by_lane.py $(call eco_by_lane_inputs,u_lane2,$(CHECKS)/cases/added_buffer.v) \
-	    --out $(CHECKS)/cases/added_buffer.rst --list $(CHECKS)/cases/added_buffer.txt \
-	    > /dev/null 2> $(CHECKS)/cases/added_buffer.log || (tail -1 $(CHECKS)/cases/added_buffer.log; exit 1)
+	@$(call lane_report_case,$(call eco_by_lane_inputs,u_lane2,$(CHECKS)/cases/added_buffer.v),added_buffer)
 	@grep "^The changes in u_lane2 differ from those in u_lane0" $(CHECKS)/cases/added_buffer.rst \
 	    || (echo "FAIL: the lane report missed the added cell of u_lane2"; exit 1)
 	@grep "^u_lane2 added eco_case_buffer BUFx2_ASAP7_75t_R$$" $(CHECKS)/cases/added_buffer.txt \
@@ -798,9 +798,7 @@ eco-checks-cases: eco-lane eco-top
 	@echo "pass: the lane report named the cell added to u_lane2"
 	@python3 tests/cases/eco_by_lane/spare_island.py $(LANE)/final/mci_lane.v mci_lane $(CHECKS)/cases/spares/lane
 	@python3 tests/cases/eco_by_lane/spare_island.py $(TOP)/final/mci_top.v mci_top $(CHECKS)/cases/spares/top
-	@python3 scripts/eco_by_lane.py $(call spare_case_inputs,$(CHECKS)/cases/spares,u_lane4,eco_renamed) \
-	    --out $(CHECKS)/cases/spares_renamed.rst --list $(CHECKS)/cases/spares_renamed.txt \
-	    > /dev/null 2> $(CHECKS)/cases/spares_renamed.log || (tail -1 $(CHECKS)/cases/spares_renamed.log; exit 1)
+	@$(call lane_report_case,$(call spare_case_inputs,$(CHECKS)/cases/spares,u_lane4,eco_renamed),spares_renamed)
 	@grep "^Every lane instance has exactly the changes of u_lane0" $(CHECKS)/cases/spares_renamed.rst \
 	    || (echo "FAIL: the lane report told u_lane4 apart by the names of its new nets"; exit 1)
 	@grep "^No instance is added, removed or resized" $(CHECKS)/cases/spares_renamed.rst \
@@ -809,17 +807,13 @@ eco-checks-cases: eco-lane eco-top
 	    && test $$(grep -c "^mci_top spare_used spare_case_INVx2_[12] INVx2_ASAP7_75t_R$$" $(CHECKS)/cases/spares_renamed.txt) = 2 \
 	    || (echo "FAIL: the lane report did not list the two used spares of each lane and of the top"; exit 1)
 	@echo "pass: the lane report listed 14 used spares and matched the new nets of u_lane4 by their pins"
-	@python3 scripts/eco_by_lane.py $(call spare_case_inputs,$(CHECKS)/cases/spares,u_lane3,eco_other) \
-	    --out $(CHECKS)/cases/spares_other.rst --list $(CHECKS)/cases/spares_other.txt \
-	    > /dev/null 2> $(CHECKS)/cases/spares_other.log || (tail -1 $(CHECKS)/cases/spares_other.log; exit 1)
+	@$(call lane_report_case,$(call spare_case_inputs,$(CHECKS)/cases/spares,u_lane3,eco_other),spares_other)
 	@grep "^The changes in u_lane3 differ from those in u_lane0" $(CHECKS)/cases/spares_other.rst \
 	    || (echo "FAIL: the lane report missed the other spare of u_lane3"; exit 1)
 	@grep "^u_lane3 spare_used spare_case_BUFx4_1 BUFx4_ASAP7_75t_R$$" $(CHECKS)/cases/spares_other.txt \
 	    || (echo "FAIL: the lane report did not list the spare that u_lane3 uses"; exit 1)
 	@echo "pass: the lane report told u_lane3 with another spare in use apart"
-	@python3 scripts/eco_by_lane.py $(call spare_case_inputs,$(CHECKS)/cases/spares,u_lane5,eco_swapped) \
-	    --out $(CHECKS)/cases/spares_swapped.rst --list $(CHECKS)/cases/spares_swapped.txt \
-	    > /dev/null 2> $(CHECKS)/cases/spares_swapped.log || (tail -1 $(CHECKS)/cases/spares_swapped.log; exit 1)
+	@$(call lane_report_case,$(call spare_case_inputs,$(CHECKS)/cases/spares,u_lane5,eco_swapped),spares_swapped)
 	@grep "^The changes in u_lane5 differ from those in u_lane0" $(CHECKS)/cases/spares_swapped.rst \
 	    || (echo "FAIL: the lane report missed the spares of u_lane5 wired in the other order"; exit 1)
 	@grep "^u_lane5 connection spare_case_INVx2_1/A spare_case_tie -> eco_late_case_1 (new net)$$" \

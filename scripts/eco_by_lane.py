@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from rst_table import list_table, plural
+
 TOKEN = re.compile(r"""
     (?P<space>\s+)
   | (?P<comment>//[^\n]*|/\*.*?\*/)
@@ -447,16 +449,6 @@ def inputs_sentence(build, top_path, top_digest, lanes, digests):
     return sentence
 
 
-def plural(count, word):
-    return f"{count:,} {word}" + ("" if count == 1 else "s")
-
-
-def list_table(widths, header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {widths}", ""]
-    for row in [header] + rows:
-        for column, cell in enumerate(row):
-            lines.append(f"   {'*' if column == 0 else ' '} - {cell}".rstrip())
-    return lines
 
 
 def main():
@@ -592,9 +584,8 @@ def main():
     lines.append(metal)
     header = ["Instance", "Frozen instances", "ECO instances", "Spares", "Spares used", "Added", "Removed",
               "Resized", "Changed", "Pins at the top"]
-    table = list_table("16 10 10 8 8 8 8 8 8 16", header,
-                       [[row[0]] + [f"{cell:,}" if isinstance(cell, int) else cell for cell in row[1:]]
-                        for row in rows])
+    table = list_table(header, [[row[0]] + [f"{cell:,}" if isinstance(cell, int) else cell for cell in row[1:]]
+                                for row in rows], "16 10 10 8 8 8 8 8 8 16")
     report = "\n\n".join(lines) + "\n\n" + "\n".join(table) + "\n"
 
     # count the used spares by master
@@ -607,7 +598,7 @@ def main():
                          + [sum(sum(counter.values()) for counter in used_by_owner.values())])
         widths = " ".join(["28"] + ["9"] * (len(owners) + 1))
         header = ["Spares used"] + [f"``{owner}``" for owner in owners] + ["Total"]
-        report += "\n" + "\n".join(list_table(widths, header, [[str(cell) for cell in row] for row in type_rows])) + "\n"
+        report += "\n" + "\n".join(list_table(header, [[str(cell) for cell in row] for row in type_rows], widths)) + "\n"
     else:
         report += "\nNo spare is used.\n"
 

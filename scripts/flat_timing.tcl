@@ -10,25 +10,8 @@ set failures {}
 
 # Print each line and keep it in the session's summary.
 set summary [open $reports/${mode}_$corner.txt w]
-proc say {text} {
-    puts $text
-    puts $::summary $text
-    flush $::summary
-}
-
-proc step {text} {
-    say "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
-}
-
-# Print the failures and the verdict, and end the session.
-proc finish {text} {
-    global failures session
-    foreach failure $failures {
-        say "FAIL: $failure"
-    }
-    say "FLAT TIMING [expr {[llength $failures] ? "FAIL" : "PASS"}]: $session, $text"
-    exit [expr {[llength $failures] ? 1 : 0}]
-}
+set verdict "FLAT TIMING"
+source [file join [file dirname [info script]] session.tcl]
 
 # read cells and macros of one corner
 foreach lef [concat [list $platform/lef/asap7_tech_1x_201209.lef] \

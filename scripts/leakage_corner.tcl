@@ -11,25 +11,8 @@ set failures {}
 # Print each line and keep it in the session's summary.
 file delete $reports/${level}_$corner.tsv
 set summary [open $reports/${level}_$corner.txt w]
-proc say {text} {
-    puts $text
-    puts $::summary $text
-    flush $::summary
-}
-
-proc step {text} {
-    say "\[[clock format [clock seconds] -format %H:%M:%S]\] $text"
-}
-
-# Print the failures and the verdict, and end the session.
-proc finish {text} {
-    global failures session
-    foreach failure $failures {
-        say "FAIL: $failure"
-    }
-    say "POWER CORNER [expr {[llength $failures] ? "FAIL" : "PASS"}]: $session, $text"
-    exit [expr {[llength $failures] ? 1 : 0}]
-}
+set verdict "POWER CORNER"
+source [file join [file dirname [info script]] session.tcl]
 
 # The activity, port loads and cell groups are those of the level's sign-off run.
 set activity_file $run/activity/activity.tcl
@@ -185,30 +168,26 @@ if {[dict size $activity] == 0} {
 proc activity_key {object} {
     string map {\\ {} / .} [get_full_name $object]
 }
+proc annotate {object option} {
+    global activity annotated missing
+    set key [activity_key $object]
+    if {![dict exists $activity $key]} {
+        lappend missing $key
+        return
+    }
+    lassign [dict get $activity $key] density duty
+    set_power_activity $option $object -density [expr {$density * 1e-9}] -duty $duty
+    incr annotated
+}
 set annotated 0
 set missing {}
 foreach port [get_ports *] {
-    if {[get_property $port direction] ne "input"} continue
-    set key [activity_key $port]
-    if {![dict exists $activity $key]} {
-        lappend missing $key
-        continue
-    }
-    lassign [dict get $activity $key] density duty
-    set_power_activity -input_ports $port -density [expr {$density * 1e-9}] -duty $duty
-    incr annotated
+    if {[get_property $port direction] eq "input"} { annotate $port -input_ports }
 }
 foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin is_hierarchical]} continue
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
-    set key [activity_key $pin]
-    if {![dict exists $activity $key]} {
-        lappend missing $key
-        continue
-    }
-    lassign [dict get $activity $key] density duty
-    set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
-    incr annotated
+    annotate $pin -pins
 }
 step "$session: activity on $annotated pins and input ports, none on [llength $missing]"
 if {[llength $missing]} {

@@ -12,6 +12,8 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
+from rst_table import list_table, plural
+
 BASE_LAYERS = "well fin Gate Dummy GCut Active Nselect Pselect LIG LISD SDT SLVT LVT SRAMVT"
 NOT_MASKS = {"BOUNDARY", "TEXT", "SRAMDRC", "DIEAREA"}
 PURPOSES = {"drawing", "pin", "label", "net", "blockage"}
@@ -230,16 +232,6 @@ class Comparison:
         return region
 
 
-def table(header, widths, rows):
-    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {widths}", ""]
-    for row in [header] + rows:
-        for column, cell in enumerate(row):
-            lines.append(f"   {'*' if column == 0 else ' '} - {cell}".rstrip())
-    return lines
-
-
-def count_of(number, noun):
-    return f"{number:,} {noun}" + ("" if number == 1 else "s")
 
 
 def place(array, dbu):
@@ -288,7 +280,7 @@ def compare_layers(frozen, eco, comparison, keys, names, base_layers, top):
             how = "yes"
         else:
             how = "no, flattened shapes equal"
-        count = count_of(shapes, "shape") + (f", {count_of(texts, 'text')}" if texts else "")
+        count = plural(shapes, "shape") + (f", {plural(texts, 'text')}" if texts else "")
         results[key] = {"label": label, "class": kind, "differs": differs, "how": how, "area": area, "count": count}
         note(f"{label:<14} {key[0]:>3}/{key[1]:<3} {kind:<7} {how}"
              + (f", XOR {area:.4f} um2, {count}" if differs else ""))
@@ -307,7 +299,7 @@ def placement_rows(comparison, dbu):
             continue
         for master, (only_frozen, only_eco) in sorted(masters.items(), key=lambda item: (-sum(item[1]), item[0])):
             rows.append([f"``{name}``", f"``{master}``", f"{only_frozen:,}", f"{only_eco:,}"])
-        note(f"{name}: {count_of(sum(pair.only['frozen'].values()), 'placement')} only in the frozen build, "
+        note(f"{name}: {plural(sum(pair.only['frozen'].values()), 'placement')} only in the frozen build, "
              f"{sum(pair.only['eco'].values()):,} only in the ECO build")
         total = sum(len(pair.arrays[label]) for label in pair.arrays)
         for label, build in (("frozen", "frozen"), ("eco", "ECO")):
@@ -406,14 +398,14 @@ def main():
         lines += [f"FAIL: {failure}.", ""]
     rows = [[result["label"], f"{key[0]}/{key[1]}", result["class"], result["how"], f"{result['area']:.4f}",
              result["count"]] for key, result in results.items()]
-    lines += table(["Layer", "Layer/datatype", "Class", "Differs", "XOR area (um2)", "XOR count"],
-                   "18 14 10 24 14 20", rows)
+    lines += list_table(["Layer", "Layer/datatype", "Class", "Differs", "XOR area (um2)", "XOR count"], rows,
+                        "18 14 10 24 14 20")
     lines += ["", "A layer whose cell definitions and placements are equal in both builds is not flattened "
               "(cells equal). On every other layer the flattened shapes are compared by an exclusive OR within "
               "the area where the cells differ.", ""]
     if placements:
         lines += ["Placements that only one build has, by parent cell and placed cell:", ""]
-        lines += table(["Parent cell", "Placed cell", "Only frozen", "Only ECO"], "30 40 15 15", placements)
+        lines += list_table(["Parent cell", "Placed cell", "Only frozen", "Only ECO"], placements, "30 40 15 15")
         lines.append("")
         if placement_details:
             lines += placement_details + [""]
