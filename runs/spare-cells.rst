@@ -263,6 +263,28 @@ failed, commit 17c16e4 is not a release.
 The design-rule deck ran on 54 of the lane's 266 windows and 415 of the
 top's 2,074 in each run, with no violation in any of them.
 
+.. code-block:: text
+
+   mci_lane timing/func/SS/setup.rpt, worst path
+   Startpoint: u_bilinear_a.stage3_fy[1]$_DFF_P_
+   Endpoint: u_bilinear_a.core_result[49]$_DFF_P_
+                                           0.0215   slack (MET)
+
+   mci_top timing/func/SS/setup.rpt, worst path
+   Startpoint: u_lane3 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_loader.u_ld_gate.u_icg
+                                           0.0135   slack (MET)
+
+   mci_top timing/func/FF/hold.rpt, worst path
+   Startpoint: u_out_steer.g_skid[4].head_word[42]$_DFF_P_
+   Endpoint: u_out_steer.g_skid[2].spare_word[56]$_DFF_P_
+                                           0.0061   slack (MET)
+
+The top's worst setup path now runs from a lane into the loader's clock
+gate, 7.8 ps below release 1.2's +21.3 ps, after the balance stage took a
+pad out of the top's chain and moved its registers earlier against the
+lanes.
+
 ``make release`` ran in the same checkout from 21:24 to 23:24 (120 minutes),
 with ``SIGNOFF_JOBS`` 8, beside the sign-off: the lanes first, then the tops,
 whose runs started before the ECO top's record was written and compared
