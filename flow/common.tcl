@@ -345,6 +345,19 @@ proc lane_insertion {corner key} {
     return $value
 }
 
+# Worst setup and hold over both modes, from the given SPEF. The parasitics are read again after each SDC,
+# since a load set after them is timed wrongly until then.
+proc mode_slacks {spef} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    read_sdc $::env(FLOW_SHIFT_SDC)
+    read_spef $spef
+    set hold [expr {min($hold, [sta::worst_slack -min])}]
+    read_sdc $::env(FLOW_SDC)
+    read_spef $spef
+    list $setup $hold
+}
+
 # Repair setup. Where the level sets a reserve for a planned late change, the registers that the change
 # feeds must settle that much early, so the spare logic of the change fits ahead of them.
 proc repair_setup {margin} {

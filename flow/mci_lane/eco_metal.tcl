@@ -26,19 +26,6 @@ proc add_touched {net} {
     if {$net ne "NULL"} { dict set touched [$net getName] $net }
 }
 
-# Read the parasitics again after each SDC, since a load set after them is timed wrongly until then.
-proc worst_slacks {} {
-    global spef
-    set setup [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
-    read_sdc $::env(FLOW_SHIFT_SDC)
-    read_spef $spef
-    set hold [expr {min($hold, [sta::worst_slack -min])}]
-    read_sdc $::env(FLOW_SDC)
-    read_spef $spef
-    list $setup $hold
-}
-
 proc centre_of {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -303,9 +290,7 @@ dict for {net_name net} $net_map {
         incr buffers
     }
 }
-foreach net [$design getNets] {
-    if {[string match spare_*_low_* [$net getName]]} { $net setDoNotTouch 1 }
-}
+hold_spares 1
 log_step "eco: $buffers spare buffers split the nets with more than $spare_max_loads loads"
 log_step "eco: spares used by type: $used_by_type"
 
@@ -325,7 +310,7 @@ write_spef $spef
 read_spef $spef
 report_stage 6_eco
 set antennas [check_antennas -report_file $results/reports/antenna_eco.rpt]
-lassign [worst_slacks] setup hold
+lassign [mode_slacks $spef] setup hold
 set patched [get_pins $eco_reserve_pins]
 set patched_setup [tcl::mathfunc::min {*}[lmap pin $patched { get_property $pin slack_max }]]
 set patched_hold [tcl::mathfunc::min {*}[lmap pin $patched { get_property $pin slack_min }]]

@@ -13,12 +13,7 @@ apply_parasitics
 # time the top from its own extraction with the new lane views
 extract_for_timing $results/7_eco_late.spef
 report_stage 7_eco_late
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-read_sdc $::env(FLOW_SHIFT_SDC)
-read_spef $results/7_eco_late.spef
-set hold [expr {min($hold, [sta::worst_slack -min])}]
-read_sdc $::env(FLOW_SDC)
+lassign [mode_slacks $results/7_eco_late.spef] setup hold
 log_step "top with the ECO lane: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 
 check_macros
