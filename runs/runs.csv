@@ -143,3 +143,4 @@ eco-flop-1,2026-12-21,uncommitted,eco spare flop case pass,16.7,0.0,10.3,,,
 release13-top,2026-12-21,17c16e4,release pass,13.5,0.0,6.1,943,0,
 release13-top-eco,2026-12-21,17c16e4,release pass,13.5,0.0,6.1,943,0,
 ci-7,2026-12-21,1d1729a,ci pass,,,,,,
+ci-9,2026-12-21,f384be9,ci pass,,,,,,

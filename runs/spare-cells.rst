@@ -312,7 +312,9 @@ Continuous integration
 ``make ci`` in 14 minutes and passed (run ``ci-6``), with the lane placed with
 its spares, its floorplan and pin checks and their failing cases, and its
 equivalence with the synthesized netlist. It passed again from a clean clone
-of commit 1d1729a, after the spare flop case, in 14 minutes (run ``ci-7``).
+of commit 1d1729a, after the spare flop case, in 14 minutes (run ``ci-7``),
+and from a clean clone of commit f384be9, after the shared procedures, in 13
+minutes (run ``ci-9``).
 
 Not run
 -------
