@@ -144,3 +144,28 @@ release13-top,2026-12-21,17c16e4,release pass,13.5,0.0,6.1,943,0,
 release13-top-eco,2026-12-21,17c16e4,release pass,13.5,0.0,6.1,943,0,
 ci-7,2026-12-21,1d1729a,ci pass,,,,,,
 ci-9,2026-12-21,f384be9,ci pass,,,,,,
+lane-seed-2,2026-12-22,818ac4e,drc seed 2 pass,,,,,0,
+lane-15,2026-12-22,818ac4e,signoff pass,21.5,0.0,10.3,,0,
+top-32,2026-12-22,818ac4e,signoff pass,13.5,0.0,6.1,943,0,
+lane-eco-7,2026-12-22,818ac4e,signoff pass,21.4,0.0,10.3,,0,
+top-eco-8,2026-12-22,818ac4e,signoff killed out of memory,,,,,,
+flat-25,2026-12-22,818ac4e,flat func,16.7,0.0,5.5,,,
+eco-flat-9,2026-12-22,818ac4e,flat func eco,9.0,0.0,6.0,,,
+rel13a-lane,2026-12-22,818ac4e,release pass,21.5,0.0,10.3,,0,
+rel13a-lane-eco,2026-12-22,818ac4e,release pass,21.4,0.0,10.3,,0,
+lane-seed-3,2026-12-22,818ac4e,drc seed 3 pass,,,,,0,
+lane-seed-4,2026-12-22,818ac4e,drc seed 4 pass,,,,,0,
+lane-16,2026-12-22,818ac4e,signoff pass,21.5,0.0,10.3,,0,
+top-33,2026-12-22,818ac4e,signoff pass,13.5,0.0,6.1,943,0,
+lane-eco-8,2026-12-22,818ac4e,signoff pass,21.4,0.0,10.3,,0,
+top-eco-9,2026-12-22,818ac4e,signoff pass,13.5,0.0,6.1,943,0,
+flat-26,2026-12-22,818ac4e,flat func,16.7,0.0,5.5,,,
+eco-flat-10,2026-12-22,818ac4e,flat func eco,9.0,0.0,6.0,,,
+power-3,2026-12-22,818ac4e,power report,,,,,,
+masks-1,2026-12-22,818ac4e,mask list pass,,,,,,
+clock-3,2026-12-22,818ac4e,clock insertion,,,,,,
+rel13-lane,2026-12-22,818ac4e,release pass,21.5,0.0,10.3,,0,
+rel13-lane-eco,2026-12-22,818ac4e,release pass,21.4,0.0,10.3,,0,
+rel13-top,2026-12-22,818ac4e,release pass,13.5,0.0,6.1,943,0,
+rel13-top-eco,2026-12-22,818ac4e,release pass,13.5,0.0,6.1,943,0,
+handoff-release13,2026-12-22,818ac4e,handoff pass,,,,,,
