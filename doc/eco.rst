@@ -229,6 +229,19 @@ the ECO top's own DEF equals the frozen one byte for byte, which make
 checks, so the top's base layers are held by that check and by the mask
 list rather than by sign-off.
 
+In release 1.3 (commit 818ac4e, run record *Release 1.3: spare cells and the
+metal-only late change, from a clean checkout*), the ECO stage took 165 spares
+for the patch and 16 spare buffers in each lane, rerouted 358 nets (sign-off
+counts 362 rerouted) and added no cell. The patched registers' 69 D pins keep
+111.0 ps of setup at SS and 30.4 ps of hold at FF in the flow's timing.
+Sign-off of the ECO lane (``lane-eco-8``) passed with setup +21.4 ps at SS and
+hold +10.3 ps at FF, its ``frozen`` check passing all seven items, and of the
+ECO top (``top-eco-9``) with +13.5 ps and +6.1 ps. Flat timing of the ECO
+build (``eco-flat-10``) meets setup by +9.0 ps at SS and hold by +6.0 ps at
+FF, and the mask list (``masks-1``) gives M2 to M6 and V1 to V5 at both
+levels. The block with the late change takes 293.1 mW at TT, 0.3 mW more than
+the frozen one (``power-3``).
+
 Changes per lane
 ----------------
 
@@ -315,8 +328,8 @@ or missing. For the spare cases, ``tests/cases/eco_by_lane/spare_island.py``
 adds an island of eleven spares and a tie cell to the frozen lane and top
 netlists, and rewires it as a metal-only ECO.
 
-``make eco-by-lane`` writes the report of the current build. In the build of
-run ``lane-eco-5`` every lane instance has exactly the changes of
+``make eco-by-lane`` writes the report of the current build. In release 1.3
+(run ``lane-eco-8``) every lane instance has exactly the changes of
 ``u_lane0``:
 
 .. list-table::

@@ -14,13 +14,13 @@ east in three cycles. The function and the word formats are given in
 what you need to place, clock, power, reset and test the block in the chip.
 
 Every level of both builds signs off in the whole sign-off of commit
-f0f4835 from a clean checkout (runs ``lane-12``, ``top-29``, ``lane-eco-4``
-and ``top-eco-5``), release 1.2. What remains open stands in "Open items" with
-its figure, and what changed since release 1.1 in "Changes from release 1.1".
+818ac4e from a clean checkout (runs ``lane-16``, ``top-33``, ``lane-eco-8``
+and ``top-eco-9``), release 1.3. What remains open stands in "Open items" with
+its figure, and what changed since release 1.2 in "Changes from release 1.2".
 Every figure here names the run that made it, as the run table
-(``runs/runs.csv``) lists it. The top's layout is that of run ``top-29``,
-equal to that of ``top-28``, and the lane's that of ``lane-12``, equal to
-that of ``lane-11``.
+(``runs/runs.csv``) lists it. The layouts are those of runs ``lane-16`` and
+``top-33``, whose final DEFs equal those of ``lane-14`` and ``top-31`` (commit
+17c16e4) byte for byte.
 
 Views and corners
 -----------------
@@ -284,7 +284,7 @@ midway between their early and late arrival, and not from the edge at the
 ``clk`` port. The constraints hang the budgets on the register nearest that
 mean (``-reference_pin``), and the hand-off SDC names it. An input with a 380
 ps budget must therefore reach its pin no later than 380 ps after the edge
-reaches the top's mean register, which at SS is 585.8 ps after the edge at
+reaches the top's mean register, which at SS is 618.2 ps after the edge at
 ``clk`` (see "Clock"), and may change no earlier than that edge. Any skew
 between your registers and that mean arrival adds to or takes from your side
 of the budget.
@@ -296,8 +296,8 @@ port budgets", and you need them only to time a lane on its own. Flat timing
 of the assembled block, with both levels' netlists and SPEF, is the check
 that the two levels' budgets add up (same document, section "Checking the
 budgets"). It counts the top's budgets from the mean of all registers, lanes
-included. Run ``flat-22`` (functional mode, layouts of ``top-29`` and
-``lane-12``, release 1.2) gives at the ports:
+included. Run ``flat-26`` (functional mode, layouts of ``top-33`` and
+``lane-16``, release 1.3) gives at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -306,30 +306,32 @@ included. Run ``flat-22`` (functional mode, layouts of ``top-29`` and
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - top inputs into registers and lanes
-     - +35.6
-     - +6.4
+     - +33.5
+     - +5.5
    * - registers and lanes to top outputs
-     - +28.5
-     - +23.1
+     - +22.9
+     - +22.0
    * - ``pt_in`` into the first lane of a row
-     - +35.6
-     - +17.1
+     - +45.3
+     - +10.2
    * - last lane of a row to ``pt_out``
-     - +28.5
-     - +29.4
+     - +22.9
+     - +43.0
    * - every path
-     - +23.8
-     - +6.1
+     - +16.7
+     - +5.5
 
-The shift mode (run ``flat-22``) gives +6,254.6 ps of setup at SS and +6.1 ps
-of hold at FF.
+The shift mode (run ``flat-26``) gives +6,302.7 ps of setup at SS and +5.5 ps
+of hold at FF. The hold figure at the inputs rests on the 12 ps that the top's
+ECO keeps in hand at its input ports (see "Clock").
 
 Clock
 -----
 
 ``clk`` enters on the north edge, on M5 at x = 271.980 um. The top's clock is
 built in two parts (*Whimbrel-MCI floorplan*, section "Clock trees"). The
-tree builder balances the top's own 6,518 registers and 33 clock gates. A
+tree builder balances the top's own 6,528 registers (10 of them spare
+flops) and 33 clock gates. A
 trunk of ``BUFx12`` cells then takes ``clk`` from a root straight below the
 pin, through a centre driver midway between the two channels of the lane
 rows (x = 300.58 um), to a node above each channel, down each channel to the
@@ -344,19 +346,19 @@ lane the SRAMs are clocked ahead of the registers, which concerns only the
 lane.
 
 The insertion delays below were measured by ``make clock-insertion``
-(``scripts/clock_insertion.tcl``, run ``clock-2``) on the final database of
-the top's layout of run ``top-28``, the layout of release 1.2, with its SPEF,
+(``scripts/clock_insertion.tcl``, run ``clock-3``) on the final database of
+the top's layout of run ``top-33``, the layout of release 1.3, with its SPEF,
 in one session a corner, with that corner's cell libraries and the lane's
 view of the same corner. They include the 5% OCV derates (late and early) and
 the port's driving cell from the constraints. With that cell and the wire from
-the port, the edge reaches the first cell behind the port at 14.3 ps at SS,
-9.5 ps at TT and 7.4 ps at FF (late). The lanes' figures are the arrival at
+the port, the edge reaches the first cell behind the port at 14.5 ps at SS,
+9.7 ps at TT and 7.5 ps at FF (late). The lanes' figures are the arrival at
 each lane's ``clk`` pin plus the lane's own mean insertion from the view of
 that corner (``build/flow/mci_lane/views/mci_lane_<corner>_clock.txt``,
-written from the routed lane), which is 293.6 ps at SS, 214.4 ps at TT and
-168.5 ps at FF, midway between early and late.
+written from the routed lane), which is 283.9 ps at SS, 206.5 ps at TT and
+161.4 ps at FF, midway between early and late.
 
-.. list-table:: Insertion from ``clk`` to the registers, run ``top-28`` (ps)
+.. list-table:: Insertion from ``clk`` to the registers, run ``clock-3`` (ps)
    :header-rows: 1
    :widths: 10 20 18 18 18 16
 
@@ -365,29 +367,29 @@ written from the routed lane), which is 293.6 ps at SS, 214.4 ps at TT and
      - Top's registers, late and early mean
      - Top's registers, late, least to greatest
      - Lanes' registers, mean of each lane, midway, from the views
-     - All 72,650 registers, mean, midway, from the views
+     - All 72,750 registers, mean, midway, from the views
    * - SS
-     - 585.8
-     - 625.0, 546.7
-     - 617.8 to 650.9
-     - 578.6 to 582.9
-     - 581.0
+     - 618.2
+     - 659.0, 577.4
+     - 645.9 to 694.6
+     - 609.8 to 613.4
+     - 611.9
    * - TT
-     - 433.3
-     - 461.9, 404.7
-     - 452.6 to 491.9
-     - 428.5 to 432.9
-     - 430.8
+     - 461.6
+     - 492.1, 431.0
+     - 478.7 to 525.6
+     - 451.5 to 454.2
+     - 453.5
    * - FF
-     - 347.1
-     - 369.8, 324.5
-     - 358.9 to 401.0
-     - 343.1 to 347.7
-     - 345.5
+     - 375.5
+     - 400.5, 350.5
+     - 386.6 to 432.3
+     - 361.6 to 363.8
+     - 363.4
 
 The lane's view takes its insertion from an ideal edge at its ``clk`` pin,
 while the taps drive the pins with about 45 ps of slew at SS, so the views
-read the lanes' registers about 17 ps early at SS and 8 ps early at FF. Flat
+read the lanes' registers about 8 ps early at SS, 3 ps at TT and 1 ps at FF. Flat
 timing, which reads the lanes' own netlists and parasitics, gives the real
 arrival, and the balance stage works from it:
 
@@ -402,52 +404,56 @@ arrival, and the balance stage works from it:
      - ``clk`` pin, FF
      - Registers, FF, flat
    * - ``u_lane0``
-     - 285.9
-     - 586.3
-     - 215.4
-     - 432.2
-     - 176.3
-     - 345.3
+     - 326.6
+     - 618.3
+     - 245.3
+     - 455.1
+     - 200.1
+     - 362.9
    * - ``u_lane1``
-     - 288.5
-     - 589.3
-     - 217.5
-     - 434.6
-     - 178.2
-     - 347.4
+     - 329.4
+     - 621.4
+     - 247.7
+     - 457.7
+     - 202.3
+     - 365.3
    * - ``u_lane2``
-     - 289.2
-     - 589.6
-     - 218.5
-     - 435.3
-     - 179.2
-     - 348.2
+     - 325.8
+     - 617.4
+     - 245.0
+     - 454.7
+     - 200.2
+     - 362.9
    * - ``u_lane3``
-     - 285.9
-     - 585.9
-     - 215.2
-     - 431.6
-     - 175.6
-     - 344.3
+     - 326.7
+     - 617.8
+     - 246.5
+     - 455.9
+     - 201.4
+     - 363.8
    * - ``u_lane4``
-     - 284.9
-     - 584.9
-     - 214.2
-     - 430.6
-     - 174.6
-     - 343.2
+     - 326.4
+     - 617.6
+     - 245.8
+     - 455.1
+     - 200.2
+     - 362.6
    * - ``u_lane5``
-     - 286.9
-     - 586.9
-     - 216.6
-     - 433.0
-     - 176.9
-     - 345.6
+     - 329.0
+     - 620.1
+     - 247.1
+     - 456.4
+     - 200.4
+     - 362.9
 
-The pin figures come from ``clock-2`` and the register figures from flat
-timing (run ``flat-21``), which puts the top's registers at 585.8 ps at SS,
-433.3 ps at TT and 347.1 ps at FF. Every lane is within 3.9 ps of the top's
-registers at each of the three corners, and the lanes' mean within 1.4 ps.
+The pin figures come from ``clock-3`` and the register figures from flat
+timing (run ``flat-26``), which puts the top's registers at 618.2 ps at SS,
+461.6 ps at TT and 375.5 ps at FF. Every lane is within 3.2 ps of the top's
+registers at SS, but 3.8 to 6.9 ps before them at TT and 10.2 to 12.9 ps
+before them at FF, since the balance stage trims pads that slow more from FF
+to SS than the wires behind the offset ("Open items"). The top's ECO keeps
+12 ps of hold in hand at its input ports for this, and flat timing meets hold
+at FF by +5.5 ps.
 
 To meet the port budgets, clock the registers that talk to the block at the
 time of the top's mean register, that is, treat the ``clk`` port as a sink
@@ -512,9 +518,9 @@ Scan is full. Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``), and the
 block has 28 chains. Lane n has the four chains on ``scan_in[4n+3:4n]`` and
 ``scan_out[4n+3:4n]``, and the top's own four are on ``scan_in[27:24]`` and
 ``scan_out[27:24]``. The chain tables of the layouts
-(``build/flow/mci_lane/reports/scan_chains.rpt`` of ``lane-12`` and
-``build/flow/mci_top/reports/scan_chains.rpt`` of ``top-29``) list every chain
-in shift order:
+(``build/flow/mci_lane/reports/scan_chains.rpt`` of ``lane-16`` and
+``build/flow/mci_top/reports/scan_chains.rpt`` of ``top-33``) list every chain
+in shift order, the spare flops included (15 in each lane, 10 in the top):
 
 .. list-table::
    :header-rows: 1
@@ -522,17 +528,14 @@ in shift order:
    * - Chains
      - Flops
      - At ``scan_out``
-   * - ``4n`` and ``4n+2`` of lane n, n from 0 to 5
-     - 2,755
+   * - ``4n``, ``4n+1`` and ``4n+2`` of lane n, n from 0 to 5
+     - 2,759
      - inverted
-   * - ``4n+1`` and ``4n+3`` of lane n
-     - 2,756
+   * - ``4n+3`` of lane n
+     - 2,760
      - as shifted in
-   * - 24 and 26, the top's
-     - 1,629
-     - inverted
-   * - 25 and 27, the top's
-     - 1,630
+   * - 24 to 27, the top's
+     - 1,632
      - as shifted in
 
 The scan flop has only an inverted output, so data inverts at every stage
@@ -540,7 +543,7 @@ and a chain of an odd number of flops inverts.
 
 ``scan_en`` = 1 shifts every chain by one flop on each rising edge of
 ``clk``, which then runs at 100 MHz at most (10 ns in the shift mode's
-constraints). A load of the longest chain takes 2,756 edges, 27.56 us at
+constraints). A load of the longest chain takes 2,760 edges, 27.60 us at
 100 MHz. ``scan_en`` is also the test enable of the clock gates, which
 stay open while it is 1. Change ``scan_en`` only while ``clk`` is stopped,
 because the functional mode holds it at 0 and the shift mode at 1, and
@@ -550,145 +553,149 @@ scan flops too. While ``scan_en`` is 1 they shift, and ``pt_out`` does not
 follow ``pt_in``.
 
 ``make top-scan`` shifts a random pattern through all 28 chains of the top's
-final netlist with the lane's, and passed on the netlists of ``top-29`` and
-``lane-12`` (*Whimbrel-MCI verification*, section "Scan shift check"). Capture
+final netlist with the lane's, and passed on the netlists of ``top-33`` and
+``lane-16`` (*Whimbrel-MCI verification*, section "Scan shift check"). Capture
 is not simulated, and no test patterns come with the block.
 
 Power
 -----
 
-The block draws 291.2 mW at TT (0.7 V, 25 C) with every lane busy, and 291.6 mW
+The block draws 292.8 mW at TT (0.7 V, 25 C) with every lane busy, and 293.1 mW
 with the late change. Sign-off measures each level on the final netlist with
 its extracted parasitics, at ``clk`` = 1.188 GHz, with the activity of the
 bench's ``workload`` run (14,701.7 ns, every lane delivering one pair every
 four cycles and a new base vector at every tile). The top counts each of its
 six lanes with the power of the lane's own sign-off run, so the top's figure
-is the block's. The figures below come from runs ``lane-12`` and ``top-29``
-(frozen build) and ``lane-eco-4`` and ``top-eco-5`` (late change) of release
-1.2, and ``make power-report`` writes them again in
-``build/checks/power/power.rst``.
+is the block's. The figures below come from runs ``lane-16`` and ``top-33``
+(frozen build) and ``lane-eco-8`` and ``top-eco-9`` (late change) of release
+1.3, through ``make power-report`` (run ``power-3``), which writes them again
+in ``build/checks/power/power.rst``. The clock group holds the cells that
+drive a clock net, clock gates included; the sequential group the flops; the
+macro group the SRAMs.
 
 .. list-table:: Power at TT by level and group, frozen build (mW)
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
    * - Level
-     - Clock tree
-     - Registers
-     - Logic
-     - SRAMs
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
      - Total
-   * - one lane (``lane-12``)
-     - 3.86
-     - 8.80
-     - 5.86
-     - 27.07
-     - 45.59
+   * - one lane (``lane-16``)
+     - 4.30
+     - 8.79
+     - 5.42
+     - 27.08
+     - 45.58
    * - six lanes
-     - 23.14
-     - 52.82
-     - 35.17
-     - 162.44
-     - 273.57
-   * - top's own cells (``top-29``)
-     - 1.77
-     - 2.93
-     - 12.93
+     - 25.79
+     - 52.73
+     - 32.49
+     - 162.47
+     - 273.48
+   * - top's own cells (``top-33``)
+     - 1.89
+     - 2.91
+     - 14.48
      - 0
-     - 17.64
+     - 19.29
    * - block
-     - 24.91
-     - 55.75
-     - 48.10
-     - 162.44
-     - 291.20
+     - 27.69
+     - 55.64
+     - 46.97
+     - 162.47
+     - 292.76
 
 .. list-table:: Power at TT by level and group, with the late change (mW)
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
    * - Level
-     - Clock tree
-     - Registers
-     - Logic
-     - SRAMs
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
      - Total
-   * - one lane (``lane-eco-4``)
-     - 3.86
-     - 8.83
-     - 5.91
-     - 27.07
-     - 45.66
+   * - one lane (``lane-eco-8``)
+     - 4.30
+     - 8.80
+     - 5.46
+     - 27.08
+     - 45.63
    * - six lanes
-     - 23.16
-     - 52.96
-     - 35.43
-     - 162.44
-     - 273.99
-   * - top's own cells (``top-eco-5``)
-     - 1.77
-     - 2.93
-     - 12.93
+     - 25.80
+     - 52.77
+     - 32.75
+     - 162.47
+     - 273.78
+   * - top's own cells (``top-eco-9``)
+     - 1.89
+     - 2.91
+     - 14.48
      - 0
-     - 17.63
+     - 19.28
    * - block
-     - 24.93
-     - 55.89
-     - 48.36
-     - 162.44
-     - 291.62
+     - 27.69
+     - 55.68
+     - 47.22
+     - 162.47
+     - 293.07
 
-The clock tree group holds the cells that drive a clock net, clock gates
-included. Of the block's 291.2 mW, 230.4 mW is internal power of the cells
-and SRAMs, 54.3 mW is switching of the nets and 6.5 mW is leakage (230.5,
-54.6 and 6.5 mW with the late change). The SRAMs take 56% of the block, and
-the top's own cells 6%.
+Of the block's 292.8 mW, 231.9 mW is internal power of the cells and SRAMs,
+54.4 mW is switching of the nets and 6.5 mW is leakage (232.0, 54.6 and
+6.5 mW with the late change). The SRAMs take 55% of the block, and the top's
+own cells 7%. Against release 1.2 (291.2 mW) the block takes 1.6 mW more:
+a lane takes the same 45.6 mW, and the top's own cells 19.3 mW against
+17.6 mW.
 
 Leakage at SS
 ~~~~~~~~~~~~~
 
 At SS (0.63 V, 100 C), the corner of the setup sign-off, the block leaks
-8.38 mW with the same activity. These figures come from ``make
-power-report`` on the final netlists and SPEF of release 1.2 (run
-``power-1``), since sign-off measures power at TT only.
+8.48 mW with the same activity. These figures come from ``make
+power-report`` on the final netlists and SPEF of release 1.3 (run
+``power-3``), since sign-off measures power at TT only.
 
 .. list-table:: Leakage at SS by level and group, frozen build (mW)
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
    * - Level
-     - Clock tree
-     - Registers
-     - Logic
-     - SRAMs
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
      - Total
    * - one lane
-     - 0.041
-     - 0.083
-     - 0.158
+     - 0.037
+     - 0.075
+     - 0.168
      - 1.031
-     - 1.313
+     - 1.311
    * - six lanes
-     - 0.246
-     - 0.500
-     - 0.946
+     - 0.220
+     - 0.451
+     - 1.007
      - 6.187
-     - 7.879
+     - 7.865
    * - top's own cells
-     - 0.034
-     - 0.080
-     - 0.390
-     - 0
+     - 0.037
+     - 0.073
      - 0.504
+     - 0
+     - 0.614
    * - block
-     - 0.280
-     - 0.580
-     - 1.336
+     - 0.257
+     - 0.524
+     - 1.511
      - 6.187
-     - 8.383
+     - 8.479
 
-With the late change the block leaks 8.386 mW. The cells leak about eight
-times as much at SS as at TT (2.20 mW against 0.29 mW for the whole block).
+With the late change the block leaks 8.474 mW. The cells leak about seven
+and a half times as much at SS as at TT (2.29 mW against 0.31 mW for the
+whole block).
 The SRAM model has one Liberty file, characterised at 0.7 V and 25 C, so the
 SRAMs' 6.19 mW is their TT leakage at every corner and is an estimate. Take
 the SRAMs' leakage at SS from the memory that replaces them.
@@ -697,7 +704,7 @@ SRAMs
 ~~~~~
 
 The 48 ``fakeram_256x64`` SRAMs (eight in each lane) take 3.35 to 3.42 mW
-each at TT, 3.38 mW on average, in both builds. Of this, 3.20 mW is internal
+each at TT, 3.39 mW on average, in both builds (run ``power-3``). Of this, 3.20 mW is internal
 power, which the model charges at every clock edge whether the SRAM is
 accessed or not, and 0.13 mW is leakage. The specification's IR-drop limit
 of 2.5% assumes 3 mW per SRAM. Sign-off's static IR analysis takes every SRAM
@@ -715,13 +722,15 @@ What the figures leave out
 * Differences between lanes. Each lane counts with the activity of lane 0
   in the workload, since the lane's run measures that instance.
 * Part of the top's nets that the lanes drive. The lanes' runs count their
-  output ports at 10 fF each (4 fF on ``pte_out``), 1.17 mW for six lanes at
-  TT, while those nets draw 1.58 mW at the top.
+  output ports at 10 fF each (4 fF on ``pte_out``), and sign-off's top run
+  puts those nets on no instance, while the static timer gives them 1.89 mW
+  of switching at the top at TT (run ``power-3``).
 * Dynamic power at SS and FF. Only the leakage is given at SS.
 
 The static timer repeats sign-off's TT figures to within 0.001 mW for the
 top's own cells. For the lane it gives 0.24 mW (0.5%) more, nearly all of it
-switching, because it reads the flow's SPEF where sign-off extracts its own.
+switching, because it reads the flow's SPEF where sign-off extracts its own
+(run ``power-3``).
 
 Supplies and IR drop
 --------------------
@@ -756,22 +765,22 @@ measured from its M9 straps:
      - Run
    * - lane
      - 0.5%
-     - 0.38%
-     - 0.31%
-     - ``lane-12``
+     - 0.37%
+     - 0.32%
+     - ``lane-16``
    * - top
      - 2.0%
      - 1.73%
      - 1.64%
-     - ``top-29``
+     - ``top-33``
    * - both
      - 2.5%
-     - 2.11%
-     - 1.95%
+     - 2.09%
+     - 1.96%
      -
 
-The worst drop of ``top-29`` is 12.1 mV on VDD, as in ``top-22``, ``top-20``
-and ``top-15s`` on the same grid.
+The worst drop of ``top-33`` is 12.1 mV on VDD, as in ``top-29``, ``top-22``,
+``top-20`` and ``top-15s`` on the same grid.
 
 Layers and keep-outs
 --------------------
@@ -828,9 +837,9 @@ and leaves at the same height:
      - 67.6 (bit 296) to 115.2 (bit 591)
 
 Both ends have 460 ps, counted from the top's mean register arrival. In run
-``flat-22`` the entry into the first lane of a row meets setup at SS by
-+35.6 ps and hold at FF by +17.1 ps, and the exit from the last lane by
-+28.5 ps and +29.4 ps. Each lane's share of the crossing is derived in
+``flat-26`` the entry into the first lane of a row meets setup at SS by
++45.3 ps and hold at FF by +10.2 ps, and the exit from the last lane by
++22.9 ps and +43.0 ps. Each lane's share of the crossing is derived in
 *Whimbrel-MCI partition budgets*, section "Pass-through".
 
 In-band configuration
@@ -911,33 +920,39 @@ lanes on one link"). A ``STEER`` word between the tiles of a moved lane's
 frame is not run. Keep ``STEER`` words to the allowed points, so that each
 change moves the frame that you mean.
 
-Changes after release 1.2
--------------------------
+Changes from release 1.2
+------------------------
 
-Main adds spare cells to both levels and makes the late change a metal-only
-ECO, for release 1.3, which is not made yet. Every level of both builds of
-commit 17c16e4 signs off in its whole sign-off from a clean checkout (runs
-``lane-14``, ``top-31``, ``lane-eco-6`` and ``top-eco-7``), and the rest of
-this guide still describes release 1.2. The RTL, the constraints, the pins,
-the outlines and the lane's LEF are those of release 1.2; both levels were
-laid out again around their spares.
+Release 1.3 (commit 818ac4e) adds spare cells to both levels and makes the
+late change a metal-only ECO on them. The RTL, the constraints, the pins, the
+outlines and the lane's LEF are those of release 1.2. Both levels were laid
+out again around their spares, so every timing view, netlist, SPEF and GDS is
+new.
 
 * Spares: the lane holds 636 spare cells and 107 tie cells, the top 230 and
   40, all LVT, placed in islands, dont_touch, with their inputs tied low
   (*Whimbrel-MCI floorplan*, section "Spare cells"). The spare flops
   (``SDFHx1``, 15 in each lane and 10 in the top) are clocked from the
-  ungated ``clk`` and stitched into the scan chains, so each chain is one
-  flop longer for every spare flop on it. The chain report of the hand-off
-  gives the order.
-* Timing views: the Liberty views of both levels come from the new layouts.
-  The lane's LEF is equal to release 1.2's byte for byte, and the top's
-  abstract keeps every pin where ``pins/mci_top.pins`` puts it. The lane's
-  reserve ahead of the late change's registers lives in the flow only; the
-  views are timed with the specification's constraints.
-* The late change: the ECO build differs from the frozen one in metal and
-  vias alone. No cell is added, moved, removed or resized in any lane, and
-  the top's own layout is the frozen one. ``make mask-layers`` lists the
-  masks that the change touches, the same at both levels:
+  ungated ``clk`` and stitched into the scan chains: a lane's chains are now
+  2,759 or 2,760 flops long (2,755 or 2,756 in release 1.2) and the top's
+  1,632 (1,629 or 1,630), and the longest load takes 2,760 edges ("Scan").
+  The chain reports of the hand-off give the order.
+* Timing views: the Liberty views of both levels come from the new layouts,
+  each corner written in a session of its own from constraints without
+  driving cells. The lane's LEF is equal to release 1.2's byte for byte, and
+  the top's abstract keeps every pin where ``pins/mci_top.pins`` puts it. The
+  lane's reserve ahead of the late change's registers lives in the flow only;
+  the views are timed with the specification's constraints. Time the block
+  with the new views: the insertion at the top's mean register, from which
+  the port budgets count, is now 618.2 ps at SS, 461.6 ps at TT and 375.5 ps
+  at FF (release 1.2: 585.8, 433.3 and 347.1 ps), see "Clock".
+* The late change: release 1.2 made it in the base layers (267 cells added,
+  8 removed and 1 resized in each lane). Release 1.3 makes it from 181 of
+  each lane's spares, and the ECO build differs from the frozen one in metal
+  and vias alone: no cell is added, moved, removed or resized in any lane,
+  and the top's own layout is the frozen one (*Whimbrel-MCI late change*,
+  section "Layout ECO"). ``make mask-layers`` lists the masks that the change
+  touches, the same at both levels (run ``masks-1``):
 
   .. list-table::
      :header-rows: 1
@@ -955,12 +970,13 @@ laid out again around their spares.
   A chip that carries the frozen build takes the late change with new masks
   for M2 to M6 and V1 to V5, and no other.
 
-* Timing and power of the spare build: setup +21.5 ps in the lane and
-  +13.5 ps in the top at SS, hold +10.3 ps and +6.1 ps at FF, the same with
-  the late change; flat timing +16.7 ps at SS and +5.5 ps hold at FF
-  (``flat-24``). The block takes 292.8 mW at TT (293.1 mW with the late
-  change) and leaks 8.48 mW at SS, 0.63 V, 100 C (run ``power-2``), and every
-  SRAM takes 3.35 to 3.42 mW, as in release 1.2.
+* Timing: setup at SS +21.5 ps in the lane and +13.5 ps in the top, hold at
+  FF +10.3 ps and +6.1 ps, the same with the late change (release 1.2: lane
+  +29.4 and +9.4 ps, top +21.3 and +6.1 ps); flat timing +16.7 ps at SS and
+  +5.5 ps hold at FF, +9.0 ps and +6.0 ps with the late change (``flat-26``,
+  ``eco-flat-10``; release 1.2: +23.8 and +6.1 ps, +16.9 and +5.7 ps).
+* Power: the block takes 292.8 mW at TT (release 1.2: 291.2 mW) and leaks
+  8.48 mW at SS, 0.63 V, 100 C (8.38 mW), see "Power".
 
 Changes from release 1.1
 ------------------------
@@ -1059,7 +1075,7 @@ Open items
 ----------
 
 The pending list (``signoff/pending``) is empty, and the run records note
-three open items. None of them fails a sign-off check.
+four open items. None of them fails a sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -1069,22 +1085,28 @@ three open items. None of them fails a sign-off check.
      - Figure
      - Run
    * - M7 over the north lanes
-     - global routing overflows by 710 tracks (707 on M7, against 744 in
-       release 1.1), where the drops to the south lanes cross the north
-       ones; detailed routing ends with no violation, with the same 578 M7
-       wires over lane 0 as in release 1.1, and sign-off passes on the
-       routed layout
-     - ``top-28``, ``top-29``
+     - global routing overflows by 943 tracks (863 on M7, against 707 in
+       release 1.2), where the drops to the south lanes cross the north
+       ones; detailed routing ends with no violation, and sign-off passes
+       on the routed layout
+     - ``top-33``
    * - clock balance at the corners
      - the balance stage trims pads, which slow about twice as much from FF
-       to SS as the wires behind the offset, so it meets SS and FF in a
-       weighted sense; the lanes stand within 3.9 ps of the top's registers
-       at each corner, and the stage has run on one layout
-     - ``flat-22``
+       to SS as the wires behind the offset; the lanes stand within 3.2 ps
+       of the top's registers at SS but 10.2 to 12.9 ps before them at FF,
+       and the top's ECO keeps 12 ps of hold in hand at its input ports for
+       flat timing, which meets hold at FF by +5.5 ps
+     - ``flat-26``
    * - design-rule windows
      - the deck runs on the windows that sign-off draws, 54 of the lane's
        266 and 415 of the top's 2,074, with no violation in any of them
-     - ``lane-12``, ``top-29``, release runs
+     - ``lane-16``, ``top-33``, release runs
+   * - base layers of the ECO top
+     - sign-off refuses a frozen start equal to the final layout, and the
+       ECO top's own DEF equals the frozen one, so its base layers are held
+       by make's byte-for-byte check of the DEF and by the mask list, not by
+       sign-off's ``frozen`` check
+     - ``top-eco-9``, ``masks-1``
 
-Flat timing of the build with the late change (``eco-flat-6``) meets setup
-by +16.9 ps at SS and hold by +5.7 ps at FF.
+Flat timing of the build with the late change (``eco-flat-10``) meets setup
+by +9.0 ps at SS and hold by +6.0 ps at FF.

@@ -761,8 +761,9 @@ mutant figures at ``e80b931`` stay at 90% and 95%, since ``stall`` and
 ``resetgeometry`` are extra benches, and the lane's are 90% and 85%, since
 ``lateline`` is one too.
 
-The whole sign-off of release 1.2 (commit ``f0f4835``, runs ``top-29`` and
-``lane-12``), with the RTL and bench of ``e80b931``, gave the same figures:
+The whole sign-offs of release 1.2 (commit ``f0f4835``, runs ``top-29`` and
+``lane-12``) and release 1.3 (commit ``818ac4e``, runs ``top-33`` and
+``lane-16``), with the RTL and bench of ``e80b931``, gave the same figures:
 top 28 of 30 and 20 of 20, lane 27 of 30 and 18 of 20, and the same coverage.
 
 The code not reached is the ``default`` arm of the lane control's word
