@@ -401,7 +401,10 @@ puts them``, ``2275 of 2275 pins where mci_top.pins puts them``).
 Continuous integration
 ----------------------
 
-CI_RECORD
+``.ci/run`` from a clean clone of commit 14bbf5c, which adds to 818ac4e only
+the record, the documents and the durations script, with an empty
+environment, ran ``make ci`` from 04:49:34 to 05:05:29, 16 minutes, and
+passed (run ``ci-10``), beside a further design-rule draw of the top.
 
 Not run
 -------

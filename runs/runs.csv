@@ -169,3 +169,4 @@ rel13-lane-eco,2026-12-22,818ac4e,release pass,21.4,0.0,10.3,,0,
 rel13-top,2026-12-22,818ac4e,release pass,13.5,0.0,6.1,943,0,
 rel13-top-eco,2026-12-22,818ac4e,release pass,13.5,0.0,6.1,943,0,
 handoff-release13,2026-12-22,818ac4e,handoff pass,,,,,,
+ci-10,2026-12-22,14bbf5c,ci pass,,,,,,
