@@ -1099,8 +1099,10 @@ four open items. None of them fails a sign-off check.
      - ``flat-26``
    * - design-rule windows
      - the deck runs on the windows that sign-off draws, 54 of the lane's
-       266 and 415 of the top's 2,074, with no violation in any of them
-     - ``lane-16``, ``top-33``, release runs
+       266 and 415 of the top's 2,074, with no violation in any of them,
+       nor in three further draws of the lane and one of the top
+     - ``lane-16``, ``top-33``, release runs, ``lane-seed-2`` to
+       ``lane-seed-4``, ``top-seed-2``
    * - base layers of the ECO top
      - sign-off refuses a frozen start equal to the final layout, and the
        ECO top's own DEF equals the frozen one, so its base layers are held

@@ -357,7 +357,10 @@ the same draw again in each release run. Three further draws of the lane
 (``signoff run signoff/mci_lane.toml --only drc --seed N``, N = 2, 3 and 4,
 3 cores each) ran on the lane of the first attempt, whose DEF is the
 release's, in 525 to 602 seconds each, with no violation in 54 windows each.
-How far those draws overlap was not counted. No other draw of the top ran.
+A further draw of the top (``--seed 2``, 6 cores, run ``top-seed-2``) ran
+on the release build's GDS from 04:48 to 05:44, beside CI, in 3,263 seconds,
+with no violation in its 415 windows. How far the draws overlap was not
+counted.
 
 Release runs
 ------------
@@ -409,8 +412,9 @@ passed (run ``ci-10``), beside a further design-rule draw of the top.
 Not run
 -------
 
-* No other design-rule draw of the top ran; the lane's three further draws
-  ran on the first attempt's GDS.
+* One further design-rule draw of the top ran, and three of the lane, on
+  the first attempt's GDS; how far the draws overlap was not counted, and
+  the deck never ran on a whole die.
 * The locked limits were not compared in this checkout, which has no lock
   folder beside it; they were compared in the working tree.
 * The bench's new runs were not run with eight lanes, and the mutant figures

@@ -170,3 +170,4 @@ rel13-top,2026-12-22,818ac4e,release pass,13.5,0.0,6.1,943,0,
 rel13-top-eco,2026-12-22,818ac4e,release pass,13.5,0.0,6.1,943,0,
 handoff-release13,2026-12-22,818ac4e,handoff pass,,,,,,
 ci-10,2026-12-22,14bbf5c,ci pass,,,,,,
+top-seed-2,2026-12-22,818ac4e,drc seed 2 pass,,,,,0,
