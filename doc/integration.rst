@@ -329,21 +329,20 @@ Clock
 -----
 
 ``clk`` enters on the north edge, on M5 at x = 271.980 um. The top's clock is
-built in two parts (*Whimbrel-MCI floorplan*, section "Clock trees"). The
-tree builder balances the top's own 6,528 registers (10 of them spare
-flops) and 33 clock gates. A
-trunk of ``BUFx12`` cells then takes ``clk`` from a root straight below the
-pin, through a centre driver midway between the two channels of the lane
-rows (x = 300.58 um), to a node above each channel, down each channel to the
-channel between the rows, and through a ``BUFx8`` tap to each lane's ``clk``
-pin. The top's tree hangs on the east node, so it shares the root, the centre
-driver and a node with lanes 1, 2, 4 and 5. Pads ahead of each tap and at the
-root of the top's tree balance the mean register arrival of each lane against
-that of the top's registers, late at SS and early at FF. After routing, a
-balance stage measures both levels flat and trims those pads, so the balance
-holds on the extracted layout, not only on placement estimates. Inside each
-lane the SRAMs are clocked ahead of the registers, which concerns only the
-lane.
+built in two parts (*Whimbrel-MCI floorplan*, section "Clock trees"). The tree
+builder balances the top's own 6,528 registers (10 of them spare flops) and 33
+clock gates. A trunk of ``BUFx12`` cells then takes ``clk`` from a root
+straight below the pin, through a centre driver midway between the two
+channels of the lane rows (x = 300.58 um), to a node above each channel, down
+each channel to the channel between the rows, and through a ``BUFx8`` tap to
+each lane's ``clk`` pin. The top's tree hangs on the east node, so it shares
+the root, the centre driver and a node with lanes 1, 2, 4 and 5. Pads ahead of
+each tap and at the root of the top's tree balance the mean register arrival
+of each lane against that of the top's registers, late at SS and early at FF.
+After routing, a balance stage measures both levels flat and trims those pads,
+so the balance holds on the extracted layout, not only on placement estimates.
+Inside each lane the SRAMs are clocked ahead of the registers, which concerns
+only the lane.
 
 The insertion delays below were measured by ``make clock-insertion``
 (``scripts/clock_insertion.tcl``, run ``clock-3``) on the final database of
@@ -388,10 +387,10 @@ written from the routed lane), which is 283.9 ps at SS, 206.5 ps at TT and
      - 363.4
 
 The lane's view takes its insertion from an ideal edge at its ``clk`` pin,
-while the taps drive the pins with about 45 ps of slew at SS, so the views
-read the lanes' registers about 8 ps early at SS, 3 ps at TT and 1 ps at FF. Flat
-timing, which reads the lanes' own netlists and parasitics, gives the real
-arrival, and the balance stage works from it:
+while the taps drive the pins with a real slew, so the views read the lanes'
+registers about 8 ps early at SS, 3 ps at TT and 1 ps at FF. Flat timing,
+which reads the lanes' own netlists and parasitics, gives the real arrival,
+and the balance stage works from it:
 
 .. list-table:: Each lane, midway between early and late (ps)
    :header-rows: 1
@@ -703,16 +702,16 @@ the SRAMs' leakage at SS from the memory that replaces them.
 SRAMs
 ~~~~~
 
-The 48 ``fakeram_256x64`` SRAMs (eight in each lane) take 3.35 to 3.42 mW
-each at TT, 3.39 mW on average, in both builds (run ``power-3``). Of this, 3.20 mW is internal
-power, which the model charges at every clock edge whether the SRAM is
-accessed or not, and 0.13 mW is leakage. The specification's IR-drop limit
-of 2.5% assumes 3 mW per SRAM. Sign-off's static IR analysis takes every SRAM
-at its simulated power instead, so the drops in "Supplies and IR drop" rest on
-0.35 to 0.42 mW more per SRAM than the limit assumes. The SRAM model is the
-platform's stand-in with no drawn layout, so every SRAM figure here, and each
-total that contains one, is an estimate. Check the IR drop again with the
-memory that you place in its cell.
+The 48 ``fakeram_256x64`` SRAMs (eight in each lane) take 3.35 to 3.42 mW each
+at TT, 3.39 mW on average, in both builds (run ``power-3``). Of this, 3.20 mW
+is internal power, which the model charges at every clock edge whether the
+SRAM is accessed or not, and 0.13 mW is leakage. The specification's IR-drop
+limit of 2.5% assumes 3 mW per SRAM. Sign-off's static IR analysis takes every
+SRAM at its simulated power instead, so the drops in "Supplies and IR drop"
+rest on 0.35 to 0.42 mW more per SRAM than the limit assumes. The SRAM model
+is the platform's stand-in with no drawn layout, so every SRAM figure here,
+and each total that contains one, is an estimate. Check the IR drop again with
+the memory that you place in its cell.
 
 What the figures leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

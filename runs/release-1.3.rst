@@ -32,8 +32,9 @@ passed; the tops' release runs were stopped. That attempt is not a release.
 
 The second checkout ran ``make signoff`` alone, and ``make release`` only
 after both tops had their verdicts. Sampled every 20 seconds, the memory in
-use peaked at 34.6 GB, while the two tops' sign-off runs overlapped. The
-README now says to start ``make release`` after ``make signoff``.
+use peaked at 34.6 GB at 02:06, while the top's and the ECO lane's sign-off
+runs overlapped, with the lane's further design-rule draws (below) beside
+them. The README now says to start ``make release`` after ``make signoff``.
 
 Whole sign-off
 --------------
