@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 level=${1:-mci_lane}
-build=$root/build/flow
+build=${SCAN_FLOW:-$root/build/flow}
 netlist=${SCAN_NETLIST:-$build/$level/final/$level.v}
 lane_netlist=${SCAN_LANE_NETLIST:-$build/mci_lane/final/mci_lane.v}
 table=${SCAN_TABLE:-$build/$level/reports/scan_chains.rpt}
