@@ -4,6 +4,32 @@ include tools/tools.mk
 
 THREADS ?= 8
 BUILD := build/flow
+
+# The released six-lane block, or with PRODUCT=eight the eight-lane derivative (eight.mk), whose stages run in
+# folders of their own from a generated copy of the layout scripts.
+PRODUCT ?= six
+ifeq ($(PRODUCT),eight)
+PRODUCT_DIR := build/eight
+BUILD := build/eight/flow
+FLOW_SRC := build/eight/flow-scripts
+LANE_DESIGN := mci_lane8
+TOP_DESIGN := mci_top8
+LANE_COUNT := 8
+LANE_FUNC_SDC := constraints/mci_lane8_func.sdc
+TOP_PINS := pins/mci_top8.pins
+else ifeq ($(PRODUCT),six)
+PRODUCT_DIR := build
+FLOW_SRC := flow
+LANE_DESIGN := mci_lane
+TOP_DESIGN := mci_top
+LANE_COUNT := 6
+LANE_FUNC_SDC := constraints/mci_lane_func.sdc
+TOP_PINS := pins/mci_top.pins
+else
+$(error PRODUCT is six or eight, not $(PRODUCT))
+endif
+func_sdc = $(if $(filter mci_lane,$(1)),$(LANE_FUNC_SDC),constraints/$(1)_func.sdc)
+pin_file = $(if $(filter mci_top,$(1)),$(TOP_PINS),pins/$(1).pins)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -30,18 +56,18 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRH* DHL* DLL* ICGx
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRH* DHL* DLL*
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-LANE_RTL := $(call design_files,mci_lane)
-TOP_RTL := $(call design_files,mci_top)
+LANE_RTL := $(call design_files,$(LANE_DESIGN))
+TOP_RTL := $(call design_files,$(TOP_DESIGN))
 
 # settings of each stage, by block
 synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
     SYNTH_LIBS="$(SLOW_LIBS) $(2)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOX="$(3)" \
     TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
-    SYNTH_FILES="$(4)" SYNTH_SDC=constraints/$(1)_func.sdc
-pnr_env = BLOCK=$(1) FLOW_DIR=flow FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
-    FLOW_PINS=pins/$(1).pins \
+    SYNTH_FILES="$(4)" SYNTH_SDC=$(call func_sdc,$(1))
+pnr_env = BLOCK=$(1) FLOW_DIR=$(FLOW_SRC) FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
+    FLOW_PINS=$(call pin_file,$(1)) \
     FLOW_LIBS="$(or $(4),$(SLOW_LIBS)) $(2)" FLOW_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
-    FLOW_SDC=constraints/$(1)_func.sdc FLOW_SHIFT_SDC=constraints/$(1)_shift.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+    FLOW_SDC=$(call func_sdc,$(1)) FLOW_SHIFT_SDC=constraints/$(1)_shift.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
     $(if $(filter mci_top,$(1)),FLOW_RCX="$(RCX_RUN)")
 # stages from the clock tree on repair hold at SS and FF together
 two_corners = FLOW_FAST_LIBS="$(FAST_LIBS) $(1)"
@@ -52,7 +78,7 @@ stream_gds = klayout -zz -r scripts/stream_gds.py -rd design=$(1) -rd out=$(2) -
     -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) $(3)" \
     -rd layouts="$(CELL_GDS) $(4)" -rd black_boxes="fakeram_*"
 
-FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/extract.tcl
+FLOW_COMMON := $(FLOW_SRC)/common.tcl $(FLOW_SRC)/scan.tcl $(FLOW_SRC)/extract.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check lane-check-case lane-equiv \
     lane-equiv-rtl lane-early lane-views top-synth top-floorplan top-place top-cts top-route top-eco top-balance top-final top-check top-early \
@@ -72,7 +98,7 @@ lane-final: $(LANE)/final/mci_lane.gds lane-views
 $(LANE)/synth.stamp: FORCE
 	@mkdir -p $(LANE)
 	@echo '$(call synth_env,mci_lane,,,$(LANE_RTL))' > $(LANE)/synth.settings
-	@$(STAMP) $@ $(LANE_RTL) constraints/mci_lane_func.sdc tools/synth.tcl $(LANE)/synth.settings
+	@$(STAMP) $@ $(LANE_RTL) $(LANE_FUNC_SDC) tools/synth.tcl $(LANE)/synth.settings
 
 $(LANE)/synth/mci_lane.v: $(LANE)/synth.stamp
 	@mkdir -p $(LANE)/synth $(LANE)/logs
@@ -82,57 +108,57 @@ $(LANE)/synth/mci_lane.v: $(LANE)/synth.stamp
 	@grep -h "FLOW-040" $(LANE)/logs/synth.log || true
 
 $(LANE)/floorplan.stamp: $(LANE)/synth/mci_lane.v FORCE
-	@$(STAMP) $@ $< $(FLOW_COMMON) flow/mci_lane/setup.tcl flow/mci_lane/floorplan.tcl flow/mci_lane/pdn.tcl \
-	    constraints/mci_lane_func.sdc pins/mci_lane.pins
+	@$(STAMP) $@ $< $(FLOW_COMMON) $(FLOW_SRC)/mci_lane/setup.tcl $(FLOW_SRC)/mci_lane/floorplan.tcl $(FLOW_SRC)/mci_lane/pdn.tcl \
+	    $(LANE_FUNC_SDC) pins/mci_lane.pins
 
 $(LANE)/2_floorplan.odb: $(LANE)/floorplan.stamp
 	@mkdir -p $(LANE)/logs
 	@echo "floorplan of mci_lane"
-	@$(call pnr_env,mci_lane) $(call PNR_RUN,flow/mci_lane/floorplan.tcl,$(LANE)/logs/floorplan.log) > /dev/null \
+	@$(call pnr_env,mci_lane) $(call PNR_RUN,$(FLOW_SRC)/mci_lane/floorplan.tcl,$(LANE)/logs/floorplan.log) > /dev/null \
 	    || (tail -20 $(LANE)/logs/floorplan.log; exit 1)
 	@$(PNR_LOG_CHECK) $(LANE)/logs/floorplan.log
 
 $(LANE)/place.stamp: $(LANE)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(LANE)/2_floorplan.def $(FLOW_COMMON) flow/mci_lane/setup.tcl flow/mci_lane/place.tcl \
-	    constraints/mci_lane_func.sdc
+	@$(STAMP) $@ $(LANE)/2_floorplan.def $(FLOW_COMMON) $(FLOW_SRC)/mci_lane/setup.tcl $(FLOW_SRC)/mci_lane/place.tcl \
+	    $(LANE_FUNC_SDC)
 
 $(LANE)/3_place.odb: $(LANE)/place.stamp
 	@echo "place of mci_lane"
-	@$(call pnr_env,mci_lane) $(call PNR_RUN,flow/mci_lane/place.tcl,$(LANE)/logs/place.log) > /dev/null \
+	@$(call pnr_env,mci_lane) $(call PNR_RUN,$(FLOW_SRC)/mci_lane/place.tcl,$(LANE)/logs/place.log) > /dev/null \
 	    || (tail -20 $(LANE)/logs/place.log; exit 1)
 	@$(PNR_LOG_CHECK) $(LANE)/logs/place.log
 	@grep -h "3_place: wns" $(LANE)/logs/place.log
 
 $(LANE)/cts.stamp: $(LANE)/3_place.odb FORCE
-	@$(STAMP) $@ $(LANE)/3_place.def $(FLOW_COMMON) flow/mci_lane/setup.tcl flow/mci_lane/cts.tcl \
-	    constraints/mci_lane_func.sdc constraints/mci_lane_shift.sdc
+	@$(STAMP) $@ $(LANE)/3_place.def $(FLOW_COMMON) $(FLOW_SRC)/mci_lane/setup.tcl $(FLOW_SRC)/mci_lane/cts.tcl \
+	    $(LANE_FUNC_SDC) constraints/mci_lane_shift.sdc
 
 $(LANE)/4_cts.odb: $(LANE)/cts.stamp
 	@echo "clock tree of mci_lane"
-	@$(call pnr_env,mci_lane) $(call two_corners) $(call PNR_RUN,flow/mci_lane/cts.tcl,$(LANE)/logs/cts.log) > /dev/null \
+	@$(call pnr_env,mci_lane) $(call two_corners) $(call PNR_RUN,$(FLOW_SRC)/mci_lane/cts.tcl,$(LANE)/logs/cts.log) > /dev/null \
 	    || (tail -20 $(LANE)/logs/cts.log; exit 1)
 	@$(PNR_LOG_CHECK) $(LANE)/logs/cts.log
 	@grep -h "4_cts: wns\|SRAM clock lead" $(LANE)/logs/cts.log
 
 $(LANE)/route.stamp: $(LANE)/4_cts.odb FORCE
-	@$(STAMP) $@ $(LANE)/4_cts.def $(FLOW_COMMON) flow/mci_lane/setup.tcl flow/mci_lane/route.tcl \
-	    constraints/mci_lane_func.sdc constraints/mci_lane_shift.sdc
+	@$(STAMP) $@ $(LANE)/4_cts.def $(FLOW_COMMON) $(FLOW_SRC)/mci_lane/setup.tcl $(FLOW_SRC)/mci_lane/route.tcl \
+	    $(LANE_FUNC_SDC) constraints/mci_lane_shift.sdc
 
 $(LANE)/5_route.odb: $(LANE)/route.stamp
 	@echo "routing of mci_lane"
-	@$(call pnr_env,mci_lane) $(call two_corners) $(call PNR_RUN,flow/mci_lane/route.tcl,$(LANE)/logs/route.log) > /dev/null \
+	@$(call pnr_env,mci_lane) $(call two_corners) $(call PNR_RUN,$(FLOW_SRC)/mci_lane/route.tcl,$(LANE)/logs/route.log) > /dev/null \
 	    || (tail -20 $(LANE)/logs/route.log; exit 1)
 	@$(PNR_LOG_CHECK) $(LANE)/logs/route.log
 	@grep -h "5_1_grt: wns\|detailed route done" $(LANE)/logs/route.log
 
 $(LANE)/final.stamp: $(LANE)/5_route.odb FORCE
-	@$(STAMP) $@ $(LANE)/5_route.def $(FLOW_COMMON) flow/final.tcl flow/mci_lane/setup.tcl flow/mci_lane/final.tcl \
-	    scripts/stream_gds.py constraints/mci_lane_func.sdc
+	@$(STAMP) $@ $(LANE)/5_route.def $(FLOW_COMMON) $(FLOW_SRC)/final.tcl $(FLOW_SRC)/mci_lane/setup.tcl $(FLOW_SRC)/mci_lane/final.tcl \
+	    scripts/stream_gds.py $(LANE_FUNC_SDC)
 
 $(LANE)/final/mci_lane.gds: $(LANE)/final.stamp
 	@echo "final database and GDS of mci_lane"
 	@FINAL_FROM=5_route $(call pnr_env,mci_lane) $(call two_corners) \
-	    $(call PNR_RUN,flow/mci_lane/final.tcl,$(LANE)/logs/final.log) > /dev/null || (tail -20 $(LANE)/logs/final.log; exit 1)
+	    $(call PNR_RUN,$(FLOW_SRC)/mci_lane/final.tcl,$(LANE)/logs/final.log) > /dev/null || (tail -20 $(LANE)/logs/final.log; exit 1)
 	@$(PNR_LOG_CHECK) $(LANE)/logs/final.log
 	@grep -h "final: wns" $(LANE)/logs/final.log
 	@$(call stream_gds,$(LANE)/final/mci_lane.def,$@) > $(LANE)/logs/gds.log 2>&1 || (tail -5 $(LANE)/logs/gds.log; exit 1)
@@ -165,59 +191,59 @@ $(TOP)/synth/mci_top.v: $(TOP)/synth.stamp
 	@grep -h "FLOW-040" $(TOP)/logs/synth.log || true
 
 $(TOP)/floorplan.stamp: $(TOP)/synth/mci_top.v FORCE
-	@$(STAMP) $@ $< $(LANE_VIEWS) $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/floorplan.tcl flow/mci_top/pdn.tcl \
-	    constraints/mci_top_func.sdc pins/mci_top.pins
+	@$(STAMP) $@ $< $(LANE_VIEWS) $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/floorplan.tcl $(FLOW_SRC)/mci_top/pdn.tcl \
+	    constraints/mci_top_func.sdc $(TOP_PINS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	@echo "floorplan of mci_top"
 	@$(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
-	    $(call PNR_RUN,flow/mci_top/floorplan.tcl,$(TOP)/logs/floorplan.log) > /dev/null \
+	    $(call PNR_RUN,$(FLOW_SRC)/mci_top/floorplan.tcl,$(TOP)/logs/floorplan.log) > /dev/null \
 	    || (tail -20 $(TOP)/logs/floorplan.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/floorplan.log
 
 $(TOP)/place.stamp: $(TOP)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(TOP)/2_floorplan.def $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/place.tcl \
+	@$(STAMP) $@ $(TOP)/2_floorplan.def $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/place.tcl \
 	    constraints/mci_top_func.sdc
 
 $(TOP)/3_place.odb: $(TOP)/place.stamp
 	@echo "place of mci_top"
 	@$(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
-	    $(call PNR_RUN,flow/mci_top/place.tcl,$(TOP)/logs/place.log) > /dev/null \
+	    $(call PNR_RUN,$(FLOW_SRC)/mci_top/place.tcl,$(TOP)/logs/place.log) > /dev/null \
 	    || (tail -20 $(TOP)/logs/place.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/place.log
 	@grep -h "3_place: wns" $(TOP)/logs/place.log
 
 $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $(TOP)/3_place.def $(LANE_VIEWS) $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/cts.tcl \
+	@$(STAMP) $@ $(TOP)/3_place.def $(LANE_VIEWS) $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/cts.tcl \
 	    constraints/mci_top_func.sdc constraints/mci_top_shift.sdc
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	@echo "clock tree of mci_top"
 	@FLOW_LANE_VIEWS=$(LANE)/views $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
-	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) $(call PNR_RUN,flow/mci_top/cts.tcl,$(TOP)/logs/cts.log) > /dev/null || (tail -20 $(TOP)/logs/cts.log; exit 1)
+	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) $(call PNR_RUN,$(FLOW_SRC)/mci_top/cts.tcl,$(TOP)/logs/cts.log) > /dev/null || (tail -20 $(TOP)/logs/cts.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/cts.log
 	@grep -h "4_cts: wns\|lane u_lane\|pads in the lane trunk" $(TOP)/logs/cts.log
 
 $(TOP)/route.stamp: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_cts.def $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/route.tcl \
+	@$(STAMP) $@ $(TOP)/4_cts.def $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/route.tcl \
 	    constraints/mci_top_func.sdc constraints/mci_top_shift.sdc
 
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	@echo "routing of mci_top"
 	@$(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) $(call two_corners,$(LANE)/views/mci_lane_ff.lib) \
-	    $(call PNR_RUN,flow/mci_top/route.tcl,$(TOP)/logs/route.log) > /dev/null || (tail -20 $(TOP)/logs/route.log; exit 1)
+	    $(call PNR_RUN,$(FLOW_SRC)/mci_top/route.tcl,$(TOP)/logs/route.log) > /dev/null || (tail -20 $(TOP)/logs/route.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/route.log
 	@grep -h "5_1_grt: wns\|detailed route done" $(TOP)/logs/route.log
 
 # The ECO stage repairs hold, and setup where it must, on the routed database.
 $(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_route.def $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/eco.tcl \
+	@$(STAMP) $@ $(TOP)/5_route.def $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/eco.tcl \
 	    constraints/mci_top_func.sdc constraints/mci_top_shift.sdc
 
 $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	@echo "ECO of mci_top"
 	@$(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) $(call two_corners,$(LANE)/views/mci_lane_ff.lib) \
-	    $(call PNR_RUN,flow/mci_top/eco.tcl,$(TOP)/logs/eco.log) > /dev/null || (tail -20 $(TOP)/logs/eco.log; exit 1)
+	    $(call PNR_RUN,$(FLOW_SRC)/mci_top/eco.tcl,$(TOP)/logs/eco.log) > /dev/null || (tail -20 $(TOP)/logs/eco.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/eco.log
 	@grep -h "6_eco_before: wns\|6_eco: wns\|eco done" $(TOP)/logs/eco.log
 
@@ -225,13 +251,13 @@ $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 # the threshold voltage of trunk pads until the lanes' registers meet the top's.
 $(TOP)/balance.stamp: $(TOP)/6_eco.odb $(LANE)/final/mci_lane.gds FORCE
 	@$(STAMP) $@ $(TOP)/6_eco.def $(TOP)/6_eco.spef $(LANE)/final/mci_lane.v $(LANE)/final/mci_lane.spef $(LANE_VIEWS) \
-	    $(FLOW_COMMON) flow/mci_top/setup.tcl flow/mci_top/balance_measure.tcl flow/mci_top/balance.tcl \
+	    $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/balance_measure.tcl $(FLOW_SRC)/mci_top/balance.tcl \
 	    constraints/mci_top_func.sdc
 
-balance_measure = BALANCE_CORNER=$(1) BALANCE_LIBS="$(2)" BALANCE_MACRO_LEFS="$(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+balance_measure = BALANCE_CORNER=$(1) BALANCE_LANE_COUNT=$(LANE_COUNT) BALANCE_LIBS="$(2)" BALANCE_MACRO_LEFS="$(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
     BALANCE_TOP_NETLIST=$(TOP)/6_eco.v BALANCE_TOP_SPEF=$(TOP)/6_eco.spef BALANCE_LANE_NETLIST=$(LANE)/final/mci_lane.v \
     BALANCE_LANE_SPEF=$(LANE)/final/mci_lane.spef BALANCE_SDC=constraints/mci_top_func.sdc \
-    BALANCE_OUT=$(TOP)/reports/balance_$(1).txt $(call STA_RUN,flow/mci_top/balance_measure.tcl,$(TOP)/logs/balance_$(1).log) \
+    BALANCE_OUT=$(TOP)/reports/balance_$(1).txt $(call STA_RUN,$(FLOW_SRC)/mci_top/balance_measure.tcl,$(TOP)/logs/balance_$(1).log) \
     > /dev/null || (tail -5 $(TOP)/logs/balance_$(1).log; exit 1)
 
 $(TOP)/6_balance.odb: $(TOP)/balance.stamp
@@ -240,20 +266,20 @@ $(TOP)/6_balance.odb: $(TOP)/balance.stamp
 	@$(call balance_measure,ff,$(FAST_LIBS))
 	@FLOW_LANE_VIEWS=$(LANE)/views BALANCE_SS=$(TOP)/reports/balance_ss.txt BALANCE_FF=$(TOP)/reports/balance_ff.txt \
 	    $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
-	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) $(call PNR_RUN,flow/mci_top/balance.tcl,$(TOP)/logs/balance.log) \
+	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) $(call PNR_RUN,$(FLOW_SRC)/mci_top/balance.tcl,$(TOP)/logs/balance.log) \
 	    > /dev/null || (tail -20 $(TOP)/logs/balance.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/balance.log
 	@grep -h "before:\|top.s chain\|top.s pads move\|lane u_lane\|pads set to\|6_balance: wns" $(TOP)/logs/balance.log
 
 $(TOP)/final.stamp: $(TOP)/6_balance.odb $(LANE)/final/mci_lane.gds FORCE
-	@$(STAMP) $@ $(TOP)/6_balance.def $(LANE)/final/mci_lane.gds $(FLOW_COMMON) flow/final.tcl flow/mci_top/setup.tcl \
-	    flow/mci_top/final.tcl scripts/stream_gds.py constraints/mci_top_func.sdc
+	@$(STAMP) $@ $(TOP)/6_balance.def $(LANE)/final/mci_lane.gds $(FLOW_COMMON) $(FLOW_SRC)/final.tcl $(FLOW_SRC)/mci_top/setup.tcl \
+	    $(FLOW_SRC)/mci_top/final.tcl scripts/stream_gds.py constraints/mci_top_func.sdc
 
 $(TOP)/final/mci_top.gds: $(TOP)/final.stamp
 	@echo "final database and GDS of mci_top"
 	@FINAL_FROM=6_balance $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
 	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) \
-	    $(call PNR_RUN,flow/mci_top/final.tcl,$(TOP)/logs/final.log) > /dev/null || (tail -20 $(TOP)/logs/final.log; exit 1)
+	    $(call PNR_RUN,$(FLOW_SRC)/mci_top/final.tcl,$(TOP)/logs/final.log) > /dev/null || (tail -20 $(TOP)/logs/final.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/final.log
 	@grep -h "final: wns" $(TOP)/logs/final.log
 	@$(call stream_gds,$(TOP)/final/mci_top.def,$@,$(LANE)/views/mci_lane.lef,$(LANE)/final/mci_lane.gds) \
@@ -261,7 +287,7 @@ $(TOP)/final/mci_top.gds: $(TOP)/final.stamp
 	@tail -1 $(TOP)/logs/gds.log
 
 top-early: $(TOP)/synth/mci_top.v
-	$(SIGNOFF) run signoff/mci_top.toml --early $(TOP)/synth/mci_top.v
+	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --early $(TOP)/synth/mci_top.v
 
 top-check: $(TOP)/3_place.odb
 	@echo "floorplan and scan check of mci_top"
@@ -272,18 +298,18 @@ top-check: $(TOP)/3_place.odb
 # The top uses the views of the routed lane, each corner written in a session of its own.
 lane-views: $(LANE_VIEWS)
 
-$(LANE_VIEWS) &: $(LANE)/final/mci_lane.gds flow/mci_lane/views.tcl constraints/mci_lane_func.sdc
+$(LANE_VIEWS) &: $(LANE)/final/mci_lane.gds $(FLOW_SRC)/mci_lane/views.tcl $(LANE_FUNC_SDC)
 	@echo "views of mci_lane"
 	@MCI_VIEW_SDC=1 VIEW_CORNER=ss $(call pnr_env,mci_lane) \
-	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views_ss.log) > /dev/null || (tail -20 $(LANE)/logs/views_ss.log; exit 1)
+	    $(call PNR_RUN,$(FLOW_SRC)/mci_lane/views.tcl,$(LANE)/logs/views_ss.log) > /dev/null || (tail -20 $(LANE)/logs/views_ss.log; exit 1)
 	@MCI_VIEW_SDC=1 VIEW_CORNER=tt $(call pnr_env,mci_lane,,,$(TYPICAL_LIBS)) \
-	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views_tt.log) > /dev/null || (tail -20 $(LANE)/logs/views_tt.log; exit 1)
+	    $(call PNR_RUN,$(FLOW_SRC)/mci_lane/views.tcl,$(LANE)/logs/views_tt.log) > /dev/null || (tail -20 $(LANE)/logs/views_tt.log; exit 1)
 	@MCI_VIEW_SDC=1 VIEW_CORNER=ff $(call pnr_env,mci_lane,,,$(FAST_LIBS)) \
-	    $(call PNR_RUN,flow/mci_lane/views.tcl,$(LANE)/logs/views_ff.log) > /dev/null || (tail -20 $(LANE)/logs/views_ff.log; exit 1)
+	    $(call PNR_RUN,$(FLOW_SRC)/mci_lane/views.tcl,$(LANE)/logs/views_ff.log) > /dev/null || (tail -20 $(LANE)/logs/views_ff.log; exit 1)
 
 # checks of the placed lane
-floorplan_check = BLOCK=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CHECK_MACRO_LEFS="$(MACRO_LEFS) $(3)" CHECK_DEF=$(2) \
-    CHECK_PINS=$(or $(4),pins/$(1).pins) \
+floorplan_check = BLOCK=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_SRC) CHECK_MACRO_LEFS="$(MACRO_LEFS) $(3)" CHECK_DEF=$(2) \
+    CHECK_PINS=$(or $(4),$(call pin_file,$(1))) \
     openroad -no_splash -exit scripts/check_floorplan.tcl
 
 lane-check: $(LANE)/3_place.odb
@@ -331,7 +357,7 @@ lane-equiv-rtl: $(LANE)/synth/mci_lane.v
 	@$(EQUIV_RTL_RUN) mci_lane $(LANE)/synth/mci_lane.v $(LANE)/synth/stages $(LANE)/equiv_rtl $(THREADS) -- $(SLOW_LIBS) -- $(LANE_RTL)
 
 lane-early: $(LANE)/3_place.odb
-	$(SIGNOFF) run signoff/mci_lane.toml --early $(LANE)/3_place.def
+	$(SIGNOFF) run signoff/$(LANE_DESIGN).toml --early $(LANE)/3_place.def
 
 
 # The pin order files are inputs of the floorplans. The lane's holds the positions of its signed-off layout;
@@ -420,7 +446,7 @@ FORCE:
 # four-state reset check of the top, and scan shift through each level's final netlist
 .PHONY: xcheck lane-scan top-scan proofs
 xcheck:
-	$(XCHECK_RUN)
+	XCHECK_DESIGN=designs/$(TOP_DESIGN).json XCHECK_BUILD=$(abspath $(PRODUCT_DIR)/xcheck) $(XCHECK_RUN)
 
 # Proofs of the mutants that no allowed input shows, each also run at a value where it must fail
 proofs:
@@ -428,10 +454,10 @@ proofs:
 	tests/cases/prove.sh reader_clamp FROM_FIRST 1 0
 
 lane-scan:
-	PLATFORM_DIR=$(PLATFORM_DIR) $(SCAN_RUN) mci_lane
+	PLATFORM_DIR=$(PLATFORM_DIR) SCAN_FLOW=$(abspath $(BUILD)) SCAN_BUILD=$(abspath $(PRODUCT_DIR)/scan) $(SCAN_RUN) mci_lane
 
 top-scan:
-	PLATFORM_DIR=$(PLATFORM_DIR) $(SCAN_RUN) mci_top
+	PLATFORM_DIR=$(PLATFORM_DIR) SCAN_FLOW=$(abspath $(BUILD)) SCAN_BUILD=$(abspath $(PRODUCT_DIR)/scan) $(SCAN_RUN) mci_top
 
 # Continuous integration: unit benches, the function checks of both levels, the top pin plan against its
 # file, the lane placed with its floorplan and pin checks, equivalence with the synthesized netlist and with
@@ -457,14 +483,14 @@ ci:
 # Own checks of what sign-off leaves out: flat timing across both levels, the SLVT share and the layout
 # targets. They read the final layouts and the sign-off reports and build nothing, so run them after
 # make lane-final top-final, and after make signoff for the IR drop shares.
-CHECKS := build/checks
+CHECKS := $(PRODUCT_DIR)/checks
 SLVT_LIMIT := 0.28
 .PHONY: flat-timing vt-share targets checks-cases
 
 # one mode at one corner: MODE CORNER LIBS [LANE_NETLIST [FOLDER]]
 flat_folder = $(or $(5),$(CHECKS)/flat)
 flat_session = rm -f $(flat_folder)/$(1)_$(2).txt; echo "flat timing: $(1) mode at $(2)"; \
-    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_MACRO_LEFS="$(MACRO_LEFS)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LANE_COUNT=$(LANE_COUNT) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_MACRO_LEFS="$(MACRO_LEFS)" \
     FLAT_TOP_NETLIST=$(TOP)/final/mci_top.v FLAT_LANE_NETLIST=$(or $(4),$(LANE)/final/mci_lane.v) \
     FLAT_TOP_SPEF=$(TOP)/final/mci_top.spef FLAT_LANE_SPEF=$(LANE)/final/mci_lane.spef \
     FLAT_SDC=constraints/mci_top_$(1).sdc FLAT_REPORTS=$(flat_folder) \
@@ -519,7 +545,8 @@ vt-share:
 
 targets:
 	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" LANE_DIR=$(LANE) TOP_DIR=$(TOP) \
-	    LANE_LEF=$(LANE)/views/mci_lane.lef SIGNOFF_DIR=build/signoff OUT=$(CHECKS)/targets scripts/check_targets.sh
+	    LANE_LEF=$(LANE)/views/mci_lane.lef SIGNOFF_DIR=build/signoff OUT=$(CHECKS)/targets FLOW_DIR=$(FLOW_SRC) \
+	    TOP_PINS=$(TOP_PINS) LANE_RUN=$(LANE_DESIGN) TOP_RUN=$(TOP_DESIGN) scripts/check_targets.sh
 
 # Each check must reject a bad input: a lane left as an empty box, a lane of SLVT cells alone, and a top
 # signal wire lifted onto M8.
@@ -692,7 +719,7 @@ $(ECO_TOP)/final/mci_top.gds: $(ECO_TOP)/7_eco_late.odb $(ECO_LANE)/final/mci_la
 
 # flat timing of the top with the ECO lane, by the frozen build's own script
 eco_flat = echo "flat timing of the ECO build: $(1) mode at $(2)"; rm -f $(ECO)/flat/$(1)_$(2).txt; \
-    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_MACRO_LEFS="$(MACRO_LEFS)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LANE_COUNT=$(LANE_COUNT) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_MACRO_LEFS="$(MACRO_LEFS)" \
     FLAT_TOP_NETLIST=$(ECO_TOP)/final/mci_top.v FLAT_LANE_NETLIST=$(ECO_LANE)/final/mci_lane.v \
     FLAT_TOP_SPEF=$(ECO_TOP)/final/mci_top.spef FLAT_LANE_SPEF=$(ECO_LANE)/final/mci_lane.spef \
     FLAT_SDC=constraints/mci_top_$(1).sdc FLAT_REPORTS=$(ECO)/flat \
@@ -946,3 +973,6 @@ power-report:
 
 # views for chip integration
 include handoff.mk
+
+# the eight-lane derivative
+include eight.mk

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Targets of both final layouts
 
-# Inputs come from the Makefile: PLATFORM_DIR, MACRO_LEFS, LANE_DIR, TOP_DIR, LANE_LEF, SIGNOFF_DIR and OUT.
+# Inputs come from the Makefile: PLATFORM_DIR, MACRO_LEFS, LANE_DIR, TOP_DIR, LANE_LEF, SIGNOFF_DIR, OUT, FLOW_DIR,
+# TOP_PINS, and LANE_RUN and TOP_RUN, the names of the levels' sign-off runs.
 set -u
 mkdir -p "$OUT"
 status=0
@@ -24,24 +25,25 @@ done
 # floorplan, pins, layers and scan of both levels, as the placed layouts are checked
 for level in mci_lane mci_top; do
     lefs=$MACRO_LEFS
-    [ $level = mci_top ] && lefs="$MACRO_LEFS $LANE_LEF"
+    pins=pins/$level.pins
+    [ $level = mci_top ] && lefs="$MACRO_LEFS $LANE_LEF" && pins=$TOP_PINS
     echo "targets: $level, floorplan check of the final layout"
-    BLOCK=$level FLOW_DIR=flow CHECK_STAGE=final CHECK_MACRO_LEFS="$lefs" CHECK_DEF="$OUT/$level.def" CHECK_PINS=pins/$level.pins \
+    BLOCK=$level FLOW_DIR=$FLOW_DIR CHECK_STAGE=final CHECK_MACRO_LEFS="$lefs" CHECK_DEF="$OUT/$level.def" CHECK_PINS=$pins \
         openroad -no_splash -exit scripts/check_floorplan.tcl > "$OUT/${level}_floorplan.log" 2>&1 || status=1
     grep -E "^(pass|FAIL|note|CHECK)" "$OUT/${level}_floorplan.log" || { echo "FAIL: no verdict from the floorplan check"; status=1; }
 done
 
 # start utilization, channels, routed layers and IR drop shares
 echo "targets: mci_lane, start utilization and routed layers"
-BLOCK=mci_lane FLOW_DIR=flow TARGET_MACRO_LEFS="$MACRO_LEFS" TARGET_DEF="$OUT/mci_lane.def" \
+BLOCK=mci_lane FLOW_DIR=$FLOW_DIR TARGET_MACRO_LEFS="$MACRO_LEFS" TARGET_DEF="$OUT/mci_lane.def" \
     TARGET_START_DEF="$LANE_DIR/2_floorplan.def" \
     openroad -no_splash -exit scripts/check_targets.tcl > "$OUT/mci_lane_targets.log" 2>&1 || status=1
 grep -E "^(PASS|FAIL|TARGETS)" "$OUT/mci_lane_targets.log" || { echo "FAIL: no verdict from the lane's targets"; status=1; }
 
 echo "targets: mci_top, partitions, channels, routed layers and IR drop shares"
-BLOCK=mci_top FLOW_DIR=flow TARGET_MACRO_LEFS="$MACRO_LEFS $LANE_LEF" TARGET_DEF="$OUT/mci_top.def" \
-    TARGET_IR_REPORTS="mci_lane $SIGNOFF_DIR/mci_lane/report.json $LANE_DIR/final/mci_lane.def
-        mci_top $SIGNOFF_DIR/mci_top/report.json $TOP_DIR/final/mci_top.def" \
+BLOCK=mci_top FLOW_DIR=$FLOW_DIR TARGET_MACRO_LEFS="$MACRO_LEFS $LANE_LEF" TARGET_DEF="$OUT/mci_top.def" \
+    TARGET_IR_REPORTS="mci_lane $SIGNOFF_DIR/$LANE_RUN/report.json $LANE_DIR/final/mci_lane.def
+        mci_top $SIGNOFF_DIR/$TOP_RUN/report.json $TOP_DIR/final/mci_top.def" \
     openroad -no_splash -exit scripts/check_targets.tcl > "$OUT/mci_top_targets.log" 2>&1 || status=1
 grep -E "^(PASS|FAIL|TARGETS)" "$OUT/mci_top_targets.log" || { echo "FAIL: no verdict from the top's targets"; status=1; }
 

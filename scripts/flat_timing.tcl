@@ -4,7 +4,9 @@ set platform $::env(PLATFORM_DIR)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set reports $::env(FLAT_REPORTS)
-set lanes {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5}
+set lanes {}
+for {set index 0} {$index < $::env(FLAT_LANE_COUNT)} {incr index} { lappend lanes u_lane$index }
+set row_lanes [expr {[llength $lanes] / 2}]
 set session "$mode [string toupper $corner]"
 set failures {}
 
@@ -132,9 +134,9 @@ proc lane_pins {lanes patterns} {
     return $pins
 }
 set groups [list \
-    "pass-through, lane to lane" [lane_pins {u_lane1 u_lane2 u_lane4 u_lane5} ptw_in*] \
-    "pass-through, pt_in to lane" [lane_pins {u_lane0 u_lane3} ptw_in*] \
-    "pass-through, lane to pt_out" [lane_pins {u_lane2 u_lane5} pte_out*] \
+    "pass-through, lane to lane" [lane_pins [concat [lrange $lanes 1 $row_lanes-1] [lrange $lanes $row_lanes+1 end]] ptw_in*] \
+    "pass-through, pt_in to lane" [lane_pins [list [lindex $lanes 0] [lindex $lanes $row_lanes]] ptw_in*] \
+    "pass-through, lane to pt_out" [lane_pins [list [lindex $lanes $row_lanes-1] [lindex $lanes end]] pte_out*] \
     "loader and distributor to lanes" [lane_pins $lanes {ld_valid ld_data* ld_err vin_valid vin_data* lreq_ready rst_n}] \
     "lanes to loader and distributor" [lane_pins $lanes {lreq_valid lreq_addr* ld_ready vin_ready}] \
     "lanes to steering" [lane_pins $lanes {lo_valid lo_data*}] \

@@ -28,7 +28,7 @@ proc read_offsets {path} {
 set slow [read_offsets $::env(BALANCE_SS)]
 set fast [read_offsets $::env(BALANCE_FF)]
 set lanes [lsort -dictionary [lmap name [dict keys $slow] { expr {$name eq "top" ? [continue] : $name} }]]
-if {[llength $lanes] != 6} { fail "the balance files name [llength $lanes] lanes, not 6" }
+if {[llength $lanes] != 2 * $lanes_per_row} { fail "the balance files name [llength $lanes] lanes, not [expr {2 * $lanes_per_row}]" }
 foreach lane $lanes {
     dict set offset $lane [list [expr {[dict get $slow top] - [dict get $slow $lane]}] \
         [expr {[dict get $fast top] - [dict get $fast $lane]}]]
@@ -95,8 +95,8 @@ proc miss {late early} {
 
 # Offset that the lanes share, and the count of pads to take out of the top's chain (or, below zero, to
 # add), from the delay of a plain pad in its middle.
-set mean_late [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 0 }]] / 6.0}]
-set mean_early [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 1 }]] / 6.0}]
+set mean_late [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 0 }]] / double([llength $lanes])}]
+set mean_early [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 1 }]] / double([llength $lanes])}]
 log_step [format "before: lanes %.1f ps at SS and %.1f ps at FF before the top's registers on average" $mean_late $mean_early]
 # The last pad drives the wire to the tree and reads slow, so a chain of two is measured at its first pad.
 set chain [top_chain]
@@ -221,8 +221,8 @@ proc best_assignment {pads wanted} {
 }
 
 # The top's pads first, towards the lanes' mean, then each lane's pads to meet the top.
-set mean_late [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 0 }]] / 6.0}]
-set mean_early [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 1 }]] / 6.0}]
+set mean_late [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 0 }]] / double([llength $lanes])}]
+set mean_early [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 1 }]] / double([llength $lanes])}]
 set top_pads [dict get $chains top]
 lassign [best_assignment $top_pads [list [expr {-$mean_late}] [expr {-$mean_early}]]] cells top_late top_early
 set swapped 0

@@ -18,8 +18,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match u_lane* $head] && $head ni $lanes} { lappend lanes $head }
 }
 set lanes [lsort -dictionary $lanes]
-if {[llength $lanes] != 6} {
-    puts "FAIL: found [llength $lanes] lane instances with cells, not 6"
+if {[llength $lanes] != $::env(BALANCE_LANE_COUNT)} {
+    puts "FAIL: found [llength $lanes] lane instances with cells, not $::env(BALANCE_LANE_COUNT)"
     exit 1
 }
 

@@ -77,7 +77,10 @@ proc feed {driver loads} {
 # at the depth of a north lane's clk pin, so that the lanes share the root and their node with the top's
 # registers. Fed from the root alone, the east node sat 124 um away against 66 um for the west one, and
 # the routed layout put the top's registers 12 ps after the lanes at FF where placement had them balanced.
-if {[llength $channels] != 2} { fail "found [llength $channels] channels in the north row, not 2" }
+# With four lanes a row the trunk takes the two outer channels, each feeding the two columns beside it, and
+# the middle channel carries no clock.
+if {[llength $channels] < 2} { fail "found [llength $channels] channels in the north row, not 2 or more" }
+set channels [list [lindex $channels 0] [lindex $channels end]]
 set band_y [expr {$north_top + 4.0}]
 set root_x $port_x
 if {$root_x <= [lindex $channels 0] || $root_x >= [lindex $channels 1]} { fail "clk at $root_x um is not between the channels" }
