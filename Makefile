@@ -14,21 +14,24 @@ BUILD := build/eight/flow
 FLOW_SRC := build/eight/flow-scripts
 LANE_DESIGN := mci_lane8
 TOP_DESIGN := mci_top8
-LANE_COUNT := 8
+LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 g_eight.u_lane6 g_eight.u_lane7
 LANE_FUNC_SDC := constraints/mci_lane8_func.sdc
+LANE_SHIFT_SDC := constraints/mci_lane8_shift.sdc
 TOP_PINS := pins/mci_top8.pins
 else ifeq ($(PRODUCT),six)
 PRODUCT_DIR := build
 FLOW_SRC := flow
 LANE_DESIGN := mci_lane
 TOP_DESIGN := mci_top
-LANE_COUNT := 6
+LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5
 LANE_FUNC_SDC := constraints/mci_lane_func.sdc
+LANE_SHIFT_SDC := constraints/mci_lane_shift.sdc
 TOP_PINS := pins/mci_top.pins
 else
 $(error PRODUCT is six or eight, not $(PRODUCT))
 endif
 func_sdc = $(if $(filter mci_lane,$(1)),$(LANE_FUNC_SDC),constraints/$(1)_func.sdc)
+shift_sdc = $(if $(filter mci_lane,$(1)),$(LANE_SHIFT_SDC),constraints/$(1)_shift.sdc)
 pin_file = $(if $(filter mci_top,$(1)),$(TOP_PINS),pins/$(1).pins)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -67,7 +70,7 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS
 pnr_env = BLOCK=$(1) FLOW_DIR=$(FLOW_SRC) FLOW_RESULTS=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" \
     FLOW_PINS=$(call pin_file,$(1)) \
     FLOW_LIBS="$(or $(4),$(SLOW_LIBS)) $(2)" FLOW_MACRO_LEFS="$(MACRO_LEFS) $(3)" \
-    FLOW_SDC=$(call func_sdc,$(1)) FLOW_SHIFT_SDC=constraints/$(1)_shift.sdc FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+    FLOW_SDC=$(call func_sdc,$(1)) FLOW_SHIFT_SDC=$(call shift_sdc,$(1)) FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
     $(if $(filter mci_top,$(1)),FLOW_RCX="$(RCX_RUN)")
 # stages from the clock tree on repair hold at SS and FF together
 two_corners = FLOW_FAST_LIBS="$(FAST_LIBS) $(1)"
@@ -131,7 +134,7 @@ $(LANE)/3_place.odb: $(LANE)/place.stamp
 
 $(LANE)/cts.stamp: $(LANE)/3_place.odb FORCE
 	@$(STAMP) $@ $(LANE)/3_place.def $(FLOW_COMMON) $(FLOW_SRC)/mci_lane/setup.tcl $(FLOW_SRC)/mci_lane/cts.tcl \
-	    $(LANE_FUNC_SDC) constraints/mci_lane_shift.sdc
+	    $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC)
 
 $(LANE)/4_cts.odb: $(LANE)/cts.stamp
 	@echo "clock tree of mci_lane"
@@ -142,7 +145,7 @@ $(LANE)/4_cts.odb: $(LANE)/cts.stamp
 
 $(LANE)/route.stamp: $(LANE)/4_cts.odb FORCE
 	@$(STAMP) $@ $(LANE)/4_cts.def $(FLOW_COMMON) $(FLOW_SRC)/mci_lane/setup.tcl $(FLOW_SRC)/mci_lane/route.tcl \
-	    $(LANE_FUNC_SDC) constraints/mci_lane_shift.sdc
+	    $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC)
 
 $(LANE)/5_route.odb: $(LANE)/route.stamp
 	@echo "routing of mci_lane"
@@ -222,7 +225,7 @@ $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	@FLOW_LANE_VIEWS=$(LANE)/views $(call pnr_env,mci_top,$(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
 	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) $(call PNR_RUN,$(FLOW_SRC)/mci_top/cts.tcl,$(TOP)/logs/cts.log) > /dev/null || (tail -20 $(TOP)/logs/cts.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/cts.log
-	@grep -h "4_cts: wns\|lane u_lane\|pads in the lane trunk" $(TOP)/logs/cts.log
+	@grep -h "4_cts: wns\|lane [a-z_.]*u_lane\|pads in the lane trunk" $(TOP)/logs/cts.log
 
 $(TOP)/route.stamp: $(TOP)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOP)/4_cts.def $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/route.tcl \
@@ -254,7 +257,7 @@ $(TOP)/balance.stamp: $(TOP)/6_eco.odb $(LANE)/final/mci_lane.gds FORCE
 	    $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/balance_measure.tcl $(FLOW_SRC)/mci_top/balance.tcl \
 	    constraints/mci_top_func.sdc
 
-balance_measure = BALANCE_CORNER=$(1) BALANCE_LANE_COUNT=$(LANE_COUNT) BALANCE_LIBS="$(2)" BALANCE_MACRO_LEFS="$(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+balance_measure = BALANCE_CORNER=$(1) BALANCE_LANES="$(LANE_INSTANCES)" BALANCE_LIBS="$(2)" BALANCE_MACRO_LEFS="$(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
     BALANCE_TOP_NETLIST=$(TOP)/6_eco.v BALANCE_TOP_SPEF=$(TOP)/6_eco.spef BALANCE_LANE_NETLIST=$(LANE)/final/mci_lane.v \
     BALANCE_LANE_SPEF=$(LANE)/final/mci_lane.spef BALANCE_SDC=constraints/mci_top_func.sdc \
     BALANCE_OUT=$(TOP)/reports/balance_$(1).txt $(call STA_RUN,$(FLOW_SRC)/mci_top/balance_measure.tcl,$(TOP)/logs/balance_$(1).log) \
@@ -269,7 +272,7 @@ $(TOP)/6_balance.odb: $(TOP)/balance.stamp
 	    $(call two_corners,$(LANE)/views/mci_lane_ff.lib) $(call PNR_RUN,$(FLOW_SRC)/mci_top/balance.tcl,$(TOP)/logs/balance.log) \
 	    > /dev/null || (tail -20 $(TOP)/logs/balance.log; exit 1)
 	@$(PNR_LOG_CHECK) $(TOP)/logs/balance.log
-	@grep -h "before:\|top.s chain\|top.s pads move\|lane u_lane\|pads set to\|6_balance: wns" $(TOP)/logs/balance.log
+	@grep -h "before:\|top.s chain\|top.s pads move\|lane [a-z_.]*u_lane\|pads set to\|6_balance: wns" $(TOP)/logs/balance.log
 
 $(TOP)/final.stamp: $(TOP)/6_balance.odb $(LANE)/final/mci_lane.gds FORCE
 	@$(STAMP) $@ $(TOP)/6_balance.def $(LANE)/final/mci_lane.gds $(FLOW_COMMON) $(FLOW_SRC)/final.tcl $(FLOW_SRC)/mci_top/setup.tcl \
@@ -490,7 +493,7 @@ SLVT_LIMIT := 0.28
 # one mode at one corner: MODE CORNER LIBS [LANE_NETLIST [FOLDER]]
 flat_folder = $(or $(5),$(CHECKS)/flat)
 flat_session = rm -f $(flat_folder)/$(1)_$(2).txt; echo "flat timing: $(1) mode at $(2)"; \
-    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LANE_COUNT=$(LANE_COUNT) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_MACRO_LEFS="$(MACRO_LEFS)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LANES="$(LANE_INSTANCES)" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_MACRO_LEFS="$(MACRO_LEFS)" \
     FLAT_TOP_NETLIST=$(TOP)/final/mci_top.v FLAT_LANE_NETLIST=$(or $(4),$(LANE)/final/mci_lane.v) \
     FLAT_TOP_SPEF=$(TOP)/final/mci_top.spef FLAT_LANE_SPEF=$(LANE)/final/mci_lane.spef \
     FLAT_SDC=constraints/mci_top_$(1).sdc FLAT_REPORTS=$(flat_folder) \
@@ -719,7 +722,7 @@ $(ECO_TOP)/final/mci_top.gds: $(ECO_TOP)/7_eco_late.odb $(ECO_LANE)/final/mci_la
 
 # flat timing of the top with the ECO lane, by the frozen build's own script
 eco_flat = echo "flat timing of the ECO build: $(1) mode at $(2)"; rm -f $(ECO)/flat/$(1)_$(2).txt; \
-    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LANE_COUNT=$(LANE_COUNT) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_MACRO_LEFS="$(MACRO_LEFS)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LANES="$(LANE_INSTANCES)" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_MACRO_LEFS="$(MACRO_LEFS)" \
     FLAT_TOP_NETLIST=$(ECO_TOP)/final/mci_top.v FLAT_LANE_NETLIST=$(ECO_LANE)/final/mci_lane.v \
     FLAT_TOP_SPEF=$(ECO_TOP)/final/mci_top.spef FLAT_LANE_SPEF=$(ECO_LANE)/final/mci_lane.spef \
     FLAT_SDC=constraints/mci_top_$(1).sdc FLAT_REPORTS=$(ECO)/flat \
@@ -783,8 +786,6 @@ eco-xcheck: $(ECO_SRC)/patched.stamp
 	XCHECK_DESIGN=designs/mci_top_eco.json XCHECK_BUILD=$(abspath $(ECO)/xcheck) $(XCHECK_RUN)
 
 # Lane report of the late change, each lane instance read from its own netlist
-LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5
-
 # netlists of both builds, one a lane instance; a call with INSTANCE,NETLIST puts NETLIST in place of that
 # instance's ECO lane
 eco_by_lane_inputs = --frozen-top $(TOP)/final/mci_top.v --eco-top $(ECO_TOP)/final/mci_top.v \

@@ -5,7 +5,7 @@ ifndef ECO_TOP
 $(error include handoff.mk at the end of the Makefile)
 endif
 
-HANDOFF ?= build/handoff
+HANDOFF ?= $(PRODUCT_DIR)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_RECORDS = $(HANDOFF)/readback
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -56,13 +56,13 @@ $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call final_copies,$(2))): $(HANDOFF)/$(1)/$(
 # The top reads the lane's hand-off views.
 $(HANDOFF)/$(1)/$(2)/$(2)_shift.sdc: $(call final_file,$(3),$(2).odb) $(call final_file,$(3),$(2).spef) \
     $(if $(filter mci_top,$(2)),$(addprefix $(HANDOFF)/$(1)/mci_lane/,$(call view_files,mci_lane))) \
-    constraints/$(2)_shift.sdc flow/handoff/sdc.tcl
+    $(call shift_sdc,$(2)) flow/handoff/sdc.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "shift constraints of $(2), $(1) build"
 	@HANDOFF_SDC=$$@.part $(if $(filter mci_top,$(2)), \
 	    $(call pnr_env,mci_top,$(HANDOFF)/$(1)/mci_lane/mci_lane_ss.lib,$(HANDOFF)/$(1)/mci_lane/mci_lane.lef) \
 	    $(call two_corners,$(HANDOFF)/$(1)/mci_lane/mci_lane_ff.lib), $(call pnr_env,mci_lane) $(call two_corners)) \
-	    FLOW_RESULTS=$(3) FLOW_SDC=constraints/$(2)_shift.sdc \
+	    FLOW_RESULTS=$(3) FLOW_SDC=$(call shift_sdc,$(2)) \
 	    $$(call PNR_RUN,flow/handoff/sdc.tcl,$(HANDOFF_LOGS)/$(1)_$(2)_shift_sdc.log) > /dev/null \
 	    || (tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_shift_sdc.log; exit 1)
 	@$(PNR_LOG_CHECK) $(HANDOFF_LOGS)/$(1)_$(2)_shift_sdc.log
@@ -128,14 +128,20 @@ $(addprefix $(HANDOFF)/$(1)/mci_top/,$(call view_files,mci_top)) &: $(call final
 	@$$(call top_view_session,$(1),$(2),$(HANDOFF)/$(1)/mci_lane,ff)
 endef
 
+ifeq ($(PRODUCT),eight)
+$(eval $(call handoff_level,eight,mci_lane,$(LANE)))
+$(eval $(call handoff_level,eight,mci_top,$(TOP)))
+$(eval $(call handoff_views,eight,$(TOP),$(LANE)))
+HANDOFF_BUILDS := eight
+else
 $(eval $(call handoff_level,frozen,mci_lane,$(LANE)))
 $(eval $(call handoff_level,frozen,mci_top,$(TOP)))
 $(eval $(call handoff_views,frozen,$(TOP),$(LANE)))
 $(eval $(call handoff_level,eco,mci_lane,$(ECO_LANE)))
 $(eval $(call handoff_level,eco,mci_top,$(ECO_TOP)))
 $(eval $(call handoff_views,eco,$(ECO_TOP),$(ECO_LANE)))
-
 HANDOFF_BUILDS := frozen eco
+endif
 HANDOFF_LEVELS := mci_lane mci_top
 HANDOFF_CHECKS := gds views func shift power
 HANDOFF_DELIVERED := $(foreach build,$(HANDOFF_BUILDS),$(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(build),$(level))))
@@ -147,6 +153,13 @@ HANDOFF_READBACKS := $(foreach build,$(HANDOFF_BUILDS),$(foreach level,$(HANDOFF
 # lane's LEF and the top's own layout, so the two builds must also agree on those, as the ECO rules require.
 copy_pairs = $(foreach file,$(call final_copies,$(3)),$(call final_file,$(2),$(file))=$(HANDOFF)/$(1)/$(3)/$(file))
 view_pairs = $(foreach file,$(call view_files,mci_lane),$(CURDIR)/$(2)/views/$(file)=$(HANDOFF)/$(1)/mci_lane/$(file))
+ifeq ($(PRODUCT),eight)
+HANDOFF_COPIES := $(call copy_pairs,eight,$(LANE),mci_lane) $(call view_pairs,eight,$(LANE)) $(call copy_pairs,eight,$(TOP),mci_top)
+HANDOFF_STAGES := $(foreach results,$(LANE) $(TOP),\
+    $(call final_file,$(results),$(notdir $(results)).odb)=$(call final_file,$(results),$(notdir $(results)).gds)) \
+    $(call final_file,$(LANE),mci_lane.gds)=$(CURDIR)/$(LANE)/views/mci_lane.lef
+HANDOFF_KEPT :=
+else
 HANDOFF_COPIES := $(call copy_pairs,frozen,$(LANE),mci_lane) $(call view_pairs,frozen,$(LANE)) $(call copy_pairs,frozen,$(TOP),mci_top) \
     $(call copy_pairs,eco,$(ECO_LANE),mci_lane) $(call view_pairs,eco,$(ECO_LANE)) $(call copy_pairs,eco,$(ECO_TOP),mci_top)
 HANDOFF_STAGES := $(foreach results,$(LANE) $(TOP) $(ECO_LANE) $(ECO_TOP),\
@@ -154,6 +167,7 @@ HANDOFF_STAGES := $(foreach results,$(LANE) $(TOP) $(ECO_LANE) $(ECO_TOP),\
     $(foreach results,$(LANE) $(ECO_LANE),$(call final_file,$(results),mci_lane.gds)=$(CURDIR)/$(results)/views/mci_lane.lef)
 HANDOFF_KEPT := $(call final_file,$(TOP),mci_top.def)=$(call final_file,$(ECO_TOP),mci_top.def) \
     $(CURDIR)/$(LANE)/views/mci_lane.lef=$(CURDIR)/$(ECO_LANE)/views/mci_lane.lef
+endif
 check_sources = for pair in $(HANDOFF_COPIES); do cmp -s $${pair%%=*} $${pair\#*=} \
         || { echo "FAIL: $${pair\#*=} differs from $${pair%%=*}; delete it and run make handoff again"; exit 1; }; done; \
     for pair in $(HANDOFF_STAGES); do [ ! $${pair%%=*} -nt $${pair\#*=} ] \

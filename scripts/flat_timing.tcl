@@ -4,8 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set reports $::env(FLAT_REPORTS)
-set lanes {}
-for {set index 0} {$index < $::env(FLAT_LANE_COUNT)} {incr index} { lappend lanes u_lane$index }
+set lanes $::env(FLAT_LANES)
 set row_lanes [expr {[llength $lanes] / 2}]
 set session "$mode [string toupper $corner]"
 set failures {}

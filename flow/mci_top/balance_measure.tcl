@@ -15,11 +15,11 @@ link_design -hier mci_top
 
 foreach inst [[ord::get_db_block] getInsts] {
     set head [lindex [split [$inst getName] /] 0]
-    if {[string match u_lane* $head] && $head ni $lanes} { lappend lanes $head }
+    if {$head in $::env(BALANCE_LANES) && $head ni $lanes} { lappend lanes $head }
 }
 set lanes [lsort -dictionary $lanes]
-if {[llength $lanes] != $::env(BALANCE_LANE_COUNT)} {
-    puts "FAIL: found [llength $lanes] lane instances with cells, not $::env(BALANCE_LANE_COUNT)"
+if {[llength $lanes] != [llength $::env(BALANCE_LANES)]} {
+    puts "FAIL: found [llength $lanes] of the lane instances $::env(BALANCE_LANES) with cells"
     exit 1
 }
 
