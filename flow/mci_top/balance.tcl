@@ -105,7 +105,10 @@ lassign [pad_delay $middle] pad_late pad_early
 set best_count 0
 set best_miss [miss $mean_late $mean_early]
 set misses [list 0 [format %.1f $best_miss]]
-foreach count {-2 -1 1 2} {
+# A product may keep the top's pads from being added (balance_pad_counts), where its top registers' port paths
+# have no time to give.
+if {![info exists balance_pad_counts]} { set balance_pad_counts {-2 -1 1 2} }
+foreach count $balance_pad_counts {
     if {$count >= [llength $chain]} continue
     set left [miss [expr {$mean_late - $count * $pad_late}] [expr {$mean_early - $count * $pad_early}]]
     lappend misses $count [format %.1f $left]
@@ -144,11 +147,17 @@ if {$best_count != 0} {
         # Add pads of the middle one's cell ahead of it.
         set cell [get_property [get_cells $middle] ref_name]
         set location [lmap value [[$block findInst $middle] getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+        # The pads are dont_touch, and a buffer can only go ahead of a load that is not, so each load is
+        # released while its new pad goes in.
+        set load [$block findInst $middle]
         set pins [list [get_pins $middle/A]]
         for {set index 0} {$index < -$best_count} {incr index} {
+            $load setDoNotTouch 0
             set pad [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
                 -buffer_name clk_tree_pad_balance_ -net_name clk_tree_pad_balance_net]
-            [$block findInst [get_full_name $pad]] setDoNotTouch 1
+            $load setDoNotTouch 1
+            set load [$block findInst [get_full_name $pad]]
+            $load setDoNotTouch 1
             set pins [list [get_pins [get_full_name $pad]/A]]
         }
     }

@@ -126,13 +126,16 @@ foreach side {0 1} {
 }
 if {[dict size $taps] != [llength $lanes]} { fail "the trunk reaches [dict size $taps] of [llength $lanes] lanes" }
 
-# the top's tree on the east node
+# the top's tree on the east node, or on the centre driver where the setting tree_node says so, since with four
+# lanes a row the outer nodes lie 190 um from the loader's registers
+set tree_x [lindex $channels 1]
+if {[info exists tree_node] && $tree_node eq "centre"} { set tree_x $centre_x }
 set tree_roots [lmap iterm [[$clk_port getNet] getITerms] {
     if {[[$iterm getInst] getName] eq "clk_trunk_root"} continue
     set iterm
 }]
 if {![llength $tree_roots]} { fail "the tree builder left no tree on clk" }
-set tree_branch [trunk_cell clk_trunk_node1_tree $trunk_buffer [lindex $channels 1] $band_y]
+set tree_branch [trunk_cell clk_trunk_node1_tree $trunk_buffer $tree_x $band_y]
 feed $centre [list [$tree_branch findITerm A]]
 foreach iterm $tree_roots {
     $iterm disconnect

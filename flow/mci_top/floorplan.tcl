@@ -16,7 +16,9 @@ set master [[ord::get_db] findMaster $lane_master]
 set lane_width [expr {[$master getWidth] / double($micron)}]
 set lane_height [expr {[$master getHeight] / double($micron)}]
 set die_width [snap [expr {2 * $side_margin + $lanes_per_row * $lane_width + ($lanes_per_row - 1) * $lane_channel}] 0.054]
-set die_height [snap [expr {$south_band + 2 * $lane_height + $lane_channel + $north_band}] 0.27]
+# The channel between the rows is the channels' width unless the setting row_channel gives it.
+if {![info exists row_channel]} { set row_channel $lane_channel }
+set die_height [snap [expr {$south_band + 2 * $lane_height + $row_channel + $north_band}] 0.27]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]]
 source $platform/openRoad/make_tracks.tcl
@@ -30,7 +32,7 @@ set lanes [lsort -dictionary [lmap inst [$block getInsts] {
 }]]
 if {[llength $lanes] != 2 * $lanes_per_row} { fail "found [llength $lanes] lanes, not [expr {2 * $lanes_per_row}]" }
 set lane_step [expr {$lane_width + $lane_channel}]
-set row_y [list [snap [expr {$south_band + $lane_height + $lane_channel}] 0.27] [snap $south_band 0.27]]
+set row_y [list [snap [expr {$south_band + $lane_height + $row_channel}] 0.27] [snap $south_band 0.27]]
 foreach name $lanes {
     regexp {u_lane(\d+)} $name -> index
     set row [expr {$index / $lanes_per_row}]
@@ -39,6 +41,32 @@ foreach name $lanes {
     place_macro -macro_name $name -location [list $x [lindex $row_y $row]] -orientation R0
     [$block findInst $name] setPlacementStatus FIRM
     log_step "lane $name at $x [lindex $row_y $row]"
+}
+
+# With four lanes a row the middle channel lies over the steering, which the placer would pile into it, so a
+# soft placement blockage keeps the placer out of the channels that the setting blocked_channels names (0 the
+# westmost), while the taps and end caps of their rows stay.
+if {[info exists blocked_channels]} {
+    foreach channel $blocked_channels {
+        set left [expr {round(($side_margin + ($channel + 1) * $lane_width + $channel * $lane_channel) * $micron)}]
+        set right [expr {round(($side_margin + ($channel + 1) * $lane_step) * $micron)}]
+        set bottom [expr {round([lindex $row_y 1] * $micron)}]
+        set top [expr {round(([lindex $row_y 0] + $lane_height) * $micron)}]
+        [odb::dbBlockage_create $block $left $bottom $right $top] setSoft
+        log_step "channel $channel blocked for placement from [expr {$left / double($micron)}] to [expr {$right / double($micron)}] um"
+    }
+}
+
+# Partial placement blockages spread the cells that would crowd a band: each entry of the setting sparse_regions
+# is a box in um and the highest density in per cent that the placer may reach in it.
+if {[info exists sparse_regions]} {
+    foreach {x1 y1 x2 y2 density} $sparse_regions {
+        set blockage [odb::dbBlockage_create $block [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] \
+            [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]]
+        $blockage setMaxDensity $density
+        $blockage setSoft
+        log_step "cells from $x1 to $x2 um and $y1 to $y2 um kept below $density% density"
+    }
 }
 
 # rows and taps
@@ -137,6 +165,39 @@ foreach request [lsort -integer -index 0 $requests] {
     lappend drops $buffer
 }
 log_step "[llength $requests] lane columns of shared nets fed from their own buffers in the north band"
+
+# With the setting drop_sides, each pair of neighbouring columns takes its copies from a buffer of its own, which
+# the placer puts and the repair may buffer onwards. Only one copy of a shared net then runs along each half of
+# the north band, not one a column.
+if {[info exists drop_sides] && $drop_sides} {
+    set by_net {}
+    foreach buffer $drops {
+        set net [[$buffer findITerm A] getNet]
+        dict lappend by_net [$net getName] [list [lindex [$buffer getLocation] 0] $buffer]
+    }
+    set sides 0
+    dict for {name entries} $by_net {
+        set net [$block findNet $name]
+        set entries [lsort -integer -index 0 $entries]
+        for {set index 0} {$index + 1 < [llength $entries]} {incr index 2} {
+            set side_name "side_[regsub -all {[^A-Za-z0-9]+} $name _]_[expr {$index / 2}]"
+            set side [odb::dbInst_create $block $drop_master $side_name]
+            set side_net [odb::dbNet_create $block ${side_name}_net]
+            [$side findITerm A] connect $net
+            [$side findITerm Y] connect $side_net
+            foreach entry [lrange $entries $index $index+1] {
+                set drop [lindex $entry 1]
+                $drop setDoNotTouch 0
+                [$drop findITerm A] disconnect
+                [$drop findITerm A] connect $side_net
+                $drop setDoNotTouch 1
+            }
+            $side setDoNotTouch 1
+            incr sides
+        }
+    }
+    log_step "$sides buffers feed the drops of neighbouring columns"
+}
 
 # scan flops of the top's own registers
 scan_swap scan_en
