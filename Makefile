@@ -481,6 +481,8 @@ ci:
 	    lane-equiv-rtl lane-early
 	@echo "ci: top placement with its floorplan and pin checks, early sign-off, four-state reset and proofs"
 	$(MAKE) --no-print-directory top-check top-early xcheck proofs
+	@echo "ci: eight-lane pin plan, lane placement and its floorplan and pin checks"
+	$(MAKE) --no-print-directory eight-pins-check eight-lane-place eight-lane-check
 	@echo "ci: PASS"
 
 # Own checks of what sign-off leaves out: flat timing across both levels, the SLVT share and the layout

@@ -135,3 +135,16 @@ eight-release:
 # hand-off views of both levels, written and read back in build/eight/handoff
 eight-handoff: eight-src eight-flow-scripts
 	@$(MAKE) --no-print-directory PRODUCT=eight handoff
+
+# top pin order file from the eight-lane pin tables of the floorplan document
+.PHONY: eight-pins eight-pins-check
+eight-pins:
+	@tclsh scripts/pin_plan.tcl doc/floorplan.rst pins/mci_lane.pins pins/mci_top8.pins "Eight-lane top pin"
+
+eight-pins-check:
+	@mkdir -p $(EIGHT)/pins
+	@tclsh scripts/pin_plan.tcl doc/floorplan.rst pins/mci_lane.pins $(EIGHT)/pins/mci_top8.pins "Eight-lane top pin" \
+	    > $(EIGHT)/pins/plan.log || (cat $(EIGHT)/pins/plan.log; exit 1)
+	@diff -q pins/mci_top8.pins $(EIGHT)/pins/mci_top8.pins > /dev/null \
+	    || (echo "FAIL: pins/mci_top8.pins differs from the pin plan; run make eight-pins"; exit 1)
+	@echo "pass: pins/mci_top8.pins is the pin plan's"
