@@ -979,3 +979,10 @@ include handoff.mk
 
 # the eight-lane derivative
 include eight.mk
+
+# The six-lane block's four final DEFs against release 1.3's, for a release of the derivative
+.PHONY: six-defs-check
+six-defs-check: lane-final top-final eco-lane eco-top
+	@grep -v "^#" runs/release-1.3-defs.md5 | md5sum --check --strict \
+	    || (echo "FAIL: a final DEF of the six-lane block differs from release 1.3's"; exit 1)
+	@echo "pass: the six-lane block's four final DEFs equal release 1.3's"
