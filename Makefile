@@ -393,11 +393,12 @@ pin-moves:
 	@python3 scripts/pin_changes.py --old build/pins/mci_top_release_1.1.pins --new pins/mci_top.pins \
 	    --plan doc/floorplan.rst --old-name "release 1.1" --new-name "release 1.2" --out doc/pin_moves_release_1.2.csv
 
+PICTURE_PREFIX := $(if $(filter eight,$(PRODUCT)),eight_,)
 pictures: $(LANE)/final/mci_lane.gds $(TOP)/final/mci_top.gds
 	@mkdir -p doc/layout
-	@$(call picture,$(LANE)/final/mci_lane.def,doc/layout/mci_lane.png,,M6) 2>&1 | grep "wrote"
-	@$(call picture,$(TOP)/final/mci_top.def,doc/layout/mci_top.png,$(LANE)/views/mci_lane.lef,M1 V1 M2 M7) 2>&1 | grep "wrote"
-	@PICTURE_CLOCK=1 $(call picture,$(TOP)/final/mci_top.def,doc/layout/mci_top_clock.png,$(LANE)/views/mci_lane.lef,M2 M3 M4 M5 M6 M7) \
+	@$(call picture,$(LANE)/final/mci_lane.def,doc/layout/$(PICTURE_PREFIX)mci_lane.png,,M6) 2>&1 | grep "wrote"
+	@$(call picture,$(TOP)/final/mci_top.def,doc/layout/$(PICTURE_PREFIX)mci_top.png,$(LANE)/views/mci_lane.lef,M1 V1 M2 M7) 2>&1 | grep "wrote"
+	@PICTURE_CLOCK=1 $(call picture,$(TOP)/final/mci_top.def,doc/layout/$(PICTURE_PREFIX)mci_top_clock.png,$(LANE)/views/mci_lane.lef,M2 M3 M4 M5 M6 M7) \
 	    2>&1 | grep "wrote"
 
 # pictures of the spare cells: the lane's with those that the late change uses, and the top's
