@@ -899,3 +899,599 @@ Checks
 
 ``make lane-check-case`` shows that the check rejects a lane whose first
 mirrored SRAM is turned back to R0 (``tests/cases/check_floorplan``).
+
+Eight-lane top
+--------------
+
+The eight-lane derivative is a second product built from the same sources.
+Its top holds eight lanes in two rows of four, ``u_lane0`` to ``u_lane3`` in
+the north row and ``u_lane4`` to ``u_lane7`` in the south row, west to east,
+with the released top's bands, channels and margins. Its lane, ``mci_lane8``,
+is the released lane with ``LANES`` = 8 and the late change in its logic:
+three of the four pass-through groups are registered, and the top rotates the
+groups by one at each hop (*Whimbrel-MCI partition budgets*, section
+"Eight-lane derivative"). The block has 64 SRAMs, eight output links and 36
+scan chains, and is built once, with no ECO pair.
+
+Layout against this plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layouts of the derivative (run record *Eight-lane derivative: first
+layouts of both levels*) depart from the plan below at these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Plan below
+     - Layout (``flow/eight/mci_top.tcl``)
+   * - bands
+     - south 17.28 um, north 40.50 um
+     - south 27.27 um, north 30.51 um, the same die height, because the
+       steering of eight links needs more horizontal tracks than 17 um give
+   * - middle channel
+     - empty of trunk
+     - a soft blockage keeps the placer's cells out of it
+   * - drops to the south lanes
+     - one copy of each shared net per column
+     - a side buffer per column pair drives the two columns' drops
+   * - top's tree
+     - hangs on the centre driver
+     - the same (``tree_node centre``)
+   * - lane registers
+     - placed by the placer
+     - group 0 registers 3 um from their west pins, group 2 registers 3 um
+       from their east pins
+   * - global route overflow
+     - about 1,260 tracks
+     - 4,212 tracks after the last pass, detailed routing clean
+
+The pin order file, the spares and the outline are as planned. The top
+misses setup at SS by 35 to 37 ps, and the IR drop and sign-off figures
+below are still the plan's estimates.
+
+Building the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eight-src`` copies ``rtl/`` and ``tb/`` to ``build/eight/src``, applies
+``eco/rtl.patch`` and ``eco/tb.patch`` and sets ``LANES`` = 8 in the copy of
+the package. ``designs/mci_lane8.json`` and ``designs/mci_top8.json`` list
+those copies. The layout scripts are a generated copy of ``flow/`` in
+``build/eight/flow-scripts``, in which each level's ``setup.tcl`` is the
+released one followed by the derivative's own settings from ``flow/eight/``
+(``lanes_per_row`` 4, the spare centres below, ``scan_first_port`` 32). You
+run the usual stage rules with ``PRODUCT=eight``, which point them at that
+copy and at ``build/eight/flow``. No file of the six-lane block changes for
+the derivative. To show that, the six-lane final layouts are rebuilt in the
+release checkout and compared byte for byte with release 1.3.
+
+The lane keeps everything that the released lane's layout holds: its
+outline, floorplan, macro placement, pin order file ``pins/mci_lane.pins``,
+spare islands and the occlusion region at 45% density. The outline is fixed
+by the limits, so this room costs nothing. The late change that the region
+and its spares were sized for is now synthesized into the logic, so the
+region's first use is that logic, and its room and the 636 spares are kept
+for a later metal-only change of the same unit.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - lane, from its abstract
+     - 180.36 x 132.03 um
+   * - die width, 2 x 20 + 4 x 180.36 + 3 x 10, on the 0.054 um site grid
+     - 791.44, so 791.478 um
+   * - die height, 17.28 + 2 x 132.03 + 10 + 40.50, on the 0.27 um row grid
+     - 331.84, so 332.10 um
+   * - die area
+     - 262,850 um2, limit 262,855 um2
+   * - lanes' share of the die, 8 x 23,813 um2
+     - 72.5% (six-lane top 71.6%)
+
+The floorplan script derives the die from ``lanes_per_row`` and the lane's
+abstract exactly as in the six-lane top. The placed utilization, lanes
+included, should come to about 76%, inside the check's window of 70% to 85%.
+
+Lane placement
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x of the lanes (um)
+     - North row, y = 159.57 um
+     - South row, y = 17.28 um
+   * - 0
+     - 20.034
+     - ``u_lane0``
+     - ``u_lane4``
+   * - 1
+     - 210.384
+     - ``u_lane1``
+     - ``u_lane5``
+   * - 2
+     - 400.734
+     - ``u_lane2``
+     - ``g_eight.u_lane6``
+   * - 3
+     - 591.084
+     - ``u_lane3``
+     - ``g_eight.u_lane7``
+
+Columns 0 to 2 stand where the six-lane top's three columns stand, and column
+3 is added to the east. The channels between the columns are 9.99 um wide,
+centred at 205.389, 395.739 and 586.089 um, and the middle one lies on the
+die's centre line. The RTL instantiates lanes 6 and 7 in the generate block
+``g_eight`` of ``rtl/mci_top.sv``, so the netlist names them
+``g_eight.u_lane6`` and ``g_eight.u_lane7`` (checked on a synthesis of the top
+with eight lanes). The floorplan and clock scripts find the lanes by their
+master, and the floorplan reads each lane's index from ``u_lane(\d+)``
+anywhere in the name, so both place these two correctly. A script that takes
+the lanes to be the names that begin with ``u_lane``, or that builds them as
+``u_lane0`` to ``u_lane7``, misses these two, and a sum over the top's
+registers then counts theirs as the top's.
+
+Read-data fan-out
+~~~~~~~~~~~~~~~~~
+
+The shared nets are those of the six-lane top: 512 ``ld_data``, ``ld_err``,
+64 ``vin_data`` and ``scan_en``, 578 in all. The floorplan gives each column
+its own ``BUFx12f`` copy of every one, so the north band holds 2,312 drop
+buffers (1,734 in the six-lane top). They fill 13 rows above the north lanes,
+from y = 292.68 to 295.92 um, each within 1 um of its pins. The demand per
+column is that of the six-lane top: 578 buffers above the column and 578
+drops over each north lane to its south lane.
+
+What grows is the run along the band to the outer columns. The read data
+enters at the centre of the die, and a bit runs 224 to 357 um from its pin to
+its drop above column 0 or 3 (128 to 262 um to the six-lane top's outer
+columns), then 157 um down on M7 to the south lane, as before. *Whimbrel-MCI
+partition budgets*, section "Eight-lane derivative", holds this against the
+lanes' 320 ps port budgets.
+
+Clock trunk
+~~~~~~~~~~~
+
+The six-lane trunk, as ``flow/mci_top/cts.tcl`` builds it in release 1.3,
+assumes three columns. It fails unless the north row has exactly two
+channels (``found 3 channels in the north row, not 2``), puts the centre
+driver midway between them, hangs each column on the nearer of the two with
+a 5 um bias to the west, drops down both channels and hangs the top's tree
+on the east node. With four columns the trunk takes the outer two of the
+three channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Place (x in um)
+     - Drives
+   * - root
+     - north band, straight below ``clk`` (367.116)
+     - the centre driver
+   * - centre driver
+     - north band, over the middle channel (395.739)
+     - a repeater towards each node, and the branch of the top's tree
+   * - repeaters
+     - north band, halfway to each node (300.564 and 490.914)
+     - the node branch drivers
+   * - node branch drivers
+     - north band, over the outer channels (205.389 and 586.089)
+     - the taps of the two north lanes beside the channel, and the drop
+   * - drop
+     - each outer channel, halfway down the north row
+     - the row node's branch drivers
+   * - row branch drivers
+     - row channel, below each outer channel
+     - the taps of the two south lanes beside it
+   * - taps (``BUFx8``)
+     - beside each lane's ``clk`` pin (111.198, 301.548, 491.898, 682.248)
+     - the lane's ``clk`` pin
+
+Each node serves the two columns beside its channel, whose ``clk`` pins lie
+94.2 and 96.2 um from it, as the middle column of the six-lane top hangs on
+the west node. The north lanes then hang at one depth and the south lanes a
+drop deeper, as in the six-lane top. The nodes lie 190.35 um from the
+centre, so each branch has a repeater halfway, and no trunk wire runs much
+over 100 um. The middle channel carries no trunk. ``clk`` stands 28.6 um
+west of the centre, as in the six-lane top, and the root reaches the centre
+driver over the same distance. The top's registers (the loader, the
+distributor and the steering) sit about the die's centre line, so the top's
+tree hangs on its own branch of the centre driver, at the depth of a
+repeater. Every lane then shares the root and the centre driver with the
+top's registers, and no lane shares more. The pads that balance each lane
+against the top's registers are chosen as in the six-lane top.
+
+M7 over the north lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The M7 demand over each north lane is the six-lane top's, because each column
+has its own copy of every shared net and every south lane's drops cross only
+the north lane above it. The six-lane top's first global route overflows by
+943 tracks, 863 of them on M7 over its three north lanes. With four north
+lanes, expect about 4/3 of that, 1,260 tracks with about 1,150 on M7. This
+is an estimate, and the derivative's first global route, which reports the
+overflow per layer, replaces it. The gate stays that of the released top:
+detailed routing must end with no violation, and sign-off's design-rule check
+must pass.
+
+Spare cells
+~~~~~~~~~~~
+
+The lane's spares are the released lane's: 636 spares and 107 tie cells in
+the same islands.
+
+The top holds twelve islands of the released top's mix (27 cells each, four
+of them tie cells), moved east by half the added width, 95.2 um, and
+widened from four to six islands in the south band for the steering of
+eight links:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Centres x (um)
+     - y (um)
+     - Over
+   * - north
+     - 310.2, 345.2, 380.2, 415.2, 450.2, 485.2
+     - 311.0
+     - the loader and the vector distributor
+   * - south
+     - 320.2, 350.2, 380.2, 410.2, 440.2, 470.2
+     - 9.0
+     - the output steering
+
+The top then holds 276 spares and 48 tie cells, about 35 um2 of cells. The
+floorplan stage, run on a synthesis of the eight-lane top with the released
+lane's abstract, placed all twelve islands clear of the drop buffers.
+
+IR drop
+~~~~~~~
+
+Each lane draws about what the released lane draws, and the M8 and M9
+straps keep their 10.8 um pitch, so the drop per lane stays as it was.
+Sign-off holds every M9 strap at the ideal supply along its whole length, so
+the drop follows the current under each strap and not the width of the die.
+The six-lane top's worst drop, 12.1 mV on VDD (1.73%), lies at lane 0's
+pins, which 16 VDD straps cross. Lanes in columns 0 to 2 stand where the
+six-lane top's stood, and 16 VDD straps cross column 3 (x = 600.88 to
+762.88 um), as they cross column 0. The estimate is therefore the six-lane
+figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at TT
+     - Release 1.3 (measured)
+     - Eight-lane top (estimate)
+   * - lanes
+     - 6 x 45.58 = 273.5 mW
+     - 8 x 45.63 = 365.0 mW
+   * - of which SRAMs, 3.39 mW each at their simulated power
+     - 48, 162.5 mW
+     - 64, 217.0 mW
+   * - top's own cells
+     - 19.3 mW
+     - about 24.5 mW
+   * - block
+     - 292.8 mW, 418 mA at 0.7 V
+     - about 389 mW, 556 mA
+   * - IR drop, top, VDD
+     - 1.73% (limit 2.0%)
+     - about 1.73%
+   * - IR drop, both levels, VDD
+     - 2.09% (limit 2.5%)
+     - about 2.10%
+
+The lane's figure is that of the ECO lane, whose logic the derivative's lane
+carries. The top's own cells grow by a third in the drop buffers and the
+band wiring that dominate their combinational 14.5 mW, and by 6% in
+registers (6,914 against 6,518). Those cells sit at the die's centre, away
+from the outer lanes' pins, where the worst drop lies. The SRAM is the
+platform's stand-in, so every figure here is an estimate. The chip's grid
+above the M9 straps carries a third more current, which the block's figure
+leaves out.
+
+Pin plan
+~~~~~~~~
+
+The pin order file ``pins/mci_top8.pins`` is generated from the tables
+"Eight-lane top pin grid" and "Eight-lane top pin plan" below by
+``tclsh scripts/pin_plan.tcl doc/floorplan.rst pins/mci_lane.pins
+pins/mci_top8.pins "Eight-lane top pin"``. The rules are those of the
+six-lane pin plan, on the wider die:
+
+* North edge, west to east: the vector stream, ``clk``, the AXI read data,
+  the read address channel and ``rst_n``, with the gaps of the six-lane
+  plan. The read data spans 368.124 to 423.900 um, centred 0.27 um east of
+  the die's centre line, and ``clk`` stands 28.6 um west of it. The north
+  pins take 1,480 of the edge's 16,489 M5 tracks.
+* South edge: the eight links in link order, 8.016 um apart, from 363.852 to
+  426.972 um, centred 0.33 um west of the centre line, under the steering.
+* West and east edges: ``scan_in[0:35]`` by chain index from the south and
+  then ``scan_en`` on the west edge, and ``scan_out[0:35]`` at the same
+  heights on the east edge, every fourth M4 track from 150.972 um, centred
+  in the 10 um channel between the rows. Lane n has chains 4n to 4n + 3 and
+  the top's own four chains are 32 to 35.
+* Pass-through: ``pt_in`` stands level with the ``ptw_in`` pins of lanes 0
+  and 4. At the east end each group leaves the last lane of its row from the
+  position that the rotation gives it, group g from lane group (g + 3) mod 4,
+  so ``pt_out[0:73]`` stands level with ``pte_out[222:295]`` and the other
+  groups follow. Every ``pt_out`` pin is level with the ``pte_out`` pin that
+  it leaves, and no pass-through wire turns in the east margin.
+
+The file holds 2,427 pins (north 626, east 628, south 544, west 629), one for
+every port of the eight-lane top, and the same floorplan run placed every pin
+from it, none near a supply shape.
+
+North and south pins take every second M5 track and pass over the tracks
+near a top M5 strap, the scan pins take every fourth M4 track, and a
+pass-through pin takes the lane pin's layer, as in the six-lane plan.
+
+.. list-table:: Eight-lane top pin grid
+   :header-rows: 1
+
+   * - Quantity
+     - Value (um)
+   * - die width and height
+     - 791.478 332.100
+   * - M4 tracks, offset and pitch
+     - 0.012 0.048
+   * - M5 tracks, offset and pitch
+     - 0.012 0.048
+   * - M6 tracks, offset and pitch
+     - 0.016 0.064
+   * - M5 straps, first centre lines and pitch
+     - 2.280 2.472 5.400
+   * - least distance of a pin from a strap centre line
+     - 0.200
+   * - least distance between pins on one layer
+     - 0.096
+   * - lane rows, origin height
+     - 169.536 27.264
+
+.. list-table:: Eight-lane top pin plan
+   :header-rows: 1
+   :widths: 18 7 6 33 12 12 12
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins, in order along the edge
+     - First pin (um)
+     - Pitch (um)
+     - Span (um)
+   * - vector stream
+     - north
+     - M5
+     - ``vec_data[0:63]``, ``vec_valid``, ``vec_ready``
+     - 359.340
+     - 0.096
+     - 359.340 to 366.156
+   * - clock
+     - north
+     - M5
+     - ``clk``
+     - 367.116
+     - -
+     - 367.116 to 367.116
+   * - AXI read data
+     - north
+     - M5
+     - ``axi_rdata[0:511]``, ``axi_rresp[0:1]``, ``axi_rvalid``,
+       ``axi_rready``
+     - 368.124
+     - 0.096
+     - 368.124 to 423.900
+   * - AXI read address
+     - north
+     - M5
+     - ``axi_araddr[0:39]``, ``axi_arvalid``, ``axi_arready``
+     - 424.908
+     - 0.096
+     - 424.908 to 429.420
+   * - reset
+     - north
+     - M5
+     - ``rst_n``
+     - 430.380
+     - -
+     - 430.380 to 430.380
+   * - output link 0
+     - south
+     - M5
+     - ``out_data[0:65]``, ``out_valid[0]``, ``out_ready[0]``
+     - 363.852
+     - 0.096
+     - 363.852 to 371.436
+   * - output link 1
+     - south
+     - M5
+     - ``out_data[66:131]``, ``out_valid[1]``, ``out_ready[1]``
+     - 371.868
+     - 0.096
+     - 371.868 to 378.876
+   * - output link 2
+     - south
+     - M5
+     - ``out_data[132:197]``, ``out_valid[2]``, ``out_ready[2]``
+     - 379.884
+     - 0.096
+     - 379.884 to 387.468
+   * - output link 3
+     - south
+     - M5
+     - ``out_data[198:263]``, ``out_valid[3]``, ``out_ready[3]``
+     - 387.900
+     - 0.096
+     - 387.900 to 394.908
+   * - output link 4
+     - south
+     - M5
+     - ``out_data[264:329]``, ``out_valid[4]``, ``out_ready[4]``
+     - 395.916
+     - 0.096
+     - 395.916 to 403.500
+   * - output link 5
+     - south
+     - M5
+     - ``out_data[330:395]``, ``out_valid[5]``, ``out_ready[5]``
+     - 403.932
+     - 0.096
+     - 403.932 to 410.940
+   * - output link 6
+     - south
+     - M5
+     - ``out_data[396:461]``, ``out_valid[6]``, ``out_ready[6]``
+     - 411.948
+     - 0.096
+     - 411.948 to 419.532
+   * - output link 7
+     - south
+     - M5
+     - ``out_data[462:527]``, ``out_valid[7]``, ``out_ready[7]``
+     - 419.964
+     - 0.096
+     - 419.964 to 426.972
+   * - scan inputs
+     - west
+     - M4
+     - ``scan_in[0:35]``
+     - 150.972
+     - 0.192
+     - 150.972 to 157.692
+   * - scan enable
+     - west
+     - M4
+     - ``scan_en``
+     - 157.884
+     - -
+     - 157.884 to 157.884
+   * - pass-through in, north row
+     - west
+     - lane
+     - ``pt_in[0:295]``
+     - north row
+     - level with ``ptw_in[0:295]``
+     - 219.856 to 267.408
+   * - pass-through in, south row
+     - west
+     - lane
+     - ``pt_in[296:591]``
+     - south row
+     - level with ``ptw_in[0:295]``
+     - 77.584 to 125.136
+   * - scan outputs
+     - east
+     - M4
+     - ``scan_out[0:35]``
+     - 150.972
+     - 0.192
+     - 150.972 to 157.692
+   * - pass-through out, north row, group 0
+     - east
+     - lane
+     - ``pt_out[0:73]``
+     - north row
+     - level with ``pte_out[222:295]``
+     - 255.760 to 267.408
+   * - pass-through out, north row, group 1
+     - east
+     - lane
+     - ``pt_out[74:147]``
+     - north row
+     - level with ``pte_out[0:73]``
+     - 219.856 to 231.376
+   * - pass-through out, north row, group 2
+     - east
+     - lane
+     - ``pt_out[148:221]``
+     - north row
+     - level with ``pte_out[74:147]``
+     - 231.504 to 243.468
+   * - pass-through out, north row, group 3
+     - east
+     - lane
+     - ``pt_out[222:295]``
+     - north row
+     - level with ``pte_out[148:221]``
+     - 243.612 to 255.632
+   * - pass-through out, south row, group 0
+     - east
+     - lane
+     - ``pt_out[296:369]``
+     - south row
+     - level with ``pte_out[222:295]``
+     - 113.488 to 125.136
+   * - pass-through out, south row, group 1
+     - east
+     - lane
+     - ``pt_out[370:443]``
+     - south row
+     - level with ``pte_out[0:73]``
+     - 77.584 to 89.104
+   * - pass-through out, south row, group 2
+     - east
+     - lane
+     - ``pt_out[444:517]``
+     - south row
+     - level with ``pte_out[74:147]``
+     - 89.232 to 101.196
+   * - pass-through out, south row, group 3
+     - east
+     - lane
+     - ``pt_out[518:591]``
+     - south row
+     - level with ``pte_out[148:221]``
+     - 101.340 to 113.360
+
+Sign-off time and memory
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run the lane's sign-off first, then the top's alone on 12 cores, and start
+the release runs only after both have their verdicts. The estimates below
+rest on the durations and memory of release 1.3 (run record *Release 1.3:
+spare cells and the metal-only late change, from a clean checkout*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.3
+     - Eight-lane estimate
+   * - lane, 12 cores
+     - 12 minutes (``lane-16``)
+     - about 12 minutes
+   * - top's design-rule check
+     - 3,571 s on 415 of 2,074 windows (6 cores)
+     - about 4,700 s on 544 of 2,720 windows
+   * - top, whole run
+     - 60 minutes on 6 cores, beside the ECO chain
+     - about 80 minutes alone on 12 cores
+   * - memory in use at the peak
+     - 34.6 GB, the top and the ECO lane side by side with three design-rule
+       draws of the lane
+     - about 25 to 30 GB, the top alone
+
+The top's run is as long as its design-rule check, which takes about 8.6 s a
+window whatever the cores: 3,263 to 3,625 s for the top's 415 windows on 6 or
+7 cores, and 470 to 602 s for the lane's 54 windows on 12 and on 3 cores.
+Sign-off checks a fifth of the die's 10 um windows, which are 80 x 34 on
+the wider die. With 12 cores the other checks, which grow by about a third
+with the bench's eight lanes (the top's mutants took 1,844 s and its netlist
+simulation 891 s on 6 cores), end within the design-rule check. The whole
+``make signoff`` of the derivative therefore takes its builds, 12 minutes,
+about 80 minutes and its own checks.
+
+The memory estimate starts from the six-lane top's sign-off process, which
+held 12 GB resident in the records of releases 1.0 and 1.3, and from the
+34.6 GB peak of the top and the ECO lane together. It scales that by the
+die and the cell count, both about a third larger, and adds the checks that
+12 jobs run side by side. Sample the memory on the first run, as release 1.3
+did, and replace these figures with the measured ones.
