@@ -3,7 +3,7 @@ Eight-lane derivative: first layouts of both levels
 
 The eight-lane derivative (``mci_lane8`` and ``mci_top8``) was laid out from
 its own synthesis with the rules of ``eight.mk``, at commits ``120281c`` to
-``7aab3dc``. The lane closes and its sign-off passes. The top routes with
+``7aab3dc``. The lane closes and its whole sign-off passes (``SIGNOFF PASS``). The top routes with
 no design-rule violation but misses setup at SS by 35 to 37 ps, so it has no
 sign-off run yet, and release 1.4 is not made.
 
@@ -31,8 +31,22 @@ lane that stands (run ``lane8-1``) ends at 9.9 ps of setup and 5.2 ps of
 hold in the flow.
 
 The whole sign-off of that lane, ``signoff run signoff/mci_lane8.toml
---record -j 6``, is run ``lane8-1``. Its verdict is in the closing lines
-below.
+--record -j 6`` at commit ``7aab3dc``, is run ``lane8-1``. It passed, with
+16.4 ps of setup at SS and 8.4 ps of hold at FF, and wrote its figures to
+``runs/signoff.csv``. The longest checks took 22 minutes (mutants) on six
+cores beside the top's layouts.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 231 s
+   PASS  ir           2 of 2 items passed, 1032 s
+   PASS  drc          3 of 3 items passed, 1101 s
+   PASS  mutants      2 of 2 items passed, 1312 s
+   figures: bench_cycles_per_pair=4 synth_cells=34722 die_area_um2=23813 ... setup_slack_ns=0.016371 hold_slack_ns=0.008426
+   SIGNOFF PASS mci_lane8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off counts 34,722 synthesized cells where the flow's own count reads
+34,730.
 
 Top
 ---

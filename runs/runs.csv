@@ -171,7 +171,7 @@ rel13-top-eco,2026-12-22,818ac4e,release pass,13.5,0.0,6.1,943,0,
 handoff-release13,2026-12-22,818ac4e,handoff pass,,,,,,
 ci-10,2026-12-22,14bbf5c,ci pass,,,,,,
 top-seed-2,2026-12-22,818ac4e,drc seed 2 pass,,,,,0,
-lane8-1,2026-12-22,7aab3dc,final,9.9,0.0,5.2,,0,
+lane8-1,2026-12-22,7aab3dc,signoff pass,16.4,0.0,8.4,,0,
 top8-1,2026-12-22,120281c,final,-35.2,-5580.3,-0.5,4212,0,
 top8-2,2026-12-22,7aab3dc,final,-37.4,-807.7,4.4,4212,0,
 flat8-1,2026-12-22,120281c,flat func SS fail,-28.3,-3223.5,11.2,,,

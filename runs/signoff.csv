@@ -12,6 +12,19 @@ mci_lane,setup_slack_ns,0.021469
 mci_lane,synth_cells,34505
 mci_lane,timed_endpoints,46220
 mci_lane,wire_length_um,356526
+mci_lane8,bench_cycles_per_pair,4
+mci_lane8,cell_area_um2,7600.29
+mci_lane8,core_area_um2,23142.8
+mci_lane8,die_area_um2,23812.9
+mci_lane8,excepted_endpoints,0
+mci_lane8,exceptions,2
+mci_lane8,hold_slack_ns,0.008426
+mci_lane8,period_ns,0.84175
+mci_lane8,power_mw,46.2748
+mci_lane8,setup_slack_ns,0.016371
+mci_lane8,synth_cells,34722
+mci_lane8,timed_endpoints,45924
+mci_lane8,wire_length_um,356372
 mci_lane_eco,bench_cycles_per_pair,4
 mci_lane_eco,cell_area_um2,7540.57
 mci_lane_eco,core_area_um2,23142.8
