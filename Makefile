@@ -954,21 +954,17 @@ power_session = echo "power of $(2) at $(4), $(1) build"; rm -f $(POWER)/$(1)/$(
     result=$$?; grep -h "^FAIL\|^POWER CORNER" $(POWER)/$(1)/$(2)_$(4).txt 2>/dev/null || tail -3 $(POWER)/$(1)/$(2)_$(4).log; \
     test $$result -eq 0
 
+# both levels of one build at SS and TT: BUILD LANE_NAME TOP_NAME LANE_RESULTS TOP_RESULTS
+power_build = $(call power_session,$(1),mci_lane,$(2),ss,$(4),$(SLOW_LIBS)) || status=1; \
+    $(call power_session,$(1),mci_lane,$(2),tt,$(4),$(TYPICAL_LIBS)) || status=1; \
+    $(call power_session,$(1),mci_top,$(3),ss,$(5),$(SLOW_LIBS) $(4)/views/mci_lane_ss.lib,$(4)/views/mci_lane.lef) || status=1; \
+    $(call power_session,$(1),mci_top,$(3),tt,$(5),$(TYPICAL_LIBS) $(4)/views/mci_lane_tt.lib,$(4)/views/mci_lane.lef) || status=1;
+
 power-report:
 	@mkdir -p $(POWER)/frozen $(POWER)/eco
 	@status=0; \
-	$(call power_session,frozen,mci_lane,mci_lane,ss,$(LANE),$(SLOW_LIBS)) || status=1; \
-	$(call power_session,frozen,mci_lane,mci_lane,tt,$(LANE),$(TYPICAL_LIBS)) || status=1; \
-	$(call power_session,frozen,mci_top,mci_top,ss,$(TOP),$(SLOW_LIBS) $(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
-	    || status=1; \
-	$(call power_session,frozen,mci_top,mci_top,tt,$(TOP),$(TYPICAL_LIBS) $(LANE)/views/mci_lane_tt.lib,$(LANE)/views/mci_lane.lef) \
-	    || status=1; \
-	$(call power_session,eco,mci_lane,mci_lane_eco,ss,$(ECO_LANE),$(SLOW_LIBS)) || status=1; \
-	$(call power_session,eco,mci_lane,mci_lane_eco,tt,$(ECO_LANE),$(TYPICAL_LIBS)) || status=1; \
-	$(call power_session,eco,mci_top,mci_top_eco,ss,$(ECO_TOP),$(SLOW_LIBS) $(ECO_LANE)/views/mci_lane_ss.lib,$(ECO_LANE)/views/mci_lane.lef) \
-	    || status=1; \
-	$(call power_session,eco,mci_top,mci_top_eco,tt,$(ECO_TOP),$(TYPICAL_LIBS) $(ECO_LANE)/views/mci_lane_tt.lib,$(ECO_LANE)/views/mci_lane.lef) \
-	    || status=1; \
+	$(call power_build,frozen,mci_lane,mci_top,$(LANE),$(TOP)) \
+	$(call power_build,eco,mci_lane_eco,mci_top_eco,$(ECO_LANE),$(ECO_TOP)) \
 	test $$status -eq 0
 	@python3 scripts/power_summary.py --build frozen --lane $(POWER_SIGNOFF)/mci_lane --top $(POWER_SIGNOFF)/mci_top \
 	    --build ECO --lane $(POWER_SIGNOFF)/mci_lane_eco --top $(POWER_SIGNOFF)/mci_top_eco \

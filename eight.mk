@@ -104,12 +104,7 @@ ifeq ($(PRODUCT),eight)
 power-report-eight:
 	@mkdir -p $(POWER)/eight
 	@status=0; \
-	$(call power_session,eight,mci_lane,mci_lane8,ss,$(LANE),$(SLOW_LIBS)) || status=1; \
-	$(call power_session,eight,mci_lane,mci_lane8,tt,$(LANE),$(TYPICAL_LIBS)) || status=1; \
-	$(call power_session,eight,mci_top,mci_top8,ss,$(TOP),$(SLOW_LIBS) $(LANE)/views/mci_lane_ss.lib,$(LANE)/views/mci_lane.lef) \
-	    || status=1; \
-	$(call power_session,eight,mci_top,mci_top8,tt,$(TOP),$(TYPICAL_LIBS) $(LANE)/views/mci_lane_tt.lib,$(LANE)/views/mci_lane.lef) \
-	    || status=1; \
+	$(call power_build,eight,mci_lane8,mci_top8,$(LANE),$(TOP)) \
 	test $$status -eq 0
 	@python3 scripts/power_summary.py --build eight-lane --lane $(POWER_SIGNOFF)/mci_lane8 --top $(POWER_SIGNOFF)/mci_top8 \
 	    $(foreach level,mci_lane mci_top,$(foreach corner,ss tt,--corner $(POWER)/eight/$(level)_$(corner).tsv)) \
