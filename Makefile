@@ -254,7 +254,7 @@ $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 # the threshold voltage of trunk pads until the lanes' registers meet the top's.
 $(TOP)/balance.stamp: $(TOP)/6_eco.odb $(LANE)/final/mci_lane.gds FORCE
 	@$(STAMP) $@ $(TOP)/6_eco.def $(TOP)/6_eco.spef $(LANE)/final/mci_lane.v $(LANE)/final/mci_lane.spef $(LANE_VIEWS) \
-	    $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/balance_measure.tcl $(FLOW_SRC)/mci_top/balance.tcl \
+	    $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/balance_measure.tcl $(FLOW_SRC)/mci_top/balance.tcl $(FLOW_SRC)/mci_top/hold_trim.tcl \
 	    constraints/mci_top_func.sdc
 
 balance_measure = BALANCE_CORNER=$(1) BALANCE_LANES="$(LANE_INSTANCES)" BALANCE_LIBS="$(2)" BALANCE_MACRO_LEFS="$(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \

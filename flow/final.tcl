@@ -21,6 +21,10 @@ write_verilog -include_pwr_gnd -remove_cells $physical_only_cells $final/${block
 # extracted timing at both corners
 # Time from the written SPEF, since the session's own annotation after extraction reads far faster clocks.
 extract_for_timing $final/$block.spef
+
+# A product may read its constraints again once extracted (time_from_extraction), so that the port budgets
+# count from the extracted clock arrivals, as sign-off's do.
+if {[info exists time_from_extraction]} { read_sdc $::env(FLOW_SDC) }
 write_sdc $final/${block}_func.sdc
 report_stage final
 foreach corner {ss ff} {

@@ -33,6 +33,36 @@ set drop_sides 1
 # reserve.
 set input_hold_reserve 0
 
-# The loader's and distributor's paths into the lanes and the pass-through inputs are the top's tightest, and a
-# pad added to the top's chain takes 16 ps at SS from each, so the balance only takes pads out.
-set balance_pad_counts {1 2}
+# The balance may add one pad to the top's chain or take out one or two. The lanes' registers ended 6 to 19 ps
+# after the top's at SS, so sign-off, which counts the port budgets from the top's registers alone, read the
+# lanes' pass-through outputs 15 ps worse than flat timing did.
+set balance_pad_counts {-1 1 2}
+
+# Flat timing reads the paths from the loader and the distributor into the lanes up to 30 ps worse than the
+# lanes' views do, so the registers that launch them are clocked early: by a leaf of their own one level up,
+# or by SLVT clock cells where a branch clocks them alone.
+set early_clock_registers {u_loader.ld_data* u_loader.ld_valid* u_loader.ld_err* u_loader.slot_free* u_vec_dist.vin_data*
+    u_vec_dist.vin_valid*}
+set early_clock_margin 20
+set early_clock_fanout 8
+
+# The clock tree stage puts up to six hold buffers on a pass-through input of the west lanes, more than the
+# routed layout needs. The balance stage takes out those on input paths with less than 60 ps of setup, keeping
+# 3 ps of hold at FF in the views, where flat timing reads these inputs' hold about 18 ps better, and then
+# repairs setup with 15 ps in hand, since flat timing reads the paths into the lanes up to 9 ps worse.
+set hold_trim_margin 3
+set hold_trim_setup 60
+set hold_trim_setup_margin 15
+
+# The lanes' registers stand 12 to 19 ps after the top's at FF in flat timing, which moves the outputs' hold
+# budget that much later, less the 8.6 ps by which the balance's pad then moves the top's registers.
+set output_hold_reserve 16
+
+# The balance aligns the lanes' registers with the top's at SS above all, where sign-off counts the port budgets
+# from the top's registers alone and flat timing from all registers. Weighed as the six-lane top weighs FF, its
+# trim moved the north lanes 4 to 11 ps earlier than the top at SS.
+set balance_fast_weight 0.25
+
+# The balance and final stages time from constraints read after extraction, whose port budgets then stand
+# where sign-off puts them, 7 ps from those of the placement's estimates here.
+set time_from_extraction 1

@@ -12,6 +12,7 @@ source $::env(FLOW_DIR)/mci_top/setup.tcl
 set ::clock_tree_built 1
 load_stage 6_eco
 read_spef $results/6_eco.spef
+if {[info exists time_from_extraction]} { read_sdc $::env(FLOW_SDC) }
 
 # offsets from flat timing: the top's mean register arrival less each lane's, late at SS and early at FF
 proc read_offsets {path} {
@@ -89,6 +90,8 @@ proc pad_delay {name} {
 
 # Weigh an early miss as much as the same share of the late one, as the clock stage does.
 set corner_ratio [expr {[lane_insertion ss mean] / [lane_insertion ff early_mean]}]
+# A product may weigh FF less (balance_fast_weight, a share of the ratio) where its setup at SS binds.
+if {[info exists balance_fast_weight]} { set corner_ratio [expr {$corner_ratio * $balance_fast_weight}] }
 proc miss {late early} {
     expr {abs($late) + $::corner_ratio * abs($early)}
 }
@@ -180,6 +183,14 @@ foreach lane $lanes {
     dict set offset $lane [list [expr {$late + $moved_late}] [expr {$early + $moved_early}]]
 }
 
+# A product may keep every pad's cell (balance_trim none), whose offsets are then only reported, or trim the
+# lanes' pads alone (balance_trim lanes).
+if {![info exists balance_trim]} { set balance_trim all }
+if {$balance_trim eq "none"} {
+    foreach lane $lanes {
+        log_step [format "lane %s: %+.1f and %+.1f ps off the top's registers, kept" $lane {*}[dict get $offset $lane]]
+    }
+} else {
 # Measure what each threshold voltage of each pad moves its chain's end, one pad at a time.
 set chains [dict create top [get_cells clk_tree_pad_*]]
 foreach lane $lanes { dict set chains $lane [get_cells clk_lane_pad_${lane}_*] }
@@ -233,11 +244,16 @@ proc best_assignment {pads wanted} {
 set mean_late [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 0 }]] / double([llength $lanes])}]
 set mean_early [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 1 }]] / double([llength $lanes])}]
 set top_pads [dict get $chains top]
-lassign [best_assignment $top_pads [list [expr {-$mean_late}] [expr {-$mean_early}]]] cells top_late top_early
 set swapped 0
-foreach pad $top_pads cell $cells {
-    if {[get_property $pad ref_name] ne $cell} { incr swapped }
-    swap $pad $cell
+if {$balance_trim eq "lanes"} {
+    set top_late 0.0
+    set top_early 0.0
+} else {
+    lassign [best_assignment $top_pads [list [expr {-$mean_late}] [expr {-$mean_early}]]] cells top_late top_early
+    foreach pad $top_pads cell $cells {
+        if {[get_property $pad ref_name] ne $cell} { incr swapped }
+        swap $pad $cell
+    }
 }
 log_step [format "top's pads move its registers %+.1f ps at SS and %+.1f ps at FF" $top_late $top_early]
 
@@ -254,6 +270,27 @@ foreach lane $lanes {
         {*}$wanted $lane_late $lane_early [expr {[lindex $wanted 0] - $lane_late}] [expr {[lindex $wanted 1] - $lane_early}]]
 }
 log_step "$swapped pads set to another threshold voltage"
+}
+
+# Where a product sets hold_trim_margin, hold buffers that the moved clocks leave spare on input paths go, setup
+# is repaired with hold_trim_setup_margin, and the changed nets are routed again.
+if {[info exists hold_trim_margin]} {
+    source $::env(FLOW_DIR)/mci_top/hold_trim.tcl
+    read_sdc $::env(FLOW_SDC)
+    remove_fillers
+    global_route -start_incremental
+    set trimmed [trim_input_hold $hold_trim_setup $hold_trim_margin]
+
+    # A buffer that was a hold buffer's load may now drive the long wire to a lane, so setup is repaired again.
+    repair_timing -setup -setup_margin $hold_trim_setup_margin
+    detailed_placement
+    check_placement -verbose
+    set antennas [route_changes balance_trim $fill_cells]
+    if {$antennas > 0} { fail "$antennas antenna violations after the hold buffer trim" }
+    extract_for_timing $results/6_balance.spef
+    read_sdc $::env(FLOW_SDC)
+    log_step "$trimmed hold buffers taken out of input paths with less than $hold_trim_setup ps of setup"
+}
 
 report_stage 6_balance
 save_stage 6_balance

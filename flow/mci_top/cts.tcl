@@ -335,5 +335,140 @@ foreach name $trunk_cells {
 }
 log_step "$pads pads in the lane trunk"
 
+# Clock registers early where a product names them (early_clock_registers), for paths into the lanes that
+# flat timing reads up to 30 ps worse than the lanes' views: the lanes' own delays carry no on-chip variation
+# in the views. A leaf that also clocks other registers gets a copy one level up the tree for the named ones,
+# where their inputs have setup for the gain and early_clock_margin besides. Clock buffers and gates that
+# clock only named registers take the fastest threshold voltage, which keeps every cell's footprint and load.
+# Moving whole leaves or branches up instead gave their drivers so much load that the registers came later.
+if {[info exists early_clock_registers]} {
+    proc clock_driver {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+        }
+        return ""
+    }
+    proc clock_input {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {A CLK}} { return $iterm }
+        }
+        fail "[$inst getName] has no clock input"
+    }
+    proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+    proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+    proc is_register {inst} { expr {[[$inst getMaster] isSequential] && ![is_gate $inst]} }
+    proc loads_of {net} {
+        lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]} }
+    }
+    proc output_net {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+        }
+        return ""
+    }
+    proc cell_delay {inst} {
+        set name [$inst getName]
+        set in [get_pins $name/[[[clock_input $inst] getMTerm] getName]]
+        set out [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}
+    }
+    proc setup_room {insts} {
+        set room 1e9
+        foreach inst $insts {
+            foreach pin [get_pins -quiet [$inst getName]/D] {
+                set room [expr {min($room, [get_property $pin slack_max])}]
+            }
+        }
+        return $room
+    }
+    proc named {inst} {
+        foreach pattern $::early_clock_registers {
+            if {[string match $pattern [$inst getName]]} { return 1 }
+        }
+        return 0
+    }
+    estimate_parasitics -placement
+
+    # named registers by leaf
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_register $inst] || ![named $inst]} continue
+        set leaf [clock_driver [[clock_input $inst] getNet]]
+        if {$leaf eq "" || ![is_buffer $leaf]} continue
+        dict lappend leaves [$leaf getName] $inst
+    }
+
+    # leaves of their own for named registers that share a leaf
+    set moved 0
+    foreach leaf_name [dict keys $leaves] {
+        set leaf [$block findInst $leaf_name]
+        set wanted [dict get $leaves $leaf_name]
+        if {[llength $wanted] == [llength [loads_of [[$leaf findITerm Y] getNet]]]} continue
+        set above [clock_driver [[clock_input $leaf] getNet]]
+        if {$above eq "" || ![is_buffer $above]} continue
+        set gain [cell_delay $above]
+        set wanted [lmap inst $wanted { expr {[setup_room [list $inst]] >= $gain + $early_clock_margin ? $inst : [continue]} }]
+        set target [[clock_input $above] getNet]
+        if {![llength $wanted] || [llength [loads_of $target]] >= $early_clock_fanout} continue
+        set x 0
+        set y 0
+        foreach inst $wanted {
+            lassign [$inst getLocation] ix iy
+            incr x $ix
+            incr y $iy
+        }
+        set copy [odb::dbInst_create $block [$leaf getMaster] ${leaf_name}_early]
+        $copy setLocation [expr {$x / [llength $wanted]}] [expr {$y / [llength $wanted]}]
+        $copy setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${leaf_name}_early]
+        $net setSigType CLOCK
+        set rule [[[$leaf findITerm Y] getNet] getNonDefaultRule]
+        if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
+        [$copy findITerm A] connect $target
+        [$copy findITerm Y] connect $net
+        foreach inst $wanted {
+            set iterm [clock_input $inst]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr moved [llength $wanted]
+        log_step [format "%d registers of leaf %s on a copy past %s, %.1f ps earlier at SS" [llength $wanted] $leaf_name \
+            [$above getName] $gain]
+    }
+
+    # Swap to the fastest threshold voltage every clock cell that clocks named registers alone.
+    proc named_only {net} {
+        set count 0
+        foreach inst [loads_of $net] {
+            if {[is_register $inst]} {
+                if {![named $inst]} { return 0 }
+                incr count
+            } elseif {[is_buffer $inst] || [is_gate $inst]} {
+                set below [output_net $inst]
+                if {$below eq ""} { return 0 }
+                set under [named_only $below]
+                if {!$under} { return 0 }
+                incr count $under
+            } else {
+                return 0
+            }
+        }
+        return $count
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {!([is_buffer $inst] || [is_gate $inst])} continue
+        set net [output_net $inst]
+        if {$net eq "" || [$net getSigType] ne "CLOCK" || ![named_only $net]} continue
+        set master [[$inst getMaster] getName]
+        if {![regsub {_(L|R)$} $master _SL fast]} continue
+        replace_cell [get_cells [$inst getName]] $fast
+        incr swapped
+    }
+    global_connect
+    detailed_placement
+    log_step "$moved registers on leaf copies, $swapped clock cells of named registers set to SLVT"
+}
+
 # repair both modes on the built tree
 finish_clock_tree $setup_margin $hold_margin

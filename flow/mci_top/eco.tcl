@@ -25,7 +25,11 @@ global_route -start_incremental
 # read_sdc below sets the specification's budgets again.
 proc reserve_input_hold {} {
     set_input_delay -min [expr {-$::input_hold_reserve}] {*}[at_mean_arrival clk] [all_inputs -no_clocks]
+    if {[info exists ::output_hold_reserve]} {
+        set_output_delay -min [expr {-$::output_hold_reserve}] {*}[at_mean_arrival clk] [all_outputs]
+    }
 }
+
 reserve_input_hold
 repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SHIFT_SDC)
