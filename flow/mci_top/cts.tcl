@@ -420,7 +420,7 @@ if {[info exists early_clock_registers]} {
         set copy [odb::dbInst_create $block [$leaf getMaster] ${leaf_name}_early]
         $copy setLocation [expr {$x / [llength $wanted]}] [expr {$y / [llength $wanted]}]
         $copy setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${leaf_name}_early]
+        set net [odb::dbNet_create $block ${leaf_name}_early_net]
         $net setSigType CLOCK
         set rule [[[$leaf findITerm Y] getNet] getNonDefaultRule]
         if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
