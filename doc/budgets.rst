@@ -324,3 +324,16 @@ Hold buffers that the top adds belong on the hops between registered groups,
 which have 148.25 ps in hand. A hop into or out of a feed has no room for
 them and, with the feed on the path, needs none. Flat timing across both
 levels of the eight-lane top, after routing, checks the sums.
+
+In the layout (run ``top8-3``), the top's part from ``pt_in`` to a first
+lane is a port buffer and up to two hold buffers, more than W, and the
+west lanes' registered groups need those hold buffers at FF. The top
+closes these paths by taking out the hold buffers that hold no longer
+needs once the clocks are balanced, and sign-off then reads 9.6 ps of setup
+at SS and 0.6 ps of hold at FF on them. W has not been derived again from
+the port and hold buffers that the row entry carries (design review D1), so
+the lane's budget for these inputs rests on the layout rather than on this
+section. The budget of the loader's and distributor's paths into the lanes
+likewise holds no line for clock skew (design review D2). The layout clocks
+the registers that launch them early instead, and flat timing reads
+9.2 ps of setup at SS on them.

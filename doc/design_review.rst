@@ -8,7 +8,9 @@ added cases S1 to S5. A reading of the top's first designed clock trunk (run
 ``top-16``) against the requirements added R13 to R17, and a reading of the
 first top pin plan against the requirements, before it was signed off, added
 P1 to P5. A reading of the spare-cell plan against the requirements and the
-late change, with its first layout, added E1 to E8. Every finding below
+late change, with its first layout, added E1 to E8. A reading of the
+eight-lane derivative's plan against the requirements, after the first
+layouts of both its levels, added D1 to D5. Every finding below
 changed the plan, the specification or the layout, except where the fix
 column says otherwise. The last column
 names the bench run (see *Whimbrel-MCI verification*) or the layout run that
@@ -328,3 +330,55 @@ covers the finding, and says whether it has been run.
        removed, ``TIEHIx1`` is dropped, and the run record *Spare cells and
        the metal-only late change* gives every trial.
      - none
+   * - D1
+     - The pass-through budget closes the path from ``pt_in`` into the first
+       lane of a row at 460 + 25 + 331.75 = 816.75 ps, so the top has 25 ps
+       from its port to the lane pin. In run ``top8-2`` the top's part was a
+       52.9 ps port buffer and two hold buffers of 25.7 and 32.5 ps, and
+       setup at SS missed by 37.4 ps.
+     - high
+     - The lane's budgets stand, since the lane is signed off against them.
+       The top's balance stage takes out the hold buffers on input paths
+       with less than 60 ps of setup, down to 3 ps of hold at FF in both
+       modes, and repairs setup again (507 buffers in run ``top8-3``). The
+       plan's 25 ps at the row entry is not derived again, which the
+       derivative's budgets section records as open.
+     - sign-off slack of ``mci_top8``, ``make PRODUCT=eight flat-timing``
+       (pass-through, pt_in to lane)
+   * - D2
+     - The budget of the loader's and distributor's paths into the lanes had
+       no line for clock skew. The loader's launching register stood 40 ps
+       after the top's mean and the lane's capturing register 50 ps before
+       the lane's, and flat timing missed by 28.3 and 30.5 ps.
+     - high
+     - The registers that launch these paths are clocked early, by a leaf
+       of their own one level up or by SLVT clock cells where a branch
+       clocks them alone, and the balance aligns the lanes with the top at
+       SS first. No register stage is added.
+     - ``make PRODUCT=eight flat-timing`` (loader and distributor to lanes)
+   * - D3
+     - A 17.28 um south band has about 451 horizontal tracks on M4 and M6
+       against 528 lane-output bits through the steering of eight links,
+       and the 30.51 um north band that the layout leaves runs at about 97%
+       beside the loader. Global route overflows by 4,212 tracks.
+     - high
+     - The layout keeps the split of 27.27 and 30.51 um, and detailed routing
+       ends with no violation. The overflow stays, and the bands are not
+       derived again from their demand in the plan.
+     - top layout (global route overflow, detailed route), sign-off
+       ``routing`` and ``drc``
+   * - D4
+     - The pin order file takes the lane rows from the layout's bands, but
+       centres the 37 scan pins (150.97 to 157.88 um) on the plan's row
+       channel, which the layout puts at 159.29 to 169.54 um.
+     - low
+     - Not changed. The scan pins face the south row's west edge, up to
+       8.3 um below the channel, and the floorplan document says so.
+     - ``make eight-pins-check``, sign-off ``placement``
+   * - D5
+     - The rotated hop from one lane's group to the next lane's group runs up
+       to 46 um in the channel with two layer changes, not the 10 um behind
+       the budget's 5 ps and 4 fF.
+     - low
+     - Not changed in the budget. Flat timing covers the hop.
+     - ``make PRODUCT=eight flat-timing`` (pass-through, lane to lane)

@@ -916,8 +916,9 @@ scan chains, and is built once, with no ECO pair.
 Layout against this plan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first layouts of the derivative (run record *Eight-lane derivative: first
-layouts of both levels*) depart from the plan below at these points:
+The layouts of the derivative (run record *Eight-lane derivative: first
+layouts of both levels*, the top from run ``top8-3``) depart from the plan
+below at these points:
 
 .. list-table::
    :header-rows: 1
@@ -944,11 +945,28 @@ layouts of both levels*) depart from the plan below at these points:
        from their east pins
    * - global route overflow
      - about 1,260 tracks
-     - 4,212 tracks after the last pass, detailed routing clean
+     - 3,847 tracks after the last pass in ``top8-3`` (4,212 in the first
+       two layouts), detailed routing clean
+   * - loader and distributor registers that feed the lanes
+     - on the top's tree
+     - a leaf of their own one level up where they share a leaf, and SLVT
+       clock buffers where a branch clocks them alone
+   * - clock balance
+     - pads of the top's chain taken out or added, threshold voltage trim
+       weighted to FF
+     - one pad added to the top's chain, the trim weighted to SS
+   * - hold buffers on the inputs
+     - as the clock tree stage leaves them
+     - the balance stage takes out those on input paths with less than 60 ps
+       of setup, down to 3 ps of hold at FF (507 in ``top8-3``)
+   * - scan pins
+     - centred on the row channel
+     - centred on the plan's row channel, which stands 1.4 to 8.3 um below
+       the layout's, so the pins face the south row's west edge
 
-The pin order file, the spares and the outline are as planned. The top
-misses setup at SS by 35 to 37 ps, and the IR drop and sign-off figures
-below are still the plan's estimates.
+The pin order file, the spares and the outline are as planned. The IR drop
+and sign-off figures below are the plan's estimates; the measured ones are in
+the integration guide.
 
 Building the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~

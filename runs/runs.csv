@@ -176,3 +176,6 @@ top8-1,2026-12-22,120281c,final,-35.2,-5580.3,-0.5,4212,0,
 top8-2,2026-12-22,7aab3dc,final,-37.4,-807.7,4.4,4212,0,
 flat8-1,2026-12-22,120281c,flat func SS fail,-28.3,-3223.5,11.2,,,
 flat8-2,2026-12-22,7aab3dc,flat func SS fail,-30.5,-1473.9,6.3,,,
+top8-3,2026-12-22,afbeafe,final,-0.2,-0.2,1.6,3847,0,
+flat8-3,2026-12-22,afbeafe,flat func SS pass,6.9,0.0,4.2,,,
+top8-3-slack,2026-12-22,afbeafe,signoff slack pass,9.6,0.0,0.6,,,
