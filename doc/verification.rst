@@ -950,6 +950,39 @@ clock tree stage. A copy of the lane netlist with the scan input of one flop
 tied to 0 failed: chain 2 shifted 1,777 flops against 2,658 in the table,
 and the bits after did not follow the pattern.
 
+Eight-lane derivative
+---------------------
+
+``make eight-bench`` runs the same bench and unit benches on the eight-lane
+copies of the RTL and bench (``build/eight/src``), which carry the late
+change's patches and ``LANES`` = 8. The bench needs two changes for eight
+lanes, kept in ``eight/tb.patch`` so that the six-lane bench stays as
+released:
+
+* In ``backpressure`` the held link's word count is taken again at the edge
+  after the hold starts, since ``out_ready`` for that edge was drawn before
+  the hold. With eight lanes a word was transferred at that edge.
+* ``shortreset`` needs a vector word taken in the first five edges of a
+  reset, and whether one is taken depends on whether the lane at the head of
+  the stream is full. The run resets again on more traffic, up to three
+  times, and still fails if no attempt takes a word.
+* The unit benches take their file lists from the repository's design files
+  (``UNIT_DESIGNS``) with each file from the eight-lane copy.
+
+Measured with ``make eight-bench`` at commit ``afbeafe``, seed 1. All 17 top
+runs pass on ``designs/mci_top8.json`` and all 14 lane runs on
+``designs/mci_lane8.json``, and the 19 unit bench runs pass. ``workload``
+gives 4.000 cycles per pair at both levels, in 17,556 cycles with 32,768
+words checked and 10,299 reads. ``shortreset`` takes no vector word at its
+first reset (cycle 1,927) and passes at its second (cycle 3,984), with 100
+and 96 reads outstanding. The pass-through check sees every bit leave three
+cycles after it entered, through the rotation of the groups in each channel.
+
+``make eight-bench-case`` runs ``occlusion`` on a copy with all four
+pass-through groups registered in every lane, as six lanes have them. The
+bits then take four cycles per row, and the run must fail at the
+pass-through check, which it does.
+
 Not checked
 -----------
 
@@ -977,4 +1010,8 @@ Not checked
   in ``latesteer``, at the ``SOF`` word of one lane. A ``STEER`` word between
   the tiles of a moved lane's frame is not run.
 * The bench follows ``LANES`` of ``mci_pkg``. Its results above are for six
-  lanes. The eight-lane build is not run.
+  lanes; the eight-lane derivative is covered in "Eight-lane derivative".
+* At eight lanes, ``workload`` runs the read port at about 59% of its beats,
+  not at the 78% that the throughput goal names (*Whimbrel-MCI
+  specification*, throughput table). Its 4.000 cycles per pair is therefore
+  not a measurement at that use.
