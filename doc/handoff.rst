@@ -27,6 +27,15 @@ manifest is also refused while the ECO build's top DEF or lane LEF differs
 from the frozen build's. After a new frozen build, run ``make eco-lane
 eco-top`` before ``make handoff``.
 
+The eight-lane derivative (``mci_lane8`` and ``mci_top8``) has one build.
+``make eight-handoff`` writes its views in the same way to
+``build/eight/handoff/eight/``, from the final files that ``make
+eight-lane-final eight-top-final`` write. The manifest's checks are those of
+the frozen build, without the comparison with an ECO build. The pin order
+files (``pins/mci_lane.pins`` and ``pins/mci_top8.pins``) are not copied into
+the hand-off of either product; you take them from the repository at the
+release's commit.
+
 Contents
 --------
 

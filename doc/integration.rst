@@ -15,8 +15,10 @@ what you need to place, clock, power, reset and test the block in the chip.
 
 Every level of both builds signs off in the whole sign-off of commit
 818ac4e from a clean checkout (runs ``lane-16``, ``top-33``, ``lane-eco-8``
-and ``top-eco-9``), release 1.3. What remains open stands in "Open items" with
-its figure, and what changed since release 1.2 in "Changes from release 1.2".
+and ``top-eco-9``), release 1.3. Release 1.4 (commit ``afbeafe``) adds an
+eight-lane derivative, ``mci_top8``, for an eight-channel converter, and
+leaves the six-lane block as released ("Eight-lane derivative"). What
+remains open stands in "Open items" with its figure, and what changed since release 1.2 in "Changes from release 1.2".
 Every figure here names the run that made it, as the run table
 (``runs/runs.csv``) lists it. The layouts are those of runs ``lane-16`` and
 ``top-33``, whose final DEFs equal those of ``lane-14`` and ``top-31`` (commit
@@ -919,6 +921,209 @@ lanes on one link"). A ``STEER`` word between the tiles of a moved lane's
 frame is not run. Keep ``STEER`` words to the allowed points, so that each
 change moves the frame that you mean.
 
+Eight-lane derivative
+---------------------
+
+``mci_top8`` is the same block with eight lanes (``mci_lane8``) in two rows
+of four, 64 SRAMs and eight output links, one for each channel of an
+eight-channel converter. Its lane is the released lane with ``LANES`` = 8 and
+the late change synthesized into its logic, so the derivative has one build,
+with no ECO pair. Release 1.4 (commit ``afbeafe``) signs off both levels from a clean
+checkout (runs ``lane8-2`` and ``top8-4``); its record is
+``runs/release-1.4.rst``.
+You build it with the rules of ``eight.mk`` (``make eight-lane-final
+eight-top-final``, ``make eight-signoff``, ``make eight-release``) and its
+hand-off with ``make eight-handoff``, which writes the same views as the
+six-lane block's to ``build/eight/handoff/eight/`` (*Whimbrel-MCI hand-off
+views*).
+
+How it differs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Six-lane block (release 1.3)
+     - Eight-lane derivative (release 1.4)
+   * - lanes, SRAMs, output links
+     - 6, 48, 6
+     - 8, 64, 8
+   * - die
+     - 601.128 x 332.1 um
+     - 791.478 x 332.1 um (262,850 um2)
+   * - pass-through registers in each lane
+     - all four groups of 148 bits
+     - three of four groups; the top rotates the groups by one at each hop,
+       so every bit still takes three cycles from ``pt_in`` to ``pt_out``
+   * - scan chains
+     - 28 (4 in each lane, 4 in the top)
+     - 36 (4 in each lane, 4 in the top), ``scan_in[35:0]``
+   * - bands of the top, south and north
+     - 17.28 and 40.50 um
+     - 27.27 and 30.51 um
+   * - late change
+     - metal-only ECO build on spares
+     - in the logic of every lane; spares kept for a later change
+   * - chain lengths (flops), lane and top
+     - 2,759 or 2,760, and 1,632
+     - 2,740 or 2,741, and 1,731 or 1,732
+   * - clock
+     - the top's registers on the tree
+     - the loader's and distributor's registers that feed the lanes are
+       clocked early (a leaf of their own one level up, or SLVT clock
+       buffers)
+
+The interfaces are those of the six-lane block, widened where they count
+lanes: eight links (``out_data[527:0]``, ``out_valid[7:0]``,
+``out_ready[7:0]``), lane numbers 0 to 7 in configuration and ``STEER``
+words, and 36 scan chains. The pass-through bus keeps its 592 bits and its
+three cycles. The port budgets are the six-lane block's ("Ports and
+budgets"), counted from the mean clock arrival at the top's registers.
+
+Pins
+~~~~
+
+The top has 2,427 signal pins, all on M5 (north and south) and M4 (west and
+east), placed from ``pins/mci_top8.pins``: 626 on the north edge (AXI4 and
+the vector stream), 544 on the south edge (eight links), 629 on the west
+edge (``pt_in``, ``scan_en`` and ``scan_in``) and 628 on the east edge
+(``pt_out`` and ``scan_out``). The pass-through pins stand at the heights of
+the lane rows' own pass-through pins. *Whimbrel-MCI floorplan*, section
+"Eight-lane top", gives the pin tables. The 37 scan pins stand up to 8.3 um
+below the channel between the lane rows (design review D4).
+
+Clock
+~~~~~
+
+``make eight-clock-insertion`` (run ``clock8-1``, the layout of release 1.4)
+gives the insertion from ``clk`` in one session a corner, as "Clock" does
+for the six-lane block, with the lane's view of the same corner:
+
+.. list-table:: Insertion from ``clk`` to the registers, run ``clock8-1`` (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Top's registers, mean, midway (budget reference)
+     - Top's registers, late and early mean
+     - Lanes' registers, mean of each lane, midway, from the views
+     - All 94,630 registers, mean, midway
+   * - SS
+     - 662.4
+     - 705.9, 618.9
+     - 648.1 to 654.4
+     - 653.0
+   * - TT
+     - 484.8
+     - 516.0, 453.6
+     - 488.4 to 493.5
+     - 490.1
+   * - FF
+     - 385.4
+     - 409.7, 361.0
+     - 392.8 to 400.7
+     - 395.9
+
+Flat timing of the same layout (run ``flat8-4``) puts the lanes' registers
+1.0 to 7.9 ps before the top's at SS and 8.1 to 15.3 ps after them at FF.
+Clock the registers that talk to the block at the top's mean register
+insertion of the corner you time, as for the six-lane block.
+
+Timing
+~~~~~~
+
+.. list-table:: Sign-off of release 1.4 (ps)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Worst setup path
+   * - ``mci_lane8`` (``lane8-2``)
+     - +16.4
+     - +8.4
+     - inside the lane
+   * - ``mci_top8`` (``top8-4``)
+     - +9.6
+     - +0.6
+     - ``pt_in[447]`` to ``u_lane4/ptw_in[151]``
+   * - flat, both levels (``flat8-4``)
+     - +6.9
+     - +0.3
+     - ``pt_in`` to ``u_lane4``
+
+Hold at FF is thin at the top's inputs, because the top's balance stage
+takes out hold buffers on input paths down to 3 ps of hold in the views
+(*Whimbrel-MCI floorplan*, section "Eight-lane top"). Keep the minimum
+delay of 0 ps on ``pt_in`` that the budgets give: a source that drives
+``pt_in`` earlier than the top's mean register takes that from this hold.
+
+Power
+~~~~~
+
+Sign-off of the top (run ``top8-4``, ``power-report-eight`` of the same
+build) gives the block 399.7 mW at TT on the workload, 370.2 mW of it in the
+eight lanes (46.27 mW each, 27.06 mW of that in the lane's eight SRAMs).
+
+.. list-table:: Power at TT by level and group (mW)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Sequential
+     - Combinational
+     - SRAM
+     - Total
+   * - one lane
+     - 3.820
+     - 8.752
+     - 6.638
+     - 27.064
+     - 46.275
+   * - top's own cells
+     - 2.341
+     - 3.962
+     - 23.203
+     - 0.000
+     - 29.507
+   * - block
+     - 32.905
+     - 73.979
+     - 76.311
+     - 216.510
+     - 399.705
+
+At SS (0.63 V, 100 C) the block leaks 12.16 mW: 1.394 mW in each lane, of
+which 1.031 mW is the SRAMs' (from their only view, at 0.7 V and 25 C, so an
+estimate), and 1.004 mW in the top's own cells.
+
+IR drop
+~~~~~~~
+
+.. list-table:: Static IR drop of release 1.4, against the specification's shares
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+   * - ``mci_lane8`` (``lane8-2``)
+     - 0.383%
+     - 0.422%
+     - 0.5%
+   * - ``mci_top8`` (``top8-4``)
+     - 1.753% (12.3 mV at ``u_lane0``)
+     - 1.696%
+     - 2.0%
+   * - both levels
+     - 2.136%
+     - 2.118%
+     - 2.5%
+
+Sign-off feeds the grid over its 75 VDD and 74 VSS pin shapes on M9. Connect
+the supplies from above, as for the six-lane block ("Supplies and IR
+drop").
+
 Changes from release 1.2
 ------------------------
 
@@ -1074,7 +1279,7 @@ Open items
 ----------
 
 The pending list (``signoff/pending``) is empty, and the run records note
-four open items. None of them fails a sign-off check.
+the open items below. None of them fails a sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -1108,6 +1313,23 @@ four open items. None of them fails a sign-off check.
        by make's byte-for-byte check of the DEF and by the mask list, not by
        sign-off's ``frozen`` check
      - ``top-eco-9``, ``masks-1``
+   * - eight-lane top, routing
+     - global routing overflows by 3,847 tracks; detailed routing ends with
+       no violation, and the design-rule deck found none in its windows
+     - ``top8-4``
+   * - eight-lane top, hold at FF
+     - 0.6 ps in sign-off and 0.3 ps in flat timing at the top's inputs
+     - ``top8-4``, ``flat8-4``
+   * - eight-lane budgets
+     - the top's 25 ps at the pass-through's row entry and a clock line in the
+       budget of the loader's paths into the lanes are not derived again
+       (design review D1 and D2); the layout meets them by its clock and
+       hold buffer measures
+     - ``top8-4``
+   * - eight-lane throughput
+     - ``workload`` gives 4.000 cycles per pair at about 59% read-port use,
+       not at the 78% that the goal names
+     - ``lane8-2``, ``top8-4``
 
 Flat timing of the build with the late change (``eco-flat-10``) meets setup
 by +9.0 ps at SS and hold by +6.0 ps at FF.

@@ -179,3 +179,12 @@ flat8-2,2026-12-22,7aab3dc,flat func SS fail,-30.5,-1473.9,6.3,,,
 top8-3,2026-12-22,afbeafe,final,-0.2,-0.2,1.6,3847,0,
 flat8-3,2026-12-22,afbeafe,flat func SS pass,6.9,0.0,4.2,,,
 top8-3-slack,2026-12-22,afbeafe,signoff slack pass,9.6,0.0,0.6,,,
+lane8-2,2026-12-22,afbeafe,signoff pass,16.4,0.0,8.4,,0,
+top8-4,2026-12-22,afbeafe,signoff pass,9.6,0.0,0.6,3847,0,
+flat8-4,2026-12-22,afbeafe,flat func SS pass,6.9,0.0,4.2,,,
+clock8-1,2026-12-22,afbeafe,clock insertion,,,,,,
+power8-1,2026-12-22,afbeafe,power report,,,,,,
+rel14-lane8,2026-12-22,afbeafe,release pass,16.4,0.0,8.4,,0,
+rel14-top8,2026-12-22,afbeafe,release pass,9.6,0.0,0.6,,0,
+handoff-release14,2026-12-22,afbeafe,handoff pass,,,,,,
+six-defs-release14,2026-12-22,afbeafe,six-lane DEFs equal release 1.3,,,,,,

@@ -52,6 +52,20 @@ mci_top,setup_slack_ns,0.01352
 mci_top,synth_cells,14251
 mci_top,timed_endpoints,38632
 mci_top,wire_length_um,906350
+mci_top8,bench_cycles_per_pair,4
+mci_top8,cell_area_um2,6243.21
+mci_top8,core_area_um2,260428
+mci_top8,die_area_um2,262850
+mci_top8,excepted_endpoints,84
+mci_top8,exceptions,8
+mci_top8,hold_slack_ns,0.000648
+mci_top8,max_delays_ns,10.8417
+mci_top8,period_ns,0.84175
+mci_top8,power_mw,399.705
+mci_top8,setup_slack_ns,0.009558
+mci_top8,synth_cells,16380
+mci_top8,timed_endpoints,42784
+mci_top8,wire_length_um,1.34767e+06
 mci_top_eco,bench_cycles_per_pair,4
 mci_top_eco,cell_area_um2,5271.56
 mci_top_eco,core_area_um2,197624
