@@ -22,7 +22,7 @@ HANDOFF_UNANNOTATED_LIMIT := 0
 final_file = $(CURDIR)/$(1)/final/$(2)
 final_copies = $(1).gds $(1).v $(1)_power.v $(1).spef $(1)_func.sdc
 view_files = $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call final_copies,$(2)) $(call view_files,$(2)) $(2)_shift.sdc)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call final_copies,$(2)) $(call view_files,$(2)) $(2)_shift.sdc $(2).pins)
 corner_libs_of = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(if $(filter tt,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
 
 # The top's timing models are written from its functional constraints without the driving cell.
@@ -49,6 +49,11 @@ readback = rm -f $(2); $(3); status=$$?; \
 define handoff_level
 # copies of the final files
 $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call final_copies,$(2))): $(HANDOFF)/$(1)/$(2)/%: $(call final_file,$(3),%)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# the pin order file that placed the level's pins
+$(HANDOFF)/$(1)/$(2)/$(2).pins: $(call pin_file,$(2))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -152,7 +157,8 @@ HANDOFF_READBACKS := $(foreach build,$(HANDOFF_BUILDS),$(foreach level,$(HANDOFF
 # ended: the stage writes the GDS after the database, and the lane's views after its GDS. The ECO keeps the
 # lane's LEF and the top's own layout, so the two builds must also agree on those, as the ECO rules require.
 copy_pairs = $(foreach file,$(call final_copies,$(3)),$(call final_file,$(2),$(file))=$(HANDOFF)/$(1)/$(3)/$(file))
-view_pairs = $(foreach file,$(call view_files,mci_lane),$(CURDIR)/$(2)/views/$(file)=$(HANDOFF)/$(1)/mci_lane/$(file))
+view_pairs = $(foreach file,$(call view_files,mci_lane),$(CURDIR)/$(2)/views/$(file)=$(HANDOFF)/$(1)/mci_lane/$(file)) \
+    $(foreach level,mci_lane mci_top,$(CURDIR)/$(call pin_file,$(level))=$(HANDOFF)/$(1)/$(level)/$(level).pins)
 ifeq ($(PRODUCT),eight)
 HANDOFF_COPIES := $(call copy_pairs,eight,$(LANE),mci_lane) $(call view_pairs,eight,$(LANE)) $(call copy_pairs,eight,$(TOP),mci_top)
 HANDOFF_STAGES := $(foreach results,$(LANE) $(TOP),\

@@ -31,10 +31,10 @@ The eight-lane derivative (``mci_lane8`` and ``mci_top8``) has one build.
 ``make eight-handoff`` writes its views in the same way to
 ``build/eight/handoff/eight/``, from the final files that ``make
 eight-lane-final eight-top-final`` write. The manifest's checks are those of
-the frozen build, without the comparison with an ECO build. The pin order
-files (``pins/mci_lane.pins`` and ``pins/mci_top8.pins``) are not copied into
-the hand-off of either product; you take them from the repository at the
-release's commit.
+the frozen build, without the comparison with an ECO build. Its top's pin
+order file is ``pins/mci_top8.pins``. The hand-offs of releases 1.3 and 1.4
+carry no pin order file; take those from ``pins/`` at the release's
+commit.
 
 Contents
 --------
@@ -61,6 +61,9 @@ Each build has a folder (``frozen/``, ``eco/``) with one folder per level.
      - parasitics of the routed layout, for every corner
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of the functional and the scan shift mode
+   * - ``LEVEL.pins``
+     - the pin order file that placed the level's pins, as committed in
+       ``pins/``
 
 Beside them stand ``manifest.tsv``, ``readback.txt`` (what each read-back
 found) and this guide as ``README.rst``.

@@ -33,6 +33,7 @@ for path in "$@"; do
         *.spef) corner="ss tt ff"; content="parasitics, one extraction that serves every corner" ;;
         *_func.sdc) mode=func; content="constraints" ;;
         *_shift.sdc) mode=shift; content="constraints" ;;
+        *.pins) content="pin order file" ;;
         *.rst) content="guide to the hand-off" ;;
         *.txt) content="read-back record" ;;
         *) content="" ;;
