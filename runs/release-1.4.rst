@@ -288,7 +288,8 @@ Not run or open
 ---------------
 
 * The hand-off carries no pin order file, for either product. The files stand
-  in ``pins/`` of the release commit.
+  in ``pins/`` of the release commit. Commit ``a021646``, after the release,
+  adds them to both products' hand-offs.
 * Hold at FF is 0.6 ps at the top in sign-off and 0.3 ps in flat timing, at
   the pass-through inputs, where the balance stage keeps 3 ps in the views.
 * The top's global route overflows by 3,847 tracks; detailed routing and the
