@@ -284,6 +284,15 @@ eight-clock-insertion`` then gave the top's insertion at each corner (run
 
 Both release runs passed, so commit ``afbeafe`` is release 1.4.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of commit ``efcd855``, which adds to
+``afbeafe`` only the record and the documents, with an empty environment,
+ran ``make ci`` from 20:15:50 to 20:31:13, 15 minutes, and passed (run
+``ci-11``), with the derivative's pin plan check, lane placement and its
+floorplan and scan check.
+
 Not run or open
 ---------------
 

@@ -188,3 +188,4 @@ rel14-lane8,2026-12-22,afbeafe,release pass,16.4,0.0,8.4,,0,
 rel14-top8,2026-12-22,afbeafe,release pass,9.6,0.0,0.6,,0,
 handoff-release14,2026-12-22,afbeafe,handoff pass,,,,,,
 six-defs-release14,2026-12-22,afbeafe,six-lane DEFs equal release 1.3,,,,,,
+ci-11,2026-12-22,efcd855,ci pass,,,,,,
