@@ -183,14 +183,6 @@ foreach lane $lanes {
     dict set offset $lane [list [expr {$late + $moved_late}] [expr {$early + $moved_early}]]
 }
 
-# A product may keep every pad's cell (balance_trim none), whose offsets are then only reported, or trim the
-# lanes' pads alone (balance_trim lanes).
-if {![info exists balance_trim]} { set balance_trim all }
-if {$balance_trim eq "none"} {
-    foreach lane $lanes {
-        log_step [format "lane %s: %+.1f and %+.1f ps off the top's registers, kept" $lane {*}[dict get $offset $lane]]
-    }
-} else {
 # Measure what each threshold voltage of each pad moves its chain's end, one pad at a time.
 set chains [dict create top [get_cells clk_tree_pad_*]]
 foreach lane $lanes { dict set chains $lane [get_cells clk_lane_pad_${lane}_*] }
@@ -244,16 +236,11 @@ proc best_assignment {pads wanted} {
 set mean_late [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 0 }]] / double([llength $lanes])}]
 set mean_early [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex [dict get $offset $lane] 1 }]] / double([llength $lanes])}]
 set top_pads [dict get $chains top]
+lassign [best_assignment $top_pads [list [expr {-$mean_late}] [expr {-$mean_early}]]] cells top_late top_early
 set swapped 0
-if {$balance_trim eq "lanes"} {
-    set top_late 0.0
-    set top_early 0.0
-} else {
-    lassign [best_assignment $top_pads [list [expr {-$mean_late}] [expr {-$mean_early}]]] cells top_late top_early
-    foreach pad $top_pads cell $cells {
-        if {[get_property $pad ref_name] ne $cell} { incr swapped }
-        swap $pad $cell
-    }
+foreach pad $top_pads cell $cells {
+    if {[get_property $pad ref_name] ne $cell} { incr swapped }
+    swap $pad $cell
 }
 log_step [format "top's pads move its registers %+.1f ps at SS and %+.1f ps at FF" $top_late $top_early]
 
@@ -270,7 +257,6 @@ foreach lane $lanes {
         {*}$wanted $lane_late $lane_early [expr {[lindex $wanted 0] - $lane_late}] [expr {[lindex $wanted 1] - $lane_early}]]
 }
 log_step "$swapped pads set to another threshold voltage"
-}
 
 # Where a product sets hold_trim_margin, hold buffers that the moved clocks leave spare on input paths go, setup
 # is repaired with hold_trim_setup_margin, and the changed nets are routed again.

@@ -29,7 +29,6 @@ proc reserve_input_hold {} {
         set_output_delay -min [expr {-$::output_hold_reserve}] {*}[at_mean_arrival clk] [all_outputs]
     }
 }
-
 reserve_input_hold
 repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SHIFT_SDC)

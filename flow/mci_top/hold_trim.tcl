@@ -40,10 +40,8 @@ proc trim_input_hold {setup_limit margin} {
             set room [expr {min($room, [dict get $candidates $name func], [dict get $candidates $name shift])}]
         }
         set room [expr {$room - $margin}]
-        foreach name [lsort -command {apply {{a b} {
-            upvar candidates candidates
-            expr {[dict get $candidates $a delay] < [dict get $candidates $b delay] ? 1 : -1}
-        }}} $names] {
+        set by_delay [lmap name $names { list $name [dict get $candidates $name delay] }]
+        foreach name [lmap entry [lsort -real -decreasing -index 1 $by_delay] { lindex $entry 0 }] {
             if {$name in $trimmed} { set room [expr {$room - [dict get $candidates $name delay]}]; continue }
             if {[dict get $candidates $name delay] > $room} continue
             lappend trimmed $name
