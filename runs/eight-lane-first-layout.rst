@@ -157,9 +157,14 @@ probe of ``top8-2`` showed the rest: the pass-through inputs of the west
 lanes held with 49 ps at FF in the views, and some carried six hold
 buffers from the clock tree stage.
 
-The trials below ran at commit ``5773f83`` and its working tree before it,
-each from the clock tree stage. The views column is the worst setup at SS
-with the constraints read after extraction, as sign-off reads them.
+The trials below ran in the working tree before commit ``5773f83``, each
+from the clock tree stage, and are runs ``top8-t1`` to ``top8-t6`` of the
+run table, in the order of the table. The views column is the worst setup at
+SS with the constraints read after extraction, as sign-off reads them. A
+trial between the fourth and the fifth, which weighed FF less in the balance
+and trimmed hold buffers in the ECO with a setup limit of 60 ps, read
+-17.8 ps, because the ECO's hold repair put buffers back before the balance
+moved the top's registers; it has no row.
 
 .. list-table::
    :header-rows: 1

@@ -189,3 +189,9 @@ rel14-top8,2026-12-22,afbeafe,release pass,9.6,0.0,0.6,,0,
 handoff-release14,2026-12-22,afbeafe,handoff pass,,,,,,
 six-defs-release14,2026-12-22,afbeafe,six-lane DEFs equal release 1.3,,,,,,
 ci-11,2026-12-22,efcd855,ci pass,,,,,,
+top8-t1,2026-12-22,uncommitted,trial views SS,-13.9,,,,,
+top8-t2,2026-12-22,uncommitted,trial views SS,-19.0,,,,,
+top8-t3,2026-12-22,uncommitted,trial views SS,-38.7,,,,,
+top8-t4,2026-12-22,uncommitted,trial views SS,-14.3,,,,,
+top8-t5,2026-12-22,uncommitted,trial views SS,-8.5,,,,,
+top8-t6,2026-12-22,uncommitted,trial views SS,-0.2,,,,,
