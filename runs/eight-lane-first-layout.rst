@@ -164,7 +164,7 @@ SS with the constraints read after extraction, as sign-off reads them. A
 trial between the fourth and the fifth, which weighed FF less in the balance
 and trimmed hold buffers in the ECO with a setup limit of 60 ps, read
 -17.8 ps, because the ECO's hold repair put buffers back before the balance
-moved the top's registers; it has no row.
+moved the top's registers (run ``top8-t4b``).
 
 .. list-table::
    :header-rows: 1
