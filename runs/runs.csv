@@ -196,3 +196,4 @@ top8-t4,2026-12-22,uncommitted,trial views SS,-14.3,,,,,
 top8-t5,2026-12-22,uncommitted,trial views SS,-8.5,,,,,
 top8-t6,2026-12-22,uncommitted,trial views SS,-0.2,,,,,
 top8-t4b,2026-12-22,uncommitted,trial views SS,-17.8,,,,,
+ci-12,2026-12-22,8692611,ci pass,,,,,,
