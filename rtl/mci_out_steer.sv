@@ -7,8 +7,10 @@ module mci_out_steer #(
     input  logic                   rst_n,
     input  logic                   scan_en,
 
-    // steering map
+    // steering map, and the tile headers that the lanes took with their frame's last tile marked
     input  logic [3*LANES-1:0]     steer_map,
+    input  logic [LANES-1:0]       tile_taken,
+    input  logic                   tile_last,
 
     // lane outputs
     input  logic [LANES-1:0][65:0] lo_data,
@@ -23,12 +25,19 @@ module mci_out_steer #(
 
     localparam int SOF = 63;
 
+    // Every tile is 256 words. A lane holds at most eight tiles between taking a header and handing the tile's
+    // last word: four headers in its 32-word queue, two tiles in issue, and the words of two in its pipeline and
+    // output buffer. The marks keep twice that; the bench checks that none is overwritten before it is read.
+    localparam int TILE_WORDS = 256;
+    localparam int MARKS      = 16;
+
     // Track the link of each lane
     logic [LANES-1:0][2:0] lane_link;
     logic [LANES-1:0][2:0] map_link;
     logic [LANES-1:0]      parked;
     logic [LANES-1:0]      moving;
     logic [LANES-1:0]      take;
+    logic [LANES-1:0]      under_way;
 
     // Track link owners and buffers
     logic [LANES-1:0][LANES-1:0] owner;
@@ -39,14 +48,21 @@ module mci_out_steer #(
 
     assign map_link = steer_map;
 
-    // A lane whose map entry differs stops at its next SOF word. In the cycle in which lo_ready hands a
-    // SOF word to the lane's link, that word and the rest of its frame stay on that link, and the lane
-    // moves at the SOF word of its next frame.
+    // A lane whose map entry differs gives up its link as soon as it has no frame under way: from reset, or once
+    // it has handed the last word of its frame to the link. A lane that has handed the SOF word of a frame
+    // finishes that frame on the link. Having given up its link, the lane holds its next word and waits for the
+    // link that its entry names.
     for (genvar n = 0; n < LANES; n++) begin : g_lane
-        logic [LANES-1:0] picked;
-        logic             word_fits;
+        logic [LANES-1:0]                picked;
+        logic                            word_fits;
+        logic                            handed;
+        logic                            tile_end;
+        logic [$clog2(TILE_WORDS)-1:0]   word_count;
+        logic [MARKS-1:0]                last_mark;
+        logic [$clog2(MARKS)-1:0]        mark_write;
+        logic [$clog2(MARKS)-1:0]        mark_read;
 
-        assign moving[n] = lo_data[n][SOF] & ~lo_ready[n] & (map_link[n] != lane_link[n]);
+        assign moving[n] = ~under_way[n] & ~lo_ready[n] & ~parked[n] & (map_link[n] != lane_link[n]);
 
         for (genvar k = 0; k < LANES; k++) begin : g_link
             assign picked[k] = pick[k][n];
@@ -65,7 +81,38 @@ module mci_out_steer #(
             end
         end
 
-        // Park at the SOF word, then take the new link
+        // Mark each tile that the lane takes, in order, as its frame's last tile or not
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                mark_write <= '0;
+            end else if (tile_taken[n]) begin
+                mark_write <= mark_write + 1'b1;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (tile_taken[n]) begin
+                last_mark[mark_write] <= tile_last;
+            end
+        end
+
+        // Count the words handed to the link; the last word of the frame's last tile ends the frame
+        assign handed = lo_valid[n] & lo_ready[n];
+        assign tile_end = handed & (word_count == '1);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                word_count <= '0;
+                mark_read <= '0;
+                under_way[n] <= 1'b0;
+            end else if (handed) begin
+                word_count <= word_count + 1'b1;
+                mark_read <= mark_read + $clog2(MARKS)'(tile_end);
+                under_way[n] <= ~(tile_end & last_mark[mark_read]);
+            end
+        end
+
+        // Give up the link, then take the new one
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 lane_link[n] <= 3'(n);
@@ -73,7 +120,7 @@ module mci_out_steer #(
             end else if (take[n]) begin
                 lane_link[n] <= map_link[n];
                 parked[n] <= 1'b0;
-            end else if (lo_valid[n] && moving[n]) begin
+            end else if (moving[n]) begin
                 parked[n] <= 1'b1;
             end
         end
@@ -85,7 +132,7 @@ module mci_out_steer #(
                     owner[k][n] <= k == n;
                 end else if (take[n]) begin
                     owner[k][n] <= map_link[n] == 3'(k);
-                end else if (lo_valid[n] && moving[n]) begin
+                end else if (moving[n]) begin
                     owner[k][n] <= 1'b0;
                 end
             end

@@ -33,7 +33,7 @@ module mci_tile_loader #(
     localparam int QUEUE_BITS   = $clog2(QUEUE_DEPTH);
     localparam int BUFFER_DEPTH = 8;
     localparam int BUFFER_BITS  = $clog2(BUFFER_DEPTH);
-    localparam int SPACING      = 3;
+    localparam int SPACING      = 4;
 
     function automatic logic [LANES-1:0] lowest_set(input logic [LANES-1:0] bits);
         logic below;
@@ -82,7 +82,7 @@ module mci_tile_loader #(
 
     // Arbitrate
     logic [LANES-1:0]       pending;
-    logic [LANES-1:0][1:0]  age;
+    logic [LANES-1:0][2:0]  age;
     logic [LANES-1:0]       recent;
     logic [LANES-1:0]       eligible;
     logic [LANES-1:0]       eligible_above;
@@ -94,9 +94,12 @@ module mci_tile_loader #(
 
     assign pending = ~slot_free;
 
-    // Pass over a lane granted within SPACING cycles while another lane is pending or was granted as recently
+    // Pass over a lane granted within SPACING cycles while another lane is pending or was granted as recently.
+    // A lane lands the lines of one frame at most every five cycles (one landing entry for each line parity,
+    // ten cycles each), and the return buffer hands beats out in order, so a lane is granted at most every
+    // five cycles while others wait: a faster run of its beats would hold every lane's beats behind it.
     for (genvar n = 0; n < LANES; n++) begin : g_eligible
-        assign recent[n] = age[n] != 2'd0;
+        assign recent[n] = age[n] != 3'd0;
         assign eligible[n] = pending[n] & (~recent[n] | (((pending | recent) & ~(LANES'(1) << n)) == '0));
     end
 
@@ -124,9 +127,9 @@ module mci_tile_loader #(
         end else begin
             for (int n = 0; n < LANES; n++) begin
                 if (grant[n]) begin
-                    age[n] <= 2'(SPACING);
-                end else if (age[n] != 2'd0) begin
-                    age[n] <= age[n] - 2'd1;
+                    age[n] <= 3'(SPACING);
+                end else if (age[n] != 3'd0) begin
+                    age[n] <= age[n] - 3'd1;
                 end
             end
         end

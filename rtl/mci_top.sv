@@ -74,6 +74,8 @@ module mci_top #(
     logic [LANES-1:0][295:0]   ptw_in;
     logic [LANES-1:0][295:0]   pte_out;
     logic [3*LANES-1:0]        steer_map;
+    logic [LANES-1:0]          tile_taken;
+    logic                      tile_last;
 
     // Tile loader
     logic loader_arvalid;
@@ -106,30 +108,34 @@ module mci_top #(
 
     // Vector distributor
     mci_vec_dist u_vec_dist (
-        .clk       (clk),
-        .rst_n     (north_rst_n),
-        .scan_en   (scan_en),
-        .vec_data  (vec_data),
-        .vec_valid (vec_valid),
-        .vec_ready (vec_ready),
-        .vin_data  (vin_data),
-        .vin_valid (vin_valid),
-        .vin_ready (vin_ready),
-        .steer_map (steer_map)
+        .clk        (clk),
+        .rst_n      (north_rst_n),
+        .scan_en    (scan_en),
+        .vec_data   (vec_data),
+        .vec_valid  (vec_valid),
+        .vec_ready  (vec_ready),
+        .vin_data   (vin_data),
+        .vin_valid  (vin_valid),
+        .vin_ready  (vin_ready),
+        .tile_taken (tile_taken),
+        .tile_last  (tile_last),
+        .steer_map  (steer_map)
     );
 
     // Output steering
     mci_out_steer u_out_steer (
-        .clk       (clk),
-        .rst_n     (south_rst_n),
-        .scan_en   (scan_en),
-        .steer_map (steer_map),
-        .lo_data   (lo_data),
-        .lo_valid  (lo_valid),
-        .lo_ready  (lo_ready),
-        .out_data  (out_data),
-        .out_valid (out_valid),
-        .out_ready (out_ready)
+        .clk        (clk),
+        .rst_n      (south_rst_n),
+        .scan_en    (scan_en),
+        .steer_map  (steer_map),
+        .tile_taken (tile_taken),
+        .tile_last  (tile_last),
+        .lo_data    (lo_data),
+        .lo_valid   (lo_valid),
+        .lo_ready   (lo_ready),
+        .out_data   (out_data),
+        .out_valid  (out_valid),
+        .out_ready  (out_ready)
     );
 
     // Map the pass-through into and out of each row, rotating the groups at each hop

@@ -17,11 +17,16 @@ module mci_vec_dist #(
     output logic [LANES-1:0]     vin_valid,
     input  logic [LANES-1:0]     vin_ready,
 
+    // tiles taken by the lanes, for the steering unit
+    output logic [LANES-1:0]     tile_taken,
+    output logic                 tile_last,
+
     // steering map
     output logic [3*LANES-1:0]   steer_map
 );
 
     localparam int LANE_BITS = 3;
+    localparam logic [3:0] GEOMETRY_INDEX = 4'd4;
     localparam logic [3:0] STEER_INDEX = 4'd5;
 
     // Take words into an input register and a skid register
@@ -113,6 +118,62 @@ module mci_vec_dist #(
 
     always_ff @(posedge out_gclk) begin
         vin_data <= head_word;
+    end
+
+    // Keep each channel's frame size, as its lane does: a GEOMETRY word applies from the next tile header of
+    // its channel. A header is marked as its frame's last tile when it names the frame's last column and strip.
+    logic [LANES-1:0][7:0] frame_width;
+    logic [LANES-1:0][7:0] frame_height;
+    logic                  is_geometry;
+    logic                  is_header;
+    logic                  head_last;
+    logic                  vin_header;
+    logic                  vin_last;
+
+    assign is_geometry = kind == 3'd0 && head_word[57:54] == GEOMETRY_INDEX;
+    assign is_header = kind == 3'd1;
+
+    always_comb begin
+        head_last = 1'b0;
+        for (int n = 0; n < LANES; n++) begin
+            if (channel == LANE_BITS'(n)) begin
+                head_last = head_word[57:50] == frame_width[n] - 8'd1 && head_word[49:42] == frame_height[n] - 8'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int n = 0; n < LANES; n++) begin
+                frame_width[n] <= 8'd1;
+                frame_height[n] <= 8'd1;
+            end
+        end else if (out_load && is_geometry) begin
+            for (int n = 0; n < LANES; n++) begin
+                if (channel == LANE_BITS'(n)) begin
+                    frame_width[n] <= head_word[27:20];
+                    frame_height[n] <= head_word[35:28];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge out_gclk) begin
+        vin_header <= is_header;
+        vin_last <= head_last;
+    end
+
+    // Tell the steering unit of each tile header that a lane takes, one cycle later
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tile_taken <= '0;
+        end else begin
+            tile_taken <= vin_valid & vin_ready & {LANES{vin_header}};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        tile_last <= vin_last;
     end
 
     // Keep the steering map, lane n on link n after reset
