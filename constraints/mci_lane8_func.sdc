@@ -60,8 +60,10 @@ set_output_delay {*}$outside -max 485 [bits pte_out 0 147]
 set_output_delay {*}$outside -max 650 [bits pte_out 148 221]
 set_output_delay {*}$outside -max 171.75 [bits pte_out 222 295]
 
-# Group 0 arrives through the previous lane's feed, which takes at least 40 ps at FF, so its earliest arrival is
-# 40 ps. That keeps hold buffers, some 80 ps each at SS, off its inputs, where the budget is tight.
+# In every lane but the entry lane of each row, group 0 arrives through the previous lane's feed, which takes at
+# least 40 ps at FF, so its earliest arrival is 40 ps. That keeps hold buffers, some 80 ps each at SS, off its
+# inputs, where the budget is tight. The entry lanes (u_lane0 and u_lane4) take group 0 straight from pt_in, which
+# can arrive at 0 ps, and the top's sign-off and flat timing hold those paths.
 set_input_delay {*}$outside -min 40 [bits ptw_in 0 73]
 set_input_delay {*}$outside -min 0 [bits ptw_in 74 295]
 set_output_delay {*}$outside -min 0 [get_ports pte_out[*]]
