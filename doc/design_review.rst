@@ -53,8 +53,8 @@ covers the finding, and says whether it has been run.
        lane still had tiles of the old frame to load.
      - high
      - Configuration words travel in order through the lane's own queue; the
-       lane computes each line's address; steering changes at the lane's next
-       ``SOF``.
+       lane computes each line's address; steering changes only between two
+       frames of the lane.
      - ``config`` (frame change with tiles in flight, steering change)
    * - R5
      - The occlusion unit saw only two-frame blends, so a covered pixel at
@@ -225,8 +225,9 @@ covers the finding, and says whether it has been run.
        lanes drive one link or the shared stream deadlocks.
      - high
      - The ``STEER`` word may come only where the moved channels are between
-       frames; a lane holds its ``SOF`` word until the old owner has finished
-       its frame.
+       frames; a lane gives up its link once it has no frame under way, and a
+       lane that waits for the link takes it as soon as the holder has sent
+       the last word of its frame, not at the holder's next ``SOF``.
      - ``config`` (exchange of two links), ``sharedlink`` (two lanes on one
        link, and the stream stopped behind a waiting lane), ``latesteer``
        (a ``STEER`` word at the hand-over of an ``SOF`` word)

@@ -876,17 +876,18 @@ six lanes.
      - the output link of every lane, for the whole block
 
 A word of index 0 to 4 travels in order with its channel's tiles and applies
-from the next tile header of that channel. ``STEER`` is global. The
-distributor keeps it, ignores its channel field, and each lane takes up its
-entry at the first ``SOF`` word that it offers after the word has passed the
-distributor. A lane that changes link stops at that ``SOF`` word, waits until
-no lane holds its new link, and then sends the whole frame there, so a frame
-never splits. Of several lanes that wait for one link, the lowest-numbered
-takes it when it comes free. A lane whose entry names link 6 or 7 has no link
-and holds its next ``SOF`` word. Send ``STEER`` only where every lane that it
-moves is between frames, with all tiles of its current frame before the word
-and no tile of its next frame. To move a given frame, send the word after the
-lane has sent the ``SOF`` word of the frame before it.
+from the next tile header of that channel. ``STEER`` is global, and the
+distributor keeps it and ignores its channel field. From reset lane n holds
+link n. A lane whose entry names another link finishes the frame that it has
+under way on its old link, gives the link up after that frame's last word (or
+at once if it has no frame under way), and sends its next frame on the new
+link once no lane holds it, so a frame never splits. Send ``STEER`` only
+where every lane that it moves is between frames, with all tiles of its
+current frame before the word and no tile of its next frame. To move a given
+frame, send the word after the lane has sent the ``SOF`` word of the frame
+before it. *Whimbrel-MCI interface*, section "Output steering", gives the
+rules in full, with the lane that takes a link that several wait for and a
+lane whose entry names link 6 or 7.
 
 Two lanes on one link
 ~~~~~~~~~~~~~~~~~~~~~
@@ -894,28 +895,29 @@ Two lanes on one link
 A map may name one link for two lanes. The link then carries whole frames of
 one lane at a time, and no word is dropped, merged or sent twice. The lane
 that holds the link keeps it while its own entry names it. The other lane
-stops at its next ``SOF`` word, and its old link stays idle unless another
-lane takes it. The stopped lane takes the link once the holder reaches an
-``SOF`` word with an entry that names another link. Meanwhile it goes on
-taking vector words until its queue of two tiles is full, and the next word
-for its channel then holds the vector stream for every lane. Only a reset ends
-that stop, because a ``STEER`` word behind the held word cannot reach the
-distributor. To share a link without stopping the block, send the stopped lane
-no more than two tiles with their configuration words, counted from the first
-tile of its waiting frame, and then a ``STEER`` word that frees it. The bench
-run ``sharedlink`` holds these outcomes (*Whimbrel-MCI interface*, section
-"Two lanes on one link").
+gives up its own link once it has no frame under way and waits with the
+``SOF`` word of its next frame, and its old link stays idle unless another
+lane takes it. The waiting lane takes the link once the holder has handed the
+last word of its frame, or has none under way, with an entry that names
+another link. Meanwhile it goes on taking vector words until its queue is
+full, and the next word for its channel then holds the vector stream for
+every lane. Only a reset ends that stop, because a ``STEER`` word behind the
+held word cannot reach the distributor. To share a link without stopping the
+block, send the waiting lane no more than two tiles with their configuration
+words, counted from the first tile of its waiting frame, and then a
+``STEER`` word that frees it. The bench run ``sharedlink`` holds these
+outcomes (*Whimbrel-MCI interface*, section "Two lanes on one link").
 
 ``STEER`` outside the allowed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block does not detect a ``STEER`` word sent elsewhere. Such a word can
 stop the block as above, and it can move a frame other than the one meant,
-but it does not split a frame: a lane decides a move only at an ``SOF`` word
-that it has not yet handed to its link. A word that reaches the steering unit
-in the cycle in which a moved lane hands the ``SOF`` word of its next frame to
-its old link leaves that frame whole on the old link, and the lane moves at
-the frame after it. The bench run ``latesteer`` holds this case at five
+but it does not split a frame, because a lane gives up its link only when it
+has no frame under way. A word that reaches the steering unit in the cycle in
+which a moved lane hands the ``SOF`` word of its next frame to its old link
+leaves that frame whole on the old link, and the lane moves at the frame after
+it. The bench run ``latesteer`` holds this case at five
 offsets around the hand-over (*Whimbrel-MCI verification*, section "Two
 lanes on one link"). A ``STEER`` word between the tiles of a moved lane's
 frame is not run. Keep ``STEER`` words to the allowed points, so that each

@@ -194,8 +194,8 @@ describes.
    * - 5
      - ``STEER``
      - 23:0 map
-     - bits 3n+2:3n give the output link that lane n drives. Reset: lane n
-       drives link n
+     - bits 3n+2:3n name the output link of lane n (see "Output steering").
+       Reset: entry n names link n, and lane n holds link n
    * - 6 to 15
      - none
      - none
@@ -351,28 +351,37 @@ of its tiles.
 Output steering
 ~~~~~~~~~~~~~~~
 
-Each lane drives the link that the ``STEER`` map names. A lane holds one link
-at a time and keeps it for as long as its own map entry names that link. It
-compares its entry with the link that it holds only at a word with ``SOF``
-set. When the two differ, the lane stops at that ``SOF`` word and gives up its
-old link at once. The old link sends the words already in its buffer and then
-keeps ``out_valid`` low until a lane takes it. The stopped lane takes the link
-that its entry names as soon as no lane holds it, and sends the held ``SOF``
-word and the rest of its frame there. When several stopped lanes wait for a
-link as it comes free, the lowest-numbered one takes it. A change therefore
-never splits a frame, and two lanes that exchange links each finish their
-frame on the old link and then start the next on the new one. A lane passes
-at most one word to its link every two cycles. With six lanes, a lane whose
-entry names link 6 or 7 has no link and holds its next ``SOF`` word.
+Each lane drives the link that its entry of the ``STEER`` map names. A lane
+holds one link at a time, and from reset lane n holds link n. A lane has a
+frame under way from the cycle in which it hands the ``SOF`` word of a frame
+to its link until it has handed the frame's last word (the last word of tile
+(width - 1, height - 1)). From reset no frame is under way.
 
-A ``STEER`` word applies from the first ``SOF`` word that a lane offers after
-the word has passed the distributor. The output of a lane runs well behind its
-part of the vector stream, so this can be the ``SOF`` word of a frame whose
-tiles came before the ``STEER`` word. To move a given frame, send the
-``STEER`` word after the lane has sent the ``SOF`` word of the frame before
-it. A ``STEER`` word that reaches a lane while it waits at its ``SOF`` word
-applies at once, so you can send a waiting lane to any free link, its old
-one included.
+A lane keeps its link for as long as its entry names that link. When the
+entry names another link, the lane gives up its link as soon as it has no
+frame under way, which is at once if it is between frames and otherwise after
+the last word of its frame. The old link sends the words already in its
+buffer and then keeps ``out_valid`` low until a lane takes it. The lane holds
+the ``SOF`` word of its next frame, takes the link that its entry names as
+soon as no lane holds it, and sends the held word and the rest of its frame
+there. When several lanes wait for a link as it comes free, the
+lowest-numbered one takes it. A change therefore never splits a frame. Two
+lanes that exchange links each finish their frame on the old link, and each
+starts its next frame on the new link once the other has handed the last word
+of its own frame, or at once if the other has none under way. A lane passes
+at most one word to its link every two cycles. With six lanes, a lane whose
+entry names link 6 or 7 gives up its link in the same way and then holds the
+``SOF`` word of its next frame, since no link 6 or 7 exists.
+
+The steering unit takes up a ``STEER`` word as soon as the word has passed
+the distributor. The output of a lane runs well behind its part of the
+vector stream, so the frame that moves is the first one whose ``SOF`` word
+the lane has not yet handed to its link at that point, and this can be a
+frame whose tiles came before the ``STEER`` word. To move a given frame, send
+the ``STEER`` word after the lane has sent the ``SOF`` word of the frame
+before it. A lane that waits for a link follows its entry as the map
+changes, so a ``STEER`` word can send a waiting lane to any free link, its
+old one included.
 
 The estimator must send a ``STEER`` word only at a point of the vector stream
 where every lane that the change moves is between frames: all tiles of its
@@ -394,36 +403,39 @@ The rules above decide which lane's words reach the link.
    * - the lane that holds the link, while its entry names the link
      - keeps the link and sends every frame on it
    * - any other lane whose entry names the link
-     - stops at its next ``SOF`` word and holds it. Its old link stays idle
-       unless another lane takes it
-   * - the lowest-numbered stopped lane, once the holder has reached an
-       ``SOF`` word with an entry that names another link
+     - gives up its own link once it has no frame under way, and waits with
+       the ``SOF`` word of its next frame. Its old link stays idle unless
+       another lane takes it
+   * - the lowest-numbered waiting lane, once the holder has no frame under
+       way (it has handed the last word of its frame, or has none under way)
+       and has an entry that names another link
      - takes the link and sends its held frame from the ``SOF`` word on
-   * - the other stopped lanes
+   * - the other waiting lanes
      - go on waiting
 
-A stopped lane holds back its own traffic. Its output buffer fills, its
+A waiting lane holds back its own traffic. Its output buffer fills, its
 pipeline stops, and it goes on taking vector words until its queue is full.
 The next vector word for its channel then holds the vector stream for every
 lane, as a link that is held off does (see "Where requests meet"), and the
 other lanes stop once they have finished the tiles that they took. A
 ``STEER`` word behind the held word cannot reach the distributor, so only a
 reset ends this stop. To share a link without stopping the block, send a
-stopped lane no more than two tiles with their configuration words, counted
+waiting lane no more than two tiles with their configuration words, counted
 from the first tile of the frame that waits, and then a ``STEER`` word that
 frees it. That word either names a free link for the lane, or moves the holder
-to another link, which the holder then gives up at its next ``SOF`` word.
+to another link, which the holder gives up as soon as it has no frame under
+way.
 
 ``STEER`` outside the allowed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A ``STEER`` word elsewhere in the stream is not detected. It can stop the
 block as above, and it can move a frame other than the one meant, but it
-never splits a frame. A lane decides a move only at an ``SOF`` word that it
-has not yet handed to its link. If the word reaches the steering unit in the
-cycle in which a moved lane hands the ``SOF`` word of its next frame to its
-old link, that frame goes out whole on the old link, and the lane moves at
-the ``SOF`` word of the frame after it.
+never splits a frame, because a lane gives up its link only when it has no
+frame under way. If the word reaches the steering unit in the cycle in which
+a moved lane hands the ``SOF`` word of its next frame to its old link, that
+frame goes out whole on the old link, and the lane moves after the frame's
+last word.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
@@ -560,10 +572,13 @@ Where requests meet
      - Outcome
    * - read port, lanes' load requests
      - Round robin over the lanes that request, from the lane after the one
-       granted last. A lane granted within the last three cycles is passed
+       granted last. A lane granted within the last four cycles is passed
        over while another lane has a request waiting or was also granted
-       within the last three cycles, so a lane alone is not held back. Each
-       lane's reads go out in its own order.
+       within the last four cycles, so a lane alone is not held back. While
+       others wait, a lane therefore gets at most one read every five
+       cycles, the rate at which it lands the lines of one frame, and its
+       beats do not hold the other lanes' beats behind them in the return
+       buffer. Each lane's reads go out in its own order.
    * - read data, lanes
      - Beats return in request order across all lanes. The head beat waits
        for its lane's landing buffer; the beats behind it wait too.
@@ -580,12 +595,9 @@ Where requests meet
      - Words are passed in stream order. A word whose lane queue is full
        holds the stream for every lane.
    * - output link, lanes
-     - One lane holds a link at a time and keeps it while its own ``STEER``
-       entry names the link. A lane moved by ``STEER`` waits at its ``SOF``
-       word until no lane holds its new link, and of several waiting lanes
-       the lowest-numbered takes a free link. A frame on a link holds the
-       words of one lane only, wherever ``STEER`` words come in the
-       stream.
+     - One lane at a time, as "Output steering" describes. A frame on a
+       link holds the words of one lane only, wherever ``STEER`` words come
+       in the stream.
    * - configuration register, tiles
      - A configuration word applies to every tile header after it in its
        channel and to none before it.

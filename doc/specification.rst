@@ -263,13 +263,17 @@ Vector distributor
 
 The distributor takes one vector word per cycle when the word's lane can take
 it, and passes it to that lane in order. It keeps the ``STEER`` map and gives
-it to the output steering.
+it to the output steering. It also keeps each channel's frame size, so that it
+can mark each tile header that a lane takes as its frame's last tile or not.
 
 Output steering
 ~~~~~~~~~~~~~~~
 
-Each link has a registered skid buffer of two words. Each lane is mapped to
-a link as *Whimbrel-MCI interface*, section "Output steering", describes.
+Each link has a registered skid buffer of two words. The steering unit counts
+the words that each lane hands to its link, 256 a tile, and keeps for each
+lane the distributor's marks of the tiles that it took, so it knows when a
+lane has handed the last word of its frame. Each lane is mapped to a link as
+*Whimbrel-MCI interface*, section "Output steering", describes.
 
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
