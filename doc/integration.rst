@@ -849,8 +849,8 @@ In-band configuration
 Configuration travels in the vector stream as words of kind 0, with the
 register index in bits 57:54 and the value in bits 39:0 (*Whimbrel-MCI
 interface*, section "Configuration words", which gives every field and reset
-value). A word for channel 6 or 7 is taken and dropped, since the block has
-six lanes.
+value). A word for channel 6 or 7, other than a ``STEER`` word, is taken and
+dropped, since the block has six lanes.
 
 .. list-table::
    :header-rows: 1
@@ -955,7 +955,7 @@ How it differs
      - 601.128 x 332.1 um
      - 791.478 x 332.1 um (262,850 um2)
    * - pass-through registers in each lane
-     - all four groups of 148 bits
+     - all four groups of 74 bits, 296 a lane
      - three of four groups; the top rotates the groups by one at each hop,
        so every bit still takes three cycles from ``pt_in`` to ``pt_out``
    * - scan chains

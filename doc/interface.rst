@@ -1,8 +1,9 @@
 Whimbrel-MCI interface
 ======================
 
-Whimbrel-MCI builds each output frame of eight UHD key and fill channels at a
-temporal phase between two source frames. This document describes what you see
+Whimbrel-MCI builds each output frame of six UHD key and fill channels, or
+eight in the derivative built with ``LANES`` = 8 (``mci_top8``), at a temporal
+phase between two source frames. This document describes what you see
 at the ports of the top level (``mci_top``) and of the lane partition
 (``mci_lane``): every port, every word format, the reset, and the outcome
 wherever two requests can meet on one resource. The arithmetic that turns
@@ -129,8 +130,8 @@ Vector stream
 The estimator sends 64-bit words of three kinds on ``vec_data``. Bits 63:61
 give the kind and bits 60:58 the channel, which is the lane that takes the
 word. The distributor passes each word to its lane in order. A word for a
-channel that does not exist (6 or 7 with six lanes) and a word of an unused
-kind are taken and dropped.
+channel that does not exist (6 or 7 with six lanes), other than a ``STEER``
+word, and a word of an unused kind are taken and dropped.
 
 .. list-table:: Vector stream word, common fields
    :header-rows: 1
@@ -149,7 +150,8 @@ kind are taken and dropped.
 Configuration words
 ^^^^^^^^^^^^^^^^^^^
 
-Bits 57:54 select a configuration register and bits 39:0 carry its value. A
+Bits 57:54 select a configuration register and bits 39:0 carry its value.
+Bits 53:40, and value bits outside a register's fields, are ignored. A
 configuration word travels through its lane's queue in order with the tiles,
 and takes effect at the first tile header that follows it in that channel.
 Tiles already accepted keep the values that were current when their header
@@ -456,8 +458,9 @@ Lane partition ports
 --------------------
 
 The lane is one channel's interpolator. All its ports are on ``clk``, and its
-reset ``rst_n`` is synchronous, active low. The lane is placed eight times, all
-in orientation R0.
+reset ``rst_n`` is synchronous, active low. The lane is placed once for each
+channel, six times in ``mci_top`` and eight in ``mci_top8``, all in
+orientation R0.
 
 .. list-table::
    :header-rows: 1

@@ -1,15 +1,16 @@
 Whimbrel-MCI specification
 ==========================
 
-Whimbrel-MCI is the frame-rate converter's interpolator for eight UHD key and
-fill channels. For every output frame it builds each channel at a temporal
-phase between two source frames, frame A (earlier) and frame B (later). It
-fetches shaped 4:2:2:4 10-bit key and fill from both frames with the same
-motion vectors, so that fill stays consistent with its key, interpolates at
-1/16 pixel, resolves occluded areas from one frame, and blends the two frames.
-Eight identical lane partitions each serve one channel. The top fetches source
-lines over one 512-bit AXI4 read port, distributes vectors and configuration,
-and steers the lanes' outputs onto eight links. Everything runs on one clock,
+Whimbrel-MCI is the frame-rate converter's interpolator for six UHD key and
+fill channels, or eight in the derivative built with ``LANES`` = 8. For every
+output frame it builds each channel at a temporal phase between two source
+frames, frame A (earlier) and frame B (later). It fetches shaped 4:2:2:4
+10-bit key and fill from both frames with the same motion vectors, so that
+fill stays consistent with its key, interpolates at 1/16 pixel, resolves
+occluded areas from one frame, and blends the two frames. An identical lane
+partition serves each channel. The top fetches source lines over one 512-bit
+AXI4 read port, distributes vectors and configuration, and steers the lanes'
+outputs onto one link for each channel. Everything runs on one clock,
 ``clk``, at 1.188 GHz, which is four times the pixel-pair rate of a UHD
 channel.
 
