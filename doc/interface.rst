@@ -596,7 +596,12 @@ Where requests meet
        until every line and pair-column that it reads is resident.
    * - vector stream, lanes
      - Words are passed in stream order. A word whose lane queue is full
-       holds the stream for every lane.
+       holds the stream for every lane. For every lane to keep one pair every
+       four cycles, send the channels' tiles in turn, one tile of each
+       channel, each with its configuration words in front of it. At no
+       point of the stream may one channel have been sent more than three
+       tiles more than another (*Whimbrel-MCI specification*, "Vector
+       distributor", derives the bound).
    * - output link, lanes
      - One lane at a time, as "Output steering" describes. A frame on a
        link holds the words of one lane only, wherever ``STEER`` words come

@@ -207,7 +207,10 @@ to line 0. Output pair-column ``X`` likewise needs pair-columns
 with the extreme candidates ``base - 60`` and ``base + 60``. A group is loaded with the
 union of the line ranges of the tiles that read it. A change of base vector
 or of phase therefore loads only the lines and pair-columns that are not yet
-resident, into rows and slots that no pending fetch needs. A group's slots are
+resident, into rows and slots that no pending fetch needs. The lane treats
+the window as empty for a tile at (0, 0), which starts a new frame, and for
+the first tile after a ``BASE_A``, ``BASE_B`` or ``GEOMETRY`` word, so each
+frame reads its lines again. A group's slots are
 refilled with the next group only after the output has moved past every
 pair-column that reads the old one. A fetch never reads a group whose resident
 range does not cover it: the lane holds the fetch until its lines have landed.
@@ -266,6 +269,22 @@ The distributor takes one vector word per cycle when the word's lane can take
 it, and passes it to that lane in order. It keeps the ``STEER`` map and gives
 it to the output steering. It also keeps each channel's frame size, so that it
 can mark each tile header that a lane takes as its frame's last tile or not.
+
+A word whose lane queue is full holds the stream for every lane, and this
+bounds how far one channel may run ahead of the others (*Whimbrel-MCI
+interface*, "Where requests meet"). A lane holds the tile that it outputs and
+the next one, and its queue of 32 words holds three more tiles and part of a
+fourth when no configuration words wait between them. A channel that runs
+ahead fills its queue, and from then on the stream moves on only when that
+lane takes a tile, once every 1,024 cycles as it finishes one. Every other
+lane must have a tile in its queue by the time it finishes the tile two before
+it, so that the window can load the tile while the lane outputs the one
+between. With a lead of three tiles, the leading queue fills while every other
+lane holds two tiles besides the one that it outputs, so each tile reaches its
+lane one tile time (1,024 cycles) before it is needed. Configuration words
+that wait in the leading queue take room from its tiles and can use up that
+margin. A lead of four leaves no margin, and with a lead of five each tile
+arrives a tile time late.
 
 Output steering
 ~~~~~~~~~~~~~~~
