@@ -220,23 +220,87 @@ module mci_tile_loader_tb;
         end
     end
 
-    // Grant spacing: a lane granted within three cycles waits while another lane is pending or as recent
-    int last_grant [LANES];
+    // Arbiter model: a lane granted within the last four cycles is passed over while another lane has a request
+    // waiting or was granted as recently, and the eligible lanes are served round robin from the lane after the
+    // last grant. A grant also needs room for three addresses and 128 reads in flight.
+    bit [LANES-1:0] model_pending = '0;
+    int             model_age [LANES];
+    int             model_last = -1;
+    int             model_addresses = 0;
+    int             model_reads = 0;
+    int             passed_over = 0;
+    int             granted_alone = 0;
 
     always @(posedge clk) begin
         if (rst_n) begin
-            logic [LANES-1:0] busy;
+            bit [LANES-1:0] recent;
+            bit [LANES-1:0] eligible;
+            bit [LANES-1:0] expected_grant;
+            bit             room;
+            int             choice;
+
+            // Predict this cycle's grant
             for (int n = 0; n < LANES; n++) begin
-                busy[n] = dut.pending[n] || cycle - last_grant[n] <= 3;
+                recent[n] = model_age[n] != 0;
             end
             for (int n = 0; n < LANES; n++) begin
-                if (dut.grant[n]) begin
-                    if (cycle - last_grant[n] <= 3 && (busy & ~(LANES'(1) << n)) != '0) begin
-                        fail($sformatf("lane %0d granted %0d cycles after its last grant while another lane requests",
-                                       n, cycle - last_grant[n]));
+                bit others;
+                others = ((model_pending | recent) & ~(LANES'(1) << n)) != '0;
+                eligible[n] = model_pending[n] && (!recent[n] || !others);
+                if (model_pending[n] && recent[n]) begin
+                    if (others) begin
+                        passed_over++;
+                    end else begin
+                        granted_alone++;
                     end
-                    last_grant[n] = int'(cycle);
                 end
+            end
+            room = model_addresses < 3 && model_reads < 128;
+            choice = -1;
+            for (int n = LANES - 1; n >= 0; n--) begin
+                if (eligible[n]) begin
+                    choice = n;
+                end
+            end
+            for (int n = LANES - 1; n > model_last; n--) begin
+                if (eligible[n]) begin
+                    choice = n;
+                end
+            end
+            expected_grant = '0;
+            if (room && choice >= 0) begin
+                expected_grant[choice] = 1'b1;
+            end
+
+            // Compare with the loader
+            if (lreq_ready !== ~model_pending) begin
+                fail($sformatf("lreq_ready is %b, expected %b", lreq_ready, ~model_pending));
+            end
+            if (dut.grant !== expected_grant) begin
+                fail($sformatf("grant %b, expected %b (pending %b, recent %b, last lane %0d, %0d addresses, %0d reads)",
+                               dut.grant, expected_grant, model_pending, recent, model_last, model_addresses,
+                               model_reads));
+            end
+
+            // Step the model
+            for (int n = 0; n < LANES; n++) begin
+                if (expected_grant[n]) begin
+                    model_age[n] = 4;
+                    model_last = n;
+                end else if (model_age[n] != 0) begin
+                    model_age[n]--;
+                end
+            end
+            model_pending = (model_pending | lreq_valid) & ~expected_grant;
+            model_addresses += int'(expected_grant != '0) - int'(axi_arvalid && axi_arready);
+            model_reads += int'(expected_grant != '0) - int'(axi_rvalid && axi_rready);
+        end else begin
+            model_pending = '0;
+            model_last = -1;
+            model_addresses = 0;
+            model_reads = 0;
+            for (int n = 0; n < LANES; n++) begin
+                model_age[n] = 0;
             end
         end
     end
@@ -248,16 +312,16 @@ module mci_tile_loader_tb;
     // Spacing of one lane's reads in the issue order, from an index on
     task automatic check_positions(int from, string phase);
         int closest;
-        closest = 4;
+        closest = 5;
         for (int i = from; i < issue_lane.size(); i++) begin
-            for (int j = i + 1; j < issue_lane.size() && j < i + 4; j++) begin
+            for (int j = i + 1; j < issue_lane.size() && j < i + 5; j++) begin
                 if (issue_lane[j] == issue_lane[i] && j - i < closest) begin
                     closest = j - i;
                 end
             end
         end
         $display("%s: closest reads of one lane are %0d positions apart", phase, closest);
-        if (closest < 4) begin
+        if (closest < 5) begin
             fail($sformatf("%s: a lane's reads only %0d positions apart", phase, closest));
         end
     endtask
@@ -288,10 +352,6 @@ module mci_tile_loader_tb;
         int start_index;
         longint start_cycle;
 
-        for (int n = 0; n < LANES; n++) begin
-            last_grant[n] = -100;
-        end
-
         $display("reset");
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
@@ -300,6 +360,15 @@ module mci_tile_loader_tb;
         $display("random traffic");
         repeat (3000) @(posedge clk);
         drain();
+
+        // Three lanes at random: reads often fall due as a lane's spacing runs out
+        $display("three lanes at random");
+        active_lanes = 3;
+        request_pct = 70;
+        repeat (1500) @(posedge clk);
+        drain();
+        active_lanes = LANES;
+        request_pct = 50;
 
         // Saturated port: throughput and spacing
         $display("saturated traffic");
@@ -327,7 +396,7 @@ module mci_tile_loader_tb;
         drain();
         latency = 20;
 
-        // Two lanes only: each waits out the spacing, so two reads go out in four cycles
+        // Two lanes only: each waits out the spacing, so two reads go out in five cycles
         $display("two lanes");
         active_lanes = 2;
         repeat (50) @(posedge clk);
@@ -336,8 +405,8 @@ module mci_tile_loader_tb;
         repeat (400) @(posedge clk);
         $display("two lanes: %0d reads in %0d cycles", issued - start_issued, cycle - start_cycle);
 
-        if (issued - start_issued > 201 || issued - start_issued < 195) begin
-            fail("two requesting lanes should get two reads in every four cycles");
+        if (issued - start_issued > 161 || issued - start_issued < 157) begin
+            fail("two requesting lanes should get two reads in every five cycles");
         end
         drain();
 
@@ -410,6 +479,11 @@ module mci_tile_loader_tb;
                  delivered, error_beats, max_buffer, max_outstanding);
         if (max_buffer != 8) begin
             fail("the return buffer never filled");
+        end
+        $display("arbiter: %0d lane-cycles passed over for spacing, %0d granted alone within it", passed_over,
+                 granted_alone);
+        if (passed_over == 0 || granted_alone == 0) begin
+            fail("the spacing rule was not exercised both ways");
         end
         if (errors == 0) begin
             $display("PASS");
