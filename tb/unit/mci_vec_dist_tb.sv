@@ -14,19 +14,23 @@ module mci_vec_dist_tb;
     logic [63:0]        vin_data;
     logic [LANES-1:0]   vin_valid;
     logic [LANES-1:0]   vin_ready = '0;
+    logic [LANES-1:0]   tile_taken;
+    logic               tile_last;
     logic [3*LANES-1:0] steer_map;
 
     mci_vec_dist dut (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (1'b0),
-        .vec_data  (vec_data),
-        .vec_valid (vec_valid),
-        .vec_ready (vec_ready),
-        .vin_data  (vin_data),
-        .vin_valid (vin_valid),
-        .vin_ready (vin_ready),
-        .steer_map (steer_map)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (1'b0),
+        .vec_data   (vec_data),
+        .vec_valid  (vec_valid),
+        .vec_ready  (vec_ready),
+        .vin_data   (vin_data),
+        .vin_valid  (vin_valid),
+        .vin_ready  (vin_ready),
+        .tile_taken (tile_taken),
+        .tile_last  (tile_last),
+        .steer_map  (steer_map)
     );
 
     always #0.42 clk = ~clk;
@@ -43,6 +47,7 @@ module mci_vec_dist_tb;
 
     int valid_pct = 70;
     int ready_pct = 70;
+    int geometry_pct = 30;
     int held_lane = -1;
     bit sending = 1'b1;
 
@@ -56,7 +61,11 @@ module mci_vec_dist_tb;
     int steers = 0;
     longint sequence_number = 0;
 
-    // Estimator: every kind and channel, with a sequence number in the low bits
+    // Estimator: every kind and channel, with a sequence number in the low bits. Frame sizes and tile positions
+    // are mostly small, and a third of the headers name the last tile of the frame size last sent.
+    logic [7:0] sent_width [8];
+    logic [7:0] sent_height [8];
+
     always @(posedge clk) begin
         if (rst_n && vec_valid && vec_ready) begin
             logic [2:0] kind;
@@ -77,10 +86,30 @@ module mci_vec_dist_tb;
             logic [63:0] word;
             word = {$urandom, $urandom};
             word[63:61] = $urandom_range(99) < 80 ? 3'($urandom_range(2)) : 3'($urandom_range(7));
+            word[19:0] = 20'(sequence_number);
             if (word[63:61] == 3'd0 && $urandom_range(99) < 20) begin
                 word[57:54] = 4'd5;
+            end else if (word[63:61] == 3'd0 && $urandom_range(99) < geometry_pct) begin
+                word[57:54] = 4'd4;
+                if ($urandom_range(99) < 90) begin
+                    word[27:20] = 8'($urandom_range(3, 1));
+                    word[35:28] = 8'($urandom_range(3, 1));
+                end else begin
+                    word[27:20] = 8'($urandom_range(255, 1));
+                    word[35:28] = 8'($urandom_range(255, 1));
+                end
             end
-            word[31:0] = 32'(sequence_number);
+            if (word[63:61] == 3'd0 && word[57:54] == 4'd4) begin
+                sent_width[word[60:58]] = word[27:20];
+                sent_height[word[60:58]] = word[35:28];
+            end
+            if (word[63:61] == 3'd1 && $urandom_range(99) < 35) begin
+                word[57:50] = sent_width[word[60:58]] - 8'd1;
+                word[49:42] = sent_height[word[60:58]] - 8'd1;
+            end else if (word[63:61] == 3'd1 && $urandom_range(99) < 90) begin
+                word[57:50] = 8'($urandom_range(2));
+                word[49:42] = 8'($urandom_range(2));
+            end
             sequence_number++;
             vec_valid <= 1'b1;
             vec_data <= word;
@@ -138,6 +167,50 @@ module mci_vec_dist_tb;
         cycle++;
     end
 
+    // Tile headers: each lane's frame size follows the GEOMETRY words that it takes and applies to the headers
+    // after them. A pulse on tile_taken follows a header handshake by one cycle, with tile_last set when the
+    // header names the frame's last column and strip.
+    logic [7:0]       frame_width [LANES];
+    logic [7:0]       frame_height [LANES];
+    logic [LANES-1:0] expected_taken = '0;
+    bit               expected_last;
+    int               headers = 0;
+    int               last_headers = 0;
+    int               geometry_words = 0;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (tile_taken !== expected_taken) begin
+                fail($sformatf("tile_taken is %b, expected %b", tile_taken, expected_taken));
+            end else if (tile_taken != '0 && tile_last !== expected_last) begin
+                fail($sformatf("tile_last is %b for lane %0d, expected %b", tile_last, $clog2(tile_taken),
+                               expected_last));
+            end
+            expected_taken = '0;
+            for (int n = 0; n < LANES; n++) begin
+                if (vin_valid[n] && vin_ready[n]) begin
+                    if (vin_data[63:61] == 3'd0 && vin_data[57:54] == 4'd4) begin
+                        frame_width[n] = vin_data[27:20];
+                        frame_height[n] = vin_data[35:28];
+                        geometry_words++;
+                    end else if (vin_data[63:61] == 3'd1) begin
+                        expected_taken[n] = 1'b1;
+                        expected_last = vin_data[57:50] == frame_width[n] - 8'd1
+                                        && vin_data[49:42] == frame_height[n] - 8'd1;
+                        headers++;
+                        last_headers += int'(expected_last);
+                    end
+                end
+            end
+        end else begin
+            expected_taken = '0;
+            for (int n = 0; n < LANES; n++) begin
+                frame_width[n] = 8'd1;
+                frame_height[n] = 8'd1;
+            end
+        end
+    end
+
     task automatic drain(string phase);
         int left;
         sending = 1'b0;
@@ -157,11 +230,15 @@ module mci_vec_dist_tb;
         for (int n = 0; n < LANES; n++) begin
             last_map[3*n +: 3] = 3'(n);
         end
+        for (int n = 0; n < 8; n++) begin
+            sent_width[n] = 8'd1;
+            sent_height[n] = 8'd1;
+        end
 
         $display("reset");
         repeat (4) @(posedge clk);
-        if (vec_ready !== 1'b0 || vin_valid !== '0) begin
-            fail("vec_ready or vin_valid high in reset");
+        if (vec_ready !== 1'b0 || vin_valid !== '0 || tile_taken !== '0) begin
+            fail("vec_ready, vin_valid or tile_taken high in reset");
         end
         if (steer_map !== last_map) begin
             fail("steering map is not lane n on link n after reset");
@@ -175,6 +252,13 @@ module mci_vec_dist_tb;
         if (vec_ready !== 1'b1) begin
             fail("vec_ready not high after the first edge that sees rst_n high");
         end
+
+        // Frames of one tile until the first GEOMETRY word
+        $display("headers before any GEOMETRY word");
+        geometry_pct = 0;
+        repeat (1000) @(posedge clk);
+        drain("headers before any GEOMETRY word");
+        geometry_pct = 30;
 
         $display("random stream");
         repeat (3000) @(posedge clk);
@@ -198,6 +282,40 @@ module mci_vec_dist_tb;
         end
         held_lane = -1;
         drain("lane 2 held off");
+
+        // Reset in mid-stream: every frame size returns to one tile
+        $display("reset in mid-stream");
+        valid_pct = 70;
+        ready_pct = 70;
+        repeat (500) @(posedge clk);
+        rst_n <= 1'b0;
+        sending = 1'b0;
+        @(posedge clk);
+        vec_valid <= 1'b0;
+        repeat (3) @(posedge clk);
+        for (int n = 0; n < LANES; n++) begin
+            expected[n].delete();
+            last_map[3*n +: 3] = 3'(n);
+        end
+        steer_values.delete();
+        for (int n = 0; n < 8; n++) begin
+            sent_width[n] = 8'd1;
+            sent_height[n] = 8'd1;
+        end
+        rst_n <= 1'b1;
+        sending = 1'b1;
+        geometry_pct = 0;
+        repeat (1000) @(posedge clk);
+        drain("after reset, before any GEOMETRY word");
+        geometry_pct = 30;
+        repeat (1000) @(posedge clk);
+        drain("after reset");
+
+        $display("%0d tile headers, %0d of them a frame's last tile, after %0d GEOMETRY words", headers, last_headers,
+                 geometry_words);
+        if (last_headers < 100 || headers - last_headers < 100 || geometry_words < 100) begin
+            fail("too few headers, last tiles or GEOMETRY words to check tile_taken and tile_last");
+        end
 
         if (errors == 0) begin
             $display("PASS");
