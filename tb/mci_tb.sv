@@ -1431,6 +1431,179 @@ module mci_tb;
         require(frames_on_old > 0 && frames_held > 0, "STEER words on both sides of the SOF hand-over");
     endtask
 
+    // Frames on each link: with every frame frame_watch_words long, a SOF
+    // word must come exactly when the link's last frame has ended
+    int frame_watch_words = 0;
+    int link_open_words[CHANNELS];
+
+    always @(posedge clk) begin
+        for (int link = 0; link < LANES; link++) begin
+            bit sof;
+            if (in_reset || !state_flushed || frame_watch_words == 0) begin
+                link_open_words[link] = 0;
+            end else if (out_valid[link] === 1'b1 && out_ready[link] === 1'b1) begin
+                sof = out_data[66 * link + 63];
+                if (sof && link_open_words[link] != 0)
+                    fail($sformatf("link %0d: SOF word %0d words into a frame of %0d", link, link_open_words[link],
+                                   frame_watch_words));
+                if (!sof && link_open_words[link] == 0)
+                    fail($sformatf("link %0d: a frame starts without a SOF word", link));
+                link_open_words[link] = (link_open_words[link] + 1) % frame_watch_words;
+            end
+        end
+    end
+
+    function automatic void add_swap_frame(int channel, int slot);
+        scene_t scene = stim.default_scene();
+        scene.width = 2;
+        scene.height = 1;
+        scene.stride = 320;
+        scene.slot = slot;
+        stim.add_frame(channel, scene);
+    endfunction
+
+    // Wait a bounded time for every word, so that a stopped block fails here
+    // and not at the watchdog
+    task automatic drain_within(string phase_name, int limit, output bit drained);
+        longint start = cycle;
+        stall_watch = 0;
+        while ((stim.stream.size() > 0 || expected_total() > 0) && cycle - start < limit)
+            @(posedge clk);
+        stall_watch = 1;
+        last_word_cycle = cycle;
+        drained = stim.stream.size() == 0 && expected_total() == 0;
+        if (!drained) begin
+            fail($sformatf("%s: stopped, %0d vector words and %0d output words left after %0d cycles", phase_name,
+                           stim.stream.size(), expected_total(), limit));
+            status_dump();
+            return;
+        end
+        drain(phase_name);
+    endtask
+
+    // Compare the lanes whose frames each link carried, in order, with want
+    function automatic void check_link_frames(string phase_name, string want[CHANNELS]);
+        for (int link = 0; link < LANES; link++) begin
+            string got = "";
+            foreach (board.link_lanes[link][i])
+                got = {got, (i > 0) ? " " : "", $sformatf("%0d", board.link_lanes[link][i])};
+            $display("%s: link %0d carried frames of lanes [%s]", phase_name, link, got);
+            if (got != want[link])
+                fail($sformatf("%s: link %0d carried frames of lanes [%s], expected [%s]", phase_name, link, got,
+                               want[link]));
+            if (link_open_words[link] != 0)
+                fail($sformatf("%s: link %0d ended %0d words into a frame", phase_name, link, link_open_words[link]));
+        end
+    endfunction
+
+    // Lanes 4 and 5 exchange links between frames, and lane 4's next three
+    // frames come before lane 5's next one, so lane 4 must take link 5 once
+    // lane 5 has ended its frame, not wait for lane 5's next SOF word
+    task automatic run_linkswap();
+        int first = 4;
+        int second = 5;
+        int map[CHANNELS];
+        string want[CHANNELS];
+        bit drained;
+        $display("linkswap: lanes %0d and %0d exchange links, lane %0d's next three frames ahead of lane %0d's", first,
+                 second, first, second);
+        latency_min = 20;
+        latency_jitter = 0;
+        bunch = 1;
+        frame_watch_words = 512;
+        for (int channel = 0; channel < LANES; channel++)
+            add_swap_frame(channel, 0);
+        stim.interleave(1);
+        for (int n = 0; n < LANES; n++)
+            wait_sof(n, 1);
+
+        // Exchange the links, then send the next frames in the order that stopped the block
+        for (int n = 0; n < LANES; n++) begin
+            map[n] = n;
+            want[n] = $sformatf("%0d %0d", n, n);
+        end
+        map[first] = second;
+        map[second] = first;
+        want[first] = $sformatf("%0d %0d", first, second);
+        want[second] = $sformatf("%0d %0d %0d %0d", second, first, first, first);
+        stim.push_steer(map);
+        $display("cycle %0d: STEER word queued with every lane in its first frame", cycle);
+        for (int slot = 1; slot <= 3; slot++)
+            add_swap_frame(first, slot);
+        stim.interleave(0);
+        add_swap_frame(second, 1);
+        stim.interleave(0);
+        for (int channel = 0; channel < LANES; channel++)
+            if (channel != first && channel != second)
+                add_swap_frame(channel, 1);
+        stim.interleave(1);
+        drain_within("linkswap", 20000, drained);
+        if (drained)
+            check_link_frames("linkswap", want);
+    endtask
+
+    // Lane 0 is steered onto link 4 while lane 4 has no frame under way, and
+    // lane 4 gets no further frame: after lane 4's frame, and as the first
+    // word after a reset that cut a frame of lane 4
+    task automatic run_idleswap();
+        int idle = 4;
+        int map[CHANNELS];
+        int identity[CHANNELS];
+        string want[CHANNELS];
+        bit drained;
+        $display("idleswap: lanes 0 and %0d exchange links, then two frames for lane 0 and none for lane %0d", idle,
+                 idle);
+        latency_min = 20;
+        latency_jitter = 0;
+        bunch = 1;
+        frame_watch_words = 512;
+        for (int n = 0; n < LANES; n++) begin
+            map[n] = n;
+            identity[n] = n;
+            want[n] = $sformatf("%0d", n);
+        end
+        map[0] = idle;
+        map[idle] = 0;
+
+        // One frame on every lane, the exchange, and two frames for lane 0
+        for (int channel = 0; channel < LANES; channel++)
+            add_swap_frame(channel, 0);
+        stim.interleave(1);
+        for (int n = 0; n < LANES; n++)
+            wait_sof(n, 1);
+        stim.push_steer(map);
+        add_swap_frame(0, 1);
+        add_swap_frame(0, 2);
+        stim.interleave(0);
+        want[idle] = $sformatf("%0d 0 0", idle);
+        drain_within("idleswap, after a frame", 20000, drained);
+        check_link_frames("idleswap, after a frame", want);
+
+        // Restore the map, and reset in the middle of a frame of lane 4
+        stim.push_steer(identity);
+        add_swap_frame(idle, 1);
+        stim.interleave(0);
+        while (board.sof_sent[idle] < 2 || pending(idle) > 256)
+            @(posedge clk);
+        $display("cycle %0d: reset with lane %0d in the middle of its frame", cycle, idle);
+        fork
+            apply_reset(6);
+            begin
+                wait (in_reset);
+                wait (state_flushed);
+                stim.push_steer(map);
+                add_swap_frame(0, 3);
+                add_swap_frame(0, 0);
+                stim.interleave(0);
+            end
+        join
+        for (int n = 0; n < LANES; n++)
+            want[n] = "";
+        want[idle] = "0 0";
+        drain_within("idleswap, after the reset", 20000, drained);
+        check_link_frames("idleswap, after the reset", want);
+    endtask
+
     // The distributor takes a word while it holds another that waits for a
     // full lane, and keeps it in a second register. Lanes 0 and 1 take long
     // frames and fill their queues, and the others take one-tile frames whose
@@ -1672,6 +1845,8 @@ module mci_tb;
             "bounds":       run_bounds();
             "sharedlink":   run_sharedlink();
             "latesteer":    run_latesteer();
+            "linkswap":     run_linkswap();
+            "idleswap":     run_idleswap();
             "stall":        run_stall();
             "resetgeometry": run_resetgeometry();
             "lateline":     run_lateline();

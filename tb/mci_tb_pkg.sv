@@ -380,6 +380,7 @@ package mci_tb_pkg;
         int sof_sent[CHANNELS];
         bit link_taken[CHANNELS][CHANNELS];
         bit old_link_allowed[CHANNELS];
+        int link_lanes[CHANNELS][$];
         longint words_checked;
         string message;
 
@@ -400,6 +401,7 @@ package mci_tb_pkg;
                 lane_link[n] = n;
                 in_frame[n] = 0;
                 old_link_allowed[n] = 0;
+                link_lanes[n].delete();
             end
         endfunction
 
@@ -455,6 +457,7 @@ package mci_tb_pkg;
                 in_frame[lane] = 1;
                 sof_sent[lane]++;
                 link_taken[lane][link] = 1;
+                link_lanes[link].push_back(lane);
             end
             if (tag.frame_last)
                 in_frame[lane] = 0;
