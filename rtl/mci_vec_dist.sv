@@ -164,9 +164,13 @@ module mci_vec_dist #(
         end
     end
 
-    always_ff @(posedge out_gclk) begin
-        vin_header <= is_header;
-        vin_last <= head_last;
+    // Keep these two off the offered word's gated clock, which must clock the lanes' registers alone, so that
+    // layout can clock them early for the paths into the lanes
+    always_ff @(posedge clk) begin
+        if (out_load) begin
+            vin_header <= is_header;
+            vin_last <= head_last;
+        end
     end
 
     // Mark each tile that a lane takes, in order, and show the steering unit the mark of the oldest tile that
