@@ -732,6 +732,154 @@ module mci_tb;
         require(max_beat_run >= 4, "read data returned in bunches");
     endtask
 
+    // Time the three strips of each link's frame, counting its words from those it carried before (done). Sample
+    // at falling edges, so that every word count is seen once. The read port is counted in each strip from the
+    // cycle every link is past its warm-up to the cycle the first link ends the strip.
+    task automatic watch_strips(int done[CHANNELS], output real worst[CHANNELS], output longint worst_gap[CHANNELS],
+                                output longint port_beats[3], output longint port_cycles[3]);
+        localparam int STRIP_WORDS = 8 * 256;
+        longint start_cycle[CHANNELS];
+        longint previous_cycle[CHANNELS];
+        int seen[CHANNELS];
+        int warm_links[3] = '{0, 0, 0};
+        int ended_links[3] = '{0, 0, 0};
+        longint window_start[3];
+        longint start_beats[3];
+        for (int n = 0; n < LANES; n++) begin
+            worst[n] = 0.0;
+            worst_gap[n] = 0;
+            seen[n] = 0;
+            previous_cycle[n] = 0;
+        end
+        port_beats = '{0, 0, 0};
+        port_cycles = '{0, 0, 0};
+        while (ended_links[2] < LANES) begin
+            @(negedge clk);
+            for (int n = 0; n < LANES; n++) begin
+                int words = link_words[n] - done[n];
+                int strip = (words - 1) / STRIP_WORDS;
+                int place = words - strip * STRIP_WORDS;
+                if (words == seen[n])
+                    continue;
+                seen[n] = words;
+                if (place > WARM_WORDS && link_last_cycle[n] - previous_cycle[n] > worst_gap[n])
+                    worst_gap[n] = link_last_cycle[n] - previous_cycle[n];
+                previous_cycle[n] = link_last_cycle[n];
+                if (place == WARM_WORDS) begin
+                    start_cycle[n] = link_last_cycle[n];
+                    warm_links[strip]++;
+                    if (warm_links[strip] == LANES) begin
+                        window_start[strip] = cycle;
+                        start_beats[strip] = beats_returned;
+                    end
+                end
+                if (place == STRIP_WORDS) begin
+                    real mean = real'(link_last_cycle[n] - start_cycle[n]) / real'(STRIP_WORDS - WARM_WORDS);
+                    if (mean > worst[n])
+                        worst[n] = mean;
+                    if (ended_links[strip] == 0 && warm_links[strip] == LANES) begin
+                        port_cycles[strip] = cycle - window_start[strip];
+                        port_beats[strip] = beats_returned - start_beats[strip];
+                    end
+                    ended_links[strip]++;
+                end
+            end
+        end
+    endtask
+
+    function automatic real port_use(longint beats, longint cycles);
+        return (cycles > 0) ? real'(beats) / real'(cycles) : 0.0;
+    endfunction
+
+    // Steady base vectors at phases near 0 and 64, where one frame needs many more lines a strip than the other
+    task automatic run_edgephase();
+        int steady_x[CHANNELS] = '{-25, 38, 8, 17, 39, 34, -37, 21};
+        int steady_y[CHANNELS] = '{26, 3, 54, -51, 1, 25, -19, 43};
+        string pass_names[4] = '{"own phases, even lanes near 0, odd lanes near 64",
+                                 "own phases, even lanes near 64, odd lanes near 0", "one phase near 0",
+                                 "one phase near 64"};
+        real slowest = 0.0;
+        int slowest_link = 0;
+        longint run_beats[3] = '{0, 0, 0};
+        longint run_cycles[3] = '{0, 0, 0};
+        longint start_cycle = cycle;
+        $display("edgephase: every lane, frames of 8x3 tiles, stride 1024, steady base vector, latency 100");
+        latency_jitter = 0;
+        bunch = 1;
+        for (int pass = 0; pass < 4; pass++) begin
+            int common = (pass == 2) ? pick(1, 10) : pick(57, 63);
+            int phases[CHANNELS];
+            int done[CHANNELS];
+            real worst[CHANNELS];
+            longint worst_gap[CHANNELS];
+            longint port_beats[3];
+            longint port_cycles[3];
+            string port_line = "";
+            longint pass_beats = 0;
+            longint pass_cycles = 0;
+            for (int channel = 0; channel < LANES; channel++) begin
+                scene_t scene = stim.default_scene();
+                scene.width = 8;
+                scene.height = 3;
+                scene.stride = 1024;
+                scene.base_x = steady_x[channel];
+                scene.base_y = steady_y[channel];
+                scene.zoom_x = 0;
+                scene.zoom_y = 0;
+                scene.tilt_x = 0;
+                scene.tilt_y = 0;
+                scene.jitter = 0;
+                scene.wild_percent = 0;
+                scene.slot = pass % 2;
+                case (pass)
+                    0, 1: scene.phase = ((channel + pass) % 2 == 0) ? pick(1, 10) : pick(57, 63);
+                    default: scene.phase = common;
+                endcase
+                phases[channel] = scene.phase;
+                done[channel] = link_words[channel];
+                stim.add_frame(channel, scene);
+            end
+            stim.interleave(0);
+            $display("cycle %0d: pass %0d, %s", cycle, pass, pass_names[pass]);
+            fork
+                drain($sformatf("edgephase pass %0d", pass));
+                watch_strips(done, worst, worst_gap, port_beats, port_cycles);
+            join
+
+            // Every lane must keep one pair per four cycles inside each strip
+            for (int link = 0; link < LANES; link++) begin
+                $display("link %0d: phase %0d, %0.3f cycles per pair in its slowest strip, longest gap %0d", link,
+                         phases[link], worst[link], worst_gap[link]);
+                if (worst[link] > slowest) begin
+                    slowest = worst[link];
+                    slowest_link = link;
+                end
+                if (worst[link] > RATE_LIMIT)
+                    fail($sformatf("link %0d at phase %0d: %0.3f cycles per pair, more than %0.3f", link,
+                                   phases[link], worst[link], RATE_LIMIT));
+            end
+
+            // Read port use in the measured part of each strip
+            for (int strip = 0; strip < 3; strip++) begin
+                require(port_cycles[strip] > 0,
+                        $sformatf("every lane past its warm-up in strip %0d before the first lane ended it", strip));
+                port_line = {port_line, $sformatf(" %0.3f", port_use(port_beats[strip], port_cycles[strip]))};
+                pass_beats += port_beats[strip];
+                pass_cycles += port_cycles[strip];
+                run_beats[strip] += port_beats[strip];
+                run_cycles[strip] += port_cycles[strip];
+            end
+            $display("pass %0d: read port%s beats per cycle in strips 0 to 2, %0.3f in all (%0d beats in %0d cycles)",
+                     pass, port_line, port_use(pass_beats, pass_cycles), pass_beats, pass_cycles);
+        end
+        $display("edgephase: %0d cycles, slowest link %0d, read port %0.3f beats per cycle in the middle strips",
+                 cycle - start_cycle, slowest_link, port_use(run_beats[1], run_cycles[1]));
+        $display("FIGURE edge_cycles_per_pair %0.3f", slowest);
+        $display("FIGURE read_port_use %0.3f", port_use(run_beats[0] + run_beats[1] + run_beats[2],
+                                                        run_cycles[0] + run_cycles[1] + run_cycles[2]));
+        $display("FIGURE read_port_use_middle %0.3f", port_use(run_beats[1], run_cycles[1]));
+    endtask
+
     task automatic run_backpressure();
         int held = 5;
         int words_at_hold[CHANNELS];
@@ -1659,6 +1807,7 @@ module mci_tb;
 
         case (test_name)
             "workload":     run_workload();
+            "edgephase":    run_edgephase();
             "backpressure": run_backpressure();
             "reset":        run_reset();
             "shortreset":   run_shortreset();
