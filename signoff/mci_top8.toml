@@ -50,11 +50,12 @@ reason = "scan data moves only in the shift mode; with scan_en at 0 no register 
 
 # The design file lists the twelve runs that sign-off allows, so the runs with two lanes on one link, with a
 # STEER word at a SOF hand-over, with words taken as the vector stream stops, with a reset after a GEOMETRY
-# word and with read data slower than a tile stand here.
+# word, with read data slower than a tile and with steady base vectors at phases near 0 and 64 stand here.
 [[extra_bench]]
 top = "mci_tb"
 files = ["build/eight/src/tb/mci_model_pkg.sv", "build/eight/src/tb/mci_tb_pkg.sv", "build/eight/src/tb/mci_tb.sv"]
-plusargs = ["+test=sharedlink", "+test=latesteer", "+test=stall", "+test=resetgeometry", "+test=lateline"]
+plusargs = ["+test=sharedlink", "+test=latesteer", "+test=stall", "+test=resetgeometry", "+test=lateline",
+            "+test=edgephase"]
 
 [[mode]]
 name = "func"
