@@ -94,13 +94,13 @@ module mci_tile_loader #(
 
     assign pending = ~slot_free;
 
-    // Pass over a lane granted within SPACING cycles while another lane is pending or was granted as recently.
-    // A lane lands the lines of one frame at most every five cycles (one landing entry for each line parity,
-    // ten cycles each), and the return buffer hands beats out in order, so a lane is granted at most every
-    // five cycles while others wait: a faster run of its beats would hold every lane's beats behind it.
+    // Pass over a lane granted within SPACING cycles, even when no other lane waits. A lane lands the lines of
+    // one frame at most every five cycles (one landing entry for each line parity, ten cycles each), and the
+    // return buffer hands beats out in order, so a faster run of one lane's beats would hold every lane's
+    // beats behind it once other lanes' requests arrive.
     for (genvar n = 0; n < LANES; n++) begin : g_eligible
         assign recent[n] = age[n] != 3'd0;
-        assign eligible[n] = pending[n] & (~recent[n] | (((pending | recent) & ~(LANES'(1) << n)) == '0));
+        assign eligible[n] = pending[n] & ~recent[n];
     end
 
     // Grant round robin from the lane after the last grant
