@@ -220,16 +220,18 @@ module mci_tile_loader_tb;
         end
     end
 
-    // Arbiter model: a lane granted within the last four cycles is passed over while another lane has a request
-    // waiting or was granted as recently, and the eligible lanes are served round robin from the lane after the
-    // last grant. A grant also needs room for three addresses and 128 reads in flight.
+    // Arbiter model: a lane granted within the last four cycles is passed over, whatever the other lanes do, and
+    // the eligible lanes are served round robin from the lane after the last grant. A grant also needs room for
+    // three addresses and 128 reads in flight.
     bit [LANES-1:0] model_pending = '0;
     int             model_age [LANES];
     int             model_last = -1;
     int             model_addresses = 0;
     int             model_reads = 0;
+    longint         model_cycle = 0;
+    longint         last_grant [LANES];
     int             passed_over = 0;
-    int             granted_alone = 0;
+    int             held_alone = 0;
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -246,12 +248,12 @@ module mci_tile_loader_tb;
             for (int n = 0; n < LANES; n++) begin
                 bit others;
                 others = ((model_pending | recent) & ~(LANES'(1) << n)) != '0;
-                eligible[n] = model_pending[n] && (!recent[n] || !others);
+                eligible[n] = model_pending[n] && !recent[n];
                 if (model_pending[n] && recent[n]) begin
                     if (others) begin
                         passed_over++;
                     end else begin
-                        granted_alone++;
+                        held_alone++;
                     end
                 end
             end
@@ -282,6 +284,18 @@ module mci_tile_loader_tb;
                                model_reads));
             end
 
+            // Check the spacing on the loader's own grants, apart from the model
+            for (int n = 0; n < LANES; n++) begin
+                if (dut.grant[n] === 1'b1) begin
+                    if (model_cycle - last_grant[n] < 5) begin
+                        fail($sformatf("lane %0d granted %0d cycles after its last grant", n,
+                                       model_cycle - last_grant[n]));
+                    end
+                    last_grant[n] = model_cycle;
+                end
+            end
+            model_cycle++;
+
             // Step the model
             for (int n = 0; n < LANES; n++) begin
                 if (expected_grant[n]) begin
@@ -301,6 +315,7 @@ module mci_tile_loader_tb;
             model_reads = 0;
             for (int n = 0; n < LANES; n++) begin
                 model_age[n] = 0;
+                last_grant[n] = model_cycle - 5;
             end
         end
     end
@@ -410,7 +425,7 @@ module mci_tile_loader_tb;
         end
         drain();
 
-        // One lane alone is not held back
+        // One lane alone still waits out its spacing: one read in every five cycles
         $display("one lane");
         active_lanes = 1;
         repeat (50) @(posedge clk);
@@ -418,8 +433,8 @@ module mci_tile_loader_tb;
         start_cycle = cycle;
         repeat (400) @(posedge clk);
         $display("one lane: %0d reads in %0d cycles", issued - start_issued, cycle - start_cycle);
-        if (issued - start_issued < 195) begin
-            fail("a lone lane should get a read in every other cycle");
+        if (issued - start_issued > 81 || issued - start_issued < 79) begin
+            fail("a lone requesting lane should get one read in every five cycles");
         end
         active_lanes = LANES;
         drain();
@@ -480,10 +495,10 @@ module mci_tile_loader_tb;
         if (max_buffer != 8) begin
             fail("the return buffer never filled");
         end
-        $display("arbiter: %0d lane-cycles passed over for spacing, %0d granted alone within it", passed_over,
-                 granted_alone);
-        if (passed_over == 0 || granted_alone == 0) begin
-            fail("the spacing rule was not exercised both ways");
+        $display("arbiter: %0d lane-cycles passed over for spacing while others waited, %0d held alone", passed_over,
+                 held_alone);
+        if (passed_over == 0 || held_alone == 0) begin
+            fail("the spacing rule was not exercised both with and without other lanes waiting");
         end
         if (errors == 0) begin
             $display("PASS");
