@@ -575,13 +575,12 @@ Where requests meet
      - Outcome
    * - read port, lanes' load requests
      - Round robin over the lanes that request, from the lane after the one
-       granted last. A lane granted within the last four cycles is passed
-       over while another lane has a request waiting or was also granted
-       within the last four cycles, so a lane alone is not held back. While
-       others wait, a lane therefore gets at most one read every five
-       cycles, the rate at which it lands the lines of one frame, and its
-       beats do not hold the other lanes' beats behind them in the return
-       buffer. Each lane's reads go out in its own order.
+       granted last. A lane is never granted a read within four cycles of
+       its last grant, whatever the other lanes do, so it gets at most one
+       read every five cycles. A lane lands the lines of one frame at most
+       every five cycles, and the return buffer hands beats out in order, so
+       a faster run of one lane's beats would hold the other lanes' beats
+       behind them. Each lane's reads go out in its own order.
    * - read data, lanes
      - Beats return in request order across all lanes. The head beat waits
        for its lane's landing buffer; the beats behind it wait too.

@@ -256,19 +256,27 @@ Top operation
 Tile loader
 ~~~~~~~~~~~
 
-The loader takes the lanes' load requests round robin into single-beat AXI4
-reads, all with one ID, and keeps the lane of each outstanding read in a
-queue of 128. Read data are registered at the north edge into a return buffer
-of eight beats and fanned out to the lanes; each beat goes to the lane at the
-head of the queue once that lane's landing buffer has room.
+The loader grants the lanes' load requests as *Whimbrel-MCI interface*,
+"Where requests meet", gives for the read port, and issues them as
+single-beat AXI4 reads, all with one ID. It keeps the lane of each
+outstanding read in a queue of 128. Read data are registered at the north
+edge into a return buffer of eight beats and fanned out to the lanes; each
+beat goes to the lane at the head of the queue once that lane's landing
+buffer has room.
 
 Vector distributor
 ~~~~~~~~~~~~~~~~~~
 
 The distributor takes one vector word per cycle when the word's lane can take
 it, and passes it to that lane in order. It keeps the ``STEER`` map and gives
-it to the output steering. It also keeps each channel's frame size, so that it
-can mark each tile header that a lane takes as its frame's last tile or not.
+it to the output steering. It also keeps each channel's frame size as the
+channel's lane does, and marks each tile header that a lane takes as its
+frame's last tile or not. The marks of each lane are kept in order in a ring
+of 16. The distributor shows the steering unit the mark of the oldest
+tile that has not yet ended at the lane's link (``tile_last``), and moves on
+to the next mark at each tile-end pulse (``tile_ended``) from the steering
+unit. A lane holds at most eight tiles between taking a header and handing
+the tile's last word, so the ring has twice the room it needs.
 
 A word whose lane queue is full holds the stream for every lane, and this
 bounds how far one channel may run ahead of the others (*Whimbrel-MCI
@@ -290,8 +298,10 @@ Output steering
 ~~~~~~~~~~~~~~~
 
 Each link has a registered skid buffer of two words. The steering unit counts
-the words that each lane hands to its link, 256 a tile, and keeps for each
-lane the distributor's marks of the tiles that it took, so it knows when a
+the words that each lane hands to its link, 256 a tile, and sends the
+distributor a tile-end pulse (``tile_ended``) for each lane after the
+tile's 256th word. It reads back from the distributor whether the tile at
+the lane's output is its frame's last (``tile_last``), so it knows when a
 lane has handed the last word of its frame. Each lane is mapped to a link as
 *Whimbrel-MCI interface*, section "Output steering", describes.
 
