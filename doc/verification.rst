@@ -18,10 +18,14 @@ Running the bench
    * - Command
      - What it does
    * - ``tb/run_bench.sh``
-     - builds the bench in Verilator under ``build/bench`` and runs every run
-       listed in ``designs/mci_top.json`` and the extra runs of the same
-       bench in ``signoff/mci_top.toml``, with ``+period_ns=0.84175``
-       appended; give run arguments (``+test=jump``) to run only those
+     - builds the bench in Verilator under ``build/bench``, with the mark
+       check bound into the distributor, and runs every run listed in
+       ``designs/mci_top.json`` and the extra runs of the same bench in
+       ``signoff/mci_top.toml``, with ``+period_ns=0.84175`` appended; give
+       run arguments (``+test=jump``) to run only those
+   * - ``tb/unit/run.sh``
+     - builds and runs the unit benches under ``build/unit`` (see "Unit
+       benches"); give bench names (``mci_tile_loader``) to run only those
    * - ``tools/bench_fourstate.sh``
      - the same runs in the four-state simulator
    * - ``make xcheck``
@@ -84,6 +88,10 @@ Bench structure
    * - AXI4 memory, links, checks
      - ``tb/mci_tb.sv``
      - drive and sample the ports on the rising edge, one task per interface
+   * - mark check
+     - ``tb/mci_mark_check.sv``
+     - bound into the distributor by ``tb/run_bench.sh``; counts each lane's
+       tile headers taken against the steering unit's ``tile_ended`` pulses
 
 The bench drives every input with a non-blocking assignment on the rising
 edge of ``clk`` and samples every output on the same edge, before the design's
@@ -173,7 +181,17 @@ Checks
        specification*, section "Window", gives them
    * - output rate
      - in ``workload``, the slowest link needs at most 4.001 cycles per pair
-       after its first 256 words
+       after its first 256 words, and in ``edgephase`` every strip of every
+       link does
+   * - frames on each link
+     - in ``linkswap`` and ``idleswap``, every word arrives within a bounded
+       time, the lanes whose frames each link carried follow the expected
+       order, and no ``SOF`` word splits or cuts short a frame
+   * - frame-end marks
+     - no lane has more tiles taken and not yet ended at its link than the
+       distributor's 16 marks. The check runs only with ``tb/run_bench.sh``,
+       not in sign-off's bench, because sign-off lets no bench reach inside
+       the design
    * - pass-through
      - ``pt_out`` equals ``pt_in`` of three cycles earlier on every bit and
        every cycle, from the fourth cycle of the run, through resets;
@@ -235,15 +253,17 @@ The runs are given as ``+test=NAME``. The last column names the findings of
 *Whimbrel-MCI design review* that the run covers. Sign-off takes at most
 twelve runs from the design file, so the later runs stand in the sign-off
 configurations as extra benches of the same testbench: ``sharedlink``,
-``latesteer``, ``stall``, ``resetgeometry`` and ``lateline`` in the top's,
+``latesteer``, ``stall``, ``resetgeometry``, ``lateline``, ``linkswap``,
+``idleswap`` and ``edgephase`` in the top's (six-lane, ECO and eight-lane),
 and ``resetgeometry`` and ``lateline`` in the lane's. The sign-off bench
 check runs the design file's twelve, while the coverage and mutant checks and
-``tb/run_bench.sh`` run all seventeen (fourteen for the lane). Note that a
+``tb/run_bench.sh`` run all twenty (fourteen for the lane). Note that a
 release run of sign-off counts the design file's runs alone.
-``sharedlink`` and ``latesteer`` follow *Whimbrel-MCI interface*, section
-"Output steering", whose rules for two lanes on one link were taken from the
-RTL's behaviour. ``stall``, ``resetgeometry`` and ``lateline`` were written
-for mutants that the other runs left alive.
+``sharedlink``, ``latesteer``, ``linkswap`` and ``idleswap`` follow
+*Whimbrel-MCI interface*, section "Output steering". ``stall``,
+``resetgeometry`` and ``lateline`` were written for mutants that the other
+runs left alive, and ``edgephase`` for the read port's rate at phases near 0
+and 64.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +419,32 @@ for mutants that the other runs left alive.
      - every lane waits for loads inside its frame; a tile's only new line
        in a resident group is the first line that its first pair reads
      - R3
+   * - ``linkswap``
+     - frames of 2 by 1 tiles; the links of lanes 4 and 5 exchanged while
+       every lane is in its first frame, then lane 4's next three frames
+       sent ahead of lane 5's next one
+     - lane 4 moves to link 5 once lane 5 has sent the last word of its
+       frame, and lane 5 then takes link 4
+     - S2
+   * - ``idleswap``
+     - lane 0 steered onto link 4 while lane 4 has no frame under way and
+       gets no further frame, once after lane 4's frame and once as the
+       first word after a reset that cuts a frame of lane 4
+     - lane 0's two frames on link 4 both times
+     - S2
+   * - ``edgephase``
+     - every lane, a frame of 8 by 3 tiles (stride 1,024 bytes), a steady
+       base vector, random candidate offsets within the bounds and random
+       thresholds; four passes: each lane at its own phase (even lanes from
+       1 to 10 and odd lanes from 57 to 63, then the reverse), then all
+       lanes at one phase near 0 and then at one near 64; tiles sent round
+       robin, every beat returned 100 cycles after its read, every link
+       ready
+     - prints ``FIGURE edge_cycles_per_pair``, the slowest strip's cycles
+       per pair, and the read port's beats per cycle over the same windows
+       as ``FIGURE read_port_use`` (``read_port_use_middle`` for the middle
+       strips)
+     - R1
 
 Model self-test
 ---------------
@@ -711,6 +757,59 @@ and 19 of 20 at the lane, where the occlusion unit's survivor is set aside.
      - 6,144
      - longest gap 1,980 to 2,076 cycles on every link
 
+Link exchanges and the read port at phase edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured with ``tb/run_bench.sh`` on the RTL of commit ``a994e3c``, seed 1.
+All twenty runs pass, in 15.2 s together, and ``workload`` still gives
+4.000 cycles per pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 14 46
+
+   * - Run
+     - Cycles
+     - Time
+     - Words checked
+     - Result
+   * - ``linkswap``
+     - 9,000
+     - 0.4 s
+     - 7,168
+     - link 4 carried frames of lanes 4 and 5, link 5 of lanes 5, 4, 4 and 4
+   * - ``idleswap``
+     - 13,015
+     - 0.8 s
+     - 5,377
+     - link 4 carried frames of lanes 4, 0 and 0, and after the reset of
+       lanes 0 and 0
+   * - ``edgephase``
+     - 103,292
+     - 3.5 s
+     - 147,456
+     - 4.000 cycles per pair in the slowest strip, read port use 0.467
+       (0.544 in the middle strips)
+
+``linkswap`` and ``idleswap`` fail with the RTL of release 1.4's commit
+``441bfa8``, where a lane gave up its link only at its next ``SOF`` word. The
+block stops there with 1,280 and 1,024 words left. Both runs also pass in the
+ECO build and in the eight-lane derivative.
+
+``edgephase`` fails with the RTL of ``441bfa8`` (4.080 cycles per pair with
+six lanes and 4.062 with eight lanes, at seed 1). With the loader's final
+rule of ``a994e3c``, under which no lane is granted twice within five cycles,
+it passes at 4.000 for seeds 1 to 12 with six and with eight lanes. The
+eight-lane derivative uses about 62% of the read port at seed 1 (72% in the
+middle strips). No setting of this run reached the 78% that *Whimbrel-MCI
+specification*, section "Sizes", gives for eight lanes, because strips 0
+and 2 are clipped by the frame's edges and the end of each strip has no
+loads left.
+
+The mark check found at most 7 tiles open in one lane over the twenty runs
+(in ``config``, ``jump`` and ``lanebunch``). With its limit set to 2 in a
+scratch build, ``linkswap`` fails at cycle 534.
+
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -950,6 +1049,51 @@ clock tree stage. A copy of the lane netlist with the scan input of one flop
 tied to 0 failed: chain 2 shifted 1,777 flops against 2,658 in the table,
 and the bits after did not follow the pattern.
 
+Unit benches
+------------
+
+``tb/unit/run.sh`` builds each unit bench in Verilator with run-time models
+of the kit's clock gate and the SRAM macro, runs it, and prints
+``unit: PASS`` only when every run has printed ``PASS``. The benches are
+``mci_vec_scale``, ``mci_bilinear``, ``mci_occlusion``, ``mci_blend``,
+``mci_out_fifo``, ``mci_ptfeed``, ``mci_frame_store``, ``mci_lane``,
+``mci_tile_loader``, ``mci_vec_dist``, ``mci_out_steer`` and ``mci_top``.
+The lane's bench has eight runs and every other bench one.
+
+The loader's bench predicts every grant from its own model of the request
+slots, the spacing and the round robin, and compares the grant and
+``lreq_ready`` with it in every cycle. Apart from the model, it fails on any
+grant to a lane within four cycles of that lane's last grant. A lane alone
+must get one read in every five cycles, two lanes two reads in every five
+cycles, and all lanes together at least 0.9 reads a cycle, and the spacing
+must have held lanes both while others waited and while they waited alone.
+
+The distributor's bench drives ``tile_ended`` as the steering unit would,
+one pulse per tile in order and some cycles after the header, with long gaps
+and up to sixteen open tiles per lane. It checks ``tile_last`` on every lane
+and every cycle against the mark of the oldest open tile, one cycle late,
+which also checks the frame size and the last-tile decision at every header.
+
+The steering unit's bench models the distributor's marks with their
+three-cycle delay, and checks ``lo_ready``, every link word and
+``tile_ended`` cycle by cycle against a model of the hand-over rule, with
+exactly one ``tile_ended`` pulse one cycle after each tile's 256th word. Its
+runs cover exchanges with a busy, a late and an idle holder, a ``STEER``
+word at an ``SOF`` hand-over or while a lane waits, two and three lanes on
+one link, entries 6 and 7, random maps and a reset in mid-traffic, with six
+and with eight lanes.
+
+At commit ``1377b87`` (the RTL of ``a994e3c``) the benches of the loader,
+the distributor, the steering unit and the top pass with six lanes, and the
+loader's with eight. The loader's bench gave 1,000 reads in 1,000 cycles
+with every lane requesting, 160 reads in 400 cycles with two lanes and 80
+with one. Two copies of the loader, kept in the build folder only, show its
+checks failing. With the former exception restored, by which a lane that
+alone waited was granted within its spacing, the bench failed at cycle 7,213
+(``lane 0 granted 2 cycles after its last grant``, one lane getting 200
+reads in 400 cycles). With a spacing of three cycles it failed at cycle
+3,103 (``lane 0 granted 4 cycles after its last grant``).
+
 Eight-lane derivative
 ---------------------
 
@@ -977,6 +1121,9 @@ words checked and 10,299 reads. ``shortreset`` takes no vector word at its
 first reset (cycle 1,927) and passes at its second (cycle 3,984), with 100
 and 96 reads outstanding. The pass-through check sees every bit leave three
 cycles after it entered, through the rotation of the groups in each channel.
+The runs and unit bench checks added after ``afbeafe`` give their eight-lane
+results in "Link exchanges and the read port at phase edges" and "Unit
+benches".
 
 ``make eight-bench-case`` runs ``occlusion`` on a copy with all four
 pass-through groups registered in every lane, as six lanes have them. The
@@ -997,7 +1144,8 @@ Not checked
   as they lie in the frame.
 * The stall rule of the window is checked only through its bound on the
   output gap. The bench does not check that a tile which fits the window
-  causes no stall, except through the rate bound of ``workload``. While a
+  causes no stall, except through the rate bounds of ``workload`` and
+  ``edgephase``. While a
   lane waits for loads (``lateline``, ``stream``) its rate is not bounded,
   so a fetch gate that opens later than it could passes.
 * In ``backpressure`` the held link's word count is taken at the edge where
@@ -1011,7 +1159,8 @@ Not checked
   the tiles of a moved lane's frame is not run.
 * The bench follows ``LANES`` of ``mci_pkg``. Its results above are for six
   lanes; the eight-lane derivative is covered in "Eight-lane derivative".
-* At eight lanes, ``workload`` runs the read port at about 59% of its beats,
-  not at the 78% that the throughput goal names (*Whimbrel-MCI
-  specification*, throughput table). Its 4.000 cycles per pair is therefore
-  not a measurement at that use.
+* No run drives the read port at the 78% that *Whimbrel-MCI
+  specification*, section "Sizes", gives for eight lanes. At eight lanes
+  ``workload`` uses about 59% of the port's beats and ``edgephase`` about 62% (72%
+  in the middle strips). Their 4.000 cycles per pair are therefore not
+  measurements at that use.
