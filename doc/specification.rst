@@ -271,12 +271,7 @@ The distributor takes one vector word per cycle when the word's lane can take
 it, and passes it to that lane in order. It keeps the ``STEER`` map and gives
 it to the output steering. It also keeps each channel's frame size as the
 channel's lane does, and marks each tile header that a lane takes as its
-frame's last tile or not. The marks of each lane are kept in order in a ring
-of 16. The distributor shows the steering unit the mark of the oldest
-tile that has not yet ended at the lane's link (``tile_last``), and moves on
-to the next mark at each tile-end pulse (``tile_ended``) from the steering
-unit. A lane holds at most eight tiles between taking a header and handing
-the tile's last word, so the ring has twice the room it needs.
+frame's last tile or not.
 
 A word whose lane queue is full holds the stream for every lane, and this
 bounds how far one channel may run ahead of the others (*Whimbrel-MCI
@@ -297,12 +292,12 @@ arrives a tile time late.
 Output steering
 ~~~~~~~~~~~~~~~
 
-Each link has a registered skid buffer of two words. The steering unit counts
-the words that each lane hands to its link, 256 a tile, and sends the
-distributor a tile-end pulse (``tile_ended``) for each lane after the
-tile's 256th word. It reads back from the distributor whether the tile at
-the lane's output is its frame's last (``tile_last``), so it knows when a
-lane has handed the last word of its frame. Each lane is mapped to a link as
+Each link has a registered skid buffer of two words. The steering unit keeps
+the distributor's marks of the tiles that each lane took, in order in a ring
+of 16, and counts the words that each lane hands to its link, 256 a tile, so
+it knows when a lane has handed the last word of its frame. A lane holds at
+most eight tiles between taking a header and handing the tile's last word,
+so the ring has twice the room it needs. Each lane is mapped to a link as
 *Whimbrel-MCI interface*, section "Output steering", describes.
 
 Reset synchronizer

@@ -90,8 +90,8 @@ Bench structure
      - drive and sample the ports on the rising edge, one task per interface
    * - mark check
      - ``tb/mci_mark_check.sv``
-     - bound into the distributor by ``tb/run_bench.sh``; counts each lane's
-       tile headers taken against the steering unit's ``tile_ended`` pulses
+     - bound into the steering unit by ``tb/run_bench.sh``; counts each
+       lane's tile headers taken against its tiles ended at the link
 
 The bench drives every input with a non-blocking assignment on the rising
 edge of ``clk`` and samples every output on the same edge, before the design's
@@ -189,7 +189,7 @@ Checks
        order, and no ``SOF`` word splits or cuts short a frame
    * - frame-end marks
      - no lane has more tiles taken and not yet ended at its link than the
-       distributor's 16 marks. The check runs only with ``tb/run_bench.sh``,
+       steering unit's 16 marks. The check runs only with ``tb/run_bench.sh``,
        not in sign-off's bench, because sign-off lets no bench reach inside
        the design
    * - pass-through
@@ -1068,24 +1068,23 @@ must get one read in every five cycles, two lanes two reads in every five
 cycles, and all lanes together at least 0.9 reads a cycle, and the spacing
 must have held lanes both while others waited and while they waited alone.
 
-The distributor's bench drives ``tile_ended`` as the steering unit would,
-one pulse per tile in order and some cycles after the header, with long gaps
-and up to sixteen open tiles per lane. It checks ``tile_last`` on every lane
-and every cycle against the mark of the oldest open tile, one cycle late,
-which also checks the frame size and the last-tile decision at every header.
+The distributor's bench keeps each channel's frame size from the
+``GEOMETRY`` words it takes, 1 by 1 after reset, and checks that a header
+handshake, and nothing else, is followed one cycle later by a pulse on
+``tile_taken``, with ``tile_last`` set for the frame's last tile. It covers
+headers before any ``GEOMETRY`` word and a reset in mid-stream.
 
-The steering unit's bench models the distributor's marks with their
-three-cycle delay, and checks ``lo_ready``, every link word and
-``tile_ended`` cycle by cycle against a model of the hand-over rule, with
-exactly one ``tile_ended`` pulse one cycle after each tile's 256th word. Its
-runs cover exchanges with a busy, a late and an idle holder, a ``STEER``
-word at an ``SOF`` hand-over or while a lane waits, two and three lanes on
-one link, entries 6 and 7, random maps and a reset in mid-traffic, with six
-and with eight lanes.
+The steering unit's bench drives frames of 256-word tiles with their header
+pulses and last-tile marks, and compares ``lo_ready`` and every link's
+output in every cycle with a model in which a lane gives up its link once it
+has no frame under way and the lowest-numbered waiting lane takes a free
+link. Its runs cover exchanges with a busy, a late and an idle holder, a
+``STEER`` word at an ``SOF`` hand-over or while a lane waits, two and three
+lanes on one link, entries 6 and 7, random maps and a reset in mid-traffic,
+with six and with eight lanes.
 
-At commit ``1377b87`` (the RTL of ``a994e3c``) the benches of the loader,
-the distributor, the steering unit and the top pass with six lanes, and the
-loader's with eight. The loader's bench gave 1,000 reads in 1,000 cycles
+At commit ``1377b87`` the loader's bench passes with six and with eight
+lanes. The loader's bench gave 1,000 reads in 1,000 cycles
 with every lane requesting, 160 reads in 400 cycles with two lanes and 80
 with one. Two copies of the loader, kept in the build folder only, show its
 checks failing. With the former exception restored, by which a lane that

@@ -7,10 +7,10 @@ module mci_out_steer #(
     input  logic                   rst_n,
     input  logic                   scan_en,
 
-    // steering map, and each lane's tiles: whether the one at its output is its frame's last, and which ended
+    // steering map, and the tile headers that the lanes took with their frame's last tile marked
     input  logic [3*LANES-1:0]     steer_map,
-    input  logic [LANES-1:0]       tile_last,
-    output logic [LANES-1:0]       tile_ended,
+    input  logic [LANES-1:0]       tile_taken,
+    input  logic                   tile_last,
 
     // lane outputs
     input  logic [LANES-1:0][65:0] lo_data,
@@ -25,7 +25,11 @@ module mci_out_steer #(
 
     localparam int SOF = 63;
 
+    // Every tile is 256 words. A lane holds at most eight tiles between taking a header and handing the tile's
+    // last word: four headers in its 32-word queue, two tiles in issue, and the words of two in its pipeline and
+    // output buffer. The marks keep twice that; the bench checks that none is overwritten before it is read.
     localparam int TILE_WORDS = 256;
+    localparam int MARKS      = 16;
 
     // Track the link of each lane
     logic [LANES-1:0][2:0] lane_link;
@@ -49,11 +53,14 @@ module mci_out_steer #(
     // finishes that frame on the link. Having given up its link, the lane holds its next word and waits for the
     // link that its entry names.
     for (genvar n = 0; n < LANES; n++) begin : g_lane
-        logic [LANES-1:0]              picked;
-        logic                          word_fits;
-        logic                          handed;
-        logic                          tile_end;
-        logic [$clog2(TILE_WORDS)-1:0] word_count;
+        logic [LANES-1:0]                picked;
+        logic                            word_fits;
+        logic                            handed;
+        logic                            tile_end;
+        logic [$clog2(TILE_WORDS)-1:0]   word_count;
+        logic [MARKS-1:0]                last_mark;
+        logic [$clog2(MARKS)-1:0]        mark_write;
+        logic [$clog2(MARKS)-1:0]        mark_read;
 
         assign moving[n] = ~under_way[n] & ~lo_ready[n] & ~parked[n] & (map_link[n] != lane_link[n]);
 
@@ -74,6 +81,21 @@ module mci_out_steer #(
             end
         end
 
+        // Mark each tile that the lane takes, in order, as its frame's last tile or not
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                mark_write <= '0;
+            end else if (tile_taken[n]) begin
+                mark_write <= mark_write + 1'b1;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (tile_taken[n]) begin
+                last_mark[mark_write] <= tile_last;
+            end
+        end
+
         // Count the words handed to the link; the last word of the frame's last tile ends the frame
         assign handed = lo_valid[n] & lo_ready[n];
         assign tile_end = handed & (word_count == '1);
@@ -81,14 +103,12 @@ module mci_out_steer #(
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 word_count <= '0;
+                mark_read <= '0;
                 under_way[n] <= 1'b0;
-                tile_ended[n] <= 1'b0;
-            end else begin
-                if (handed) begin
-                    word_count <= word_count + 1'b1;
-                    under_way[n] <= ~(tile_end & tile_last[n]);
-                end
-                tile_ended[n] <= tile_end;
+            end else if (handed) begin
+                word_count <= word_count + 1'b1;
+                mark_read <= mark_read + $clog2(MARKS)'(tile_end);
+                under_way[n] <= ~(tile_end & last_mark[mark_read]);
             end
         end
 

@@ -74,8 +74,8 @@ module mci_top #(
     logic [LANES-1:0][295:0]   ptw_in;
     logic [LANES-1:0][295:0]   pte_out;
     logic [3*LANES-1:0]        steer_map;
-    logic [LANES-1:0]          tile_last;
-    logic [LANES-1:0]          tile_ended;
+    logic [LANES-1:0]          tile_taken;
+    logic                      tile_last;
 
     // Tile loader
     logic loader_arvalid;
@@ -117,8 +117,8 @@ module mci_top #(
         .vin_data   (vin_data),
         .vin_valid  (vin_valid),
         .vin_ready  (vin_ready),
+        .tile_taken (tile_taken),
         .tile_last  (tile_last),
-        .tile_ended (tile_ended),
         .steer_map  (steer_map)
     );
 
@@ -128,8 +128,8 @@ module mci_top #(
         .rst_n      (south_rst_n),
         .scan_en    (scan_en),
         .steer_map  (steer_map),
+        .tile_taken (tile_taken),
         .tile_last  (tile_last),
-        .tile_ended (tile_ended),
         .lo_data    (lo_data),
         .lo_valid   (lo_valid),
         .lo_ready   (lo_ready),

@@ -17,21 +17,15 @@ module mci_vec_dist #(
     output logic [LANES-1:0]     vin_valid,
     input  logic [LANES-1:0]     vin_ready,
 
-    // each lane's tiles for the steering unit: whether the one at its output is its frame's last, and which ended
-    output logic [LANES-1:0]     tile_last,
-    input  logic [LANES-1:0]     tile_ended,
+    // tiles taken by the lanes, for the steering unit
+    output logic [LANES-1:0]     tile_taken,
+    output logic                 tile_last,
 
     // steering map
     output logic [3*LANES-1:0]   steer_map
 );
 
     localparam int LANE_BITS = 3;
-
-    // A lane holds at most eight tiles between taking a header and handing the tile's last word: four headers
-    // in its 32-word queue, two tiles in issue, and the words of two in its pipeline and output buffer. The
-    // marks keep twice that, and the bench checks that none is overwritten before it is read.
-    localparam int MARKS     = 16;
-    localparam int MARK_BITS = $clog2(MARKS);
     localparam logic [3:0] GEOMETRY_INDEX = 4'd4;
     localparam logic [3:0] STEER_INDEX = 4'd5;
 
@@ -173,35 +167,17 @@ module mci_vec_dist #(
         end
     end
 
-    // Mark each tile that a lane takes, in order, and show the steering unit the mark of the oldest tile that
-    // has not ended at the lane's link
-    for (genvar n = 0; n < LANES; n++) begin : g_marks
-        logic                 tile_taken;
-        logic [MARKS-1:0]     last_mark;
-        logic [MARK_BITS-1:0] mark_write;
-        logic [MARK_BITS-1:0] mark_read;
-
-        assign tile_taken = vin_valid[n] & vin_ready[n] & vin_header;
-
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                mark_write <= '0;
-                mark_read <= '0;
-            end else begin
-                mark_write <= mark_write + MARK_BITS'(tile_taken);
-                mark_read <= mark_read + MARK_BITS'(tile_ended[n]);
-            end
+    // Tell the steering unit of each tile header that a lane takes, one cycle later
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tile_taken <= '0;
+        end else begin
+            tile_taken <= vin_valid & vin_ready & {LANES{vin_header}};
         end
+    end
 
-        always_ff @(posedge clk) begin
-            if (tile_taken) begin
-                last_mark[mark_write] <= vin_last;
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            tile_last[n] <= last_mark[mark_read];
-        end
+    always_ff @(posedge clk) begin
+        tile_last <= vin_last;
     end
 
     // Keep the steering map, lane n on link n after reset

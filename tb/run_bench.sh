@@ -12,7 +12,7 @@ cd "$root"
 
 # Read the source list and the runs from the design file, and the extra runs
 # of the same bench from the sign-off configuration of the same name. Where the
-# distributor is built, its mark check from the bench's folder is bound into it.
+# steering unit is built, its mark check from the bench's folder is bound into it.
 mapfile -t sources < <(python3 -c '
 import json, os, sys
 d = json.load(open(sys.argv[1]))
@@ -20,7 +20,7 @@ seen = []
 for f in d["files"] + d["bench"]["files"]:
     if f not in seen:
         seen.append(f)
-if any(os.path.basename(f) == "mci_vec_dist.sv" for f in seen):
+if any(os.path.basename(f) == "mci_out_steer.sv" for f in seen):
     bench = next(f for f in d["bench"]["files"] if os.path.basename(f) == "mci_tb.sv")
     seen.append(os.path.join(os.path.dirname(bench), "mci_mark_check.sv"))
 print("\n".join(seen))' "$design")

@@ -20,6 +20,10 @@ set tree_node centre
 # The middle channel stands over the steering and carries no clock, so it holds no cells.
 set blocked_channels {1}
 
+# The steering unit's frame-end marks are written from the distributor in the north band and read in the south
+# band, and without a blockage the placer put them in the channel between the rows.
+set blocked_row_channel 1
+
 
 # The south band holds the steering of eight links, whose crossbar needs more horizontal tracks than 17 um
 # give, so the band takes 10 um of the north band's height. The north band makes up for it with one copy of

@@ -57,6 +57,17 @@ if {[info exists blocked_channels]} {
     }
 }
 
+# A soft placement blockage over the channel between the rows (setting blocked_row_channel) keeps the
+# placer from pulling logic that joins the two bands into it, where the drops to the south row run.
+if {[info exists blocked_row_channel] && $blocked_row_channel} {
+    set left [expr {round($side_margin * $micron)}]
+    set right [expr {round(($side_margin + $lanes_per_row * $lane_step - $lane_channel) * $micron)}]
+    set bottom [expr {round(([lindex $row_y 1] + $lane_height) * $micron)}]
+    set top [expr {round([lindex $row_y 0] * $micron)}]
+    [odb::dbBlockage_create $block $left $bottom $right $top] setSoft
+    log_step "channel between the rows blocked for placement from [expr {$bottom / double($micron)}] to [expr {$top / double($micron)}] um"
+}
+
 # Partial placement blockages spread the cells that would crowd a band: each entry of the setting sparse_regions
 # is a box in um and the highest density in per cent that the placer may reach in it.
 if {[info exists sparse_regions]} {

@@ -10,8 +10,8 @@ module mci_out_steer_tb;
     logic                   clk = 1'b0;
     logic                   rst_n = 1'b0;
     logic [3*LANES-1:0]     steer_map;
-    logic [LANES-1:0]       tile_last = '0;
-    logic [LANES-1:0]       tile_ended;
+    logic [LANES-1:0]       tile_taken = '0;
+    logic                   tile_last = 1'b0;
     logic [LANES-1:0][65:0] lo_data = '0;
     logic [LANES-1:0]       lo_valid = '0;
     logic [LANES-1:0]       lo_ready;
@@ -24,8 +24,8 @@ module mci_out_steer_tb;
         .rst_n      (rst_n),
         .scan_en    (1'b0),
         .steer_map  (steer_map),
+        .tile_taken (tile_taken),
         .tile_last  (tile_last),
-        .tile_ended (tile_ended),
         .lo_data    (lo_data),
         .lo_valid   (lo_valid),
         .lo_ready   (lo_ready),
@@ -66,10 +66,10 @@ module mci_out_steer_tb;
     bit             producing = 1'b1;
     bit [LANES-1:0] lane_on = '1;
 
-    // Lane models: frames of one to three tiles of 256 words. A lane takes a tile header, for which the
-    // distributor keeps the last-tile mark, before it offers the tile's words, and holds at most ahead_limit
-    // tiles between a header and the tile's last word. A lane that is off finishes the frame whose first header
-    // it has taken and takes no further header.
+    // Lane models: frames of one to three tiles of 256 words. A lane takes a tile header, which the distributor
+    // reports on tile_taken with the last-tile mark, before it offers the tile's words, and holds at most
+    // ahead_limit tiles between a header and the tile's last word. A lane that is off finishes the frame whose
+    // first header it has taken and takes no further header.
     int     frame_number [LANES];
     int     words_left [LANES];
     bit     tile_ends_frame [LANES];
@@ -88,10 +88,6 @@ module mci_out_steer_tb;
     // on the old link
     int     frame_link [8][$];
     longint frame_first [8][$];
-
-    // Header handshakes at the distributor, a cycle after the lane model takes the header
-    logic [LANES-1:0] header_taken = '0;
-    logic             header_last = 1'b0;
 
     function automatic logic [65:0] word_of(int lane, bit sof, bit last, int frame, longint sequence_number);
         return {1'b0, last, sof, 3'(lane), 20'(frame), 40'(sequence_number)};
@@ -141,8 +137,8 @@ module mci_out_steer_tb;
         end
 
         // Take at most one tile header a cycle, as the distributor passes one word a cycle
-        header_taken <= '0;
-        header_last <= 1'($urandom);
+        tile_taken <= '0;
+        tile_last <= 1'($urandom);
         chosen = -1;
         if (rst_n && producing && $urandom_range(99) < header_pct) begin
             start = $urandom_range(LANES - 1);
@@ -161,65 +157,26 @@ module mci_out_steer_tb;
             tiles_planned[chosen]--;
             header_marks[chosen].push_back(tiles_planned[chosen] == 0);
             tiles_open[chosen]++;
-            header_taken[chosen] <= 1'b1;
-            header_last <= tiles_planned[chosen] == 0;
+            tile_taken[chosen] <= 1'b1;
+            tile_last <= tiles_planned[chosen] == 0;
         end
         map_before = map;
-    end
-
-    // Distributor model: each lane's marks, written at each header handshake and read in order, one a
-    // tile_ended pulse. tile_last is registered from the oldest mark, so it moves to the next tile two cycles
-    // after the pulse and three after the tile's last word. With no tile open it shows a random stale mark.
-    localparam int MARKS = 16;
-
-    bit dist_marks [8][$];
-    int most_marks = 0;
-
-    always @(posedge clk) begin
-        for (int n = 0; n < LANES; n++) begin
-            if (rst_n) begin
-                tile_last[n] <= dist_marks[n].size() != 0 ? dist_marks[n][0] : 1'($urandom);
-                if (tile_ended[n]) begin
-                    if (dist_marks[n].size() == 0) begin
-                        fail($sformatf("lane %0d ended a tile whose header it never took", n));
-                    end else begin
-                        void'(dist_marks[n].pop_front());
-                    end
-                end
-                if (header_taken[n]) begin
-                    dist_marks[n].push_back(header_last);
-                end
-                if (dist_marks[n].size() > MARKS) begin
-                    fail($sformatf("lane %0d has %0d marks, more than the distributor keeps", n, dist_marks[n].size()));
-                end
-                if (dist_marks[n].size() > most_marks) begin
-                    most_marks = dist_marks[n].size();
-                end
-            end else begin
-                dist_marks[n].delete();
-                tile_last[n] <= 1'($urandom);
-            end
-        end
     end
 
     // Steering model. Each lane holds a link from reset (lane n link n), or waits for one. A lane whose entry
     // names another link gives up its link when it has no frame under way: from reset, or once it has handed
     // the last word of a tile marked last, and while no word is being handed. The lowest-numbered waiting lane
     // takes a link that no lane holds. A lane raises lo_ready for one cycle on a word that it offers while it
-    // holds a link with room, and each link buffers two words. tile_ended pulses in the cycle after the last
-    // word of each tile is handed.
+    // holds a link with room, and each link buffers two words.
     int          model_link [LANES];
     bit          model_waiting [LANES];
     bit          model_under_way [LANES];
     bit          model_ready [LANES];
-    bit          model_ended [LANES];
     int          model_count [LANES];
     bit          model_marks [8][$];
     logic [65:0] model_buffer [8][$];
     int          releases = 0;
     int          takes = 0;
-    int          tile_ends = 0;
-    int          handed_total = 0;
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -234,11 +191,6 @@ module mci_out_steer_tb;
                                    n, lo_ready[n], model_ready[n], model_link[n], map[n], model_waiting[n],
                                    model_under_way[n]));
                 end
-                if (tile_ended[n] !== model_ended[n]) begin
-                    fail($sformatf("lane %0d tile_ended is %b, expected %b (%0d words of the tile handed)", n,
-                                   tile_ended[n], model_ended[n], model_count[n]));
-                end
-                tile_ends += int'(tile_ended[n]);
             end
             for (int k = 0; k < LANES; k++) begin
                 if (out_valid[k] !== (model_buffer[k].size() != 0)) begin
@@ -278,14 +230,11 @@ module mci_out_steer_tb;
                 end
             end
             for (int n = 0; n < LANES; n++) begin
-                model_ended[n] = 1'b0;
                 if (lo_valid[n] && model_ready[n]) begin
                     model_buffer[model_link[n]].push_back(lo_data[n]);
                     model_count[n] = (model_count[n] + 1) % TILE_WORDS;
                     model_under_way[n] = 1'b1;
-                    handed_total++;
                     if (model_count[n] == 0) begin
-                        model_ended[n] = 1'b1;
                         if (model_marks[n].size() == 0) begin
                             fail($sformatf("lane %0d handed the last word of a tile whose header it never took", n));
                         end else if (model_marks[n].pop_front()) begin
@@ -293,8 +242,8 @@ module mci_out_steer_tb;
                         end
                     end
                 end
-                if (header_taken[n]) begin
-                    model_marks[n].push_back(header_last);
+                if (tile_taken[n]) begin
+                    model_marks[n].push_back(tile_last);
                 end
                 model_ready[n] = fits[n];
             end
@@ -319,7 +268,6 @@ module mci_out_steer_tb;
                 model_waiting[n] = 1'b0;
                 model_under_way[n] = 1'b0;
                 model_ready[n] = 1'b0;
-                model_ended[n] = 1'b0;
                 model_count[n] = 0;
                 model_marks[n].delete();
                 model_buffer[n].delete();
@@ -558,7 +506,7 @@ module mci_out_steer_tb;
         producing = 1'b0;
         @(posedge clk);
         lo_valid <= '0;
-        header_taken <= '0;
+        tile_taken <= '0;
         repeat (3) @(posedge clk);
         for (int n = 0; n < LANES; n++) begin
             map[n] = n;
@@ -783,10 +731,6 @@ module mci_out_steer_tb;
         drain("after reset");
 
         $display("%0d links given up, %0d taken", releases, takes);
-        $display("%0d words handed, %0d tile ends, at most %0d marks for a lane", handed_total, tile_ends, most_marks);
-        if (tile_ends < 100) begin
-            fail("too few tile ends to check tile_ended");
-        end
         if (errors == 0) begin
             $display("PASS");
         end else begin
