@@ -217,9 +217,11 @@ covers the finding, and says whether it has been run.
        back. With a fixed two-beat landing buffer and no ready, beats are lost.
      - high
      - An eight-beat return buffer behind the port, ``axi_rready`` lowered
-       before it fills, and ``ld_ready`` from each lane; spacing of issues is
-       a preference.
-     - ``lanebunch``
+       before it fills, and ``ld_ready`` from each lane. The loader grants a
+       lane at most one read every five cycles, the rate at which it lands
+       the lines of one frame, so a run of one lane's beats cannot hold the
+       in-order return buffer for the others.
+     - ``lanebunch``, ``edgephase``
    * - S2
      - Lanes 0 and 1 exchange links while channel 1 is mid-frame: either two
        lanes drive one link or the shared stream deadlocks.
@@ -230,7 +232,9 @@ covers the finding, and says whether it has been run.
        the last word of its frame, not at the holder's next ``SOF``.
      - ``config`` (exchange of two links), ``sharedlink`` (two lanes on one
        link, and the stream stopped behind a waiting lane), ``latesteer``
-       (a ``STEER`` word at the hand-over of an ``SOF`` word)
+       (a ``STEER`` word at the hand-over of an ``SOF`` word), ``linkswap``
+       and ``idleswap`` (an exchange whose holder's next frame comes late or
+       never)
    * - S3
      - Groups of 17 + 2n lines are odd, so two successive lines of one
        parity arrive four cycles apart and overflow the landing buffer.
