@@ -197,3 +197,16 @@ top8-t5,2026-12-22,uncommitted,trial views SS,-8.5,,,,,
 top8-t6,2026-12-22,uncommitted,trial views SS,-0.2,,,,,
 top8-t4b,2026-12-22,uncommitted,trial views SS,-17.8,,,,,
 ci-12,2026-12-22,8692611,ci pass,,,,,,
+top-m1,2026-12-23,b7d8352,final,13.0,0.0,6.0,,,
+top-m2,2026-12-23,80b7751,final,15.2,0.0,6.1,,,
+top-m3,2026-12-23,4833970,final,15.1,0.0,6.1,,,
+top-m4,2026-12-23,a994e3c,final,18.1,0.0,6.1,,,
+top-m5,2026-12-23,b66b4c8,final,16.6,0.0,5.9,,,
+flat-m5,2026-12-23,b66b4c8,flat func,16.7,0.0,5.0,,,
+top8-r14,2026-12-23,afbeafe,final,-0.2,-0.2,1.6,3847,,
+top8-m1,2026-12-23,b7d8352,final,-26.1,-459.1,1.7,,,
+top8-m2,2026-12-23,80b7751,final,-43.5,-940.4,1.8,,,
+top8-m3,2026-12-23,4833970,final,-73.3,-2045.9,-1.7,,,
+top8-m4,2026-12-23,a994e3c,final,-72.7,-13799.7,-1.0,6156,,
+top8-m5,2026-12-23,uncommitted,final,-14.9,-68.5,-1.0,9724,,
+top8-m6,2026-12-23,uncommitted,cts stopped in global route,-139.8,-3475.6,,17815,,

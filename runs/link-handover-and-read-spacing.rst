@@ -1,0 +1,140 @@
+Link hand-over at the end of a frame, and reads spaced five cycles apart
+========================================================================
+
+Two faults were seen at the top's ports at commit ``441bfa8``, in both
+products, and both were mended in the top's RTL. The lane partition is
+unchanged, and so are its layouts: the six-lane lane's and ECO lane's final
+DEFs still equal release 1.3's. A third item, a comment in
+``constraints/mci_lane8_func.sdc`` that was false for the entry lane of each
+row, changed in the comment alone (``c96ae9d``).
+
+Two lanes that exchange links stopped the block
+-----------------------------------------------
+
+A lane gave up its link only at an ``SOF`` word of its own, and the owner of
+a link kept it until then. When lanes 4 and 5 exchanged links and lane 4's
+next frames came before lane 5's, lane 4 stopped at its next ``SOF`` word,
+took tiles until its queue was full and then held the vector stream, so lane
+5's next frame could never arrive. With a ``STEER`` word that gave lane 0 the
+link of an idle lane 4, lane 0 waited for an ``SOF`` word of lane 4 that
+never came.
+
+The distributor now keeps each channel's frame size (as the lane does, from
+its ``GEOMETRY`` words) and tells the steering unit of every tile header that
+a lane takes, marked as the frame's last tile or not. The steering unit keeps
+these marks, 16 a lane, and counts the words that each lane hands to its
+link, so it knows when a lane has handed the last word of its frame. A lane
+whose entry names another link gives up its link as soon as it has no frame
+under way, from reset or after the last word of its frame (``b7d8352``).
+
+Lanes fell below one pair every four cycles away from phase 32
+--------------------------------------------------------------
+
+A lane lands the lines of one frame at most every five cycles (one landing
+entry for each line parity, ten cycles each), but the loader granted a lane a
+read every four cycles while others waited, and every cycle while it alone
+waited. The return buffer hands beats out in order, so a run of one lane's
+reads held every lane's beats behind it, and up to 128 reads stayed
+outstanding. The loader first spaced a lane's reads five cycles apart while
+others waited (``b7d8352``), which the new ``edgephase`` run still failed
+(4.056 cycles a pair with six lanes, 4.013 to 4.161 over seeds 1 to 12), and
+now never grants a lane twice within five cycles (``a994e3c``).
+
+.. code-block:: text
+
+   441bfa8  test=linkswap   FAIL  linkswap: stopped, 121 vector words and 1280 output words left after 20000 cycles
+   441bfa8  test=idleswap   FAIL  idleswap, after a frame: link 4 carried frames of lanes [4], expected [4 0 0]
+   441bfa8  test=edgephase  FAIL  4.080 cycles per pair (link 3, phase 58); eight lanes 4.062
+   640c595  test=linkswap   PASS
+   640c595  test=idleswap   PASS
+   640c595  test=edgephase  PASS  FIGURE edge_cycles_per_pair 4.000 FIGURE read_port_use 0.467
+
+Every one of the twenty bench runs and the nineteen unit bench runs passes at
+``640c595``, with six lanes. ``make eight-bench`` at the same commit passes
+all twenty top runs, the fourteen lane runs and the nineteen unit bench runs
+with eight lanes, with ``edgephase`` at 4.000 cycles a pair and 61.8% of the
+read port (72.0% in the middle strips). The unit benches of the loader, the distributor
+and the steering unit were each seen to fail on the old RTL or on a mutant of
+the new one (*Whimbrel-MCI verification*, "Unit benches").
+
+Layout
+------
+
+The mends add about 300 registers to the top (frame sizes in the
+distributor, marks and word counts in the steering unit). The six-lane top
+closed with each version of the RTL. The eight-lane top did not, and its
+trials are listed here by the flow's final stage, which read -0.2 ps for the
+rebuild of release 1.4 (``afbeafe``, sign-off +9.6 ps) in this session. The
+six-lane column gives runs ``top-m1`` to ``top-m5`` of the same RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 12 22
+
+   * - Run
+     - RTL and flow
+     - six-lane top
+     - eight-lane top
+     - eight-lane note
+   * - ``top8-r14``
+     - release 1.4 rebuilt
+     -
+     - -0.2 ps
+     - overflow 3,847 tracks
+   * - ``top8-m1``
+     - ``b7d8352``, marks in the steering unit
+     - +13.0 ps
+     - -26.1 ps
+     - marks placed in the channel between the rows
+   * - ``top8-m2``
+     - ``80b7751``, marks in the distributor
+     - +15.2 ps
+     - -43.5 ps
+     - ``vin_data`` clocked 48 ps late
+   * - ``top8-m3``
+     - ``4833970``, distributor's flags off ``vin_data``'s gated clock
+     - +15.1 ps
+     - -73.3 ps
+     -
+   * - ``top8-m4``
+     - ``a994e3c``, no lane granted twice within five cycles
+     - +18.1 ps
+     - -72.7 ps
+     - overflow 6,156 tracks, most of it new in the north band
+   * - ``top8-m5``
+     - marks back in the steering unit, channel between the rows blocked for
+       placement (the content of ``b66b4c8``, built before it was committed)
+     - +16.6 ps
+     - -14.9 ps
+     - overflow 9,724 tracks
+   * - ``top8-m6``
+     - as ``top8-m5``, clock gates' DC variants barred from repair
+     -
+     - stopped
+     - -139.8 ps after the tree, route overflow 17,815
+
+Hold at FF in the flow was +5.9 to +6.1 ps for the six-lane top and -1.0 to
++1.8 ps for the eight-lane top. In ``top8-m5`` the worst paths are the
+loader's clock gate enables, from ``axi_rvalid`` (-14.9 ps) and from
+``u_lane0/ld_ready`` (-8.3 ps), then ``ld_data`` into ``u_lane4`` (-5.5 ps).
+The ``top8-m6`` idea (the DC gates take 20 to 30 ps more enable setup at SS)
+made the tree stage balance the lanes with fewer pads and was stopped in
+global routing; its setting is not kept.
+
+The six-lane block's layout of ``b66b4c8`` (``top-m5``; ``640c595`` adds
+documents only) read +16.6 ps of setup and +5.9 ps
+of hold at its final stage, and flat timing in the working tree gave
++16.7 ps of setup at SS and +5.0 ps of hold at FF (``flat-m5``). It is the layout of
+release 1.5 (*Release 1.5*). The eight-lane derivative stays at release 1.4
+until its top closes with the mends.
+
+Not done
+--------
+
+* The eight-lane top with the mends misses setup in the flow by 14.9 ps, and
+  was not signed off.
+* ``edgephase`` reaches 46.7% of the read port with six lanes and about 62%
+  with eight, not the 78% that the specification's sizes give for eight lanes.
+* The mark check, which bounds the open tiles of a lane to the 16 marks, runs
+  only in ``tb/run_bench.sh``: sign-off's bench may not reach inside the
+  design.
