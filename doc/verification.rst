@@ -19,7 +19,7 @@ Running the bench
      - What it does
    * - ``tb/run_bench.sh``
      - builds the bench in Verilator under ``build/bench``, with the mark
-       check bound into the distributor, and runs every run listed in
+       check bound into the steering unit, and runs every run listed in
        ``designs/mci_top.json`` and the extra runs of the same bench in
        ``signoff/mci_top.toml``, with ``+period_ns=0.84175`` appended; give
        run arguments (``+test=jump``) to run only those
