@@ -112,6 +112,12 @@ six-lane column gives runs ``top-m1`` to ``top-m5`` of the same RTL.
      -
      - stopped
      - -139.8 ps after the tree, route overflow 17,815
+   * - ``top8-m7``
+     - as ``top8-m5``, the loader's return buffer among the registers that
+       are clocked early
+     -
+     - stopped
+     - -152.6 ps at global route, -76.3 ps after the ECO
 
 Hold at FF in the flow was +5.9 to +6.1 ps for the six-lane top and -1.0 to
 +1.8 ps for the eight-lane top. In ``top8-m5`` the worst paths are the
@@ -119,7 +125,12 @@ loader's clock gate enables, from ``axi_rvalid`` (-14.9 ps) and from
 ``u_lane0/ld_ready`` (-8.3 ps), then ``ld_data`` into ``u_lane4`` (-5.5 ps).
 The ``top8-m6`` idea (the DC gates take 20 to 30 ps more enable setup at SS)
 made the tree stage balance the lanes with fewer pads and was stopped in
-global routing; its setting is not kept.
+global routing. In ``top8-m5`` the loader's clock gates stand 35 ps earlier
+than in the rebuild of release 1.4 (523 against 558 ps at SS) and their
+registers 14 ps earlier, so the gates' enables lose about 20 ps. ``top8-m7``
+tried to clock the return buffer's registers early, which moves the input
+budget of ``axi_rvalid`` with them, and made global routing far worse. Neither
+setting is kept.
 
 The six-lane block's layout of ``b66b4c8`` (``top-m5``; ``640c595`` adds
 documents only) read +16.6 ps of setup and +5.9 ps

@@ -210,3 +210,4 @@ top8-m3,2026-12-23,4833970,final,-73.3,-2045.9,-1.7,,,
 top8-m4,2026-12-23,a994e3c,final,-72.7,-13799.7,-1.0,6156,,
 top8-m5,2026-12-23,uncommitted,final,-14.9,-68.5,-1.0,9724,,
 top8-m6,2026-12-23,uncommitted,cts stopped in global route,-139.8,-3475.6,,17815,,
+top8-m7,2026-12-23,uncommitted,eco stopped after the ECO stage,-76.3,-13006.0,,,,
