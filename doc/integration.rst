@@ -13,16 +13,24 @@ east in three cycles. The function and the word formats are given in
 *Whimbrel-MCI specification* and *Whimbrel-MCI interface*. This guide covers
 what you need to place, clock, power, reset and test the block in the chip.
 
-Every level of both builds signs off in the whole sign-off of commit
-818ac4e from a clean checkout (runs ``lane-16``, ``top-33``, ``lane-eco-8``
-and ``top-eco-9``), release 1.3. Release 1.4 (commit ``afbeafe``) adds an
-eight-lane derivative, ``mci_top8``, for an eight-channel converter, and
-leaves the six-lane block as released ("Eight-lane derivative"). What
-remains open stands in "Open items" with its figure, and what changed since release 1.2 in "Changes from release 1.2".
-Every figure here names the run that made it, as the run table
-(``runs/runs.csv``) lists it. The layouts are those of runs ``lane-16`` and
-``top-33``, whose final DEFs equal those of ``lane-14`` and ``top-31`` (commit
-17c16e4) byte for byte.
+Release 1.5 (commit 640c595) is the latest release of the six-lane block.
+Every level of both builds signs off in the whole sign-off of that commit from
+a clean checkout (runs ``lane-17``, ``top-34``, ``lane-eco-9`` and
+``top-eco-10``). The top was laid out again for the mended link hand-over and
+read spacing ("Changes from release 1.3"). The lane and the ECO lane are
+release 1.3's: the final DEFs of ``lane-17`` and ``lane-eco-9`` equal those
+of ``lane-16`` and ``lane-eco-8`` (commit 818ac4e) byte for byte.
+
+Release 1.4 (commit ``afbeafe``) remains the latest release of the eight-lane
+derivative, ``mci_top8``, for an eight-channel converter ("Eight-lane
+derivative"). Its layout predates the mends, so two of its lanes that
+exchange links can stop the block, and its lanes can fall below one pair
+every four cycles at phases near 0 and 64. Its top with the mends misses
+setup in the flow by 14.9 ps and is not signed off (run record *Link
+hand-over at the end of a frame, and reads spaced five cycles apart*).
+
+What remains open stands in "Open items" with its figure. Every figure here
+names the run that made it, as the run table (``runs/runs.csv``) lists it.
 
 Views and corners
 -----------------
@@ -286,7 +294,7 @@ midway between their early and late arrival, and not from the edge at the
 ``clk`` port. The constraints hang the budgets on the register nearest that
 mean (``-reference_pin``), and the hand-off SDC names it. An input with a 380
 ps budget must therefore reach its pin no later than 380 ps after the edge
-reaches the top's mean register, which at SS is 618.2 ps after the edge at
+reaches the top's mean register, which at SS is 578.4 ps after the edge at
 ``clk`` (see "Clock"), and may change no earlier than that edge. Any skew
 between your registers and that mean arrival adds to or takes from your side
 of the budget.
@@ -298,8 +306,8 @@ port budgets", and you need them only to time a lane on its own. Flat timing
 of the assembled block, with both levels' netlists and SPEF, is the check
 that the two levels' budgets add up (same document, section "Checking the
 budgets"). It counts the top's budgets from the mean of all registers, lanes
-included. Run ``flat-26`` (functional mode, layouts of ``top-33`` and
-``lane-16``, release 1.3) gives at the ports:
+included. Run ``flat-27`` (functional mode, layouts of ``top-34`` and
+``lane-17``, release 1.5, whose lane is release 1.3's) gives at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -308,31 +316,32 @@ included. Run ``flat-26`` (functional mode, layouts of ``top-33`` and
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - top inputs into registers and lanes
-     - +33.5
-     - +5.5
+     - +27.7
+     - +16.8
    * - registers and lanes to top outputs
-     - +22.9
-     - +22.0
+     - +29.9
+     - +25.0
    * - ``pt_in`` into the first lane of a row
-     - +45.3
-     - +10.2
+     - +33.9
+     - +17.5
    * - last lane of a row to ``pt_out``
-     - +22.9
-     - +43.0
+     - +29.9
+     - +25.0
    * - every path
      - +16.7
-     - +5.5
+     - +5.0
 
-The shift mode (run ``flat-26``) gives +6,302.7 ps of setup at SS and +5.5 ps
-of hold at FF. The hold figure at the inputs rests on the 12 ps that the top's
-ECO keeps in hand at its input ports (see "Clock").
+The shift mode (run ``flat-27``) gives +6,291.3 ps of setup at SS and +5.0 ps
+of hold at FF. The least hold at FF runs from the lanes into the loader and
+the distributor. The hold figure at the inputs rests on the 12 ps that the
+top's ECO keeps in hand at its input ports (see "Clock").
 
 Clock
 -----
 
 ``clk`` enters on the north edge, on M5 at x = 271.980 um. The top's clock is
 built in two parts (*Whimbrel-MCI floorplan*, section "Clock trees"). The tree
-builder balances the top's own 6,528 registers (10 of them spare flops) and 33
+builder balances the top's own 6,837 registers (10 of them spare flops) and 33
 clock gates. A trunk of ``BUFx12`` cells then takes ``clk`` from a root
 straight below the pin, through a centre driver midway between the two
 channels of the lane rows (x = 300.58 um), to a node above each channel, down
@@ -347,19 +356,19 @@ Inside each lane the SRAMs are clocked ahead of the registers, which concerns
 only the lane.
 
 The insertion delays below were measured by ``make clock-insertion``
-(``scripts/clock_insertion.tcl``, run ``clock-3``) on the final database of
-the top's layout of run ``top-33``, the layout of release 1.3, with its SPEF,
+(``scripts/clock_insertion.tcl``, run ``clock-4``) on the final database of
+the top's layout of run ``top-34``, the layout of release 1.5, with its SPEF,
 in one session a corner, with that corner's cell libraries and the lane's
 view of the same corner. They include the 5% OCV derates (late and early) and
 the port's driving cell from the constraints. With that cell and the wire from
-the port, the edge reaches the first cell behind the port at 14.5 ps at SS,
-9.7 ps at TT and 7.5 ps at FF (late). The lanes' figures are the arrival at
+the port, the edge reaches the first cell behind the port at 14.3 ps at SS,
+9.5 ps at TT and 7.3 ps at FF (late). The lanes' figures are the arrival at
 each lane's ``clk`` pin plus the lane's own mean insertion from the view of
 that corner (``build/flow/mci_lane/views/mci_lane_<corner>_clock.txt``,
-written from the routed lane), which is 283.9 ps at SS, 206.5 ps at TT and
-161.4 ps at FF, midway between early and late.
+written from the routed lane of release 1.3), which is 283.9 ps at SS,
+206.5 ps at TT and 161.4 ps at FF, midway between early and late.
 
-.. list-table:: Insertion from ``clk`` to the registers, run ``clock-3`` (ps)
+.. list-table:: Insertion from ``clk`` to the registers, run ``clock-4`` (ps)
    :header-rows: 1
    :widths: 10 20 18 18 18 16
 
@@ -368,25 +377,25 @@ written from the routed lane), which is 283.9 ps at SS, 206.5 ps at TT and
      - Top's registers, late and early mean
      - Top's registers, late, least to greatest
      - Lanes' registers, mean of each lane, midway, from the views
-     - All 72,750 registers, mean, midway, from the views
+     - All 73,059 registers, mean, midway, from the views
    * - SS
-     - 618.2
-     - 659.0, 577.4
-     - 645.9 to 694.6
-     - 609.8 to 613.4
-     - 611.9
+     - 578.4
+     - 616.6, 540.2
+     - 604.6 to 648.4
+     - 570.2 to 574.4
+     - 573.3
    * - TT
-     - 461.6
-     - 492.1, 431.0
-     - 478.7 to 525.6
-     - 451.5 to 454.2
-     - 453.5
+     - 425.6
+     - 453.4, 397.8
+     - 440.4 to 483.6
+     - 422.4 to 425.1
+     - 424.0
    * - FF
-     - 375.5
-     - 400.5, 350.5
-     - 386.6 to 432.3
-     - 361.6 to 363.8
-     - 363.4
+     - 340.6
+     - 362.7, 318.6
+     - 348.9 to 391.4
+     - 336.4 to 340.3
+     - 339.1
 
 The lane's view takes its insertion from an ideal edge at its ``clk`` pin,
 while the taps drive the pins with a real slew, so the views read the lanes'
@@ -405,56 +414,57 @@ and the balance stage works from it:
      - ``clk`` pin, FF
      - Registers, FF, flat
    * - ``u_lane0``
-     - 326.6
-     - 618.3
-     - 245.3
-     - 455.1
-     - 200.1
-     - 362.9
+     - 289.2
+     - 580.9
+     - 217.6
+     - 427.4
+     - 177.9
+     - 340.7
    * - ``u_lane1``
-     - 329.4
-     - 621.4
-     - 247.7
-     - 457.7
-     - 202.3
-     - 365.3
+     - 290.4
+     - 582.4
+     - 218.6
+     - 428.7
+     - 178.8
+     - 341.9
    * - ``u_lane2``
-     - 325.8
-     - 617.4
-     - 245.0
-     - 454.7
-     - 200.2
-     - 362.9
+     - 289.2
+     - 581.0
+     - 217.3
+     - 427.2
+     - 177.5
+     - 340.5
    * - ``u_lane3``
-     - 326.7
-     - 617.8
-     - 246.5
-     - 455.9
-     - 201.4
-     - 363.8
+     - 289.4
+     - 580.6
+     - 218.2
+     - 427.5
+     - 178.1
+     - 340.6
    * - ``u_lane4``
-     - 326.4
-     - 617.6
-     - 245.8
-     - 455.1
-     - 200.2
-     - 362.6
+     - 286.3
+     - 577.4
+     - 216.5
+     - 425.8
+     - 177.8
+     - 340.2
    * - ``u_lane5``
-     - 329.0
-     - 620.1
-     - 247.1
-     - 456.4
-     - 200.4
-     - 362.9
+     - 288.2
+     - 579.4
+     - 215.9
+     - 425.3
+     - 174.9
+     - 337.4
 
-The pin figures come from ``clock-3`` and the register figures from flat
-timing (run ``flat-26``), which puts the top's registers at 618.2 ps at SS,
-461.6 ps at TT and 375.5 ps at FF. Every lane is within 3.2 ps of the top's
-registers at SS, but 3.8 to 6.9 ps before them at TT and 10.2 to 12.9 ps
-before them at FF, since the balance stage trims pads that slow more from FF
-to SS than the wires behind the offset ("Open items"). The top's ECO keeps
-12 ps of hold in hand at its input ports for this, and flat timing meets hold
-at FF by +5.5 ps.
+The pin figures come from ``clock-4`` and the register figures from flat
+timing (run ``flat-27``), which puts the top's registers at 578.4 ps at SS,
+425.6 ps at TT and 340.6 ps at FF. The lanes stand from 0.9 ps before to
+4.0 ps after the top's registers at SS, from 0.4 ps before to 3.0 ps after
+at TT, and from 3.3 ps before to 1.2 ps after at FF. In release 1.3 they
+stood 10.2 to 12.9 ps before them at FF, because the balance stage trims pads
+that slow more from FF to SS than the wires behind the offset ("Open items").
+The top's ECO keeps 12 ps of hold in hand at its input ports for this, and
+flat timing meets hold at FF by +5.0 ps.
 
 To meet the port budgets, clock the registers that talk to the block at the
 time of the top's mean register, that is, treat the ``clk`` port as a sink
@@ -515,12 +525,13 @@ are in *Whimbrel-MCI interface*, section "Reset".
 Scan
 ----
 
-Scan is full. Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``), and the
+Scan is full. Every flop is a scan flop (``SDFHx1`` to ``SDFHx4``), and the
 block has 28 chains. Lane n has the four chains on ``scan_in[4n+3:4n]`` and
 ``scan_out[4n+3:4n]``, and the top's own four are on ``scan_in[27:24]`` and
 ``scan_out[27:24]``. The chain tables of the layouts
-(``build/flow/mci_lane/reports/scan_chains.rpt`` of ``lane-16`` and
-``build/flow/mci_top/reports/scan_chains.rpt`` of ``top-33``) list every chain
+(``build/flow/mci_lane/reports/scan_chains.rpt`` of ``lane-17``, the lane
+of release 1.3, and ``build/flow/mci_top/reports/scan_chains.rpt`` of
+``top-34``) list every chain
 in shift order, the spare flops included (15 in each lane, 10 in the top):
 
 .. list-table::
@@ -535,8 +546,11 @@ in shift order, the spare flops included (15 in each lane, 10 in the top):
    * - ``4n+3`` of lane n
      - 2,760
      - as shifted in
-   * - 24 to 27, the top's
-     - 1,632
+   * - 24, 25 and 26, the top's
+     - 1,709
+     - inverted
+   * - 27, the top's
+     - 1,710
      - as shifted in
 
 The scan flop has only an inverted output, so data inverts at every stage
@@ -554,22 +568,23 @@ scan flops too. While ``scan_en`` is 1 they shift, and ``pt_out`` does not
 follow ``pt_in``.
 
 ``make top-scan`` shifts a random pattern through all 28 chains of the top's
-final netlist with the lane's, and passed on the netlists of ``top-33`` and
-``lane-16`` (*Whimbrel-MCI verification*, section "Scan shift check"). Capture
+final netlist with the lane's, and passed on the netlists of ``top-34`` and
+``lane-17`` (*Whimbrel-MCI verification*, section "Scan shift check"). Capture
 is not simulated, and no test patterns come with the block.
 
 Power
 -----
 
-The block draws 292.8 mW at TT (0.7 V, 25 C) with every lane busy, and 293.1 mW
+The block draws 292.5 mW at TT (0.7 V, 25 C) with every lane busy, and 292.8 mW
 with the late change. Sign-off measures each level on the final netlist with
 its extracted parasitics, at ``clk`` = 1.188 GHz, with the activity of the
 bench's ``workload`` run (14,701.7 ns, every lane delivering one pair every
 four cycles and a new base vector at every tile). The top counts each of its
 six lanes with the power of the lane's own sign-off run, so the top's figure
-is the block's. The figures below come from runs ``lane-16`` and ``top-33``
-(frozen build) and ``lane-eco-8`` and ``top-eco-9`` (late change) of release
-1.3, through ``make power-report`` (run ``power-3``), which writes them again
+is the block's. The figures below come from runs ``lane-17`` and ``top-34``
+(frozen build) and ``lane-eco-9`` and ``top-eco-10`` (late change) of release
+1.5, whose lanes are release 1.3's, through ``make power-report`` (run
+``power-4``), which writes them again
 in ``build/checks/power/power.rst``. The clock group holds the cells that
 drive a clock net, clock gates included; the sequential group the flops; the
 macro group the SRAMs.
@@ -584,7 +599,7 @@ macro group the SRAMs.
      - Combinational
      - Macro
      - Total
-   * - one lane (``lane-16``)
+   * - one lane (``lane-17``)
      - 4.30
      - 8.79
      - 5.42
@@ -593,21 +608,21 @@ macro group the SRAMs.
    * - six lanes
      - 25.79
      - 52.73
-     - 32.49
+     - 32.50
      - 162.47
-     - 273.48
-   * - top's own cells (``top-33``)
-     - 1.89
-     - 2.91
-     - 14.48
+     - 273.49
+   * - top's own cells (``top-34``)
+     - 1.87
+     - 3.42
+     - 13.70
      - 0
-     - 19.29
+     - 18.99
    * - block
-     - 27.69
-     - 55.64
-     - 46.97
+     - 27.66
+     - 56.15
+     - 46.19
      - 162.47
-     - 292.76
+     - 292.48
 
 .. list-table:: Power at TT by level and group, with the late change (mW)
    :header-rows: 1
@@ -619,7 +634,7 @@ macro group the SRAMs.
      - Combinational
      - Macro
      - Total
-   * - one lane (``lane-eco-8``)
+   * - one lane (``lane-eco-9``)
      - 4.30
      - 8.80
      - 5.46
@@ -630,34 +645,34 @@ macro group the SRAMs.
      - 52.77
      - 32.75
      - 162.47
-     - 273.78
-   * - top's own cells (``top-eco-9``)
-     - 1.89
-     - 2.91
-     - 14.48
+     - 273.79
+   * - top's own cells (``top-eco-10``)
+     - 1.87
+     - 3.42
+     - 13.70
      - 0
-     - 19.28
+     - 18.99
    * - block
-     - 27.69
-     - 55.68
-     - 47.22
+     - 27.67
+     - 56.19
+     - 46.45
      - 162.47
-     - 293.07
+     - 292.78
 
-Of the block's 292.8 mW, 231.9 mW is internal power of the cells and SRAMs,
-54.4 mW is switching of the nets and 6.5 mW is leakage (232.0, 54.6 and
-6.5 mW with the late change). The SRAMs take 55% of the block, and the top's
-own cells 7%. Against release 1.2 (291.2 mW) the block takes 1.6 mW more:
-a lane takes the same 45.6 mW, and the top's own cells 19.3 mW against
-17.6 mW.
+Of the block's 292.5 mW, 231.5 mW is internal power of the cells and SRAMs,
+54.5 mW is switching of the nets and 6.5 mW is leakage (231.6, 54.7 and
+6.5 mW with the late change). The SRAMs take 56% of the block, and the top's
+own cells 6%. Against release 1.3 (292.8 mW) the block takes 0.3 mW less:
+a lane takes the same 45.6 mW, and the top's own cells 19.0 mW against
+19.3 mW.
 
 Leakage at SS
 ~~~~~~~~~~~~~
 
 At SS (0.63 V, 100 C), the corner of the setup sign-off, the block leaks
-8.48 mW with the same activity. These figures come from ``make
-power-report`` on the final netlists and SPEF of release 1.3 (run
-``power-3``), since sign-off measures power at TT only.
+8.38 mW with the same activity. These figures come from ``make
+power-report`` on the final netlists and SPEF of release 1.5 (run
+``power-4``), since sign-off measures power at TT only.
 
 .. list-table:: Leakage at SS by level and group, frozen build (mW)
    :header-rows: 1
@@ -678,24 +693,24 @@ power-report`` on the final netlists and SPEF of release 1.3 (run
    * - six lanes
      - 0.220
      - 0.451
-     - 1.007
+     - 1.006
      - 6.187
-     - 7.865
+     - 7.864
    * - top's own cells
-     - 0.037
-     - 0.073
-     - 0.504
+     - 0.026
+     - 0.077
+     - 0.414
      - 0
-     - 0.614
+     - 0.518
    * - block
-     - 0.257
-     - 0.524
-     - 1.511
+     - 0.246
+     - 0.528
+     - 1.421
      - 6.187
-     - 8.479
+     - 8.382
 
-With the late change the block leaks 8.474 mW. The cells leak about seven
-and a half times as much at SS as at TT (2.29 mW against 0.31 mW for the
+With the late change the block leaks 8.376 mW. The cells leak about seven
+and a half times as much at SS as at TT (2.19 mW against 0.29 mW for the
 whole block).
 The SRAM model has one Liberty file, characterised at 0.7 V and 25 C, so the
 SRAMs' 6.19 mW is their TT leakage at every corner and is an estimate. Take
@@ -705,7 +720,7 @@ SRAMs
 ~~~~~
 
 The 48 ``fakeram_256x64`` SRAMs (eight in each lane) take 3.35 to 3.42 mW each
-at TT, 3.39 mW on average, in both builds (run ``power-3``). Of this, 3.20 mW
+at TT, 3.39 mW on average, in both builds (run ``power-4``). Of this, 3.20 mW
 is internal power, which the model charges at every clock edge whether the
 SRAM is accessed or not, and 0.13 mW is leakage. The specification's IR-drop
 limit of 2.5% assumes 3 mW per SRAM. Sign-off's static IR analysis takes every
@@ -724,14 +739,14 @@ What the figures leave out
   in the workload, since the lane's run measures that instance.
 * Part of the top's nets that the lanes drive. The lanes' runs count their
   output ports at 10 fF each (4 fF on ``pte_out``), and sign-off's top run
-  puts those nets on no instance, while the static timer gives them 1.89 mW
-  of switching at the top at TT (run ``power-3``).
+  puts those nets on no instance, while the static timer gives them 1.92 mW
+  of switching at the top at TT (run ``power-4``).
 * Dynamic power at SS and FF. Only the leakage is given at SS.
 
 The static timer repeats sign-off's TT figures to within 0.001 mW for the
 top's own cells. For the lane it gives 0.24 mW (0.5%) more, nearly all of it
 switching, because it reads the flow's SPEF where sign-off extracts its own
-(run ``power-3``).
+(run ``power-4``).
 
 Supplies and IR drop
 --------------------
@@ -768,20 +783,21 @@ measured from its M9 straps:
      - 0.5%
      - 0.37%
      - 0.32%
-     - ``lane-16``
+     - ``lane-17``, the lane of release 1.3
    * - top
      - 2.0%
      - 1.73%
      - 1.64%
-     - ``top-33``
+     - ``top-34``
    * - both
      - 2.5%
      - 2.09%
      - 1.96%
      -
 
-The worst drop of ``top-33`` is 12.1 mV on VDD, as in ``top-29``, ``top-22``,
-``top-20`` and ``top-15s`` on the same grid.
+The worst drop of ``top-34`` is 12.1 mV on VDD, at ``u_lane0``, as in
+``top-33``, ``top-29``, ``top-22``, ``top-20`` and ``top-15s`` on the same
+grid.
 
 Layers and keep-outs
 --------------------
@@ -838,9 +854,9 @@ and leaves at the same height:
      - 67.6 (bit 296) to 115.2 (bit 591)
 
 Both ends have 460 ps, counted from the top's mean register arrival. In run
-``flat-26`` the entry into the first lane of a row meets setup at SS by
-+45.3 ps and hold at FF by +10.2 ps, and the exit from the last lane by
-+22.9 ps and +43.0 ps. Each lane's share of the crossing is derived in
+``flat-27`` the entry into the first lane of a row meets setup at SS by
++33.9 ps and hold at FF by +17.5 ps, and the exit from the last lane by
++29.9 ps and +25.0 ps. Each lane's share of the crossing is derived in
 *Whimbrel-MCI partition budgets*, section "Pass-through".
 
 In-band configuration
@@ -932,12 +948,25 @@ eight-channel converter. Its lane is the released lane with ``LANES`` = 8 and
 the late change synthesized into its logic, so the derivative has one build,
 with no ECO pair. Release 1.4 (commit ``afbeafe``) signs off both levels from a clean
 checkout (runs ``lane8-2`` and ``top8-4``); its record is
-``runs/release-1.4.rst``.
-You build it with the rules of ``eight.mk`` (``make eight-lane-final
+``runs/release-1.4.rst``. The views and figures of this section are release
+1.4's. You build it with the rules of ``eight.mk`` (``make eight-lane-final
 eight-top-final``, ``make eight-signoff``, ``make eight-release``) and its
 hand-off with ``make eight-handoff``, which writes the same views as the
 six-lane block's to ``build/eight/handoff/eight/`` (*Whimbrel-MCI hand-off
 views*).
+
+The derivative does not yet have the mends of release 1.5. Its RTL is that
+of release 1.3, so a lane of ``mci_top8`` takes up its ``STEER`` entry only
+at the first ``SOF`` word that it offers after the word has passed the
+distributor. Two lanes that exchange links can therefore stop the block, and
+a lane given the link of an idle lane waits for an ``SOF`` word that may
+never come. Its loader grants a lane a read every four cycles while others
+wait, so its lanes can fall below one pair every four cycles at phases near
+0 and 64 (4.062 cycles a pair in the bench run ``edgephase`` with eight
+lanes). *Whimbrel-MCI interface* and the sections above give the rules of
+release 1.5. The derivative's top with the mends misses setup in the flow by
+14.9 ps and is not signed off (run record *Link hand-over at the end of a
+frame, and reads spaced five cycles apart*).
 
 How it differs
 ~~~~~~~~~~~~~~
@@ -946,7 +975,7 @@ How it differs
    :header-rows: 1
 
    * - Point
-     - Six-lane block (release 1.3)
+     - Six-lane block (release 1.5)
      - Eight-lane derivative (release 1.4)
    * - lanes, SRAMs, output links
      - 6, 48, 6
@@ -968,8 +997,15 @@ How it differs
      - metal-only ECO build on spares
      - in the logic of every lane; spares kept for a later change
    * - chain lengths (flops), lane and top
-     - 2,759 or 2,760, and 1,632
+     - 2,759 or 2,760, and 1,709 or 1,710
      - 2,740 or 2,741, and 1,731 or 1,732
+   * - link hand-over on a ``STEER`` change
+     - once the lane has no frame under way
+     - at the lane's next ``SOF`` word
+   * - a lane's reads on the read port
+     - at most one every five cycles
+     - at most one every four cycles while other lanes wait, and one every
+       cycle while the lane alone waits
    * - clock
      - the top's registers on the tree
      - the loader's and distributor's registers that feed the lanes are
@@ -1125,6 +1161,55 @@ IR drop
 Sign-off feeds the grid over its 75 VDD and 74 VSS pin shapes on M9. Connect
 the supplies from above, as for the six-lane block ("Supplies and IR
 drop").
+
+Changes from release 1.3
+------------------------
+
+Release 1.5 (commit 640c595) mends two faults of the top's RTL that
+releases 1.3 and 1.4 share. Only the top was synthesized and laid out again,
+and the lane's and the ECO lane's layouts are those of release 1.3. The run
+record *Link hand-over at the end of a frame, and reads spaced five cycles
+apart* gives the causes and the bench runs before and after.
+
+* Link hand-over: a lane whose ``STEER`` entry names another link gives up
+  its link as soon as it has no frame under way, from reset or once it has
+  handed the last word of its frame, instead of at its next ``SOF`` word
+  (*Whimbrel-MCI interface*, section "Output steering"). The top now keeps
+  each channel's frame size and marks the last tile of every frame, so the
+  steering unit knows where a frame ends. For the estimator, two lanes that
+  exchange links no longer hold the vector stream, and a lane moved to the
+  link of an idle lane that the same word moves away no longer waits for an
+  ``SOF`` word of that lane. Where to send ``STEER`` words is unchanged
+  ("In-band configuration").
+* Read spacing: the loader never grants a lane a read within four cycles of
+  its last grant, so a lane gets at most one read every five cycles, whether
+  or not other lanes wait (*Whimbrel-MCI interface*, section "Where requests
+  meet"). Release 1.3 granted a lane a read every four cycles while others
+  waited and every cycle while it alone waited, so a run of one lane's beats
+  held the other lanes' beats behind it, and lanes fell below one pair every
+  four cycles at phases near 0 and 64 (4.080 cycles a pair in the bench run
+  ``edgephase``). Every lane now keeps one pair every four cycles at every
+  phase (4.000 in ``edgephase``).
+* Layout: the top's pins and outline are unchanged, and the lane's and the
+  ECO lane's final DEFs equal release 1.3's byte for byte. The top has 6,837
+  registers against 6,528, for the frame sizes, the marks and the word
+  counts, and its scan chains are 1,709 or 1,710 flops long (1,632). Its
+  netlist, Liberty views, SPEF and GDS are new. Time the block with the new
+  views: the insertion at the top's mean register, from which the port
+  budgets count, is now 578.4 ps at SS, 425.6 ps at TT and 340.6 ps at FF
+  (release 1.3: 618.2, 461.6 and 375.5 ps), see "Clock". The top's global
+  route overflows by 1,164 tracks (943), see "Open items". The late change
+  touches the same masks as before, M2 to M6 and V1 to V5 at both levels
+  (run ``masks-2``).
+* Timing: setup at SS +19.5 ps in the top and hold at FF +5.9 ps, the same
+  with the late change (release 1.3: +13.5 and +6.1 ps); the lane is
+  unchanged at +21.5 and +10.3 ps. Flat timing gives +16.7 ps at SS and
+  +5.0 ps hold at FF, +16.9 ps and +5.0 ps with the late change
+  (``flat-27``, ``eco-flat-11``; release 1.3: +16.7 and +5.5 ps, +9.0 and
+  +6.0 ps). The lanes now stand within 4.0 ps of the top's registers at
+  every corner (release 1.3: 10.2 to 12.9 ps before them at FF).
+* Power: the block takes 292.5 mW at TT (release 1.3: 292.8 mW) and leaks
+  8.38 mW at SS, 0.63 V, 100 C (8.48 mW), see "Power".
 
 Changes from release 1.2
 ------------------------
@@ -1291,30 +1376,41 @@ the open items below. None of them fails a sign-off check.
      - Figure
      - Run
    * - M7 over the north lanes
-     - global routing overflows by 943 tracks (863 on M7, against 707 in
-       release 1.2), where the drops to the south lanes cross the north
-       ones; detailed routing ends with no violation, and sign-off passes
-       on the routed layout
-     - ``top-33``
+     - global routing overflows by 1,164 tracks, 1,048 of them on M7
+       (release 1.3: 943 and 863), where the drops to the south lanes cross
+       the north ones; detailed routing ends with no violation, and sign-off
+       passes on the routed layout
+     - ``top-34``
    * - clock balance at the corners
      - the balance stage trims pads, which slow about twice as much from FF
-       to SS as the wires behind the offset; the lanes stand within 3.2 ps
-       of the top's registers at SS but 10.2 to 12.9 ps before them at FF,
-       and the top's ECO keeps 12 ps of hold in hand at its input ports for
-       flat timing, which meets hold at FF by +5.5 ps
-     - ``flat-26``
+       to SS as the wires behind the offset; in this layout the lanes stand
+       within 4.0 ps of the top's registers at SS, TT and FF (release 1.3:
+       10.2 to 12.9 ps before them at FF), and the top's ECO still keeps
+       12 ps of hold in hand at its input ports, where flat timing meets
+       hold at FF by +16.8 ps
+     - ``flat-27``
    * - design-rule windows
      - the deck runs on the windows that sign-off draws, 54 of the lane's
        266 and 415 of the top's 2,074, with no violation in any of them,
-       nor in three further draws of the lane and one of the top
-     - ``lane-16``, ``top-33``, release runs, ``lane-seed-2`` to
-       ``lane-seed-4``, ``top-seed-2``
+       nor in three further draws of the lane, whose layout is release
+       1.3's; the further draw of the top (``top-seed-2``) ran on release
+       1.3's top, and no further draw of release 1.5's top was run
+     - ``lane-17``, ``top-34``, ``lane-eco-9``, ``top-eco-10``,
+       ``lane-seed-2`` to ``lane-seed-4``
    * - base layers of the ECO top
      - sign-off refuses a frozen start equal to the final layout, and the
        ECO top's own DEF equals the frozen one, so its base layers are held
        by make's byte-for-byte check of the DEF and by the mask list, not by
        sign-off's ``frozen`` check
-     - ``top-eco-9``, ``masks-1``
+     - ``top-eco-10``, ``masks-2``
+   * - eight-lane derivative without the mends
+     - release 1.4 hands a link over only at the lane's next ``SOF`` word
+       and grants a lane a read every four cycles while others wait, so two
+       lanes that exchange links can stop the block, and lanes can fall
+       below one pair every four cycles at phases near 0 and 64; the top
+       with the mends misses setup in the flow by 14.9 ps and is not signed
+       off
+     - ``top8-m5``
    * - eight-lane top, routing
      - global routing overflows by 3,847 tracks; detailed routing ends with
        no violation, and the design-rule deck found none in its windows
@@ -1333,5 +1429,5 @@ the open items below. None of them fails a sign-off check.
        not at the 78% that the goal names
      - ``lane8-2``, ``top8-4``
 
-Flat timing of the build with the late change (``eco-flat-10``) meets setup
-by +9.0 ps at SS and hold by +6.0 ps at FF.
+Flat timing of the build with the late change (``eco-flat-11``) meets setup
+by +16.9 ps at SS and hold by +5.0 ps at FF.
