@@ -211,3 +211,12 @@ top8-m4,2026-12-23,a994e3c,final,-72.7,-13799.7,-1.0,6156,,
 top8-m5,2026-12-23,uncommitted,final,-14.9,-68.5,-1.0,9724,,
 top8-m6,2026-12-23,uncommitted,cts stopped in global route,-139.8,-3475.6,,17815,,
 top8-m7,2026-12-23,uncommitted,eco stopped after the ECO stage,-76.3,-13006.0,,,,
+lane-17,2026-12-23,640c595,signoff pass,21.5,0.0,10.3,,0,
+top-34,2026-12-23,640c595,signoff pass,19.5,0.0,5.9,1164,0,
+lane-eco-9,2026-12-23,640c595,signoff pass,21.4,0.0,10.3,,0,
+top-eco-10,2026-12-23,640c595,signoff pass,19.5,0.0,5.9,1164,0,
+flat-27,2026-12-23,640c595,flat func,16.7,0.0,5.0,,,
+eco-flat-11,2026-12-23,640c595,flat func eco,16.9,0.0,5.0,,,
+power-4,2026-12-23,640c595,power report,,,,,,
+masks-2,2026-12-23,640c595,mask list pass,,,,,,
+clock-4,2026-12-23,640c595,clock insertion,,,,,,
