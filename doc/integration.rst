@@ -1188,8 +1188,9 @@ apart* gives the causes and the bench runs before and after.
   waited and every cycle while it alone waited, so a run of one lane's beats
   held the other lanes' beats behind it, and lanes fell below one pair every
   four cycles at phases near 0 and 64 (4.080 cycles a pair in the bench run
-  ``edgephase``). Every lane now keeps one pair every four cycles at every
-  phase (4.000 in ``edgephase``).
+  ``edgephase``). Every lane now keeps one pair every four cycles in
+  ``edgephase`` (phases 1 to 10 and 57 to 63, 4.000) and in ``workload``
+  (phases 30 to 34).
 * Layout: the top's pins and outline are unchanged, and the lane's and the
   ECO lane's final DEFs equal release 1.3's byte for byte. The top has 6,837
   registers against 6,528, for the frame sizes, the marks and the word
