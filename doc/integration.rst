@@ -26,7 +26,7 @@ derivative, ``mci_top8``, for an eight-channel converter ("Eight-lane
 derivative"). Its layout predates the mends, so two of its lanes that
 exchange links can stop the block, and its lanes can fall below one pair
 every four cycles at phases near 0 and 64. Its top with the mends misses
-setup in the flow by 14.9 ps and is not signed off (run record *Link
+setup in the flow by 2.2 ps and is not signed off (run record *Link
 hand-over at the end of a frame, and reads spaced five cycles apart*).
 
 What remains open stands in "Open items" with its figure. Every figure here
@@ -965,7 +965,7 @@ wait, so its lanes can fall below one pair every four cycles at phases near
 0 and 64 (4.062 cycles a pair in the bench run ``edgephase`` with eight
 lanes). *Whimbrel-MCI interface* and the sections above give the rules of
 release 1.5. The derivative's top with the mends misses setup in the flow by
-14.9 ps and is not signed off (run record *Link hand-over at the end of a
+2.2 ps and is not signed off (run record *Link hand-over at the end of a
 frame, and reads spaced five cycles apart*).
 
 How it differs
@@ -1409,9 +1409,9 @@ the open items below. None of them fails a sign-off check.
        and grants a lane a read every four cycles while others wait, so two
        lanes that exchange links can stop the block, and lanes can fall
        below one pair every four cycles at phases near 0 and 64; the top
-       with the mends misses setup in the flow by 14.9 ps and is not signed
+       with the mends misses setup in the flow by 2.2 ps and is not signed
        off
-     - ``top8-m5``
+     - ``top8-m9``
    * - eight-lane top, routing
      - global routing overflows by 3,847 tracks; detailed routing ends with
        no violation, and the design-rule deck found none in its windows

@@ -118,6 +118,17 @@ six-lane column gives runs ``top-m1`` to ``top-m5`` of the same RTL.
      -
      - stopped
      - -152.6 ps at global route, -76.3 ps after the ECO
+   * - ``top8-m8``
+     - as ``top8-m5``, the ECO swaps the loader's DC clock gates for plain
+       ``ICGx5`` gates after its hold repair
+     -
+     - -3.4 ps
+     - hold -3.9 ps on shift paths between the return buffer's branches
+   * - ``top8-m9``
+     - as ``top8-m8``, with the swap ahead of the hold repair
+     -
+     - -2.2 ps
+     - hold 0.0 ps; overflow 9,724 tracks as in ``top8-m5``
 
 Hold at FF in the flow was +5.9 to +6.1 ps for the six-lane top and -1.0 to
 +1.8 ps for the eight-lane top. In ``top8-m5`` the worst paths are the
@@ -132,6 +143,19 @@ tried to clock the return buffer's registers early, which moves the input
 budget of ``axi_rvalid`` with them, and made global routing far worse. Neither
 setting is kept.
 
+The DC gates came from the tree's own sizing, so ``top8-m8`` and ``top8-m9``
+leave the tree as it is and swap only the loader's gates in the ECO stage
+(setting ``plain_gates`` in ``flow/eight/mci_top.tcl``), where the routed
+layout's timing shows what the swap gains. Done after the hold repair, the
+swap moved the gated branches' clocks and left hold misses on the scan paths
+between them. Done ahead of it, the worst paths are the enable from
+``axi_rvalid`` into one of the return buffer's gates (-2.2 ps) and
+``u_lane3`` to ``pt_out`` (-2.0 ps), with 0.0 ps of hold from
+``g_eight.u_lane6`` into the loader's request slots. ``top8-m9`` is the
+state of the eight-lane top at the end of this work; it was not signed off.
+Its swap is the one committed after release 1.5, which the six-lane top does
+not use.
+
 The six-lane block's layout of ``b66b4c8`` (``top-m5``; ``640c595`` adds
 documents only) read +16.6 ps of setup and +5.9 ps
 of hold at its final stage, and flat timing in the working tree gave
@@ -142,8 +166,8 @@ until its top closes with the mends.
 Not done
 --------
 
-* The eight-lane top with the mends misses setup in the flow by 14.9 ps, and
-  was not signed off.
+* The eight-lane top with the mends misses setup in the flow by 2.2 ps, with
+  0.0 ps of hold (``top8-m9``), and was not signed off.
 * ``edgephase`` reaches 46.7% of the read port with six lanes and about 62%
   with eight, not the 78% that the specification's sizes give for eight lanes.
 * The mark check, which bounds the open tiles of a lane to the 16 marks, runs

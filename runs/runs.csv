@@ -220,3 +220,5 @@ eco-flat-11,2026-12-23,640c595,flat func eco,16.9,0.0,5.0,,,
 power-4,2026-12-23,640c595,power report,,,,,,
 masks-2,2026-12-23,640c595,mask list pass,,,,,,
 clock-4,2026-12-23,640c595,clock insertion,,,,,,
+top8-m8,2026-12-23,uncommitted,final,-3.4,-5.5,-3.9,,,
+top8-m9,2026-12-23,uncommitted,final,-2.2,-4.2,0.0,9724,,

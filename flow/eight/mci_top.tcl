@@ -70,3 +70,7 @@ set balance_fast_weight 0.25
 # The balance and final stages time from constraints read after extraction, whose port budgets then stand
 # where sign-off puts them, 7 ps from those of the placement's estimates here.
 set time_from_extraction 1
+
+# The loader's clock gates, whose enables come late from axi_rvalid and the lanes' ld_ready, are plain gates
+# after the ECO.
+set plain_gates {u_loader.g_buffer*.u_gate.u_icg u_loader.u_ld_gate.u_icg}

@@ -20,6 +20,21 @@ set eco_hold_margin 6
 remove_fillers
 global_route -start_incremental
 
+# Swap the clock gates that a product names (plain_gates) from the DC variants, whose enable setup at SS is
+# 20 to 30 ps above the plain gates', to the strongest plain gate of the same threshold voltage.
+if {[info exists plain_gates]} {
+    set swapped 0
+    foreach pattern $plain_gates {
+        foreach gate [get_cells -quiet $pattern] {
+            set master [get_property $gate ref_name]
+            if {![regexp {^ICGx[0-9p]+DC_ASAP7_75t_(\w+)$} $master -> vt]} continue
+            replace_cell $gate ICGx5_ASAP7_75t_$vt
+            incr swapped
+        }
+    }
+    log_step "$swapped clock gates set to plain ICGx5"
+}
+
 # Flat timing takes the port budgets from the mean clock arrival over the lanes' registers too, which
 # stands before the top's own at FF, so hold repair of the input ports keeps that much in hand. Each
 # read_sdc below sets the specification's budgets again.
