@@ -152,7 +152,18 @@ between them. Done ahead of it, the worst paths are the enable from
 ``axi_rvalid`` into one of the return buffer's gates (-2.2 ps) and
 ``u_lane3`` to ``pt_out`` (-2.0 ps), with 0.0 ps of hold from
 ``g_eight.u_lane6`` into the loader's request slots. ``top8-m9`` is the
-state of the eight-lane top at the end of this work; it was not signed off.
+state of the eight-lane top at the end of this work. Rebuilt at commit
+``7a8f33f`` it gave the same figures, and sign-off's slack check alone
+(``signoff run signoff/mci_top8.toml --only slack``, run ``top8-m9-slack``)
+failed it:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 238 s
+           fail setup/func/SS: -0.003546 ns (at least 0), axi_rvalid to u_loader.g_buffer[0].u_gate.u_icg/ENA; 2 of 21013 endpoints miss, by 0.003883 ns in all
+   figures: period_ns=0.84175 setup_slack_ns=-0.003546 hold_slack_ns=6.3e-05
+
+The whole sign-off of the derivative was not run.
 Its swap is the one committed after release 1.5, which the six-lane top does
 not use.
 

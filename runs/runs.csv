@@ -222,3 +222,4 @@ masks-2,2026-12-23,640c595,mask list pass,,,,,,
 clock-4,2026-12-23,640c595,clock insertion,,,,,,
 top8-m8,2026-12-23,uncommitted,final,-3.4,-5.5,-3.9,,,
 top8-m9,2026-12-23,uncommitted,final,-2.2,-4.2,0.0,9724,,
+top8-m9-slack,2026-12-23,7a8f33f,signoff slack only fail,-3.5,,0.1,,,
