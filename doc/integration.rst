@@ -16,7 +16,10 @@ what you need to place, clock, power, reset and test the block in the chip.
 Release 1.5 (commit 640c595) is the latest release of the six-lane block.
 Every level of both builds signs off in the whole sign-off of that commit from
 a clean checkout (runs ``lane-17``, ``top-34``, ``lane-eco-9`` and
-``top-eco-10``). The top was laid out again for the mended link hand-over and
+``top-eco-10``), and again under the release bars (``rel15-lane``,
+``rel15-lane-eco``, ``rel15-top`` and ``rel15-top-eco``). Its hand-off
+(``handoff-release15``) holds the views below and both levels' pin order
+files. The top was laid out again for the mended link hand-over and
 read spacing ("Changes from release 1.3"). The lane and the ECO lane are
 release 1.3's: the final DEFs of ``lane-17`` and ``lane-eco-9`` equal those
 of ``lane-16`` and ``lane-eco-8`` (commit 818ac4e) byte for byte.

@@ -80,8 +80,24 @@ views and budgets follow the new figures.
 Release runs and hand-off
 -------------------------
 
-``make release THREADS=8 SIGNOFF_JOBS=12`` was started at 07:47:03, once
-``make signoff`` had ended.
+``make release THREADS=8 SIGNOFF_JOBS=12`` ran from 07:47:03, once ``make
+signoff`` had ended, to 09:03:29, 76 minutes, with the two lanes side by side
+and then the two tops, and ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS mci_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mci_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mci_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mci_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+   build/release/mci_top
+   PASS  drc          3 of 3 items passed, 3439 s
+           note: the deck ran on 415 of the die's 2074 windows; --seed draws others
+   PASS  record       16 of 16 items passed, 0 s
+
+Each release run's record check compared its figures with the rows that
+``make signoff`` wrote, and passed.
 
 ``make handoff THREADS=8`` ran from 07:47:06 to 07:48:00 beside the release
 runs and ended with status 0. It wrote and read back all 44 views of both
@@ -95,11 +111,186 @@ Memory and time
 ---------------
 
 Sampled every 20 seconds, the memory in use on the machine peaked at 30.1 GB
-at 06:13, when the top's and the ECO lane's sign-off runs had started.
-Layout trials of the eight-lane top (``top8-m6`` and ``top8-m7``, at lower
-priority, four and eight threads) ran beside the sign-off until 06:11, and
-``make clock-insertion``, ``make pictures spare-pictures`` and ``make
-handoff`` ran beside the release runs.
+at 06:13 during the sign-off, when the top's and the ECO lane's runs had
+started, and at 31.4 GB at 08:16 during the release, while the two tops'
+release runs ran beside a layout trial of the eight-lane top. Layout trials
+of the eight-lane top (``top8-m6`` to ``top8-m9``) and a rebuild of the
+six-lane top's ECO stage ran at the lowest priority beside the sign-off until
+06:11 and beside the release runs from 08:15 to 08:48, and ``make
+clock-insertion``, ``make pictures spare-pictures`` and ``make handoff`` ran
+beside the release runs. The times below include that load.
+
+Durations
+~~~~~~~~~
+
+Each check's time in seconds as the sign-off command reports it, made by
+``scripts/durations_table.py`` from the lane's and the top's ``report.json``
+of the sign-off and the release runs. The lane's sign-off run had 12 jobs,
+the top's and the ECO chain's 6 each, and the release runs 6 each, and the
+runs overlapped as given above. The wall time runs from the oldest file of the
+run's folder to its report.
+
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Check
+     - ``lane-17``
+     - ``top-34``
+     - ``rel15-lane``
+     - ``rel15-top``
+   * - design
+     - 62
+     - 51
+     - 30
+     - 58
+   * - bench
+     - 161
+     - 612
+     - 749
+     - 612
+   * - coverage
+     - 180
+     - 418
+     - 608
+     - 653
+   * - mutants
+     - 818
+     - 2,044
+     - 1,122
+     - 1,888
+   * - gatesim
+     - 753
+     - 929
+     - 1,002
+     - 883
+   * - size
+     - 34
+     - 38
+     - 29
+     - 26
+   * - equiv
+     - 116
+     - 77
+     - 413
+     - 67
+   * - rtl
+     - 632
+     - 410
+     - 1,038
+     - 577
+   * - structure
+     - 41
+     - 44
+     - 32
+     - 32
+   * - crossings
+     - 108
+     - 372
+     - 114
+     - 154
+   * - placement
+     - 23
+     - 49
+     - 20
+     - 32
+   * - macros
+     - 126
+     - 375
+     - 193
+     - 465
+   * - grid
+     - 36
+     - 218
+     - 32
+     - 205
+   * - routing
+     - 330
+     - 926
+     - 466
+     - 536
+   * - power
+     - 807
+     - 664
+     - 892
+     - 574
+   * - ir
+     - 880
+     - 946
+     - 960
+     - 849
+   * - drc
+     - 764
+     - 3,936
+     - 953
+     - 3,439
+   * - lvs
+     - 208
+     - 753
+     - 122
+     - 663
+   * - corners
+     - 154
+     - 365
+     - 202
+     - 341
+   * - parasitics
+     - 144
+     - 338
+     - 200
+     - 335
+   * - slack
+     - 150
+     - 366
+     - 202
+     - 339
+   * - clocks
+     - 828
+     - 847
+     - 683
+     - 844
+   * - electrical
+     - 144
+     - 360
+     - 201
+     - 337
+   * - sdc
+     - 829
+     - 850
+     - 684
+     - 847
+   * - constrained
+     - 828
+     - 848
+     - 683
+     - 845
+   * - exceptions
+     - 827
+     - 848
+     - 682
+     - 844
+   * - levels
+     - n/a
+     - 0
+     - n/a
+     - 0
+   * - goals
+     - 0
+     - 0
+     - 0
+     - 0
+   * - record
+     - n/a
+     - n/a
+     - 0
+     - 0
+   * - wall time
+     - 15 minutes
+     - 66 minutes
+     - 19 minutes
+     - 57 minutes
 
 Not done
 --------

@@ -223,3 +223,8 @@ clock-4,2026-12-23,640c595,clock insertion,,,,,,
 top8-m8,2026-12-23,uncommitted,final,-3.4,-5.5,-3.9,,,
 top8-m9,2026-12-23,uncommitted,final,-2.2,-4.2,0.0,9724,,
 top8-m9-slack,2026-12-23,7a8f33f,signoff slack only fail,-3.5,,0.1,,,
+rel15-lane,2026-12-23,640c595,release pass,21.5,0.0,10.3,,0,
+rel15-lane-eco,2026-12-23,640c595,release pass,21.4,0.0,10.3,,0,
+rel15-top,2026-12-23,640c595,release pass,19.5,0.0,5.9,1164,0,
+rel15-top-eco,2026-12-23,640c595,release pass,19.5,0.0,5.9,1164,0,
+handoff-release15,2026-12-23,640c595,handoff pass,,,,,,
