@@ -228,3 +228,4 @@ rel15-lane-eco,2026-12-23,640c595,release pass,21.4,0.0,10.3,,0,
 rel15-top,2026-12-23,640c595,release pass,19.5,0.0,5.9,1164,0,
 rel15-top-eco,2026-12-23,640c595,release pass,19.5,0.0,5.9,1164,0,
 handoff-release15,2026-12-23,640c595,handoff pass,,,,,,
+ci-13,2026-12-23,ac5c867,ci pass,,,,,,
