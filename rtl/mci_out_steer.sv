@@ -23,8 +23,6 @@ module mci_out_steer #(
     input  logic [LANES-1:0]       out_ready
 );
 
-    localparam int SOF = 63;
-
     // Every tile is 256 words. A lane holds at most eight tiles between taking a header and handing the tile's
     // last word: four headers in its 32-word queue, two tiles in issue, and the words of two in its pipeline and
     // output buffer. The marks keep twice that; the bench checks that none is overwritten before it is read.

@@ -24,7 +24,6 @@ set blocked_channels {1}
 # band, and without a blockage the placer put them in the channel between the rows.
 set blocked_row_channel 1
 
-
 # The south band holds the steering of eight links, whose crossbar needs more horizontal tracks than 17 um
 # give, so the band takes 10 um of the north band's height. The north band makes up for it with one copy of
 # each shared net a half, which feeds the drops of the two columns on that side.
