@@ -1369,8 +1369,9 @@ came to +26.2 ps and hold at FF to +6.1 ps in sign-off (release 1.0:
 Open items
 ----------
 
-The pending list (``signoff/pending``) is empty, and the run records note
-the open items below. None of them fails a sign-off check.
+The pending list (``signoff/pending``) holds only the eight-lane top's setup
+miss with the mends (``mci_top8:slack``), and the run records note
+the open items below. Apart from that row, none of them fails a sign-off check.
 
 .. list-table::
    :header-rows: 1
