@@ -163,7 +163,11 @@ failed it:
            fail setup/func/SS: -0.003546 ns (at least 0), axi_rvalid to u_loader.g_buffer[0].u_gate.u_icg/ENA; 2 of 21013 endpoints miss, by 0.003883 ns in all
    figures: period_ns=0.84175 setup_slack_ns=-0.003546 hold_slack_ns=6.3e-05
 
-The whole sign-off of the derivative was not run.
+The whole sign-off of the derivative was not run. Rebuilt again at commit
+``1b89ece`` it gave the same -2.2 ps and 0.0 ps, and its routed top is drawn
+in ``doc/layout/eight_trial_mci_top.png`` (``make PRODUCT=eight pictures
+PICTURE_PREFIX=eight_trial_``, of which only the top's picture is kept).
+``signoff/pending`` holds the miss as ``mci_top8:slack``.
 Its swap is the one committed after release 1.5, which the six-lane top does
 not use.
 
