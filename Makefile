@@ -241,7 +241,7 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 # The ECO stage repairs hold, and setup where it must, on the routed database.
 $(TOP)/eco.stamp: $(TOP)/5_route.odb FORCE
 	@$(STAMP) $@ $(TOP)/5_route.def $(FLOW_COMMON) $(FLOW_SRC)/mci_top/setup.tcl $(FLOW_SRC)/mci_top/eco.tcl \
-	    constraints/mci_top_func.sdc constraints/mci_top_shift.sdc
+	    $(FLOW_SRC)/mci_top/straighten.tcl constraints/mci_top_func.sdc constraints/mci_top_shift.sdc
 
 $(TOP)/6_eco.odb: $(TOP)/eco.stamp
 	@echo "ECO of mci_top"
@@ -977,9 +977,9 @@ include handoff.mk
 # the eight-lane derivative
 include eight.mk
 
-# The six-lane block's four final DEFs against release 1.3's, for a release of the derivative
+# The six-lane block's four final DEFs against release 1.5's, for a release of the derivative
 .PHONY: six-defs-check
 six-defs-check: lane-final top-final eco-lane eco-top
-	@grep -v "^#" runs/release-1.3-defs.md5 | md5sum --check --strict \
-	    || (echo "FAIL: a final DEF of the six-lane block differs from release 1.3's"; exit 1)
-	@echo "pass: the six-lane block's four final DEFs equal release 1.3's"
+	@grep -v "^#" runs/release-1.5-defs.md5 | md5sum --check --strict \
+	    || (echo "FAIL: a final DEF of the six-lane block differs from release 1.5's"; exit 1)
+	@echo "pass: the six-lane block's four final DEFs equal release 1.5's"

@@ -1369,9 +1369,8 @@ came to +26.2 ps and hold at FF to +6.1 ps in sign-off (release 1.0:
 Open items
 ----------
 
-The pending list (``signoff/pending``) holds only the eight-lane top's setup
-miss with the mends (``mci_top8:slack``), and the run records note
-the open items below. Apart from that row, none of them fails a sign-off check.
+The pending list (``signoff/pending``) is empty, and the run records note
+the open items below. None of them fails a sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -1413,9 +1412,9 @@ the open items below. Apart from that row, none of them fails a sign-off check.
        and grants a lane a read every four cycles while others wait, so two
        lanes that exchange links can stop the block, and lanes can fall
        below one pair every four cycles at phases near 0 and 64; the top
-       with the mends misses setup in the flow by 2.2 ps and is not signed
-       off
-     - ``top8-m9``
+       with the mends passes sign-off's slack check alone (+6.5 ps of setup
+       at SS, +0.1 ps of hold at FF), and its whole sign-off has not yet run
+     - ``top8-s3-slack``
    * - eight-lane top, routing
      - global routing overflows by 3,847 tracks; detailed routing ends with
        no violation, and the design-rule deck found none in its windows

@@ -167,9 +167,74 @@ The whole sign-off of the derivative was not run. Rebuilt again at commit
 ``1b89ece`` it gave the same -2.2 ps and 0.0 ps, and its routed top is drawn
 in ``doc/layout/eight_trial_mci_top.png`` (``make PRODUCT=eight pictures
 PICTURE_PREFIX=eight_trial_``, of which only the top's picture is kept).
-``signoff/pending`` holds the miss as ``mci_top8:slack``.
+``signoff/pending`` held the miss as ``mci_top8:slack`` until ``top8-s3``.
 Its swap is the one committed after release 1.5, which the six-lane top does
 not use.
+
+Straightened gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The positions of the cells on the worst path of each of the return buffer's
+eight gates in ``top8-m9`` (read from the final database) show the cause of
+the miss. ``axi_rvalid``'s input buffer stands at x = 423.6 um and the gates
+at 344.8 to 415.0 um, but the logic that ANDs the port with the write
+pointer's decode for six of the gates stood at 490 to 500 um, next to the
+decode. Those enables ran about 75 um out and 100 um back: the last net of
+``g_buffer[0]`` carried 27.5 fF with 109 ps of slew at the gate, which also
+raises the gate's setup time. The two gates whose logic stood at 411 to
+414 um had +70 and +79 ps of enable setup in the flow. The other input of
+each moved cell comes from registers, with 78 to 238 ps of setup.
+
+The ECO stage therefore moves the cells of each return buffer gate's worst
+enable path that has less than 30 ps onto the straight line from its first
+driver (here ``axi_rvalid``'s input buffer) to the gate, spaced evenly, where
+each of the cell's other inputs keeps at least a set slack, and leaves the
+legalizing and routing to the stage's own placement and routing
+(``flow/mci_top/straighten.tcl``, settings ``straighten_gates``,
+``straighten_enables`` and ``straighten_side_slack`` in
+``flow/eight/mci_top.tcl``; the six-lane top sets none of them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 14 30
+
+   * - Run
+     - Change
+     - Setup at the final stage
+     - Result
+   * - ``top8-s1``
+     - straightening of every plain gate, the loader's ``u_ld_gate`` too
+     - stopped
+     - that gate's enable comes from ``g_eight.u_lane7/ld_ready`` through
+       eight cells, and six buffers moved over the lanes' macros; the ECO
+       ended at -17.9 ps and the run was stopped in the balance stage
+   * - ``top8-s2``
+     - the return buffer's gates only, other inputs with at least 100 ps
+     - -2.2 ps
+     - ten cells moved 52 to 97 um; gates 0, 1 and 4 rose to +47 to +53 ps,
+       but the AND gate shared by gates 5 to 7 stayed (its other input has
+       78 ps), and those kept +0.9 to +9.0 ps
+   * - ``top8-s3``
+     - as ``top8-s2``, other inputs with at least 50 ps
+     - -2.0 ps
+     - eleven cells moved; every return buffer gate has +50.3 to +87.5 ps of
+       enable setup; the flow's worst path is ``u_lane3`` to ``pt_out``
+       (-2.0 ps), which sign-off reads at +66 ps or better; hold +0.1 ps;
+       overflow 9,535 tracks
+
+Sign-off's slack check alone on ``top8-s3`` (run ``top8-s3-slack``) passes
+every item and fails only because the pending row no longer covers a miss,
+so the row was taken out:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 119 s
+           fail pending/*: nothing fails under the pending row mci_top8:slack: remove the row
+   figures: period_ns=0.84175 setup_slack_ns=0.006472 hold_slack_ns=0.000111
+
+Its worst setup is ``u_loader.ld_data[407]`` to ``u_lane4/ld_data[407]``
+(+6.5 ps at SS) and its worst hold ``g_eight.u_lane6/lreq_addr[32]`` into the
+loader's request slots (+0.1 ps at FF).
 
 The six-lane block's layout of ``b66b4c8`` (``top-m5``; ``640c595`` adds
 documents only) read +16.6 ps of setup and +5.9 ps
@@ -181,8 +246,8 @@ until its top closes with the mends.
 Not done
 --------
 
-* The eight-lane top with the mends misses setup in the flow by 2.2 ps, with
-  0.0 ps of hold (``top8-m9``), and was not signed off.
+* The eight-lane top with the mends passes sign-off's slack check alone
+  (``top8-s3-slack``); its whole sign-off is in the record of its release.
 * ``edgephase`` reaches 46.7% of the read port with six lanes and about 62%
   with eight, not the 78% that the specification's sizes give for eight lanes.
 * The mark check, which bounds the open tiles of a lane to the 16 marks, runs

@@ -229,3 +229,7 @@ rel15-top,2026-12-23,640c595,release pass,19.5,0.0,5.9,1164,0,
 rel15-top-eco,2026-12-23,640c595,release pass,19.5,0.0,5.9,1164,0,
 handoff-release15,2026-12-23,640c595,handoff pass,,,,,,
 ci-13,2026-12-23,ac5c867,ci pass,,,,,,
+top8-s1,2026-12-23,uncommitted,eco stopped,-17.9,-67.2,,9535,,
+top8-s2,2026-12-23,uncommitted,final,-2.2,-2.2,0.0,9535,,
+top8-s3,2026-12-23,uncommitted,final,-2.0,-2.0,0.1,9535,,
+top8-s3-slack,2026-12-23,uncommitted,signoff slack only pass,6.5,,0.1,,,

@@ -73,3 +73,13 @@ set time_from_extraction 1
 # The loader's clock gates, whose enables come late from axi_rvalid and the lanes' ld_ready, are plain gates
 # after the ECO.
 set plain_gates {u_loader.g_buffer*.u_gate.u_icg u_loader.u_ld_gate.u_icg}
+
+# The placer put the logic of most of the return buffer's gate enables next to the write pointer's decode, 70 to
+# 110 um east of the gates and of axi_rvalid's input buffer, so that those paths ran out and back and missed setup
+# by up to 3.5 ps in sign-off, while the two whose logic sat between the port and the gates had 70 ps. The ECO
+# moves the cells of each gate enable path with less than 30 ps onto the straight line from the input buffer to
+# the gate, where each of their other inputs has at least 50 ps, since those wires grow by up to 100 um. The loader's other gate
+# is left alone: its enable comes from the lanes' ld_ready through a chain of buffers over the lanes.
+set straighten_gates {u_loader.g_buffer*.u_gate.u_icg}
+set straighten_enables 30
+set straighten_side_slack 50

@@ -35,6 +35,15 @@ if {[info exists plain_gates]} {
     log_step "$swapped clock gates set to plain ICGx5"
 }
 
+# Where a product names gates (straighten_gates) and a setup slack in ps (straighten_enables), the enable paths
+# of those gates that have less than it run straight from their first driver to the gate.
+if {[info exists straighten_gates]} {
+    source $::env(FLOW_DIR)/mci_top/straighten.tcl
+    set gates [concat {*}[lmap pattern $straighten_gates { get_cells -quiet $pattern }]]
+    set moved [straighten_gate_enables $gates $straighten_enables $straighten_side_slack]
+    log_step "$moved cells of clock gate enables moved"
+}
+
 # Flat timing takes the port budgets from the mean clock arrival over the lanes' registers too, which
 # stands before the top's own at FF, so hold repair of the input ports keeps that much in hand. Each
 # read_sdc below sets the specification's budgets again.
