@@ -1412,9 +1412,10 @@ the open items below. None of them fails a sign-off check.
        and grants a lane a read every four cycles while others wait, so two
        lanes that exchange links can stop the block, and lanes can fall
        below one pair every four cycles at phases near 0 and 64; the top
-       with the mends passes sign-off's slack check alone (+6.5 ps of setup
-       at SS, +0.1 ps of hold at FF), and its whole sign-off has not yet run
-     - ``top8-s3-slack``
+       with the mends passes sign-off's slack check alone (+10.4 ps of setup
+       at SS, +1.4 ps of hold at FF) and flat timing (+3.5 ps at SS, +0.3 ps
+       of hold at FF), and its whole sign-off has not yet run
+     - ``top8-s9-slack``, ``flat8-s9``
    * - eight-lane top, routing
      - global routing overflows by 3,847 tracks; detailed routing ends with
        no violation, and the design-rule deck found none in its windows

@@ -233,3 +233,17 @@ top8-s1,2026-12-23,uncommitted,eco stopped,-17.9,-67.2,,9535,,
 top8-s2,2026-12-23,uncommitted,final,-2.2,-2.2,0.0,9535,,
 top8-s3,2026-12-23,uncommitted,final,-2.0,-2.0,0.1,9535,,
 top8-s3-slack,2026-12-23,uncommitted,signoff slack only pass,6.5,,0.1,,,
+flat8-s3,2026-12-23,uncommitted,flat timing fail,-14.0,-21.8,-4.3,,,
+top8-s4,2026-12-23,uncommitted,final,-0.9,-1.0,1.3,9535,,
+flat8-s4,2026-12-23,uncommitted,flat timing fail,-12.8,-15.2,0.3,,,
+top8-s5,2026-12-23,uncommitted,final,-7.3,-13.8,2.1,9535,,
+flat8-s5,2026-12-23,uncommitted,flat timing fail,-7.3,-49.0,1.4,,,
+top8-s6,2026-12-23,uncommitted,final,-7.3,,1.9,9535,,
+flat8-s6,2026-12-23,uncommitted,flat timing fail,-6.9,-33.3,,,,
+top8-s7,2026-12-23,uncommitted,final,-0.9,-1.0,1.1,9535,,
+flat8-s7,2026-12-23,uncommitted,flat timing fail,-1.8,-3.6,0.3,,,
+top8-s8,2026-12-23,uncommitted,final,-0.8,-0.9,1.6,9535,,
+flat8-s8,2026-12-23,uncommitted,flat timing fail,-0.9,-0.9,0.3,,,
+top8-s9,2026-12-23,uncommitted,final,-0.9,-1.0,1.9,9535,,
+flat8-s9,2026-12-23,uncommitted,flat timing pass,3.5,0.0,0.3,,,
+top8-s9-slack,2026-12-23,uncommitted,signoff slack only pass,10.4,,1.4,,,

@@ -36,10 +36,13 @@ set drop_sides 1
 # reserve.
 set input_hold_reserve 0
 
-# The balance may add one pad to the top's chain or take out one or two. The lanes' registers ended 6 to 19 ps
-# after the top's at SS, so sign-off, which counts the port budgets from the top's registers alone, read the
-# lanes' pass-through outputs 15 ps worse than flat timing did.
-set balance_pad_counts {-1 1 2}
+# The balance may take one or two pads out of the top's chain, but adds none. A pad moves the top's registers
+# 15.5 ps later at SS and 8.3 ps at FF, while flat timing counts the port budgets from a mean that the lanes'
+# registers dominate: with the mends, the pad that the balance chose to add left flat timing 14.0 ps short at
+# the top's output axi_rready and 2.0 ps on the loader's paths into the lanes at SS, and 4.3 ps of hold short on
+# the lanes' paths into the loader's request slots at FF, where sign-off, which counts from the top's registers
+# alone, read +66.8 ps at the outputs and +0.1 ps of hold.
+set balance_pad_counts {1 2}
 
 # Flat timing reads the paths from the loader and the distributor into the lanes up to 30 ps worse than the
 # lanes' views do, so the registers that launch them are clocked early: by a leaf of their own one level up,
@@ -83,3 +86,20 @@ set plain_gates {u_loader.g_buffer*.u_gate.u_icg u_loader.u_ld_gate.u_icg}
 set straighten_gates {u_loader.g_buffer*.u_gate.u_icg}
 set straighten_enables 30
 set straighten_side_slack 50
+
+# Flat timing counts the port budgets from the mean clock arrival over all registers, which the lanes' dominate
+# and which lies in a lane, behind a clock path that shares only the trunk's first two buffers with the top's
+# registers. It read the top's output axi_rready 79.6 ps worse than sign-off (-12.8 against +66.8 ps at SS), so
+# the ECO's setup repair holds the outputs that the top's registers launch 60 ps tighter.
+set output_setup_reserve 60
+
+# For the same reason flat timing read the loader's paths into the lanes up to 10 ps worse than sign-off (-1.7 ps
+# against +6.5 ps at SS), so the same repair takes 15 ps more setup at the lanes' inputs.
+set lane_input_reserve 15
+
+# The loader's data to the far lanes runs up to 780 um through chains of BUFx3 buffers that the setup repair
+# leaves as they are, and flat timing read two such paths into u_lane4 1.8 ps short. Set to BUFx6f on the same
+# wires, those two gained 43 and 97 ps, so the ECO sets the buffers of every path into the lanes with less than
+# 30 ps to BUFx6f. That left one path into g_eight.u_lane7 0.9 ps short in flat timing, which BUFx12f would have
+# given 15 ps more, so those of the paths still below 15 ps then go from BUFx6f to BUFx12f.
+set lane_input_upsize 30

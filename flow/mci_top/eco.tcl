@@ -35,13 +35,31 @@ if {[info exists plain_gates]} {
     log_step "$swapped clock gates set to plain ICGx5"
 }
 
-# Where a product names gates (straighten_gates) and a setup slack in ps (straighten_enables), the enable paths
-# of those gates that have less than it run straight from their first driver to the gate.
-if {[info exists straighten_gates]} {
-    source $::env(FLOW_DIR)/mci_top/straighten.tcl
-    set gates [concat {*}[lmap pattern $straighten_gates { get_cells -quiet $pattern }]]
-    set moved [straighten_gate_enables $gates $straighten_enables $straighten_side_slack]
-    log_step "$moved cells of clock gate enables moved"
+# Where a product sets lane_input_upsize (ps), the buffers of the paths into the lanes' inputs with less setup
+# than that are set to BUFx6f of their threshold voltage, which the setup repair leaves at BUFx2 to BUFx4 on the
+# long wires to the far lanes, and then those of the paths still below half of it from BUFx6f to BUFx12f. The
+# hold repair below follows it.
+proc upsize_lane_paths {limit pattern target} {
+    global lane_master
+    set inputs [get_pins -of_objects [get_cells -filter "ref_name == $lane_master" *] -filter "direction == input"]
+    set upsized 0
+    foreach path [find_timing_paths -path_delay max -to $inputs -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $limit] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_property $pin instance]
+            if {$cell eq "" || [get_property $pin direction] ne "output"} continue
+            if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} continue
+            if {![regexp "^BUFx($pattern)_ASAP7_75t_(\\w+)\$" [get_property $cell ref_name] -> size vt]} continue
+            replace_cell $cell ${target}_ASAP7_75t_$vt
+            incr upsized
+        }
+    }
+    log_step "$upsized buffers on paths into the lanes with less than $limit ps set to $target"
+}
+if {[info exists lane_input_upsize]} {
+    upsize_lane_paths $lane_input_upsize {2|3|4|4f} BUFx6f
+    upsize_lane_paths [expr {$lane_input_upsize / 2.0}] 6f BUFx12f
 }
 
 # Flat timing takes the port budgets from the mean clock arrival over the lanes' registers too, which
@@ -53,13 +71,91 @@ proc reserve_input_hold {} {
         set_output_delay -min [expr {-$::output_hold_reserve}] {*}[at_mean_arrival clk] [all_outputs]
     }
 }
+# the clock's setup uncertainty as the constraints set it, in the session's time unit
+proc clock_setup_uncertainty {} {
+    global results
+    set file $results/reports/eco_constraints.sdc
+    write_sdc $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^create_clock .*-period ([0-9.]+)} $text -> period]} { fail "no clock period in $file" }
+    if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $text -> value]} { fail "no setup uncertainty in $file" }
+    expr {$value * [get_property [get_clocks clk] period] / $period}
+}
+
+# Move the maximum output delay of each output whose worst path starts in the top, not in a lane, by the given ps
+# in the constraints as read, from the constraints that the session writes out; return how many moved.
+proc tighten_top_outputs {reserve} {
+    global results lane_master
+    set file $results/reports/eco_constraints.sdc
+    write_sdc $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    # the written file's time unit against the session's
+    set scale ""
+    foreach line $lines {
+        if {[regexp {^create_clock .*-period ([0-9.]+)} $line -> period]} {
+            set scale [expr {$period / [get_property [get_clocks clk] period]}]
+        }
+    }
+    if {$scale eq ""} { fail "no clock period in $file" }
+    set moved 0
+    foreach line $lines {
+        if {![string match "set_output_delay *" $line] || [string first " -max " $line] < 0} continue
+        if {![regexp {^set_output_delay ([-0-9.]+) (.*) \[get_ports \{([^\}]+)\}\]$} $line -> value rest port]} {
+            fail "unread output delay in $file: $line"
+        }
+        # the worst path over the path groups
+        set path ""
+        foreach candidate [find_timing_paths -path_delay max -to [get_ports $port]] {
+            if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+        }
+        if {$path eq ""} continue
+        set start [get_property [get_property $path startpoint] instance]
+        if {$start eq "" || [get_property $start ref_name] eq $lane_master} continue
+        eval [list set_output_delay [expr {$value + $reserve * $scale}]] $rest [list [get_ports $port]]
+        incr moved
+    }
+    return $moved
+}
+
 reserve_input_hold
 repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SHIFT_SDC)
 reserve_input_hold
 repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SDC)
-repair_timing -setup -setup_margin $eco_setup_margin
+# Where a product sets output_setup_reserve (ps), the setup repair takes that much more from the outputs that the
+# top's own registers launch, for flat timing, which counts their budgets from a mean that the lanes' registers
+# dominate. The constraints are read again after it.
+if {[info exists output_setup_reserve]} {
+    log_step "[tighten_top_outputs $output_setup_reserve] outputs of the top's registers held $output_setup_reserve ps tighter"
+    # and, where the product sets lane_input_reserve (ps), the lanes' inputs too, by the clock uncertainty at
+    # the lanes' clock pins
+    if {[info exists lane_input_reserve]} {
+        set uncertainty [clock_setup_uncertainty]
+        set_clock_uncertainty -setup [expr {$uncertainty + $lane_input_reserve}] \
+            [get_pins -of_objects [get_cells -filter "ref_name == $lane_master" *] -filter "name == clk"]
+        log_step "lanes' inputs held $lane_input_reserve ps tighter, above $uncertainty ps of uncertainty"
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin
+    read_sdc $::env(FLOW_SDC)
+} else {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+
+# Where a product names gates (straighten_gates) and a setup slack in ps (straighten_enables), the enable paths
+# of those gates that have less than it run straight from their first driver to the gate. This comes after the
+# repairs, which would otherwise time the moved cells' nets by the parasitics of their old routes.
+if {[info exists straighten_gates]} {
+    source $::env(FLOW_DIR)/mci_top/straighten.tcl
+    set gates [concat {*}[lmap pattern $straighten_gates { get_cells -quiet $pattern }]]
+    set moved [straighten_gate_enables $gates $straighten_enables $straighten_side_slack]
+    log_step "$moved cells of clock gate enables moved"
+}
+
 detailed_placement
 check_placement -verbose
 
