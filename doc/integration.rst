@@ -28,8 +28,9 @@ Release 1.4 (commit ``afbeafe``) remains the latest release of the eight-lane
 derivative, ``mci_top8``, for an eight-channel converter ("Eight-lane
 derivative"). Its layout predates the mends, so two of its lanes that
 exchange links can stop the block, and its lanes can fall below one pair
-every four cycles at phases near 0 and 64. Its top with the mends misses
-setup in the flow by 2.2 ps and is not signed off (run record *Link
+every four cycles at phases near 0 and 64. Its top with the mends passes
+sign-off's slack and electrical checks and flat timing, but its whole
+sign-off and release have not yet run on that layout (run record *Link
 hand-over at the end of a frame, and reads spaced five cycles apart*).
 
 What remains open stands in "Open items" with its figure. Every figure here
@@ -967,9 +968,9 @@ never come. Its loader grants a lane a read every four cycles while others
 wait, so its lanes can fall below one pair every four cycles at phases near
 0 and 64 (4.062 cycles a pair in the bench run ``edgephase`` with eight
 lanes). *Whimbrel-MCI interface* and the sections above give the rules of
-release 1.5. The derivative's top with the mends misses setup in the flow by
-2.2 ps and is not signed off (run record *Link hand-over at the end of a
-frame, and reads spaced five cycles apart*).
+release 1.5. The derivative's top with the mends is laid out, but not yet
+signed off and released (run record *Link hand-over at the end of a frame,
+and reads spaced five cycles apart*).
 
 How it differs
 ~~~~~~~~~~~~~~
@@ -1412,10 +1413,12 @@ the open items below. None of them fails a sign-off check.
        and grants a lane a read every four cycles while others wait, so two
        lanes that exchange links can stop the block, and lanes can fall
        below one pair every four cycles at phases near 0 and 64; the top
-       with the mends passes sign-off's slack check alone (+10.4 ps of setup
-       at SS, +1.4 ps of hold at FF) and flat timing (+3.5 ps at SS, +0.3 ps
-       of hold at FF), and its whole sign-off has not yet run
-     - ``top8-s9-slack``, ``flat8-s9``
+       with the mends passed every check of a whole sign-off from a clean
+       checkout but the slew limit at six pins (``top8-5``); mended, it
+       passes sign-off's slack and electrical checks (+10.1 ps of setup at
+       SS, +1.7 ps of hold at FF) and flat timing (+3.6 ps at SS, +0.4 ps of
+       hold at FF), and its whole sign-off and release are still to run
+     - ``top8-5``, ``top8-s10-check``, ``flat8-s10``
    * - eight-lane top, routing
      - global routing overflows by 3,847 tracks; detailed routing ends with
        no violation, and the design-rule deck found none in its windows

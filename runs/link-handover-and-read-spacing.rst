@@ -236,6 +236,131 @@ Its worst setup is ``u_loader.ld_data[407]`` to ``u_lane4/ld_data[407]``
 (+6.5 ps at SS) and its worst hold ``g_eight.u_lane6/lreq_addr[32]`` into the
 loader's request slots (+0.1 ps at FF).
 
+Flat timing
+~~~~~~~~~~~
+
+Flat timing of ``top8-s3`` with the lane in the working tree (``make
+PRODUCT=eight flat-timing``, run ``flat8-s3``) failed: -14.0 ps of setup at
+SS at the top's output ``axi_rready``, -2.0 ps on the loader's data into
+``u_lane4`` and -0.6 ps from the steering unit into ``u_lane3``, and -4.3 ps
+of hold at FF from ``g_eight.u_lane6/lreq_addr`` into the loader's request
+slots. Flat timing counts the port budgets from the mean clock arrival over
+all registers, which the lanes' registers dominate, and its reference
+register stood in ``u_lane4``, behind a clock path that shares only the
+trunk's first two buffers with the top's registers, so the on-chip variation
+of about 600 ps of unshared clock path falls on the top's outputs and on the
+paths into the lanes. Sign-off, which counts from the top's registers, read
+``axi_rready`` at +66.8 ps. The clean sign-off of ``6c35bc7`` was stopped in
+its builds when this was seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 14 30
+
+   * - Run
+     - Change
+     - Flat timing, setup at SS and hold at FF
+     - Result
+   * - ``top8-s4``
+     - the balance adds no pad to the top's chain (``balance_pad_counts``
+       ``{1 2}``; it had added one, 15.5 ps at SS)
+     - -12.8 ps, +0.3 ps
+     - the pad's VT swaps still moved the top's registers 7.3 ps later;
+       ``axi_rready`` -12.8 ps, the loader's data into ``u_lane4`` -1.7 ps
+   * - ``top8-s5``
+     - the ECO's setup repair holds the 577 outputs that the top's registers
+       launch 60 ps tighter (``output_setup_reserve``), and the balance aims
+       the lanes 7 ps after the top at SS and 3 ps at FF
+     - -7.3 ps, +1.4 ps
+     - outputs +4.3 ps; the loader's data into the lanes -7.3 ps on 16
+       endpoints. The ECO's setup repair read -538.7 ps at a return buffer
+       gate's enable, since the cells moved by the straightening were timed
+       by the parasitics of their old routes, and gave up after 15 cells
+       (``top8-s3`` had done the same)
+   * - ``top8-s6``
+     - as ``top8-s5``, the straightening after the repairs
+     - -6.9 ps
+     - the repair's worst is now ``pt_out[110]`` (-9.3 ps in the flow, a
+       lane's output); the loader's data into the lanes -6.9 ps on 15
+       endpoints. The balance's aim is dropped again
+   * - ``top8-s7``
+     - as ``top8-s6`` without the balance's aim, the lanes' inputs held 15 ps
+       tighter in the same repair (``lane_input_reserve``, as clock
+       uncertainty at the lanes' clock pins)
+     - -1.8 ps, +0.3 ps
+     - three endpoints of ``ld_data[402]`` and ``ld_data[407]`` into
+       ``u_lane4``, whose 780 um from the loader run through BUFx3 buffers
+       that the repair left; set to BUFx6f on the same wires in a probe,
+       those paths gained 43 and 97 ps
+   * - ``top8-s8``
+     - the ECO sets the buffers of every path into the lanes below 30 ps to
+       BUFx6f (``lane_input_upsize``; 983 buffers)
+     - -0.9 ps, +0.3 ps
+     - one endpoint, ``ld_data[144]`` into ``g_eight.u_lane7``; BUFx12f
+       gave that path 15 ps more in a probe
+   * - ``top8-s9``
+     - the buffers of the paths still below 15 ps go on from BUFx6f to
+       BUFx12f (10 buffers)
+     - +3.5 ps, +0.3 ps
+     - flat timing passes at SS, TT and FF in both modes (``flat8-s9``);
+       the flow's final stage reads -0.9 ps at a lane's pass-through output
+       and +1.9 ps of hold
+
+Sign-off's slack check alone on ``top8-s9`` (run ``top8-s9-slack``) passes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 119 s
+   figures: period_ns=0.84175 setup_slack_ns=0.010367 hold_slack_ns=0.0014
+
+Its worst setup is ``pt_in[161]`` into ``u_lane0`` (+10.4 ps at SS) and its
+worst hold ``pt_in[11]`` into ``u_lane0`` (+1.4 ps at FF). ``top8-s9`` is
+the layout of commit ``35e58f9``.
+
+Whole sign-off of ``35e58f9`` and the slew repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``35e58f9`` was cloned into an empty folder, with ``build/`` linked to
+an empty folder, and ``make eight-signoff THREADS=8 SIGNOFF_JOBS=12`` ran
+there with an empty environment from 12:31 to about 13:45. Both levels were
+built from synthesis, and the top's final DEF equals that of ``top8-s9`` in
+the working tree (MD5 ``f33e3aed489bb1f325096b944c8d0a8b``). The lane passed
+(``lane8-3``), and the top failed one check (``top8-5``):
+
+.. code-block:: text
+
+   SIGNOFF PASS mci_lane8: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   FAIL  electrical   11 of 13 items passed, 147 s
+           fail slew/func/SS: 6 pins over; worst remap30114/B 0.3706 ns (at most 0.32), _22050_/B 0.3705 ns (at most 0.32)
+           fail slew/shift/SS: 6 pins over; worst remap30114/B 0.3706 ns (at most 0.32), _22050_/B 0.3705 ns (at most 0.32)
+   SIGNOFF FAIL mci_top8 (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every own check of the derivative passed in the same run: four-state reset,
+scan shift of both levels, flat timing (``flat8-5``: +3.5 ps of setup at SS,
++0.3 ps of hold at FF, as ``flat8-s9``), the SLVT share, the floorplan and
+scan checks and the layout targets, and the power report gave the block
+401.1 mW. ``make six-defs-check THREADS=8`` in the same checkout found the
+six-lane block's four final DEFs equal to release 1.5's
+(``six-defs-35e58f9``). Since the top failed, no release run followed.
+
+The six pins are the other inputs of cells that the straightening moved:
+their drivers, which stayed next to the write pointer's decode, now drive
+wires of about 100 um, and the straightening came after the ECO's repairs.
+The ECO now repairs the drivers' slew on the placement's estimates after the
+moves (three buffers and three resized cells, ``top8-s10``). On that layout
+sign-off's electrical and slack checks pass (``top8-s10-check``; +10.1 ps of
+setup at SS, +1.7 ps of hold at FF), and flat timing passes at every corner
+and mode (``flat8-s10``: +3.6 ps at SS, +0.4 ps of hold at FF):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 119 s
+   PASS  slack        36 of 36 items passed, 120 s
+   figures: period_ns=0.84175 setup_slack_ns=0.010072 hold_slack_ns=0.001723
+
+The whole sign-off, the release runs and the hand-off of that layout have not
+run yet.
+
 The six-lane block's layout of ``b66b4c8`` (``top-m5``; ``640c595`` adds
 documents only) read +16.6 ps of setup and +5.9 ps
 of hold at its final stage, and flat timing in the working tree gave
@@ -246,8 +371,10 @@ until its top closes with the mends.
 Not done
 --------
 
-* The eight-lane top with the mends passes sign-off's slack check alone
-  (``top8-s3-slack``); its whole sign-off is in the record of its release.
+* The eight-lane top with the mends passes sign-off's electrical and slack
+  checks and flat timing (``top8-s10-check``, ``flat8-s10``), but its whole
+  sign-off, release runs and hand-off have not run on that layout; the
+  derivative's latest release stays 1.4.
 * ``edgephase`` reaches 46.7% of the read port with six lanes and about 62%
   with eight, not the 78% that the specification's sizes give for eight lanes.
 * The mark check, which bounds the open tiles of a lane to the 16 marks, runs

@@ -247,3 +247,10 @@ flat8-s8,2026-12-23,uncommitted,flat timing fail,-0.9,-0.9,0.3,,,
 top8-s9,2026-12-23,uncommitted,final,-0.9,-1.0,1.9,9535,,
 flat8-s9,2026-12-23,uncommitted,flat timing pass,3.5,0.0,0.3,,,
 top8-s9-slack,2026-12-23,uncommitted,signoff slack only pass,10.4,,1.4,,,
+lane8-3,2026-12-23,35e58f9,signoff pass,16.4,0.0,8.4,,0,
+top8-5,2026-12-23,35e58f9,signoff fail electrical,10.4,0.0,1.4,9535,0,
+flat8-5,2026-12-23,35e58f9,flat func SS pass,3.5,0.0,0.3,,,
+six-defs-35e58f9,2026-12-23,35e58f9,six-lane DEFs equal release 1.5,,,,,,
+top8-s10,2026-12-23,uncommitted,final,-1.0,,1.8,,,
+flat8-s10,2026-12-23,uncommitted,flat timing pass,3.6,0.0,0.4,,,
+top8-s10-check,2026-12-23,uncommitted,signoff electrical and slack pass,10.1,,1.7,,,

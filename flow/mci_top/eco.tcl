@@ -154,6 +154,10 @@ if {[info exists straighten_gates]} {
     set gates [concat {*}[lmap pattern $straighten_gates { get_cells -quiet $pattern }]]
     set moved [straighten_gate_enables $gates $straighten_enables $straighten_side_slack]
     log_step "$moved cells of clock gate enables moved"
+    # The other inputs of the moved cells now drive longer wires, which left six pins above the slew limit in
+    # sign-off, so the drivers are repaired on the placement's estimates.
+    estimate_parasitics -placement
+    repair_drivers $slew_margin
 }
 
 detailed_placement
