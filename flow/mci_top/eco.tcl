@@ -71,8 +71,9 @@ proc reserve_input_hold {} {
         set_output_delay -min [expr {-$::output_hold_reserve}] {*}[at_mean_arrival clk] [all_outputs]
     }
 }
-# the clock's setup uncertainty as the constraints set it, in the session's time unit
-proc clock_setup_uncertainty {} {
+# The constraints as the session holds them, written out once: the written file's time unit against the
+# session's, and its lines.
+proc written_constraints {} {
     global results
     set file $results/reports/eco_constraints.sdc
     write_sdc $file
@@ -80,32 +81,18 @@ proc clock_setup_uncertainty {} {
     set text [read $channel]
     close $channel
     if {![regexp -line {^create_clock .*-period ([0-9.]+)} $text -> period]} { fail "no clock period in $file" }
-    if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $text -> value]} { fail "no setup uncertainty in $file" }
-    expr {$value * [get_property [get_clocks clk] period] / $period}
+    list [expr {$period / [get_property [get_clocks clk] period]}] [split $text "\n"]
 }
 
-# Move the maximum output delay of each output whose worst path starts in the top, not in a lane, by the given ps
-# in the constraints as read, from the constraints that the session writes out; return how many moved.
-proc tighten_top_outputs {reserve} {
-    global results lane_master
-    set file $results/reports/eco_constraints.sdc
-    write_sdc $file
-    set channel [open $file]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    # the written file's time unit against the session's
-    set scale ""
-    foreach line $lines {
-        if {[regexp {^create_clock .*-period ([0-9.]+)} $line -> period]} {
-            set scale [expr {$period / [get_property [get_clocks clk] period]}]
-        }
-    }
-    if {$scale eq ""} { fail "no clock period in $file" }
+# Move the maximum output delay of each output whose worst path starts in the top, not in a lane, by the given ps,
+# from the written constraints; return how many moved.
+proc tighten_top_outputs {reserve scale lines} {
+    global lane_master
     set moved 0
     foreach line $lines {
         if {![string match "set_output_delay *" $line] || [string first " -max " $line] < 0} continue
         if {![regexp {^set_output_delay ([-0-9.]+) (.*) \[get_ports \{([^\}]+)\}\]$} $line -> value rest port]} {
-            fail "unread output delay in $file: $line"
+            fail "unread output delay in the written constraints: $line"
         }
         # the worst path over the path groups
         set path ""
@@ -127,15 +114,20 @@ read_sdc $::env(FLOW_SHIFT_SDC)
 reserve_input_hold
 repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_eco_options]
 read_sdc $::env(FLOW_SDC)
-# Where a product sets output_setup_reserve (ps), the setup repair takes that much more from the outputs that the
-# top's own registers launch, for flat timing, which counts their budgets from a mean that the lanes' registers
+# Where a product sets output_setup_reserve or lane_input_reserve (ps), the setup repair takes that much more
+# from the outputs that the top's own registers launch, or at the lanes' inputs by the clock uncertainty at the
+# lanes' clock pins, for flat timing, which counts the port budgets from a mean that the lanes' registers
 # dominate. The constraints are read again after it.
-if {[info exists output_setup_reserve]} {
-    log_step "[tighten_top_outputs $output_setup_reserve] outputs of the top's registers held $output_setup_reserve ps tighter"
-    # and, where the product sets lane_input_reserve (ps), the lanes' inputs too, by the clock uncertainty at
-    # the lanes' clock pins
+if {[info exists output_setup_reserve] || [info exists lane_input_reserve]} {
+    lassign [written_constraints] scale lines
+    if {[info exists output_setup_reserve]} {
+        set moved [tighten_top_outputs $output_setup_reserve $scale $lines]
+        log_step "$moved outputs of the top's registers held $output_setup_reserve ps tighter"
+    }
     if {[info exists lane_input_reserve]} {
-        set uncertainty [clock_setup_uncertainty]
+        set line [lsearch -inline -regexp $lines {^set_clock_uncertainty -setup [0-9.]+ }]
+        if {$line eq ""} { fail "no setup uncertainty in the written constraints" }
+        set uncertainty [expr {[lindex $line 2] / $scale}]
         set_clock_uncertainty -setup [expr {$uncertainty + $lane_input_reserve}] \
             [get_pins -of_objects [get_cells -filter "ref_name == $lane_master" *] -filter "name == clk"]
         log_step "lanes' inputs held $lane_input_reserve ps tighter, above $uncertainty ps of uncertainty"
