@@ -164,9 +164,8 @@ failed it:
    figures: period_ns=0.84175 setup_slack_ns=-0.003546 hold_slack_ns=6.3e-05
 
 The whole sign-off of the derivative was not run. Rebuilt again at commit
-``1b89ece`` it gave the same -2.2 ps and 0.0 ps, and its routed top is drawn
-in ``doc/layout/eight_trial_mci_top.png`` (``make PRODUCT=eight pictures
-PICTURE_PREFIX=eight_trial_``, of which only the top's picture is kept).
+``1b89ece`` it gave the same -2.2 ps and 0.0 ps. Its picture was later
+replaced by that of ``top8-s10`` (below).
 ``signoff/pending`` held the miss as ``mci_top8:slack`` until ``top8-s3``.
 Its swap is the one committed after release 1.5, which the six-lane top does
 not use.
@@ -251,7 +250,8 @@ trunk's first two buffers with the top's registers, so the on-chip variation
 of about 600 ps of unshared clock path falls on the top's outputs and on the
 paths into the lanes. Sign-off, which counts from the top's registers, read
 ``axi_rready`` at +66.8 ps. The clean sign-off of ``6c35bc7`` was stopped in
-its builds when this was seen.
+its builds when this was seen; ``make six-defs-check`` in that checkout had
+passed (``six-defs-6c35bc7``).
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +359,12 @@ and mode (``flat8-s10``: +3.6 ps at SS, +0.4 ps of hold at FF):
    figures: period_ns=0.84175 setup_slack_ns=0.010072 hold_slack_ns=0.001723
 
 The whole sign-off, the release runs and the hand-off of that layout have not
-run yet.
+run yet. Its routed top is drawn in ``doc/layout/eight_trial_mci_top.png``
+(``make PRODUCT=eight pictures PICTURE_PREFIX=eight_trial_``, of which only the
+top's picture is kept); ``doc/layout/eight_mci_top.png`` stays release 1.4's.
+A later commit writes the two reserves of the ECO's setup repair from one
+written copy of the constraints, and the top rebuilt with it has the same final
+DEF (``top8-s11``).
 
 The six-lane block's layout of ``b66b4c8`` (``top-m5``; ``640c595`` adds
 documents only) read +16.6 ps of setup and +5.9 ps
