@@ -306,6 +306,9 @@ passed (``six-defs-6c35bc7``).
        the flow's final stage reads -0.9 ps at a lane's pass-through output
        and +1.9 ps of hold
 
+``top8-s7`` both dropped the balance's aim and added the lane-input reserve, so
+what the reserve gains alone was not measured; it stays in the settings.
+
 Sign-off's slack check alone on ``top8-s9`` (run ``top8-s9-slack``) passes:
 
 .. code-block:: text
