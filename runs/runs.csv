@@ -257,3 +257,4 @@ top8-s10-check,2026-12-23,uncommitted,signoff electrical and slack pass,10.1,,1.
 ci-14,2026-12-23,f02b944,ci pass,,,,,,
 six-defs-6c35bc7,2026-12-23,6c35bc7,six-lane DEFs equal release 1.5,,,,,,
 top8-s11,2026-12-23,fb3385e,final,-1.0,,1.8,,,
+ci-15,2026-12-23,885168c,ci pass,,,,,,
