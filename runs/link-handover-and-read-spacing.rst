@@ -361,11 +361,12 @@ and mode (``flat8-s10``: +3.6 ps at SS, +0.4 ps of hold at FF):
    PASS  slack        36 of 36 items passed, 120 s
    figures: period_ns=0.84175 setup_slack_ns=0.010072 hold_slack_ns=0.001723
 
-The whole sign-off, the release runs and the hand-off of that layout have not
-run yet. Its routed top is drawn in ``doc/layout/eight_trial_mci_top.png``
-(``make PRODUCT=eight pictures PICTURE_PREFIX=eight_trial_``, of which only the
-top's picture is kept); ``doc/layout/eight_mci_top.png`` stays release 1.4's.
-A later commit writes the two reserves of the ECO's setup repair from one
+The whole sign-off, the release runs and the hand-off of that layout ran
+later from a clean checkout of ``4132f01`` and passed, and that commit is
+release 1.6 (*Release 1.6*). Its routed top is drawn in
+``doc/layout/eight_mci_top.png``, which equals the trial picture that
+``make PRODUCT=eight pictures PICTURE_PREFIX=eight_trial_`` drew of
+``top8-s10``. A later commit writes the two reserves of the ECO's setup repair from one
 written copy of the constraints, and the top rebuilt with it has the same final
 DEF (``top8-s11``).
 
@@ -373,16 +374,12 @@ The six-lane block's layout of ``b66b4c8`` (``top-m5``; ``640c595`` adds
 documents only) read +16.6 ps of setup and +5.9 ps
 of hold at its final stage, and flat timing in the working tree gave
 +16.7 ps of setup at SS and +5.0 ps of hold at FF (``flat-m5``). It is the layout of
-release 1.5 (*Release 1.5*). The eight-lane derivative stays at release 1.4
-until its top closes with the mends.
+release 1.5 (*Release 1.5*). The eight-lane derivative's top with the mends
+is that of release 1.6.
 
 Not done
 --------
 
-* The eight-lane top with the mends passes sign-off's electrical and slack
-  checks and flat timing (``top8-s10-check``, ``flat8-s10``), but its whole
-  sign-off, release runs and hand-off have not run on that layout; the
-  derivative's latest release stays 1.4.
 * ``edgephase`` reaches 46.7% of the read port with six lanes and about 62%
   with eight, not the 78% that the specification's sizes give for eight lanes.
 * The mark check, which bounds the open tiles of a lane to the 16 marks, runs

@@ -258,3 +258,12 @@ ci-14,2026-12-23,f02b944,ci pass,,,,,,
 six-defs-6c35bc7,2026-12-23,6c35bc7,six-lane DEFs equal release 1.5,,,,,,
 top8-s11,2026-12-23,fb3385e,final,-1.0,,1.8,,,
 ci-15,2026-12-23,885168c,ci pass,,,,,,
+lane8-4,2026-12-23,4132f01,signoff pass,16.4,0.0,8.4,,0,
+top8-6,2026-12-23,4132f01,signoff pass,10.1,0.0,1.7,9535,0,
+flat8-6,2026-12-23,4132f01,flat func SS pass,3.6,0.0,4.4,,,
+power8-2,2026-12-23,4132f01,power report,,,,,,
+clock8-2,2026-12-23,4132f01,clock insertion,,,,,,
+six-defs-release16,2026-12-23,4132f01,six-lane DEFs equal release 1.5,,,,,,
+rel16-lane8,2026-12-23,4132f01,release pass,16.4,0.0,8.4,,0,
+rel16-top8,2026-12-23,4132f01,release pass,10.1,0.0,1.7,,0,
+handoff-release16,2026-12-23,4132f01,handoff pass,,,,,,

@@ -20,7 +20,7 @@ mci_lane8,excepted_endpoints,0
 mci_lane8,exceptions,2
 mci_lane8,hold_slack_ns,0.008426
 mci_lane8,period_ns,0.84175
-mci_lane8,power_mw,46.2748
+mci_lane8,power_mw,46.2678
 mci_lane8,setup_slack_ns,0.016371
 mci_lane8,synth_cells,34722
 mci_lane8,timed_endpoints,45924
@@ -53,19 +53,19 @@ mci_top,synth_cells,15797
 mci_top,timed_endpoints,39868
 mci_top,wire_length_um,937764
 mci_top8,bench_cycles_per_pair,4
-mci_top8,cell_area_um2,6243.21
+mci_top8,cell_area_um2,6661.85
 mci_top8,core_area_um2,260428
 mci_top8,die_area_um2,262850
 mci_top8,excepted_endpoints,84
 mci_top8,exceptions,8
-mci_top8,hold_slack_ns,0.000648
+mci_top8,hold_slack_ns,0.001723
 mci_top8,max_delays_ns,10.8417
 mci_top8,period_ns,0.84175
-mci_top8,power_mw,399.705
-mci_top8,setup_slack_ns,0.009558
-mci_top8,synth_cells,16380
-mci_top8,timed_endpoints,42784
-mci_top8,wire_length_um,1.34767e+06
+mci_top8,power_mw,401.105
+mci_top8,setup_slack_ns,0.010072
+mci_top8,synth_cells,18389
+mci_top8,timed_endpoints,44428
+mci_top8,wire_length_um,1.4338e+06
 mci_top_eco,bench_cycles_per_pair,4
 mci_top_eco,cell_area_um2,5227.63
 mci_top_eco,core_area_um2,197624
