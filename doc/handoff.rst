@@ -32,9 +32,9 @@ The eight-lane derivative (``mci_lane8`` and ``mci_top8``) has one build.
 ``build/eight/handoff/eight/``, from the final files that ``make
 eight-lane-final eight-top-final`` write. The manifest's checks are those of
 the frozen build, without the comparison with an ECO build. Its top's pin
-order file is ``pins/mci_top8.pins``. The hand-offs of releases 1.3 and 1.4
-carry no pin order file; take those from ``pins/`` at the release's
-commit.
+order file is ``pins/mci_top8.pins``. The hand-offs of releases 1.5 and
+1.6 carry the pin order files. Those of releases 1.3 and 1.4 carry none;
+take them from ``pins/`` at the release's commit.
 
 Contents
 --------

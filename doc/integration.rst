@@ -24,14 +24,13 @@ read spacing ("Changes from release 1.3"). The lane and the ECO lane are
 release 1.3's: the final DEFs of ``lane-17`` and ``lane-eco-9`` equal those
 of ``lane-16`` and ``lane-eco-8`` (commit 818ac4e) byte for byte.
 
-Release 1.4 (commit ``afbeafe``) remains the latest release of the eight-lane
+Release 1.6 (commit ``4132f01``) is the latest release of the eight-lane
 derivative, ``mci_top8``, for an eight-channel converter ("Eight-lane
-derivative"). Its layout predates the mends, so two of its lanes that
-exchange links can stop the block, and its lanes can fall below one pair
-every four cycles at phases near 0 and 64. Its top with the mends passes
-sign-off's slack and electrical checks and flat timing, but its whole
-sign-off and release have not yet run on that layout (run record *Link
-hand-over at the end of a frame, and reads spaced five cycles apart*).
+derivative"). It carries the same mends. Both of its levels sign off in the
+whole sign-off of that commit from a clean checkout (runs ``lane8-4`` and
+``top8-6``), and again under the release bars (``rel16-lane8`` and
+``rel16-top8``). Its hand-off (``handoff-release16``) holds the same views
+and both levels' pin order files.
 
 What remains open stands in "Open items" with its figure. Every figure here
 names the run that made it, as the run table (``runs/runs.csv``) lists it.
@@ -950,27 +949,21 @@ Eight-lane derivative
 of four, 64 SRAMs and eight output links, one for each channel of an
 eight-channel converter. Its lane is the released lane with ``LANES`` = 8 and
 the late change synthesized into its logic, so the derivative has one build,
-with no ECO pair. Release 1.4 (commit ``afbeafe``) signs off both levels from a clean
-checkout (runs ``lane8-2`` and ``top8-4``); its record is
-``runs/release-1.4.rst``. The views and figures of this section are release
-1.4's. You build it with the rules of ``eight.mk`` (``make eight-lane-final
+with no ECO pair. Release 1.6 (commit ``4132f01``) signs off both levels from
+a clean checkout (runs ``lane8-4`` and ``top8-6``); its record is
+``runs/release-1.6.rst``. The views and figures of this section are release
+1.6's. You build it with the rules of ``eight.mk`` (``make eight-lane-final
 eight-top-final``, ``make eight-signoff``, ``make eight-release``) and its
 hand-off with ``make eight-handoff``, which writes the same views as the
 six-lane block's to ``build/eight/handoff/eight/`` (*Whimbrel-MCI hand-off
-views*).
+views*), with the pin order files of both levels.
 
-The derivative does not yet have the mends of release 1.5. Its RTL is that
-of release 1.3, so a lane of ``mci_top8`` takes up its ``STEER`` entry only
-at the first ``SOF`` word that it offers after the word has passed the
-distributor. Two lanes that exchange links can therefore stop the block, and
-a lane given the link of an idle lane waits for an ``SOF`` word that may
-never come. Its loader grants a lane a read every four cycles while others
-wait, so its lanes can fall below one pair every four cycles at phases near
-0 and 64 (4.062 cycles a pair in the bench run ``edgephase`` with eight
-lanes). *Whimbrel-MCI interface* and the sections above give the rules of
-release 1.5. The derivative's top with the mends is laid out, but not yet
-signed off and released (run record *Link hand-over at the end of a frame,
-and reads spaced five cycles apart*).
+The derivative has the mends of release 1.5, so its link hand-over and read
+spacing follow *Whimbrel-MCI interface* and the sections above. Release 1.4
+(commit ``afbeafe``) lacks them: in it, two lanes that exchange links can
+stop the block, and lanes can fall below one pair every four cycles at
+phases near 0 and 64. Replace release 1.4's views with release 1.6's
+("Changes from release 1.4" below).
 
 How it differs
 ~~~~~~~~~~~~~~
@@ -980,7 +973,7 @@ How it differs
 
    * - Point
      - Six-lane block (release 1.5)
-     - Eight-lane derivative (release 1.4)
+     - Eight-lane derivative (release 1.6)
    * - lanes, SRAMs, output links
      - 6, 48, 6
      - 8, 64, 8
@@ -1002,14 +995,12 @@ How it differs
      - in the logic of every lane; spares kept for a later change
    * - chain lengths (flops), lane and top
      - 2,759 or 2,760, and 1,709 or 1,710
-     - 2,740 or 2,741, and 1,731 or 1,732
-   * - link hand-over on a ``STEER`` change
-     - once the lane has no frame under way
-     - at the lane's next ``SOF`` word
-   * - a lane's reads on the read port
-     - at most one every five cycles
-     - at most one every four cycles while other lanes wait, and one every
-       cycle while the lane alone waits
+     - 2,740 or 2,741, and 1,834 or 1,835
+   * - top's ECO stage
+     - timing and hold repair, balance
+     - also plain clock gates in the loader, the return buffer's gate enable
+       logic on straight lines from ``axi_rvalid``, wider buffers into the
+       lanes, and the top's outputs repaired with 60 ps in hand
    * - clock
      - the top's registers on the tree
      - the loader's and distributor's registers that feed the lanes are
@@ -1038,74 +1029,77 @@ below the channel between the lane rows (design review D4).
 Clock
 ~~~~~
 
-``make eight-clock-insertion`` (run ``clock8-1``, the layout of release 1.4)
+``make eight-clock-insertion`` (run ``clock8-2``, the layout of release 1.6)
 gives the insertion from ``clk`` in one session a corner, as "Clock" does
 for the six-lane block, with the lane's view of the same corner:
 
-.. list-table:: Insertion from ``clk`` to the registers, run ``clock8-1`` (ps)
+.. list-table:: Insertion from ``clk`` to the registers, run ``clock8-2`` (ps)
    :header-rows: 1
 
    * - Corner
      - Top's registers, mean, midway (budget reference)
      - Top's registers, late and early mean
      - Lanes' registers, mean of each lane, midway, from the views
-     - All 94,630 registers, mean, midway
+     - All 95,041 registers, mean, midway
    * - SS
-     - 662.4
-     - 705.9, 618.9
-     - 648.1 to 654.4
-     - 653.0
+     - 655.5
+     - 697.5, 613.5
+     - 639.4 to 649.8
+     - 645.7
    * - TT
-     - 484.8
-     - 516.0, 453.6
-     - 488.4 to 493.5
-     - 490.1
+     - 479.9
+     - 510.1, 449.6
+     - 480.1 to 489.8
+     - 483.3
    * - FF
-     - 385.4
-     - 409.7, 361.0
-     - 392.8 to 400.7
-     - 395.9
+     - 381.2
+     - 404.8, 357.7
+     - 385.0 to 397.0
+     - 389.2
 
-Flat timing of the same layout (run ``flat8-4``) puts the lanes' registers
-1.0 to 7.9 ps before the top's at SS and 8.1 to 15.3 ps after them at FF.
-Clock the registers that talk to the block at the top's mean register
+Flat timing of the same layout (run ``flat8-6``) puts the lanes' registers
+9.7 ps before to 0.8 ps after the top's at SS and 4.4 to 15.8 ps after them
+at FF. Clock the registers that talk to the block at the top's mean register
 insertion of the corner you time, as for the six-lane block.
 
 Timing
 ~~~~~~
 
-.. list-table:: Sign-off of release 1.4 (ps)
+.. list-table:: Sign-off of release 1.6 (ps)
    :header-rows: 1
 
    * - Level
      - Setup at SS
      - Hold at FF
      - Worst setup path
-   * - ``mci_lane8`` (``lane8-2``)
+   * - ``mci_lane8`` (``lane8-4``)
      - +16.4
      - +8.4
      - inside the lane
-   * - ``mci_top8`` (``top8-4``)
-     - +9.6
-     - +0.6
-     - ``pt_in[447]`` to ``u_lane4/ptw_in[151]``
-   * - flat, both levels (``flat8-4``)
-     - +6.9
-     - +0.3
-     - ``pt_in`` to ``u_lane4``
+   * - ``mci_top8`` (``top8-6``)
+     - +10.1
+     - +1.7
+     - ``pt_in[161]`` to ``u_lane0/ptw_in[161]``
+   * - flat, both levels (``flat8-6``)
+     - +3.6
+     - +0.4
+     - loader and distributor into the lanes
 
 Hold at FF is thin at the top's inputs, because the top's balance stage
 takes out hold buffers on input paths down to 3 ps of hold in the views
-(*Whimbrel-MCI floorplan*, section "Eight-lane top"). Keep the minimum
+(*Whimbrel-MCI floorplan*, section "Eight-lane top"). The worst hold in the
+top is ``pt_in[11]`` to ``u_lane0/ptw_in[11]``, and in flat timing it is on
+the paths from the lanes into the loader and distributor. Keep the minimum
 delay of 0 ps on ``pt_in`` that the budgets give: a source that drives
 ``pt_in`` earlier than the top's mean register takes that from this hold.
 
 Power
 ~~~~~
 
-Sign-off of the top (run ``top8-4``, ``power-report-eight`` of the same
-build) gives the block 399.7 mW at TT on the workload, 370.2 mW of it in the
-eight lanes (46.27 mW each, 27.06 mW of that in the lane's eight SRAMs).
+Sign-off of the top (run ``top8-6``, ``power-report-eight`` of the same
+build, run ``power8-2``) gives the block 401.1 mW at TT on the workload,
+370.1 mW of it in the eight lanes (46.27 mW each, 27.06 mW of that in the
+lane's eight SRAMs).
 
 .. list-table:: Power at TT by level and group (mW)
    :header-rows: 1
@@ -1118,42 +1112,42 @@ eight lanes (46.27 mW each, 27.06 mW of that in the lane's eight SRAMs).
      - Total
    * - one lane
      - 3.820
-     - 8.752
-     - 6.638
+     - 8.749
+     - 6.636
      - 27.064
-     - 46.275
+     - 46.268
    * - top's own cells
-     - 2.341
-     - 3.962
-     - 23.203
+     - 2.805
+     - 4.493
+     - 23.664
      - 0.000
-     - 29.507
+     - 30.962
    * - block
-     - 32.905
-     - 73.979
-     - 76.311
-     - 216.510
-     - 399.705
+     - 33.362
+     - 74.482
+     - 76.752
+     - 216.509
+     - 401.105
 
-At SS (0.63 V, 100 C) the block leaks 12.16 mW: 1.394 mW in each lane, of
+At SS (0.63 V, 100 C) the block leaks 12.14 mW: 1.394 mW in each lane, of
 which 1.031 mW is the SRAMs' (from their only view, at 0.7 V and 25 C, so an
-estimate), and 1.004 mW in the top's own cells.
+estimate), and 0.988 mW in the top's own cells.
 
 IR drop
 ~~~~~~~
 
-.. list-table:: Static IR drop of release 1.4, against the specification's shares
+.. list-table:: Static IR drop of release 1.6, against the specification's shares
    :header-rows: 1
 
    * - Level
      - VDD
      - VSS
      - Limit
-   * - ``mci_lane8`` (``lane8-2``)
+   * - ``mci_lane8`` (``lane8-4``)
      - 0.383%
      - 0.422%
      - 0.5%
-   * - ``mci_top8`` (``top8-4``)
+   * - ``mci_top8`` (``top8-6``)
      - 1.753% (12.3 mV at ``u_lane0``)
      - 1.696%
      - 2.0%
@@ -1165,6 +1159,28 @@ IR drop
 Sign-off feeds the grid over its 75 VDD and 74 VSS pin shapes on M9. Connect
 the supplies from above, as for the six-lane block ("Supplies and IR
 drop").
+
+Changes from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 brings the two mends of release 1.5 to the derivative ("Changes
+from release 1.3"): a lane gives up a link that its ``STEER`` entry no longer
+names as soon as it has no frame under way, and the loader grants a lane at
+most one read every five cycles. The pins, the outline and the lane's
+layout are unchanged, and the top was synthesized and laid out again.
+
+* Layout: the top's scan chains are 1,834 or 1,835 flops long (1,731 or
+  1,732), and its netlist, Liberty views, SPEF and GDS are new. Time the
+  block with the new views: the insertion at the top's mean register, from
+  which the port budgets count, is 655.5 ps at SS, 479.9 ps at TT and
+  381.2 ps at FF (release 1.4: 662.4, 484.8 and 385.4 ps). The top's global
+  route overflows by 9,535 tracks (3,847), see "Open items".
+* Timing: setup at SS +10.1 ps in the top and hold at FF +1.7 ps (release
+  1.4: +9.6 and +0.6 ps). Flat timing gives +3.6 ps at SS and +0.4 ps of
+  hold at FF (+6.9 and +0.3 ps).
+* Power: 401.1 mW at TT on the workload (399.7 mW).
+* Hand-off: ``make eight-handoff`` now also writes the pin order files of
+  both levels.
 
 Changes from release 1.3
 ------------------------
@@ -1408,34 +1424,32 @@ the open items below. None of them fails a sign-off check.
        by make's byte-for-byte check of the DEF and by the mask list, not by
        sign-off's ``frozen`` check
      - ``top-eco-10``, ``masks-2``
-   * - eight-lane derivative without the mends
-     - release 1.4 hands a link over only at the lane's next ``SOF`` word
-       and grants a lane a read every four cycles while others wait, so two
-       lanes that exchange links can stop the block, and lanes can fall
-       below one pair every four cycles at phases near 0 and 64; the top
-       with the mends passed every check of a whole sign-off from a clean
-       checkout but the slew limit at six pins (``top8-5``); mended, it
-       passes sign-off's slack and electrical checks (+10.1 ps of setup at
-       SS, +1.7 ps of hold at FF) and flat timing (+3.6 ps at SS, +0.4 ps of
-       hold at FF), and its whole sign-off and release are still to run
-     - ``top8-5``, ``top8-s10-check``, ``flat8-s10``
    * - eight-lane top, routing
-     - global routing overflows by 3,847 tracks; detailed routing ends with
-       no violation, and the design-rule deck found none in its windows
-     - ``top8-4``
+     - global routing overflows by 9,535 tracks (release 1.4: 3,847), most
+       of them on M6, M4 and M2; detailed routing ends with no violation,
+       and the design-rule deck found none in its windows
+     - ``top8-6``
    * - eight-lane top, hold at FF
-     - 0.6 ps in sign-off and 0.3 ps in flat timing at the top's inputs
-     - ``top8-4``, ``flat8-4``
+     - 1.7 ps in sign-off at the top's inputs and 0.4 ps in flat timing on
+       the paths from the lanes into the loader and distributor
+     - ``top8-6``, ``flat8-6``
    * - eight-lane budgets
      - the top's 25 ps at the pass-through's row entry and a clock line in the
        budget of the loader's paths into the lanes are not derived again
        (design review D1 and D2); the layout meets them by its clock and
        hold buffer measures
-     - ``top8-4``
+     - ``top8-6``
    * - eight-lane throughput
      - ``workload`` gives 4.000 cycles per pair at about 59% read-port use,
-       not at the 78% that the goal names
-     - ``lane8-2``, ``top8-4``
+       and ``edgephase`` at 61.8%, not at the 78% that the goal names
+     - ``lane8-4``, ``top8-6``
+   * - eight-lane mutants
+     - two survivors of the draws are not yet explained in *Whimbrel-MCI
+       verification*: the lane's ``take_slot`` stuck at 1 as the condition
+       of ``if (match)`` in the logic of ``first_low``, and the top's
+       ``fits`` stuck at 1 in the logic of ``slot_low``; both draws pass
+       their bars
+     - ``lane8-4``, ``top8-6``
 
 Flat timing of the build with the late change (``eco-flat-11``) meets setup
 by +16.9 ps at SS and hold by +5.0 ps at FF.

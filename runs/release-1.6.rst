@@ -1,5 +1,5 @@
 Release 1.6: the eight-lane derivative with the link hand-over and read spacing mends
-===================================================================================
+=====================================================================================
 
 Commit ``4132f01`` was cloned into an empty folder, with ``build/`` linked to
 an empty folder, and built, signed off, released and handed off there with an
