@@ -598,9 +598,13 @@ Where requests meet
        holds the stream for every lane. For every lane to keep one pair every
        four cycles, send the channels' tiles in turn, one tile of each
        channel, each with its configuration words in front of it. At no
-       point of the stream may one channel have been sent more than three
-       tiles more than another (*Whimbrel-MCI specification*, "Vector
-       distributor", derives the bound).
+       point of the stream may one channel have been sent more tiles than
+       another by more than the lead that its configuration words allow:
+       three tiles with at most two configuration words in front of each
+       tile, two tiles with at most 14, and one tile with any number. Only
+       configuration words with an index of 4 or less count
+       (*Whimbrel-MCI specification*, "Vector distributor", derives the
+       bound).
    * - output link, lanes
      - One lane at a time, as "Output steering" describes. A frame on a
        link holds the words of one lane only, wherever ``STEER`` words come

@@ -219,8 +219,14 @@ The window stalls the lane only when a tile's range and the ranges still
 needed by the tiles before it do not fit 32 lines or 32 pair-columns. The lane
 then finishes the earlier tile before it loads the new range. The gap on the
 lane's output between the last word of the earlier tile and the first word of
-the next is then at most 1,024 cycles plus the memory's read latency, with
-one lane loading.
+the next is then at most 1,024 cycles plus the memory's read latency ``L``,
+with one lane loading and ``L`` up to 160 cycles. Up to that latency the
+lane's 32 outstanding loads, issued at most one every five cycles, never
+hold a read. At a longer latency each read waits for the landing of the one
+32 places before it, so each run of 32 reads takes ``L`` instead of 160
+cycles. A reload of the whole window, 256 beats in eight such runs, then
+gives a gap of at most ``1,024 + L + 7 (L - 160)`` cycles, which grows by
+up to eight cycles for each cycle of latency.
 
 Frame A needs at most ``17 + 2 ceil(7 ph / 64)`` lines of a strip and frame B
 at most ``17 + 2 ceil(7 (64 - ph) / 64)``, both within 32. So with a steady
@@ -284,10 +290,18 @@ lane must have a tile in its queue by the time it finishes the tile two before
 it, so that the window can load the tile while the lane outputs the one
 between. With a lead of three tiles, the leading queue fills while every other
 lane holds two tiles besides the one that it outputs, so each tile reaches its
-lane one tile time (1,024 cycles) before it is needed. Configuration words
-that wait in the leading queue take room from its tiles and can use up that
-margin. A lead of four leaves no margin, and with a lead of five each tile
-arrives a tile time late.
+lane one tile time (1,024 cycles) before it is needed. A lead of four leaves
+no margin, and with a lead of five each tile arrives a tile time late.
+
+Configuration words that wait in the leading queue take room from its tiles.
+The tile whose header waits at the head of the queue takes nine words, since
+the configuration words in front of it were taken as they reached the head.
+Every further tile takes nine words and the ``c`` configuration words in
+front of it, counting only those with an index of 4 or less, which enter the
+queue. A lead of ``L`` tiles keeps the margin of one tile time while those
+tiles fit the queue, ``9 + (L - 1) (9 + c) <= 32``. That allows a lead of
+three tiles with at most two configuration words in front of each tile, two
+tiles with at most 14, and one tile with any number.
 
 Output steering
 ~~~~~~~~~~~~~~~

@@ -1158,6 +1158,15 @@ Not checked
   the tiles of a moved lane's frame is not run.
 * The bench follows ``LANES`` of ``mci_pkg``. Its results above are for six
   lanes; the eight-lane derivative is covered in "Eight-lane derivative".
+* The runs with a rate check (``workload``, ``edgephase``) send the
+  channels' tiles in turn, so no run checks the rate at a lead of two or
+  three tiles with configuration words in front of the tiles. The leads that
+  the interface allows for a given number of configuration words ("Where
+  requests meet") are derived in *Whimbrel-MCI specification*, section
+  "Vector distributor", and not run.
+* The gap after a stalled tile is bounded only in ``jump``, at a read
+  latency of 100 cycles, so its bound at latencies above 160 cycles
+  (*Whimbrel-MCI specification*, section "Window") is derived and not run.
 * No run drives the read port at the 78% that *Whimbrel-MCI
   specification*, section "Sizes", gives for eight lanes. At eight lanes
   ``workload`` uses about 59% of the port's beats and ``edgephase`` about 62% (72%
