@@ -314,6 +314,14 @@ trial picture of ``top8-s10``, which the release's picture replaces.
 
 Both release runs passed, so commit ``4132f01`` is release 1.6.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of commit ``1a9f296``, which adds to
+``4132f01`` only this record, the documents and the pictures, with an empty
+environment, ran ``make ci`` from 21:00:28 to 21:15:51, 15 minutes, and
+passed (run ``ci-16``).
+
 Locked limits
 -------------
 

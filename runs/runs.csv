@@ -267,3 +267,4 @@ six-defs-release16,2026-12-23,4132f01,six-lane DEFs equal release 1.5,,,,,,
 rel16-lane8,2026-12-23,4132f01,release pass,16.4,0.0,8.4,,0,
 rel16-top8,2026-12-23,4132f01,release pass,10.1,0.0,1.7,,0,
 handoff-release16,2026-12-23,4132f01,handoff pass,,,,,,
+ci-16,2026-12-23,1a9f296,ci pass,,,,,,
