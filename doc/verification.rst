@@ -254,16 +254,17 @@ The runs are given as ``+test=NAME``. The last column names the findings of
 twelve runs from the design file, so the later runs stand in the sign-off
 configurations as extra benches of the same testbench: ``sharedlink``,
 ``latesteer``, ``stall``, ``resetgeometry``, ``lateline``, ``linkswap``,
-``idleswap`` and ``edgephase`` in the top's (six-lane, ECO and eight-lane),
-and ``resetgeometry`` and ``lateline`` in the lane's. The sign-off bench
-check runs the design file's twelve, while the coverage and mutant checks and
-``tb/run_bench.sh`` run all twenty (fourteen for the lane). Note that a
-release run of sign-off counts the design file's runs alone.
+``idleswap``, ``edgephase`` and ``rangeback`` in the top's (six-lane, ECO and
+eight-lane), and ``resetgeometry``, ``lateline`` and ``rangeback`` in the
+lane's. The sign-off bench check runs the design file's twelve, while the
+coverage and mutant checks and ``tb/run_bench.sh`` run all twenty-one
+(fifteen for the lane). Note that a release run of sign-off counts the
+design file's runs alone.
 ``sharedlink``, ``latesteer``, ``linkswap`` and ``idleswap`` follow
 *Whimbrel-MCI interface*, section "Output steering". ``stall``,
-``resetgeometry`` and ``lateline`` were written for mutants that the other
-runs left alive, and ``edgephase`` for the read port's rate at phases near 0
-and 64.
+``resetgeometry``, ``lateline`` and ``rangeback`` were written for mutants
+that the other runs left alive, and ``edgephase`` for the read port's rate at
+phases near 0 and 64.
 
 .. list-table::
    :header-rows: 1
@@ -445,6 +446,16 @@ and 64.
        as ``FIGURE read_port_use`` (``read_port_use_middle`` for the middle
        strips)
      - R1
+   * - ``rangeback``
+     - every lane, two frames of 1 by 4 tiles without jitter or wild
+       offsets. In the first (phase 0) the base vector keeps frame B's
+       lines at 1 to 31 in the even strips and at 2 to 32 in the odd ones;
+       the second (phase 63) does the same to frame A. The other frame of
+       each moves down a strip at a time
+     - tiles whose range moves back into resident lines while the group's
+       lines fit 32; no line of a frame is read twice, and each frame's
+       reads equal the lines of its groups (the union of its tiles' ranges)
+     - R3, R9
 
 Model self-test
 ---------------
@@ -1004,6 +1015,88 @@ These survive, and no allowed input shows them:
        value read is the same. The equivalence is sequential, and no short
        proof of it was written.
 
+The mutant checks of the eight-lane derivative at commit ``4132f01`` left two
+more survivors, both in the window manager and neither equivalent. Each
+loads again some lines that the design loads once, and no earlier run counted
+the reads of a frame of more than one tile. ``rangeback`` was written for
+them. Each mutant was applied by hand to a copy of the
+eight-lane RTL, in the instance and frame that the draw named, and the copy
+was run with ``tb/run_bench.sh`` from the build folder. The copies stand in no
+commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Failing input and check
+     - First failing line on the copy
+   * - ``take_slot`` stuck at 1 as the condition of ``if (match)`` where it
+       sets ``first_low`` (lane draw, lane 0, frame A). Both arms give
+       ``tile_low``, so the two merge into one select on ``take_slot``, and
+       the mutant holds it. ``first_low`` then takes ``tile_low`` in every
+       cycle, also where the cursor moves the second interval into the
+       first
+     - ``rangeback``: in the frame that moves down a strip at a time, a tile
+       that does not fit loads the lines above the slot's range from its
+       own first line, which the tile before it loaded
+     - ``lane 0 frame A: line 16 of group 0 read again in its frame
+       (address 0000002000000c00)``, at cycle 1,515
+   * - the value after ``if (fits)`` stuck at 1 where a slot take sets
+       ``slot_low`` (top draw, lane 7, frame B). The later assignment of
+       ``tile_low`` then wins at every take, also where the range fits and
+       the slot should keep ``union_low``. A tile whose first line lies
+       lower in the frame than the slot's makes the slot forget the
+       resident lines above it
+     - ``rangeback``: the tile of strip 1 moves frame B's lines from 1 to 31
+       to 2 to 32, and the tile of strip 2, back at 1 to 31, loads line 1
+       again
+     - ``lane 7 frame B: line 1 of group 0 read again in its frame
+       (address 0000002070400100)``, at cycle 2,031, and ``66 reads for 64
+       lines in its groups`` at the end of the run
+
+The second mutant can also judge a later tile to fit where the design waits
+for the slot to be free. Whether its loads can then replace a line that an
+earlier tile still reads was neither run nor proved.
+
+With ``rangeback`` in the sign-off configurations, sign-off's mutant check
+(``--only mutants -j 4``, runs ``mut8-lane-1`` and ``mut8-top-1``) catches
+both, each by ``rangeback``, and gives
+every other mutant of both draws the verdict it had before. The eight-lane
+lane then catches 27 of 30 (90%) and 18 of 20 in control logic (90%), and
+the eight-lane top 28 of 30 (93.3%) and 20 of 20 (100%). A release run counts
+the design file's runs alone, so there both mutants survive, and the figures
+over all modules stay at 86.7% for the lane and 90% for the top.
+
+Measured with ``tb/run_bench.sh`` on the RTL of commit ``4132f01``, seed 1.
+All twenty-one top runs pass in the six-lane build, in ``make eco-bench`` and
+in ``make eight-bench``, and all fifteen lane runs pass on the six-lane and
+eight-lane lane design files. The eight-lane top's twelve design file runs
+give the same cycles, words and reads as in sign-off's bench check at
+``4132f01``. In the four-state simulator (``tools/bench_fourstate.sh
++test=rangeback``) the run passes on the six-lane top with the same counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 12 14 39
+
+   * - Build
+     - Cycles
+     - Time
+     - Words checked
+     - Result
+   * - six lanes
+     - 9,956
+     - 0.3 s
+     - 12,288
+     - 2,304 reads, 128 for each frame that moves a strip at a time and
+       64 for each that moves back
+   * - eight lanes, top and lane
+     - 10,256
+     - 0.5 s
+     - 16,384
+     - 3,072 reads, the same per frame
+
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1139,8 +1232,8 @@ Not checked
   taken, and the bench checks that ``axi_rready`` falls in the runs that
   should fill the buffer and that no beat is lost.
 * The number of reads is checked only in ``resetgeometry``, for frames of one
-  tile. Elsewhere a lane that loads lines it does not need passes, as long
-  as they lie in the frame.
+  tile, and in ``rangeback``, for frames one tile wide. Elsewhere a lane that
+  loads lines it does not need passes, as long as they lie in the frame.
 * The stall rule of the window is checked only through its bound on the
   output gap. The bench does not check that a tile which fits the window
   causes no stall, except through the rate bounds of ``workload`` and

@@ -36,7 +36,8 @@ names = [
 reason = "unused bits of the source words and the vector word's channel field, as the interface document states"
 
 # The lane is tested where it stands in the top, and the design file lists the twelve runs that sign-off
-# allows, so the runs with a reset after a GEOMETRY word and with read data slower than a tile stand here.
+# allows, so the runs with a reset after a GEOMETRY word, with read data slower than a tile and with line
+# ranges that move down by one line and back stand here.
 [[extra_bench]]
 top = "mci_tb"
 files = [
@@ -50,7 +51,7 @@ files = [
     "build/eco/src/tb/mci_tb_pkg.sv",
     "build/eco/src/tb/mci_tb.sv",
 ]
-plusargs = ["+test=resetgeometry", "+test=lateline"]
+plusargs = ["+test=resetgeometry", "+test=lateline", "+test=rangeback"]
 
 [[mode]]
 name = "func"

@@ -48,13 +48,13 @@ reason = "scan data moves only in the shift mode; with scan_en at 0 no register 
 # The design file lists the twelve runs that sign-off allows, so the runs with two lanes on one link, with a
 # STEER word at a SOF hand-over, with words taken as the vector stream stops, with a reset after a GEOMETRY
 # word, with read data slower than a tile, with two lanes exchanging links while one sends its next frames
-# first, with a lane steered onto the link of an idle lane and with steady base vectors at phases near 0
-# and 64 stand here.
+# first, with a lane steered onto the link of an idle lane, with steady base vectors at phases near 0 and 64
+# and with line ranges that move down by one line and back stand here.
 [[extra_bench]]
 top = "mci_tb"
 files = ["tb/mci_model_pkg.sv", "tb/mci_tb_pkg.sv", "tb/mci_tb.sv"]
 plusargs = ["+test=sharedlink", "+test=latesteer", "+test=stall", "+test=resetgeometry", "+test=lateline",
-            "+test=linkswap", "+test=idleswap", "+test=edgephase"]
+            "+test=linkswap", "+test=idleswap", "+test=edgephase", "+test=rangeback"]
 
 [[mode]]
 name = "func"

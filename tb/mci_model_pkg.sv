@@ -183,6 +183,7 @@ package mci_model_pkg;
         int clean_words;
         int offsets_clamped;
         int window_overflows;
+        int line_returns;
         int tiles;
         int words;
     endclass
@@ -210,6 +211,11 @@ package mci_model_pkg;
         int previous_range[2][4];
         int tile_loads[2];
 
+        // Lines that the tiles read in each group, keyed by the group's address in line 0
+        int group_low[longint];
+        int group_high[longint];
+        int group_first[longint];
+
         function new(int lane_number, source_memory source, model_coverage counters);
             lane = lane_number;
             memory = source;
@@ -228,6 +234,9 @@ package mci_model_pkg;
             new_regions.delete();
             protocol_error = 0;
             previous_valid = 0;
+            group_low.delete();
+            group_high.delete();
+            group_first.delete();
         endfunction
 
         // Take one word that the distributor passes to this lane
@@ -426,6 +435,38 @@ package mci_model_pkg;
             new_regions.push_back(region);
         endfunction
 
+        // Join the tile's lines to those of each group it reads. A tile whose
+        // first line lies above that of the tile before it, with the group's
+        // lines still within 32, moves the range back into resident lines.
+        function void note_group_lines(longint base, int range[4]);
+            for (int group = range[2] >> 3; group <= range[3] >> 3; group++) begin
+                longint key = base + 64 * longint'(group);
+                if (group_low.exists(key)) begin
+                    int low = (range[0] < group_low[key]) ? range[0] : group_low[key];
+                    int high = (range[1] > group_high[key]) ? range[1] : group_high[key];
+                    if (range[0] < group_first[key] && high - low < 32)
+                        coverage.line_returns++;
+                    group_low[key] = low;
+                    group_high[key] = high;
+                end else begin
+                    group_low[key] = range[0];
+                    group_high[key] = range[1];
+                end
+                group_first[key] = range[0];
+            end
+        endfunction
+
+        // Lines of a frame's groups that its tiles read, counted once each
+        function int union_loads(longint base, int pair_columns);
+            int total = 0;
+            for (int group = 0; group < pair_columns / 8; group++) begin
+                longint key = base + 64 * longint'(group);
+                if (group_low.exists(key))
+                    total += group_high[key] - group_low[key] + 1;
+            end
+            return total;
+        endfunction
+
         // Expected words of one tile, in output order
         function void build_tile();
             lane_config_t config_value = pending;
@@ -454,6 +495,7 @@ package mci_model_pkg;
                 int range[4];
                 tile_ranges(config_value, tile_x, tile_y, base_x, base_y, f[0], range);
                 tile_loads[f] = (range[1] - range[0] + 1) * ((range[3] >> 3) - (range[2] >> 3) + 1);
+                note_group_lines(f ? config_value.base_b : config_value.base_a, range);
                 // Lines must fit together; columns slide by a tile, so a shift of
                 // more than half the window beyond that cannot be loaded ahead
                 if (previous_valid && previous_tile_y == tile_y && previous_tile_x == tile_x - 1) begin

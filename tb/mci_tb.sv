@@ -85,6 +85,7 @@ module mci_tb;
     int     steer_next[CHANNELS];
     bit     fast_first_read;
     bit     stall_watch;
+    bit     reread_watch;
 
     // Bench state
     bench_random random;
@@ -120,6 +121,7 @@ module mci_tb;
     int     same_parity_reads;
     int     last_parity[CHANNELS][2];
     int     rready_low_cycles;
+    bit     beat_read[longint];
 
     // Beat take bound
     longint beat_offer;
@@ -210,6 +212,14 @@ module mci_tb;
             int lane = frames.regions[index].lane;
             int frame_b = frames.regions[index].frame_b;
             frames.reads[index]++;
+            if (reread_watch) begin
+                if (beat_read.exists(address))
+                    fail($sformatf("lane %0d frame %s: line %0d of group %0d read again in its frame (address %h)",
+                                   lane, frame_b ? "B" : "A", line,
+                                   int'(((address - frames.regions[index].base) % frames.regions[index].stride) / 64),
+                                   address));
+                beat_read[address] = 1;
+            end
             if (last_parity[lane][frame_b] == (line & 1))
                 same_parity_reads++;
             last_parity[lane][frame_b] = line & 1;
@@ -1882,6 +1892,54 @@ module mci_tb;
             require(link_max_gap[link] > 100, $sformatf("lane %0d waiting for loads inside a frame", link));
     endtask
 
+    // Each lane takes two frames one tile wide and four strips high. The base
+    // vector holds frame B (phase 0) or frame A (phase 63) at lines 1 to 31 in
+    // the even strips and 2 to 32 in the odd ones. Both ranges fit the window
+    // together, so line 32 is loaded once and every later tile reads resident
+    // lines. The other frame moves down a strip at a time, so no line of
+    // either frame may be read twice.
+    task automatic run_rangeback();
+        $display("rangeback: line ranges that move down by one line and back, within the window");
+        reread_watch = 1;
+        for (int channel = 0; channel < LANES; channel++) begin
+            scene_t scene = stim.default_scene();
+            scene.width = 1;
+            scene.height = 4;
+            scene.phase = 0;
+            scene.base_x = 0;
+            scene.base_y = 32;
+            scene.zoom_x = 0;
+            scene.zoom_y = -64;
+            scene.tilt_x = 0;
+            scene.tilt_y = 0;
+            scene.jitter = 0;
+            scene.wild_percent = 0;
+            scene.alternate_y = 4;
+            stim.add_frame(channel, scene);
+            scene.slot = 1;
+            scene.phase = 63;
+            scene.base_y = -34;
+            scene.zoom_y = 65;
+            scene.alternate_y = -4;
+            stim.add_frame(channel, scene);
+        end
+        stim.interleave(1);
+        drain("rangeback");
+
+        // Reads of each frame against the lines of its groups
+        foreach (frames.regions[i]) begin
+            int lane = frames.regions[i].lane;
+            int want = model.lanes[lane].union_loads(frames.regions[i].base, frames.regions[i].pair_columns);
+            $display("lane %0d frame %s at %h: %0d reads, %0d lines in its groups", lane,
+                     frames.regions[i].frame_b ? "B" : "A", frames.regions[i].base, frames.reads[i], want);
+            if (frames.reads[i] != want)
+                fail($sformatf("lane %0d frame %s at %h: %0d reads for %0d lines in its groups", lane,
+                               frames.regions[i].frame_b ? "B" : "A", frames.regions[i].base, frames.reads[i], want));
+        end
+        require(frames.regions.size() == 4 * LANES, "two frames on every lane");
+        require(model.coverage.line_returns >= 4 * LANES, "line ranges moved back into resident lines on every lane");
+    endtask
+
     // ------------------------------------------------------------------
     // Main
 
@@ -1903,6 +1961,7 @@ module mci_tb;
         vec_gap_percent = 0;
         fast_first_read = 0;
         stall_watch = 1;
+        reread_watch = 0;
         release_cycle = -1;
         release_link = 0;
         steer_cycle = -1;
@@ -1999,6 +2058,7 @@ module mci_tb;
             "stall":        run_stall();
             "resetgeometry": run_resetgeometry();
             "lateline":     run_lateline();
+            "rangeback":    run_rangeback();
             default:        fail($sformatf("unknown run %s", test_name));
         endcase
         report_coverage();

@@ -90,6 +90,7 @@ package mci_tb_pkg;
         int jump_back_tile;
         int fixed_disagreement;
         int swing_y;
+        int alternate_y;
         bit extreme_dy;
         bit corner;
         bit send_phase;
@@ -140,6 +141,7 @@ package mci_tb_pkg;
             scene.jump_back_tile = -1;
             scene.fixed_disagreement = -1;
             scene.swing_y = 0;
+            scene.alternate_y = 0;
             scene.extreme_dy = 0;
             scene.corner = 0;
             scene.send_phase = 1;
@@ -212,7 +214,8 @@ package mci_tb_pkg;
                     int base_x = scene.base_x + scene.zoom_x * tile_x + scene.tilt_x * tile_y
                                  + random.pick(-scene.jitter, scene.jitter);
                     int base_y = scene.base_y + scene.tilt_y * tile_x + scene.zoom_y * tile_y
-                                 + random.pick(-scene.jitter, scene.jitter) + random.pick(-scene.swing_y, scene.swing_y);
+                                 + random.pick(-scene.jitter, scene.jitter) + random.pick(-scene.swing_y, scene.swing_y)
+                                 + ((tile_index % 2 == 1) ? scene.alternate_y : 0);
                     if (tile_index == scene.phase_tile) begin
                         channel_words[channel].push_back(noisy(config_word(channel, REG_PHASE, scene.phase_later)));
                         open_words++;
