@@ -1444,12 +1444,12 @@ the open items below. None of them fails a sign-off check.
        and ``edgephase`` at 61.8%, not at the 78% that the goal names
      - ``lane8-4``, ``top8-6``
    * - eight-lane mutants
-     - two survivors of the draws are not yet explained in *Whimbrel-MCI
-       verification*: the lane's ``take_slot`` stuck at 1 as the condition
-       of ``if (match)`` in the logic of ``first_low``, and the top's
-       ``fits`` stuck at 1 in the logic of ``slot_low``; both draws pass
-       their bars
-     - ``lane8-4``, ``top8-6``
+     - two survivors of the draws in the window manager (``first_low`` in
+       the lane's draw, ``slot_low`` in the top's) load again lines that the
+       design loads once; the bench run ``rangeback`` catches both in
+       sign-off's mutant check, but a release run counts only the design
+       file's twelve runs and finds them alive, above the bars
+     - ``lane8-4``, ``top8-6``, ``mut8-lane-1``, ``mut8-top-1``
 
 Flat timing of the build with the late change (``eco-flat-11``) meets setup
 by +16.9 ps at SS and hold by +5.0 ps at FF.

@@ -342,8 +342,12 @@ Not run or open
   loader's paths into the lanes are not derived again (design review D1 and
   D2).
 * Mutant draws of this run left survivors beyond those that *Whimbrel-MCI
-  verification* explains: lane mutant 30 (``take_slot`` stuck at 1 as the
-  condition of ``if (match)`` in the logic of ``first_low``) and top mutant
-  30 (``fits`` stuck at 1 in the logic of ``slot_low`` of lane 7, frame B).
-  Both checks passed their bars (lane 86.7% and 90%, top 90% and 100%).
+  verification* explained at the release: lane mutant 30 (``take_slot``
+  stuck at 1 as the condition of ``if (match)`` in the logic of
+  ``first_low``) and top mutant 30 (``fits`` stuck at 1 in the logic of
+  ``slot_low`` of lane 7, frame B). Both checks passed their bars (lane
+  86.7% and 90%, top 90% and 100%). A bench run added after the release,
+  ``rangeback``, catches both in sign-off's mutant check (*Whimbrel-MCI
+  verification*, "Mutants and coverage"), as an extra run that a release
+  run does not count.
 * The design-rule deck never ran on a whole die.

@@ -268,3 +268,5 @@ rel16-lane8,2026-12-23,4132f01,release pass,16.4,0.0,8.4,,0,
 rel16-top8,2026-12-23,4132f01,release pass,10.1,0.0,1.7,,0,
 handoff-release16,2026-12-23,4132f01,handoff pass,,,,,,
 ci-16,2026-12-23,1a9f296,ci pass,,,,,,
+mut8-lane-1,2026-12-23,uncommitted,signoff mutants pass with rangeback,,,,,,
+mut8-top-1,2026-12-23,uncommitted,signoff mutants pass with rangeback,,,,,,
