@@ -219,14 +219,14 @@ The window stalls the lane only when a tile's range and the ranges still
 needed by the tiles before it do not fit 32 lines or 32 pair-columns. The lane
 then finishes the earlier tile before it loads the new range. The gap on the
 lane's output between the last word of the earlier tile and the first word of
-the next is then at most 1,024 cycles plus the memory's read latency ``L``,
-with one lane loading and ``L`` up to 160 cycles. Up to that latency the
+the next is then, with one lane loading, at most ``1,024 + L`` cycles for a
+memory read latency ``L`` of up to 160 cycles, and at most
+``1,024 + L + 7 (L - 160)`` cycles at a longer latency. Up to 160 cycles the
 lane's 32 outstanding loads, issued at most one every five cycles, never
 hold a read. At a longer latency each read waits for the landing of the one
 32 places before it, so each run of 32 reads takes ``L`` instead of 160
-cycles. A reload of the whole window, 256 beats in eight such runs, then
-gives a gap of at most ``1,024 + L + 7 (L - 160)`` cycles, which grows by
-up to eight cycles for each cycle of latency.
+cycles, and a reload of the whole window, 256 beats, has seven such waits.
+The gap then grows by up to eight cycles for each cycle of latency.
 
 Frame A needs at most ``17 + 2 ceil(7 ph / 64)`` lines of a strip and frame B
 at most ``17 + 2 ceil(7 (64 - ph) / 64)``, both within 32. So with a steady
