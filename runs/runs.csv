@@ -270,3 +270,4 @@ handoff-release16,2026-12-23,4132f01,handoff pass,,,,,,
 ci-16,2026-12-23,1a9f296,ci pass,,,,,,
 mut8-lane-1,2026-12-23,uncommitted,signoff mutants pass with rangeback,,,,,,
 mut8-top-1,2026-12-23,uncommitted,signoff mutants pass with rangeback,,,,,,
+ci-17,2026-12-23,539a0b7,ci pass,,,,,,
