@@ -1166,8 +1166,10 @@ Changes from release 1.4
 Release 1.6 brings the two mends of release 1.5 to the derivative ("Changes
 from release 1.3"): a lane gives up a link that its ``STEER`` entry no longer
 names as soon as it has no frame under way, and the loader grants a lane at
-most one read every five cycles. The pins, the outline and the lane's
-layout are unchanged, and the top was synthesized and laid out again.
+most one read every five cycles. The pins and the outline are unchanged.
+The lane's RTL and constraints are release 1.4's but for a comment, and its
+sign-off figures other than power (46.268 mW, 46.275 mW) equal release
+1.4's. The top was synthesized and laid out again.
 
 * Layout: the top's scan chains are 1,834 or 1,835 flops long (1,731 or
   1,732), and its netlist, Liberty views, SPEF and GDS are new. Time the

@@ -84,8 +84,10 @@ within the 47 GB of the machine.
 ``make eight-release THREADS=8 SIGNOFF_JOBS=8`` started at 19:27:04, once the
 lane's record was written and while the top's sign-off still ran, and timed
 so that the top's release run would start after the top's sign-off had ended.
-The lane's release run ended at 19:51:24, and the top's started then and
-ended at 20:46:32, both with ``SIGNOFF PASS``:
+The lane's release run ended at 19:51:24, two seconds before the top's
+sign-off wrote its report, so the two top runs overlapped by those seconds.
+The top's release run started then and ended at 20:46:32. Both release runs
+ended with ``SIGNOFF PASS``:
 
 .. code-block:: text
 
